@@ -96,3 +96,308 @@ Ports
      - 32
      - ``clk_bus``
      - Read data, valid with ``bus_ready``
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Full
+     - Reduced
+     - Meaning
+   * - ``LOG2_POINTS``
+     - 10
+     - 6
+     - log2 of the frame length N
+   * - ``WIDTH``
+     - 16
+     - 8
+     - Bits of each of I and Q (W below)
+
+``2*WIDTH`` must not exceed 32, the word of the SRAM macro. Every pair of
+parameters needs a twiddle table in ``fft_twiddle.sv``. The tables are
+written by ``blocks/fft/rtl/gen_twiddle.tcl``, which you run with the
+configurations as ``LOG2_POINTS:WIDTH`` arguments, for example
+``tclsh blocks/fft/rtl/gen_twiddle.tcl 10:16 6:8 > blocks/fft/rtl/fft_twiddle.sv``.
+A configuration without a table fails to elaborate.
+
+Operation
+---------
+
+You write frames of N samples in natural order on the input stream and
+read their transforms in natural order on the output stream, bin 0 first,
+with ``out_last`` set on bin N-1. Both streams are valid/ready handshakes
+on ``clk_sample``, and a transfer takes place on a rising edge at which
+valid and ready are both high. The input stream has no frame marker: the
+first sample after a reset starts a frame, and every N-th sample after it
+starts the next.
+
+The datapath is a radix-2² single-path delay-feedback pipeline of
+``LOG2_POINTS`` radix-2 butterflies, with a twiddle multiplier after every
+second butterfly but the last. Butterfly t (counted from 0) has a delay
+line of 2^(LOG2_POINTS-1-t) samples. Its output goes through a
+bit-reversal reorder double buffer, so that one half is written while the
+other is read out. Asynchronous FIFOs of eight entries carry the samples
+from ``clk_sample`` to the datapath and the bins back.
+
+The datapath takes one sample every two datapath clock cycles at most,
+because each delay line in a single-port SRAM needs one read and one
+write per sample. Its throughput is therefore half the ``clk_core``
+frequency in mode ``func`` and a quarter of it in mode ``half``. When no
+sample is available, the datapath stops and holds its state, so the
+sample rate can be anything up to that figure.
+
+A bin of a frame reaches the reorder buffer N + LOG2_POINTS + 2R - 1
+datapath steps after the sample of the same index entered, where R is the number of
+twiddle multipliers (4 at full size, 2 reduced). The last bins of a frame
+therefore need the samples of the next frame to push them out. When the
+input FIFO is empty at a frame boundary while bins of an earlier frame are
+still inside, the datapath runs a flush frame of zeros, whose bins are
+discarded, and stops once the last such bin has left. A frame that
+arrives while a flush frame runs waits until that flush frame has been
+fed in, which takes up to N steps. Note that a frame whose samples stop
+part-way holds the last bins of the frame two before it until it is
+complete, since the datapath never steps inside a frame without a sample.
+
+The datapath also stops when bin 0 of a frame is due and neither half of
+the reorder buffer is free, and the reorder buffer stops when the output
+FIFO is full, so ``out_ready`` low never loses data.
+
+Arithmetic
+----------
+
+This section defines the output bit for bit. In it N = 2^L with
+L = ``LOG2_POINTS``, W = ``WIDTH`` and M = 2^(W-1). Samples and bins are
+complex integers whose real and imaginary parts are W-bit two's
+complement numbers (``in_re``, ``in_im``, ``out_re``, ``out_im``).
+Rounding is half up, rnd(v, k) = floor((v + 2^(k-1)) / 2^k), on exact
+integers.
+
+Take one frame as the array v[0..N-1] = x[0..N-1] and apply the stages
+t = 0 to L-1 in turn:
+
+1. Butterfly. Let H = 2^(L-1-t) and s = 2 for t = 0, s = 1 otherwise. For
+   every base b that is a multiple of 2H and every j from 0 to H-1, take
+   p = v[b+j] and q = v[b+j+H]. If t is odd and bit L-t of b is 1, first
+   replace q by -j·q, that is (re, im) = (q.im, -q.re). Then
+   v[b+j] = rnd(p + q, s) and v[b+j+H] = rnd(p - q, s), part by part.
+2. Twiddle, after every odd t below L-1. Let S = 2^(L+1-t). For every
+   index m, take k1 = bit L-t of m, k2 = bit L-1-t of m,
+   n = m mod 2^(L-1-t) and e = n·(k1 + 2·k2). With the twiddle pair
+   C = floor(M·cos(2πe/S) + 0.5) and D = floor(M·sin(2πe/S) + 0.5), set
+   v[m].re = rnd(v[m].re·C + v[m].im·D, W-1) and
+   v[m].im = rnd(v[m].im·C - v[m].re·D, W-1), both from the old v[m].
+
+After the last stage, bin k of the output is v[r(k)], where r reverses
+the L bits of k. The result approximates the transform
+X[k] = sum over n of x[n]·exp(-2πjkn/N), divided by 2N. The first
+butterfly scales by 1/4 and every other one by 1/2. The extra factor of
+two keeps the magnitude of every value after the first butterfly below
+0.71·M plus the rounding errors, so the twiddle products can never
+overflow W bits, even for inputs of -M in both parts.
+
+The twiddle pairs are W+1-bit signed numbers, so that cos 0 = 1 is held
+exactly as M. They are computed in IEEE double precision and listed in
+``fft_twiddle.sv``, which a model can read instead of computing them.
+Every intermediate result fits W bits, so no saturation or wrap is ever
+applied.
+
+Clocks
+------
+
+The input and output streams and both FIFO ends facing them run on
+``clk_sample``, the registers on ``clk_bus``, and the datapath on the
+datapath clock ``clk_datapath``. A divider register (``clk_div_toggle``)
+toggles on every rising edge of ``clk_core`` and drives the buffer
+``clk_div_gate``, whose output ``clk_half`` is ``clk_core`` divided by
+two. The AO22 cell ``clk_mux`` selects ``clk_core`` (inputs A1 and A2) or
+``clk_half`` (inputs B1 and B2) as ``clk_datapath``. Its select is the
+register ``clock_select`` on ``clk_core``, with ``clk_select_inverter``
+driving A2.
+
+``clock_select`` copies bit ``half`` of register CONTROL, through a
+two-flop synchronizer, only while ``rst_core_n`` is asserted and for three
+``clk_core`` cycles after it is released. The datapath reset is
+released after that, so the datapath clock never switches while the
+datapath runs. To change mode, write CONTROL and then pulse
+``rst_core_n``. STATUS shows the select in effect.
+
+The domains cross only through two-flop synchronizers and the Gray-coded
+pointers of the two FIFOs. The FIFO words are held in flip-flops of the
+writing domain and read once the pointer has crossed.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through a
+two-flop reset synchronizer in every domain that it clears, so release is
+synchronous to each domain clock. A reset of the sample domain or of the
+core domain clears the whole stream path, because a FIFO or a frame that
+is cut on one side only could not be resumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+   * - ``rst_sample_n``
+     - Both FIFOs at both ends, the datapath with the frames in flight,
+       the reorder buffer and the frame count
+     - The divider, the clock select and the registers
+   * - ``rst_core_n``
+     - The same, and the divider. The clock select loads CONTROL.half
+     - The registers
+   * - ``rst_bus_n``
+     - CONTROL, SCRATCH and the bus outputs
+     - The stream path, the divider and the clock select in effect
+
+While a reset is asserted, no port behind it accepts a transfer:
+``in_ready`` and ``out_valid`` are low during a sample or core reset and
+``bus_ready`` is low during a bus reset. After a release, ``in_ready``
+rises only once the datapath end of the input FIFO has left reset too,
+and the bins of frames dropped by the reset are never delivered. The
+first sample accepted after a stream reset starts a new frame.
+
+Registers
+---------
+
+An access is presented with ``bus_valid`` high and ``bus_write``,
+``bus_addr`` and ``bus_wdata`` stable. The block raises ``bus_ready``
+for one cycle, the cycle after it first sees ``bus_valid``, and the access
+completes in that cycle. A write takes effect at its end, and a read
+returns ``bus_rdata`` with ``bus_ready``. You must drop ``bus_valid``
+after the ``bus_ready`` cycle, or the next cycle starts another access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - ID
+     - read
+     - 0x4646_0000 + 256·L + W
+     - 0x46460A10 full size, 0x46460608 reduced
+   * - 1
+     - CONTROL
+     - read, write
+     - 0
+     - Bit 0 ``half``: the datapath clock select for the next core reset
+   * - 2
+     - STATUS
+     - read
+     - 0
+     - Bit 0 ``running`` (the datapath is out of reset), bit 1 ``half``
+       (the select in effect), bit 2 ``busy`` (bins of a frame are still
+       inside the datapath or the reorder buffer), bits 31:16 the number
+       of frames sent to the output FIFO since the datapath reset, modulo
+       65536
+   * - 3
+     - SCRATCH
+     - read, write
+     - 0
+     - 32 bits with no effect, for bus tests
+   * - 4 to 15
+     -
+     - read
+     -
+     - Read as 0, writes are ignored
+
+STATUS passes through two-flop synchronizers, so it lags the datapath by
+up to three ``clk_bus`` cycles. The frame count crosses in Gray code. The
+block has no overflow flag, because the arithmetic cannot overflow and
+every stream is flow-controlled.
+
+Implementation
+--------------
+
+Memories. The block uses only ``fakeram7_256x32`` macros, whose word holds
+one sample (imaginary part in the upper W bits). Delay lines of 128
+samples or more are placed in them. Each such line reads the word for the
+next step in the cycle of a step and writes the new word in the cycle
+after, which is why a step takes two cycles. A line longer than 256
+samples is banked over several macros by its upper address bits. The
+reorder buffer has two halves of N/256 macros each (one each when N is at
+most 256), written at bit-reversed addresses and read at natural ones.
+The shorter delay lines are shift registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Full size
+     - Reduced
+   * - Delay line of 512 samples (butterfly 0)
+     - 2
+     -
+   * - Delay line of 256 samples (butterfly 1)
+     - 1
+     -
+   * - Delay line of 128 samples (butterfly 2)
+     - 1
+     -
+   * - Reorder buffer
+     - 8
+     - 2
+   * - Total
+     - 12
+     - 2
+
+Pipeline registers. Every register of the datapath moves once per step.
+The input sample is registered, and so is the output of every butterfly.
+Each twiddle multiplier registers the twiddle pair from its table, the
+four products, and the rounded sums, so the longest path inside it is one
+W by W+1 multiplier. An SRAM delay line registers its write word before
+the macro and its read word after it. The reorder buffer output goes
+straight into the output FIFO.
+
+The Verilog files in ``blocks/fft/sim`` are behavioural models for
+simulation only. Note that the model of ``fakeram7_256x32`` that comes
+with the platform ORs a write into the old word, so a testbench must use
+the one in ``blocks/fft/sim``, which writes the word and returns the old
+word on a read in the same cycle.
+
+Names for constraints
+---------------------
+
+These instance, pin and net names are fixed in the RTL and survive
+synthesis with either Yosys frontend (``count_cells.tcl`` shows them in
+its netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Divider register
+     - ``clk_div_toggle$_DFF_PN0_``
+   * - Divider gate (BUFx2_ASAP7_75t_R), output
+     - ``clk_div_gate/Y``, net ``clk_half``
+   * - Clock mux (AO22x2_ASAP7_75t_R), output
+     - ``clk_mux/Y``, net ``clk_datapath``
+   * - Clock mux inputs
+     - ``clk_mux/A1`` (``clk_core``), ``clk_mux/A2`` (select low),
+       ``clk_mux/B1`` (``clk_half``), ``clk_mux/B2`` (select high)
+   * - Mux select register, and its inverter
+     - ``clock_select$_DFFE_PN_`` (net ``clock_select``),
+       ``clk_select_inverter`` (INVx1_ASAP7_75t_R)
+   * - Synchronizer flip-flops
+     - ``*_sync.sync_ff1*`` and ``*_sync.sync_ff2*``, for example
+       ``input_fifo.write_pointer_sync.sync_ff1[2]$_DFF_PN0_``
+   * - Dont-touch datapath net, and its buffer (BUFx2_ASAP7_75t_R)
+     - ``core.stage[1].twiddle.rotator.keep.product_sign``,
+       ``core.stage[1].twiddle.rotator.keep.product_buffer``
+   * - SRAM macros
+     - ``core.stage[T].butterfly.memory.line.bank[B].sram`` and
+       ``core.reorder.half[H].bank[B].sram``
+
+The dont-touch net is the sign bit of the product of the real part and
+the cosine in the first twiddle multiplier, at the end of the longest
+multiplier path. It passes through its own buffer so that synthesis keeps
+its name.
