@@ -1,0 +1,1058 @@
+# Setup repair
+
+namespace eval ecofix::setup {
+    # Slack in ps that a trial may cost a figure without counting as worse
+    variable tolerance_ps 0.05
+
+    # Endpoints asked of each slow scene in a sweep, and sweeps in a pass
+    variable endpoint_count 2000
+    variable sweeps 8
+
+    # Liberty figures of the controller's cells, by master and port
+    variable families {}
+    variable family_of
+    variable port_drive
+    variable port_intrinsic
+    variable port_cap
+    variable commutes
+
+    variable trial_count 0
+}
+
+# Scenes and names
+
+proc ecofix::setup::scenes {config role} {
+    set result {}
+    foreach scene [dict get $config scenes] {
+        set corner [lindex [split $scene /] 1]
+        if {[dict get $config corners $corner role] eq $role} {
+            lappend result $scene
+        }
+    }
+    return $result
+}
+
+# Database name of an instance that a worker names in the timer's terms
+proc ecofix::setup::db_inst {name} {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "ecofix::setup: no instance $name in the controller"
+    }
+    return [[sta::sta_to_db_inst $inst] getName]
+}
+
+proc ecofix::setup::db_pin {record} {
+    return "[db_inst [dict get $record instance]]/[dict get $record port]"
+}
+
+proc ecofix::setup::fresh_name {state_var kind} {
+    upvar 1 $state_var state
+    set block [ord::get_db_block]
+    while 1 {
+        set serial [expr {[dict exists $state serial] ? [dict get $state serial] + 1 : 1}]
+        dict set state serial $serial
+        set round [dict get $state round]
+        set inst "ecofix_r${round}_${kind}_$serial"
+        set net "ecofix_r${round}_net_$serial"
+        if {[$block findInst $inst] eq "NULL" && [$block findNet $net] eq "NULL"} {
+            return [list $inst $net]
+        }
+    }
+}
+
+# Options and figures the passes share
+
+proc ecofix::setup::option {config name} {
+    return [dict get $config options $name]
+}
+
+# The slack error of the estimate measured at the last route, or zero
+# before the first route.
+proc ecofix::setup::estimate_error {state} {
+    if {[dict exists $state estimate_error slack_ps]} {
+        return [dict get $state estimate_error slack_ps]
+    }
+    return 0.0
+}
+
+proc ecofix::setup::allowed {config name} {
+    set ok 0
+    foreach pattern [dict get $config cells allow] {
+        if {[string match $pattern $name]} {
+            set ok 1
+            break
+        }
+    }
+    foreach pattern [dict get $config cells dont_use] {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    if {!$ok} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster $name]
+    return [expr {$master ne "NULL" && $master ne ""}]
+}
+
+# Cell families
+
+# Group the controller's Liberty cells by their pins and functions. Cells of
+# one family and one library are sizes of each other.
+proc ecofix::setup::learn_cells {} {
+    variable families
+    variable family_of
+    variable port_drive
+    variable port_intrinsic
+    variable port_cap
+    if {$families ne {}} {
+        return
+    }
+    foreach cell [get_lib_cells */*] {
+        set name [get_name $cell]
+        set ports {}
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            set direction [sta::liberty_port_direction $port]
+            set port_name [get_name $port]
+            if {$direction eq "output"} {
+                set port_drive($name,$port_name) [get_property $port drive_resistance]
+                set port_intrinsic($name,$port_name) [get_property $port intrinsic_delay]
+                lappend ports "$port_name:output:[$port function]"
+            } elseif {$direction eq "input"} {
+                set port_cap($name,$port_name) [get_property $port capacitance]
+                lappend ports "$port_name:input"
+            }
+        }
+        $iterator finish
+        set signature [lsort $ports]
+        set family_of($name) [list [get_name [$cell liberty_library]] $signature]
+        dict lappend families $signature $name
+    }
+}
+
+# The platform names a cell by function and size, then its threshold
+# voltage after the last underscore (NAND2x1_ASAP7_75t_R).
+proc ecofix::setup::base_name {name} {
+    return [string range $name 0 [string last _ $name]]
+}
+
+proc ecofix::setup::width {name} {
+    return [[[ord::get_db] findMaster $name] getWidth]
+}
+
+# Masters of the same family that differ from MASTER, with their library,
+# width and drive at PORT
+proc ecofix::setup::relatives {config master port} {
+    variable families
+    variable family_of
+    variable port_drive
+    learn_cells
+    if {![info exists family_of($master)] || ![info exists port_drive($master,$port)]} {
+        return {}
+    }
+    lassign $family_of($master) library signature
+    set result {}
+    foreach name [dict get $families $signature] {
+        if {$name eq $master || ![allowed $config $name]} {
+            continue
+        }
+        lappend result [dict create name $name same_library \
+            [expr {[lindex $family_of($name) 0] eq $library}] \
+            vt_variant [expr {[base_name $name] eq [base_name $master] && [width $name] == [width $master]}] \
+            drive $port_drive($name,$port)]
+    }
+    return $result
+}
+
+# Faster variants for setup: a stronger Vt of the same footprint, or the
+# next stronger size in the same library
+proc ecofix::setup::faster {config master port} {
+    variable port_drive
+    set swaps {}
+    set sizes {}
+    foreach item [relatives $config $master $port] {
+        if {[dict get $item drive] >= $port_drive($master,$port)} {
+            continue
+        }
+        if {[dict get $item vt_variant]} {
+            lappend swaps [list [dict get $item name] [dict get $item drive]]
+        } elseif {[dict get $item same_library]} {
+            lappend sizes [list [dict get $item name] [dict get $item drive]]
+        }
+    }
+    set swaps [lsort -real -decreasing -index 1 $swaps]
+    set sizes [lsort -real -decreasing -index 1 $sizes]
+    return [list [lmap item $swaps {lindex $item 0}] [lmap item [lrange $sizes 0 1] {lindex $item 0}]]
+}
+
+# Local delay estimate
+
+# Stage delay at a load in ps from the Liberty port figures. The drive
+# resistance is in kohm and the load in fF, so their product is in ps.
+proc ecofix::setup::stage_delay {master port load} {
+    variable port_drive
+    variable port_intrinsic
+    learn_cells
+    if {![info exists port_drive($master,$port)]} {
+        return {}
+    }
+    return [expr {$port_intrinsic($master,$port) + $port_drive($master,$port) * $load}]
+}
+
+proc ecofix::setup::input_cap {master port} {
+    variable port_cap
+    learn_cells
+    if {![info exists port_cap($master,$port)]} {
+        return 0.0
+    }
+    return $port_cap($master,$port)
+}
+
+proc ecofix::setup::drive {master port} {
+    variable port_drive
+    learn_cells
+    if {$master eq "" || ![info exists port_drive($master,$port)]} {
+        return 0.0
+    }
+    return $port_drive($master,$port)
+}
+
+# Gain in ps of changing the master of a stage: its own delay plus the
+# change of load that the previous driver sees.
+proc ecofix::setup::swap_gain {stage to} {
+    set old [stage_delay [dict get $stage master] [dict get $stage out_port] [dict get $stage load]]
+    set new [stage_delay $to [dict get $stage out_port] [dict get $stage load]]
+    if {$old eq {} || $new eq {}} {
+        return {}
+    }
+    set extra [expr {[input_cap $to [dict get $stage in_port]] - [input_cap [dict get $stage master] [dict get $stage in_port]]}]
+    return [expr {$old - $new - [dict get $stage previous_drive] * $extra}]
+}
+
+# Commutative inputs
+
+# True when exchanging inputs A and B leaves the function of every output
+# unchanged, found from the truth table of the Liberty function.
+proc ecofix::setup::commutative {master a b} {
+    variable commutes
+    if {[info exists commutes($master,$a,$b)]} {
+        return $commutes($master,$a,$b)
+    }
+    set cell [get_lib_cells */$master]
+    set functions {}
+    set inputs {}
+    set iterator [[lindex $cell 0] liberty_port_iterator]
+    while {[$iterator has_next]} {
+        set port [$iterator next]
+        set direction [sta::liberty_port_direction $port]
+        if {$direction eq "output"} {
+            lappend functions [$port function]
+        } elseif {$direction eq "input"} {
+            lappend inputs [get_name $port]
+        }
+    }
+    $iterator finish
+    set result [expr {$a in $inputs && $b in $inputs && [llength $inputs] <= 8}]
+    foreach function $functions {
+        if {!$result} {
+            break
+        }
+        if {$function eq ""} {
+            set result 0
+            break
+        }
+        set expression [liberty_expr $function]
+        set count [llength $inputs]
+        for {set row 0} {$row < (1 << $count) && $result} {incr row} {
+            set values {}
+            set swapped {}
+            for {set bit 0} {$bit < $count} {incr bit} {
+                dict set values [lindex $inputs $bit] [expr {($row >> $bit) & 1}]
+            }
+            set swapped $values
+            dict set swapped $a [dict get $values $b]
+            dict set swapped $b [dict get $values $a]
+            if {[eval_function $expression $values] != [eval_function $expression $swapped]} {
+                set result 0
+            }
+        }
+    }
+    set commutes($master,$a,$b) $result
+    return $result
+}
+
+# Turn a Liberty function into a Tcl expression over $v(NAME)
+proc ecofix::setup::liberty_expr {function} {
+    regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$v(\1)} text
+    return [string map {! ! * && + || ^ ^ & &&} $text]
+}
+
+proc ecofix::setup::eval_function {expression values} {
+    array set v $values
+    return [expr {!!([expr $expression])}]
+}
+
+# Candidates
+
+# Split a path into stages of one input and one output pin on a cell
+proc ecofix::setup::stages {path} {
+    set result {}
+    set previous_drive 0.0
+    set count [llength $path]
+    for {set index 0} {$index < $count} {incr index} {
+        set record [lindex $path $index]
+        if {![dict get $record driver]} {
+            continue
+        }
+        set input {}
+        if {$index > 0} {
+            set before [lindex $path [expr {$index - 1}]]
+            if {[dict get $before instance] eq [dict get $record instance] && [dict get $record instance] ne ""} {
+                set input $before
+            }
+        }
+        set next {}
+        if {$index + 1 < $count} {
+            set next [lindex $path [expr {$index + 1}]]
+        }
+        set load [expr {[dict exists $record load] ? [dict get $record load] : 0.0}]
+        set stage [dict create instance [dict get $record instance] master [dict get $record master] \
+            out_port [dict get $record port] in_port [expr {$input eq {} ? "" : [dict get $input port]}] \
+            out $record in $input next $next load $load previous_drive $previous_drive \
+            fanout [expr {[dict exists $record fanout] ? [dict get $record fanout] : 0}]]
+        lappend result $stage
+        set previous_drive [drive [dict get $record master] [dict get $record port]]
+    }
+    return $result
+}
+
+# Instances that no edit may change
+proc ecofix::setup::touchable {state name} {
+    if {$name eq "" || $name in [dict get $state barred]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    return [expr {![catch {ecofix::edits::check_inst $inst}]}]
+}
+
+proc ecofix::setup::net_touchable {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {![catch {ecofix::edits::check_net $net}]}]
+}
+
+proc ecofix::setup::db_net_of {pin} {
+    set net [[ecofix::edits::iterm $pin] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [$net getName]
+}
+
+# Every candidate on one path as a dict: kind, the estimated gain in ps,
+# the added area and what placing it needs. Nothing is placed here.
+proc ecofix::setup::candidates {config state scene path blocked_var} {
+    upvar 1 $blocked_var blocked
+    set result {}
+    set buffers [dict get $config cells buffers]
+    foreach stage [stages $path] {
+        set name [dict get $stage instance]
+        set combinational [expr {[dict get $stage in] ne {}}]
+        if {$name eq ""} {
+            set inst ""
+        } else {
+            set inst [db_inst $name]
+        }
+        set touch [expr {$inst ne "" && [touchable $state $inst]}]
+        if {$combinational && !$touch} {
+            dict incr blocked dont_touch
+        }
+
+        # Vt swaps and upsizes of the stage
+        if {$combinational && $touch} {
+            lassign [faster $config [dict get $stage master] [dict get $stage out_port]] swaps sizes
+            if {$swaps eq {} && $sizes eq {}} {
+                dict incr blocked at_max_drive
+            }
+            foreach to $swaps {
+                set gain [swap_gain $stage $to]
+                if {$gain ne {} && $gain > 0} {
+                    lappend result [dict create kind swap_vt inst $inst object $inst \
+                        from [dict get $stage master] to $to gain $gain area 0.0]
+                }
+            }
+            foreach to $sizes {
+                set gain [swap_gain $stage $to]
+                if {$gain ne {} && $gain > 0} {
+                    lappend result [dict create kind resize inst $inst object $inst \
+                        from [dict get $stage master] to $to gain $gain area [expr {[ecofix::area::master_area $to] - [ecofix::area::master_area [dict get $stage master]]}]]
+                }
+            }
+        }
+
+        # Off-path loads and clones of the driver
+        set next [dict get $stage next]
+        if {$next eq {} || [dict get $stage fanout] < 2 || [dict get $next instance] eq ""} {
+            continue
+        }
+        set on_path [db_pin $next]
+        set net [db_net_of $on_path]
+        if {![net_touchable $net]} {
+            dict incr blocked dont_touch
+            continue
+        }
+        lappend result [dict create kind split object $net stage $stage \
+            on_path $on_path gain {} area 0.0 buffers $buffers]
+        if {$combinational && $touch} {
+            lappend result [dict create kind clone inst $inst object $inst master [dict get $stage master] \
+                stage $stage on_path $on_path gain {} \
+                area [ecofix::area::master_area [dict get $stage master]]]
+        }
+    }
+
+    # Pin swaps of commutative inputs on the path
+    foreach stage [stages $path] {
+        set input [dict get $stage in]
+        if {$input eq {}} {
+            continue
+        }
+        set inst [db_inst [dict get $stage instance]]
+        if {![touchable $state $inst]} {
+            continue
+        }
+        lappend result [dict create kind swap_pins inst $inst object $inst sta_inst [dict get $stage instance] \
+            master [dict get $stage master] port [dict get $stage in_port] \
+            out_port [dict get $stage out_port] gain {} area 0.0]
+    }
+    return $result
+}
+
+# Fill in the gain of split, clone and pin-swap candidates, which need the
+# slow scene's view of the loads and arcs, and drop those that cannot gain
+proc ecofix::setup::estimate {config scene candidates} {
+    set result {}
+    foreach candidate $candidates {
+        switch -- [dict get $candidate kind] {
+            swap_vt - resize {
+                lappend result $candidate
+            }
+            split - clone {
+                set candidate [estimate_split $config $scene $candidate]
+                if {$candidate ne {}} {
+                    lappend result $candidate
+                }
+            }
+            swap_pins {
+                foreach candidate [estimate_pin_swap $scene $candidate] {
+                    lappend result $candidate
+                }
+            }
+        }
+    }
+    return $result
+}
+
+proc ecofix::setup::estimate_split {config scene candidate} {
+    set stage [dict get $candidate stage]
+    set driver [dict get $stage out]
+    set loads [ecofix::proc::ask $scene [list ecofix::query::loads [dict get $driver pin]]]
+    set on_path [dict get $candidate on_path]
+    set pins_total 0.0
+    foreach load $loads {
+        set pins_total [expr {$pins_total + [dict get $load cap]}]
+    }
+    set wire [expr {max(0.0, [dict get $stage load] - $pins_total)}]
+    set wire_share [expr {[llength $loads] > 0 ? $wire / [llength $loads] : 0.0}]
+    set drive [drive [dict get $stage master] [dict get $stage out_port]]
+    if {$drive <= 0} {
+        set drive [drive [dict get $driver master] [dict get $driver port]]
+    }
+
+    # Loads that can take a buffer's delay
+    set moved {}
+    set moved_cap 0.0
+    set path_slack {}
+    foreach load $loads {
+        set name [dict get $load pin]
+        if {[string first / $name] < 0} {
+            continue
+        }
+        set slash [string last / $name]
+        set db_name "[db_inst [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]"
+        if {$db_name eq $on_path} {
+            set path_slack [dict get $load setup]
+            continue
+        }
+        if {[[[ecofix::edits::iterm $db_name] getInst] isDoNotTouch]} {
+            continue
+        }
+        lappend moved [list $db_name [dict get $load setup] [dict get $load cap]]
+    }
+    if {$moved eq {} || $path_slack eq {}} {
+        return {}
+    }
+
+    if {[dict get $candidate kind] eq "split"} {
+        set best {}
+        foreach buffer [dict get $candidate buffers] {
+            if {![allowed $config $buffer]} {
+                continue
+            }
+            set ports [ecofix::edits::signal_mterms [[ord::get_db] findMaster $buffer]]
+            lassign $ports inputs outputs
+            set cin [input_cap $buffer [lindex $inputs 0]]
+            set chosen {}
+            set cap 0.0
+            foreach item $moved {
+                lassign $item pin slack pin_cap
+                set delay [stage_delay $buffer [lindex $outputs 0] [expr {$cap + $pin_cap + $wire_share}]]
+                if {$delay ne {} && $slack - $delay > max(0.0, $path_slack)} {
+                    lappend chosen $pin
+                    set cap [expr {$cap + $pin_cap + $wire_share}]
+                }
+            }
+            if {$chosen eq {}} {
+                continue
+            }
+            set gain [expr {$drive * ($cap - $cin)}]
+            if {$gain > 0 && ($best eq {} || $gain > [dict get $best gain])} {
+                set best [dict create gain $gain master $buffer loads $chosen \
+                    area [ecofix::area::master_area $buffer]]
+            }
+        }
+        if {$best eq {}} {
+            return {}
+        }
+        return [dict merge $candidate $best [dict create net [dict get $candidate object]]]
+    }
+
+    # A clone takes the on-path load alone, so the driver keeps the rest
+    set cap 0.0
+    foreach item $moved {
+        set cap [expr {$cap + [lindex $item 2] + $wire_share}]
+    }
+    set previous [dict get $stage previous_drive]
+    set cin [input_cap [dict get $stage master] [dict get $stage in_port]]
+    set gain [expr {$drive * $cap - $previous * $cin}]
+    if {$gain <= 0} {
+        return {}
+    }
+    return [dict merge $candidate [dict create gain $gain loads [list $on_path]]]
+}
+
+proc ecofix::setup::estimate_pin_swap {scene candidate} {
+    set master [dict get $candidate master]
+    set port [dict get $candidate port]
+    set arcs [ecofix::proc::ask $scene [list ecofix::query::arcs [dict get $candidate sta_inst] [dict get $candidate out_port]]]
+    set mine {}
+    foreach arc $arcs {
+        if {[dict get $arc port] eq $port} {
+            set mine $arc
+        }
+    }
+    if {$mine eq {}} {
+        return {}
+    }
+    set result {}
+    foreach arc $arcs {
+        set other [dict get $arc port]
+        if {$other eq $port || ![commutative $master $port $other]} {
+            continue
+        }
+        set before [expr {[dict get $mine arrival] + [dict get $mine delay]}]
+        set after [expr {max([dict get $mine arrival] + [dict get $arc delay], [dict get $arc arrival] + [dict get $mine delay])}]
+        set gain [expr {$before - $after}]
+        if {$gain > 0} {
+            lappend result [dict merge $candidate [dict create pins [list $port $other] gain $gain]]
+        }
+    }
+    return $result
+}
+
+# Commands of a candidate, placed. Returns {} with the no_room evidence
+# in NO_ROOM_VAR when no legal place was found.
+proc ecofix::setup::commands {state_var candidate reason no_room_var} {
+    upvar 1 $state_var state
+    upvar 1 $no_room_var no_room
+    set block [ord::get_db_block]
+    set object [dict get $reason object]
+    switch -- [dict get $candidate kind] {
+        swap_vt {
+            return [list [list eco::swap_vt -inst [dict get $candidate inst] \
+                -from [dict get $candidate from] -to [dict get $candidate to] -reason $reason]]
+        }
+        swap_pins {
+            return [list [list eco::swap_pins -inst [dict get $candidate inst] \
+                -pins [dict get $candidate pins] -reason $reason]]
+        }
+        resize {
+            set inst [$block findInst [dict get $candidate inst]]
+            lassign [$inst getLocation] x y
+            set found [ecofix::place::find_site [dict get $candidate to] $x $y -inst [dict get $candidate inst]]
+            if {[dict get $found status] ne "ok"} {
+                set no_room $found
+                return {}
+            }
+            set result [ecofix::place::move_commands $found $reason $object]
+            lappend result [list eco::resize -inst [dict get $candidate inst] \
+                -from [dict get $candidate from] -to [dict get $candidate to] \
+                -loc [dict get $found loc] -orient [dict get $found orient] -reason $reason]
+            return $result
+        }
+        split - clone {
+            set pins [dict get $candidate loads]
+            lassign [centroid $pins] x y
+            set master [dict get $candidate master]
+            set found [ecofix::place::find_site $master $x $y -pins $pins]
+            if {[dict get $found status] ne "ok"} {
+                set no_room $found
+                return {}
+            }
+            set result [ecofix::place::move_commands $found $reason $object]
+            if {[dict get $candidate kind] eq "split"} {
+                lassign [fresh_name state buf] inst net
+                lappend result [list eco::insert_buffer -net [dict get $candidate net] -master $master \
+                    -inst $inst -new_net $net -loads $pins -loc [dict get $found loc] \
+                    -orient [dict get $found orient] -reason $reason]
+            } else {
+                lassign [fresh_name state clone] inst net
+                lappend result [list eco::clone -inst [dict get $candidate inst] -master $master \
+                    -new_inst $inst -new_net $net -loads $pins -loc [dict get $found loc] \
+                    -orient [dict get $found orient] -reason $reason]
+            }
+            return $result
+        }
+    }
+    error "ecofix::setup: unknown candidate kind [dict get $candidate kind]"
+}
+
+proc ecofix::setup::centroid {pins} {
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        lassign [[ecofix::edits::iterm $pin] getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    set count [llength $pins]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Nets whose slew or load the commands can change, as database names
+proc ecofix::setup::touched_nets {commands} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach command $commands {
+        set options [dict create {*}[lrange $command 1 end]]
+        foreach key {-net -new_net} {
+            if {[dict exists $options $key]} {
+                lappend nets [dict get $options $key]
+            }
+        }
+        if {[dict exists $options -inst]} {
+            set inst [$block findInst [dict get $options -inst]]
+            if {$inst ne "NULL"} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend nets [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Judging a trial
+
+# Current figures of every scene, with a fresh baseline for judge
+proc ecofix::setup::baseline {config} {
+    ecofix::proc::broadcast [list ecofix::query::baseline [option $config hold_margin_ps]]
+    return [ecofix::proc::broadcast [list ecofix::query::judge {} {}]]
+}
+
+# Per-mode targets: each slow scene's TNS target is 40% of its own start
+# TNS, and its worst endpoint must end better than at the start by the
+# reroute noise plus the estimate error.
+proc ecofix::setup::targets {config state} {
+    set noise [option $config noise_ps]
+    set error [estimate_error $state]
+    set result {}
+    foreach scene [scenes $config slow] {
+        set start [dict get $state start $scene]
+        set start_tns [dict get $start setup_tns]
+        set start_wns [dict get $start setup_wns]
+        set goal [expr {$start_wns < 0 ? $start_wns + $noise + $error : {}}]
+        dict set result $scene [dict create start_tns $start_tns start_wns $start_wns \
+            tns [expr {0.4 * $start_tns}] wns $goal]
+    }
+    return $result
+}
+
+# Weight of each slow scene: its remaining distance to its TNS target as a
+# share of its start TNS, and a WNS term while its WNS goal is not reached
+proc ecofix::setup::weights {targets now} {
+    set result {}
+    dict for {scene target} $targets {
+        set tns [dict get $now $scene setup_tns]
+        set start [dict get $target start_tns]
+        set distance [expr {[dict get $target tns] - $tns}]
+        set tns_weight [expr {$start < 0 && $distance > 0 ? double($distance) / -$start : 0.0}]
+        set wns_weight 0.0
+        if {[dict get $target wns] ne {} && [dict get $now $scene setup_wns] < [dict get $target wns]} {
+            set wns_weight 1.0
+        }
+        dict set result $scene [list $tns_weight $wns_weight]
+    }
+    return $result
+}
+
+proc ecofix::setup::met {targets now} {
+    dict for {scene weight} [weights $targets $now] {
+        if {[lindex $weight 0] > 0 || [lindex $weight 1] > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Accept or reject a trial. Returns {} when rejected, with the reason in
+# WHY_VAR, or the weighted gain of the trial.
+proc ecofix::setup::accept {targets before after why_var} {
+    variable tolerance_ps
+    upvar 1 $why_var why
+    set weights [weights $targets $before]
+    set score 0.0
+    dict for {scene result} $after {
+        set old [dict get $before $scene]
+        if {[dict get $result hold_worse] ne {}} {
+            set why "hold in $scene: [lrange [dict get $result hold_worse] 0 2]"
+            return {}
+        }
+        if {[dict get $result electrical_new] ne {}} {
+            set why "electrical in $scene: [lrange [dict get $result electrical_new] 0 2]"
+            return {}
+        }
+        set wns_gain [expr {[dict get $result setup_wns] - [dict get $old setup_wns]}]
+        if {$wns_gain < -$tolerance_ps && [dict get $result setup_wns] < 0} {
+            set why "WNS in $scene from [dict get $old setup_wns] to [dict get $result setup_wns]"
+            return {}
+        }
+        if {![dict exists $targets $scene]} {
+            continue
+        }
+        set tns_gain [expr {[dict get $result setup_tns] - [dict get $old setup_tns]}]
+        lassign [dict get $weights $scene] tns_weight wns_weight
+        if {$tns_weight > 0 && $tns_gain < -$tolerance_ps} {
+            set why "TNS in $scene from [dict get $old setup_tns] to [dict get $result setup_tns]"
+            return {}
+        }
+        if {$tns_weight == 0 && [dict get $result setup_tns] < [dict get $targets $scene tns] - $tolerance_ps} {
+            set why "TNS in $scene falls below its target"
+            return {}
+        }
+        set score [expr {$score + $tns_weight * $tns_gain + $wns_weight * max(0.0, $wns_gain)}]
+    }
+    if {$score <= $tolerance_ps * 0.01} {
+        set why "no gain"
+        return {}
+    }
+    return $score
+}
+
+# Try the best candidates of one endpoint in every scene and keep the one
+# of most weighted gain per unit of area. Every trial is undone, and the
+# best is applied again with its measured gain in its reason. Returns the
+# kept candidate, or a dict of causes when none was kept.
+proc ecofix::setup::try_endpoint {config state_var targets before_var scene endpoint slack candidates} {
+    upvar 1 $state_var state
+    upvar 1 $before_var before
+    set site [site_area]
+    set pins [list $endpoint]
+    set tried {}
+    set causes {}
+    foreach candidate $candidates {
+        set reason [dict create violation setup scene $scene object $endpoint \
+            before $slack limit 0.0 gain [format %.2f [dict get $candidate gain]]]
+        if {![ecofix::area::fits setup [dict get $candidate area]]} {
+            dict lappend causes area_limit [list [dict get $candidate kind] \
+                [format %.3f [dict get $candidate area]] [format %.3f [ecofix::area::available setup]]]
+            continue
+        }
+        set no_room {}
+        set commands [commands state $candidate $reason no_room]
+        if {$commands eq {}} {
+            dict lappend causes no_room $no_room
+            continue
+        }
+        set nets [touched_nets $commands]
+        count_trial
+        if {[catch {ecofix::edits::trial $commands [list ecofix::query::judge $nets $pins]} after]} {
+            dict lappend causes unimproved "[dict get $candidate kind] [dict get $candidate object]: $after"
+            continue
+        }
+        set why ""
+        set score [accept $targets $before $after why]
+        ecofix::edits::undo
+        if {$score eq {}} {
+            dict lappend causes unimproved "[dict get $candidate kind] [dict get $candidate object]: $why"
+            continue
+        }
+        set gain [expr {[lindex [dict get $after $scene slacks] 0 1] - $slack}]
+        lappend tried [dict create candidate $candidate commands $commands nets $nets \
+            ratio [expr {$score / max([dict get $candidate area], $site)}] gain $gain]
+    }
+    if {$tried eq {}} {
+        return [dict create kept 0 causes $causes]
+    }
+
+    # Apply the best again and keep it
+    set best [lindex [lsort -decreasing -command ecofix::setup::by_ratio $tried] 0]
+    set commands [regain [dict get $best commands] [dict get $best gain]]
+    count_trial
+    set after [ecofix::edits::trial $commands [list ecofix::query::judge [dict get $best nets] $pins]]
+    set why ""
+    if {[accept $targets $before $after why] eq {}} {
+        ecofix::edits::undo
+        return [dict create kept 0 causes [dict create unimproved "applied again: $why"]]
+    }
+    ecofix::edits::keep
+    ecofix::proc::broadcast [list ecofix::query::baseline [option $config hold_margin_ps]]
+    set before $after
+    return [dict merge $best [dict create kept 1 gain [expr {[lindex [dict get $after $scene slacks] 0 1] - $slack}]]]
+}
+
+proc ecofix::setup::by_ratio {a b} {
+    set x [dict get $a ratio]
+    set y [dict get $b ratio]
+    expr {$x < $y ? -1 : $x > $y}
+}
+
+# Set the measured gain into the reason of the edit that the list keeps
+proc ecofix::setup::regain {commands gain} {
+    set result {}
+    foreach command $commands {
+        set index [lsearch -exact $command -reason]
+        if {$index >= 0 && [dict get [lindex $command [expr {$index + 1}]] violation] in {setup hold}} {
+            set reason [lindex $command [expr {$index + 1}]]
+            dict set reason gain [format %.2f $gain]
+            lset command [expr {$index + 1}] $reason
+        }
+        lappend result $command
+    }
+    return $result
+}
+
+proc ecofix::setup::site_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    return [expr {double([$site getWidth]) * [$site getHeight] / $dbu / $dbu}]
+}
+
+# Trials, for the rate that the pass prints
+proc ecofix::setup::count_trial {} {
+    variable trial_count
+    incr trial_count
+}
+
+# Pass
+
+proc ecofix::setup::pass {config state} {
+    variable endpoint_count
+    variable sweeps
+    variable trial_count
+    set started [clock milliseconds]
+    set trials_before $trial_count
+    set count [option $config candidates]
+    set targets [targets $config $state]
+    set before [baseline $config]
+    set start_figures $before
+    set area_start [ecofix::area::used]
+
+    dict for {scene target} $targets {
+        ecofix::log [format "setup: %s TNS %.1f ps, target %.1f ps, WNS %.1f ps, goal %s" \
+            $scene [dict get $before $scene setup_tns] [dict get $target tns] \
+            [dict get $before $scene setup_wns] \
+            [expr {[dict get $target wns] eq {} ? "none" : [format "%.1f ps" [dict get $target wns]]}]]
+    }
+    ecofix::log [format "setup: %.2f um2 of area available, estimate error %.2f ps" \
+        [ecofix::area::available setup] [estimate_error $state]]
+
+    set left {}
+    set kept 0
+    set ranked {}
+    for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
+        if {[met $targets $before]} {
+            ecofix::log "setup: every slow scene meets its targets"
+            break
+        }
+
+        # Collect the endpoints of the scenes still short of a target
+        set work {}
+        set weights [weights $targets $before]
+        dict for {scene weight} $weights {
+            if {[lindex $weight 0] == 0 && [lindex $weight 1] == 0} {
+                continue
+            }
+            foreach pair [ecofix::proc::ask $scene [list ecofix::query::setup_endpoints $endpoint_count]] {
+                lappend work [list $scene {*}$pair]
+            }
+        }
+        set work [lsort -real -index 2 $work]
+        ecofix::log "setup: sweep $sweep, [llength $work] violating endpoints"
+
+        set kept_in_sweep 0
+        foreach item $work {
+            lassign $item scene endpoint
+            if {[met $targets $before]} {
+                break
+            }
+            if {[dict exists $left $scene/$endpoint]} {
+                continue
+            }
+            lassign [lindex [ecofix::proc::ask $scene [list ecofix::query::pin_slacks [list $endpoint]]] 0] - slack
+            if {$slack >= 0} {
+                continue
+            }
+            set path [ecofix::proc::ask $scene [list ecofix::query::path $endpoint setup]]
+            set blocked {}
+            set found [estimate $config $scene [candidates $config $state $scene $path blocked]]
+            set ranked [lrange [lsort -real -decreasing -command ecofix::setup::by_gain $found] 0 [expr {$count - 1}]]
+            if {$ranked eq {}} {
+                dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
+                    slack $slack cause [blocked_cause $blocked] evidence $blocked]
+                continue
+            }
+            set outcome [try_endpoint $config state $targets before $scene $endpoint $slack $ranked]
+            if {[dict get $outcome kept]} {
+                incr kept
+                incr kept_in_sweep
+                set candidate [dict get $outcome candidate]
+                ecofix::log [format "setup: %s %s for %s %s, %.1f -> %.1f ps" \
+                    [dict get $candidate kind] [dict get $candidate object] $scene $endpoint \
+                    $slack [expr {$slack + [dict get $outcome gain]}]]
+            } else {
+                dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
+                    slack $slack cause [trial_cause [dict get $outcome causes]] \
+                    evidence [dict get $outcome causes]]
+            }
+        }
+        if {$kept_in_sweep == 0} {
+            break
+        }
+    }
+
+    # Prediction and misses
+    set seconds [expr {max(0.001, ([clock milliseconds] - $started) / 1000.0)}]
+    set trials [expr {$trial_count - $trials_before}]
+    set area [expr {[ecofix::area::used] - $area_start}]
+    set prediction {}
+    dict for {scene target} $targets {
+        set from [dict get $start_figures $scene setup_tns]
+        set to [dict get $before $scene setup_tns]
+        set share [expr {[dict get $target start_tns] < 0 ? 100.0 * ($to - [dict get $target start_tns]) / -[dict get $target start_tns] : 0.0}]
+        dict set prediction $scene [dict create tns_before $from tns_after $to \
+            wns_after [dict get $before $scene setup_wns] gain_of_start_pct [format %.1f $share]]
+        ecofix::log [format "setup: %s TNS %.1f -> %.1f ps predicted, %.1f%% of the start's TNS removed, WNS %.1f ps" \
+            $scene $from $to $share [dict get $before $scene setup_wns]]
+    }
+    ecofix::log [format "setup: %d edits kept, %d trials in %.1f s (%.1f trials/s), %.2f um2 added" \
+        $kept $trials $seconds [expr {$trials / $seconds}] $area]
+    dict set state setup_prediction [dict create scenes $prediction area_um2 $area \
+        trials $trials seconds $seconds available_um2 [ecofix::area::available setup]]
+
+    set misses [dict get $state misses]
+    dict for {scene target} $targets {
+        set now [dict get $before $scene]
+        set short_tns [expr {[dict get $now setup_tns] < [dict get $target tns]}]
+        set short_wns [expr {[dict get $target wns] ne {} && [dict get $now setup_wns] < [dict get $target wns]}]
+        if {!$short_tns && !$short_wns} {
+            continue
+        }
+        set mine {}
+        dict for {key entry} $left {
+            if {[dict get $entry scene] eq $scene} {
+                lappend mine $entry
+            }
+        }
+        set mine [lsort -real -command ecofix::setup::by_slack $mine]
+        set cause [scene_cause $mine]
+        if {$short_tns} {
+            lappend misses [dict create violation setup scene $scene object tns \
+                figure [dict get $now setup_tns] limit [dict get $target tns] cause $cause \
+                evidence [lrange $mine 0 19]]
+        }
+        if {$short_wns} {
+            set worst [lindex $mine 0]
+            lappend misses [dict create violation setup scene $scene \
+                object [expr {$worst eq {} ? "wns" : [dict get $worst object]}] \
+                figure [dict get $now setup_wns] limit [dict get $target wns] \
+                cause [expr {$worst eq {} ? "unimproved" : [dict get $worst cause]}] \
+                evidence [lrange $mine 0 4]]
+        }
+    }
+    dict set state misses $misses
+    return $state
+}
+
+proc ecofix::setup::by_gain {a b} {
+    set x [dict get $a gain]
+    set y [dict get $b gain]
+    expr {$x < $y ? -1 : $x > $y}
+}
+
+proc ecofix::setup::by_slack {a b} {
+    set x [dict get $a slack]
+    set y [dict get $b slack]
+    expr {$x < $y ? -1 : $x > $y}
+}
+
+# Cause of an endpoint on which no candidate was found
+proc ecofix::setup::blocked_cause {blocked} {
+    if {[dict exists $blocked dont_touch] && ![dict exists $blocked at_max_drive]} {
+        return dont_touch
+    }
+    if {[dict exists $blocked at_max_drive]} {
+        return at_max_drive
+    }
+    return unimproved
+}
+
+# Cause of an endpoint whose candidates were all refused
+proc ecofix::setup::trial_cause {causes} {
+    foreach cause {unimproved area_limit no_room} {
+        if {[dict exists $causes $cause] && [dict size $causes] == 1} {
+            return $cause
+        }
+    }
+    if {[dict exists $causes area_limit]} {
+        return area_limit
+    }
+    return unimproved
+}
+
+# The most common cause among the worst endpoints left
+proc ecofix::setup::scene_cause {entries} {
+    set counts {}
+    foreach entry [lrange $entries 0 19] {
+        dict incr counts [dict get $entry cause]
+    }
+    set best unimproved
+    set most 0
+    dict for {cause count} $counts {
+        if {$count > $most} {
+            set best $cause
+            set most $count
+        }
+    }
+    return $best
+}
