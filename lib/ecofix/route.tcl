@@ -1,0 +1,749 @@
+# ECO route, route check and noise run
+
+namespace eval ecofix::route {
+    variable lib_dir [file dirname [file normalize [info script]]]
+    variable route_minutes 240
+    variable audit_minutes 60
+    variable marker_name ecofix_check
+}
+
+# Logging helpers for a process that runs without main.tcl
+if {[namespace which ecofix::log] eq ""} {
+    proc ecofix::log {message} {
+        puts "ecofix: $message"
+        flush stdout
+    }
+}
+if {[namespace which ecofix::fail] eq ""} {
+    proc ecofix::fail {message} {
+        return -code error -errorcode {ECOFIX INPUT} $message
+    }
+}
+
+proc ecofix::route::threads {config} {
+    if {[dict exists $config options threads]} {
+        return [dict get $config options threads]
+    }
+    if {[info exists ::env(ECOFIX_THREADS)] && [string is integer -strict $::env(ECOFIX_THREADS)]} {
+        return $::env(ECOFIX_THREADS)
+    }
+    return 4
+}
+
+# Child processes
+
+# Run SCRIPT in a fresh openroad and return the dict that it hands to
+# ecofix::route::finish.  A crash, a time-out or a missing result is an error.
+proc ecofix::route::child {config log script minutes} {
+    variable lib_dir
+    file mkdir [file dirname $log]
+    set job [file rootname $log].job.tcl
+    set result [file rootname $log].result
+    file delete -force $result
+    set channel [open $job w]
+    puts $channel "namespace eval ::ecofix { variable no_main 1 }"
+    puts $channel [list source [file join $lib_dir main.tcl]]
+    puts $channel [list set ::ecofix::route::result_file $result]
+    puts $channel $script
+    close $channel
+
+    set command [list timeout --kill-after=60 [expr {int($minutes * 60)}] \
+        openroad -no_init -no_splash -threads [threads $config] -exit $job]
+    set saved [expr {[info exists ::env(ECOFIX_ARGS)] ? $::env(ECOFIX_ARGS) : ""}]
+    unset -nocomplain ::env(ECOFIX_ARGS)
+    set failed [catch {exec {*}$command >& $log} message options]
+    if {$saved ne ""} {
+        set ::env(ECOFIX_ARGS) $saved
+    }
+    if {$failed} {
+        set code [lindex [dict get $options -errorcode] end]
+        if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS" && $code == 124} {
+            error "ecofix: [file tail $job] ran past $minutes minutes, see $log"
+        }
+        error "ecofix: [file tail $job] failed, see $log: [string range $message 0 300]"
+    }
+    if {![file exists $result]} {
+        error "ecofix: [file tail $job] ended without a result, see $log"
+    }
+    set channel [open $result]
+    set value [read $channel]
+    close $channel
+    return [string trimright $value]
+}
+
+proc ecofix::route::finish {value} {
+    variable result_file
+    set channel [open $result_file w]
+    puts $channel $value
+    close $channel
+}
+
+# Route settings of the run file, or of the database when no run file is given
+proc ecofix::route::settings {config} {
+    set route [dict get $config route]
+    set result {}
+    foreach key {min_layer max_layer clock_min_layer fill} {
+        dict set result $key [dict get $route $key]
+    }
+    return $result
+}
+
+# Child side: wires, nets and markers
+
+proc ecofix::route::is_signal {net} {
+    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc ecofix::route::terms {net} {
+    return [expr {[$net getITermCount] + [$net getBTermCount]}]
+}
+
+# A print of every signal net's wire, to find the wires that a route changed
+proc ecofix::route::wire_prints {block} {
+    set prints [dict create]
+    foreach net [$block getNets] {
+        if {![is_signal $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set prints [$net getName] none
+            continue
+        }
+        set length [$wire length]
+        set text ""
+        for {set i 0} {$i < $length} {incr i} {
+            append text [$wire getOpcode $i] . [$wire getData $i] ,
+        }
+        dict set prints [$net getName] "$length.[zlib crc32 $text]"
+    }
+    return $prints
+}
+
+proc ecofix::route::unrouted {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[is_signal $net] && [terms $net] >= 2 && [$net getWire] eq "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# Why a net must not be rerouted, or "" when it may be
+proc ecofix::route::guarded {net} {
+    if {[$net isDoNotTouch]} {
+        return dont_touch
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        return clock
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return clock
+        }
+    }
+    return ""
+}
+
+# Find INST/PIN as the router prints it.  The database keeps a backslash
+# before each bracket of a name, and a message may or may not show it.
+proc ecofix::route::find_pin {block name} {
+    set cut [string last / $name]
+    if {$cut <= 0} {
+        return NULL
+    }
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set plain [string map {\\ {}} $inst_name]
+    foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $plain] $plain] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        }
+    }
+    return NULL
+}
+
+# Read a router or checker report into marker dicts with boxes in DBU
+proc ecofix::route::read_markers {path block} {
+    if {![file exists $path]} {
+        error "ecofix: the marker report $path is missing"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set scale [$block getDefUnits]
+    set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)}
+    set markers {}
+    foreach {all rule sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+        set nets {}
+        set insts {}
+        foreach source $sources {
+            set source [string map {\\ {}} $source]
+            if {[string match net:* $source]} {
+                lappend nets [string range $source 4 end]
+            } elseif {[string match inst:* $source]} {
+                lappend insts [string range $source 5 end]
+            }
+        }
+        set box {}
+        foreach value [list $x0 $y0 $x1 $y1] {
+            lappend box [expr {round($value * $scale)}]
+        }
+        lappend markers [dict create rule [string trim $rule] layer $layer bbox $box \
+            nets $nets insts $insts]
+    }
+    set expected [regexp -all {violation type:} $text]
+    if {$expected != [llength $markers]} {
+        error "ecofix: read [llength $markers] of $expected markers in $path"
+    }
+    return $markers
+}
+
+proc ecofix::route::category_count {block name} {
+    set category [$block findMarkerCategory $name]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
+# Run the router's checker afresh on the loaded block
+proc ecofix::route::check_markers {block report} {
+    variable marker_name
+    drt::check_drc -output_file $report -marker_name $marker_name
+    set markers [read_markers $report $block]
+    set count [category_count $block $marker_name]
+    if {$count != [llength $markers]} {
+        error "ecofix: the checker stored $count markers and reported [llength $markers]"
+    }
+    return $markers
+}
+
+# Signal nets whose guides or pins lie within HALO of a marker's box
+proc ecofix::route::crossing {block markers halo} {
+    if {$markers eq {}} {
+        return {}
+    }
+    set result {}
+    set boxes {}
+    foreach marker $markers {
+        lassign [dict get $marker bbox] x0 y0 x1 y1
+        lappend boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+            [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    }
+    foreach net [$block getNets] {
+        if {![is_signal $net]} {
+            continue
+        }
+        set areas {}
+        foreach guide [$net getGuides] {
+            lappend areas [$guide getBox]
+        }
+        foreach iterm [$net getITerms] {
+            lappend areas [[$iterm getInst] getBBox]
+        }
+        set index 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            foreach area $areas {
+                if {[$area xMax] >= $x0 && [$area xMin] <= $x1 \
+                        && [$area yMax] >= $y0 && [$area yMin] <= $y1} {
+                    dict lappend result $index [$net getName]
+                    break
+                }
+            }
+            incr index
+        }
+    }
+    set with {}
+    set index 0
+    foreach marker $markers {
+        set names {}
+        if {[dict exists $result $index]} {
+            set names [dict get $result $index]
+        }
+        lappend with [dict replace $marker crossing $names]
+        incr index
+    }
+    return $with
+}
+
+# Child side: the route
+
+# Route NETS of DB_IN and write DB_OUT.  PINS are pins that stopped an
+# earlier attempt for want of an access point, and their nets are
+# rerouted too unless they are clock or dont-touch nets.
+proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
+    set start [clock milliseconds]
+    read_db $db_in
+    set block [ord::get_db_block]
+
+    # Check the nets
+    set missing {}
+    set guarded {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            lappend missing $name
+        } elseif {[set why [guarded $net]] ne ""} {
+            lappend guarded [dict create net $name pin {} why $why]
+        }
+    }
+    if {$missing ne {}} {
+        error "ecofix: [llength $missing] nets to route are not in $db_in: [lrange $missing 0 9]"
+    }
+    set retried {}
+    foreach pin $pins {
+        set iterm [find_pin $block $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ecofix: the pin $pin that stopped the router is not in $db_in"
+        }
+        set net [$iterm getNet]
+        if {[set why [guarded $net]] ne ""} {
+            lappend guarded [dict create net [$net getName] pin $pin why $why]
+        } elseif {[$net getName] ni $nets} {
+            lappend retried [$net getName]
+        }
+    }
+    if {$guarded ne {}} {
+        foreach item $guarded {
+            puts "ecofix: not rerouted: [dict get $item why] net [dict get $item net] [dict get $item pin]"
+        }
+        finish [dict create status blocked blocked $guarded retried $retried]
+        return
+    }
+    set retried [lsort -unique $retried]
+    set routed [concat $nets $retried]
+    set before [wire_prints $block]
+
+    # Set the stock layers
+    dict with settings {
+        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    }
+
+    # Remove fill
+    set spacers 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            odb::dbInst_destroy $inst
+            incr spacers
+        }
+    }
+    puts "ecofix: removed $spacers filler and decap cells"
+
+    # Destroy the wires and hold one pin of each net off it.  The
+    # incremental global router reroutes only nets whose pins moved since
+    # -start_incremental, and these edits were made in another process.
+    set held {}
+    foreach name $routed {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        set iterm [lindex [$net getITerms] end]
+        if {$iterm ne "" && [terms $net] >= 2} {
+            $iterm disconnect
+            lappend held $iterm $net
+        }
+    }
+
+    # Route globally
+    if {$routed ne {}} {
+        global_route -start_incremental
+        foreach {iterm net} $held {
+            $iterm connect $net
+        }
+        global_route -end_incremental -congestion_iterations 30 -verbose
+        puts "ecofix: global route of [llength $routed] nets done"
+
+        # Route in detail as the stock flow does
+        set failed [catch {
+            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
+                -drc_report_iter_step 5
+        } message]
+        if {$failed} {
+            if {[string match *DRT-1231* $message]} {
+                finish [dict create status stopped retried $retried]
+                return
+            }
+            error $message
+        }
+    }
+    if {![file exists $drc_report]} {
+        close [open $drc_report w]
+    }
+    set markers [read_markers $drc_report $block]
+    set stored [category_count $block DRC]
+    if {$routed ne {} && $stored != [llength $markers]} {
+        error "ecofix: the router stored $stored markers and reported [llength $markers]"
+    }
+
+    # Compare the wires
+    set after [wire_prints $block]
+    set changed {}
+    dict for {name print} $after {
+        if {$name ni $routed && (![dict exists $before $name] || [dict get $before $name] ne $print)} {
+            lappend changed $name
+        }
+    }
+
+    # Restore fill and supply connections
+    if {[dict get $settings fill] ne {}} {
+        filler_placement [dict get $settings fill]
+    }
+    global_connect
+    write_db $db_out
+
+    set unrouted [unrouted $block]
+    finish [dict create status routed unrouted $unrouted markers $markers \
+        retried $retried changed $changed spacers $spacers \
+        seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Child side: the audit of a written database
+proc ecofix::route::audit_job {db report halo} {
+    read_db $db
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[is_signal $net] && [terms $net] >= 2} {
+            lappend nets [$net getName]
+        }
+    }
+    set markers [crossing $block [check_markers $block $report] $halo]
+    finish [dict create nets $nets unrouted [unrouted $block] markers $markers]
+}
+
+# ECO route
+
+proc ecofix::route::eco_route {config db_in nets db_out log} {
+    variable route_minutes
+    set start [clock milliseconds]
+    if {![file isfile $db_in]} {
+        error "ecofix: eco_route: $db_in does not exist"
+    }
+    set nets [lsort -unique $nets]
+    set settings [settings $config]
+    file delete -force $db_out
+    set pins {}
+    set result {}
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
+        set attempt_log [expr {$attempt == 1 ? $log : "[file rootname $log]_retry.log"}]
+        ecofix::log "route: attempt $attempt, [llength $nets] nets, [llength $pins] pins without access, log $attempt_log"
+        set script [list ecofix::route::route_job $settings $db_in $nets $pins $db_out \
+            [file rootname $attempt_log].drc.rpt]
+        set result [child $config $attempt_log $script $route_minutes]
+        set status [dict get $result status]
+        if {$status ne "stopped"} {
+            break
+        }
+        set pins [stopped_pins $attempt_log]
+        if {$pins eq {}} {
+            error "ecofix: the router stopped on DRT-1231 but $attempt_log names no pin"
+        }
+        ecofix::log "route: the router found no access point on [llength $pins] pins: [lrange $pins 0 9]"
+        dict set result stopped $pins
+    }
+
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    dict set result seconds $seconds
+    dict set result attempts [expr {min($attempt, 2)}]
+    dict set result pins $pins
+    set status [dict get $result status]
+    if {$status ne "routed"} {
+        # Hand the caller a copy of the input so that later steps can run,
+        # and list every net as unrouted so that the route check fails.
+        if {$status eq "stopped"} {
+            dict set result status failed
+        }
+        file copy -force $db_in $db_out
+        dict set result unrouted $nets
+        dict set result markers {}
+        dict set result changed {}
+        if {![dict exists $result retried]} {
+            dict set result retried {}
+        }
+        if {![dict exists $result blocked]} {
+            dict set result blocked {}
+        }
+        ecofix::log [format "route: %s after %.0f s, %s" [dict get $result status] $seconds \
+            [expr {[dict get $result blocked] ne {} ? "blocked by [llength [dict get $result blocked]] clock or dont-touch nets" : "pins still without access"}]]
+        return $result
+    }
+    dict set result blocked {}
+    ecofix::log [format "route: routed in %.0f s, %d unrouted, %d router markers, %d retried, %d other nets changed" \
+        $seconds [llength [dict get $result unrouted]] [llength [dict get $result markers]] \
+        [llength [dict get $result retried]] [llength [dict get $result changed]]]
+    return $result
+}
+
+proc ecofix::route::stopped_pins {log} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\]\s+Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+# Route check
+
+# Run the router's checker afresh on DB and list its multi-pin signal nets
+proc ecofix::route::audit {config db log {halo 0}} {
+    variable audit_minutes
+    if {![file isfile $db]} {
+        error "ecofix: audit: $db does not exist"
+    }
+    set script [list ecofix::route::audit_job $db [file rootname $log].drc.rpt $halo]
+    return [child $config $log $script $audit_minutes]
+}
+
+proc ecofix::route::spef_nets {path} {
+    set names [dict create]
+    set map [dict create]
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] ne "*"} {
+            continue
+        }
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+            if {[dict exists $map $name]} {
+                set name [dict get $map $name]
+            }
+            dict set names [string map {\\ {}} $name] 1
+        } elseif {[regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+            dict set map *$index $name
+        }
+    }
+    close $channel
+    return $names
+}
+
+# Every multi-pin signal net routed and in each corner's SPEF, and no more
+# markers from the router's checker than NOISE_MARKERS.  NETS, when given,
+# narrows each marker's crossing nets to the round's rerouted nets.
+proc ecofix::route::check {config db spef_dir noise_markers {nets {}}} {
+    set log [file join $spef_dir check.log]
+    set halo [expr {[dict exists $config options marker_halo_dbu] ? [dict get $config options marker_halo_dbu] : 0}]
+    set audit [audit $config $db $log $halo]
+    set problems {}
+
+    set unrouted [dict get $audit unrouted]
+    if {$unrouted ne {}} {
+        lappend problems "[llength $unrouted] unrouted nets: [lrange $unrouted 0 9]"
+    }
+
+    set missing {}
+    foreach corner [dict keys [dict get $config corners]] {
+        set spef [file join $spef_dir $corner.spef]
+        if {![file isfile $spef]} {
+            lappend problems "no SPEF for corner $corner in $spef_dir"
+            continue
+        }
+        set covered [spef_nets $spef]
+        if {[dict size $covered] == 0} {
+            lappend problems "$spef holds no net"
+        }
+        foreach net [dict get $audit nets] {
+            if {![dict exists $covered [string map {\\ {}} $net]]} {
+                lappend missing $corner/$net
+            }
+        }
+    }
+    if {$missing ne {}} {
+        lappend problems "[llength $missing] nets missing from the SPEF: [lrange $missing 0 9]"
+    }
+
+    set markers [dict get $audit markers]
+    if {$nets ne {}} {
+        set kept {}
+        foreach marker $markers {
+            set crossing {}
+            foreach net [dict get $marker crossing] {
+                if {$net in $nets} {
+                    lappend crossing $net
+                }
+            }
+            lappend kept [dict replace $marker crossing $crossing]
+        }
+        set markers $kept
+    }
+    if {![string is integer -strict $noise_markers]} {
+        error "ecofix: route check: the noise run's marker count \"$noise_markers\" is not a number"
+    }
+    if {[llength $markers] > $noise_markers} {
+        lappend problems "[llength $markers] router markers against $noise_markers in the noise run"
+    }
+
+    set ok [expr {$problems eq {}}]
+    ecofix::log [format "route check: %s, %d nets, %d unrouted, %d missing from the SPEF, %d markers (noise %d)" \
+        [expr {$ok ? "ok" : "failed"}] [llength [dict get $audit nets]] [llength $unrouted] \
+        [llength $missing] [llength $markers] $noise_markers]
+    return [dict create ok $ok problems $problems unrouted $unrouted missing $missing \
+        markers $markers noise_markers $noise_markers]
+}
+
+# Noise run
+
+# The rounds of a change list as a dict of round number to nets
+proc ecofix::route::rounds_of {path} {
+    if {![file isfile $path]} {
+        ecofix::fail "change list $path does not exist"
+    }
+    set channel [open $path]
+    set script [read $channel]
+    close $channel
+    set interp [interp create -safe]
+    # Skip every edit, since the noise run changes no netlist
+    $interp eval {
+        namespace eval eco {}
+        proc unknown {name args} {
+            if {![string match eco::* $name] && ![string match ::eco::* $name]} {
+                error "invalid command name \"$name\""
+            }
+        }
+    }
+    $interp alias eco::route ecofix::route::record_round
+    variable recorded {}
+    set failed [catch {$interp eval $script} message]
+    interp delete $interp
+    if {$failed} {
+        ecofix::fail "change list $path: $message"
+    }
+    if {[dict size $recorded] == 0} {
+        ecofix::fail "change list $path has no eco::route line"
+    }
+    return $recorded
+}
+
+proc ecofix::route::record_round {args} {
+    variable recorded
+    if {[llength $args] != 4 || [lindex $args 0] ne "-round" || [lindex $args 2] ne "-nets"} {
+        error "eco::route takes -round N -nets NETS"
+    }
+    dict set recorded [lindex $args 1] [lindex $args 3]
+}
+
+proc ecofix::route::database_settings {db log} {
+    set script [list ecofix::route::settings_job $db]
+    return [child {} $log $script 10]
+}
+
+proc ecofix::route::settings_job {db} {
+    read_db $db
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set fill {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend fill [[$inst getMaster] getName]
+        }
+    }
+    finish [dict create \
+        min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
+        max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] \
+        clock_min_layer [[$tech findRoutingLayer [$block getMinLayerForClock]] getName] \
+        fill [lsort -unique $fill]]
+}
+
+proc ecofix::route::net_names_job {db} {
+    read_db $db
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[is_signal $net]} {
+            lappend names [$net getName]
+        }
+    }
+    finish $names
+}
+
+# ecofix noise -db START -changes LIST -out DB [-run RUNFILE]
+proc ecofix::route::noise {arguments} {
+    set usage "usage: ecofix noise -db START -changes LIST -out DB \[-run RUNFILE\]"
+    set options [dict create]
+    if {[llength $arguments] % 2 != 0} {
+        ecofix::fail $usage
+    }
+    foreach {name value} $arguments {
+        if {$name ni {-db -changes -out -run} || [dict exists $options $name]} {
+            ecofix::fail $usage
+        }
+        dict set options $name $value
+    }
+    foreach name {-db -changes -out} {
+        if {![dict exists $options $name]} {
+            ecofix::fail $usage
+        }
+    }
+    set start [file normalize [dict get $options -db]]
+    set out [file normalize [dict get $options -out]]
+    if {![file isfile $start]} {
+        ecofix::fail "start database $start does not exist"
+    }
+    set rounds [rounds_of [dict get $options -changes]]
+    set folder [file rootname $out]_rounds
+    file mkdir $folder
+
+    # Take the settings from the run file, else from the start database
+    if {[dict exists $options -run]} {
+        set config [ecofix::runfile::read [dict get $options -run]]
+        set source "run file [dict get $options -run]"
+    } else {
+        set config [dict create route [database_settings $start [file join $folder settings.log]]]
+        set source "start database"
+    }
+    dict with config route {
+        ecofix::log "noise: layers $min_layer-$max_layer, clocks from $clock_min_layer, fill [llength $fill] masters, from the $source"
+    }
+
+    # Route the same nets round by round with no netlist change
+    set present [child $config [file join $folder nets.log] \
+        [list ecofix::route::net_names_job $start] 10]
+    set known [dict create]
+    foreach name $present {
+        dict set known $name 1
+    }
+    set db_in $start
+    set figures {}
+    foreach round [lsort -integer [dict keys $rounds]] {
+        set nets {}
+        set absent 0
+        foreach name [dict get $rounds $round] {
+            if {[dict exists $known $name]} {
+                lappend nets $name
+            } else {
+                incr absent
+            }
+        }
+        ecofix::log "noise: round $round, [llength $nets] nets, $absent new nets of the run left out"
+        set db_out [file join $folder round_$round.odb]
+        set result [eco_route $config $db_in $nets $db_out [file join $folder route_$round.log]]
+        if {[dict get $result status] ne "routed"} {
+            error "ecofix: noise: round $round did not route ([dict get $result status]), see $folder"
+        }
+        dict set figures $round [dict create nets [llength $nets] absent $absent \
+            markers [llength [dict get $result markers]] changed [llength [dict get $result changed]] \
+            unrouted [llength [dict get $result unrouted]] seconds [dict get $result seconds]]
+        set db_in $db_out
+    }
+    file copy -force $db_in $out
+
+    # Count markers as the route check does
+    set audit [audit $config $out [file join $folder audit.log]]
+    set count [llength [dict get $audit markers]]
+    set channel [open [file rootname $out].markers w]
+    puts $channel $count
+    close $channel
+    ecofix::log "noise: round  nets  absent  router markers  changed  unrouted  seconds"
+    dict for {round values} $figures {
+        dict with values {
+            ecofix::log [format "noise: %5d %5d %7d %15d %8d %9d %8.0f" $round $nets $absent $markers $changed $unrouted $seconds]
+        }
+    }
+    ecofix::log "noise: wrote $out, [llength [dict get $audit unrouted]] unrouted nets, $count markers from the router's checker"
+    return [dict create rounds $figures markers $count unrouted [dict get $audit unrouted] db $out]
+}

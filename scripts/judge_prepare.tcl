@@ -1,0 +1,44 @@
+# Judge inputs from a routed database
+
+namespace eval ::ecofix { variable no_main 1 }
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib ecofix main.tcl]
+
+set config [ecofix::runfile::read $::env(JUDGE_RUN)]
+set db [file normalize $::env(JUDGE_DB)]
+set out [file normalize $::env(JUDGE_OUT)]
+file mkdir $out
+
+# Write the netlist without physical cells
+read_db $db
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+set netlist [file join $out netlist.v]
+write_verilog -remove_cells $physical $netlist
+ecofix::log "judge: wrote $netlist"
+
+# Extract unless sign-off's SPEF is given
+if {[info exists ::env(JUDGE_SPEF_DIR)] && $::env(JUDGE_SPEF_DIR) ne ""} {
+    set spef_dir [file normalize $::env(JUDGE_SPEF_DIR)]
+} else {
+    set spef_dir [file join $out spef]
+    ecofix::extract::spef $config $db $spef_dir
+}
+
+# Write the judge's configuration
+set channel [open [file join $out judge.cfg] w]
+puts $channel [list netlist $netlist -top [dict get $config design top]]
+dict for {name corner} [dict get $config corners] {
+    puts $channel [list corner $name -liberty [dict get $corner liberty] \
+        -spef [file join $spef_dir $name.spef]]
+}
+dict for {name mode} [dict get $config modes] {
+    puts $channel [list mode $name -sdc [dict get $mode sdc]]
+}
+close $channel
+ecofix::log "judge: wrote [file join $out judge.cfg]"
