@@ -4,8 +4,15 @@ ecofix internals
 ecofix is a set of Tcl files under ``lib/ecofix`` that every process sources.
 ``bin/ecofix`` starts the controller as ``openroad -no_init -no_splash -exit
 lib/ecofix/main.tcl`` with its arguments in the environment variable
-``ECOFIX_ARGS``. Every procedure lives in a namespace below ``ecofix``, and
-the edit commands live in ``eco``.
+``ECOFIX_ARGS``, one argument a line. Every procedure lives in a namespace
+below ``ecofix``, and the edit commands live in ``eco``.
+
+Before it dispatches ``run`` or ``report``, ``main.tcl`` calls
+``ecofix::prepare CONFIG``. It checks that the output folder is empty, loads
+the controller, checks the database against the Verilog netlist, and starts
+the workers, which check the SDC and SPEF of their scenes. A second call does
+nothing. An error raised with ``ecofix::fail`` is bad input (exit status 2),
+and any other error is a failure of the tool (exit status 3).
 
 Processes
 ---------
@@ -74,6 +81,7 @@ Configuration dict
    options {area_pct 3 setup_margin_ps 10 ...}
    output  PATH
    runfile PATH
+   no_route 0|1
 
 A scene's name is ``MODE/CORNER``.
 
@@ -104,21 +112,79 @@ Controller procedures
    * - ``ecofix::edits::keep`` / ``ecofix::edits::undo``
      - Closes the open trial: keeps its commands in the change list, or
        restores every process and drops them
+   * - ``ecofix::proc::check_digests``
+     - Compares every worker's netlist digest with the controller's, and the
+       parasitics digests of workers that share a corner. Returns the
+       controller's digest or raises an error
+   * - ``ecofix::changelist::start CONFIG`` / ``ecofix::changelist::finish``
+     - Opens ``changes.tcl`` with ``eco::begin`` and the controller's digest,
+       and closes it with ``eco::end``. ``finish`` returns the end digest
    * - ``ecofix::changelist::round N``
      - Starts round N in the change list
-   * - ``ecofix::changelist::routed N NETS``
-     - Records the nets whose wires round N destroyed
+   * - ``ecofix::changelist::routed N NETS ?RESULT?``
+     - Records the nets whose wires round N destroyed, with the marker count
+       of the route's RESULT dict
    * - ``ecofix::route::eco_route CONFIG DB_IN NETS DB_OUT LOG``
-     - Destroys the wires of NETS in DB_IN, routes incrementally, restores fill
-       and supply connections, and writes DB_OUT. Returns a dict with the
-       unrouted nets, the router markers and the retried nets
+     - Destroys the wires of NETS in DB_IN, routes incrementally in a process
+       of its own, restores fill and supply connections, and writes DB_OUT.
+       Returns a dict: ``status`` (``routed``, ``blocked`` or ``failed``),
+       ``unrouted``, ``markers`` (the router's own, each a dict of ``rule``,
+       ``layer``, ``bbox`` in DBU and ``nets``), ``retried``, ``blocked``
+       (clock or dont-touch nets whose pins had no access point, with the
+       pin), ``changed`` (nets not listed whose wires changed) and
+       ``seconds``. When the status is not ``routed``, DB_OUT is a copy of
+       DB_IN and every net of NETS is listed as unrouted
+   * - ``ecofix::route::check CONFIG DB SPEF_DIR NOISE_MARKERS ?NETS?``
+     - The route check. Returns a dict: ``ok``, ``problems``, ``unrouted``,
+       ``missing`` (nets absent from a corner's SPEF), ``markers`` (from the
+       router's checker run afresh on DB, each with ``crossing``, the nets of
+       NETS whose guides or cells meet its box) and ``noise_markers``
+   * - ``ecofix::route::audit CONFIG DB LOG``
+     - The router's checker run afresh on DB, as the route check and the noise
+       run count markers
+   * - ``ecofix::route::noise ARGS``
+     - ``ecofix noise -db START -changes LIST -out DB ?-run RUNFILE?``. Routes
+       each round's ``eco::route`` nets on START with no edit, and writes the
+       marker count beside DB in ``NAME.markers``
    * - ``ecofix::extract::spef CONFIG DB SPEF_DIR``
      - Extracts in a process of its own and writes ``CORNER.spef`` for each
-       corner
-   * - ``ecofix::place::find_site MASTER X Y``
-     - A legal origin and orientation for MASTER nearest to X Y (DBU) within
-       the search radius, with the nudges it needs, or a ``no_room`` dict with
-       its evidence
+       corner. Returns a dict of corner to path
+   * - ``ecofix::place::find_site MASTER X Y ?-inst I? ?-pins PINS?``
+     - A legal location (lower-left corner, DBU) and orientation for MASTER
+       nearest to X Y within the search radius, with the nudges it needs, as
+       ``status ok loc {X Y} orient O distance_um D moves {{inst I from {X Y}
+       to {X Y}} ...}``, or ``status no_room`` with ``radius_um window_um
+       needed_sites free_sites largest_gap_sites blocking examples``. With
+       ``-inst`` the instance I is being resized and its own sites are free.
+       With ``-pins`` the channel of a macro whose pin is listed is open
+   * - ``ecofix::place::move_commands FOUND REASON OBJECT``
+     - The ``eco::move`` commands of a place's nudges, each with REASON
+       turned into a ``room`` reason for OBJECT. They go before the edit in
+       the same trial
+   * - ``ecofix::area::master_area MASTER``, ``ecofix::area::used``
+     - A master's area and the area added so far, in um2
+   * - ``ecofix::area::available PASS``, ``ecofix::area::fits PASS AREA``
+     - The area that PASS (``electrical``, ``setup`` or ``hold``) may still
+       add, and whether AREA fits in it. Setup's share leaves out the
+       reserve for electrical and hold fixes
+   * - ``ecofix::area::give_back NEED REASON``
+     - Shrinks setup's own upsizes back, least gain first, until NEED um2 is
+       free, each as a trial. Returns the area freed
+   * - ``ecofix::electrical::pass CONFIG STATE``
+     - The electrical pass, with the same state as the other passes
+   * - ``ecofix::run::main CONFIG``
+     - The rounds and the outputs of ``ecofix run``. Returns the exit status
+   * - ``ecofix::report::start CONFIG``
+     - Prints each scene's figures and violations at the start
+
+``place.tcl``, ``area.tcl`` and ``run.tcl`` follow the controller's ``eco::``
+commands and ``ecofix::edits::trial``, ``keep``, ``undo`` and ``apply`` with
+execution traces, so that the site index, the area ledger and the round's
+edit list stay current whatever pass makes an edit. The round loop keeps the
+controller's database in an ``odb`` ECO journal for each round, and undoes it
+when the round is dropped. Each round's edits are applied to the previous
+round's routed database in a short process of their own, which also checks
+router access to the edited cells with ``pin_access``.
 
 Worker requests
 ---------------
@@ -133,15 +199,93 @@ commands and the requests in the specification, a worker serves:
      - Reply
    * - ``ecofix::worker::figures``
      - ``setup_wns setup_tns setup_count hold_wns hold_tns hold_count slew_count cap_count fanout_count``, in ps
-   * - ``ecofix::query::setup_endpoints N``
-     - The N worst violating setup endpoints as ``{PIN SLACK}`` pairs
+   * - ``ecofix::query::setup_endpoints N ?THRESHOLD?``
+     - The N worst setup endpoints below THRESHOLD (0 by default) as
+       ``{PIN SLACK}`` pairs
    * - ``ecofix::query::hold_endpoints N MARGIN``
      - The hold endpoints below MARGIN as ``{PIN SLACK}`` pairs
    * - ``ecofix::query::path PIN setup|hold``
-     - The worst path to PIN as a list of ``{PIN ARRIVAL SLEW}`` dicts with
-       the instance and master of each stage
+     - The worst path to PIN as a list of dicts, one for each pin: ``pin
+       arrival slew edge instance master port driver net``, and for a
+       driver pin also ``load`` (fF) and ``fanout``
    * - ``ecofix::query::electrical``
-     - Nets that break a slew, capacitance or fanout limit, with their
-       figures and limits
+     - Pins that break a slew or capacitance limit, as dicts ``kind pin net
+       limit value slack``. Fanout is left out, because the fanout check of
+       OpenROAD 26Q2 ends the process with a segmentation fault
    * - ``ecofix::query::pin_slacks PINS``
-     - The worst setup and hold slack through each pin
+     - ``{PIN SETUP HOLD}``, the worst slack of each check through each pin
+   * - ``ecofix::query::loads PIN``
+     - The loads of the net that PIN drives, as dicts ``pin cap setup hold``
+   * - ``ecofix::query::arcs INST OUTPUT``
+     - Each input of INST with the delay of its arc to OUTPUT, its arrival
+       and its setup slack, for pin swaps
+   * - ``ecofix::query::fanin PINS LEVELS MARGIN``
+     - Load pins in the fan-in of PINS, up to LEVELS cells back, whose hold
+       slack is below MARGIN, as ``{PIN HOLD SETUP COUNT}``. COUNT is the
+       number of the given endpoints that the pin feeds
+   * - ``ecofix::query::baseline MARGIN``
+     - Records the hold endpoints below MARGIN and every slew and
+       capacitance violator for ``judge``. It is sent again after every kept
+       edit
+   * - ``ecofix::query::judge NETS PINS``
+     - ``setup_wns setup_tns hold_wns hold_tns``, the hold endpoints that
+       fell below the recorded margin or lost slack below it
+       (``hold_worse``), the new slew or capacitance violators on the
+       database nets NETS (``electrical_new``) and ``pin_slacks`` of PINS
+       (``slacks``)
+   * - ``ecofix::worker::load``
+     - Loads the scene and returns the problems found in its inputs
+   * - ``ecofix::worker::protected``
+     - The scene's clock nets and its dont-touch instances and nets
+   * - ``ecofix::worker::protect CLOCKS INSTS NETS``
+     - Marks the union of every scene's clock and dont-touch objects, which
+       ``ecofix::proc::start`` sends to every process
+   * - ``ecofix::worker::endpoint_slacks``
+     - Every endpoint with its setup and hold slack as the timer prints them
+
+Pass state
+----------
+
+``ecofix::setup::pass CONFIG STATE`` and ``ecofix::hold::pass CONFIG STATE``
+return STATE with these keys read or changed. The round loop sets the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Use
+   * - ``start``
+     - Read. Each scene's figures at the block's start, which give the
+       slow scenes' TNS targets and WNS goals
+   * - ``round``, ``serial``
+     - Read, and ``serial`` advanced. New cells and nets are named
+       ``ecofix_rROUND_KIND_SERIAL`` and ``ecofix_rROUND_net_SERIAL``
+   * - ``barred``
+     - Read. Instances that no edit may change again
+   * - ``estimate_error``
+     - Read. The key ``slack_ps`` is the slack error of the estimate on
+       endpoints behind edited nets, measured at the last route. It is taken
+       as 0 before the first route or when the key is absent. The round loop
+       also writes ``slew_ps`` and ``cap_share`` (the 90th percentile of the
+       slew error and of the capacitance error as a share of the limit, on
+       edited nets), which widen the electrical pass's near-miss band
+   * - ``work``
+     - Read. ``setup``, ``hold`` and ``electrical`` lists of the endpoints
+       and nets that the last route made worse, which go first
+   * - ``misses``
+     - Appended. The round loop empties it at the start of a round
+   * - ``setup_prediction``
+     - Written by the setup pass: each slow scene's TNS before and after as
+       predicted, the share of the start's TNS removed, the area added, the
+       area that setup had, and the trials and their time
+
+Replay
+------
+
+``ecofix replay`` holds no database itself, because an openroad session reads
+one database only. A short process checks the start against ``eco::begin``
+before anything is written. Each round's edits then run in a process of their
+own on the previous round's routed database, and ``ecofix::route::eco_route``
+routes the result. A last process gives the digest that is compared with
+``eco::end``. The files of each round go to a folder beside the output
+database, named after it with ``_replay`` added.

@@ -101,8 +101,8 @@ Commands
    * - ``ecofix replay -db START -changes LIST -out DB``
      - Applies a change list to a fresh copy of START and routes it round by round
 
-The exit status is 0 on success, 1 when a run ends with a miss, and 2 on bad
-input. Bad input stops the run before any edit, with a message that begins
+The exit status is 0 on success, 1 when a run ends with a miss, 2 on bad
+input, and 3 when the tool itself fails. Bad input stops the run before any edit, with a message that begins
 with ``ecofix: error:``, and the input files are never written.
 
 Output folder
@@ -153,7 +153,9 @@ differs. Each carries ``-reason``.
    * - ``eco::move -inst I -from {X Y} -to {X Y}``
      - A nudge of a neighbour to make room
 
-``PINS`` is a list of ``INSTANCE/PIN`` names. Coordinates are in DBU.
+``PINS`` is a list of ``INSTANCE/PIN`` names. Coordinates are in DBU, and a
+location is the lower-left corner of the placed cell, as in DEF. A cell that
+``eco::move`` takes to another row gets that row's orientation.
 
 Reasons
 ~~~~~~~
@@ -188,18 +190,23 @@ ends with the nets whose wires were destroyed before its route.
 
 ::
 
-   eco::begin -design fft_top -digest 3f2a...e1 -cells 45210 -nets 47033
+   eco::begin -design fft_top -digest 3f2a...e1 -cells 45210 -nets 47033 \
+       -route {min_layer M2 max_layer M7 clock_min_layer M4 fill {...}}
    eco::round 1
    eco::swap_vt -inst u_core/_1234_ -from NAND2xp5_ASAP7_75t_R \
        -to NAND2xp5_ASAP7_75t_L \
        -reason {violation setup scene func/slow object u_core/r_reg[3]/D before -41.2 gain 6.3}
    ...
-   eco::route -round 1 -nets {n1 n2 n3}
+   eco::route -round 1 -nets {n1 n2 n3} -markers 0
    eco::end -digest 9b1c...04
 
 The digest is the SHA-1 of the sorted lines ``INSTANCE MASTER X Y ORIENT``
 and ``NET PIN...`` of every instance and net, filler and decap cells excluded.
-``eco::begin`` stops a replay on a database whose digest differs.
+``eco::begin`` stops a replay on a database whose digest differs. It also
+records the run file's route settings, without its file names, so that a
+replay routes each round as the run did. ``-markers`` of ``eco::route`` is the
+count of router markers after the run's route, which a replay prints beside
+its own.
 ``eco::end`` gives the digest of the netlist and placement after the last
 round.
 
@@ -255,7 +262,7 @@ Each message in either direction is a decimal byte count, a newline, and that
 many bytes of UTF-8. A request is a Tcl script. The reply is a two-element Tcl
 list: ``ok RESULT`` or ``error MESSAGE``. The controller sends a request to
 every worker before it reads any reply, so the workers run in parallel.
-A worker's log goes to ``log/worker_SCENE.log``, never to the socket.
+A worker's log goes to ``log/worker_MODE_CORNER.log``, never to the socket.
 
 .. list-table::
    :header-rows: 1
