@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added the cases S1 to S5. Each row gives the failing case,
+its severity, the fix now in the specification or the flow, and the test or
+run that covers it. A row whose test is listed as a known miss in the README
+is not yet shown to be fixed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The start's free sites all hold filler and decap cells, so a hold delay
+       cell finds no site and is falsely left as ``no_room``
+     - Serious
+     - Every process removes CORE SPACER cells as it loads, and fill is placed
+       again after the route
+     - Test ``r1_filled_hold``
+   * - R2
+     - ``extract_parasitics`` drops the router's patches, so a session that
+       extracts and then writes its database carries shorts into the output
+     - Serious
+     - Extraction runs in its own process from the written database, and the
+       controller reloads that file
+     - Test ``r2_extract_reload``
+   * - R3
+     - An undone trial leaves pins of an extracted net without wire delay,
+       which drops about 17 ps at slow and invents hold misses at fast
+     - Serious
+     - A trial saves the parasitics of every net it touches and restores them
+       on undo
+     - Test ``r3_trial_undo``
+   * - R4
+     - A length-class estimate of an edited net hides the RC that caused its
+       violation, so the net fails again after every route
+     - Serious
+     - An edited net keeps the extracted RC of its unchanged wires, only new
+       segments are estimated, and an electrical fix must meet the limit with
+       the net's own RC
+     - Run record of the fft, estimate error after each route
+   * - R5
+     - One regression discards a whole round, and the next round plans the
+       same edits
+     - Serious
+     - A round is judged against the block's start and the bars, and what it
+       made worse is the next round's work
+     - Test ``r5_regressed_endpoint``
+   * - R6
+     - A setup candidate is rejected because it moves a hold miss that was
+       never above its margin
+     - Moderate
+     - A setup candidate is kept if every touched hold endpoint stays above
+       its margin or is no worse than before
+     - Test ``setup_hold_no_worse``
+   * - R7
+     - A replay on another database resizes other cells that share old names,
+       and routing once differs from the run's rounds
+     - Serious
+     - The change list starts with the start's digest, each command checks its
+       before-state, and replay routes round by round
+     - Test ``r7_replay``
+   * - R8
+     - A route that stops on a pin without access leaves nets unrouted, and
+       the round reads better than it is
+     - Serious
+     - Every net must be routed and in the new SPEF, with markers no more than
+       the noise run's, or the round's starting database is restored
+     - Test ``r8_unrouted_restores``
+   * - R9
+     - A nudge moves a flop, whose clock net is then rerouted
+     - Serious
+     - Registers, clock-tree cells, dont-touch instances and cells on clock or
+       dont-touch nets stay locked, and a nudged cell counts as edited
+     - Test ``r9_clock_nets_unchanged``
+   * - R10
+     - Setup spends the whole area share, and later hold misses pass as
+       ``area_limit``
+     - Serious
+     - The reserve is sized each round, setup gives back its least useful
+       upsizes, and ``area_limit`` is a miss
+     - Test ``r10_area_given_back``
+   * - R11
+     - The whole run does not fit 90 minutes
+     - Serious
+     - The budget is 150 minutes, and candidates are ranked by a local Liberty
+       estimate before the workers judge them
+     - Run record of the fft, time per phase and per trial
+   * - R12
+     - CI does not fit 20 minutes
+     - Serious
+     - The CI block is the reduced fft with one routed round, judged with the
+       sign-off groups that bear on it
+     - CI's printed stage times
+   * - R13
+     - Full-size runs of both blocks do not fit one release run
+     - Serious
+     - Full-size runs take one block at a time, and the start's sign-off
+       figures are recorded once
+     - Start record of the fft
+   * - R14
+     - The start's WNS window is hard to hit
+     - Serious
+     - The first routed run gives the zero-slack period, and the next aims at
+       the middle of the window
+     - Period run records of the fft
+   * - R15
+     - Nothing shows that the setup bar is reachable within 3% area
+     - Serious
+     - The planner's predicted TNS gain within the area left after hold is
+       measured on the first fft start
+     - Planner run record of the fft
+   * - R16
+     - Six workers and the router do not fit the memory given
+     - Moderate
+     - A typical corner counts as two scenes, and workers exit before each
+       route
+     - Run record of the fft, peak memory
+   * - R17
+     - A reroute with no edits moves slack by up to 7 ps, so an untouchable
+       worst endpoint can lose WNS from the route alone
+     - Moderate
+     - Each scene's worst endpoint is driven past the start by the reroute
+       noise plus the estimate error
+     - Run record of the fft, WNS against the start
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A stock flow denied LVT and SLVT gives a weakened start, and ecofix is
+       credited with Vt swaps that the flow would have made
+     - Serious
+     - The block is synthesized in RVT, and the flow's repair steps have LVT
+       and SLVT open
+     - Start record of the fft, Vt mix of the start
+   * - S2
+     - A fast-corner endpoint at +3 ps of hold is left alone in the last round,
+       and that round's route pushes it to -4 ps
+     - Serious
+     - The hold pass also repairs endpoints whose slack is below the reroute
+       noise plus the estimate error, and the electrical pass does the same for
+       slew and capacitance
+     - Test ``hold_guard_band``
+   * - S3
+     - Clock and port nets that a Vt swap or one buffer would fix are excused
+       without proof
+     - Serious
+     - ``clock_net`` and ``port`` need figures that show no legal alternative,
+       and a same-footprint Vt swap of a clock cell that is not dont-touch is
+       allowed when every scene stays within its bars
+     - Test ``clock_net_vt_swap``
+   * - S4
+     - Setup edits accepted on the summed TNS leave one mode above its 40%
+       target
+     - Serious
+     - Each slow scene's TNS target binds on its own, and an edit that raises
+       TNS in a scene still above its target is rejected
+     - Test ``two_mode_targets``
+   * - S5
+     - A route that fails on markers away from edited pins is planned again
+       unchanged and loops
+     - Serious
+     - Edits whose rerouted nets pass through a marker's area are dropped too,
+       and retries per round are limited
+     - Test ``marker_retry``

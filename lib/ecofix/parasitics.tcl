@@ -1,0 +1,796 @@
+# Parasitics of edited nets
+
+namespace eval ecofix::parasitics {
+    variable path ""
+    variable text ""
+    variable header ""
+    variable name_of {}
+    variable index_of {}
+    variable blocks {}
+    variable current {}
+    variable saved {}
+    variable trial_open 0
+    variable command_saved {}
+    variable pending {}
+    variable r_per_um 0.0
+    variable c_per_um 0.0
+    variable calibration {}
+
+    # Nets with more pins are left out of the calibration
+    variable calibration_pins 50
+}
+
+# The database and the SPEF escape names differently, so names are
+# matched with their backslashes removed
+proc ecofix::parasitics::key {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc ecofix::parasitics::escape {name} {
+    regsub -all {([^A-Za-z0-9_/])} [key $name] {\\\1} name
+    return $name
+}
+
+# Index the corner's SPEF by net and read it into the timer
+proc ecofix::parasitics::load {spef} {
+    variable path
+    variable text
+    variable header
+    variable name_of
+    variable index_of
+    variable blocks
+    variable current {}
+    variable saved {}
+    variable pending {}
+
+    set path $spef
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+
+    # Keep the header for fragments
+    set map_start [string first "\n*NAME_MAP" $text]
+    set first_net [string first "\n*D_NET " $text]
+    if {$first_net < 0} {
+        ecofix::fail "SPEF $spef holds no *D_NET section"
+    }
+    if {$map_start < 0 || $map_start > $first_net} {
+        set map_start [string first "\n*PORTS" $text]
+        if {$map_start < 0 || $map_start > $first_net} {
+            set map_start $first_net
+        }
+    }
+    set header [string range $text 0 $map_start]
+
+    # Read the name map
+    set name_of {}
+    set index_of {}
+    set map_end [string first "\n*PORTS" $text $map_start]
+    if {$map_end < 0 || $map_end > $first_net} {
+        set map_end $first_net
+    }
+    foreach line [split [string range $text $map_start $map_end] "\n"] {
+        if {[regexp {^(\*[0-9]+)\s+(\S+)} $line -> index name]} {
+            dict set name_of $index $name
+            dict set index_of [key $name] $index
+        }
+    }
+
+    # Find every net's block
+    set blocks {}
+    set position [expr {$first_net + 1}]
+    set length [string length $text]
+    while {$position < $length} {
+        set end [string first "\n*END" $text $position]
+        if {$end < 0} {
+            ecofix::fail "SPEF $spef: *D_NET at character $position has no *END"
+        }
+        set end [expr {$end + 5}]
+        set line_end [string first "\n" $text $position]
+        if {![regexp {^\*D_NET\s+(\S+)} [string range $text $position $line_end] -> reference]} {
+            ecofix::fail "SPEF $spef: unreadable line at character $position"
+        }
+        dict set blocks [net_name $reference] [list $position $end]
+        set next [string first "\n*D_NET " $text $end]
+        if {$next < 0} {
+            break
+        }
+        set position [expr {$next + 1}]
+    }
+
+    read_spef $spef
+}
+
+proc ecofix::parasitics::net_name {reference} {
+    variable name_of
+    if {[dict exists $name_of $reference]} {
+        set reference [dict get $name_of $reference]
+    }
+    return [key $reference]
+}
+
+proc ecofix::parasitics::net_names {} {
+    variable blocks
+    return [dict keys $blocks]
+}
+
+proc ecofix::parasitics::reference {name} {
+    variable index_of
+    if {[dict exists $index_of [key $name]]} {
+        return [dict get $index_of [key $name]]
+    }
+    return [escape $name]
+}
+
+# The D_NET text now in effect for a net, or empty when it has none
+proc ecofix::parasitics::net_text {net} {
+    variable current
+    variable blocks
+    variable text
+    if {[dict exists $current $net]} {
+        return [dict get $current $net]
+    }
+    return [original_text $net]
+}
+
+proc ecofix::parasitics::original_text {net} {
+    variable blocks
+    variable text
+    if {[dict exists $blocks [key $net]]} {
+        lassign [dict get $blocks [key $net]] first last
+        return [string range $text $first $last]
+    }
+    return ""
+}
+
+# Record a net's new text, saving its old one for an open trial
+proc ecofix::parasitics::set_text {net new_text} {
+    variable current
+    variable saved
+    variable trial_open
+    variable pending
+    variable command_saved
+    if {$trial_open && ![dict exists $saved $net]} {
+        dict set saved $net [net_text $net]
+    }
+    if {![dict exists $command_saved $net]} {
+        dict set command_saved $net [net_text $net]
+    }
+    if {$new_text eq [original_text $net]} {
+        dict unset current $net
+    } else {
+        dict set current $net $new_text
+    }
+    if {$new_text ne ""} {
+        dict set pending $net $new_text
+    }
+}
+
+# Forget a net that an undo deleted
+proc ecofix::parasitics::forget {net} {
+    variable current
+    variable pending
+    dict unset current $net
+    dict unset pending $net
+}
+
+# Read the pending nets into the timer as one SPEF fragment
+proc ecofix::parasitics::flush {} {
+    variable pending
+    variable header
+    variable name_of
+    if {[dict size $pending] == 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set body ""
+    set used {}
+    dict for {net net_text} $pending {
+        if {[$block findNet $net] eq "NULL"} {
+            continue
+        }
+        append body $net_text "\n\n"
+        foreach reference [regexp -all -inline {\*[0-9]+} $net_text] {
+            dict set used $reference 1
+        }
+    }
+    set pending {}
+    if {$body eq ""} {
+        return
+    }
+    set map "*NAME_MAP\n"
+    foreach reference [lsort -dictionary [dict keys $used]] {
+        if {[dict exists $name_of $reference]} {
+            append map "$reference [dict get $name_of $reference]\n"
+        }
+    }
+    set channel [file tempfile fragment ecofix_fragment.spef]
+    puts -nonewline $channel "$header\n$map\n$body"
+    close $channel
+    # Treat any warning as an error, because a node that the timer drops
+    # would change the net's RC without a word
+    utl::redirectStringBegin
+    set failed [catch {read_spef $fragment} message]
+    set output [utl::redirectStringEnd]
+    file delete $fragment
+    set complaints [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $output]
+    if {$failed || [llength $complaints] > 0} {
+        error "reading estimated parasitics: [lindex [concat $complaints [list $message]] 0]"
+    }
+}
+
+proc ecofix::parasitics::command_begin {} {
+    variable command_saved
+    set command_saved {}
+}
+
+# Put back the nets of a command that failed half way.  Nets that it
+# reconnected but never estimated are read again for their pin nodes.
+proc ecofix::parasitics::command_abort {nets} {
+    variable command_saved
+    variable pending
+    set block [ord::get_db_block]
+    set restore $command_saved
+    foreach net [lsort -unique $nets] {
+        if {[$block findNet $net] eq "NULL"} {
+            forget $net
+        } elseif {[dict exists $restore $net]} {
+            set_text $net [dict get $restore $net]
+        } else {
+            set_text $net [net_text $net]
+        }
+    }
+    dict for {net old_text} $restore {
+        if {[$block findNet $net] ne "NULL" && $old_text ne ""} {
+            set_text $net $old_text
+        }
+    }
+    set command_saved {}
+    flush
+}
+
+proc ecofix::parasitics::trial_begin {} {
+    variable trial_open
+    variable saved
+    set trial_open 1
+    set saved {}
+}
+
+proc ecofix::parasitics::trial_commit {} {
+    variable trial_open
+    variable saved
+    set trial_open 0
+    set saved {}
+}
+
+# Put back the saved text of every net that the trial touched
+proc ecofix::parasitics::trial_undo {} {
+    variable trial_open
+    variable saved
+    set block [ord::get_db_block]
+    set trial_open 0
+    dict for {net old_text} $saved {
+        if {[$block findNet $net] eq "NULL"} {
+            forget $net
+        } elseif {$old_text ne ""} {
+            set_text $net $old_text
+        }
+    }
+    set saved {}
+    flush
+}
+
+# Digest of the parasitics of every net changed since load
+proc ecofix::parasitics::digest {} {
+    variable current
+    set lines {}
+    foreach net [lsort [dict keys $current]] {
+        lappend lines "$net [normalize [dict get $current $net]]"
+    }
+    return [ecofix::digest::sha1 [join $lines "\n"]]
+}
+
+proc ecofix::parasitics::edited_nets {} {
+    variable current
+    return [lsort [dict keys $current]]
+}
+
+proc ecofix::parasitics::normalize {net_text} {
+    return [regsub -all {\s+} [string trim $net_text] " "]
+}
+
+# Pin locations and SPEF node names
+proc ecofix::parasitics::pin_xy {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+            error "no port $pin"
+        }
+        lassign [$bterm getFirstPinLocation] ok x y
+        if {!$ok} {
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        return [list $x $y]
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc ecofix::parasitics::pin_node {pin} {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        return $pin
+    }
+    set inst [string range $pin 0 [expr {$slash - 1}]]
+    set port [string range $pin [expr {$slash + 1}] end]
+    return "[reference $inst]:$port"
+}
+
+proc ecofix::parasitics::pin_conn {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $pin]
+        set direction [direction_code [$bterm getIoType]]
+        return "*P [pin_node $pin] $direction"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set direction [direction_code [$iterm getIoType]]
+    return "*I [pin_node $pin] $direction *D [[$inst getMaster] getName]"
+}
+
+proc ecofix::parasitics::direction_code {io_type} {
+    switch -- $io_type {
+        INPUT {return I}
+        OUTPUT {return O}
+        default {return B}
+    }
+}
+
+# Parse a D_NET into a dict of its parts
+proc ecofix::parasitics::parse {net_text} {
+    set reference ""
+    set conn {}
+    set ground {}
+    set coupling {}
+    set resistors {}
+    set section ""
+    foreach line [split $net_text "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        switch -glob -- [lindex $words 0] {
+            *D_NET {
+                set reference [lindex $words 1]
+            }
+            *CONN - *CAP - *RES - *INDUC {
+                set section [lindex $words 0]
+            }
+            *END {
+                break
+            }
+            *P - *I {
+                dict set conn [lindex $words 1] [lrange $words 0 end]
+            }
+            default {
+                switch -- $section {
+                    *CAP {
+                        if {[llength $words] == 3} {
+                            lappend ground [lrange $words 1 2]
+                        } else {
+                            lappend coupling [lrange $words 1 3]
+                        }
+                    }
+                    *RES {
+                        lappend resistors [lrange $words 1 3]
+                    }
+                }
+            }
+        }
+    }
+    return [dict create reference $reference conn $conn ground $ground \
+        coupling $coupling resistors $resistors]
+}
+
+proc ecofix::parasitics::format_net {parts} {
+    set total 0.0
+    foreach entry [dict get $parts ground] {
+        set total [expr {$total + [lindex $entry 1]}]
+    }
+    foreach entry [dict get $parts coupling] {
+        set total [expr {$total + [lindex $entry 2]}]
+    }
+    set lines [list "*D_NET [dict get $parts reference] [format %.6g $total]" *CONN]
+    dict for {node words} [dict get $parts conn] {
+        lappend lines [join $words " "]
+    }
+    lappend lines *CAP
+    set count 0
+    foreach entry [dict get $parts ground] {
+        lappend lines "[incr count] [lindex $entry 0] [lindex $entry 1]"
+    }
+    foreach entry [dict get $parts coupling] {
+        lappend lines "[incr count] [join $entry { }]"
+    }
+    lappend lines *RES
+    set count 0
+    foreach entry [dict get $parts resistors] {
+        lappend lines "[incr count] [join $entry { }]"
+    }
+    lappend lines *END
+    return [join $lines "\n"]
+}
+
+# The timer accepts only NET:NUMBER for internal nodes.  New nodes are
+# numbered from the net's own text, so that every process that makes the
+# same edit writes the same text.
+proc ecofix::parasitics::new_internal_node {parts_name {highest 0}} {
+    upvar 1 $parts_name parts
+    set reference [dict get $parts reference]
+    set prefix "$reference:"
+    set length [string length $prefix]
+    foreach key {ground resistors coupling} {
+        foreach entry [dict get $parts $key] {
+            foreach node [lrange $entry 0 end-1] {
+                if {[string equal -length $length $prefix $node]} {
+                    set number [string range $node $length end]
+                    if {[string is digit -strict $number] && $number > $highest} {
+                        set highest $number
+                    }
+                }
+            }
+        }
+    }
+    return "$reference:[incr highest]"
+}
+
+proc ecofix::parasitics::distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc ecofix::parasitics::dbu_to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Add a wire of the calibrated RC between two nodes
+proc ecofix::parasitics::add_segment {parts_name from to length_dbu} {
+    upvar 1 $parts_name parts
+    variable r_per_um
+    variable c_per_um
+    set length [dbu_to_um $length_dbu]
+    # Give a zero-length segment one site of wire to avoid a zero resistor
+    if {$length < 0.054} {
+        set length 0.054
+    }
+    set resistance [format %.6g [expr {$r_per_um * $length}]]
+    set half [format %.6g [expr {$c_per_um * $length / 2.0}]]
+    dict lappend parts resistors [list $from $to $resistance]
+    dict lappend parts ground [list $from $half] [list $to $half]
+}
+
+# Remove internal nodes that no longer lead to a pin
+proc ecofix::parasitics::prune {parts_name} {
+    upvar 1 $parts_name parts
+    set pins [dict keys [dict get $parts conn]]
+    while {1} {
+        set degree {}
+        foreach entry [dict get $parts resistors] {
+            dict incr degree [lindex $entry 0]
+            dict incr degree [lindex $entry 1]
+        }
+        foreach entry [dict get $parts ground] {
+            if {![dict exists $degree [lindex $entry 0]]} {
+                dict set degree [lindex $entry 0] 0
+            }
+        }
+        set dead {}
+        dict for {node count} $degree {
+            if {$count <= 1 && $node ni $pins} {
+                dict set dead $node 1
+            }
+        }
+        if {[dict size $dead] == 0} {
+            return
+        }
+        foreach key {ground resistors coupling} {
+            set kept {}
+            foreach entry [dict get $parts $key] {
+                set alive 1
+                foreach node [lrange $entry 0 end-1] {
+                    if {[dict exists $dead $node]} {
+                        set alive 0
+                    }
+                }
+                if {$alive} {
+                    lappend kept $entry
+                }
+            }
+            dict set parts $key $kept
+        }
+    }
+}
+
+proc ecofix::parasitics::rename_node {parts_name old new} {
+    upvar 1 $parts_name parts
+    foreach key {ground resistors coupling} {
+        set renamed {}
+        foreach entry [dict get $parts $key] {
+            set last [lindex $entry end]
+            set nodes [lrange $entry 0 end-1]
+            set nodes [lmap node $nodes {expr {$node eq $old ? $new : $node}}]
+            lappend renamed [concat $nodes [list $last]]
+        }
+        dict set parts $key $renamed
+    }
+}
+
+# Update a net's parasitics after its pins changed.  REMOVED is a list
+# of {PIN X Y} with each pin's location before the edit, ADDED a list of
+# pins now on the net.  Unchanged wires keep their extracted RC, and each
+# added pin is wired to the nearest point of the old route.
+proc ecofix::parasitics::edit {net removed added} {
+    set old_text [net_text $net]
+    if {$old_text eq ""} {
+        estimate $net
+        return
+    }
+    set parts [parse $old_text]
+    set reference [dict get $parts reference]
+
+    # Collect the known points of the old route
+    set removed_pins {}
+    foreach entry $removed {
+        lappend removed_pins [lindex $entry 0]
+    }
+    set points {}
+    foreach pin [net_pins [[ord::get_db_block] findNet $net]] {
+        if {$pin in $added || $pin in $removed_pins} {
+            continue
+        }
+        set node [conn_node $parts $pin]
+        if {$node eq ""} {
+            lappend added $pin
+        } else {
+            lappend points $node [pin_xy $pin]
+        }
+    }
+
+    # Turn removed pins into internal nodes at their old place
+    set highest 0
+    foreach entry $removed {
+        lassign $entry pin x y
+        set node [conn_node $parts $pin]
+        if {$node eq ""} {
+            continue
+        }
+        dict unset parts conn $node
+        set internal [new_internal_node parts $highest]
+        set highest [lindex [split $internal :] end]
+        rename_node parts $node $internal
+        lappend points $internal [list $x $y]
+    }
+
+    # Wire each added pin to the nearest known point
+    foreach pin $added {
+        set node [pin_node $pin]
+        set xy [pin_xy $pin]
+        set nearest ""
+        set best 0
+        foreach {point point_xy} $points {
+            set length [distance $xy $point_xy]
+            if {$nearest eq "" || $length < $best} {
+                set nearest $point
+                set best $length
+            }
+        }
+        dict set parts conn $node [pin_conn $pin]
+        if {$nearest ne ""} {
+            add_segment parts $nearest $node $best
+        }
+        lappend points $node $xy
+    }
+
+    prune parts
+    set_text $net [format_net $parts]
+}
+
+# Estimate a whole net as a rectilinear spanning tree from its driver
+proc ecofix::parasitics::estimate {net} {
+    set block [ord::get_db_block]
+    set db_net [$block findNet $net]
+    set pins [net_pins $db_net]
+    set parts [dict create reference [reference $net] conn {} ground {} \
+        coupling {} resistors {}]
+    foreach pin $pins {
+        dict set parts conn [pin_node $pin] [pin_conn $pin]
+        dict lappend parts ground [list [pin_node $pin] 0]
+    }
+    foreach edge [spanning_tree $pins] {
+        lassign $edge from to length
+        add_segment parts [pin_node $from] [pin_node $to] $length
+    }
+    set_text $net [format_net $parts]
+}
+
+# Signal pins of a net, driver first
+proc ecofix::parasitics::net_pins {db_net} {
+    set drivers {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lappend drivers $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    foreach bterm [$db_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers [$bterm getName]
+        } else {
+            lappend loads [$bterm getName]
+        }
+    }
+    return [concat $drivers $loads]
+}
+
+# Prim's tree over pin locations, as {FROM TO LENGTH} edges in DBU
+proc ecofix::parasitics::spanning_tree {pins} {
+    if {[llength $pins] < 2} {
+        return {}
+    }
+    set xy {}
+    foreach pin $pins {
+        dict set xy $pin [pin_xy $pin]
+    }
+    return [spanning_tree_xy $xy]
+}
+
+proc ecofix::parasitics::spanning_tree_xy {xy} {
+    set names [dict keys $xy]
+    set inside [list [lindex $names 0]]
+    set outside {}
+    foreach name [lrange $names 1 end] {
+        dict set outside $name [list [lindex $names 0] \
+            [distance [dict get $xy $name] [dict get $xy [lindex $names 0]]]]
+    }
+    set edges {}
+    while {[dict size $outside] > 0} {
+        set chosen ""
+        dict for {name link} $outside {
+            if {$chosen eq "" || [lindex $link 1] < $best} {
+                set chosen $name
+                set best [lindex $link 1]
+            }
+        }
+        lappend edges [list [lindex [dict get $outside $chosen] 0] $chosen $best]
+        dict unset outside $chosen
+        set chosen_xy [dict get $xy $chosen]
+        dict for {name link} $outside {
+            set length [distance [dict get $xy $name] $chosen_xy]
+            if {$length < [lindex $link 1]} {
+                dict set outside $name [list $chosen $length]
+            }
+        }
+    }
+    return $edges
+}
+
+# The *CONN node of a pin, or empty when the net has none for it
+proc ecofix::parasitics::conn_node {parts pin} {
+    set node [pin_node $pin]
+    if {[dict exists $parts conn $node]} {
+        return $node
+    }
+    if {[string first / $pin] < 0} {
+        foreach node [list [key $pin] [reference $pin] [escape $pin]] {
+            if {[dict exists $parts conn $node]} {
+                return $node
+            }
+        }
+    }
+    return ""
+}
+
+# Calibrate the RC per um of new wire against the loaded SPEF.  Each
+# net's extracted total resistance and capacitance are summed, and so
+# are the lengths of the spanning trees over its pins, so the estimate
+# reproduces the start's total RC on the start's own nets.
+proc ecofix::parasitics::calibrate {} {
+    variable blocks
+    variable r_per_um
+    variable c_per_um
+    variable calibration
+    variable calibration_pins
+    set block [ord::get_db_block]
+    set total_r 0.0
+    set total_c 0.0
+    set total_length 0.0
+    set nets 0
+    foreach net [dict keys $blocks] {
+        set db_net [$block findNet $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [net_pins $db_net]
+        if {[llength $pins] < 2 || [llength $pins] > $calibration_pins} {
+            continue
+        }
+        set length 0
+        foreach edge [spanning_tree $pins] {
+            incr length [lindex $edge 2]
+        }
+        if {$length == 0} {
+            continue
+        }
+        set parts [parse [original_text $net]]
+        foreach entry [dict get $parts resistors] {
+            set total_r [expr {$total_r + [lindex $entry 2]}]
+        }
+        foreach entry [dict get $parts ground] {
+            set total_c [expr {$total_c + [lindex $entry 1]}]
+        }
+        foreach entry [dict get $parts coupling] {
+            set total_c [expr {$total_c + [lindex $entry 2]}]
+        }
+        set total_length [expr {$total_length + [dbu_to_um $length]}]
+        incr nets
+    }
+    if {$nets == 0 || $total_length <= 0} {
+        ecofix::fail "SPEF [set ecofix::parasitics::path] has no net to calibrate the wire estimate"
+    }
+    set r_per_um [expr {$total_r / $total_length}]
+    set c_per_um [expr {$total_c / $total_length}]
+    set calibration [dict create nets $nets length_um [format %.1f $total_length] \
+        r_per_um [format %.6g $r_per_um] c_per_um [format %.6g $c_per_um]]
+    return $calibration
+}
+
+# Write the whole SPEF as it now stands, edited nets included
+proc ecofix::parasitics::write_all {file} {
+    variable text
+    variable blocks
+    variable current
+    set block [ord::get_db_block]
+    set first_net [string first "\n*D_NET " $text]
+    set channel [open $file w]
+    puts -nonewline $channel [string range $text 0 $first_net]
+    set edited {}
+    foreach net [dict keys $current] {
+        dict set edited [key $net] 1
+    }
+    foreach net [dict keys $blocks] {
+        if {![dict exists $edited $net]} {
+            puts $channel "[original_text $net]\n"
+        }
+    }
+    dict for {net net_text} $current {
+        if {[$block findNet $net] ne "NULL"} {
+            puts $channel "$net_text\n"
+        }
+    }
+    close $channel
+}

@@ -1,0 +1,297 @@
+# Run file reader
+
+namespace eval ecofix::runfile {
+    variable defaults {
+        area_pct 3
+        setup_margin_ps 10
+        hold_margin_ps 0
+        noise_ps 7
+        search_radius_um 10
+        nudge_window_um 5
+        rounds 3
+        candidates 4
+        route_retries 2
+    }
+
+    # Option value checks as {type minimum}
+    variable option_types {
+        area_pct {double 0}
+        setup_margin_ps {double {}}
+        hold_margin_ps {double {}}
+        noise_ps {double 0}
+        search_radius_um {double 0}
+        nudge_window_um {double 0}
+        rounds {integer 1}
+        candidates {integer 1}
+        route_retries {integer 0}
+    }
+
+    variable state
+}
+
+proc ecofix::runfile::read {path} {
+    variable defaults
+    variable state
+
+    if {![file isfile $path]} {
+        ecofix::fail "run file $path does not exist"
+    }
+    set path [file normalize $path]
+    set state [dict create folder [file dirname $path] options $defaults \
+        corners {} modes {}]
+
+    set channel [open $path r]
+    set script [::read $channel]
+    close $channel
+
+    # Build a safe interpreter that holds only the run file's commands
+    set interp [interp create -safe]
+    foreach command [$interp eval {info commands}] {
+        $interp hide $command
+    }
+    foreach command {design corner mode cells route option output} {
+        $interp alias $command ecofix::runfile::cmd_$command
+    }
+
+    set failed [catch {$interp invokehidden eval $script} message options]
+    interp delete $interp
+    if {$failed} {
+        # Take the line from the trace, because -errorline counts from the eval
+        set line ?
+        regexp {\("eval" body line ([0-9]+)\)} [dict get $options -errorinfo] -> line
+        if {[regexp {^invalid command name "(.*)"$} $message -> name]} {
+            set message "unknown command $name"
+        }
+        ecofix::fail "[file tail $path] line $line: $message"
+    }
+
+    return [finish $path]
+}
+
+# Check the collected commands and build the configuration
+proc ecofix::runfile::finish {path} {
+    variable state
+    set where [file tail $path]
+
+    foreach command {design cells route output} {
+        if {![dict exists $state $command]} {
+            ecofix::fail "$where: the command $command is missing"
+        }
+    }
+    if {[dict size [dict get $state modes]] == 0} {
+        ecofix::fail "$where: no mode is defined"
+    }
+    foreach role {slow fast} {
+        set found 0
+        dict for {name corner} [dict get $state corners] {
+            if {[dict get $corner role] eq $role} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            ecofix::fail "$where: no corner has the role $role"
+        }
+    }
+
+    set scenes {}
+    foreach mode [dict keys [dict get $state modes]] {
+        foreach corner [dict keys [dict get $state corners]] {
+            lappend scenes $mode/$corner
+        }
+    }
+
+    return [dict create \
+        design [dict get $state design] \
+        corners [dict get $state corners] \
+        modes [dict get $state modes] \
+        scenes $scenes \
+        cells [dict get $state cells] \
+        route [dict get $state route] \
+        options [dict get $state options] \
+        output [dict get $state output] \
+        runfile $path]
+}
+
+# Parse -name value pairs against the options a command takes
+proc ecofix::runfile::parse {command arguments names} {
+    if {[llength $arguments] % 2 != 0} {
+        error "$command: options must come in pairs of -name value"
+    }
+    set values {}
+    foreach {name value} $arguments {
+        if {[string index $name 0] ne "-" \
+                || [string range $name 1 end] ni $names} {
+            error "$command: unknown option $name (expected -[join $names {, -}])"
+        }
+        set key [string range $name 1 end]
+        if {[dict exists $values $key]} {
+            error "$command: option $name is given twice"
+        }
+        dict set values $key $value
+    }
+    foreach key $names {
+        if {![dict exists $values $key]} {
+            error "$command: option -$key is missing"
+        }
+    }
+    return $values
+}
+
+proc ecofix::runfile::path {command option name} {
+    variable state
+    if {$name eq ""} {
+        error "$command: option -$option is empty"
+    }
+    set full [file normalize [file join [dict get $state folder] $name]]
+    if {![file isfile $full]} {
+        error "$command: file $name of -$option does not exist"
+    }
+    return $full
+}
+
+proc ecofix::runfile::paths {command option names} {
+    if {[catch {llength $names}] || [llength $names] == 0} {
+        error "$command: option -$option needs at least one file"
+    }
+    set result {}
+    foreach name $names {
+        lappend result [path $command $option $name]
+    }
+    return $result
+}
+
+proc ecofix::runfile::check_name {command name} {
+    if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $name]} {
+        error "$command: name \"$name\" must be a letter followed by letters, digits or underscores"
+    }
+}
+
+proc ecofix::runfile::cmd_design {args} {
+    variable state
+    if {[dict exists $state design]} {
+        error "design: given twice"
+    }
+    set values [parse design $args {db verilog top}]
+    if {![regexp {^\S+$} [dict get $values top]]} {
+        error "design: -top must be a module name"
+    }
+    dict set state design [dict create \
+        db [path design db [dict get $values db]] \
+        verilog [path design verilog [dict get $values verilog]] \
+        top [dict get $values top]]
+    return
+}
+
+proc ecofix::runfile::cmd_corner {args} {
+    variable state
+    if {[llength $args] < 1} {
+        error "corner: a name is missing"
+    }
+    set name [lindex $args 0]
+    check_name corner $name
+    if {[dict exists $state corners $name]} {
+        error "corner: $name is defined twice"
+    }
+    set values [parse "corner $name" [lrange $args 1 end] {role liberty spef}]
+    set role [dict get $values role]
+    if {$role ni {slow fast}} {
+        error "corner $name: -role must be slow or fast, not \"$role\""
+    }
+    dict set state corners $name [dict create \
+        role $role \
+        liberty [paths "corner $name" liberty [dict get $values liberty]] \
+        spef [path "corner $name" spef [dict get $values spef]]]
+    return
+}
+
+proc ecofix::runfile::cmd_mode {args} {
+    variable state
+    if {[llength $args] < 1} {
+        error "mode: a name is missing"
+    }
+    set name [lindex $args 0]
+    check_name mode $name
+    if {[dict exists $state modes $name]} {
+        error "mode: $name is defined twice"
+    }
+    set values [parse "mode $name" [lrange $args 1 end] {sdc}]
+    dict set state modes $name [dict create \
+        sdc [paths "mode $name" sdc [dict get $values sdc]]]
+    return
+}
+
+proc ecofix::runfile::cmd_cells {args} {
+    variable state
+    if {[dict exists $state cells]} {
+        error "cells: given twice"
+    }
+    set values [parse cells $args {allow dont_use buffers delays}]
+    foreach key {allow dont_use buffers delays} {
+        if {[catch {llength [dict get $values $key]}]} {
+            error "cells: -$key must be a list"
+        }
+    }
+    foreach key {allow buffers delays} {
+        if {[llength [dict get $values $key]] == 0} {
+            error "cells: -$key needs at least one entry"
+        }
+    }
+    dict set state cells $values
+    return
+}
+
+proc ecofix::runfile::cmd_route {args} {
+    variable state
+    if {[dict exists $state route]} {
+        error "route: given twice"
+    }
+    set values [parse route $args \
+        {min_layer max_layer clock_min_layer rcx_rules layer_rc fill}]
+    foreach key {min_layer max_layer clock_min_layer} {
+        if {![regexp {^\S+$} [dict get $values $key]]} {
+            error "route: -$key must be a layer name"
+        }
+    }
+    if {[catch {llength [dict get $values fill]}] \
+            || [llength [dict get $values fill]] == 0} {
+        error "route: -fill needs at least one cell"
+    }
+    dict set values rcx_rules [path route rcx_rules [dict get $values rcx_rules]]
+    dict set values layer_rc [path route layer_rc [dict get $values layer_rc]]
+    dict set state route $values
+    return
+}
+
+proc ecofix::runfile::cmd_option {args} {
+    variable state
+    variable option_types
+    if {[llength $args] != 2} {
+        error "option: expected a name and a value"
+    }
+    lassign $args name value
+    if {![dict exists $option_types $name]} {
+        error "option: unknown option $name (expected one of [join [lsort [dict keys $option_types]] {, }])"
+    }
+    lassign [dict get $option_types $name] type minimum
+    if {![string is $type -strict $value]} {
+        error "option $name: \"$value\" is not [expr {$type eq "integer" ? "an integer" : "a number"}]"
+    }
+    if {$minimum ne "" && $value < $minimum} {
+        error "option $name: $value is below $minimum"
+    }
+    dict set state options $name $value
+    return
+}
+
+proc ecofix::runfile::cmd_output {args} {
+    variable state
+    if {[dict exists $state output]} {
+        error "output: given twice"
+    }
+    if {[llength $args] != 1 || [lindex $args 0] eq ""} {
+        error "output: expected one folder"
+    }
+    dict set state output [file normalize \
+        [file join [dict get $state folder] [lindex $args 0]]]
+    return
+}

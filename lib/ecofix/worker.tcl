@@ -1,0 +1,183 @@
+# Timing worker
+
+namespace eval ecofix::worker {
+    variable config {}
+    variable scene ""
+    variable channel ""
+    variable exiting 0
+}
+
+proc ecofix::worker::main {config_file scene_name port} {
+    variable config
+    variable scene
+    variable channel
+    variable exiting
+
+    set file [open $config_file r]
+    set config [read $file]
+    close $file
+    set scene $scene_name
+    set ecofix::edits::role worker
+
+    puts "ecofix: worker $scene connecting to port $port"
+    flush stdout
+    set channel [socket 127.0.0.1 $port]
+    fconfigure $channel -translation binary -blocking 1 -buffering full
+    ecofix::proc::send $channel "hello $scene"
+
+    while {!$exiting} {
+        if {[catch {ecofix::proc::receive $channel} request]} {
+            puts "ecofix: controller went away ($request)"
+            break
+        }
+        if {[catch {uplevel #0 $request} result]} {
+            puts "ecofix: request failed: $result"
+            set reply [list error $result]
+        } else {
+            set reply [list ok $result]
+        }
+        flush stdout
+        ecofix::proc::send $channel $reply
+    }
+    close $channel
+    puts "ecofix: worker $scene done"
+    flush stdout
+}
+
+# Load the scene and return the problems found in its inputs
+proc ecofix::worker::load {} {
+    variable config
+    variable scene
+    set started [clock milliseconds]
+    if {[catch {ecofix::load::scene $config $scene} problems options]} {
+        if {[lrange [dict get $options -errorcode] 0 1] eq {ECOFIX INPUT}} {
+            return [list $problems]
+        }
+        return -options $options $problems
+    }
+    puts "ecofix: scene $scene loaded in [expr {([clock milliseconds] - $started) / 1000.0}] s"
+    return $problems
+}
+
+proc ecofix::worker::exit {} {
+    variable exiting
+    set exiting 1
+    return
+}
+
+# Clock nets and dont-touch objects that this scene's SDC defines
+proc ecofix::worker::protected {} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    set dont_touch_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net isDoNotTouch]} {
+            lappend dont_touch_nets [$net getName]
+        }
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [ecofix::edits::pin_name $iterm]]
+            if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+                lappend clock_nets [$net getName]
+                break
+            }
+        }
+    }
+    set dont_touch_insts {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend dont_touch_insts [$inst getName]
+        }
+    }
+    return [dict create clock_nets $clock_nets dont_touch_insts $dont_touch_insts \
+        dont_touch_nets $dont_touch_nets]
+}
+
+proc ecofix::worker::protect {clock_nets insts nets} {
+    set block [ord::get_db_block]
+    ecofix::edits::protect $clock_nets
+    foreach name $insts {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 1
+        }
+    }
+    return
+}
+
+# Trials
+
+proc ecofix::worker::trial_begin {} {
+    ecofix::edits::trial_begin
+    return
+}
+
+proc ecofix::worker::trial_undo {} {
+    ecofix::edits::trial_undo
+    return
+}
+
+proc ecofix::worker::trial_commit {} {
+    ecofix::edits::trial_commit
+    return
+}
+
+# Figures of the scene, in ps
+
+proc ecofix::worker::ps {seconds} {
+    # The timer reports an unconstrained design as a huge slack
+    if {abs($seconds) > 1e-6} {
+        return 0.0
+    }
+    return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc ecofix::worker::fanout_count {} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_fanout -violators} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "fanout check failed: $message"
+    }
+    return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+}
+
+proc ecofix::worker::figures {} {
+    return [dict create \
+        setup_wns [ps [sta::worst_slack_cmd max]] \
+        setup_tns [ps [sta::total_negative_slack_cmd max]] \
+        setup_count [sta::endpoint_violation_count max] \
+        hold_wns [ps [sta::worst_slack_cmd min]] \
+        hold_tns [ps [sta::total_negative_slack_cmd min]] \
+        hold_count [sta::endpoint_violation_count min] \
+        slew_count [sta::max_slew_violation_count] \
+        cap_count [sta::max_capacitance_violation_count] \
+        fanout_count [fanout_count]]
+}
+
+# Setup and hold slack of every endpoint, as the timer prints them
+proc ecofix::worker::endpoint_slacks {} {
+    set result {}
+    foreach pin [sta::endpoints] {
+        lappend result [list [get_full_name $pin] [get_property $pin slack_max] \
+            [get_property $pin slack_min]]
+    }
+    return [lsort -index 0 $result]
+}
+
+proc ecofix::worker::digest {} {
+    variable scene
+    return [dict create \
+        netlist [dict get [ecofix::digest::netlist] digest] \
+        parasitics [ecofix::parasitics::digest] \
+        corner [lindex [split $scene /] 1] \
+        edited_nets [llength [ecofix::parasitics::edited_nets]]]
+}
