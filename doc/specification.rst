@@ -181,6 +181,156 @@ A reason is a Tcl dict with these keys:
      - The predicted gain (ps for slack, the slack of the limit for slew and
        capacitance)
 
+Parasitics of edited nets
+-------------------------
+
+Until the ECO route, an edited net keeps the extracted RC of its unchanged
+wires. A pin that leaves a net turns its SPEF node into an internal node at
+the pin's old place, and wire that then leads to no pin is removed. A pin that
+joins a net is wired to the nearest present or removed pin node of the net, by
+rectilinear distance, because a SPEF need not carry coordinates. Each new
+segment is one resistor with its capacitance split between its ends, at least
+one site long (0.054 um). A new net is estimated whole, as a rectilinear
+minimum spanning tree over its pins from the driver.
+
+The resistance and capacitance per um are calibrated for each corner against
+its start SPEF. Over every signal net with 2 to 50 pins, the summed extracted
+resistance and the summed ground and coupling capacitance are each divided by
+the summed spanning-tree length, so the estimate reproduces the start's total
+RC on the start's own nets. A fragment that the timer reads with a warning is
+an error.
+
+An electrical fix is kept only when the limit is met with the net's own RC.
+After each route, the error of the estimate on edited nets is measured against
+the new extraction and printed in the report, for slew, capacitance and
+endpoint slack.
+
+Placement
+---------
+
+A new or wider cell takes the free site nearest to its target by rectilinear
+distance within ``search_radius_um``. Placement blockages, macro halos and a
+5 um channel beside each macro's pin edge count as occupied. The channel spans
+the pins plus 1 um, and only a cell that serves that macro's pins may use it.
+Where no free site fits, unlocked neighbours in one row inside
+``nudge_window_um`` are pushed aside. Registers, clock-tree cells, dont-touch
+instances and every cell with a pin on a clock or dont-touch net never move.
+Each nudged cell is an ``eco::move`` with the reason ``room`` and counts as
+edited. When nothing fits, the violation is left with cause ``no_room`` and
+the radius searched, the free sites found, the largest gap and the blocking
+objects.
+
+Area
+----
+
+The area limit is ``area_pct`` of the start's standard-cell area, without
+macros, fill, taps and decaps. Before each round a reserve is held back for
+electrical and hold fixes. It is the most violating nets in any scene times the
+mean area of an electrical fix, plus the most hold violations times the mean
+area of a hold fix, capped at the area left. A mean needs three kept fixes,
+and until then the smallest allowed buffer or delay cell stands in. Setup
+spends only the limit less the area used and the unspent reserve. When a hold
+or electrical fix finds no area left, setup's own upsizes are taken back,
+least gain first.
+
+Repair passes
+-------------
+
+Each round plans three passes in order: electrical, setup and hold. Every
+candidate is applied as a trial in every scene and judged there before it is
+kept.
+
+Electrical
+~~~~~~~~~~
+
+Slew, capacitance and fanout violations at either corner are taken worst
+first. A net also counts when its slew slack is under ``noise_ps`` plus the
+measured slew error, or its capacitance slack is under 2% of its limit plus
+the measured error, so that the last route cannot push it over. The driver is
+upsized first, to the weakest allowed size that meets the limit with the net's
+own RC and meets that size's own output slew limit. Otherwise the loads are
+split by location and buffered, and otherwise the driver is cloned. An edit
+is kept only if, in every scene, every limit on the edited nets is met with
+that margin, no other pin starts to violate, setup WNS and TNS lose no more
+than 0.5 ps, hold WNS stays above the lower of its start and its margin less
+0.5 ps, and no hold endpoint starts to fail.
+
+On a clock net, only a same-footprint Vt swap of a clock buffer or inverter
+that is not dont-touch is allowed, with the same rule. A violation left on a
+clock net or a port net carries the figures that show no legal alternative,
+like ``no_room``, ``setup_margin`` and ``at_max_drive``.
+
+Setup
+~~~~~
+
+Violating endpoints of every slow scene are taken worst first. On each
+endpoint's worst path, the candidates are Vt swaps, upsizes, buffering of
+off-path loads, pin swaps of commutative inputs and clones. Each is scored by
+its stage delay gain from Liberty (intrinsic delay plus drive resistance times
+load) less the load it adds to the stage before. The best ``candidates`` are
+tried in the workers, and the one kept has the most weighted TNS gain per um2
+of added area. An edit that adds no area counts as one site.
+
+The TNS target binds each slow scene on its own: 40% of that scene's start
+TNS. Each slow scene is weighted by its remaining distance to its target, and
+a scene at its target has weight zero. A trial is rejected when it lowers TNS
+in a slow scene still above its target, takes a scene back above its target,
+makes any scene's setup WNS worse, adds a slew or capacitance violation, or
+pushes a hold endpoint below its margin or costs slack to one already below
+it. Each slow scene's worst endpoint is driven past its start WNS by
+``noise_ps`` plus the measured slack error.
+
+Hold
+~~~~
+
+Violating endpoints are taken at the fast corner first, then at the slow one.
+At the fast corner, endpoints are repaired up to ``hold_margin_ps`` plus
+``noise_ps`` plus the measured slack error, so that near misses survive the
+last route. Delay goes only at a pin where, in every slow scene, the setup
+slack through the pin less the slow-corner delay of the edit stays at least
+``setup_margin_ps``. A fan-in pin shared by several failing endpoints is
+preferred, and a slower Vt or a smaller size is tried before a delay cell
+because it costs no area. A violation left for want of such a pin carries
+cause ``setup_margin`` with, for each candidate pin, the edit, each slow
+scene's setup slack and the slack it would leave.
+
+Rounds
+------
+
+A round plans the three passes, checks the result, routes it, checks the route
+and measures it.
+
+Before the route, placement must be legal (``check_placement``), no
+dont-touch object may have changed, the added area must be within its limit,
+every new pin must be reachable by the router, every scene must be predicted no
+worse than the start on any bar, and every process must give the same
+netlist digest.
+
+The ECO route uses the stock flow's settings. Signal nets are routed from
+``-min_layer`` to ``-max_layer`` and clock nets from ``-clock_min_layer``, with
+the layer adjustments stored in the database. Fill is removed first and placed
+again afterwards with the ``-fill`` cells, and ``global_connect`` restores the
+supply connections. If the detailed router stops on a pin without access
+(DRT-1231), the nets of those pins are routed again once. A clock or
+dont-touch net is never rerouted: the edit that blocked its pin is undone.
+
+A route passes its check when every signal net with two or more pins has a
+wire and appears in each corner's SPEF, and the router markers are no more than
+the noise run's over the same nets. A failed check restores the round's start.
+Every edited cell on an unrouted or blocked net, on a net that crosses a
+marker, or inside a marker's box is barred, and the round is planned again.
+After ``route_retries`` retries the next round starts from the last good
+database with those cells still barred.
+
+A measured round is judged against the block's start, not against the round's
+own start. It is scored on the bars met, then the hard violations left, then
+the WNS lost, then the summed slow TNS, and becomes the best round when it
+beats the best so far. Endpoints that lost more than 0.5 ps, and nets with a
+new violation, are the next round's work. With more than one round, the last
+plans no setup. The run stops after ``rounds`` rounds, or when a round meets no
+new bar, removes no hard violation and gains less than 1% of the start's TNS.
+The outputs are then the best round's.
+
 Change list
 -----------
 
@@ -249,6 +399,37 @@ at the end with one cause and the figures that show it.
    * - ``unimproved``
      - No tried edit improved it
      - No, a miss
+
+The report also gives each bar, met or missed, with its figures, the area
+(start, limit, added, and added by pass), and for each round its router
+markers, the nets whose wires changed although they were not edited, and the
+estimate error. It ends with each phase's time, the number of trials and the
+time per trial. A run exits with status 1 when any bar is missed or any
+violation is left as a miss.
+
+Replay
+------
+
+``ecofix replay`` prints one line for each round with its edits, the destroyed
+nets, the run's router markers, its own markers and the unrouted nets, then the
+run's and its own end digests. It exits with status 0 when the digests are
+equal and 1 when they differ. Each round's files go to ``round_N/`` in a folder
+beside the output database.
+
+Judge
+-----
+
+ecofix does not judge itself. ``bin/ecofix-judge`` times each scene of a
+routed result in its own ``sta`` process with no other corner loaded. It reads
+the netlist, the corner's Liberty and SPEF (with the divider that the file
+declares) and the mode's SDC, propagates every clock and uses on-chip
+variation. For each scene it gives setup WNS, TNS and violating endpoints,
+hold WNS, TNS and violating endpoints, and the counts of pins that break a
+slew, capacitance or fanout limit, in ``judge.json`` and as a table in
+``judge.txt``. A missing file, an unread SPEF line, a loaded net without
+parasitics, an SDC error, a crash or a time-out ends it with an error and no
+figures. Sign-off gives every other figure.
+
 
 Worker protocol
 ---------------

@@ -33,7 +33,8 @@ foreach ecofix::name {
 
 proc ecofix::usage {} {
     return "usage: ecofix run RUNFILE \[-no_route\] | ecofix report RUNFILE\
-        | ecofix replay -db START -changes LIST -out DB"
+        | ecofix replay -db START -changes LIST -out DB\
+        | ecofix noise -db START -changes LIST -out DB \[-run RUNFILE\]"
 }
 
 # Load the controller, check every input and start the workers.  It is
@@ -115,6 +116,9 @@ proc ecofix::main {arguments} {
             }
             return [ecofix::changelist::replay [dict get $options -db] \
                 [dict get $options -changes] [dict get $options -out]]
+        }
+        noise {
+            return [ecofix::route::noise $rest]
         }
         worker {
             ecofix::worker::main {*}$rest
