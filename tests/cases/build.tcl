@@ -63,6 +63,7 @@ proc input_digest {name} {
   global cases_dir platform
   set text ""
   set files [lsort [glob -nocomplain -types f $cases_dir/$name/*]]
+  set files [lsearch -all -inline -not $files */run.tcl]
   foreach path [concat $files [list $cases_dir/flow.tcl $cases_dir/synth.tcl $cases_dir/extract.tcl]] {
     append text "[file tail $path] [sha1::sha1 -hex [read_file $path]]\n"
   }
@@ -87,6 +88,7 @@ proc build_case {name} {
   set out $build_dir/$name
   set digest [input_digest $name]
   if {[file exists $out/inputs.sha1] && [string trim [read_file $out/inputs.sha1]] eq $digest} {
+    file copy -force $cases_dir/$name/run.tcl $out
     say "$name: up to date"
     return
   }

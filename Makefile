@@ -1,0 +1,20 @@
+# ecofix
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+export ECOFIX_ROOT := $(ROOT)
+
+-include mk/fft.mk
+-include mk/fft_bench.mk
+-include mk/tests.mk
+-include mk/judge.mk
+-include mk/ci.mk
+
+.PHONY: help
+help:
+	@echo "make ci          unit tests and the reduced fft end to end (the CI test command)"
+	@echo "make unit        unit tests on the small cases"
+	@echo "make fft-start   the full-size fft start through the stock flow"
