@@ -38,7 +38,8 @@ dict for {name corner} [dict get $config corners] {
         -spef [file join $spef_dir $name.spef]]
 }
 dict for {name mode} [dict get $config modes] {
-    puts $channel [list mode $name -sdc [dict get $mode sdc]]
+    # Read each mode as after the clock tree, as sign-off does
+    puts $channel [list mode $name -sdc [dict get $mode sdc] -vars {clock_tree_built 1}]
 }
 close $channel
 ecofix::log "judge: wrote [file join $out judge.cfg]"

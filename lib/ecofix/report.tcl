@@ -432,7 +432,12 @@ proc ecofix::report::start {config} {
         set line [format "%-12s" $scene]
         foreach key $keys {
             set value [dict get $values $key]
-            append line [expr {[string is integer -strict $value] ? [format " %11d" $value] : [format " %11.2f" $value]}]
+            # Format outside expr, which would strip the padding of a number
+            if {[string is integer -strict $value]} {
+                append line [format " %11d" $value]
+            } else {
+                append line [format " %11.2f" $value]
+            }
         }
         lappend lines $line
     }

@@ -254,6 +254,9 @@ proc ecofix::validate::log_tail {log} {
 
 # Read one SDC file and return its errors and warnings as problems
 proc ecofix::validate::read_sdc {file} {
+    # Read the constraints as after the clock tree, as sign-off does, since
+    # the start is always routed
+    set ::clock_tree_built 1
     utl::redirectStringBegin
     set failed [catch {::read_sdc $file} message]
     set output [utl::redirectStringEnd]

@@ -498,8 +498,9 @@ proc changelist_faults {changes scenes} {
         lappend faults "eco::begin lacks $key"
       }
     }
+    # The specification adds -route, the run's route settings for a replay
     foreach key [dict keys $arguments] {
-      if {$key ni {-design -digest -cells -nets}} {
+      if {$key ni {-design -digest -cells -nets -route}} {
         lappend faults "eco::begin has the unknown option $key"
       }
     }

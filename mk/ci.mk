@@ -1,0 +1,45 @@
+# CI
+
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-clean
+ci: ci-clean
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start $(MAKE) --no-print-directory fft-ci-start
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci
+	@scripts/ci_summary.sh $(CI_DIR)
+
+ci-clean:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+
+# ecofix on the reduced fft: one routed round from the stock start
+FFT_CI_ECO   := $(FFT_CI_DIR)/eco
+FFT_CI_FINAL := $(FFT_CI_DIR)/results/asap7/fft_ci/base/6_final.odb
+
+.PHONY: eco-ci-inputs eco-ci
+
+eco-ci-inputs:
+	@test -f $(FFT_CI_FINAL) || { echo "eco-ci: no start database $(FFT_CI_FINAL)"; exit 1; }
+	@rm -rf $(FFT_CI_ECO) && mkdir -p $(FFT_CI_ECO)/start
+	@ln -s $(FLOW_HOME)/platforms/asap7 $(FFT_CI_ECO)/platform
+	@ln -s $(ROOT)/blocks/fft/sdc $(FFT_CI_ECO)/sdc
+	@cp $(FFT_CI_FINAL) $(FFT_CI_ECO)/start/start.odb
+	@echo "eco-ci: netlist and parasitics of the start"
+	@START_DB=$(FFT_CI_ECO)/start/start.odb START_OUT=$(FFT_CI_ECO)/start \
+	  START_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_init -no_splash -exit scripts/start_inputs.tcl > $(FFT_CI_ECO)/start/inputs.log 2>&1 || \
+	  { tail -20 $(FFT_CI_ECO)/start/inputs.log; exit 1; }
+	@{ cat blocks/fft/eco/run.tcl; echo; echo "# CI routes one round"; echo "option rounds 1"; } > $(FFT_CI_ECO)/run.tcl
+
+eco-ci: eco-ci-inputs
+	@echo "eco-ci: start figures"
+	@bin/ecofix report $(FFT_CI_ECO)/run.tcl
+	@rm -rf $(FFT_CI_ECO)/out
+	@echo "eco-ci: run"
+	@bin/ecofix run $(FFT_CI_ECO)/run.tcl; status=$$?; \
+	  if [ $$status -gt 1 ]; then echo "eco-ci: ecofix failed with status $$status"; exit 1; fi; \
+	  echo "eco-ci: ecofix ended with status $$status (1 is a missed bar, listed in the report)"
+	@test -f $(FFT_CI_ECO)/out/final.odb || { echo "eco-ci: no final.odb"; exit 1; }
+	@sed -n '1,60p' $(FFT_CI_ECO)/out/report.txt

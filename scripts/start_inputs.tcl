@@ -1,0 +1,27 @@
+# Start inputs of a routed block
+
+namespace eval ::ecofix { variable no_main 1 }
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib ecofix main.tcl]
+
+set db [file normalize $::env(START_DB)]
+set out [file normalize $::env(START_OUT)]
+set rules [file normalize $::env(START_RULES)]
+file mkdir $out
+
+# Write the netlist without physical cells
+read_db $db
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical [file join $out netlist.v]
+ecofix::log "start: wrote [file join $out netlist.v]"
+
+# Extract each corner in a process of its own
+set config [dict create corners {slow {} fast {}} \
+    route [dict create rcx_rules $rules min_layer M2 max_layer M7] output $out]
+ecofix::extract::spef $config $db $out
