@@ -133,15 +133,25 @@ Controller procedures
        (clock or dont-touch nets whose pins had no access point, with the
        pin), ``changed`` (nets not listed whose wires changed) and
        ``seconds``. When the status is not ``routed``, DB_OUT is a copy of
-       DB_IN and every net of NETS is listed as unrouted
-   * - ``ecofix::route::check CONFIG DB SPEF_DIR NOISE_MARKERS ?NETS?``
-     - The route check. Returns a dict: ``ok``, ``problems``, ``unrouted``,
+       DB_IN and every net of NETS is listed as unrouted. The wires of clock
+       and dont-touch nets that are not in NETS are held as FIXED paths during
+       the route and restored exactly after it
+   * - ``ecofix::route::check CONFIG DB SPEF_DIR NOISE_MARKERS ?NETS? ?NOISE?``
+     - The route check. NOISE_MARKERS is the start's count, and NOISE a
+       command that gives the noise run's count, called only when the markers
+       exceed it. Returns a dict: ``ok``, ``problems``, ``unrouted``,
        ``missing`` (nets absent from a corner's SPEF), ``markers`` (from the
        router's checker run afresh on DB, each with ``crossing``, the nets of
-       NETS whose guides or cells meet its box) and ``noise_markers``
+       NETS whose guides or cells meet its box), ``noise_markers`` and
+       ``start_markers``
    * - ``ecofix::route::audit CONFIG DB LOG``
-     - The router's checker run afresh on DB, as the route check and the noise
-       run count markers
+     - The router's checker run afresh on DB at sign-off's three tile sizes
+       (17, 21.3 and 13.1 um). A marker counts only when every size finds it,
+       because the checker also reports false markers at its tile edges. The
+       key ``tiles`` gives the count at each size
+   * - ``ecofix::route::noise_reference CONFIG START NETS FOLDER``
+     - Routes NETS on START with no edit, once for each set of nets, and
+       returns the marker count
    * - ``ecofix::route::noise ARGS``
      - ``ecofix noise -db START -changes LIST -out DB ?-run RUNFILE?``. Routes
        each round's ``eco::route`` nets on START with no edit, and writes the
@@ -263,8 +273,11 @@ return STATE with these keys read or changed. The round loop sets the others.
    * - ``barred``
      - Read. Instances that no edit may change again
    * - ``estimate_error``
-     - Read. The key ``slack_ps`` is the slack error of the estimate on
-       endpoints behind edited nets, measured at the last route. It is taken
+     - Read. The key ``slack_ps`` is the 90th percentile of the slack lost
+       against the prediction (predicted less measured, setup or hold) on the
+       endpoints in the fanout of rerouted nets, in the worst scene, and never
+       below 0. ``endpoints`` is the largest count of such endpoints in a
+       scene, and ``slack_scenes`` holds each scene's figures. It is taken
        as 0 before the first route or when the key is absent. The round loop
        also writes ``slew_ps`` and ``cap_share`` (the 90th percentile of the
        slew error and of the capacitance error as a share of the limit, on

@@ -202,8 +202,11 @@ an error.
 
 An electrical fix is kept only when the limit is met with the net's own RC.
 After each route, the error of the estimate on edited nets is measured against
-the new extraction and printed in the report, for slew, capacitance and
-endpoint slack.
+the new extraction and printed in the report. The slew and capacitance errors
+are the 90th percentiles on edited nets. The slack error is the 90th
+percentile of the slack lost against the prediction on the endpoints behind
+rerouted nets, in the worst scene, and is what "the measured slack error"
+means below.
 
 Placement
 ---------
@@ -314,9 +317,16 @@ supply connections. If the detailed router stops on a pin without access
 (DRT-1231), the nets of those pins are routed again once. A clock or
 dont-touch net is never rerouted: the edit that blocked its pin is undone.
 
+The wires of clock and dont-touch nets that no edit touched are held fixed
+during the route and restored exactly after it.
+
 A route passes its check when every signal net with two or more pins has a
 wire and appears in each corner's SPEF, and the router markers are no more than
-the noise run's over the same nets. A failed check restores the round's start.
+the noise run's over the same nets. Markers are counted by the router's checker
+at three tile sizes (17, 21.3 and 13.1 um), and a marker counts only when every
+size finds it, because the checker also reports false markers at its tile
+edges. The noise run is routed only when the markers exceed the start's
+count. A failed check restores the round's start.
 Every edited cell on an unrouted or blocked net, on a net that crosses a
 marker, or inside a marker's box is barred, and the round is planned again.
 After ``route_retries`` retries the next round starts from the last good

@@ -233,10 +233,15 @@ proc ecofix::report::text {config result summary} {
         lappend lines "Rounds"
         foreach record [dict get $result rounds] {
             set error [dict get $record estimate_error]
-            lappend lines [format "  round %d: %d edits, %d markers, %d nets disturbed, estimate error %.2f ps slew and %.1f%% cap on %d nets" \
+            set line [format "  round %d: %d edits, %d markers, %d nets disturbed, estimate error %.2f ps slew and %.1f%% cap on %d nets" \
                 [dict get $record round] [tcl::mathop::+ 0 {*}[dict values [dict get $record kinds]]] \
                 [dict get $record markers] [llength [dict get $record disturbed]] \
                 [dict get $error slew_ps] [expr {100 * [dict get $error cap_share]}] [dict get $error nets]]
+            if {[dict exists $error slack_ps] && [dict exists $error endpoints]} {
+                append line [format ", %.2f ps endpoint slack lost on %d endpoints" \
+                    [dict get $error slack_ps] [dict get $error endpoints]]
+            }
+            lappend lines $line
         }
         lappend lines ""
     }

@@ -5,6 +5,11 @@ namespace eval ecofix::route {
     variable route_minutes 240
     variable audit_minutes 60
     variable marker_name ecofix_check
+    variable noise_cache {}
+    variable start_nets {}
+
+    # Checker tile sizes in um, those of sign-off for this kit
+    variable tile_um {17 21.3 13.1}
 }
 
 # Logging helpers for a process that runs without main.tcl
@@ -211,6 +216,10 @@ proc ecofix::route::category_count {block name} {
 # Run the router's checker afresh on the loaded block
 proc ecofix::route::check_markers {block report} {
     variable marker_name
+    set category [$block findMarkerCategory $marker_name]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
     drt::check_drc -output_file $report -marker_name $marker_name
     set markers [read_markers $report $block]
     set count [category_count $block $marker_name]
@@ -218,6 +227,64 @@ proc ecofix::route::check_markers {block report} {
         error "ecofix: the checker stored $count markers and reported [llength $markers]"
     }
     return $markers
+}
+
+proc ecofix::route::marker_key {marker} {
+    return [list [dict get $marker rule] [dict get $marker layer] \
+        [lsort [concat [dict get $marker nets] [dict get $marker insts]]]]
+}
+
+# The checker also reports false markers where one of its tiles parts a
+# via from its wire.  Check with tiles of several sizes, as sign-off does,
+# and keep a marker only where every size finds it.
+proc ecofix::route::true_markers {block report} {
+    variable tile_um
+    set die [$block getDieArea]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        set grid [odb::dbGCellGrid_create $block]
+    }
+    set markers {}
+    set counts {}
+    set first 1
+    foreach tile $tile_um {
+        set step [expr {min(int($tile * [$block getDbUnitsPerMicron] / 7), [$die dx] / 2, [$die dy] / 2)}]
+        $grid resetGrid
+        $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+        $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+        set found [check_markers $block "[file rootname $report]_$tile.rpt"]
+        lappend counts $tile [llength $found]
+        if {$first} {
+            set markers $found
+            set first 0
+        } else {
+            set boxes {}
+            foreach marker $found {
+                dict lappend boxes [marker_key $marker] [dict get $marker bbox]
+            }
+            set kept {}
+            foreach marker $markers {
+                set key [marker_key $marker]
+                if {![dict exists $boxes $key]} {
+                    continue
+                }
+                lassign [dict get $marker bbox] x0 y0 x1 y1
+                foreach box [dict get $boxes $key] {
+                    lassign $box u0 v0 u1 v1
+                    if {$u0 <= $x1 && $v0 <= $y1 && $u1 >= $x0 && $v1 >= $y0} {
+                        lappend kept $marker
+                        break
+                    }
+                }
+            }
+            set markers $kept
+        }
+        puts "ecofix: checker tiles of $tile um: [llength $found] markers, [llength $markers] kept"
+        if {$markers eq {}} {
+            break
+        }
+    }
+    return [list $markers $counts]
 }
 
 # Signal nets whose guides or pins lie within HALO of a marker's box
@@ -267,6 +334,87 @@ proc ecofix::route::crossing {block markers halo} {
         incr index
     }
     return $with
+}
+
+# Encode the wire of NET again with every path FIXED, which the detailed
+# router neither rips up nor rewrites.  The router reads the type of each
+# path, so setting the net's wire type alone changes nothing.  A path's
+# layer rule follows it as an opcode of its own, so each path is opened
+# once its rule is known.
+proc ecofix::route::fix_wire {net} {
+    set old [$net getWire]
+    set decoder [odb::new_dbWireDecoder]
+    set encoder [odb::new_dbWireEncoder]
+    set wire [odb::dbWire_create [$net getBlock]]
+    $decoder begin $old
+    $encoder begin $wire
+    set ids {}
+    set path {}
+    while 1 {
+        set op [$decoder next]
+        if {$path ne {}} {
+            if {$op == $odb::dbWireDecoder_RULE} {
+                lappend path [$decoder getRule]
+            }
+            $encoder {*}$path
+            set path {}
+        }
+        # Opcodes as the decoder numbers them
+        switch -- $op {
+            0 { set path [list newPath [$decoder getLayer] FIXED] }
+            1 { set path [list newPath [dict get $ids [$decoder getJunctionValue]] FIXED] }
+            2 { set path [list newPathShort [dict get $ids [$decoder getJunctionValue]] [$decoder getLayer] FIXED] }
+            3 { set path [list newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] [$decoder getLayer] FIXED] }
+            4 { dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]] }
+            5 {
+                lassign [$decoder getPoint_ext] x y extension
+                dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+            }
+            6 { dict set ids [$decoder getJunctionId] [$encoder addVia [$decoder getVia]] }
+            7 { dict set ids [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]] }
+            8 {
+                set at [$decoder getJunctionId]
+                $encoder addRect [$old getData $at] [$old getData [expr {$at + 1}]] \
+                    [$old getData [expr {$at + 2}]] [$old getData [expr {$at + 3}]]
+            }
+            9 { $encoder addITerm [$decoder getITerm] }
+            10 { $encoder addBTerm [$decoder getBTerm] }
+            11 {}
+            12 { break }
+            default { error "ecofix: fix_wire: opcode $op in the wire of [$net getName]" }
+        }
+    }
+    $encoder end
+    odb::dbWire_destroy $old
+    $wire attach $net
+}
+
+# Make the wires of clock and dont-touch nets that are not being routed
+# FIXED, because the detailed router rips up and reroutes them otherwise.
+# Returns each net with a saved copy of its wire.
+proc ecofix::route::hold_wires {block routed} {
+    set frozen {}
+    foreach net [$block getNets] {
+        if {[is_signal $net] && [$net getWire] ne "NULL" && [$net getName] ni $routed
+                && [guarded $net] ne ""} {
+            set copy [odb::dbWire_create $block]
+            $copy append [$net getWire]
+            fix_wire $net
+            lappend frozen $net $copy
+        }
+    }
+    return $frozen
+}
+
+# Put the saved wires back, so that the database keeps them exactly as
+# they were
+proc ecofix::route::release_wires {frozen} {
+    foreach {net copy} $frozen {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $copy attach $net
+    }
 }
 
 # Child side: the route
@@ -350,6 +498,7 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     }
 
     # Route globally
+    set frozen {}
     if {$routed ne {}} {
         global_route -start_incremental
         foreach {iterm net} $held {
@@ -357,6 +506,10 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         }
         global_route -end_incremental -congestion_iterations 30 -verbose
         puts "ecofix: global route of [llength $routed] nets done"
+
+        # Hold clock and dont-touch wires
+        set frozen [hold_wires $block $routed]
+        puts "ecofix: holding the wires of [expr {[llength $frozen] / 2}] clock and dont-touch nets"
 
         # Route in detail as the stock flow does
         set failed [catch {
@@ -370,6 +523,7 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
             }
             error $message
         }
+        release_wires $frozen
     }
     if {![file exists $drc_report]} {
         close [open $drc_report w]
@@ -387,6 +541,15 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         if {$name ni $routed && (![dict exists $before $name] || [dict get $before $name] ne $print)} {
             lappend changed $name
         }
+    }
+    set moved {}
+    foreach {net copy} $frozen {
+        if {[$net getName] in $changed} {
+            lappend moved [$net getName]
+        }
+    }
+    if {$moved ne {}} {
+        error "ecofix: the route changed the held wires of [llength $moved] clock or dont-touch nets: [lrange $moved 0 9]"
     }
 
     # Restore fill and supply connections
@@ -412,8 +575,9 @@ proc ecofix::route::audit_job {db report halo} {
             lappend nets [$net getName]
         }
     }
-    set markers [crossing $block [check_markers $block $report] $halo]
-    finish [dict create nets $nets unrouted [unrouted $block] markers $markers]
+    lassign [true_markers $block $report] markers counts
+    set markers [crossing $block $markers $halo]
+    finish [dict create nets $nets unrouted [unrouted $block] markers $markers tiles $counts]
 }
 
 # ECO route
@@ -525,8 +689,10 @@ proc ecofix::route::spef_nets {path} {
 
 # Every multi-pin signal net routed and in each corner's SPEF, and no more
 # markers from the router's checker than NOISE_MARKERS.  NETS, when given,
-# narrows each marker's crossing nets to the round's rerouted nets.
-proc ecofix::route::check {config db spef_dir noise_markers {nets {}}} {
+# narrows each marker's crossing nets to the round's rerouted nets.  When
+# there are more markers than NOISE_MARKERS and NOISE is given, the command
+# prefix NOISE is called for the noise run's count, which then applies.
+proc ecofix::route::check {config db spef_dir noise_markers {nets {}} {noise {}}} {
     set log [file join $spef_dir check.log]
     set halo [expr {[dict exists $config options marker_halo_dbu] ? [dict get $config options marker_halo_dbu] : 0}]
     set audit [audit $config $db $log $halo]
@@ -575,16 +741,65 @@ proc ecofix::route::check {config db spef_dir noise_markers {nets {}}} {
     if {![string is integer -strict $noise_markers]} {
         error "ecofix: route check: the noise run's marker count \"$noise_markers\" is not a number"
     }
+    set start_markers $noise_markers
+    set reference start
+    if {[llength $markers] > $noise_markers && $noise ne {}} {
+        set noise_markers [{*}$noise]
+        set reference "noise run"
+        if {![string is integer -strict $noise_markers]} {
+            error "ecofix: route check: the noise run's marker count \"$noise_markers\" is not a number"
+        }
+    }
     if {[llength $markers] > $noise_markers} {
-        lappend problems "[llength $markers] router markers against $noise_markers in the noise run"
+        lappend problems "[llength $markers] router markers against $noise_markers in the $reference"
     }
 
     set ok [expr {$problems eq {}}]
-    ecofix::log [format "route check: %s, %d nets, %d unrouted, %d missing from the SPEF, %d markers (noise %d)" \
+    ecofix::log [format "route check: %s, %d nets, %d unrouted, %d missing from the SPEF, %d markers (%s %d), checker tiles %s" \
         [expr {$ok ? "ok" : "failed"}] [llength [dict get $audit nets]] [llength $unrouted] \
-        [llength $missing] [llength $markers] $noise_markers]
+        [llength $missing] [llength $markers] $reference $noise_markers [dict get $audit tiles]]
     return [dict create ok $ok problems $problems unrouted $unrouted missing $missing \
-        markers $markers noise_markers $noise_markers]
+        markers $markers noise_markers $noise_markers start_markers $start_markers]
+}
+
+# The marker count of the same ECO route of NETS on START with no netlist
+# change, as the route check counts markers.  Nets that START lacks are left
+# out, and each set of nets is routed once per run.
+proc ecofix::route::noise_reference {config start nets folder} {
+    variable noise_cache
+    variable start_nets
+    if {![dict exists $start_nets $start]} {
+        set present [child $config [file join $folder nets.log] [list ecofix::route::net_names_job $start] 10]
+        set known [dict create]
+        foreach name $present {
+            dict set known $name 1
+        }
+        dict set start_nets $start $known
+    }
+    set known [dict get $start_nets $start]
+    set kept {}
+    foreach name [lsort -unique $nets] {
+        if {[dict exists $known $name]} {
+            lappend kept $name
+        }
+    }
+    set key [list $start $kept]
+    if {[dict exists $noise_cache $key]} {
+        ecofix::log "noise: [dict get $noise_cache $key] markers for these [llength $kept] nets, routed earlier"
+        return [dict get $noise_cache $key]
+    }
+    set name noise_[format %08x [zlib crc32 [join $kept \n]]]
+    ecofix::log "noise: routing [llength $kept] nets of [llength [lsort -unique $nets]] on the start, into $folder/$name"
+    set db [file join $folder $name.odb]
+    set result [eco_route $config $start $kept $db [file join $folder $name.log]]
+    if {[dict get $result status] ne "routed"} {
+        error "ecofix: the noise route did not finish ([dict get $result status]), see $folder"
+    }
+    set audit [audit $config $db [file join $folder ${name}_audit.log]]
+    set count [llength [dict get $audit markers]]
+    dict set noise_cache $key $count
+    ecofix::log "noise: $count markers, [llength [dict get $audit unrouted]] unrouted nets"
+    return $count
 }
 
 # Noise run

@@ -575,24 +575,87 @@ proc ecofix::run::estimate_error {predicted measured} {
         cap_share [percentile $cap 0.9] slew_mean_ps [expr {$slew eq {} ? 0.0 : [tcl::mathop::+ {*}$slew] / [llength $slew]}]]
 }
 
-# The 90th percentile of the slack change of endpoints that violate both
-# before and after the route, which bounds the estimate error behind the
-# edited nets together with the reroute noise.
-proc ecofix::run::slack_error {predicted measured} {
-    set changes {}
-    dict for {scene kinds} $measured {
-        set old {}
-        foreach pair [dict get $predicted $scene setup] {
-            dict set old [lindex $pair 0] [lindex $pair 1]
+# Worker side: the endpoints in the fanout of NETS, as {PIN SETUP HOLD}
+# in ps.  Unconstrained checks are left out.
+proc ecofix::run::cone_slacks {nets} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net eq ""} {
+            continue
         }
-        foreach pair [dict get $kinds setup] {
-            lassign $pair pin slack
-            if {[dict exists $old $pin]} {
-                lappend changes [expr {abs($slack - [dict get $old $pin])}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set pin [sta::find_pin [ecofix::electrical::pin_name $iterm]]
+                if {$pin ne "NULL" && $pin ne ""} {
+                    lappend pins $pin
+                }
             }
         }
     }
-    return [percentile $changes 0.9]
+    if {$pins eq {}} {
+        return {}
+    }
+    set names [lsort -unique [lmap pin [sta::get_fanout -from $pins -endpoints_only -flat] {get_full_name $pin}]]
+    set result {}
+    foreach item [ecofix::query::pin_slacks $names] {
+        lassign $item name setup hold
+        foreach value {setup hold} {
+            if {abs([set $value]) > 1e6} {
+                set $value {}
+            }
+        }
+        lappend result [list $name $setup $hold]
+    }
+    return $result
+}
+
+# Slack that the endpoints behind the edited nets lost against the
+# prediction, per scene.  Only a loss counts, because the guard keeps WNS
+# from falling below the start's.  slack_ps is the 90th percentile of the
+# loss, setup or hold, in the worst scene.
+proc ecofix::run::slack_error {predicted measured} {
+    set scenes {}
+    set worst 0.0
+    set total 0
+    dict for {scene items} $measured {
+        set old {}
+        if {[dict exists $predicted $scene]} {
+            foreach item [dict get $predicted $scene] {
+                dict set old [lindex $item 0] [lrange $item 1 2]
+            }
+        }
+        set losses {setup {} hold {}}
+        set count 0
+        foreach item $items {
+            lassign $item pin setup hold
+            if {![dict exists $old $pin]} {
+                continue
+            }
+            incr count
+            lassign [dict get $old $pin] old_setup old_hold
+            foreach kind {setup hold} {
+                set now [set $kind]
+                set before [set old_$kind]
+                if {$now ne {} && $before ne {}} {
+                    dict lappend losses $kind [expr {$before - $now}]
+                }
+            }
+        }
+        set record [dict create scene $scene endpoints $count]
+        foreach kind {setup hold} {
+            set values [dict get $losses $kind]
+            set loss [expr {max(0.0, [percentile $values 0.9])}]
+            set change [expr {$values eq {} ? 0.0 : -[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            dict set record ${kind}_ps $loss
+            dict set record ${kind}_change_ps $change
+            set worst [expr {max($worst, $loss)}]
+        }
+        lappend scenes $record
+        set total [expr {max($total, $count)}]
+    }
+    return [dict create slack_ps $worst endpoints $total slack_scenes $scenes]
 }
 
 # Planning
@@ -745,7 +808,7 @@ proc ecofix::run::main {config} {
     # Measure the start
     set start [figures]
     set state [dict create round 0 start $start figures $start work {} barred {} \
-        misses {} protected [protected] noise_markers 0 serial 0]
+        misses {} protected [protected] noise_markers 0 serial 0 routed_nets {}]
     if {!$no_route} {
         set audit [ecofix::route::audit $config [dict get $config design db] \
             [file join $output log start_audit.log]]
@@ -822,7 +885,7 @@ proc ecofix::run::main {config} {
         # Route
         set reroute [reroute_nets $commands]
         set predicted [net_figures $config $reroute]
-        set predicted_ends [endpoints $config]
+        set predicted_cone [ecofix::proc::broadcast [list ecofix::run::cone_slacks $reroute]]
         set before_ends $ends
         set before_nets $nets
         set before_figures [dict get $state figures]
@@ -841,8 +904,10 @@ proc ecofix::run::main {config} {
                     [file join $output log route_$round.log]]
                 set spef_dir [file join $folder spef]
                 ecofix::extract::spef $config $routed $spef_dir
+                set noise [list ecofix::route::noise_reference $config [dict get $config design db] \
+                    [concat [dict get $state routed_nets] $reroute] [file join $folder noise]]
                 set check [ecofix::route::check $config $routed $spef_dir \
-                    [dict get $state noise_markers] $reroute]
+                    [dict get $state noise_markers] $reroute $noise]
                 if {[dict get $result unrouted] ne {} && [dict get $check ok]} {
                     dict set check ok 0
                     dict lappend check problems "the router left [llength [dict get $result unrouted]] nets unrouted"
@@ -884,6 +949,7 @@ proc ecofix::run::main {config} {
         ecofix::changelist::routed $round $reroute [dict get $outcome result]
         set routed_rounds $round
         set retries 0
+        dict set state routed_nets [lsort -unique [concat [dict get $state routed_nets] $reroute]]
 
         # Measure
         set spefs {}
@@ -896,13 +962,20 @@ proc ecofix::run::main {config} {
             set measured [figures]
             set ends [endpoints $config]
             set nets [electrical_nets]
+            set measured_cone [ecofix::proc::broadcast [list ecofix::run::cone_slacks $reroute]]
         }
         set error [estimate_error $predicted [net_figures $config $reroute]]
-        dict set error slack_ps [slack_error $predicted_ends $ends]
+        set error [dict merge $error [slack_error $predicted_cone $measured_cone]]
         dict set state estimate_error $error
-        ecofix::log [format "round %d: estimate error on %d edited nets: slew %.2f ps (90%%), %.2f ps mean, cap %.1f%% of its limit (90%%)" \
+        ecofix::log [format "round %d: estimate error on %d edited nets: slew %.2f ps (90%%), %.2f ps mean, cap %.1f%% of its limit (90%%), endpoint slack lost %.2f ps (90%%, worst scene) on %d endpoints" \
             $round [dict get $error nets] [dict get $error slew_ps] [dict get $error slew_mean_ps] \
-            [expr {100 * [dict get $error cap_share]}]]
+            [expr {100 * [dict get $error cap_share]}] [dict get $error slack_ps] [dict get $error endpoints]]
+        foreach item [dict get $error slack_scenes] {
+            dict with item {
+                ecofix::log [format "round %d: %s on %d endpoints: slack lost setup %.2f ps, hold %.2f ps (90%%), mean change setup %+.2f ps, hold %+.2f ps" \
+                    $round $scene $endpoints $setup_ps $hold_ps $setup_change_ps $hold_change_ps]
+            }
+        }
         set disturbed [dict get $outcome result changed]
         ecofix::log "round $round: [llength $disturbed] nets not edited changed their wires: [lrange $disturbed 0 9]"
         ecofix::log "round $round: measured [format_figures $measured]"
