@@ -26,21 +26,21 @@ First review
      - Serious
      - Every process removes CORE SPACER cells as it loads, and fill is placed
        again after the route
-     - Test ``r1_filled_hold``
+     - Tests ``basic-r1-1`` and ``basic-r1-2``
    * - R2
      - ``extract_parasitics`` drops the router's patches, so a session that
        extracts and then writes its database carries shorts into the output
      - Serious
      - Extraction runs in its own process from the written database, and the
        controller reloads that file
-     - Test ``r2_extract_reload``
+     - Tests ``extract-1`` to ``extract-3`` and ``basic-r2-1``
    * - R3
      - An undone trial leaves pins of an extracted net without wire delay,
        which drops about 17 ps at slow and invents hold misses at fast
      - Serious
      - A trial saves the parasitics of every net it touches and restores them
        on undo
-     - Test ``r3_trial_undo``
+     - Tests ``trial-1`` to ``trial-3``
    * - R4
      - A length-class estimate of an edited net hides the RC that caused its
        violation, so the net fails again after every route
@@ -55,41 +55,41 @@ First review
      - Serious
      - A round is judged against the block's start and the bars, and what it
        made worse is the next round's work
-     - Test ``r5_regressed_endpoint``
+     - Tests ``basic-r5-1`` and ``r5_regressed_endpoint-1``, both listed misses because no case yet makes round 1 regress an endpoint
    * - R6
      - A setup candidate is rejected because it moves a hold miss that was
        never above its margin
      - Moderate
      - A setup candidate is kept if every touched hold endpoint stays above
        its margin or is no worse than before
-     - Test ``setup_hold_no_worse``
+     - No test yet. The rule is in the setup pass's acceptance and was seen to reject such a trial during development
    * - R7
      - A replay on another database resizes other cells that share old names,
        and routing once differs from the run's rounds
      - Serious
      - The change list starts with the start's digest, each command checks its
        before-state, and replay routes round by round
-     - Test ``r7_replay``
+     - Tests ``modes-replay-1``, ``modes-replay-2`` and ``badinput-changes-1``
    * - R8
      - A route that stops on a pin without access leaves nets unrouted, and
        the round reads better than it is
      - Serious
      - Every net must be routed and in the new SPEF, with markers no more than
        the noise run's, or the round's starting database is restored
-     - Test ``r8_unrouted_restores``
+     - Test ``route-fail-1``
    * - R9
      - A nudge moves a flop, whose clock net is then rerouted
      - Serious
      - Registers, clock-tree cells, dont-touch instances and cells on clock or
        dont-touch nets stay locked, and a nudged cell counts as edited
-     - Test ``r9_clock_nets_unchanged``
+     - Tests ``basic-r9-1`` to ``basic-r9-3``
    * - R10
      - Setup spends the whole area share, and later hold misses pass as
        ``area_limit``
      - Serious
      - The reserve is sized each round, setup gives back its least useful
        upsizes, and ``area_limit`` is a miss
-     - Test ``r10_area_given_back``
+     - Tests ``area-1`` to ``area-3``. They hold the budget under a tight limit but cannot force the give-back path
    * - R11
      - The whole run does not fit 90 minutes
      - Serious
@@ -152,7 +152,7 @@ Second review
      - Serious
      - The block is synthesized in RVT, and the flow's repair steps have LVT
        and SLVT open
-     - Start record of the fft, Vt mix of the start
+     - Tests ``s1_flow_vt_open-1`` to ``-3`` and the start record of the fft, Vt mix of the start
    * - S2
      - A fast-corner endpoint at +3 ps of hold is left alone in the last round,
        and that round's route pushes it to -4 ps
@@ -160,7 +160,7 @@ Second review
      - The hold pass also repairs endpoints whose slack is below the reroute
        noise plus the estimate error, and the electrical pass does the same for
        slew and capacitance
-     - Test ``hold_guard_band``
+     - Tests ``s2_hold_guard_band-1`` to ``-3``
    * - S3
      - Clock and port nets that a Vt swap or one buffer would fix are excused
        without proof
@@ -168,18 +168,18 @@ Second review
      - ``clock_net`` and ``port`` need figures that show no legal alternative,
        and a same-footprint Vt swap of a clock cell that is not dont-touch is
        allowed when every scene stays within its bars
-     - Test ``clock_net_vt_swap``
+     - Tests ``s3_clock_net_evidence-1`` to ``-3``
    * - S4
      - Setup edits accepted on the summed TNS leave one mode above its 40%
        target
      - Serious
      - Each slow scene's TNS target binds on its own, and an edit that raises
        TNS in a scene still above its target is rejected
-     - Test ``two_mode_targets``
+     - Tests ``s4_mode_targets-1`` to ``-4``
    * - S5
      - A route that fails on markers away from edited pins is planned again
        unchanged and loops
      - Serious
      - Edits whose rerouted nets pass through a marker's area are dropped too,
        and retries per round are limited
-     - Test ``marker_retry``
+     - Tests ``s5_marker_retry-1`` to ``-4``
