@@ -11,6 +11,14 @@ namespace eval ecofix::edits {
     variable logging 0
     variable touched {}
 
+    # Nets changed in a worker, in order, and an id of the netlist state.
+    # An undone trial takes back the id that it began with, so results
+    # kept for a state stay valid when the state returns.
+    variable change_log {}
+    variable state_id 0
+    variable last_state_id 0
+    variable trial_state_id 0
+
     variable clock_nets {}
     variable bins {}
     variable bin_size 0
@@ -287,6 +295,9 @@ proc ecofix::edits::bin_keys {x0 y0 x1 y1} {
     return $keys
 }
 
+# A bin entry holds the cell's name and box, so that check_free needs no
+# database lookup. Every change of a cell's place or master must pass
+# through bin_remove and bin_add to keep the boxes true.
 proc ecofix::edits::build_bins {} {
     variable bins
     variable bin_size
@@ -304,8 +315,9 @@ proc ecofix::edits::bin_add {inst} {
         return
     }
     set box [$inst getBBox]
-    foreach key [bin_keys [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        dict lappend bins $key [$inst getName]
+    set entry [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach key [bin_keys {*}[lrange $entry 1 end]] {
+        dict lappend bins $key $entry
     }
 }
 
@@ -319,10 +331,10 @@ proc ecofix::edits::bin_remove {inst} {
     set name [$inst getName]
     foreach key [bin_keys [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
         if {[dict exists $bins $key]} {
-            set names [dict get $bins $key]
-            set index [lsearch -exact $names $name]
+            set entries [dict get $bins $key]
+            set index [lsearch -exact -index 0 $entries $name]
             if {$index >= 0} {
-                dict set bins $key [lreplace $names $index $index]
+                dict set bins $key [lreplace $entries $index $index]
             }
         }
     }
@@ -346,13 +358,13 @@ proc ecofix::edits::check_free {master x y orient {self ""}} {
         if {![dict exists $bins $key]} {
             continue
         }
-        foreach name [dict get $bins $key] {
+        foreach entry [dict get $bins $key] {
+            lassign $entry name box_x0 box_y0 box_x1 box_y1
             if {$name eq $self || [dict exists $seen $name]} {
                 continue
             }
             dict set seen $name 1
-            set box [[inst $name] getBBox]
-            if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+            if {$box_x0 < $x1 && $box_x1 > $x && $box_y0 < $y1 && $box_y1 > $y} {
                 error "the site at $x $y overlaps instance $name"
             }
         }
@@ -556,6 +568,15 @@ proc ecofix::edits::p_disconnect {pin} {
     touch $net_name removed $pin {*}$xy
 }
 
+# Log the nets that a change touched and give the result a new state id
+proc ecofix::edits::log_change {nets} {
+    variable change_log
+    variable state_id
+    variable last_state_id
+    lappend change_log {*}$nets
+    set state_id [incr last_state_id]
+}
+
 # Bring a worker's parasitics up to date with the nets just changed
 proc ecofix::edits::update_parasitics {} {
     variable role
@@ -564,6 +585,7 @@ proc ecofix::edits::update_parasitics {} {
         set touched {}
         return
     }
+    log_change [dict keys $touched]
     set block [block]
     dict for {net_name change} $touched {
         if {[$block findNet $net_name] eq "NULL"} {
@@ -572,8 +594,10 @@ proc ecofix::edits::update_parasitics {} {
             ecofix::parasitics::estimate $net_name
         } elseif {[llength [dict get $change removed]] == 0 \
                 && [llength [dict get $change added]] == 0} {
-            # A master swap drops the pin nodes, so the net is read again
-            ecofix::parasitics::set_text $net_name [ecofix::parasitics::net_text $net_name]
+            # A master swap whose pins stay in place keeps the timer's own
+            # network of the net, so no fragment is read. Reading one would
+            # make the timer recompute every delay in the block.
+            continue
         } else {
             ecofix::parasitics::edit $net_name [dict get $change removed] \
                 [dict get $change added]
@@ -607,6 +631,7 @@ proc ecofix::edits::atomic {command script} {
         rollback $command_log
         set command_log {}
         if {$role eq "worker"} {
+            log_change [concat $nets [dict keys $touched]]
             ecofix::parasitics::command_abort [concat $nets [dict keys $touched]]
         }
         set touched {}
@@ -641,6 +666,9 @@ proc ecofix::edits::trial_begin {} {
     set trial_open 1
     set undo_log {}
     if {$ecofix::edits::role eq "worker"} {
+        variable state_id
+        variable trial_state_id
+        set trial_state_id $state_id
         ecofix::parasitics::trial_begin
     }
 }
@@ -664,10 +692,16 @@ proc ecofix::edits::trial_undo {} {
     }
     rollback $undo_log
     set undo_log {}
-    set touched {}
     set trial_open 0
     if {$ecofix::edits::role eq "worker"} {
+        variable state_id
+        variable trial_state_id
+        log_change [dict keys $touched]
+        set touched {}
         ecofix::parasitics::trial_undo
+        set state_id $trial_state_id
+    } else {
+        set touched {}
     }
 }
 

@@ -7,6 +7,12 @@ namespace eval ecofix::query {
     variable electrical_before {}
     variable hold_margin 0.0
 
+    # Whether a baseline was taken, and the nets in the fan-in of a clock
+    # source, whose changes move clock latency. A baseline empties the
+    # worker's change log.
+    variable baselined 0
+    variable clock_feeders {}
+
     # Slack in ps below which two figures count as equal
     variable tolerance_ps 0.01
 }
@@ -50,8 +56,12 @@ proc ecofix::query::net_loads {net} {
 
 # Endpoints of one check below THRESHOLD, worst first, as {PIN SLACK}.
 # Every path group returns up to COUNT ends, so the merged list is cut.
-proc ecofix::query::endpoints {delay count threshold} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count $count \
+proc ecofix::query::endpoints {delay count threshold {to {}}} {
+    set limit {}
+    if {$to ne {}} {
+        set limit [list -to $to]
+    }
+    set ends [find_timing_paths {*}$limit -path_delay $delay -group_path_count $count \
         -endpoint_path_count 1 -slack_max $threshold -sort_by_slack]
     set worst [dict create]
     foreach end $ends {
@@ -283,7 +293,24 @@ proc ecofix::query::baseline {margin} {
     variable hold_before
     variable electrical_before
     variable hold_margin
+    variable baselined
+    variable clock_feeders
     set hold_margin $margin
+    set ecofix::edits::change_log {}
+    set baselined 1
+    set sources {}
+    foreach clock [all_clocks] {
+        lappend sources {*}[get_property $clock sources]
+    }
+    set clock_feeders [dict create]
+    if {$sources ne {}} {
+        foreach pin [sta::find_fanin_pins $sources 1 0 0 0 1 1] {
+            set net [$pin net]
+            if {$net ne "NULL" && $net ne ""} {
+                dict set clock_feeders [[sta::sta_to_db_net $net] getName] 1
+            }
+        }
+    }
     set hold_before [dict create]
     foreach pair [hold_endpoints 1000000 $margin] {
         dict set hold_before {*}$pair
@@ -293,6 +320,46 @@ proc ecofix::query::baseline {margin} {
         dict set electrical_before "[dict get $row kind] [dict get $row pin]" [dict get $row slack]
     }
     return [list hold [dict size $hold_before] electrical [dict size $electrical_before]]
+}
+
+# Endpoints whose slack the edits since the baseline can have changed: the
+# timing endpoints in the fanout of every changed net's drivers. Returns
+# "all" before the first baseline, and when a changed net carries a clock
+# or feeds a clock source, because clock latency moves the slack of every
+# register that the clock reaches.
+proc ecofix::query::changed_endpoints {} {
+    variable baselined
+    variable clock_feeders
+    if {!$baselined} {
+        return all
+    }
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [lsort -unique $ecofix::edits::change_log] {
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL"} {
+            continue
+        }
+        if {[ecofix::edits::is_clock_net $db_net] || [dict exists $clock_feeders $name]} {
+            return all
+        }
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+            return all
+        }
+        set iterator [$net pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[$pin is_driver]} {
+                lappend drivers $pin
+            }
+        }
+        $iterator finish
+    }
+    if {$drivers eq {}} {
+        return {}
+    }
+    return [sta::find_fanout_pins $drivers 1 1 0 0 1 1]
 }
 
 # Judge the open trial in this scene. NETS are the nets whose slew or load
@@ -310,7 +377,15 @@ proc ecofix::query::judge {nets pins} {
         setup_tns [round2 [total_negative_slack -max]] hold_wns [round2 [worst_slack -min]] \
         hold_tns [round2 [total_negative_slack -min]] hold_worse {} electrical_new {}]
 
-    foreach pair [hold_endpoints 1000000 $hold_margin] {
+    set region [changed_endpoints]
+    if {$region eq "all"} {
+        set pairs [hold_endpoints 1000000 $hold_margin]
+    } elseif {$region eq {}} {
+        set pairs {}
+    } else {
+        set pairs [endpoints min 1000000 $hold_margin $region]
+    }
+    foreach pair $pairs {
         lassign $pair name slack
         if {![dict exists $hold_before $name]} {
             dict lappend result hold_worse [list $name above $slack]

@@ -236,6 +236,12 @@ proc ecofix::runfile::cmd_cells {args} {
             error "cells: -$key needs at least one entry"
         }
     }
+
+    # Keep lists on one line, since the change list and child processes
+    # carry them as single arguments
+    foreach key {allow dont_use buffers delays} {
+        dict set values $key [list {*}[dict get $values $key]]
+    }
     dict set state cells $values
     return
 }
@@ -256,6 +262,7 @@ proc ecofix::runfile::cmd_route {args} {
             || [llength [dict get $values fill]] == 0} {
         error "route: -fill needs at least one cell"
     }
+    dict set values fill [list {*}[dict get $values fill]]
     dict set values rcx_rules [path route rcx_rules [dict get $values rcx_rules]]
     dict set values layer_rc [path route layer_rc [dict get $values layer_rc]]
     dict set state route $values

@@ -5,6 +5,10 @@ namespace eval ecofix::worker {
     variable scene ""
     variable channel ""
     variable exiting 0
+
+    # Figures by netlist state id, the most recent last
+    variable figures_by_state {}
+    variable figures_kept 8
 }
 
 proc ecofix::worker::main {config_file scene_name port} {
@@ -150,7 +154,27 @@ proc ecofix::worker::fanout_count {} {
     return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
 }
 
+# Figures are kept for the last few states, because a trial that is undone
+# returns to the state before it, whose figures were usually asked for.
 proc ecofix::worker::figures {} {
+    variable figures_by_state
+    variable figures_kept
+    set state $ecofix::edits::state_id
+    if {[dict exists $figures_by_state $state]} {
+        set result [dict get $figures_by_state $state]
+        dict unset figures_by_state $state
+        dict set figures_by_state $state $result
+        return $result
+    }
+    set result [count_figures]
+    dict set figures_by_state $state $result
+    if {[dict size $figures_by_state] > $figures_kept} {
+        dict unset figures_by_state [lindex [dict keys $figures_by_state] 0]
+    }
+    return $result
+}
+
+proc ecofix::worker::count_figures {} {
     return [dict create \
         setup_wns [ps [sta::worst_slack_cmd max]] \
         setup_tns [ps [sta::total_negative_slack_cmd max]] \
