@@ -307,7 +307,8 @@ Before the route, placement must be legal (``check_placement``), no
 dont-touch object may have changed, the added area must be within its limit,
 every new pin must be reachable by the router, every scene must be predicted no
 worse than the start on any bar, and every process must give the same
-netlist digest.
+netlist digest. Positive slack that an edit gives up counts as no loss on a
+bar.
 
 The ECO route uses the stock flow's settings. Signal nets are routed from
 ``-min_layer`` to ``-max_layer`` and clock nets from ``-clock_min_layer``, with
@@ -329,13 +330,16 @@ edges. The noise run is routed only when the markers exceed the start's
 count. A failed check restores the round's start.
 Every edited cell on an unrouted or blocked net, on a net that crosses a
 marker, or inside a marker's box is barred, and the round is planned again.
+When the failure points at no edited cell, every cell that the attempt edited
+is barred, so that a retry never plans the same edits.
 After ``route_retries`` retries the next round starts from the last good
 database with those cells still barred.
 
 A measured round is judged against the block's start, not against the round's
 own start. It is scored on the bars met, then the hard violations left, then
 the WNS lost, then the summed slow TNS, and becomes the best round when it
-beats the best so far. Endpoints that lost more than 0.5 ps, and nets with a
+beats the best so far. The WNS bar counts only through the WNS lost, with a
+tolerance of 0.5 ps. Endpoints that lost more than 0.5 ps, and nets with a
 new violation, are the next round's work. With more than one round, the last
 plans no setup. The run stops after ``rounds`` rounds, or when a round meets no
 new bar, removes no hard violation and gains less than 1% of the start's TNS.

@@ -140,6 +140,35 @@ proc ecofix::edits::check_inst {inst} {
     }
 }
 
+# A Vt swap may also change a clock-tree buffer or inverter, since it
+# keeps the footprint and every wire
+proc ecofix::edits::check_swap_inst {inst} {
+    if {[$inst isDoNotTouch]} {
+        error "instance [$inst getName] is dont-touch"
+    }
+    set drives_clock 0
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [is_clock_net $net]} {
+            set drives_clock 1
+        }
+    }
+    if {$drives_clock && ![is_buffer_or_inverter [$inst getMaster]]} {
+        error "instance [$inst getName] drives a clock net and is not a buffer or inverter"
+    }
+}
+
+proc ecofix::edits::is_buffer_or_inverter {master} {
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell ne "" && $cell ne "NULL"} {
+        return [expr {[$cell is_buffer] || [$cell is_inverter]}]
+    }
+
+    # Without Liberty (a replay), go by the single input and output
+    lassign [signal_mterms $master] inputs outputs
+    return [expr {[llength $inputs] == 1 && [llength $outputs] == 1}]
+}
+
 # Cells with a pin on a clock or dont-touch net stay where they are
 proc ecofix::edits::check_movable {inst} {
     check_inst $inst
@@ -716,7 +745,7 @@ proc eco::swap_vt {args} {
         if {$current ne $from} {
             error "eco::swap_vt: instance $inst is $current, not $from"
         }
-        ecofix::edits::check_inst $object
+        ecofix::edits::check_swap_inst $object
         set old [ecofix::edits::master $from]
         set new [ecofix::edits::master $to]
         if {$from eq $to} {

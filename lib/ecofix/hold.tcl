@@ -123,7 +123,8 @@ proc ecofix::hold::candidates {config state path need shared evidence_var} {
         set pin [ecofix::setup::db_pin $record]
         set iterm [ecofix::edits::iterm $pin]
         if {[[$iterm getInst] isDoNotTouch] || [$iterm getNet] eq "NULL" ||
-                ![ecofix::setup::net_touchable [[$iterm getNet] getName]]} {
+                ![ecofix::setup::net_touchable [[$iterm getNet] getName]] ||
+                ([dict exists $state barred] && [[$iterm getInst] getName] in [dict get $state barred])} {
             continue
         }
         set sta_pin [dict get $record pin]

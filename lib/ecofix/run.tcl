@@ -13,6 +13,9 @@ namespace eval ecofix::run {
 
     # Endpoints read from each scene for the work lists and the report
     variable endpoint_count 100000
+
+    # Cells barred beside a failed route, as a dict of name to 1
+    variable barred {}
 }
 
 # Bookkeeping
@@ -24,7 +27,36 @@ proc ecofix::run::watch {} {
             trace add execution $command leave ecofix::run::trial_leave
         }
     }
+
+    # Add the bar last, because enter traces run newest first and the
+    # other traces must not see a trial that the bar refuses.
+    foreach command [concat [info commands ::ecofix::edits::trial] [info commands ::ecofix::edits::apply]] {
+        if {[lsearch -exact [trace info execution $command] {enter ecofix::run::refuse_barred}] < 0} {
+            trace add execution $command enter ecofix::run::refuse_barred
+        }
+    }
     ecofix::place::listen ecofix::run::edited
+}
+
+# Refuse an edit that changes a barred cell. The passes skip barred cells
+# when they choose candidates, but a hold delay cell at a barred cell's pin
+# would otherwise be planned again exactly as before the failed route.
+proc ecofix::run::refuse_barred {invocation op} {
+    variable barred
+    if {[dict size $barred] == 0} {
+        return
+    }
+    set commands [lindex $invocation 1]
+    if {[namespace tail [lindex $invocation 0]] eq "apply"} {
+        set commands [list $commands]
+    }
+    foreach command $commands {
+        foreach cell [edit_cells $command] {
+            if {[dict exists $barred [plain $cell]]} {
+                error "ecofix: $cell is barred beside a failed route"
+            }
+        }
+    }
 }
 
 proc ecofix::run::trial_enter {invocation op} {
@@ -107,8 +139,10 @@ proc ecofix::run::counts {config figures} {
     return [dict create electrical $electrical hold $hold]
 }
 
-# Judge the figures against the block's start and the bars. The bars met
-# come first, then the hard violations left, then the slow scenes' TNS.
+# Judge the figures against the block's start and the bars, in order of
+# bars met, hard violations left, WNS lost and the slow scenes' summed TNS.
+# The WNS bar is judged by the WNS lost alone and is not counted among the
+# bars met, because there it would outrank the hard violations at any loss.
 proc ecofix::run::score {config start figures} {
     set met 0
     set bars 0
@@ -130,12 +164,9 @@ proc ecofix::run::score {config start figures} {
             }
             incr violations [dict get $values hold_count]
         } else {
-            incr bars 2
+            incr bars
             set start_tns [dict get $before setup_tns]
             if {[dict get $values setup_tns] >= 0.4 * $start_tns} {
-                incr met
-            }
-            if {[dict get $values setup_wns] >= [dict get $before setup_wns]} {
                 incr met
             }
             set tns [expr {$tns + [dict get $values setup_tns]}]
@@ -144,6 +175,12 @@ proc ecofix::run::score {config start figures} {
         }
     }
     return [dict create met $met bars $bars violations $violations tns $tns wns_loss $wns_loss]
+}
+
+proc ecofix::run::describe {score} {
+    return [format "%d of %d bars met, %d hard violations, WNS lost %.2f ps, slow TNS %.1f ps" \
+        [dict get $score met] [dict get $score bars] [dict get $score violations] \
+        [dict get $score wns_loss] [dict get $score tns]]
 }
 
 proc ecofix::run::better {a b} {
@@ -308,8 +345,9 @@ proc ecofix::run::check_before_route {config state} {
     set worse {}
     dict for {scene values} [figures] {
         set before [dict get $start $scene]
+        # Positive slack given up is no loss on a bar
         foreach key {setup_wns setup_tns hold_wns hold_tns} {
-            if {[dict get $values $key] < [dict get $before $key] - 0.5} {
+            if {min([dict get $values $key], 0.0) < min([dict get $before $key], 0.0) - 0.5} {
                 lappend worse "$scene $key [dict get $before $key] to [dict get $values $key]"
             }
         }
@@ -486,40 +524,123 @@ proc ecofix::run::apply_edits {config db_in edits db_out insts log} {
     return $problems
 }
 
-# Bar the edits beside a failing route: cells on an unrouted or blocked
-# net or on a net that crosses a marker, and cells in a marker's box.
+# Names as the router prints them, without the escapes that the database
+# keeps before brackets
+proc ecofix::run::plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Cells of the round's start that COMMAND changes: the edited or cloned
+# instance and the cells whose load pins it moves. An inserted cell is left
+# out, because restoring the round's start removes it.
+proc ecofix::run::edit_cells {command} {
+    set options [options_of $command]
+    set cells {}
+    if {[namespace tail [lindex $command 0]] ni {insert_buffer insert_delay} && [dict exists $options -inst]} {
+        lappend cells [dict get $options -inst]
+    }
+    if {[dict exists $options -loads]} {
+        foreach pin [dict get $options -loads] {
+            set cut [string last / $pin]
+            if {$cut > 0} {
+                lappend cells [string range $pin 0 [expr {$cut - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Every instance that COMMAND places or changes, new ones included
+proc ecofix::run::command_insts {command} {
+    set options [options_of $command]
+    set names [edit_cells $command]
+    foreach key {-inst -new_inst} {
+        if {[dict exists $options $key]} {
+            lappend names [dict get $options $key]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Bar the edits beside a failed route: those with a cell on an unrouted or
+# blocked net, on a net that crosses a marker or that a marker names, a
+# cell in a marker's box, or a cell whose pin had no access point. Each
+# such edit bars the cells of the round's start that it changed. Call it
+# before the controller is restored, while the round's cells exist.
 proc ecofix::run::failing_edits {commands check} {
     set block [ord::get_db_block]
+
+    # Collect the failing nets, cells and boxes
+    set nets {}
+    set cells {}
     set boxes {}
-    set unrouted [dict get $check unrouted]
-    foreach marker [dict get $check markers] {
-        lappend boxes [dict get $marker bbox]
-        if {[dict exists $marker crossing]} {
-            lappend unrouted {*}[dict get $marker crossing]
-        }
+    foreach net [dict get $check unrouted] {
+        dict set nets [plain $net] 1
     }
     if {[dict exists $check result blocked]} {
-        lappend unrouted {*}[dict get $check result blocked]
-    }
-    set barred {}
-    foreach name [edit_insts $commands] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || $inst eq ""} {
-            continue
+        foreach item [dict get $check result blocked] {
+            dict set nets [plain [dict get $item net]] 1
+            set cut [string last / [dict get $item pin]]
+            if {$cut > 0} {
+                dict set cells [plain [string range [dict get $item pin] 0 [expr {$cut - 1}]]] 1
+            }
         }
-        set nets [inst_nets $name]
-        foreach net $nets {
-            if {$net in $unrouted} {
-                lappend barred $name
+    }
+    foreach marker [dict get $check markers] {
+        lappend boxes [dict get $marker bbox]
+        foreach key {crossing nets} {
+            if {[dict exists $marker $key]} {
+                foreach net [dict get $marker $key] {
+                    dict set nets [plain $net] 1
+                }
+            }
+        }
+        if {[dict exists $marker insts]} {
+            foreach inst [dict get $marker insts] {
+                dict set cells [plain $inst] 1
+            }
+        }
+    }
+    if {[dict exists $check access]} {
+        foreach problem [dict get $check problems] {
+            if {[regexp {no access point for (\S+)/[^/\s]+$} $problem -> inst]} {
+                dict set cells [plain $inst] 1
+            }
+        }
+    }
+
+    # Match every edit against them
+    set barred {}
+    foreach command $commands {
+        set hit 0
+        foreach name [command_insts $command] {
+            if {[dict exists $cells [plain $name]]} {
+                set hit 1
+                break
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || $inst eq ""} {
+                continue
+            }
+            foreach net [inst_nets $name] {
+                if {[dict exists $nets [plain $net]]} {
+                    set hit 1
+                    break
+                }
+            }
+            set area [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$area xMax] >= $x0 && [$area xMin] <= $x1 && [$area yMax] >= $y0 && [$area yMin] <= $y1} {
+                    set hit 1
+                }
+            }
+            if {$hit} {
                 break
             }
         }
-        set area [$inst getBBox]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$area xMax] >= $x0 && [$area xMin] <= $x1 && [$area yMax] >= $y0 && [$area yMin] <= $y1} {
-                lappend barred $name
-            }
+        if {$hit} {
+            lappend barred {*}[edit_cells $command]
         }
     }
     return [lsort -unique $barred]
@@ -783,6 +904,7 @@ proc ecofix::run::main {config} {
     variable trials
     variable trial_ms
     variable phases {}
+    variable barred {}
     set output [dict get $config output]
     set rounds [dict get $config options rounds]
     set no_route [expr {[dict exists $config no_route] && [dict get $config no_route]}]
@@ -817,6 +939,7 @@ proc ecofix::run::main {config} {
     }
     set current [dict create db [dict get $config design db] spefs [start_spefs $config]]
     set rounds_done {}
+    set latest_misses {}
     set best [dict create round 0 figures $start score [score $config $start $start] \
         db [dict get $config design db] misses {} scans {}]
     set ends [endpoints $config]
@@ -845,6 +968,7 @@ proc ecofix::run::main {config} {
         phase $round plan {
             set state [plan $config $state $last $nets]
         }
+        set latest_misses [dict get $state misses]
         set commands $kept
         set count [expr {$trials - $trials_before}]
         if {$count > 0} {
@@ -924,17 +1048,23 @@ proc ecofix::run::main {config} {
             foreach problem [dict get $outcome problems] {
                 ecofix::log "round $round: route check failed: $problem"
             }
-            set barred [failing_edits $commands $outcome]
-            if {[dict exists $outcome access]} {
-                foreach problem [dict get $outcome problems] {
-                    if {[regexp {for ([^ ]+)/} $problem -> inst]} {
-                        lappend barred $inst
-                    }
+            set cells [failing_edits $commands $outcome]
+
+            # Bar the whole attempt when the failure points at no edit, so
+            # that the retry cannot plan the same edits again
+            if {$cells eq {}} {
+                foreach command $commands {
+                    lappend cells {*}[edit_cells $command]
                 }
+                set cells [lsort -unique $cells]
+                ecofix::log "round $round: the failed route points at none of the [llength $commands] edits, so every edit of the attempt is barred"
             }
             restore_controller $round $area_mark
-            dict set state barred [lsort -unique [concat [dict get $state barred] $barred]]
-            ecofix::log "round $round: restored the round's start, barred [llength $barred] edits: [lrange $barred 0 9]"
+            dict set state barred [lsort -unique [concat [dict get $state barred] $cells]]
+            foreach cell $cells {
+                dict set barred [plain $cell] 1
+            }
+            ecofix::log "round $round: restored the round's start, barred [llength $cells] cells: [lrange $cells 0 9]"
             restart $config [dict get $current db] [dict get $current spefs]
             dict set state figures [figures]
             incr retries
@@ -991,6 +1121,7 @@ proc ecofix::run::main {config} {
             estimate_error $error markers [llength [dict get $outcome markers]] \
             kinds [kinds $commands] area [ecofix::area::summary] checks $checks]
         lappend rounds_done $record
+        ecofix::log "round $round: [describe $round_score], against round [dict get $best round]: [describe [dict get $best score]]"
         if {[better $round_score [dict get $best score]]} {
             set best $record
             ecofix::log "round $round: kept as the best so far"
@@ -1027,9 +1158,12 @@ proc ecofix::run::main {config} {
         dict set area added_um2 0.0
         dict set area by_pass {}
     }
+    # The latest plan's causes stand for what the best round still leaves,
+    # and the best round's own causes take precedence
     set result [dict create start $start final [dict get $best figures] routed 1 \
         round [dict get $best round] rounds $rounds_done kinds $kinds area $area \
-        misses [dict get $best misses] checks [expr {[dict exists $best checks] ? [dict get $best checks] : {}}] \
+        misses [concat $latest_misses [dict get $best misses]] \
+        checks [expr {[dict exists $best checks] ? [dict get $best checks] : {}}] \
         phases $phases trials $trials trial_ms $trial_ms scans [dict get $best scans]]
     ecofix::report::write $config $result
     return [expr {$status ? 1 : [ecofix::report::status $config $result]}]
