@@ -1,11 +1,19 @@
 # CI
 
 CI_DIR := $(BUILD)/ci
+CI_FLOW_CORES ?= 10
 
 .PHONY: ci ci-clean
+# The unit tests run beside the reduced flow, which takes most of the cores
 ci: ci-clean
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start $(MAKE) --no-print-directory fft-ci-start
+	@echo "ci: unit tests beside the reduced fft flow, logs in $(CI_DIR)"
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
+	  $(MAKE) --no-print-directory fft-ci-start FFT_CI_CORES=$(CI_FLOW_CORES) > $(CI_DIR)/fft-ci-start.out 2>&1 & \
+	  flow=$$!; \
+	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
+	  unit=$$?; wait $$flow; flow_status=$$?; \
+	  tail -3 $(CI_DIR)/fft-ci-start.out; \
+	  [ $$unit -eq 0 ] && [ $$flow_status -eq 0 ]
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci

@@ -57,5 +57,9 @@ JUDGE_CI_RUN ?= $(FFT_CI_DIR)/eco/run.tcl
 JUDGE_CI_DB  ?= $(FFT_CI_DIR)/eco/out/final.odb
 
 judge-ci:
-	$(MAKE) --no-print-directory judge JUDGE_RUN=$(JUDGE_CI_RUN) JUDGE_DB=$(JUDGE_CI_DB) \
+	@echo "judge-ci: the start"
+	@$(MAKE) --no-print-directory judge JUDGE_RUN=$(JUDGE_CI_RUN) JUDGE_DB=$(FFT_CI_DIR)/eco/start/start.odb \
+	  JUDGE_OUT=$(FFT_CI_DIR)/judge_start
+	@echo "judge-ci: the result"
+	@$(MAKE) --no-print-directory judge JUDGE_RUN=$(JUDGE_CI_RUN) JUDGE_DB=$(JUDGE_CI_DB) \
 	  JUDGE_OUT=$(FFT_CI_DIR)/judge

@@ -52,6 +52,17 @@ proc judge::slack_ps {value} {
     return [format %.2f [expr {$value * 1e12}]]
 }
 
+# Standalone sta lacks the database commands that a flow SDC may carry.
+# set_dont_touch moves no timing, so the judge only checks that its objects
+# exist.
+if {[info commands ::set_dont_touch] eq ""} {
+    proc ::set_dont_touch {objects} {
+        if {[llength $objects] == 0} {
+            error "set_dont_touch: no object"
+        }
+    }
+}
+
 proc judge::run {setup} {
     dict with setup {}
     set result [dict create scene $scene]
