@@ -51,3 +51,12 @@ eco-ci: eco-ci-inputs
 	  echo "eco-ci: ecofix ended with status $$status (1 is a missed bar, listed in the report)"
 	@test -f $(FFT_CI_ECO)/out/final.odb || { echo "eco-ci: no final.odb"; exit 1; }
 	@sed -n '1,60p' $(FFT_CI_ECO)/out/report.txt
+
+# Sign-off groups that bear on an ECO, on ecofix's result
+SIGNOFF_CI_CHECKS ?= timing,placement,routing,frozen,equiv
+
+.PHONY: signoff-ci
+signoff-ci:
+	@test -f $(FFT_CI_ECO)/out/final.odb || { echo "signoff-ci: no ecofix result"; exit 1; }
+	signoff run signoff/fft_ci.toml -D odb=$(FFT_CI_ECO)/out/final.odb --only $(SIGNOFF_CI_CHECKS) \
+	  --out $(FFT_CI_DIR)/signoff_eco | tail -40

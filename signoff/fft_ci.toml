@@ -5,10 +5,19 @@ kit = "asap7"
 cells = 2500
 design = "blocks/fft/design.json"
 
+# The layout under judgement; CI points odb at ecofix's result with -D
+[vars]
+odb = "build/fft_ci/results/asap7/fft_ci/base/6_final.odb"
+
 [files]
 synth = "build/fft_ci/results/asap7/fft_ci/base/1_2_yosys.v"
-odb = "build/fft_ci/results/asap7/fft_ci/base/6_final.odb"
+odb = "$odb"
 gds = "build/fft_ci/results/asap7/fft_ci/base/6_final.gds"
+
+# An ECO may only size, buffer, clone and swap like pins
+[frozen]
+start = "build/fft_ci/results/asap7/fft_ci/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"
