@@ -13,21 +13,21 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 1.4
+period_ns = 1.35
 
 [[timing.clock]]
 name = "clk_core_half"
-period_ns = 2.8
+period_ns = 2.7
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["func"]
-period_ns = 1.4
+period_ns = 1.35
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["half"]
-period_ns = 2.8
+period_ns = 2.7
 
 [[timing.clock]]
 name = "clk_sample"
@@ -35,7 +35,7 @@ period_ns = 0.5
 
 [[timing.clock]]
 name = "clk_bus"
-period_ns = 0.55
+period_ns = 0.54
 
 [[timing.port]]
 name = "*"

@@ -34,9 +34,11 @@ export CORE_MARGIN         = 2
 export MACRO_PLACEMENT_TCL = $(FFT_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
 
+# Floorplan repair
+export PRE_FLOORPLAN_TCL = $(FFT_FLOW)/free_dont_touch.tcl
+
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2
-export PRE_GLOBAL_PLACE_TCL   = $(FFT_FLOW)/free_dont_touch.tcl
 
 # Clock tree and repair
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
