@@ -63,7 +63,8 @@ Other targets:
 
 ## Status
 
-Figures below are from commit b5d0e61 unless a run record says otherwise.
+Figures below come from commit a712c78 and the run records in `runs/`, each of
+which names its own commit.
 
 | Part | State |
 |---|---|
@@ -75,38 +76,60 @@ Figures below are from commit b5d0e61 unless a run record says otherwise.
 | Judge | Built |
 | Unit tests | 86 passed, 5 failed, the five listed as known misses |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
-| fft stock flow, reduced | Built and run in CI |
-| fft stock flow, full size | First period run in progress, start not yet frozen |
-| Bars on the full-size fft | Not yet run |
+| fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
+| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 was not finished at this commit |
+| ecofix on the reduced fft | One routed round kept: hold cleared in every scene, setup TNS cut by 13% (`runs/fft-ci-eco-2.md`) |
+| ecofix on the full-size fft | Not yet run |
+
+On the reduced fft's kept round, sign-off's placement, routing, frozen,
+equivalence, electrical, clocks and constraint checks pass, and only setup
+slack stays open.
+
+| Bar (reduced fft, `runs/fft-ci-eco-2.md`) | Start | After | Met |
+|---|---|---|---|
+| Slew and capacitance, both corners | 0 | 0 | yes |
+| Hold, fast corner | 4 endpoints, WNS -64.4 ps | 0 | yes |
+| Setup TNS, func/slow | -26.3 ps | -22.8 ps (13% cut) | no, 60% needed |
+| Setup TNS, half/slow | -1.3 ps | -1.3 ps | no |
+| Setup WNS, slow | -10.0 ps | -9.1 ps | yes |
+| Area | 1,634 um2 | +0.12 um2 | yes |
 
 ## Known issues
 
-- The bars (slew, capacitance and hold cleared, slow-corner setup TNS cut by
-  60% with WNS no worse, area up at most 3%) have not yet been measured on the
-  full-size fft, because its start is not yet frozen.
-- The full-size fft start is not yet built: the first period run was still in
-  the flow at this commit, and its WNS window and utilisation are not yet known.
+- The setup TNS bar is missed on the reduced fft: the setup pass kept only two
+  pin swaps and cut 13% of func/slow's TNS against the 60% needed. The cause
+  has not yet been found.
+- The bars have not yet been measured on the full-size fft, because its start
+  is not yet frozen. Run 1 at a 1400 ps core missed by 4.1% of the period,
+  short of the 5 to 10% window, and run 2 at 1350 ps was still in the flow at
+  this commit. The planner's predicted TNS gain on the full-size start (review
+  finding R15), the run's time per phase and per trial (R11), its peak memory
+  (R16) and the estimate error on its edited nets (R4) are therefore not
+  recorded either, and the noise and comparison runs have not been run on it.
 - A trial that changes connectivity (a buffer, a clone, a pin swap or a move)
   makes the timer recompute every delay after its SPEF fragment is read, about
   3.3 s at 11,000 cells and an estimated 12 to 14 s at 45,000. The plan's budget
   of about 20 ms a trial is met only by Vt swaps and in-place resizes (review
   finding R11 is open).
-- CI takes longer than the plan's 20 minutes, because the reduced fft
+- CI takes far longer than the plan's 20 minutes, because the reduced fft
   synthesizes to about 10,400 cells rather than the 2,000 to 3,000 that the plan
-  estimated, and its flow and ECO route dominate (review finding R12 is open).
-- The reduced fft's start meets setup in both modes and fails only hold in mode
-  half, so CI shows hold repair and no setup repair.
+  estimated, and its flow, its ECO route and the route's marker audits dominate
+  (review finding R12 is open). The stage times are printed at the end of
+  every CI run.
 - No case yet makes a first round regress an endpoint, so the rule of review
-  finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`).
+  finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
+  listed misses).
 - The give-back of setup area for hold (review finding R10) is not reached by
   the tight-area case, whose hold misses are left as `area_limit` (tests
-  `area-2` and `area-3`).
+  `area-2` and `area-3`, listed misses).
 - The SRAM case's pin-edge hold misses need more delay cells than 3% of that
   small case's area, and most are reported as `unimproved` rather than
-  `area_limit` (test `sram-pin-edge-1`).
+  `area_limit` (test `sram-pin-edge-1`, a listed miss).
 - Review finding R6 (a setup edit that keeps a failing hold endpoint no worse)
   has no directed test.
 - The fft testbench covers 70.6% of the RTL's lines, below sign-off's 90%,
   because the generated twiddle table holds entries that no stage can reach.
-  Coverage and mutants are listed as pending in `signoff/pending`, since the
-  block exists to prove the tool.
+  Coverage and mutants stand in `signoff/pending`, since the block exists to
+  prove the tool.
+- The reduced fft's sign-off configuration keeps the plan's 2,500 cells, and
+  its size check is pending with the measured 10,390.
