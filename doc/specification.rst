@@ -267,12 +267,16 @@ Setup
 ~~~~~
 
 Violating endpoints of every slow scene are taken worst first. On each
-endpoint's worst path, the candidates are Vt swaps, upsizes, buffering of
-off-path loads, pin swaps of commutative inputs and clones. Each is scored by
-its stage delay gain from Liberty (intrinsic delay plus drive resistance times
-load) less the load it adds to the stage before. The best ``candidates`` are
-tried in the workers, and the one kept has the most weighted TNS gain per um2
-of added area. An edit that adds no area counts as one site.
+endpoint's worst path, the candidates are Vt swaps (the registers at both ends
+included), resizes in either direction, buffering of off-path loads, pin swaps
+of commutative inputs and clones. Each is scored by its stage delay gain from
+Liberty (intrinsic delay plus drive resistance times load) less the load it
+adds to the stage before. A faster Vt of the capturing register is scored by
+the intrinsic delay that it saves at its output. In each sweep, the best
+``candidates`` not yet tried for the endpoint are tried in the workers, and the
+one kept has the most weighted TNS gain per um2 of added area. An edit that
+adds no area counts as one site. A sequential cell is only ever replaced by a
+cell of its own kind.
 
 The TNS target binds each slow scene on its own: 40% of that scene's start
 TNS. Each slow scene is weighted by its remaining distance to its target, and

@@ -15,6 +15,7 @@ namespace eval ecofix::setup {
     variable port_intrinsic
     variable port_cap
     variable commutes
+    variable sequential
 
     variable trial_count 0
 }
@@ -105,12 +106,15 @@ proc ecofix::setup::learn_cells {} {
     variable port_drive
     variable port_intrinsic
     variable port_cap
+    variable sequential
     if {$families ne {}} {
         return
     }
     foreach cell [get_lib_cells */*] {
         set name [get_name $cell]
         set ports {}
+        set inputs {}
+        set functions {}
         set iterator [$cell liberty_port_iterator]
         while {[$iterator has_next]} {
             set port [$iterator next]
@@ -120,12 +124,24 @@ proc ecofix::setup::learn_cells {} {
                 set port_drive($name,$port_name) [get_property $port drive_resistance]
                 set port_intrinsic($name,$port_name) [get_property $port intrinsic_delay]
                 lappend ports "$port_name:output:[$port function]"
+                lappend functions [$port function]
             } elseif {$direction eq "input"} {
                 set port_cap($name,$port_name) [get_property $port capacitance]
                 lappend ports "$port_name:input"
+                lappend inputs $port_name
             }
         }
         $iterator finish
+
+        # Flag cells whose outputs follow an internal state
+        set sequential($name) 0
+        foreach function $functions {
+            foreach word [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+                if {$word ni $inputs} {
+                    set sequential($name) 1
+                }
+            }
+        }
         set signature [lsort $ports]
         set family_of($name) [list [get_name [$cell liberty_library]] $signature]
         dict lappend families $signature $name
@@ -138,6 +154,13 @@ proc ecofix::setup::base_name {name} {
     return [string range $name 0 [string last _ $name]]
 }
 
+# The name without its drive strength (DFFHQ_ASAP7_75t_R for
+# DFFHQx4_ASAP7_75t_R)
+proc ecofix::setup::stem {name} {
+    regsub {x[0-9p]+f?_} $name _ result
+    return $result
+}
+
 proc ecofix::setup::width {name} {
     return [[[ord::get_db] findMaster $name] getWidth]
 }
@@ -148,6 +171,7 @@ proc ecofix::setup::relatives {config master port} {
     variable families
     variable family_of
     variable port_drive
+    variable sequential
     learn_cells
     if {![info exists family_of($master)] || ![info exists port_drive($master,$port)]} {
         return {}
@@ -158,6 +182,12 @@ proc ecofix::setup::relatives {config master port} {
         if {$name eq $master || ![allowed $config $name]} {
             continue
         }
+
+        # Flip-flops, latches and flops of the other clock edge share pins
+        # and output functions, so a sequential cell keeps its own kind.
+        if {$sequential($master) && [stem [base_name $name]] ne [stem [base_name $master]]} {
+            continue
+        }
         lappend result [dict create name $name same_library \
             [expr {[lindex $family_of($name) 0] eq $library}] \
             vt_variant [expr {[base_name $name] eq [base_name $master] && [width $name] == [width $master]}] \
@@ -166,25 +196,40 @@ proc ecofix::setup::relatives {config master port} {
     return $result
 }
 
-# Faster variants for setup: a stronger Vt of the same footprint, or the
-# next stronger size in the same library
-proc ecofix::setup::faster {config master port} {
+# Variants for setup: the stronger Vt flavours of the same footprint, and
+# every other size in the same library. A smaller size can win where its
+# lower input load speeds up the stage before, so the gain estimate
+# decides rather than the drive.
+proc ecofix::setup::variants {config master port} {
     variable port_drive
     set swaps {}
     set sizes {}
     foreach item [relatives $config $master $port] {
-        if {[dict get $item drive] >= $port_drive($master,$port)} {
+        if {[dict get $item name] in [dict get $config cells delays]} {
             continue
         }
         if {[dict get $item vt_variant]} {
-            lappend swaps [list [dict get $item name] [dict get $item drive]]
+            if {[dict get $item drive] < $port_drive($master,$port)} {
+                lappend swaps [list [dict get $item name] [dict get $item drive]]
+            }
         } elseif {[dict get $item same_library]} {
             lappend sizes [list [dict get $item name] [dict get $item drive]]
         }
     }
     set swaps [lsort -real -decreasing -index 1 $swaps]
     set sizes [lsort -real -decreasing -index 1 $sizes]
-    return [list [lmap item $swaps {lindex $item 0}] [lmap item [lrange $sizes 0 1] {lindex $item 0}]]
+    return [list [lmap item $swaps {lindex $item 0}] [lmap item $sizes {lindex $item 0}]]
+}
+
+# First output port of a master, for registers whose output is not on
+# the path
+proc ecofix::setup::output_port {master} {
+    variable port_drive
+    learn_cells
+    foreach key [lsort [array names port_drive $master,*]] {
+        return [lindex [split $key ,] end]
+    }
+    return ""
 }
 
 # Local delay estimate
@@ -375,17 +420,29 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
             dict incr blocked dont_touch
         }
 
-        # Vt swaps and upsizes of the stage
-        if {$combinational && $touch} {
-            lassign [faster $config [dict get $stage master] [dict get $stage out_port]] swaps sizes
-            if {$swaps eq {} && $sizes eq {}} {
+        # Vt swaps and resizes of the stage
+        set master [dict get $stage master]
+        set port [dict get $stage out_port]
+        set register [expr {!$combinational && $touch && [is_sequential $master]}]
+        if {($combinational || $register) && $touch} {
+            lassign [variants $config $master $port] swaps sizes
+            if {$register} {
+                set sizes {}
+            }
+            set stronger 0
+            foreach to $sizes {
+                if {[drive $to $port] < [drive $master $port]} {
+                    set stronger 1
+                }
+            }
+            if {$swaps eq {} && !$stronger} {
                 dict incr blocked at_max_drive
             }
             foreach to $swaps {
                 set gain [swap_gain $stage $to]
                 if {$gain ne {} && $gain > 0} {
                     lappend result [dict create kind swap_vt inst $inst object $inst \
-                        from [dict get $stage master] to $to gain $gain area 0.0]
+                        from $master to $to gain $gain area 0.0]
                 }
             }
             foreach to $sizes {
@@ -417,6 +474,12 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
         }
     }
 
+    # Vt swap of the capturing register
+    set capture [register_candidates $config $state $path]
+    if {$capture ne {}} {
+        lappend result {*}$capture
+    }
+
     # Pin swaps of commutative inputs on the path
     foreach stage [stages $path] {
         set input [dict get $stage in]
@@ -430,6 +493,54 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
         lappend result [dict create kind swap_pins inst $inst object $inst sta_inst [dict get $stage instance] \
             master [dict get $stage master] port [dict get $stage in_port] \
             out_port [dict get $stage out_port] gain {} area 0.0]
+    }
+    return $result
+}
+
+proc ecofix::setup::is_sequential {master} {
+    variable sequential
+    learn_cells
+    return [expr {[info exists sequential($master)] && $sequential($master)}]
+}
+
+# A faster Vt of the register at the end of the path lowers its setup time.
+# Liberty gives no setup figure to the estimate, so the gain is taken as
+# the intrinsic delay saved at its output, less the load added to the last
+# stage.
+proc ecofix::setup::register_candidates {config state path} {
+    set end [lindex $path end]
+    if {$end eq {} || [dict get $end instance] eq "" || [dict get $end driver]} {
+        return {}
+    }
+    set master [dict get $end master]
+    if {![is_sequential $master]} {
+        return {}
+    }
+    set inst [db_inst [dict get $end instance]]
+    if {![touchable $state $inst]} {
+        return {}
+    }
+    set output [output_port $master]
+    if {$output eq ""} {
+        return {}
+    }
+    set previous 0.0
+    foreach record [lreverse [lrange $path 0 end-1]] {
+        if {[dict get $record driver]} {
+            set previous [drive [dict get $record master] [dict get $record port]]
+            break
+        }
+    }
+    set stage [dict create master $master out_port $output in_port [dict get $end port] \
+        load 0.0 previous_drive $previous]
+    set result {}
+    lassign [variants $config $master $output] swaps
+    foreach to $swaps {
+        set gain [swap_gain $stage $to]
+        if {$gain ne {} && $gain > 0} {
+            lappend result [dict create kind swap_vt inst $inst object $inst \
+                from $master to $to gain $gain area 0.0]
+        }
     }
     return $result
 }
@@ -888,6 +999,7 @@ proc ecofix::setup::pass {config state} {
         [ecofix::area::available setup] [estimate_error $state]]
 
     set left {}
+    set tried {}
     set kept 0
     set ranked {}
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
@@ -911,29 +1023,44 @@ proc ecofix::setup::pass {config state} {
         ecofix::log "setup: sweep $sweep, [llength $work] violating endpoints"
 
         set kept_in_sweep 0
+        set tried_in_sweep 0
         foreach item $work {
             lassign $item scene endpoint
             if {[met $targets $before]} {
                 break
             }
-            if {[dict exists $left $scene/$endpoint]} {
-                continue
-            }
             lassign [lindex [ecofix::proc::ask $scene [list ecofix::query::pin_slacks [list $endpoint]]] 0] - slack
             if {$slack >= 0} {
+                dict unset left $scene/$endpoint
                 continue
             }
             set path [ecofix::proc::ask $scene [list ecofix::query::path $endpoint setup]]
             set blocked {}
             set found [estimate $config $scene [candidates $config $state $scene $path blocked]]
-            set ranked [lrange [lsort -real -decreasing -command ecofix::setup::by_gain $found] 0 [expr {$count - 1}]]
+
+            # Skip what this endpoint has tried already, so that each sweep
+            # goes further down the ranking
+            set fresh {}
+            foreach candidate [unique $found] {
+                if {![dict exists $tried $scene/$endpoint [key $candidate]]} {
+                    lappend fresh $candidate
+                }
+            }
+            set ranked [lrange [lsort -real -decreasing -command ecofix::setup::by_gain $fresh] 0 [expr {$count - 1}]]
             if {$ranked eq {}} {
-                dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
-                    slack $slack cause [blocked_cause $blocked] evidence $blocked]
+                if {![dict exists $left $scene/$endpoint]} {
+                    dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
+                        slack $slack cause [blocked_cause $blocked] evidence $blocked]
+                }
                 continue
             }
+            foreach candidate $ranked {
+                dict set tried $scene/$endpoint [key $candidate] 1
+            }
+            incr tried_in_sweep
             set outcome [try_endpoint $config state $targets before $scene $endpoint $slack $ranked]
             if {[dict get $outcome kept]} {
+                dict unset left $scene/$endpoint
                 incr kept
                 incr kept_in_sweep
                 set candidate [dict get $outcome candidate]
@@ -946,7 +1073,7 @@ proc ecofix::setup::pass {config state} {
                     evidence [dict get $outcome causes]]
             }
         }
-        if {$kept_in_sweep == 0} {
+        if {$kept_in_sweep == 0 && $tried_in_sweep == 0} {
             break
         }
     }
@@ -1002,6 +1129,36 @@ proc ecofix::setup::pass {config state} {
     }
     dict set state misses $misses
     return $state
+}
+
+# What a candidate changes, the same for equal edits found twice
+proc ecofix::setup::key {candidate} {
+    set result [list [dict get $candidate kind] [dict get $candidate object]]
+    foreach name {to master} {
+        if {[dict exists $candidate $name]} {
+            lappend result [dict get $candidate $name]
+        }
+    }
+    foreach name {pins loads} {
+        if {[dict exists $candidate $name]} {
+            lappend result [lsort [dict get $candidate $name]]
+        }
+    }
+    return $result
+}
+
+# Candidates with equal edits, best estimate kept. The timer can give an
+# input more than one arc to the same output, so a pin swap can be found
+# twice.
+proc ecofix::setup::unique {candidates} {
+    set best {}
+    foreach candidate $candidates {
+        set name [key $candidate]
+        if {![dict exists $best $name] || [dict get $best $name gain] < [dict get $candidate gain]} {
+            dict set best $name $candidate
+        }
+    }
+    return [dict values $best]
 }
 
 proc ecofix::setup::by_gain {a b} {
