@@ -10,16 +10,8 @@ file mkdir $out
 
 # Write the netlist without physical cells
 read_db $db
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-            lappend physical [$master getName]
-        }
-    }
-}
 set netlist [file join $out netlist.v]
-write_verilog -remove_cells $physical $netlist
+ecofix::extract::netlist $netlist
 ecofix::log "judge: wrote $netlist"
 
 # Extract unless sign-off's SPEF is given

@@ -10,15 +10,7 @@ file mkdir $out
 
 # Write the netlist without physical cells
 read_db $db
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical [file join $out netlist.v]
+ecofix::extract::netlist [file join $out netlist.v]
 ecofix::log "start: wrote [file join $out netlist.v]"
 
 # Extract each corner in a process of its own

@@ -68,3 +68,17 @@ proc ecofix::extract::job {db rules min_layer max_layer spef} {
     }
     ecofix::route::finish [dict create nets $count]
 }
+
+# Write the loaded database's netlist without fill, taps and other
+# physical-only cells, as a block owner's Verilog has it
+proc ecofix::extract::netlist {path} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $path
+}
