@@ -5,40 +5,8 @@ FFT_CI_DIR     := build/fft_ci
 FFT_FULL_CORES ?= 8
 FFT_CI_CORES   ?= 4
 
-# Everything that the flow reads from the project
-FFT_SOURCES = $(sort $(wildcard blocks/fft/rtl/*.sv blocks/fft/sdc/*.sdc blocks/fft/flow/*.mk \
-                blocks/fft/flow/*.tcl blocks/fft/flow/*.sdc)) mk/fft.mk
-
-# Run the flow on a snapshot of the sources: $(1) work folder, $(2) flow
-# configuration, $(3) nickname, $(4) cores. A change of content takes a new
-# snapshot and starts again from synthesis; a new date alone changes nothing.
-# Synthesis runs on its own with RVT alone, so that the netlist is RVT and
-# the repair steps after it have LVT and SLVT open.
-define fft_flow
-	@test -n "$(FLOW_HOME)" || { echo "fft: FLOW_HOME is not set"; exit 1; }
-	@mkdir -p $(1)
-	@stamp=$$(sha1sum $(FFT_SOURCES) | sha1sum | cut -c1-40); \
-	if [ "$$stamp" != "$$(cat $(1)/sources.sha1 2>/dev/null)" ]; then \
-	  echo "fft: sources of $(1) changed, starting from synthesis"; \
-	  rm -rf $(1)/src $(1)/results $(1)/logs $(1)/reports $(1)/objects && \
-	  mkdir -p $(1)/src/rtl $(1)/src/sdc $(1)/src/flow && \
-	  cp blocks/fft/rtl/*.sv $(1)/src/rtl/ && cp blocks/fft/sdc/*.sdc $(1)/src/sdc/ && \
-	  cp blocks/fft/flow/*.mk blocks/fft/flow/*.tcl blocks/fft/flow/*.sdc $(1)/src/flow/ && \
-	  echo $$stamp > $(1)/sources.sha1; \
-	fi
-	@if [ -f $(1)/results/asap7/$(3)/base/6_final.odb ] && [ -f $(1)/results/asap7/$(3)/base/6_final.gds ]; then \
-	  echo "fft: $(1) is up to date"; \
-	else \
-	  echo "fft: synthesis of $(3) in RVT" && \
-	  $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(CURDIR)/$(1)/src/flow/$(2) WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(4) \
-	    ASAP7_USE_VT=RVT $(CURDIR)/$(1)/results/asap7/$(3)/base/1_2_yosys.v && \
-	  echo "fft: floorplan to GDS of $(3)" && \
-	  $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(CURDIR)/$(1)/src/flow/$(2) WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(4) finish && \
-	  echo "fft: $(3) done, results in $(1)/results/asap7/$(3)/base"; \
-	fi
-endef
+# The flow's own rules, which belong to its sources
+include blocks/fft/flow/start.mk
 
 .PHONY: fft-start fft-ci-start fft-signoff fft-ci-signoff
 
@@ -48,9 +16,12 @@ fft-start:
 fft-ci-start:
 	$(call fft_flow,$(FFT_CI_DIR),config_ci.mk,fft_ci,$(FFT_CI_CORES))
 
-# Judge a start with the sign-off groups that bear on it
+# Judge a start with the sign-off checks that bear on it. The frozen check
+# is left out, since it compares an ECO result with the start.
+FFT_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
+
 fft-signoff: fft-start
-	signoff run signoff/fft.toml --only timing,layout,logic -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff
+	signoff run signoff/fft.toml --only $(FFT_START_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff
 
 fft-ci-signoff: fft-ci-start
-	signoff run signoff/fft_ci.toml --only timing,layout,logic -j $(FFT_CI_CORES) --out $(FFT_CI_DIR)/signoff
+	signoff run signoff/fft_ci.toml --only $(FFT_START_CHECKS) -j $(FFT_CI_CORES) --out $(FFT_CI_DIR)/signoff
