@@ -63,7 +63,7 @@ Other targets:
 
 ## Status
 
-Figures below come from commit a712c78 and the run records in `runs/`, each of
+Figures below come from commit 3a15cd0 and the run records in `runs/`, each of
 which names its own commit.
 
 | Part | State |
@@ -78,27 +78,29 @@ which names its own commit.
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
 | fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 was not finished at this commit |
-| ecofix on the reduced fft | One routed round kept: hold cleared in every scene, setup TNS cut by 13% (`runs/fft-ci-eco-2.md`) |
+| ecofix on the reduced fft | One routed round meets every bar (`runs/fft-ci-eco-3.md`, code of 7c17c84) |
 | ecofix on the full-size fft | Not yet run |
 
-On the reduced fft's kept round, sign-off's placement, routing, frozen,
-equivalence, electrical, clocks and constraint checks pass, and only setup
-slack stays open.
-
-| Bar (reduced fft, `runs/fft-ci-eco-2.md`) | Start | After | Met |
+| Bar (reduced fft, `runs/fft-ci-eco-3.md`) | Start | After | Met |
 |---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | yes |
-| Hold, fast corner | 4 endpoints, WNS -64.4 ps | 0 | yes |
-| Setup TNS, func/slow | -26.3 ps | -22.8 ps (13% cut) | no, 60% needed |
-| Setup TNS, half/slow | -1.3 ps | -1.3 ps | no |
-| Setup WNS, slow | -10.0 ps | -9.1 ps | yes |
-| Area | 1,634 um2 | +0.12 um2 | yes |
+| Hold, fast corner | 4 endpoints, WNS -64.4 ps | 0, WNS +7.0 ps | yes |
+| Setup TNS, func/slow | -26.3 ps | -2.1 ps (92% cut) | yes |
+| Setup TNS, half/slow | -1.3 ps | 0 | yes |
+| Setup WNS, slow | -10.0 ps | -2.1 ps | yes |
+| Area | 1,634 um2 | +0.44 um2 (0.03%) | yes |
+
+The judge, on a fresh extraction in one sta process per scene, gives the same
+figures within 0.5 ps. On the earlier kept round of `runs/fft-ci-eco-2.md`,
+sign-off's placement, routing, frozen, equivalence, electrical, clocks and
+constraint checks passed on the result, with only setup slack open.
 
 ## Known issues
 
-- The setup TNS bar is missed on the reduced fft: the setup pass kept only two
-  pin swaps and cut 13% of func/slow's TNS against the 60% needed. The cause
-  has not yet been found.
+- The bars are met on the reduced fft only, which is small and whose failing
+  paths were short of their targets by a few ps. The setup pass's change that
+  made this possible (Vt swaps of capturing registers, resizes both ways) has
+  been run on that block and the small cases only.
 - The bars have not yet been measured on the full-size fft, because its start
   is not yet frozen. Run 1 at a 1400 ps core missed by 4.1% of the period,
   short of the 5 to 10% window, and run 2 at 1350 ps was still in the flow at
