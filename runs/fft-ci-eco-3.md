@@ -40,7 +40,16 @@ The slack error of 7.15 ps is hold slack lost against the prediction at the
 slow corner, where hold has 34 ps to spare; setup lost nothing against its
 prediction.
 
-## Not checked here
+## Judge and sign-off
 
-The judge and sign-off on this result are recorded in the README if they
-finished before the commit that adds this record.
+The judge, on a fresh extraction in one sta process per scene, gives func/slow
+-2.06 / -2.06, half/slow +0.30 / 0, and hold WNS 34.50 (slow) and 7.03 (fast)
+with no hold violation. `make signoff-ci` on the result:
+
+    PASS  placement, parasitics, electrical, corners, frozen, equiv, routing,
+          constrained, clocks, exceptions, sdc
+    OPEN  slack        setup_slack_ns=-0.00206 hold_slack_ns=0.007032
+
+The one setup endpoint left at -2.06 ps is the open slack item. The frozen
+check confirms that only sizes, buffers and Vt changed, and equivalence is
+proved.
