@@ -11,9 +11,11 @@ ci: ci-clean
 	  $(MAKE) --no-print-directory fft-ci-start FFT_CI_CORES=$(CI_FLOW_CORES) > $(CI_DIR)/fft-ci-start.out 2>&1 & \
 	  flow=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
-	  unit=$$?; wait $$flow; flow_status=$$?; \
+	  unit=$$?; \
+	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
+	  bench=$$?; wait $$flow; flow_status=$$?; \
 	  tail -3 $(CI_DIR)/fft-ci-start.out; \
-	  [ $$unit -eq 0 ] && [ $$flow_status -eq 0 ]
+	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$flow_status -eq 0 ]
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci

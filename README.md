@@ -44,7 +44,7 @@ The test command is:
 
     make ci
 
-It runs the unit tests on the small cases under `tests/cases`, takes the reduced
+It runs the unit tests on the small cases under `tests/cases` and the fft testbench, takes the reduced
 fft (64 points, 8 bits) through the stock flow, runs ecofix on it with one
 routed round, judges the result and runs the sign-off groups that bear on it.
 Each stage prints its time. The last line counts the unit tests and the stages,
