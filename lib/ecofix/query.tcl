@@ -39,17 +39,22 @@ proc ecofix::query::round2 {value} {
     return [format %.2f $value]
 }
 
-proc ecofix::query::net_loads {net} {
-    set loads {}
+# Pins of a net that pass a test such as is_load or is_driver
+proc ecofix::query::net_pins {net test} {
+    set pins {}
     set iterator [$net pin_iterator]
     while {[$iterator has_next]} {
-        set other [$iterator next]
-        if {[$other is_load]} {
-            lappend loads $other
+        set pin [$iterator next]
+        if {[$pin $test]} {
+            lappend pins $pin
         }
     }
     $iterator finish
-    return $loads
+    return $pins
+}
+
+proc ecofix::query::net_loads {net} {
+    return [net_pins $net is_load]
 }
 
 # Endpoints
@@ -347,14 +352,7 @@ proc ecofix::query::changed_endpoints {} {
         if {$net eq "NULL" || $net eq ""} {
             return all
         }
-        set iterator [$net pin_iterator]
-        while {[$iterator has_next]} {
-            set pin [$iterator next]
-            if {[$pin is_driver]} {
-                lappend drivers $pin
-            }
-        }
-        $iterator finish
+        lappend drivers {*}[net_pins $net is_driver]
     }
     if {$drivers eq {}} {
         return {}
