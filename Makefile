@@ -11,6 +11,7 @@ export ECOFIX_ROOT := $(ROOT)
 -include mk/fft_bench.mk
 -include mk/tests.mk
 -include mk/judge.mk
+-include mk/fft_eco.mk
 -include mk/ci.mk
 
 .PHONY: help

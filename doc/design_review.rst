@@ -39,7 +39,8 @@ First review
        which drops about 17 ps at slow and invents hold misses at fast
      - Serious
      - A trial saves the parasitics of every net it touches and restores them
-       on undo
+       on undo; a net put back to its start text gets back the timer's own
+       reduced model, kept from before its first edit
      - Tests ``trial-1`` to ``trial-3``
    * - R4
      - A length-class estimate of an edited net hides the RC that caused its
@@ -94,7 +95,11 @@ First review
      - The whole run does not fit 90 minutes
      - Serious
      - The budget is 150 minutes, and candidates are ranked by a local Liberty
-       estimate before the workers judge them
+       estimate before the workers judge them. An edited net reaches the
+       timer as a pi model and Elmore delays set on its driver, so a trial
+       recomputes only the delays downstream of the edit; reading a SPEF
+       fragment made the timer recompute every delay, about 20 s a trial at
+       57,000 cells
      - Run record of the fft, time per phase and per trial
    * - R12
      - CI does not fit 20 minutes

@@ -51,7 +51,8 @@ Files and owners of the interfaces
    * - ``edits.tcl``
      - The ``eco::`` commands
    * - ``parasitics.tcl``
-     - Saved parasitics of touched nets and estimates of new wire
+     - Saved parasitics of touched nets, estimates of new wire, and the pi
+       models and Elmore delays that a worker sets for edited nets
    * - ``changelist.tcl``, ``digest.tcl``
      - The change list, its replay and the digests
    * - ``query.tcl``

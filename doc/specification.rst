@@ -197,8 +197,24 @@ The resistance and capacitance per um are calibrated for each corner against
 its start SPEF. Over every signal net with 2 to 50 pins, the summed extracted
 resistance and the summed ground and coupling capacitance are each divided by
 the summed spanning-tree length, so the estimate reproduces the start's total
-RC on the start's own nets. A fragment that the timer reads with a warning is
-an error.
+RC on the start's own nets.
+
+A worker gives the timer each edited net as a pi model and an Elmore delay
+for each load, set on the net's driver, so that the timer recomputes only the
+delays downstream of that driver. The model is reduced from the net's SPEF
+text as the timer reduces a parasitic network: the moments of the driving-point
+admittance, with coupling capacitance taken to ground, each pin's capacitance
+at its node, and loops cut where a depth-first walk from the driver meets a
+visited node. The timer's interface gives a pin's capacitance only as the
+range over its rising and falling values, so the reduction takes the low end
+for the fast-delay model and the high end for the slow-delay model; on the
+basic case's far net the result lies within 0.4 ps of slack of the timer's own
+reduction of the same text. A net that is put back to its start text gets back
+the timer's own model, kept from before its first edit, so an undo restores
+every slack exactly. A net whose text has no node for its driver, or which has
+no single driver, is read as a SPEF fragment instead, which makes the timer
+recompute every delay; a fragment that the timer reads with a warning is an
+error.
 
 An electrical fix is kept only when the limit is met with the net's own RC.
 After each route, the error of the estimate on edited nets is measured against

@@ -31,17 +31,7 @@ FFT_CI_FINAL := $(FFT_CI_DIR)/results/asap7/fft_ci/base/6_final.odb
 .PHONY: eco-ci-inputs eco-ci
 
 eco-ci-inputs:
-	@test -f $(FFT_CI_FINAL) || { echo "eco-ci: no start database $(FFT_CI_FINAL)"; exit 1; }
-	@rm -rf $(FFT_CI_ECO) && mkdir -p $(FFT_CI_ECO)/start
-	@ln -s $(FLOW_HOME)/platforms/asap7 $(FFT_CI_ECO)/platform
-	@ln -s $(ROOT)/blocks/fft/sdc $(FFT_CI_ECO)/sdc
-	@cp $(FFT_CI_FINAL) $(FFT_CI_ECO)/start/start.odb
-	@echo "eco-ci: netlist and parasitics of the start"
-	@START_DB=$(FFT_CI_ECO)/start/start.odb START_OUT=$(FFT_CI_ECO)/start \
-	  START_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  openroad -no_init -no_splash -exit scripts/start_inputs.tcl > $(FFT_CI_ECO)/start/inputs.log 2>&1 || \
-	  { tail -20 $(FFT_CI_ECO)/start/inputs.log; exit 1; }
-	@{ cat blocks/fft/eco/run.tcl; echo; echo "# CI routes one round"; echo "option rounds 1"; } > $(FFT_CI_ECO)/run.tcl
+	$(call eco_inputs,$(FFT_CI_ECO),$(FFT_CI_FINAL),echo "# CI routes one round"; echo "option rounds 1")
 
 eco-ci: eco-ci-inputs
 	@echo "eco-ci: start figures"

@@ -3,10 +3,19 @@
 include = "signoff/fft.limits.toml"
 design = "blocks/fft/design.json"
 
+# The layout under judgement; an ECO's result is given with -D odb=PATH
+[vars]
+odb = "build/fft/results/asap7/fft/base/6_final.odb"
+
 [files]
 synth = "build/fft/results/asap7/fft/base/1_2_yosys.v"
-odb = "build/fft/results/asap7/fft/base/6_final.odb"
+odb = "$odb"
 gds = "build/fft/results/asap7/fft/base/6_final.gds"
+
+# An ECO may only size, buffer, clone and swap like pins
+[frozen]
+start = "build/fft/results/asap7/fft/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"

@@ -438,6 +438,23 @@ proc ecofix::edits::touch {net_name kind args} {
     }
 }
 
+# Keep the timer's model of a net before its first change, in a worker
+proc ecofix::edits::capture {net_name} {
+    variable role
+    if {$role eq "worker"} {
+        ecofix::parasitics::capture $net_name
+    }
+}
+
+proc ecofix::edits::capture_inst {inst} {
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            capture [$net getName]
+        }
+    }
+}
+
 proc ecofix::edits::pin_xy {iterm} {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
@@ -454,6 +471,10 @@ proc ecofix::edits::p_swap {name master_name} {
     set before {}
     foreach iterm [signal_iterms $inst] {
         dict set before [[$iterm getMTerm] getName] [pin_xy $iterm]
+    }
+    if {[$inst getMaster] ne [master $master_name]} {
+        # Pins that move change their nets' wires
+        capture_inst $inst
     }
     bin_remove $inst
     if {![$inst swapMaster [master $master_name]]} {
@@ -487,6 +508,7 @@ proc ecofix::edits::p_place {name x y orient} {
     foreach iterm [signal_iterms $inst] {
         dict set before [pin_name $iterm] [pin_xy $iterm]
     }
+    capture_inst $inst
     bin_remove $inst
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -545,6 +567,7 @@ proc ecofix::edits::supply_net {type} {
 
 proc ecofix::edits::p_delete_inst {name} {
     set inst [inst $name]
+    capture_inst $inst
     foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
@@ -579,6 +602,7 @@ proc ecofix::edits::p_connect {pin net_name} {
     if {[$iterm getNet] ne "NULL"} {
         error "pin $pin is connected already"
     }
+    capture $net_name
     $iterm connect [net $net_name]
     log_inverse [list p_disconnect $pin]
     touch $net_name added $pin
@@ -592,6 +616,7 @@ proc ecofix::edits::p_disconnect {pin} {
     }
     set net_name [$net getName]
     set xy [pin_xy $iterm]
+    capture $net_name
     $iterm disconnect
     log_inverse [list p_connect $pin $net_name]
     touch $net_name removed $pin {*}$xy
@@ -624,9 +649,10 @@ proc ecofix::edits::update_parasitics {} {
         } elseif {[llength [dict get $change removed]] == 0 \
                 && [llength [dict get $change added]] == 0} {
             # A master swap whose pins stay in place keeps the timer's own
-            # network of the net, so no fragment is read. Reading one would
-            # make the timer recompute every delay in the block.
-            continue
+            # network of the net. A net that carries a model of ours is
+            # reduced again, because the timer drops the model when a load
+            # pin's capacitance changes.
+            ecofix::parasitics::refresh $net_name
         } else {
             ecofix::parasitics::edit $net_name [dict get $change removed] \
                 [dict get $change added]
@@ -725,9 +751,10 @@ proc ecofix::edits::trial_undo {} {
     if {$ecofix::edits::role eq "worker"} {
         variable state_id
         variable trial_state_id
-        log_change [dict keys $touched]
+        set nets [dict keys $touched]
+        log_change $nets
         set touched {}
-        ecofix::parasitics::trial_undo
+        ecofix::parasitics::trial_undo $nets
         set state_id $trial_state_id
     } else {
         set touched {}

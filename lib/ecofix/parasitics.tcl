@@ -12,6 +12,14 @@ namespace eval ecofix::parasitics {
     variable trial_open 0
     variable command_saved {}
     variable pending {}
+    variable captured {}
+    variable saved_captures {}
+    variable applied {}
+    variable fragments 0
+    variable models 0
+
+    # 0 reads every edited net as a SPEF fragment, as a check on the models
+    variable use_models 1
     variable r_per_um 0.0
     variable c_per_um 0.0
     variable calibration {}
@@ -42,6 +50,13 @@ proc ecofix::parasitics::load {spef} {
     variable current {}
     variable saved {}
     variable pending {}
+    variable captured {}
+    variable applied {}
+    variable units {}
+    variable use_models
+    if {[info exists ::env(ECOFIX_FRAGMENTS)] && $::env(ECOFIX_FRAGMENTS)} {
+        set use_models 0
+    }
 
     set path $spef
     set channel [open $spef r]
@@ -170,22 +185,159 @@ proc ecofix::parasitics::set_text {net new_text} {
 proc ecofix::parasitics::forget {net} {
     variable current
     variable pending
+    variable captured
+    variable applied
     dict unset current $net
     dict unset pending $net
+    dict unset captured $net
+    dict unset applied $net
 }
 
-# Read the pending nets into the timer as one SPEF fragment
+# Bring the timer up to date with the pending nets. Each net gets its pi
+# model and Elmore delays set straight into the timer: the timer's own
+# values from before the first edit when the net is back to its original
+# text, else the reduction of its text. A net whose text has no node for
+# its driver is read as a SPEF fragment instead.
 proc ecofix::parasitics::flush {} {
     variable pending
-    variable header
-    variable name_of
+    variable captured
+    variable applied
+    variable models
     if {[dict size $pending] == 0} {
         return
     }
+    variable use_models
+    set block [ord::get_db_block]
+    set fragment {}
+    if {!$use_models} {
+        set fragment $pending
+        set pending {}
+    }
+    dict for {net net_text} $pending {
+        if {[$block findNet $net] eq "NULL"} {
+            continue
+        }
+        set sta_net [sta::find_net $net]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+            dict set fragment $net $net_text
+            continue
+        }
+        set drivers [ecofix::query::net_pins $sta_net is_driver]
+        if {[llength $drivers] != 1} {
+            # An undriven or multiply driven net has no pi model
+            dict set fragment $net $net_text
+            continue
+        }
+        set driver [lindex $drivers 0]
+        if {$net_text eq [original_text $net] && [dict exists $captured $net]
+                && [dict get $captured $net driver] eq [get_full_name $driver]} {
+            set model [dict get $captured $net models]
+        } else {
+            set pins [concat $drivers [ecofix::query::net_pins $sta_net is_load]]
+            set model [reduce $net_text $driver $pins]
+            if {$model eq {}} {
+                dict set fragment $net $net_text
+                continue
+            }
+        }
+        apply_model $driver $model
+        dict set applied $net 1
+        incr models
+    }
+    set pending {}
+    if {[dict size $fragment] > 0} {
+        read_fragment $fragment
+    }
+}
+
+proc ecofix::parasitics::apply_model {driver model} {
+    dict for {key values} $model {
+        lassign $key rf min_max
+        sta::set_pi_model_cmd $driver $rf $min_max [dict get $values c2] \
+            [dict get $values rpi] [dict get $values c1]
+        foreach {load elmore} [dict get $values elmore] {
+            sta::set_elmore_cmd $driver $load $rf $min_max $elmore
+        }
+    }
+}
+
+# Keep the timer's own pi model and Elmore delays of a net that is about
+# to change for the first time, so that an undo puts back exactly the
+# values that the timer reduced from the SPEF. A net without them, or with
+# more than one driver, is not kept and is reduced from its text instead.
+proc ecofix::parasitics::capture {net} {
+    variable captured
+    variable current
+    variable applied
+    if {[dict exists $captured $net] || [dict exists $current $net] || [dict exists $applied $net]} {
+        return
+    }
+    set sta_net [sta::find_net $net]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+        return
+    }
+    set drivers [ecofix::query::net_pins $sta_net is_driver]
+    if {[llength $drivers] != 1} {
+        return
+    }
+    set driver [lindex $drivers 0]
+    set loads [ecofix::query::net_pins $sta_net is_load]
+    set model {}
+    foreach rf {rise fall} {
+        foreach min_max {min max} {
+            set pi [sta::find_pi_elmore $driver $rf $min_max]
+            if {[llength $pi] != 3} {
+                return
+            }
+            set elmore {}
+            foreach load $loads {
+                lappend elmore $load [sta::find_elmore $driver $load $rf $min_max]
+            }
+            lassign $pi c2 rpi c1
+            dict set model "$rf $min_max" [dict create c2 $c2 rpi $rpi c1 $c1 elmore $elmore]
+        }
+    }
+    dict set captured $net [dict create driver [get_full_name $driver] models $model]
+}
+
+# A net whose load pins changed their capacitance while it carries a model
+# of ours: the timer drops the model, so it is reduced again from its text
+proc ecofix::parasitics::refresh {net} {
+    variable applied
+    variable captured
+    variable pending
+    variable trial_open
+    variable saved_captures
+    if {![dict exists $applied $net]} {
+        return
+    }
+    if {[dict exists $captured $net]} {
+        # The kept model no longer fits the pins; an undo brings it back
+        if {$trial_open && ![dict exists $saved_captures $net]} {
+            dict set saved_captures $net [dict get $captured $net]
+        }
+        dict unset captured $net
+    }
+    dict set pending $net [net_text $net]
+}
+
+proc ecofix::parasitics::counts {} {
+    variable fragments
+    variable models
+    return [dict create models $models fragments $fragments]
+}
+
+# Read nets into the timer as one SPEF fragment. The timer then recomputes
+# every delay in the block.
+proc ecofix::parasitics::read_fragment {nets} {
+    variable header
+    variable name_of
+    variable fragments
+    incr fragments
     set block [ord::get_db_block]
     set body ""
     set used {}
-    dict for {net net_text} $pending {
+    dict for {net net_text} $nets {
         if {[$block findNet $net] eq "NULL"} {
             continue
         }
@@ -194,7 +346,6 @@ proc ecofix::parasitics::flush {} {
             dict set used $reference 1
         }
     }
-    set pending {}
     if {$body eq ""} {
         return
     }
@@ -252,21 +403,32 @@ proc ecofix::parasitics::command_abort {nets} {
 proc ecofix::parasitics::trial_begin {} {
     variable trial_open
     variable saved
+    variable saved_captures
     set trial_open 1
     set saved {}
+    set saved_captures {}
 }
 
 proc ecofix::parasitics::trial_commit {} {
     variable trial_open
     variable saved
+    variable saved_captures
     set trial_open 0
     set saved {}
+    set saved_captures {}
 }
 
-# Put back the saved text of every net that the trial touched
-proc ecofix::parasitics::trial_undo {} {
+# Put back the saved text of every net that the trial touched, and the
+# models of NETS, the nets that the undo itself touched: a master swapped
+# back changes its load pins' capacitance, and the timer then drops the
+# models of their nets
+proc ecofix::parasitics::trial_undo {{nets {}}} {
     variable trial_open
     variable saved
+    variable saved_captures
+    variable captured
+    variable applied
+    variable pending
     set block [ord::get_db_block]
     set trial_open 0
     dict for {net old_text} $saved {
@@ -276,7 +438,18 @@ proc ecofix::parasitics::trial_undo {} {
             set_text $net $old_text
         }
     }
+    dict for {net capture} $saved_captures {
+        if {[$block findNet $net] ne "NULL"} {
+            dict set captured $net $capture
+        }
+    }
+    foreach net $nets {
+        if {[dict exists $applied $net] && [$block findNet $net] ne "NULL"} {
+            dict set pending $net [net_text $net]
+        }
+    }
     set saved {}
+    set saved_captures {}
     flush
 }
 
@@ -793,4 +966,187 @@ proc ecofix::parasitics::write_all {file} {
         }
     }
     close $channel
+}
+
+# Reduced models
+#
+# A trial sets the pi model and Elmore delays of each net that it changed
+# straight into the timer, which then recomputes only the delays downstream
+# of those drivers. Reading a SPEF fragment instead makes the timer
+# recompute every delay in the block. The reduction is the timer's own:
+# the O'Brien and Savarino moments of the driving-point admittance, with
+# coupling capacitance grounded and each pin's capacitance at its node, and
+# loops cut where a depth-first walk from the driver meets a visited node.
+
+# SPEF units in farads and ohms, from the header
+proc ecofix::parasitics::units {} {
+    variable header
+    variable units
+    if {[info exists units] && $units ne {}} {
+        return $units
+    }
+    set c_unit 1e-12
+    set r_unit 1.0
+    if {[regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $header -> value unit]} {
+        set scale [dict get {FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6 F 1.0} [string toupper $unit]]
+        set c_unit [expr {$value * $scale}]
+    }
+    if {[regexp -line {^\*R_UNIT\s+(\S+)\s+(\S+)} $header -> value unit]} {
+        set scale [dict get {OHM 1.0 KOHM 1e3 MOHM 1e6} [string toupper $unit]]
+        set r_unit [expr {$value * $scale}]
+    }
+    set units [list $c_unit $r_unit]
+    return $units
+}
+
+# The capacitance that the timer puts at a pin's node, in farads
+proc ecofix::parasitics::pin_cap {pin rf min_max} {
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && $port ne ""} {
+        return [$port capacitance [sta::cmd_scene] $min_max]
+    }
+    if {[$pin is_top_level_port]} {
+        return [sta::port_ext_pin_cap [$pin port] $min_max]
+    }
+    return 0.0
+}
+
+# Reduce a net's text for DRIVER, one of the timer pins PINS of the net.
+# Returns a dict by "rf min_max" of {c2 rpi c1 elmore {load seconds ...}}
+# in farads, ohms and seconds, or an empty dict when the text has no node
+# for the driver.
+proc ecofix::parasitics::reduce {net_text driver pins} {
+    lassign [units] c_unit r_unit
+    set parts [parse $net_text]
+    set reference [dict get $parts reference]
+    set nodes {}
+    foreach pin $pins {
+        set node [conn_node $parts [get_full_name $pin]]
+        if {$node ne ""} {
+            lappend nodes $pin $node
+        }
+    }
+    if {![dict exists $nodes $driver]} {
+        return {}
+    }
+    set pins $nodes
+
+    # Ground and coupling capacitance by node, coupling taken to ground
+    set cap [dict create]
+    foreach entry [dict get $parts ground] {
+        lassign $entry node value
+        dict set cap $node [expr {[dict_get0 $cap $node] + $value * $c_unit}]
+    }
+    set prefix "$reference:"
+    foreach entry [dict get $parts coupling] {
+        lassign $entry a b value
+        set node $a
+        if {![dict exists [dict get $parts conn] $a] && ![string match "$prefix*" $a]} {
+            set node $b
+        }
+        dict set cap $node [expr {[dict_get0 $cap $node] + $value * $c_unit}]
+    }
+    set adjacent [dict create]
+    foreach entry [dict get $parts resistors] {
+        lassign $entry a b value
+        set r [expr {$value * $r_unit}]
+        dict lappend adjacent $a [list $b $r]
+        dict lappend adjacent $b [list $a $r]
+    }
+
+    # Depth-first walk from the driver's node
+    set pin_of [dict create]
+    foreach {pin node} $pins {
+        dict set pin_of $node $pin
+    }
+    set root [dict get $pins $driver]
+    set order [list $root]
+    set visited [dict create $root 1]
+    set parent [dict create $root {}]
+    set stack [list [list $root 0]]
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] node index
+        set edges [expr {[dict exists $adjacent $node] ? [dict get $adjacent $node] : {}}]
+        if {$index >= [llength $edges]} {
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        lset stack end 1 [expr {$index + 1}]
+        lassign [lindex $edges $index] other r
+        if {[dict exists $visited $other]} {
+            continue
+        }
+        dict set visited $other 1
+        dict set parent $other [list $node $r]
+        lappend order $other
+        lappend stack [list $other 0]
+    }
+
+    set result [dict create]
+    foreach rf {rise fall} {
+        foreach min_max {min max} {
+            # Moments from the leaves up
+            set y1 [dict create]
+            set y2 [dict create]
+            set y3 [dict create]
+            foreach node $order {
+                set c [dict_get0 $cap $node]
+                if {[dict exists $pin_of $node]} {
+                    set c [expr {$c + [pin_cap [dict get $pin_of $node] $rf $min_max]}]
+                }
+                dict set y1 $node $c
+                dict set y2 $node 0.0
+                dict set y3 $node 0.0
+            }
+            foreach node [lreverse $order] {
+                set up [dict get $parent $node]
+                if {$up eq {}} {
+                    continue
+                }
+                lassign $up above r
+                set d1 [dict get $y1 $node]
+                set d2 [dict get $y2 $node]
+                set d3 [dict get $y3 $node]
+                dict set y1 $above [expr {[dict get $y1 $above] + $d1}]
+                dict set y2 $above [expr {[dict get $y2 $above] + $d2 - $r * $d1 * $d1}]
+                dict set y3 $above [expr {[dict get $y3 $above] + $d3 - 2.0 * $r * $d1 * $d2 \
+                    + $r * $r * $d1 * $d1 * $d1}]
+            }
+            set m1 [dict get $y1 $root]
+            set m2 [dict get $y2 $root]
+            set m3 [dict get $y3 $root]
+            if {$m2 == 0.0 || $m3 == 0.0} {
+                set c1 $m1
+                set c2 0.0
+                set rpi 0.0
+            } else {
+                set c1 [expr {$m2 * $m2 / $m3}]
+                set c2 [expr {$m1 - $c1}]
+                set rpi [expr {-$m3 * $m3 / ($m2 * $m2 * $m2)}]
+            }
+
+            # Elmore delay of each load from the driver down
+            set elmore [dict create $root 0.0]
+            set loads {}
+            foreach node $order {
+                set up [dict get $parent $node]
+                if {$up ne {}} {
+                    lassign $up above r
+                    dict set elmore $node [expr {[dict get $elmore $above] + $r * [dict get $y1 $node]}]
+                }
+                if {$node ne $root && [dict exists $pin_of $node]} {
+                    lappend loads [dict get $pin_of $node] [dict get $elmore $node]
+                }
+            }
+            dict set result "$rf $min_max" [dict create c2 $c2 rpi $rpi c1 $c1 elmore $loads]
+        }
+    }
+    return $result
+}
+
+proc ecofix::parasitics::dict_get0 {values key} {
+    if {[dict exists $values $key]} {
+        return [dict get $values $key]
+    }
+    return 0.0
 }

@@ -34,18 +34,53 @@ proc ecofix::worker::main {config_file scene_name port} {
             puts "ecofix: controller went away ($request)"
             break
         }
+        set started [clock milliseconds]
         if {[catch {uplevel #0 $request} result]} {
             puts "ecofix: request failed: $result"
             set reply [list error $result]
         } else {
             set reply [list ok $result]
         }
+        request_time $request [expr {[clock milliseconds] - $started}]
         flush stdout
         ecofix::proc::send $channel $reply
     }
     close $channel
     puts "ecofix: worker $scene done"
     flush stdout
+}
+
+# Time spent on each kind of request, named by the last command of the
+# request's script, which is the query that the controller waits for
+proc ecofix::worker::request_time {request ms} {
+    variable request_ms
+    variable request_count
+    set lines [split [string trim $request] \n]
+    regexp {^\s*(\S*)} [lindex $lines end] -> name
+    if {[llength $lines] > 1} {
+        regexp {^\s*(\S*)} [lindex $lines 1] -> first
+        set name "$first+$name"
+    }
+    if {![info exists request_ms($name)]} {
+        set request_ms($name) 0
+        set request_count($name) 0
+    }
+    incr request_ms($name) $ms
+    incr request_count($name)
+    if {$ms >= 5000} {
+        puts "ecofix: request $name took [expr {$ms / 1000.0}] s"
+    }
+}
+
+# The request times so far, longest first, as {name count seconds}
+proc ecofix::worker::request_times {} {
+    variable request_ms
+    variable request_count
+    set rows {}
+    foreach name [array names request_ms] {
+        lappend rows [list $name $request_count($name) [expr {$request_ms($name) / 1000.0}]]
+    }
+    return [lsort -real -decreasing -index 2 $rows]
 }
 
 # Load the scene and return the problems found in its inputs
@@ -66,6 +101,10 @@ proc ecofix::worker::load {} {
 proc ecofix::worker::exit {} {
     variable exiting
     set exiting 1
+    puts "ecofix: request times (request, count, seconds):"
+    foreach row [request_times] {
+        puts [format "ecofix:   %-48s %6d %9.1f" {*}$row]
+    }
     return
 }
 
@@ -120,12 +159,35 @@ proc ecofix::worker::protect {clock_nets insts nets} {
 # Trials
 
 proc ecofix::worker::trial_begin {} {
+    variable undo_check
+    if {[info exists ::env(ECOFIX_CHECK_UNDO)] && $::env(ECOFIX_CHECK_UNDO)} {
+        set undo_check [endpoint_slacks]
+    }
     ecofix::edits::trial_begin
     return
 }
 
+# With ECOFIX_CHECK_UNDO set, every undo is checked against the slacks from
+# before its trial, and the first endpoint that moved is logged
 proc ecofix::worker::trial_undo {} {
+    variable undo_check
+    set commands $ecofix::edits::undo_log
     ecofix::edits::trial_undo
+    if {[info exists undo_check] && $undo_check ne {}} {
+        foreach before $undo_check after [endpoint_slacks] {
+            lassign $before name setup hold
+            lassign $after - setup_now hold_now
+            foreach a [list $setup $hold] b [list $setup_now $hold_now] {
+                if {[string is double -strict $a] && [string is double -strict $b]
+                        && abs($a) < 1e20 && abs($a - $b) > 1e-3} {
+                    puts "ecofix: undo check: $name moved from $a to $b after undoing: $commands (models set on [lsort [dict keys $ecofix::parasitics::applied]])"
+                    set undo_check {}
+                    return
+                }
+            }
+        }
+        set undo_check {}
+    }
     return
 }
 
