@@ -388,8 +388,10 @@ its netlist).
      - ``clock_select$_DFFE_PN_`` (net ``clock_select``),
        ``clk_select_inverter`` (INVx1_ASAP7_75t_R)
    * - Synchronizer flip-flops
-     - ``*_sync.sync_ff1*`` and ``*_sync.sync_ff2*``, for example
-       ``input_fifo.write_pointer_sync.sync_ff1[2]$_DFF_PN0_``
+     - ``*_sync.sync_ff1*`` and ``*_sync.synced*``, for example
+       ``input_fifo.write_pointer_sync.sync_ff1[2]$_DFF_PN0_``; synthesis
+       names the second stage (``sync_ff2`` in the RTL) after the output
+       ``synced`` that it drives
    * - Dont-touch datapath net, and its buffer (BUFx2_ASAP7_75t_R)
      - ``core.stage[1].twiddle.rotator.keep.product_sign``,
        ``core.stage[1].twiddle.rotator.keep.product_buffer``
