@@ -105,6 +105,12 @@ The exit status is 0 on success, 1 when a run ends with a miss, 2 on bad
 input, and 3 when the tool itself fails. Bad input stops the run before any edit, with a message that begins
 with ``ecofix: error:``, and the input files are never written.
 
+Two environment variables change how a run uses the machine, not what it
+does: ``ECOFIX_THREADS`` sets the threads of the route, extraction and
+checker processes (default 4), and ``ECOFIX_CHECK_UNDO=1`` makes every worker
+compare each endpoint's slack after an undo with its slack before the trial
+and log the first that moved, which costs a full slack scan a trial.
+
 Output folder
 -------------
 

@@ -16,7 +16,7 @@ ci: ci-clean
 	  bench=$$?; wait $$flow; flow_status=$$?; \
 	  tail -3 $(CI_DIR)/fft-ci-start.out; \
 	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$flow_status -eq 0 ]
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
+	@STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci
 	@scripts/ci_summary.sh $(CI_DIR)
