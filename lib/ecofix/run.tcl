@@ -462,7 +462,7 @@ proc ecofix::run::write_script {path commands} {
 
 # Child processes
 
-proc ecofix::run::child {log script} {
+proc ecofix::run::child {log script {threads 1}} {
     set path [file rootname $log].tcl
     set channel [open $path w]
     puts $channel "namespace eval ::ecofix {}"
@@ -470,7 +470,7 @@ proc ecofix::run::child {log script} {
     puts $channel [list source [file join $ecofix::lib_dir main.tcl]]
     puts $channel $script
     close $channel
-    if {[catch {exec openroad -no_init -no_splash -exit $path >& $log} message]} {
+    if {[catch {exec openroad -no_init -no_splash -threads $threads -exit $path >& $log} message]} {
         error "ecofix: child process $path failed, see $log: [string range $message 0 400]"
     }
 }
@@ -512,7 +512,7 @@ proc ecofix::run::apply_edits {config db_in edits db_out insts log} {
         foreach problem $problems {
             puts "ecofix: access problem: $problem"
         }
-    }]
+    }] [ecofix::route::threads $config]
     set problems {}
     set channel [open $log]
     foreach line [split [read $channel] \n] {
