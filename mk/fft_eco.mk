@@ -72,3 +72,18 @@ fft-eco-signoff:
 	@test -f $(FFT_ECO_DIR)/out/final.odb || { echo "fft-eco-signoff: no ecofix result"; exit 1; }
 	signoff run signoff/fft.toml -D odb=$(FFT_ECO_DIR)/out/final.odb --only $(SIGNOFF_CI_CHECKS) \
 	  -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff_eco | tail -40
+
+# A small placement picture of a database, edited cells in red:
+# PICTURE_DB, PICTURE_PNG and, for an ECO, PICTURE_CHANGES (its change list)
+PICTURE_DB      ?=
+PICTURE_PNG     ?=
+PICTURE_CHANGES ?=
+
+.PHONY: picture
+picture:
+	@test -f "$(PICTURE_DB)" || { echo "picture: PICTURE_DB is not a file"; exit 2; }
+	@mkdir -p $(BUILD)/picture
+	@PICTURE_DB=$(PICTURE_DB) PICTURE_OUT=$(BUILD)/picture/dump.txt PICTURE_CHANGES=$(PICTURE_CHANGES) \
+	  openroad -no_init -no_splash -exit scripts/placement_dump.tcl > $(BUILD)/picture/dump.log 2>&1 || \
+	  { tail -5 $(BUILD)/picture/dump.log; exit 1; }
+	@python3 scripts/placement_picture.py $(BUILD)/picture/dump.txt $(PICTURE_PNG)

@@ -58,3 +58,7 @@ change was measured in this run.
 The judge and sign-off were not run on this result. The reduced fft's pin
 models use the range of each pin's capacitance over rise and fall, and were
 compared with the timer's own reduction only on the basic case.
+
+![Placement of the result, edited cells in red](fft-ci-eco-4.png)
+
+The picture was drawn with `make picture` from the result and its change list.
