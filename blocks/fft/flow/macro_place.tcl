@@ -32,20 +32,47 @@ if {$row_width > [$core dx]} {
   error "fft: $per_row SRAMs and their channels need [expr {$row_width / $dbu}] um, the core is [expr {[$core dx] / $dbu}] um wide"
 }
 
+# Put the SRAM's pins on the router's tracks, because the router cannot
+# always reach a pin that lies off them (DRT-0255). The pins are on M4 at
+# the left edge, so an origin is chosen where the first pin's centre meets
+# an M4 track and an M5 track. Returns the nearest such origin at or below
+# VALUE, or at or above it when UP is set.
+proc fft_track_origin {block layer_name direction value pin_centre {up 0}} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$direction eq "y"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set steps [expr {($value + $pin_centre - $origin) / double($step)}]
+  set steps [expr {int($up ? ceil($steps) : floor($steps))}]
+  return [expr {$origin + $steps * $step - $pin_centre}]
+}
+
+set pin_x 0
+set pin_y 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  break
+}
+
 # Place each row centred, the top one mirrored so its pins stay on the left
-set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set left [expr {[$core xMin] + ([$core dx] - $row_width) / 2 + $channel}]
 set index 0
 foreach inst $srams {
   set row [expr {$index / $per_row}]
   set column [expr {$index % $per_row}]
-  set x [expr {$left + $column * $pitch}]
-  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+  set x [fft_track_origin $block M5 x [expr {$left + $column * $pitch}] $pin_x]
   if {$row == 0} {
-    set y [$core yMin]
+    set y [fft_track_origin $block M4 y [$core yMin] $pin_y 1]
     set orient R0
   } else {
-    set y [expr {[$core yMax] - $height}]
+    set y [fft_track_origin $block M4 y [expr {[$core yMax] - $height}] [expr {$height - $pin_y}]]
     set orient MX
   }
   $inst setOrient $orient
