@@ -41,7 +41,7 @@ First review
      - A trial saves the parasitics of every net it touches and restores them
        on undo; a net put back to its start text gets back the timer's own
        reduced model, kept from before its first edit
-     - Tests ``trial-1`` to ``trial-3``
+     - Tests ``trial-1`` to ``trial-3`` and ``pi_models-1`` to ``-5``
    * - R4
      - A length-class estimate of an edited net hides the RC that caused its
        violation, so the net fails again after every route
@@ -63,7 +63,7 @@ First review
      - Moderate
      - A setup candidate is kept if every touched hold endpoint stays above
        its margin or is no worse than before
-     - No test yet. The rule is in the setup pass's acceptance and was seen to reject such a trial during development
+     - Tests ``r6_hold_rule-1`` to ``-4``
    * - R7
      - A replay on another database resizes other cells that share old names,
        and routing once differs from the run's rounds

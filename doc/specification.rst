@@ -211,11 +211,12 @@ delays downstream of that driver. The model is reduced from the net's SPEF
 text as the timer reduces a parasitic network: the moments of the driving-point
 admittance, with coupling capacitance taken to ground, each pin's capacitance
 at its node, and loops cut where a depth-first walk from the driver meets a
-visited node. The timer's interface gives a pin's capacitance only as the
-range over its rising and falling values, so the reduction takes the low end
-for the fast-delay model and the high end for the slow-delay model; on the
-basic case's far net the result lies within 0.4 ps of slack of the timer's own
-reduction of the same text. A net that is put back to its start text gets back
+visited node. The timer reduces a rising edge with each pin's rising
+capacitance, which its interface does not give, so the pin capacitance for
+each edge and delay is read from the scene's Liberty files (rise and fall
+capacitance ranges). On every net of the basic and SRAM cases the reduction
+of the start text matches the timer's own pi model and Elmore delays within
+0.002%. A net that is put back to its start text gets back
 the timer's own model, kept from before its first edit, so an undo restores
 every slack exactly. A net whose text has no node for its driver, or which has
 no single driver, is read as a SPEF fragment instead, which makes the timer

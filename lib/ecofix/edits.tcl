@@ -128,33 +128,23 @@ proc ecofix::edits::check_net {net} {
     }
 }
 
-proc ecofix::edits::check_inst {inst} {
+# A Vt swap (SWAP set) may also change a clock-tree buffer or inverter,
+# since it keeps the footprint and every wire
+proc ecofix::edits::check_inst {inst {swap 0}} {
     if {[$inst isDoNotTouch]} {
         error "instance [$inst getName] is dont-touch"
     }
     foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [is_clock_net $net]} {
+        if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || ![is_clock_net $net]} {
+            continue
+        }
+        if {!$swap} {
             error "instance [$inst getName] drives clock net [$net getName]"
         }
-    }
-}
-
-# A Vt swap may also change a clock-tree buffer or inverter, since it
-# keeps the footprint and every wire
-proc ecofix::edits::check_swap_inst {inst} {
-    if {[$inst isDoNotTouch]} {
-        error "instance [$inst getName] is dont-touch"
-    }
-    set drives_clock 0
-    foreach iterm [signal_iterms $inst] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [is_clock_net $net]} {
-            set drives_clock 1
+        if {![is_buffer_or_inverter [$inst getMaster]]} {
+            error "instance [$inst getName] drives a clock net and is not a buffer or inverter"
         }
-    }
-    if {$drives_clock && ![is_buffer_or_inverter [$inst getMaster]]} {
-        error "instance [$inst getName] drives a clock net and is not a buffer or inverter"
     }
 }
 
@@ -772,7 +762,7 @@ proc eco::swap_vt {args} {
         if {$current ne $from} {
             error "eco::swap_vt: instance $inst is $current, not $from"
         }
-        ecofix::edits::check_swap_inst $object
+        ecofix::edits::check_inst $object 1
         set old [ecofix::edits::master $from]
         set new [ecofix::edits::master $to]
         if {$from eq $to} {

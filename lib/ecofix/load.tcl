@@ -81,6 +81,7 @@ proc ecofix::load::scene {config scene} {
 
     puts "ecofix: reading Liberty of corner $corner_name"
     liberty [dict get $corner liberty]
+    set ecofix::parasitics::liberty_files [dict get $corner liberty]
 
     puts "ecofix: reading [dict get $config design db]"
     database [dict get $config design db]

@@ -17,6 +17,7 @@ namespace eval ecofix::parasitics {
     variable applied {}
     variable fragments 0
     variable models 0
+    variable liberty_files {}
 
     # 0 reads every edited net as a SPEF fragment, as a check on the models
     variable use_models 1
@@ -222,7 +223,7 @@ proc ecofix::parasitics::flush {} {
             dict set fragment $net $net_text
             continue
         }
-        set drivers [ecofix::query::net_pins $sta_net is_driver]
+        set drivers [ecofix::query::net_pins_and_ports $sta_net is_driver]
         if {[llength $drivers] != 1} {
             # An undriven or multiply driven net has no pi model
             dict set fragment $net $net_text
@@ -233,7 +234,7 @@ proc ecofix::parasitics::flush {} {
                 && [dict get $captured $net driver] eq [get_full_name $driver]} {
             set model [dict get $captured $net models]
         } else {
-            set pins [concat $drivers [ecofix::query::net_pins $sta_net is_load]]
+            set pins [concat $drivers [ecofix::query::net_pins_and_ports $sta_net is_load]]
             set model [reduce $net_text $driver $pins]
             if {$model eq {}} {
                 dict set fragment $net $net_text
@@ -276,12 +277,12 @@ proc ecofix::parasitics::capture {net} {
     if {$sta_net eq "NULL" || $sta_net eq ""} {
         return
     }
-    set drivers [ecofix::query::net_pins $sta_net is_driver]
+    set drivers [ecofix::query::net_pins_and_ports $sta_net is_driver]
     if {[llength $drivers] != 1} {
         return
     }
     set driver [lindex $drivers 0]
-    set loads [ecofix::query::net_pins $sta_net is_load]
+    set loads [ecofix::query::net_pins_and_ports $sta_net is_load]
     set model {}
     foreach rf {rise fall} {
         foreach min_max {min max} {
@@ -1003,12 +1004,99 @@ proc ecofix::parasitics::units {} {
 proc ecofix::parasitics::pin_cap {pin rf min_max} {
     set port [$pin liberty_port]
     if {$port ne "NULL" && $port ne ""} {
+        set cell [[$port cell] liberty_cell]
+        set caps [liberty_caps [[$cell liberty_library] name] [$cell name] [$port name]]
+        if {[dict exists $caps "$rf $min_max"]} {
+            return [dict get $caps "$rf $min_max"]
+        }
         return [$port capacitance [sta::cmd_scene] $min_max]
     }
     if {[$pin is_top_level_port]} {
         return [sta::port_ext_pin_cap [$pin port] $min_max]
     }
     return 0.0
+}
+
+# The timer's interface gives a pin's capacitance only as the range over
+# rise and fall, while it reduces a rising edge with the rising value. The
+# values by edge are therefore read from the Liberty files of the scene's
+# corner, each file once and only when a cell of it is met. Returns a dict
+# by "rf min_max" in farads, empty when the file gives no values by edge.
+proc ecofix::parasitics::liberty_caps {library cell port} {
+    variable liberty_files
+    variable liberty_text
+    variable liberty_of
+    variable liberty_caps
+    set key "$library $cell $port"
+    if {[info exists liberty_caps($key)]} {
+        return $liberty_caps($key)
+    }
+
+    # Find the file of the library from the headers
+    if {![info exists liberty_of]} {
+        array set liberty_of {}
+        foreach file $liberty_files {
+            set channel [open $file rb]
+            if {[string match *.gz $file]} {
+                zlib push gunzip $channel
+            }
+            set head [read $channel 4000]
+            close $channel
+            if {[regexp {library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> name]} {
+                set liberty_of($name) $file
+            }
+        }
+    }
+    set result {}
+    if {[info exists liberty_of($library)]} {
+        set file $liberty_of($library)
+        if {![info exists liberty_text($file)]} {
+            set channel [open $file rb]
+            if {[string match *.gz $file]} {
+                zlib push gunzip $channel
+            }
+            set liberty_text($file) [read $channel]
+            close $channel
+        }
+        set text $liberty_text($file)
+        set unit 1e-12
+        if {[regexp {capacitive_load_unit\s*\(\s*([0-9.eE+-]+)\s*,\s*(\w+)\s*\)} $text -> value name]} {
+            set scale [dict get {ff 1e-15 pf 1e-12 nf 1e-9} [string tolower $name]]
+            set unit [expr {$value * $scale}]
+        }
+        set result [pin_caps_of $text $cell $port $unit]
+    }
+    set liberty_caps($key) $result
+    return $result
+}
+
+proc ecofix::parasitics::pin_caps_of {text cell port unit} {
+    set start [string first "cell ($cell)" $text]
+    if {$start < 0} {
+        return {}
+    }
+    set next [string first "\n  cell (" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$next < 0 ? "end" : $next}]]
+    set pin_start [string first "pin ($port)" $body]
+    if {$pin_start < 0} {
+        return {}
+    }
+    set pin_end [string first "\n    \}" $body $pin_start]
+    set pin [string range $body $pin_start [expr {$pin_end < 0 ? "end" : $pin_end}]]
+    set number {([0-9.eE+-]+)}
+    set result {}
+    foreach rf {rise fall} {
+        if {[regexp "${rf}_capacitance_range\\s*\\(\\s*$number\\s*,\\s*$number" $pin -> low high]} {
+            dict set result "$rf min" [expr {$low * $unit}]
+            dict set result "$rf max" [expr {$high * $unit}]
+        } elseif {[regexp "${rf}_capacitance\\s*:\\s*$number" $pin -> value]} {
+            dict set result "$rf min" [expr {$value * $unit}]
+            dict set result "$rf max" [expr {$value * $unit}]
+        } else {
+            return {}
+        }
+    }
+    return $result
 }
 
 # Reduce a net's text for DRIVER, one of the timer pins PINS of the net.

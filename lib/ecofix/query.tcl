@@ -53,6 +53,18 @@ proc ecofix::query::net_pins {net test} {
     return $pins
 }
 
+# Pins of a net with its top-level ports, which the pin iterator leaves out
+proc ecofix::query::net_pins_and_ports {net test} {
+    set pins [net_pins $net $test]
+    foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+        set pin [sta::find_pin [$bterm getName]]
+        if {$pin ne "NULL" && $pin ne "" && [$pin $test]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 proc ecofix::query::net_loads {net} {
     return [net_pins $net is_load]
 }

@@ -1,0 +1,75 @@
+# Full-size fft, a routed round on run 1's layout
+
+The full-size start is not yet frozen, so the tool was first run on the
+routed database of run 1 (`fft-start-1.md`), read with the block's current
+constraints (core period 1350 ps). That layout was built for 1400 ps and still
+has run 1's synchronizer tie net, so its figures are not the start's and no
+bar is judged on them. The run measures what the full size costs: time per
+phase and per trial, memory, the estimate error, and the gain that the
+planner predicts (review finding R15). The code was that of commit 580f6fb
+with the access check of the following commit; the route had 6 threads and
+ran beside the full-size flow.
+
+## Planner alone
+
+`ecofix run -no_route` first took 16 trials in 329 s for the electrical pass,
+with each edited net read as a SPEF fragment. With pi models set on the
+drivers the same pass took 41 s, and the whole plan 881 s:
+
+    ecofix: setup: func/slow TNS -810.7 -> -632.2 ps predicted, 22.0% of the start's TNS removed, WNS -84.0 ps
+    ecofix: setup: half/slow TNS -319.4 -> -268.9 ps predicted, 15.8% of the start's TNS removed, WNS -12.1 ps
+    ecofix: setup: 112 edits kept, 952 trials in 813.8 s (1.2 trials/s), 3.12 um2 added
+
+The planner predicts 22% of the 60% that the TNS bar needs, and it used 3 of
+the 214 um2 left. Most sweeps after the third kept under ten edits. The failing
+paths are already fast: of the pins on the 200 worst paths, 1,680 are SLVT,
+130 RVT and 72 LVT, because the stock flow's repair steps had LVT and SLVT
+open. The 33 output ports of `clk_sample` miss by 10 to 15 ps through a mux
+of SLVT cells, and the product registers of the twiddle rotators sit behind
+16-bit multipliers. The lever that the flow lacked and that would still act on
+these paths is useful skew at the capture registers. It needs edits of clock
+nets, which the tool's rules leave alone with their figures, so it was not
+added.
+
+## Routed round
+
+| Scene | Setup WNS | Setup TNS | Hold WNS | Slew pins over |
+|---|---|---|---|---|
+| func/slow, start | -107.58 | -810.67 | 41.10 | 129 |
+| func/slow, after | -83.49 | -625.59 | 41.10 | 68 |
+| half/slow, start | -15.13 | -319.37 | 41.10 | 129 |
+| half/slow, after | -11.23 | -261.08 | 41.10 | 68 |
+| func/fast, start | 103.81 | 0 | 6.48 | 131 |
+| func/fast, after | 103.94 | 0 | 7.44 | 68 |
+
+    ecofix: route: routed in 2640 s, 0 unrouted, 0 router markers, 0 retried, 2 other nets changed
+    ecofix: round 1: estimate error on 250 edited nets: slew 1.28 ps (90%), 0.72 ps mean,
+            cap 0.2% of its limit (90%), endpoint slack lost 2.55 ps (90%, worst scene) on 720 endpoints
+
+The measured TNS after the route, -625.6 ps, lies within 7 ps of the
+predicted -632.2 ps. The round kept 114 edits (54 resizes, 31 pin swaps, 22 Vt
+swaps, 5 clones, 2 buffers) for 3.31 um2. The 61 slew violations on `net5375`
+were cleared by a clone of its driver. The 68 left are run 1's tie net on
+dont-touch synchronizers, reported as `at_max_drive`, which run 2's flow no
+longer builds.
+
+| Phase | Time (s) |
+|---|---|
+| Plan | 965 |
+| Check | 14 |
+| Route (access check, router, audit, extraction) | 3,512 |
+| Measure | 120 |
+| Whole run, with loading | 4,919 |
+
+A trial took 661 ms, a little under half of it in the workers and the rest in the controller's candidate and placement search. The
+router took 44 minutes of the route phase, and its pin access ran twice, once
+in the access check on the edited database (10 minutes on 6 threads) and once
+in the router. The largest process was the router at 15.8 GB.
+
+![Placement after the round, edited cells in red](fft-rehearsal-1.png)
+
+## Not checked
+
+The judge, sign-off and the comparison run were not run on this result, and
+only one round was routed. The noise reference over the same nets was started
+after this record was written.
