@@ -837,10 +837,20 @@ proc ecofix::route::rounds_of {path} {
 
 proc ecofix::route::record_round {args} {
     variable recorded
-    if {[llength $args] != 4 || [lindex $args 0] ne "-round" || [lindex $args 2] ne "-nets"} {
-        error "eco::route takes -round N -nets NETS"
+    if {[llength $args] % 2 != 0} {
+        error "eco::route takes -round N -nets NETS \[-markers N\]"
     }
-    dict set recorded [lindex $args 1] [lindex $args 3]
+    set options [dict create]
+    foreach {name value} $args {
+        if {$name ni {-round -nets -markers}} {
+            error "eco::route takes -round N -nets NETS \[-markers N\], not $name"
+        }
+        dict set options $name $value
+    }
+    if {![dict exists $options -round] || ![dict exists $options -nets]} {
+        error "eco::route takes -round N -nets NETS \[-markers N\]"
+    }
+    dict set recorded [dict get $options -round] [dict get $options -nets]
 }
 
 proc ecofix::route::database_settings {db log} {
