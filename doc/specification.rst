@@ -100,6 +100,11 @@ Commands
      - Loads, validates and reports the start's violations in every scene
    * - ``ecofix replay -db START -changes LIST -out DB``
      - Applies a change list to a fresh copy of START and routes it round by round
+   * - ``ecofix noise -db START -changes LIST -out DB [-run RUNFILE]``
+     - The noise reference: routes on a copy of START, with no netlist change,
+       the nets that each round of LIST rerouted and that START holds, and
+       writes DB and the router checker's marker count beside it. The route
+       settings come from RUNFILE, else from START
 
 The exit status is 0 on success, 1 when a run ends with a miss, 2 on bad
 input, and 3 when the tool itself fails. Bad input stops the run before any edit, with a message that begins

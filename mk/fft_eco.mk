@@ -87,3 +87,11 @@ picture:
 	  openroad -no_init -no_splash -exit scripts/placement_dump.tcl > $(BUILD)/picture/dump.log 2>&1 || \
 	  { tail -5 $(BUILD)/picture/dump.log; exit 1; }
 	@python3 scripts/placement_picture.py $(BUILD)/picture/dump.txt $(PICTURE_PNG)
+
+# Threshold-voltage mix of a database: VT_DB
+VT_DB ?= $(FFT_FINAL)
+
+.PHONY: vt-mix
+vt-mix:
+	@test -f "$(VT_DB)" || { echo "vt-mix: VT_DB $(VT_DB) is not a file"; exit 2; }
+	@VT_DB=$(VT_DB) openroad -no_init -no_splash -exit scripts/vt_mix.tcl 2>&1 | grep '^vt_mix:'

@@ -118,7 +118,8 @@ proc ecofix::main {arguments} {
                 [dict get $options -changes] [dict get $options -out]]
         }
         noise {
-            return [ecofix::route::noise $rest]
+            ecofix::route::noise $rest
+            return 0
         }
         worker {
             ecofix::worker::main {*}$rest

@@ -911,13 +911,14 @@ proc ecofix::route::noise {arguments} {
     }
     set rounds [rounds_of [dict get $options -changes]]
     set folder [file rootname $out]_rounds
-    file mkdir $folder
 
     # Take the settings from the run file, else from the start database
     if {[dict exists $options -run]} {
         set config [ecofix::runfile::read [dict get $options -run]]
         set source "run file [dict get $options -run]"
+        file mkdir $folder
     } else {
+        file mkdir $folder
         set config [dict create route [database_settings $start [file join $folder settings.log]]]
         set source "start database"
     }
