@@ -57,67 +57,90 @@ Other targets:
 | `make unit` | Builds the small cases and runs the unit tests |
 | `make fft-bench` | Runs the fft model's self-test and every testbench run in both configurations |
 | `make fft-ci-start` | The reduced fft through the stock flow |
-| `make fft-start` | The full-size fft through the stock flow (about two hours on 8 cores) |
+| `make fft-start` | The full-size fft through the stock flow (about three and a half hours on 12 cores) |
+| `make fft-signoff` | Sign-off's checks of the full-size start |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
-| `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run, see `mk/judge.mk` |
+| `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
+| `make fft-noise`, `make fft-compare` | The noise reference and OpenROAD's own repair on the full-size start |
+| `make fft-judge-start`, `make fft-judge-eco`, `make fft-eco-signoff` | The judge of the full-size start and result, and sign-off's ECO checks |
+| `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run of any run file, see `mk/judge.mk` |
+| `make picture` | A small placement picture, with the cells of a change list in red |
+
+`ECOFIX_THREADS` sets the threads of the route, extraction and checker
+processes (default 4). The full-size runs took 15.8 GB at most, in the router.
 
 ## Status
 
-Figures below come from commit 3a15cd0 and the run records in `runs/`, each of
-which names its own commit.
+Figures below come from the run records in `runs/`, each of which names the
+commit of its code. The unit-test count is from commit 00ce0b2.
 
 | Part | State |
 |---|---|
 | Interfaces, run file, change list, report, worker protocol | Built |
-| Controller and four scene workers, trials and undo | Built; a trial and its undo leave every slack unchanged (tests `trial-1` to `-3`) |
-| Electrical, setup and hold passes | Built; shown on the small cases and the reduced fft |
+| Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack exactly (tests `trial-1` to `-3`, `pi_models-1` to `-5`) |
+| Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and run 1's full-size layout |
 | ECO route, route check, extraction, noise and comparison runs | Built; clock wires are held unchanged through the route |
 | Replay | Built; replays to the run's digest (test `modes-replay-1`) |
 | Judge | Built |
-| Unit tests | 86 passed, 5 failed, the five listed as known misses |
+| Unit tests | 102 passed, 5 failed, the five listed as known misses |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
-| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 was not finished at this commit |
-| ecofix on the reduced fft | One routed round meets every bar (`runs/fft-ci-eco-3.md`, code of 7c17c84) |
-| ecofix on the full-size fft | Not yet run |
+| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3, with the SRAMs on the tracks, was in its clock-tree repair at this commit |
+| ecofix on the reduced fft | One routed round meets every bar (`runs/fft-ci-eco-4.md`, code of 580f6fb) |
+| ecofix on the full-size fft | Not yet run on a frozen start; one routed round on run 1's layout (`runs/fft-rehearsal-1.md`) |
 
-| Bar (reduced fft, `runs/fft-ci-eco-3.md`) | Start | After | Met |
+| Bar (reduced fft, `runs/fft-ci-eco-4.md`) | Start | After | Met |
 |---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | yes |
 | Hold, fast corner | 4 endpoints, WNS -64.4 ps | 0, WNS +7.0 ps | yes |
-| Setup TNS, func/slow | -26.3 ps | -2.1 ps (92% cut) | yes |
-| Setup TNS, half/slow | -1.3 ps | 0 | yes |
+| Setup TNS, func/slow | -26.3 ps | -2.4 ps (91% cut) | yes |
+| Setup TNS, half/slow | -1.3 ps | -0.2 ps (86% cut) | yes |
 | Setup WNS, slow | -10.0 ps | -2.1 ps | yes |
-| Area | 1,634 um2 | +0.44 um2 (0.03%) | yes |
+| Area | 1,634 um2 | +0.20 um2 (0.01%) | yes |
 
-The judge, on a fresh extraction in one sta process per scene, gives the same
-figures within 0.5 ps. On the earlier kept round of `runs/fft-ci-eco-2.md`,
-sign-off's placement, routing, frozen, equivalence, electrical, clocks and
-constraint checks passed on the result, with only setup slack open.
+The judge and sign-off were last run on the reduced fft's result of
+`runs/fft-ci-eco-3.md` (code of 7c17c84), where the judge's figures agreed
+within 0.5 ps and sign-off's placement, routing, frozen, equivalence and
+electrical checks passed with one setup endpoint open at -2.06 ps.
+
+On run 1's full-size layout, read at the current 1350 ps core period, one
+routed round took func/slow TNS from -810.7 to -625.6 ps (23%) and half/slow
+from -319.4 to -261.1 ps (18%), cleared the 61 slew violations that the
+layout's repair left, and added 3.3 um2. The planner had predicted -632.2 ps.
+The round took 82 minutes, 58 of them in the route phase.
 
 ## Known issues
 
-- The bars are met on the reduced fft only, which is small and whose failing
-  paths were short of their targets by a few ps. The setup pass's change that
-  made this possible (Vt swaps of capturing registers, resizes both ways) has
-  been run on that block and the small cases only.
-- The bars have not yet been measured on the full-size fft, because its start
-  is not yet frozen. Run 1 at a 1400 ps core missed by 4.1% of the period,
-  short of the 5 to 10% window, and run 2 at 1350 ps was still in the flow at
-  this commit. The planner's predicted TNS gain on the full-size start (review
-  finding R15), the run's time per phase and per trial (R11), its peak memory
-  (R16) and the estimate error on its edited nets (R4) are therefore not
-  recorded either, and the noise and comparison runs have not been run on it.
-- A trial that changes connectivity (a buffer, a clone, a pin swap or a move)
-  makes the timer recompute every delay after its SPEF fragment is read, about
-  3.3 s at 11,000 cells and an estimated 12 to 14 s at 45,000. The plan's budget
-  of about 20 ms a trial is met only by Vt swaps and in-place resizes (review
-  finding R11 is open).
-- CI takes far longer than the plan's 20 minutes, because the reduced fft
-  synthesizes to about 10,400 cells rather than the 2,000 to 3,000 that the plan
-  estimated, and its flow, its ECO route and the route's marker audits dominate
-  (review finding R12 is open). The stage times are printed at the end of
-  every CI run.
+- The full-size start is not frozen. Run 1 at a 1400 ps core missed the WNS
+  window by 4.1% of the period (`runs/fft-start-1.md`). Run 2 at 1350 ps
+  stopped in detailed routing (DRT-0255), because the SRAM placement left every
+  pin of the six mirrored top-row SRAMs 18 nm off the M4 tracks
+  (`runs/fft-start-2.md`). Run 3, with the SRAMs placed on the tracks, takes
+  about three and a half hours and was not finished at this commit. Until it
+  is, the start record, the planner's predicted gain on the start (review
+  finding R15), the full run with all its rounds, its noise and comparison
+  runs, the judge and sign-off on it are not recorded, and no bar has been
+  judged at full size.
+- The TNS bar is unlikely to be met at full size. On run 1's layout the
+  planner predicted 22% of func/slow's TNS removed and the routed round
+  measured 23%, where the bar needs 60%, with 3 of the 214 um2 of area used
+  (`runs/fft-rehearsal-1.md`). The stock flow's repair steps had LVT and SLVT
+  open, so 89% of the pins on the failing paths are SLVT already. The lever
+  that would still act, useful skew at the capture registers, needs clock-net
+  edits, which the tool leaves alone by its rules, and it was not added.
+- A routed round at full size took 82 minutes on run 1's layout, 58 of them in
+  the route phase (the router 44, its pin access twice, once in the access
+  check and once in the router). Three rounds would exceed the plan's 150
+  minutes (review finding R11 is open). A trial took 661 ms, a little under
+  half of it in the workers.
+- CI takes far longer than the plan's 20 minutes: 93 minutes at the stop of
+  commit 7d879a3. The reduced fft synthesizes to about 10,400 cells rather than
+  the 2,000 to 3,000 that the plan estimated, and its flow alone takes about 50
+  minutes (the repair at global route 28, detailed routing 22 on 4 cores).
+  Since then the ECO round's plan fell from 492 to 25 s, its access check runs
+  on the route's threads, and CI gives the ECO route 10 threads; the effect on
+  CI's total is not yet measured (review finding R12 is open). The stage
+  times are printed at the end of every CI run.
 - No case yet makes a first round regress an endpoint, so the rule of review
   finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
   listed misses).
@@ -127,8 +150,6 @@ constraint checks passed on the result, with only setup slack open.
 - The SRAM case's pin-edge hold misses need more delay cells than 3% of that
   small case's area, and most are reported as `unimproved` rather than
   `area_limit` (test `sram-pin-edge-1`, a listed miss).
-- Review finding R6 (a setup edit that keeps a failing hold endpoint no worse)
-  has no directed test.
 - The fft testbench covers 70.6% of the RTL's lines, below sign-off's 90%,
   because the generated twiddle table holds entries that no stage can reach.
   Coverage and mutants stand in `signoff/pending`, since the block exists to
