@@ -57,10 +57,11 @@ fft-compare:
 # its corners SS and FF, the run file slow and fast.
 fft-judge-start:
 	@test -d $(FFT_FULL_DIR)/signoff/parasitics || { echo "fft-judge-start: run make fft-signoff first"; exit 1; }
+	$(call eco_inputs,$(FFT_JUDGE_DIR)/inputs,$(FFT_FINAL),echo "# The judge's run file")
 	@mkdir -p $(FFT_JUDGE_DIR)/start_spef
 	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff/parasitics/SS.spef $(FFT_JUDGE_DIR)/start_spef/slow.spef
 	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff/parasitics/FF.spef $(FFT_JUDGE_DIR)/start_spef/fast.spef
-	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_PLAN_DIR)/run.tcl JUDGE_DB=$(FFT_FINAL) \
+	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_JUDGE_DIR)/inputs/run.tcl JUDGE_DB=$(FFT_FINAL) \
 	  JUDGE_OUT=$(FFT_JUDGE_DIR)/start JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/start_spef JUDGE_JOBS=4
 
 fft-judge-eco:

@@ -167,14 +167,25 @@ proc repair_job {config db_out} {
 # Repair
 set repaired [file join $out repaired.odb]
 ecofix::log "compare: repairing [dict get $config design db]"
-set repair [ecofix::route::child $config [file join $out repair.log] \
-    "[list proc repair_job {config db_out} [info body repair_job]]\n[list repair_job $config $repaired]" 240]
+set result_file [file join $out repair.result]
+if {[info exists ::env(COMPARE_REUSE_REPAIR)] && $::env(COMPARE_REUSE_REPAIR)
+        && [file isfile $repaired] && [file isfile $result_file]} {
+    # Take the repair of an earlier run in the same folder
+    set channel [open $result_file]
+    set repair [read $channel]
+    close $channel
+    ecofix::log "compare: reusing the repair in $repaired"
+} else {
+    set repair [ecofix::route::child $config [file join $out repair.log] \
+        "[list proc repair_job {config db_out} [info body repair_job]]\n[list repair_job $config $repaired]" 240]
+}
 set nets [dict get $repair nets]
 ecofix::log "compare: [dict get $repair added] cells added, [dict get $repair resized] resized,\
     [llength $nets] nets to reroute, [dict get $repair stripped] of them stripped by the repair"
 
-# Route as ecofix does
+# Route as ecofix does, with the clock nets that the repair changed
 set routed [file join $out final.odb]
+dict set config route reroute_guarded 1
 set result [ecofix::route::eco_route $config $repaired $nets $routed [file join $out route.log]]
 if {[dict get $result status] ne "routed"} {
     error "compare: the route ended [dict get $result status], see $out"

@@ -90,6 +90,9 @@ proc ecofix::route::settings {config} {
     foreach key {min_layer max_layer clock_min_layer fill} {
         dict set result $key [dict get $route $key]
     }
+    # Only the comparison run reroutes the clock nets that its repair
+    # changed, as the stock flow would
+    dict set result reroute_guarded [expr {[dict exists $route reroute_guarded] && [dict get $route reroute_guarded]}]
     return $result
 }
 
@@ -430,11 +433,12 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     # Check the nets
     set missing {}
     set guarded {}
+    set reroute_guarded [expr {[dict exists $settings reroute_guarded] && [dict get $settings reroute_guarded]}]
     foreach name $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             lappend missing $name
-        } elseif {[set why [guarded $net]] ne ""} {
+        } elseif {[set why [guarded $net]] ne "" && !($reroute_guarded && $why eq "clock")} {
             lappend guarded [dict create net $name pin {} why $why]
         }
     }
@@ -490,7 +494,14 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
             odb::dbWire_destroy [$net getWire]
         }
         $net clearGuides
-        set iterm [lindex [$net getITerms] end]
+        # A pin of a dont-touch instance cannot be disconnected (ODB-0370)
+        set iterm ""
+        foreach candidate [lreverse [$net getITerms]] {
+            if {![[$candidate getInst] isDoNotTouch]} {
+                set iterm $candidate
+                break
+            }
+        }
         if {$iterm ne "" && [terms $net] >= 2} {
             $iterm disconnect
             lappend held $iterm $net
