@@ -107,7 +107,9 @@ On run 1's full-size layout, read at the current 1350 ps core period, one
 routed round took func/slow TNS from -810.7 to -625.6 ps (23%) and half/slow
 from -319.4 to -261.1 ps (18%), cleared the 61 slew violations that the
 layout's repair left, and added 3.3 um2. The planner had predicted -632.2 ps.
-The round took 82 minutes, 58 of them in the route phase.
+The round took 82 minutes, 58 of them in the route phase. The judge gives
+24% and 22% for the same round, and sign-off's placement and routing checks
+pass on its result.
 
 ## Known issues
 
@@ -128,6 +130,11 @@ The round took 82 minutes, 58 of them in the route phase.
   open, so 89% of the pins on the failing paths are SLVT already. The lever
   that would still act, useful skew at the capture registers, needs clock-net
   edits, which the tool leaves alone by its rules, and it was not added.
+- The tool's workers time the 33 output ports of `clk_sample` on the
+  full-size layout about 1.5 ps worse than the judge and sign-off do, which
+  makes each slow scene's TNS 48.6 ps more negative in the tool's figures,
+  at the start and after the round (`runs/fft-rehearsal-1.md`). The core
+  clock's figures agree. The cause was not found.
 - A routed round at full size took 82 minutes on run 1's layout, 58 of them in
   the route phase (the router 44, its pin access twice, once in the access
   check and once in the router). Three rounds would exceed the plan's 150

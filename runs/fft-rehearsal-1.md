@@ -68,8 +68,30 @@ in the router. The largest process was the router at 15.8 GB.
 
 ![Placement after the round, edited cells in red](fft-rehearsal-1.png)
 
+## Judge and sign-off
+
+The judge, in one fresh sta process per scene, read the start with sign-off's
+own SPEF of run 1, and the result with a fresh extraction:
+
+| Scene | Start WNS | Start TNS | After WNS | After TNS | TNS removed |
+|---|---|---|---|---|---|
+| func/slow | -107.58 | -762.11 | -83.49 | -577.02 | 24% |
+| half/slow | -13.66 | -270.80 | -9.76 | -212.51 | 22% |
+| func/fast hold | 6.48 | 0 | 7.44 | 0 | |
+
+The judge's setup WNS of the core clock equals the tool's, but its TNS is
+48.6 ps less negative in both slow scenes, at the start and after. The
+difference lies on the 33 output ports of `clk_sample`, each about 1.5 ps
+better in the judge and in sign-off (`output_setup` of run 1 gave -13.66 ps
+and -270.8 ps, as the judge does) than in the tool's workers. Its cause was
+not found in this run.
+
+`signoff run signoff/fft.toml -D odb=... --only placement,routing` passed both
+groups on the result (placement 4 of 4, routing 4 of 4 in 476 s). The frozen
+check could not run, because run 1's database is no longer at the path that
+the configuration names.
+
 ## Not checked
 
-The judge, sign-off and the comparison run were not run on this result, and
-only one round was routed. The noise reference over the same nets was started
-after this record was written.
+Only one round was routed. Timing, electrical and equivalence were not run
+through sign-off on the result.
