@@ -20,8 +20,12 @@ Processes
 The controller holds the layout copy of the database, with the slow corner's
 Liberty loaded for local delay estimates and no SDC or SPEF. It chooses every
 candidate and every place. A timing worker holds one scene: the database, its
-corner's Liberty and SPEF and its mode's SDC. Every process removes filler and
-decap cells (LEF class CORE SPACER) as it loads.
+corner's Liberty and SPEF and its mode's SDC, read in that order with
+``::clock_tree_built`` set, as sign-off and the judge read them. The SPEF must
+come before the SDC, because an SDC can time the clock tree while it is read
+(the fft's port budgets take the register nearest the mean clock arrival).
+Every process removes filler and decap cells (LEF class CORE SPACER) as it
+loads.
 
 Extraction runs in a short process of its own that reads the routed database
 from its file and writes one SPEF for each corner. The controller then reloads

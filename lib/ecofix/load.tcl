@@ -88,15 +88,17 @@ proc ecofix::load::scene {config scene} {
     check_top $config
     puts "ecofix: removed [remove_spacers] filler and decap cells"
 
-    foreach sdc [dict get $config modes $mode sdc] {
-        puts "ecofix: reading SDC $sdc"
-        lappend problems {*}[ecofix::validate::read_sdc $sdc]
-    }
-
+    # Read the parasitics before the constraints, as sign-off does, because
+    # an SDC can set its port budgets from the clock arrivals it times
     set spef [dict get $corner spef]
     puts "ecofix: reading SPEF $spef"
     ecofix::parasitics::load $spef
     lappend problems {*}[ecofix::validate::spef_nets $spef]
+
+    foreach sdc [dict get $config modes $mode sdc] {
+        puts "ecofix: reading SDC $sdc"
+        lappend problems {*}[ecofix::validate::read_sdc $sdc]
+    }
     if {[llength $problems] == 0} {
         set calibration [ecofix::parasitics::calibrate]
         puts "ecofix: wire estimate calibrated on [dict get $calibration nets] nets:\

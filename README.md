@@ -130,11 +130,13 @@ pass on its result.
   open, so 89% of the pins on the failing paths are SLVT already. The lever
   that would still act, useful skew at the capture registers, needs clock-net
   edits, which the tool leaves alone by its rules, and it was not added.
-- The tool's workers time the 33 output ports of `clk_sample` on the
-  full-size layout about 1.5 ps worse than the judge and sign-off do, which
-  makes each slow scene's TNS 48.6 ps more negative in the tool's figures,
-  at the start and after the round (`runs/fft-rehearsal-1.md`). The core
-  clock's figures agree. The cause was not found.
+- The rehearsal's figures in `runs/fft-rehearsal-1.md` and the reduced fft's
+  in `runs/fft-ci-eco-4.md` come from workers that read the SDC before the
+  SPEF, so the SDC's port budgets took their reference register from arrivals
+  without wire parasitics, and the tool timed the output ports of `clk_sample`
+  up to 1.5 ps worse than the judge and sign-off (48.6 ps of TNS in each slow
+  scene at full size). The workers now read the SPEF first; neither run has
+  been repeated with that order.
 - A routed round at full size took 82 minutes on run 1's layout, 58 of them in
   the route phase (the router 44, its pin access twice, once in the access
   check and once in the router). Three rounds would exceed the plan's 150

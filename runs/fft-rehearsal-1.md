@@ -83,8 +83,13 @@ The judge's setup WNS of the core clock equals the tool's, but its TNS is
 48.6 ps less negative in both slow scenes, at the start and after. The
 difference lies on the 33 output ports of `clk_sample`, each about 1.5 ps
 better in the judge and in sign-off (`output_setup` of run 1 gave -13.66 ps
-and -270.8 ps, as the judge does) than in the tool's workers. Its cause was
-not found in this run.
+and -270.8 ps, as the judge does) than in the tool's workers. The cause was
+found after this run. The block's SDC sets its port budgets against the
+register whose clock arrival is nearest the mean, and the workers read the
+SDC before the SPEF, so they chose that register from arrivals without wire
+parasitics. The workers now read the SPEF first, as sign-off and the judge
+do, and on the reduced fft's start the tool's figures then equal the judge's
+(func/slow -10.00 and -27.16 ps, half/slow -1.13 and -2.16 ps).
 
 `signoff run signoff/fft.toml -D odb=... --only placement,routing` passed both
 groups on the result (placement 4 of 4, routing 4 of 4 in 476 s). The frozen
