@@ -96,6 +96,26 @@ groups on the result (placement 4 of 4, routing 4 of 4 in 476 s). The frozen
 check could not run, because run 1's database is no longer at the path that
 the configuration names.
 
+## Noise reference
+
+`ecofix noise` routed the same 243 nets on the start with no netlist change
+(the 7 new nets of the round left out) in 3,213 s, with no router marker. The
+judge read the start and the noise database with fresh extractions:
+
+| Scene | Start WNS | Start TNS | Noise WNS | Noise TNS |
+|---|---|---|---|---|
+| func/slow | -107.58 | -762.11 | -108.17 | -770.47 |
+| half/slow | -13.66 | -270.80 | -14.82 | -274.77 |
+| func/fast hold | 6.48 | 0 | 5.28 | 0 |
+
+The reroute alone moved a worst slack by up to 1.2 ps and the slow TNS by 4
+to 8 ps, against the round's 185 ps of TNS. It also cleared the 61 slew
+violations of `net5375`, which the round had rerouted after cloning its
+driver, so that net's old wire, not only its driver, caused them. The start's
+judge figures from a fresh extraction equal those from sign-off's SPEF. The
+noise run was started before its exit status was fixed and ended with status
+1 after writing its database.
+
 ## Not checked
 
 Only one round was routed. Timing, electrical and equivalence were not run
