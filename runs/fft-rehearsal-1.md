@@ -49,7 +49,8 @@ added.
 The measured TNS after the route, -625.6 ps, lies within 7 ps of the
 predicted -632.2 ps. The round kept 114 edits (54 resizes, 31 pin swaps, 22 Vt
 swaps, 5 clones, 2 buffers) for 3.31 um2. The 61 slew violations on `net5375`
-were cleared by a clone of its driver. The 68 left are run 1's tie net on
+were gone after the round, which cloned the net's driver and rerouted it; the
+noise reference below shows that the reroute alone clears them. The 68 left are run 1's tie net on
 dont-touch synchronizers, reported as `at_max_drive`, which run 2's flow no
 longer builds.
 
