@@ -86,22 +86,22 @@ commit of its code. The unit-test count is from commit 00ce0b2.
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
 | fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3, with the SRAMs on the tracks, was in its clock-tree repair at this commit |
-| ecofix on the reduced fft | One routed round meets every bar (`runs/fft-ci-eco-4.md`, code of 580f6fb) |
+| ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
 | ecofix on the full-size fft | Not yet run on a frozen start; one routed round on run 1's layout (`runs/fft-rehearsal-1.md`) |
 
-| Bar (reduced fft, `runs/fft-ci-eco-4.md`) | Start | After | Met |
+| Bar (reduced fft, `runs/fft-ci-eco-5.md`) | Start | After | Met |
 |---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | yes |
-| Hold, fast corner | 4 endpoints, WNS -64.4 ps | 0, WNS +7.0 ps | yes |
-| Setup TNS, func/slow | -26.3 ps | -2.4 ps (91% cut) | yes |
-| Setup TNS, half/slow | -1.3 ps | -0.2 ps (86% cut) | yes |
+| Hold, fast corner | 2 endpoints, WNS -64.4 ps | 0, WNS +7.0 ps | yes |
+| Setup TNS, func/slow | -27.2 ps | -2.9 ps (89% cut) | yes |
+| Setup TNS, half/slow | -2.2 ps | -0.6 ps (70% cut) | yes |
 | Setup WNS, slow | -10.0 ps | -2.1 ps | yes |
-| Area | 1,634 um2 | +0.20 um2 (0.01%) | yes |
+| Area | 1,634 um2 | +0.3 um2 (0.02%) | yes |
 
-The judge and sign-off were last run on the reduced fft's result of
-`runs/fft-ci-eco-3.md` (code of 7c17c84), where the judge's figures agreed
-within 0.5 ps and sign-off's placement, routing, frozen, equivalence and
-electrical checks passed with one setup endpoint open at -2.06 ps.
+The judge, in one fresh sta process per scene, gives the same figures to the
+hundredth of a ps. Sign-off's placement, parasitics, electrical, frozen,
+equivalence, routing, clocks and constraint checks pass on the result, with
+slack open at the -2.06 ps left in func/slow.
 
 On run 1's full-size layout, read at the current 1350 ps core period, one
 routed round took func/slow TNS from -810.7 to -625.6 ps (23%) and half/slow
@@ -130,13 +130,13 @@ pass on its result.
   open, so 89% of the pins on the failing paths are SLVT already. The lever
   that would still act, useful skew at the capture registers, needs clock-net
   edits, which the tool leaves alone by its rules, and it was not added.
-- The rehearsal's figures in `runs/fft-rehearsal-1.md` and the reduced fft's
-  in `runs/fft-ci-eco-4.md` come from workers that read the SDC before the
-  SPEF, so the SDC's port budgets took their reference register from arrivals
-  without wire parasitics, and the tool timed the output ports of `clk_sample`
-  up to 1.5 ps worse than the judge and sign-off (48.6 ps of TNS in each slow
-  scene at full size). The workers now read the SPEF first; neither run has
-  been repeated with that order.
+- The rehearsal's figures in `runs/fft-rehearsal-1.md` come from workers that
+  read the SDC before the SPEF, so the SDC's port budgets took their reference
+  register from arrivals without wire parasitics, and the tool timed the
+  output ports of `clk_sample` 1.5 ps worse than the judge and sign-off (48.6
+  ps of TNS in each slow scene). The workers now read the SPEF first, and on
+  the reduced fft the two agree (`runs/fft-ci-eco-5.md`); the full-size
+  rehearsal was not repeated.
 - A routed round at full size took 82 minutes on run 1's layout, 58 of them in
   the route phase (the router 44, its pin access twice, once in the access
   check and once in the router). Three rounds would exceed the plan's 150
