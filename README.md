@@ -72,7 +72,7 @@ processes (default 4). The full-size runs took 15.8 GB at most, in the router.
 ## Status
 
 Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The unit-test count is from commit 00ce0b2.
+commit of its code. The unit-test count is from commit 59d3940.
 
 | Part | State |
 |---|---|
