@@ -117,7 +117,27 @@ judge figures from a fresh extraction equal those from sign-off's SPEF. The
 noise run was started before its exit status was fixed and ended with status
 1 after writing its database.
 
+## Comparison run
+
+`make compare` ran OpenROAD's own `repair_design` and `repair_timing` on the
+same layout, with global-route parasitics as the stock flow's last repair
+has, then routed the changed nets as ecofix does (the clock nets that the
+repair changed included). The repair added 172 cells, resized 1,097 and
+changed 4,977 nets, four of them clock leaf nets. The route took 3,868 s and
+left no marker. The judge, on a fresh extraction:
+
+| Scene | Setup WNS | Setup TNS | Failing | Hold WNS |
+|---|---|---|---|---|
+| func/slow | -246.61 | -60,144.44 | 373 | 41.28 |
+| half/slow | -246.61 | -59,812.47 | 366 | 41.28 |
+| func/fast | 21.92 | 0 | 0 | 6.45 |
+
+The stock commands made every scene worse than the start. Setup at the fast
+corner fell from 104 to 22 ps as well, which points at the rerouted clock leaf
+nets rather than at the data paths; the cause was not traced further.
+
 ## Not checked
 
 Only one round was routed. Timing, electrical and equivalence were not run
-through sign-off on the result.
+through sign-off on the result, and the comparison run's result was judged
+but not signed off.
