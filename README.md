@@ -85,7 +85,7 @@ commit of its code. The unit-test count is from commit 59d3940.
 | Unit tests | 102 passed, 5 failed, the five listed as known misses |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
-| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3, with the SRAMs on the tracks, was in global routing at this commit, after a clock-tree repair that ended at -202 ps by the flow's own estimate (run 2: -96 ps) |
+| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3, with the SRAMs on the tracks, stopped at the end of global routing (GRT-0116, congestion after the repair's incremental route), after a clock-tree repair that ended at -202 ps by the flow's own estimate (run 2: -96 ps) |
 | ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
 | ecofix on the full-size fft | Not yet run on a frozen start; one routed round on run 1's layout (`runs/fft-rehearsal-1.md`) |
 
@@ -117,9 +117,11 @@ pass on its result.
   window by 4.1% of the period (`runs/fft-start-1.md`). Run 2 at 1350 ps
   stopped in detailed routing (DRT-0255), because the SRAM placement left every
   pin of the six mirrored top-row SRAMs 18 nm off the M4 tracks
-  (`runs/fft-start-2.md`). Run 3, with the SRAMs placed on the tracks, takes
-  about three and a half hours and was not finished at this commit. Its
-  repair after the clock tree started from -387 ps and ended at -202 ps by the
+  (`runs/fft-start-2.md`). Run 3, with the SRAMs placed on the tracks,
+  stopped at the end of its global-route stage: the first global route had no
+  overflow, but the incremental route after the repair at global route ended
+  with GRT-0116 (congestion), and the flow wrote no congestion report. Its
+  database after the clock tree is kept. Its repair after the clock tree started from -387 ps and ended at -202 ps by the
   flow's own estimate, against -273 and -96 ps in run 2, on the same
   twiddle-rotator endpoints, so its routed WNS may well fall outside the
   window of -68 to -135 ps; the cause of the difference was not looked into. Until it
