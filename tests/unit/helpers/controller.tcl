@@ -18,6 +18,21 @@ proc load_layout {config} {
   file mkdir [dict get $config output]/log
 }
 
+# Load one scene as a worker does, with its clock and dont-touch objects
+# protected, and return those objects
+proc load_worker_scene {config scene label} {
+  set ecofix::edits::role worker
+  set problems [ecofix::load::scene $config $scene]
+  if {[llength $problems] > 0} {
+    error "$label: scene $scene has input problems: $problems"
+  }
+  set protected [ecofix::worker::protected]
+  ecofix::worker::protect [dict get $protected clock_nets] [dict get $protected dont_touch_insts] \
+    [dict get $protected dont_touch_nets]
+  puts "$label: scene $scene loaded"
+  return $protected
+}
+
 # Nearest gap in the rows that takes MASTER, found without the tool's placer
 proc free_origin {master_name x y} {
   set block [ord::get_db_block]

@@ -6,15 +6,7 @@ set config [ecofix::runfile::read [dict get $args runfile]]
 set scene [dict get $args scene]
 
 # Load the scene as a worker does
-set ecofix::edits::role worker
-set problems [ecofix::load::scene $config $scene]
-if {[llength $problems] > 0} {
-  error "pi_models: scene $scene has input problems: $problems"
-}
-set protected [ecofix::worker::protected]
-ecofix::worker::protect [dict get $protected clock_nets] [dict get $protected dont_touch_insts] \
-  [dict get $protected dont_touch_nets]
-puts "pi_models: scene $scene loaded"
+load_worker_scene $config $scene pi_models
 set block [ord::get_db_block]
 set result [dict create scene $scene]
 

@@ -6,15 +6,7 @@ set config [ecofix::runfile::read [dict get $args runfile]]
 set scene [dict get $args scene]
 
 # Load the scene as a worker does
-set ecofix::edits::role worker
-set problems [ecofix::load::scene $config $scene]
-if {[llength $problems] > 0} {
-  error "r6_hold_rule: scene $scene has input problems: $problems"
-}
-set protected [ecofix::worker::protected]
-ecofix::worker::protect [dict get $protected clock_nets] [dict get $protected dont_touch_insts] \
-  [dict get $protected dont_touch_nets]
-puts "r6_hold_rule: scene $scene loaded"
+set protected [load_worker_scene $config $scene r6_hold_rule]
 
 # Slack moves in ps that count as none, as a clear move and as a clear loss,
 # and the least distance between a margin and any endpoint's hold slack
