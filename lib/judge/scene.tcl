@@ -63,9 +63,9 @@ if {[info commands ::set_dont_touch] eq ""} {
     }
 }
 
-proc judge::run {setup} {
+# Read the views, parasitics and constraints of one scene
+proc judge::load {setup} {
     dict with setup {}
-    set result [dict create scene $scene]
 
     # Read the views
     foreach file $liberty {
@@ -121,8 +121,16 @@ proc judge::run {setup} {
             if {$pin eq ""} {
                 set pin [get_ports -quiet $name]
             }
+            if {$pin eq ""} {
+                error "the annotation report names $name, which is neither a pin nor a port"
+            }
+
+            # A driver on no net loads nothing
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            if {$net eq "" || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
                 lappend bare $name
             }
         }
@@ -133,6 +141,12 @@ proc judge::run {setup} {
     if {$bare ne {}} {
         error "[llength $bare] loaded drivers have no parasitics: [lrange $bare 0 4]"
     }
+}
+
+proc judge::run {setup} {
+    judge::load $setup
+    dict with setup {}
+    set result [dict create scene $scene]
 
     # Slack
     say "timing"
@@ -156,6 +170,10 @@ proc judge::run {setup} {
     say "done"
 }
 
+# A script that only needs the loaded scene sets judge_load_only first
+if {[info exists ::judge_load_only]} {
+    return
+}
 if {[catch {judge::run $::judge_setup} message]} {
     puts "judge: error: $message"
     exit 1
