@@ -47,10 +47,9 @@ export POST_CTS_TCL           = $(FFT_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
-# Global route: incremental routes allow congestion, and a full route of
-# the repaired netlist judges it (see pre_grt.tcl)
-export PRE_GLOBAL_ROUTE_TCL  = $(FFT_FLOW)/pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FFT_FLOW)/post_grt.tcl
+# Global route: a congested incremental route is followed by a full route
+# (see pre_grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FFT_FLOW)/pre_grt.tcl
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(FFT_FLOW)/final.tcl

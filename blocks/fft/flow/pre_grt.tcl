@@ -10,20 +10,35 @@
 # steps, and that account is known to drift from a full count (OpenROAD
 # issue "grt: routing congestion with 3D edge usage underflow").
 #
-# So the incremental routes here run with -allow_congestion, and the hook
-# after the stage (post_grt.tcl) routes every net again from scratch with the
-# stock arguments. That full route fails the stage on any real overflow.
+# So an incremental route here may end with congestion, and when it does,
+# every net is routed again at once from scratch with the stock arguments.
+# That full route stops the stage on real overflow, and it leaves valid
+# routes for the steps after it, which a congested route does not (EST-0005).
 # Hooks are sourced inside a procedure, so names are global.
 
 if {[info commands ::fft_global_route_stock] eq ""} {
   rename ::global_route ::fft_global_route_stock
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      puts "fft: incremental route with -allow_congestion; a full route follows the stage"
-      lappend args -allow_congestion
-      incr ::fft_incremental_routes
+    if {"-end_incremental" ni $args || "-allow_congestion" in $args} {
+      return [uplevel 1 [list ::fft_global_route_stock {*}$args]]
     }
-    uplevel 1 [list ::fft_global_route_stock {*}$args]
+
+    # Let the incremental route finish, and read its messages
+    lappend args -allow_congestion
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 [list ::fft_global_route_stock {*}$args]} message options]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+      return -options $options $message
+    }
+
+    # Route every net again after a congested incremental route
+    if {[string match {*GRT-0115*} $text]} {
+      incr ::fft_congested_routes
+      puts "fft: the incremental route ended with congestion, routing every net again"
+      log_cmd ::fft_global_route_stock {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
   }
 }
-set ::fft_incremental_routes 0
+set ::fft_congested_routes 0
