@@ -187,6 +187,16 @@ Controller procedures
        free, each as a trial. Returns the area freed
    * - ``ecofix::electrical::pass CONFIG STATE``
      - The electrical pass, with the same state as the other passes
+   * - ``ecofix::edits::rule_of NET``
+     - The name of the rule that the database net NET carries, a deferred
+       assignment included, or empty for the default rule
+   * - ``ecofix::edits::widened_nets``
+     - The nets that carry the widening rule ``ecofix_wide``
+   * - ``ecofix::edits::journal_begin``, ``journal_end``, ``journal_undo``
+     - Called by the round loop beside ``beginEco``, ``endEco`` and
+       ``undoEco``. While the journal is open, rule assignments and the
+       creation of the widening rule are kept aside, and ``journal_end``
+       writes them into the database
    * - ``ecofix::run::main CONFIG``
      - The rounds and the outputs of ``ecofix run``. Returns the exit status
    * - ``ecofix::report::start CONFIG``
@@ -197,7 +207,13 @@ commands and ``ecofix::edits::trial``, ``keep``, ``undo`` and ``apply`` with
 execution traces, so that the site index, the area ledger and the round's
 edit list stay current whatever pass makes an edit. The round loop keeps the
 controller's database in an ``odb`` ECO journal for each round, and undoes it
-when the round is dropped. Each round's edits are applied to the previous
+when the round is dropped. ``eco::widen`` never sets a net's rule in the
+controller while that journal is open, because OpenROAD 26Q2 cannot undo a
+rule assignment from the journal and ends the process (ODB-0445). The
+assignment is kept in ``ecofix::edits`` until the journal closes, and the
+digest and the edit checks read it from there. Workers, replays and the
+process that applies a round's edits hold no journal and set the rule
+directly. Each round's edits are applied to the previous
 round's routed database in a short process of their own, which also checks
 router access to the edited cells with ``pin_access``.
 
@@ -257,6 +273,12 @@ commands and the requests in the specification, a worker serves:
        ``ecofix::proc::start`` sends to every process
    * - ``ecofix::worker::endpoint_slacks``
      - Every endpoint with its setup and hold slack as the timer prints them
+   * - ``ecofix::parasitics::widen_effect NET LOAD BOTTOM TOP``
+     - What widening NET over the layers BOTTOM to TOP would give: the Elmore
+       delay to the pin or port LOAD (``before_ps``, ``after_ps``) and the
+       net's total capacitance (``before_ff``, ``after_ff``), from its
+       present text and the widened one, for the worse edge of the max
+       models. Empty when the net has no text or no single driver
 
 Pass state
 ----------

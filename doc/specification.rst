@@ -83,6 +83,14 @@ Options and defaults:
    * - ``route_retries``
      - 2
      - Routes that a round may try after a failed route check
+   * - ``widen_nets``
+     - 50
+     - Most nets that a run may give the widening rule, over all its rounds.
+       0 turns the lever off
+   * - ``widen_wire_ps``
+     - 3
+     - Wire delay in ps from which a net on a failing path is a widening
+       candidate
 
 Commands
 --------
@@ -163,10 +171,28 @@ differs. Each carries ``-reason``.
      - The nets on two commutative input pins exchanged
    * - ``eco::move -inst I -from {X Y} -to {X Y}``
      - A nudge of a neighbour to make room
+   * - ``eco::widen -net N -rule ecofix_wide -layers {BOTTOM TOP}``
+     - The widening rule given to signal net N, whose wires the ECO route
+       then rebuilds under it
 
 ``PINS`` is a list of ``INSTANCE/PIN`` names. Coordinates are in DBU, and a
 location is the lower-left corner of the placed cell, as in DEF. A cell that
 ``eco::move`` takes to another row gets that row's orientation.
+
+``eco::widen`` refuses a net that is absent, is not of type SIGNAL, has fewer
+than two pins, is a clock or dont-touch net, or already has a non-default
+rule. The rule ``ecofix_wide`` is created in the database when it is first
+needed. On the routing layers from ``BOTTOM`` to ``TOP`` (the run file's
+``-min_layer`` and ``-max_layer``) it has twice the layer's minimum spacing,
+and twice its minimum width where the layer has no width table in the
+technology LEF. Every other routing layer keeps its minimums. A rule of that
+name with other values is refused. On ASAP7 every layer from M2 to M7 has a
+width table that leaves out twice the minimum width, and the kit's DRC deck
+flags such wires on M4 to M7 (rules M4.W.3 to M7.W.3), so the rule keeps the
+minimum width there and only doubles the spacing. The kit's extraction rules
+hold one table per layer at its minimum width and give a wire of any width
+the same resistance per um, so a doubled width would not lower the extracted
+resistance either.
 
 Reasons
 ~~~~~~~
@@ -228,9 +254,23 @@ no single driver, is read as a SPEF fragment instead, which makes the timer
 recompute every delay; a fragment that the timer reads with a warning is an
 error.
 
+A widened net keeps its text with every coupling capacitance scaled by the
+ratio of the coupling per um at twice the minimum spacing to that at the
+minimum spacing, and its resistance and ground capacitance unchanged. The
+ratio is read from the extraction rules' table of each widened layer over
+the substrate (``Metal N OVER 0``), interpolated between distances, and the
+largest ratio over the widened layers is used, because the text does not say
+on which layer a coupling lies. On ASAP7 the ratios are 0.594 (M2), 0.598
+(M3), 0.589 (M4), 0.591 (M5), 0.545 (M6) and 0.549 (M7), so a widening over
+M2 to M7 scales coupling by 0.598. Resistance is kept because the extractor gives a wider wire the
+same resistance per um. Ground capacitance is kept although the extractor
+also lowers it somewhat, so the estimate gives less gain than the route
+does. Undoing a widening puts back the net's saved text and its default
+rule.
+
 An electrical fix is kept only when the limit is met with the net's own RC.
-After each route, the error of the estimate on edited nets is measured against
-the new extraction and printed in the report. The slew and capacitance errors
+After each route, the error of the estimate on edited nets, widened nets
+included, is measured against the new extraction and printed in the report. The slew and capacitance errors
 are the 90th percentiles on edited nets. The slack error is the 90th
 percentile of the slack lost against the prediction on the endpoints behind
 rerouted nets, in the worst scene, and is what "the measured slack error"
@@ -306,6 +346,26 @@ one kept has the most weighted TNS gain per um2 of added area. An edit that
 adds no area counts as one site. A sequential cell is only ever replaced by a
 cell of its own kind.
 
+While the run has widened fewer than ``widen_nets`` nets, a net on the path is
+also a widening candidate when its wire delay, the arrival at the on-path load
+pin or output port less the arrival at its driver, is at least
+``widen_wire_ps``. The default of 3 ps keeps the lever to long nets (the
+fft's output-port paths carry 6 to 7 ps of wire each). On a short net most of
+the gain is the driver's, from the lighter load, which a Vt swap or a resize
+gets without taking routing tracks. The candidate is scored in the slow
+scene with the widened text of the estimate above: the Elmore delay that it
+saves to the on-path load, plus the driver's drive resistance times the
+capacitance that it removes. It adds no cell area, but it counts as two
+sites in the gain per um2, because it takes routing tracks and forces a
+reroute. At equal gain a Vt swap or a pin swap is therefore kept first. The
+same keep rules apply as to every setup candidate.
+
+The cap on widened nets bounds the routing that the lever takes. At twice
+the minimum spacing a neighbouring wire can no longer use the adjacent track,
+so a widened net takes three tracks instead of one on every layer that it
+uses. The default of 50 allows about one net on each failing path of the
+fft's start (45 paths at func/slow).
+
 The TNS target binds each slow scene on its own: 40% of that scene's start
 TNS. Each slow scene is weighted by its remaining distance to its target, and
 a scene at its target has weight zero. A trial is rejected when it lowers TNS
@@ -353,6 +413,12 @@ dont-touch net is never rerouted: the edit that blocked its pin is undone.
 The wires of clock and dont-touch nets that no edit touched are held fixed
 during the route and restored exactly after it.
 
+A widened net is rerouted like any edited net. Its wires are destroyed, and
+the detailed router lays the new ones under its rule, whose layer rule is
+recorded with the paths of the wire. The router lays the pin-access stubs
+(vias from M1 and M2 segments up to about 0.15 um) without the rule. If the route check fails on a widened
+net, the net's driver is barred like an edited cell.
+
 A route passes its check when every signal net with two or more pins has a
 wire and appears in each corner's SPEF, and the router markers are no more than
 the noise run's over the same nets. Markers are counted by the router's checker
@@ -398,6 +464,9 @@ ends with the nets whose wires were destroyed before its route.
 
 The digest is the SHA-1 of the sorted lines ``INSTANCE MASTER X Y ORIENT``
 and ``NET PIN...`` of every instance and net, filler and decap cells excluded.
+The line of a net whose rule is one that ecofix creates (a name beginning with
+``ecofix_``) ends with ``rule NAME``, so that a replay that loses a widening
+does not match. Other rules, such as those of the clock tree, are left out.
 ``eco::begin`` stops a replay on a database whose digest differs. It also
 records the run file's route settings, without its file names, so that a
 replay routes each round as the run did. ``-markers`` of ``eco::route`` is the

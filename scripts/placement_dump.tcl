@@ -3,7 +3,8 @@
 # Read the database named in the environment
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
-# Mark the cells that a change list's commands name with -inst
+# Mark the cells that a change list's commands name with -inst, and the
+# driver of each widened net
 set highlight [dict create]
 if {[info exists ::env(PICTURE_CHANGES)] && $::env(PICTURE_CHANGES) ne ""} {
     set channel [open $::env(PICTURE_CHANGES)]
@@ -14,6 +15,17 @@ if {[info exists ::env(PICTURE_CHANGES)] && $::env(PICTURE_CHANGES) ne ""} {
         set index [lsearch -exact $line -inst]
         if {$index >= 0} {
             dict set highlight [lindex $line [expr {$index + 1}]] 1
+        }
+        set index [lsearch -exact $line -net]
+        if {[lindex $line 0] eq "eco::widen" && $index >= 0} {
+            set net [$block findNet [lindex $line [expr {$index + 1}]]]
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        dict set highlight [[$iterm getInst] getName] 1
+                    }
+                }
+            }
         }
     }
     close $channel

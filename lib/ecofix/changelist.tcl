@@ -8,7 +8,7 @@ namespace eval ecofix::changelist {
 
     variable edit_commands {
         eco::swap_vt eco::resize eco::insert_buffer eco::insert_delay
-        eco::clone eco::swap_pins eco::move
+        eco::clone eco::swap_pins eco::move eco::widen
     }
 
     # Filled while a change list is parsed for replay

@@ -46,9 +46,30 @@ proc ecofix::digest::lines {} {
         foreach bterm [$net getBTerms] {
             lappend pins [$bterm getName]
         }
-        lappend lines [join [concat [list [$net getName]] [lsort $pins]] " "]
+        set line [join [concat [list [$net getName]] [lsort $pins]] " "]
+
+        # Name the rule of a widened net, and no other rule, so that the
+        # digest of a block that ecofix never widened stays as it was
+        set rule [widening_rule $net]
+        if {$rule ne ""} {
+            append line " rule $rule"
+        }
+        lappend lines $line
     }
     return [lsort $lines]
+}
+
+proc ecofix::digest::widening_rule {net} {
+    if {[namespace which ecofix::edits::rule_of] ne ""} {
+        set rule [ecofix::edits::rule_of $net]
+    } else {
+        set object [$net getNonDefaultRule]
+        set rule [expr {$object eq "NULL" ? "" : [$object getName]}]
+    }
+    if {[string match ecofix_* $rule]} {
+        return $rule
+    }
+    return ""
 }
 
 # Digest with the counts that eco::begin records

@@ -25,6 +25,17 @@ namespace eval ecofix::edits {
     variable rows {}
 
     variable violations {slew cap fanout setup hold room}
+
+    # Rule assignments made while the controller's ECO journal is open, by
+    # net, and rules to create then, by name. They reach the database when
+    # the journal closes, because OpenROAD 26Q2 cannot undo a net's rule
+    # from its journal (ODB-0445 ends the process).
+    variable journal_open 0
+    variable deferred_rules {}
+    variable deferred_nets {}
+
+    # The rule of eco::widen
+    variable wide_rule ecofix_wide
 }
 
 namespace eval eco {}
@@ -408,7 +419,7 @@ proc ecofix::edits::touch {net_name kind args} {
         return
     }
     if {![dict exists $touched $net_name]} {
-        dict set touched $net_name [dict create removed {} added {} new 0]
+        dict set touched $net_name [dict create removed {} added {} new 0 widened 0]
     }
     switch -- $kind {
         removed {
@@ -423,6 +434,9 @@ proc ecofix::edits::touch {net_name kind args} {
         }
         new {
             dict set touched $net_name new 1
+        }
+        widened {
+            dict set touched $net_name widened 1
         }
         refresh {}
     }
@@ -612,6 +626,185 @@ proc ecofix::edits::p_disconnect {pin} {
     touch $net_name removed $pin {*}$xy
 }
 
+# Routing rules
+
+proc ecofix::edits::rule_of {net} {
+    variable deferred_nets
+    set name [$net getName]
+    if {[dict exists $deferred_nets $name]} {
+        return [dict get $deferred_nets $name]
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return ""
+    }
+    return [$rule getName]
+}
+
+proc ecofix::edits::layer_level {name} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        error "$name is not a routing layer"
+    }
+    return [$layer getRoutingLevel]
+}
+
+# Width and spacing in DBU of every routing layer under the widening rule:
+# twice the layer's minimum spacing from BOTTOM to TOP, and twice its
+# minimum width there too on a layer without a width table. A layer with a
+# table keeps its minimum width, because OpenROAD 26Q2 cannot read the
+# table's widths from Tcl, and on ASAP7 no table allows twice the minimum
+# (the kit's DRC deck flags M4.W.3 to M7.W.3 on such wires).
+proc ecofix::edits::rule_layers {bottom top} {
+    set low [layer_level $bottom]
+    set high [layer_level $top]
+    if {$low > $high} {
+        error "layer $bottom lies above $top"
+    }
+    set result {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set level [$layer getRoutingLevel]
+        set spacing [expr {$level >= $low && $level <= $high ? 2 : 1}]
+        set width $spacing
+        if {[llength [$layer getTechLayerWidthTableRules]] > 0} {
+            set width 1
+        }
+        dict set result [$layer getName] [list [expr {$width * [$layer getWidth]}] \
+            [expr {$spacing * [$layer getSpacing]}]]
+    }
+    return $result
+}
+
+# A rule NAME that exists must have exactly the widths and spacings of LAYERS
+proc ecofix::edits::check_rule {name layers} {
+    variable deferred_rules
+    set rule [[block] findNonDefaultRule $name]
+    if {$rule eq "NULL"} {
+        if {[dict exists $deferred_rules $name] && [dict get $deferred_rules $name] ne $layers} {
+            error "rule $name is defined already with other widths or spacings"
+        }
+        return
+    }
+    set tech [ord::get_db_tech]
+    dict for {layer_name values} $layers {
+        set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
+        if {$layer_rule eq "NULL" || [list [$layer_rule getWidth] [$layer_rule getSpacing]] ne $values} {
+            error "rule $name exists with another width or spacing on $layer_name"
+        }
+    }
+}
+
+proc ecofix::edits::create_rule {name layers} {
+    set tech [ord::get_db_tech]
+    set rule [odb::dbTechNonDefaultRule_create [block] $name]
+    if {$rule eq "NULL"} {
+        error "rule $name could not be created"
+    }
+    dict for {layer_name values} $layers {
+        set layer_rule [odb::dbTechLayerRule_create $rule [$tech findLayer $layer_name]]
+        lassign $values width spacing
+        $layer_rule setWidth $width
+        $layer_rule setSpacing $spacing
+    }
+    return $rule
+}
+
+proc ecofix::edits::set_rule {net rule_name layers} {
+    if {$rule_name eq ""} {
+        $net setNonDefaultRule NULL
+        return
+    }
+    set rule [[block] findNonDefaultRule $rule_name]
+    if {$rule eq "NULL"} {
+        set rule [create_rule $rule_name $layers]
+    }
+    $net setNonDefaultRule $rule
+}
+
+# Give a net the rule RULE_NAME, or the default rule for "". LAYERS
+# defines a rule that does not exist yet.
+proc ecofix::edits::p_rule {net_name rule_name {layers {}}} {
+    variable journal_open
+    variable deferred_rules
+    variable deferred_nets
+    set net [net $net_name]
+    set old [rule_of $net]
+    capture $net_name
+    if {$journal_open} {
+        if {$rule_name ne "" && [[block] findNonDefaultRule $rule_name] eq "NULL"
+                && ![dict exists $deferred_rules $rule_name]} {
+            dict set deferred_rules $rule_name $layers
+        }
+        dict set deferred_nets $net_name $rule_name
+    } else {
+        set_rule $net $rule_name $layers
+    }
+    log_inverse [list p_rule $net_name $old]
+    touch $net_name [expr {$rule_name eq "" ? "refresh" : "widened"}]
+}
+
+# The controller's ECO journal
+
+proc ecofix::edits::journal_begin {} {
+    variable journal_open
+    set journal_open 1
+}
+
+# Write the deferred rules into the database once the journal is closed
+proc ecofix::edits::journal_end {} {
+    variable journal_open
+    variable deferred_rules
+    variable deferred_nets
+    set journal_open 0
+    set block [block]
+    dict for {name layers} $deferred_rules {
+        if {[$block findNonDefaultRule $name] eq "NULL"} {
+            create_rule $name $layers
+        }
+    }
+    dict for {net_name rule_name} $deferred_nets {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            set_rule $net $rule_name {}
+        }
+    }
+    set deferred_rules {}
+    set deferred_nets {}
+}
+
+proc ecofix::edits::journal_undo {} {
+    variable journal_open
+    variable deferred_rules
+    variable deferred_nets
+    set journal_open 0
+    set deferred_rules {}
+    set deferred_nets {}
+}
+
+# Nets that carry the widening rule, deferred assignments included
+proc ecofix::edits::widened_nets {} {
+    variable wide_rule
+    variable deferred_nets
+    set result {}
+    foreach net [[block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $wide_rule} {
+            dict set result [$net getName] 1
+        }
+    }
+    dict for {net_name rule_name} $deferred_nets {
+        if {$rule_name eq $wide_rule} {
+            dict set result $net_name 1
+        } else {
+            dict unset result $net_name
+        }
+    }
+    return [dict keys $result]
+}
+
 # Log the nets that a change touched and give the result a new state id
 proc ecofix::edits::log_change {nets} {
     variable change_log
@@ -634,6 +827,8 @@ proc ecofix::edits::update_parasitics {} {
     dict for {net_name change} $touched {
         if {[$block findNet $net_name] eq "NULL"} {
             ecofix::parasitics::forget $net_name
+        } elseif {[dict get $change widened]} {
+            ecofix::parasitics::widen $net_name
         } elseif {[dict get $change new]} {
             ecofix::parasitics::estimate $net_name
         } elseif {[llength [dict get $change removed]] == 0 \
@@ -959,6 +1154,34 @@ proc eco::move {args} {
             [$object getOrient]]
         ecofix::edits::check_free $master $x $y $orient $inst
         ecofix::edits::p_place $inst $x $y $orient
+    }
+}
+
+proc eco::widen {args} {
+    set values [ecofix::edits::options eco::widen $args {net rule layers reason}]
+    dict with values {}
+    ecofix::edits::atomic eco::widen {
+        if {$rule ne $ecofix::edits::wide_rule} {
+            error "eco::widen: -rule must be $ecofix::edits::wide_rule, not $rule"
+        }
+        if {[catch {llength $layers}] || [llength $layers] != 2} {
+            error "eco::widen: -layers needs a bottom and a top routing layer"
+        }
+        set object [ecofix::edits::net $net]
+        ecofix::edits::check_net $object
+        if {[$object getSigType] ne "SIGNAL"} {
+            error "eco::widen: net $net is of type [$object getSigType], not a signal net"
+        }
+        if {[$object getITermCount] + [$object getBTermCount] < 2} {
+            error "eco::widen: net $net has fewer than two pins"
+        }
+        set current [ecofix::edits::rule_of $object]
+        if {$current ne ""} {
+            error "eco::widen: net $net has the rule $current already"
+        }
+        set widths [ecofix::edits::rule_layers {*}$layers]
+        ecofix::edits::check_rule $rule $widths
+        ecofix::edits::p_rule $net $rule $widths
     }
 }
 

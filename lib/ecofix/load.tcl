@@ -82,6 +82,9 @@ proc ecofix::load::scene {config scene} {
     puts "ecofix: reading Liberty of corner $corner_name"
     liberty [dict get $corner liberty]
     set ecofix::parasitics::liberty_files [dict get $corner liberty]
+    if {[dict exists $config route rcx_rules]} {
+        set ecofix::parasitics::rules_path [dict get $config route rcx_rules]
+    }
 
     puts "ecofix: reading [dict get $config design db]"
     database [dict get $config design db]

@@ -27,6 +27,10 @@ namespace eval ecofix::parasitics {
 
     # Nets with more pins are left out of the calibration
     variable calibration_pins 50
+
+    # Extraction rules of the run, and their coupling ratios by layer
+    variable rules_path ""
+    variable coupling_ratios {}
 }
 
 # The database and the SPEF escape names differently, so names are
@@ -967,6 +971,174 @@ proc ecofix::parasitics::write_all {file} {
         }
     }
     close $channel
+}
+
+# Widened wires
+#
+# The platform's extraction rules hold one table per layer, at the layer's
+# minimum width, and the extractor applies it to a wire of any width. A
+# wire of double width therefore keeps its resistance and ground
+# capacitance per um, and only its doubled spacing lowers its coupling.
+
+# Coupling per um at twice the layer's minimum spacing over that at its
+# minimum spacing, read from the rules' table of the layer over the
+# substrate and interpolated between distances
+proc ecofix::parasitics::layer_coupling_ratio {layer} {
+    variable rules_path
+    variable coupling_ratios
+    set name [$layer getName]
+    if {[dict exists $coupling_ratios $name]} {
+        return [dict get $coupling_ratios $name]
+    }
+    if {$rules_path eq "" || ![file isfile $rules_path]} {
+        error "ecofix: no extraction rules to estimate a widened wire"
+    }
+    set channel [open $rules_path]
+    set text [read $channel]
+    close $channel
+    set level [$layer getRoutingLevel]
+    set start [string first "\nMetal $level OVER 0\n" $text]
+    set end [string first "END DIST" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "ecofix: the extraction rules $rules_path have no table of layer $name over the substrate"
+    }
+    set table {}
+    foreach line [lrange [split [string range $text $start $end] \n] 3 end-1] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 4 && [lindex $words 1] > 0} {
+            lappend table [lrange $words 0 1]
+        }
+    }
+    set spacing [expr {double([$layer getSpacing]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set near [interpolate $table $spacing]
+    set far [interpolate $table [expr {2.0 * $spacing}]]
+    if {$near eq {} || $far eq {} || $near <= 0} {
+        error "ecofix: the extraction rules' table of layer $name does not cover [format %.3f $spacing] um and twice that"
+    }
+    set ratio [expr {$far / $near}]
+    dict set coupling_ratios $name $ratio
+    return $ratio
+}
+
+proc ecofix::parasitics::interpolate {table x} {
+    set previous {}
+    foreach entry [lsort -real -index 0 $table] {
+        lassign $entry distance value
+        if {abs($distance - $x) < 1e-9} {
+            return $value
+        }
+        if {$distance > $x} {
+            if {$previous eq {}} {
+                return {}
+            }
+            lassign $previous low low_value
+            return [expr {$low_value + ($value - $low_value) * ($x - $low) / ($distance - $low)}]
+        }
+        set previous $entry
+    }
+    return {}
+}
+
+# The largest ratio over the layers BOTTOM to TOP, since the text does not
+# say on which layer a coupling lies
+proc ecofix::parasitics::coupling_ratio {bottom top} {
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $bottom] getRoutingLevel]
+    set high [[$tech findLayer $top] getRoutingLevel]
+    set ratio 0.0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low
+                && [$layer getRoutingLevel] <= $high} {
+            set ratio [expr {max($ratio, [layer_coupling_ratio $layer])}]
+        }
+    }
+    return $ratio
+}
+
+# The routing layers on which a net's rule doubles the spacing, as
+# {BOTTOM TOP}
+proc ecofix::parasitics::widened_span {net} {
+    set rule [[[ord::get_db_block] findNet $net] getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        error "ecofix: net $net has no rule to estimate"
+    }
+    set span {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+            if {$span eq {}} {
+                set span [list [$layer getName] [$layer getName]]
+            } else {
+                lset span 1 [$layer getName]
+            }
+        }
+    }
+    if {$span eq {}} {
+        error "ecofix: the rule of net $net spaces out no layer"
+    }
+    return $span
+}
+
+proc ecofix::parasitics::widened_text {net_text ratio} {
+    set parts [parse $net_text]
+    set coupling {}
+    foreach entry [dict get $parts coupling] {
+        lassign $entry a b value
+        lappend coupling [list $a $b [format %.6g [expr {$value * $ratio}]]]
+    }
+    dict set parts coupling $coupling
+    return [format_net $parts]
+}
+
+# Estimate a net that was given the widening rule
+proc ecofix::parasitics::widen {net} {
+    if {[net_text $net] eq ""} {
+        estimate $net
+    }
+    set ratio [coupling_ratio {*}[widened_span $net]]
+    set_text $net [widened_text [net_text $net] $ratio]
+}
+
+# What widening NET over the layers BOTTOM to TOP would give LOAD, an
+# on-path pin or port of the net: the Elmore delay to LOAD in ps and the
+# net's total capacitance in fF, before and after, the worse edge of the
+# max models. Empty when the net has no text or no single driver.
+proc ecofix::parasitics::widen_effect {net load bottom top} {
+    set text [net_text $net]
+    set sta_net [sta::find_net $net]
+    if {$text eq "" || $sta_net eq "NULL" || $sta_net eq ""} {
+        return {}
+    }
+    set drivers [ecofix::query::net_pins_and_ports $sta_net is_driver]
+    if {[llength $drivers] != 1} {
+        return {}
+    }
+    set pins [concat $drivers [ecofix::query::net_pins_and_ports $sta_net is_load]]
+    set after_text [widened_text $text [coupling_ratio $bottom $top]]
+    set result {}
+    foreach {label net_text} [list before $text after $after_text] {
+        set model [reduce $net_text [lindex $drivers 0] $pins]
+        if {$model eq {}} {
+            return {}
+        }
+        set elmore 0.0
+        set cap 0.0
+        foreach rf {rise fall} {
+            set values [dict get $model "$rf max"]
+            set cap [expr {max($cap, [dict get $values c1] + [dict get $values c2])}]
+            foreach {pin seconds} [dict get $values elmore] {
+                if {[get_full_name $pin] eq $load} {
+                    set elmore [expr {max($elmore, $seconds)}]
+                }
+            }
+        }
+        dict set result ${label}_ps [format %.4f [expr {$elmore * 1e12}]]
+        dict set result ${label}_ff [format %.4f [expr {$cap * 1e15}]]
+    }
+    return $result
 }
 
 # Reduced models

@@ -417,6 +417,9 @@ proc ecofix::run::reroute_nets {commands} {
         set options [options_of $command]
         switch -- [namespace tail [lindex $command 0]] {
             swap_vt {}
+            widen {
+                lappend nets [dict get $options -net]
+            }
             insert_buffer - insert_delay {
                 lappend nets [dict get $options -net] [dict get $options -new_net]
             }
@@ -536,6 +539,20 @@ proc ecofix::run::plain {name} {
 proc ecofix::run::edit_cells {command} {
     set options [options_of $command]
     set cells {}
+
+    # A widened net stands for its driver, which is barred when its net
+    # fails the route
+    if {[namespace tail [lindex $command 0]] eq "widen"} {
+        set net [[ord::get_db_block] findNet [dict get $options -net]]
+        if {$net ne "NULL" && $net ne ""} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    lappend cells [[$iterm getInst] getName]
+                }
+            }
+        }
+        return [lsort -unique $cells]
+    }
     if {[namespace tail [lindex $command 0]] ni {insert_buffer insert_delay} && [dict exists $options -inst]} {
         lappend cells [dict get $options -inst]
     }
@@ -833,6 +850,7 @@ proc ecofix::run::start_spefs {config} {
 proc ecofix::run::restore_controller {round area_mark} {
     set block [ord::get_db_block]
     odb::dbDatabase_undoEco $block
+    ecofix::edits::journal_undo
     ecofix::area::rewind $area_mark
     ecofix::place::reset
     set ecofix::edits::bin_size 0
@@ -964,6 +982,7 @@ proc ecofix::run::main {config} {
         set trials_before $trials
         set trial_ms_before $trial_ms
         odb::dbDatabase_beginEco $block
+        ecofix::edits::journal_begin
 
         phase $round plan {
             set state [plan $config $state $last $nets]
@@ -983,6 +1002,7 @@ proc ecofix::run::main {config} {
 
         if {$no_route} {
             odb::dbDatabase_endEco $block
+            ecofix::edits::journal_end
             ecofix::changelist::finish
             dict set state figures [figures]
             set result [dict create start $start final [dict get $state figures] \
@@ -1076,6 +1096,7 @@ proc ecofix::run::main {config} {
             continue
         }
         odb::dbDatabase_endEco $block
+        ecofix::edits::journal_end
         ecofix::changelist::routed $round $reroute [dict get $outcome result]
         set routed_rounds $round
         set retries 0

@@ -11,6 +11,8 @@ namespace eval ecofix::runfile {
         rounds 3
         candidates 4
         route_retries 2
+        widen_nets 50
+        widen_wire_ps 3
     }
 
     # Option value checks as {type minimum}
@@ -24,6 +26,8 @@ namespace eval ecofix::runfile {
         rounds {integer 1}
         candidates {integer 1}
         route_retries {integer 0}
+        widen_nets {integer 0}
+        widen_wire_ps {double 0}
     }
 
     variable state

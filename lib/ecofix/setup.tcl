@@ -18,6 +18,14 @@ namespace eval ecofix::setup {
     variable sequential
 
     variable trial_count 0
+
+    # Nets that carry the widening rule, counted at the start of the pass
+    variable widened 0
+
+    # A widened net is ranked as two sites of area. It adds no cell, but it
+    # takes routing tracks and forces a reroute, so at equal gain a Vt swap
+    # or a pin swap (one site) goes first.
+    variable widen_sites 2
 }
 
 # Scenes and names
@@ -64,6 +72,9 @@ proc ecofix::setup::fresh_name {state_var kind} {
 # Options and figures the passes share
 
 proc ecofix::setup::option {config name} {
+    if {![dict exists $config options $name] && [dict exists $ecofix::runfile::defaults $name]} {
+        return [dict get $ecofix::runfile::defaults $name]
+    }
     return [dict get $config options $name]
 }
 
@@ -454,8 +465,14 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
             }
         }
 
-        # Off-path loads and clones of the driver
+        # Wider wire on the stage's net
         set next [dict get $stage next]
+        set widen [widen_candidate $config $state $stage $inst]
+        if {$widen ne {}} {
+            lappend result $widen
+        }
+
+        # Off-path loads and clones of the driver
         if {$next eq {} || [dict get $stage fanout] < 2 || [dict get $next instance] eq ""} {
             continue
         }
@@ -495,6 +512,40 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
             out_port [dict get $stage out_port] gain {} area 0.0]
     }
     return $result
+}
+
+# A widening candidate for the net from the stage's output to the next pin
+# on the path, when its wire delay reaches widen_wire_ps and the run has
+# widened fewer than widen_nets nets
+proc ecofix::setup::widen_candidate {config state stage inst} {
+    variable widened
+    set next [dict get $stage next]
+    if {$next eq {} || $widened >= [option $config widen_nets]} {
+        return {}
+    }
+    set wire [expr {[dict get $next arrival] - [dict get $stage out arrival]}]
+    if {$wire < [option $config widen_wire_ps]} {
+        return {}
+    }
+    if {$inst ne "" && $inst in [dict get $state barred]} {
+        return {}
+    }
+    if {[dict get $next instance] eq ""} {
+        set bterm [[ord::get_db_block] findBTerm [dict get $next pin]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            return {}
+        }
+        set net [[$bterm getNet] getName]
+    } else {
+        set net [db_net_of [db_pin $next]]
+    }
+    set object [[ord::get_db_block] findNet $net]
+    if {$object eq "NULL" || [catch {ecofix::edits::check_net $object}]
+            || [$object getSigType] ne "SIGNAL" || [ecofix::edits::rule_of $object] ne ""} {
+        return {}
+    }
+    return [dict create kind widen object $net net $net load [dict get $next pin] \
+        wire $wire stage $stage layers [widen_layers $config] gain {} area 0.0]
 }
 
 proc ecofix::setup::is_sequential {master} {
@@ -565,9 +616,39 @@ proc ecofix::setup::estimate {config scene candidates} {
                     lappend result $candidate
                 }
             }
+            widen {
+                set candidate [estimate_widen $config $scene $candidate]
+                if {$candidate ne {}} {
+                    lappend result $candidate
+                }
+            }
         }
     }
     return $result
+}
+
+# The Elmore delay that widening saves to the on-path load, plus the
+# driver's delay on the capacitance it removes
+proc ecofix::setup::estimate_widen {config scene candidate} {
+    lassign [dict get $candidate layers] bottom top
+    set effect [ecofix::proc::ask $scene [list ecofix::parasitics::widen_effect \
+        [dict get $candidate net] [dict get $candidate load] $bottom $top]]
+    if {$effect eq {}} {
+        return {}
+    }
+    set stage [dict get $candidate stage]
+    set drive [drive [dict get $stage master] [dict get $stage out_port]]
+    set gain [expr {[dict get $effect before_ps] - [dict get $effect after_ps]
+        + $drive * ([dict get $effect before_ff] - [dict get $effect after_ff])}]
+    if {$gain <= 0} {
+        return {}
+    }
+    return [dict replace $candidate gain $gain]
+}
+
+# The rule widens the run's signal routing layers
+proc ecofix::setup::widen_layers {config} {
+    return [list [dict get $config route min_layer] [dict get $config route max_layer]]
 }
 
 proc ecofix::setup::estimate_split {config scene candidate} {
@@ -695,6 +776,10 @@ proc ecofix::setup::commands {state_var candidate reason no_room_var} {
     set block [ord::get_db_block]
     set object [dict get $reason object]
     switch -- [dict get $candidate kind] {
+        widen {
+            return [list [list eco::widen -net [dict get $candidate net] \
+                -rule $ecofix::edits::wide_rule -layers [dict get $candidate layers] -reason $reason]]
+        }
         swap_vt {
             return [list [list eco::swap_vt -inst [dict get $candidate inst] \
                 -from [dict get $candidate from] -to [dict get $candidate to] -reason $reason]]
@@ -919,7 +1004,7 @@ proc ecofix::setup::try_endpoint {config state_var targets before_var scene endp
         }
         set gain [expr {[lindex [dict get $after $scene slacks] 0 1] - $slack}]
         lappend tried [dict create candidate $candidate commands $commands nets $nets \
-            ratio [expr {$score / max([dict get $candidate area], $site)}] gain $gain]
+            ratio [expr {$score / [cost $candidate $site]}] gain $gain]
     }
     if {$tried eq {}} {
         return [dict create kept 0 causes $causes]
@@ -939,6 +1024,15 @@ proc ecofix::setup::try_endpoint {config state_var targets before_var scene endp
     ecofix::proc::broadcast [list ecofix::query::baseline [option $config hold_margin_ps]]
     set before $after
     return [dict merge $best [dict create kept 1 gain [expr {[lindex [dict get $after $scene slacks] 0 1] - $slack}]]]
+}
+
+# Area that ranks a candidate, in um2
+proc ecofix::setup::cost {candidate site} {
+    variable widen_sites
+    if {[dict get $candidate kind] eq "widen"} {
+        return [expr {$widen_sites * $site}]
+    }
+    return [expr {max([dict get $candidate area], $site)}]
 }
 
 proc ecofix::setup::by_ratio {a b} {
@@ -981,6 +1075,8 @@ proc ecofix::setup::pass {config state} {
     variable endpoint_count
     variable sweeps
     variable trial_count
+    variable widened
+    set widened [llength [ecofix::edits::widened_nets]]
     set started [clock milliseconds]
     set trials_before $trial_count
     set count [option $config candidates]
@@ -997,6 +1093,8 @@ proc ecofix::setup::pass {config state} {
     }
     ecofix::log [format "setup: %.2f um2 of area available, estimate error %.2f ps" \
         [ecofix::area::available setup] [estimate_error $state]]
+    ecofix::log "setup: $widened of [option $config widen_nets] nets widened so far,\
+        wires from [option $config widen_wire_ps] ps are candidates"
 
     set left {}
     set tried {}
@@ -1064,6 +1162,9 @@ proc ecofix::setup::pass {config state} {
                 incr kept
                 incr kept_in_sweep
                 set candidate [dict get $outcome candidate]
+                if {[dict get $candidate kind] eq "widen"} {
+                    incr widened
+                }
                 ecofix::log [format "setup: %s %s for %s %s, %.1f -> %.1f ps" \
                     [dict get $candidate kind] [dict get $candidate object] $scene $endpoint \
                     $slack [expr {$slack + [dict get $outcome gain]}]]
