@@ -376,6 +376,7 @@ set edit_options {
   eco::clone {-inst -master -new_inst -new_net -loads -loc -orient -reason}
   eco::swap_pins {-inst -pins -reason}
   eco::move {-inst -from -to -reason}
+  eco::widen {-net -rule -layers -reason}
 }
 set reason_violations {slew cap fanout setup hold room}
 set orients {R0 R90 R180 R270 MX MY MXR90 MYR90}
