@@ -99,7 +99,9 @@ First review
        timer as a pi model and Elmore delays set on its driver, so a trial
        recomputes only the delays downstream of the edit; reading a SPEF
        fragment made the timer recompute every delay, about 20 s a trial at
-       57,000 cells
+       57,000 cells. The route process finds access points once and the
+       detailed router takes them from the database, where it found them a
+       second time before (about ten minutes a round at full size)
      - Run record of the fft, time per phase and per trial
    * - R12
      - CI does not fit 20 minutes
@@ -123,8 +125,14 @@ First review
      - Nothing shows that the setup bar is reachable within 3% area
      - Serious
      - The planner's predicted TNS gain within the area left after hold is
-       measured on the first fft start
-     - Planner run record of the fft
+       measured on the first fft start. On an earlier full-size layout it was
+       22%, so the plan's lever for critical nets in the ECO route was added:
+       ``eco::widen`` gives a long net on a failing path double spacing. On
+       ASAP7 a wider wire fails the kit's DRC deck and extracts with no less
+       resistance, so the lever acts through coupling alone. Wires carry 1.6%
+       of the data-path delay on that layout's failing func/slow paths, and
+       with no wire delay at all the TNS would fall by 40% at most
+     - Planner run record of the fft; tests ``widen-*``
    * - R16
      - Six workers and the router do not fit the memory given
      - Moderate

@@ -214,8 +214,11 @@ assignment is kept in ``ecofix::edits`` until the journal closes, and the
 digest and the edit checks read it from there. Workers, replays and the
 process that applies a round's edits hold no journal and set the rule
 directly. Each round's edits are applied to the previous
-round's routed database in a short process of their own, which also checks
-router access to the edited cells with ``pin_access``.
+round's routed database in a short process of their own. The route process
+then runs ``pin_access`` once, reports the edited cells' pins that have no
+access point (the round is then planned again without those edits), and
+hands the access points to the detailed router with ``-no_pin_access``.
+Replay and the noise run route through the same process.
 
 Worker requests
 ---------------

@@ -406,8 +406,11 @@ The ECO route uses the stock flow's settings. Signal nets are routed from
 ``-min_layer`` to ``-max_layer`` and clock nets from ``-clock_min_layer``, with
 the layer adjustments stored in the database. Fill is removed first and placed
 again afterwards with the ``-fill`` cells, and ``global_connect`` restores the
-supply connections. If the detailed router stops on a pin without access
-(DRT-1231), the nets of those pins are routed again once. A clock or
+supply connections. Access points are found once, before the global route,
+and the detailed router takes them from there. A pin of an edited cell
+without an access point fails the route before any wire is laid. If the
+detailed router stops on a pin without access (DRT-1231), the nets of those
+pins are routed again once. A clock or
 dont-touch net is never rerouted: the edit that blocked its pin is undone.
 
 The wires of clock and dont-touch nets that no edit touched are held fixed

@@ -424,8 +424,9 @@ proc ecofix::route::release_wires {frozen} {
 
 # Route NETS of DB_IN and write DB_OUT.  PINS are pins that stopped an
 # earlier attempt for want of an access point, and their nets are
-# rerouted too unless they are clock or dont-touch nets.
-proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
+# rerouted too unless they are clock or dont-touch nets. Every pin of the
+# instances INSTS must have an access point, or the job routes nothing.
+proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts {}}} {
     set start [clock milliseconds]
     read_db $db_in
     set block [ord::get_db_block]
@@ -469,9 +470,9 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     set routed [concat $nets $retried]
     set before [wire_prints $block]
 
-    # Set the stock layers
+    # Set the signal layers
     dict with settings {
-        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+        set_routing_layers -signal $min_layer-$max_layer
     }
 
     # Remove fill
@@ -483,6 +484,46 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         }
     }
     puts "ecofix: removed $spacers filler and decap cells"
+
+    # Find access points once. The detailed router then takes them from the
+    # database (-no_pin_access), which saves its own pass over every pin,
+    # about ten minutes at 57,000 cells.
+    sta::redirect_string_begin
+    set failed [catch {pin_access} message]
+    set text [sta::redirect_string_end]
+    puts $text
+    if {$failed && $insts eq {}} {
+        error $message
+    }
+    set problems {}
+    if {$failed} {
+        lappend problems "pin_access: $message"
+    }
+    set edited [dict create]
+    foreach name $insts {
+        dict set edited $name 1
+    }
+    foreach line [split $text \n] {
+        if {[regexp {DRT-0073.*?([^ ]+)/([^ /]+)\s*\.?\s*$} $line -> inst pin] &&
+            [dict exists $edited $inst]} {
+            lappend problems "no access point for $inst/$pin"
+        }
+    }
+    puts "ecofix: access [llength $problems]"
+    if {$problems ne {}} {
+        foreach problem $problems {
+            puts "ecofix: access problem: $problem"
+        }
+        finish [dict create status access access $problems retried $retried]
+        return
+    }
+
+    # Set the clock layers. OpenROAD refuses a clock range of one layer
+    # (ODB-0137), so this comes after the access check, which needs the
+    # signal layers alone.
+    dict with settings {
+        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    }
 
     # Destroy the wires and hold one pin of each net off it.  The
     # incremental global router reroutes only nets whose pins moved since
@@ -525,7 +566,7 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         # Route in detail as the stock flow does
         set failed [catch {
             detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
-                -drc_report_iter_step 5
+                -drc_report_iter_step 5 -no_pin_access
         } message]
         if {$failed} {
             if {[string match *DRT-1231* $message]} {
@@ -593,7 +634,7 @@ proc ecofix::route::audit_job {db report halo} {
 
 # ECO route
 
-proc ecofix::route::eco_route {config db_in nets db_out log} {
+proc ecofix::route::eco_route {config db_in nets db_out log {insts {}}} {
     variable route_minutes
     set start [clock milliseconds]
     if {![file isfile $db_in]} {
@@ -608,9 +649,13 @@ proc ecofix::route::eco_route {config db_in nets db_out log} {
         set attempt_log [expr {$attempt == 1 ? $log : "[file rootname $log]_retry.log"}]
         ecofix::log "route: attempt $attempt, [llength $nets] nets, [llength $pins] pins without access, log $attempt_log"
         set script [list ecofix::route::route_job $settings $db_in $nets $pins $db_out \
-            [file rootname $attempt_log].drc.rpt]
+            [file rootname $attempt_log].drc.rpt $insts]
         set result [child $config $attempt_log $script $route_minutes]
         set status [dict get $result status]
+        if {$status eq "access"} {
+            ecofix::log "route: [llength [dict get $result access]] pins of edited cells have no access point"
+            return $result
+        }
         if {$status ne "stopped"} {
             break
         }

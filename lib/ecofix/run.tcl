@@ -478,53 +478,19 @@ proc ecofix::run::child {log script {threads 1}} {
     }
 }
 
-# Apply the round's edits to the last routed database and check router
-# access to every pin of the edited cells there, because the controller
-# holds the netlist and placement but not the routing of earlier rounds.
-proc ecofix::run::apply_edits {config db_in edits db_out insts log} {
+# Apply the round's edits to the last routed database. The route job then
+# checks router access to every pin of the edited cells, because the
+# controller holds the netlist and placement but not the routing of
+# earlier rounds.
+proc ecofix::run::apply_edits {config db_in edits db_out log} {
     set child_config [dict replace $config design [dict replace [dict get $config design] db $db_in]]
-    set route [dict get $config route]
     child $log [string map [list @CONFIG@ [list $child_config] @EDITS@ [list $edits] \
-        @OUT@ [list $db_out] @INSTS@ [list $insts] \
-        @BOTTOM@ [list [dict get $route min_layer]] @TOP@ [list [dict get $route max_layer]]] {
+        @OUT@ [list $db_out]] {
         ecofix::load::controller @CONFIG@
         source @EDITS@
         write_db @OUT@
         puts "ecofix: applied [file tail @EDITS@]"
-        set problems {}
-        if {[llength @INSTS@] > 0} {
-            sta::redirect_string_begin
-            set failed [catch {set_routing_layers -signal @BOTTOM@-@TOP@; pin_access} message]
-            set text [sta::redirect_string_end]
-            puts $text
-            if {$failed} {
-                lappend problems "pin_access: $message"
-            }
-            set edited [dict create]
-            foreach name @INSTS@ {
-                dict set edited $name 1
-            }
-            foreach line [split $text \n] {
-                if {[regexp {DRT-0073.*?([^ ]+)/([^ /]+)\s*\.?\s*$} $line -> inst pin] &&
-                    [dict exists $edited $inst]} {
-                    lappend problems "no access point for $inst/$pin"
-                }
-            }
-        }
-        puts "ecofix: access [llength $problems]"
-        foreach problem $problems {
-            puts "ecofix: access problem: $problem"
-        }
-    }] [ecofix::route::threads $config]
-    set problems {}
-    set channel [open $log]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^ecofix: access problem: (.*)$} $line -> problem]} {
-            lappend problems $problem
-        }
-    }
-    close $channel
-    return $problems
+    }]
 }
 
 # Names as the router prints them, without the escapes that the database
@@ -1038,14 +1004,13 @@ proc ecofix::run::main {config} {
             set edits [file join $folder edits.tcl]
             write_script $edits $commands
             set planned [file join $folder planned.odb]
-            set access [apply_edits $config [dict get $current db] $edits $planned \
-                [edit_insts $commands] [file join $folder apply.log]]
-            if {$access ne {}} {
-                dict create ok 0 problems $access unrouted {} markers {} result {} access 1
+            apply_edits $config [dict get $current db] $edits $planned [file join $folder apply.log]
+            set routed [file join $folder routed.odb]
+            set result [ecofix::route::eco_route $config $planned $reroute $routed \
+                [file join $output log route_$round.log] [edit_insts $commands]]
+            if {[dict get $result status] eq "access"} {
+                dict create ok 0 problems [dict get $result access] unrouted {} markers {} result {} access 1
             } else {
-                set routed [file join $folder routed.odb]
-                set result [ecofix::route::eco_route $config $planned $reroute $routed \
-                    [file join $output log route_$round.log]]
                 set spef_dir [file join $folder spef]
                 ecofix::extract::spef $config $routed $spef_dir
                 set noise [list ecofix::route::noise_reference $config [dict get $config design db] \
