@@ -78,14 +78,14 @@ commit of its code. The unit-test count is from commit 59d3940.
 |---|---|
 | Interfaces, run file, change list, report, worker protocol | Built |
 | Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack exactly (tests `trial-1` to `-3`, `pi_models-1` to `-5`) |
-| Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and run 1's full-size layout |
+| Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and run 1's full-size layout. The setup pass can give a long net on a failing path double spacing (`eco::widen`, tests `widen-*`) |
 | ECO route, route check, extraction, noise and comparison runs | Built; clock wires are held unchanged through the route |
 | Replay | Built; replays to the run's digest (test `modes-replay-1`) |
 | Judge | Built |
 | Unit tests | 102 passed, 5 failed, the five listed as known misses |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
-| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3, with the SRAMs on the tracks, stopped at the end of global routing (GRT-0116, congestion after the repair's incremental route), after a clock-tree repair that ended at -202 ps by the flow's own estimate (run 2: -96 ps) |
+| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3 routed once a congested incremental global route is followed by a full one, and missed the window at -153.4 ps, 11.4% of its 1350 ps period (`runs/fft-start-3.md`); runs at 1380 and 1410 ps are not yet recorded |
 | ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
 | ecofix on the full-size fft | Not yet run on a frozen start; one routed round on run 1's layout (`runs/fft-rehearsal-1.md`) |
 
@@ -117,25 +117,31 @@ pass on its result.
   window by 4.1% of the period (`runs/fft-start-1.md`). Run 2 at 1350 ps
   stopped in detailed routing (DRT-0255), because the SRAM placement left every
   pin of the six mirrored top-row SRAMs 18 nm off the M4 tracks
-  (`runs/fft-start-2.md`). Run 3, with the SRAMs placed on the tracks,
-  stopped at the end of its global-route stage: the first global route had no
-  overflow, but the incremental route after the repair at global route ended
-  with GRT-0116 (congestion), and the flow wrote no congestion report. Its
-  database after the clock tree is kept. Its repair after the clock tree started from -387 ps and ended at -202 ps by the
-  flow's own estimate, against -273 and -96 ps in run 2, on the same
-  twiddle-rotator endpoints, so its routed WNS may well fall outside the
-  window of -68 to -135 ps; the cause of the difference was not looked into. Until it
-  is, the start record, the planner's predicted gain on the start (review
-  finding R15), the full run with all its rounds, its noise and comparison
-  runs, the judge and sign-off on it are not recorded, and no bar has been
-  judged at full size.
+  (`runs/fft-start-2.md`). Run 3, with the SRAMs on the tracks, first stopped
+  at global route, where OpenROAD's incremental route after the repair
+  reported congestion that a full route of the same netlist does not have.
+  The flow now routes every net again after such a route. Run 3 then routed
+  and missed the window at -153.4 ps (11.4% of 1350 ps), with a zero-slack
+  period of 1503 ps against run 1's 1458 ps (`runs/fft-start-3.md`). The
+  stock repair's outcome varies by some 50 ps between runs at nearly the same
+  settings, so runs at 1380 and 1410 ps were started together. Until one of
+  them is frozen, the start record, the planner's predicted gain on the start
+  (review finding R15), the full run with all its rounds, its noise and
+  comparison runs, the judge and sign-off on it are not recorded, and no bar
+  has been judged at full size.
 - The TNS bar is unlikely to be met at full size. On run 1's layout the
   planner predicted 22% of func/slow's TNS removed and the routed round
   measured 23%, where the bar needs 60%, with 3 of the 214 um2 of area used
   (`runs/fft-rehearsal-1.md`). The stock flow's repair steps had LVT and SLVT
-  open, so 89% of the pins on the failing paths are SLVT already. The lever
-  that would still act, useful skew at the capture registers, needs clock-net
-  edits, which the tool leaves alone by its rules, and it was not added.
+  open, so 89% of the pins on the failing paths are SLVT already. The plan's
+  lever for this case, wider wires for critical nets in the ECO route, is
+  built as `eco::widen`, but on ASAP7 it can only double the spacing: a
+  doubled width breaks the kit's DRC deck (M4.W.3 to M7.W.3) and extracts
+  with the same resistance. On run 1's layout wires carry 1.6% of the
+  data-path delay of the failing func/slow paths, and even with no wire
+  delay at all TNS would fall by 40% at most (`scripts/wire_share.tcl`).
+  Useful skew at the capture registers would still act, but it needs
+  clock-net edits, which the plan rules out.
 - The rehearsal's figures in `runs/fft-rehearsal-1.md` come from workers that
   read the SDC before the SPEF, so the SDC's port budgets took their reference
   register from arrivals without wire parasitics, and the tool timed the
@@ -145,17 +151,21 @@ pass on its result.
   rehearsal was not repeated.
 - A routed round at full size took 82 minutes on run 1's layout, 58 of them in
   the route phase (the router 44, its pin access twice, once in the access
-  check and once in the router). Three rounds would exceed the plan's 150
-  minutes (review finding R11 is open). A trial took 661 ms, a little under
-  half of it in the workers.
-- CI takes far longer than the plan's 20 minutes: 93 minutes at the stop of
-  commit 7d879a3. The reduced fft synthesizes to about 10,400 cells rather than
-  the 2,000 to 3,000 that the plan estimated, and its flow alone takes about 50
-  minutes (the repair at global route 28, detailed routing 22 on 4 cores).
-  Since then the ECO round's plan fell from 492 to 25 s, its access check runs
-  on the route's threads, and CI gives the ECO route 10 threads; the effect on
-  CI's total is not yet measured (review finding R12 is open). The stage
-  times are printed at the end of every CI run.
+  check and once in the router). The route process now finds access points
+  once and hands them to the router, which saved a quarter of the route phase
+  on the reduced fft (1,179 to 947 s); the full-size saving is not measured.
+  Three rounds would still exceed the plan's 150 minutes (review finding R11
+  is open), because the detailed router's first two passes cover the whole
+  die however few nets change. A trial took 661 ms, a little under half of it
+  in the workers.
+- CI takes far longer than the plan's 20 minutes: 45 minutes (2,677 s) at the
+  last landed stop, commit 96337ee. The reduced fft synthesizes to about
+  10,400 cells rather than the 2,000 to 3,000 that the plan estimated, and
+  its flow alone takes about 50 minutes on 4 cores (the stock repair at
+  global route 28, detailed routing 22), which CI shortens with 10 cores. The
+  stock repair is kept whole, since the start must be the best the flow gives
+  (review finding R12 is open). The stage times are printed at the end of
+  every CI run.
 - No case yet makes a first round regress an endpoint, so the rule of review
   finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
   listed misses).
