@@ -13,21 +13,21 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 1.35
+period_ns = 1.38
 
 [[timing.clock]]
 name = "clk_core_half"
-period_ns = 2.7
+period_ns = 2.76
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["func"]
-period_ns = 1.35
+period_ns = 1.38
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["half"]
-period_ns = 2.7
+period_ns = 2.76
 
 [[timing.clock]]
 name = "clk_sample"
