@@ -80,6 +80,10 @@ Options and defaults:
    * - ``candidates``
      - 4
      - Setup candidates for each endpoint that the workers judge
+   * - ``setup_sweeps``
+     - 8
+     - Sweeps of the setup pass over the violating endpoints in a round.
+       Each sweep keeps at most one edit an endpoint
    * - ``route_retries``
      - 2
      - Routes that a round may try after a failed route check

@@ -10,6 +10,7 @@ namespace eval ecofix::runfile {
         nudge_window_um 5
         rounds 3
         candidates 4
+        setup_sweeps 8
         route_retries 2
         widen_nets 50
         widen_wire_ps 3
@@ -25,6 +26,7 @@ namespace eval ecofix::runfile {
         nudge_window_um {double 0}
         rounds {integer 1}
         candidates {integer 1}
+        setup_sweeps {integer 1}
         route_retries {integer 0}
         widen_nets {integer 0}
         widen_wire_ps {double 0}

@@ -4,9 +4,8 @@ namespace eval ecofix::setup {
     # Slack in ps that a trial may cost a figure without counting as worse
     variable tolerance_ps 0.05
 
-    # Endpoints asked of each slow scene in a sweep, and sweeps in a pass
+    # Endpoints asked of each slow scene in a sweep
     variable endpoint_count 2000
-    variable sweeps 8
 
     # Liberty figures of the controller's cells, by master and port
     variable families {}
@@ -1073,13 +1072,13 @@ proc ecofix::setup::count_trial {} {
 
 proc ecofix::setup::pass {config state} {
     variable endpoint_count
-    variable sweeps
     variable trial_count
     variable widened
     set widened [llength [ecofix::edits::widened_nets]]
     set started [clock milliseconds]
     set trials_before $trial_count
     set count [option $config candidates]
+    set sweeps [option $config setup_sweeps]
     set targets [targets $config $state]
     set before [baseline $config]
     set start_figures $before

@@ -221,4 +221,145 @@ test runfile-error-7 {a run file without a design is an error} -body {
   expect_error [variant error_design modes {replace_line "design *" ""}]
 } -result {}
 
+# Setup sweeps
+
+# Plan a round on a bad option value and list every way the result falls
+# short. A planned round keeps the cost low if the tool accepts the value.
+proc expect_option_error {path option} {
+  set inputs [input_files [read_runfile $path] $path]
+  set before [file_hashes $inputs]
+  set result [ecofix -timeout 300 run $path -no_route]
+  set faults {}
+  if {[dict get $result status] != 2} {
+    lappend faults "exit status [dict get $result status], not 2"
+  }
+  set errors {}
+  foreach line [split [dict get $result output] \n] {
+    if {[string match "ecofix: error:*" $line]} {
+      say "rejected: $line"
+      lappend errors $line
+    }
+  }
+  if {[llength $errors] == 0} {
+    lappend faults "no 'ecofix: error:' line in: [string range [dict get $result output] end-400 end]"
+  } elseif {[lsearch -glob $errors *$option*] < 0} {
+    lappend faults "the error does not name $option: $errors"
+  }
+  dict for {file hash} [file_hashes $inputs] {
+    if {[dict get $before $file] ne $hash} {
+      lappend faults "input $file was changed"
+    }
+  }
+  set output [file dirname $path]/eco
+  foreach file [glob -nocomplain -directory $output -types f *.odb */*.odb] {
+    lappend faults "a database was written: $file"
+  }
+  if {[file exists $output/changes.tcl] && [llength [edits_of [parse_changes $output/changes.tcl]]] > 0} {
+    lappend faults "the change list holds edits"
+  }
+  return $faults
+}
+
+# Plan one round on a copy of a case and return the sweep numbers it logged
+proc planned_sweeps {name case options} {
+  set runfile [make_run $name $case $options]
+  set result [ecofix -timeout 900 run $runfile -no_route]
+  if {[dict get $result status] ni {0 1}} {
+    error "ecofix run -no_route exited with status [dict get $result status]:\n[string range [dict get $result output] end-1500 end]"
+  }
+  set sweeps {}
+  foreach line [split [dict get $result output] \n] {
+    if {[regexp {^(?:ecofix: )?setup: sweep ([0-9]+), } $line -> sweep]} {
+      lappend sweeps $sweep
+    }
+  }
+  say "$name logged setup sweeps {$sweeps}"
+  return [dict create sweeps $sweeps dir [file dirname $runfile]/eco config [read_runfile $runfile]]
+}
+
+test runfile-sweeps-1 {setup_sweeps is 8 when the run file does not set it} -body {
+  set path [require_case basic]/run.tcl
+  if {[dict exists [read_runfile $path] options setup_sweeps]} {
+    error "the basic case's run file sets setup_sweeps, so it cannot show the default"
+  }
+  dict get [read_config $path] options setup_sweeps
+} -result 8
+
+test runfile-sweeps-2 {setup_sweeps 0 is refused} -body {
+  expect_option_error [variant sweeps_zero modes {append_line "option setup_sweeps 0"}] setup_sweeps
+} -result {}
+
+test runfile-sweeps-3 {a negative setup_sweeps is refused} -body {
+  expect_option_error [variant sweeps_negative modes {append_line "option setup_sweeps -1"}] setup_sweeps
+} -result {}
+
+test runfile-sweeps-4 {a fractional setup_sweeps is refused} -body {
+  expect_option_error [variant sweeps_fraction modes {append_line "option setup_sweeps 2.5"}] setup_sweeps
+} -result {}
+
+test runfile-sweeps-5 {a setup_sweeps that is not a number is refused} -body {
+  expect_option_error [variant sweeps_word modes {append_line "option setup_sweeps many"}] setup_sweeps
+} -result {}
+
+# The one-sweep plan also shows that basic leaves a slow scene short of its
+# TNS target after its first sweep, which runfile-sweeps-7 relies on
+test runfile-sweeps-6 {a planned round with setup_sweeps 1 logs exactly one setup sweep} -body {
+  set ::one_sweep [planned_sweeps sweeps_one basic {rounds 1 setup_sweeps 1}]
+  dict get $::one_sweep sweeps
+} -result 1
+
+# Basic starts at about -450 ps of TNS at func/slow against a target near
+# -180 ps, and its first sweep brings func/slow to about -270 ps, so the pass
+# must sweep again. The premise is checked on the one-sweep plan's predicted
+# figures, and the test fails when it does not hold. No case needs eight
+# sweeps, so the upper bound is checked only for what basic logs.
+test runfile-sweeps-7 {a planned round with the default setup_sweeps goes past sweep 1 and stops by sweep 8} -body {
+  if {![info exists ::one_sweep]} {
+    error "runfile-sweeps-6 did not plan the one-sweep round"
+  }
+
+  # Check the premise on the one-sweep plan
+  set report [read_report [dict get $::one_sweep dir]]
+  set config [dict get $::one_sweep config]
+  set short {}
+  dict for {mode -} [dict get $config modes] {
+    dict for {corner settings} [dict get $config corners] {
+      if {[dict get $settings role] ne "slow"} {
+        continue
+      }
+      set before [report_figures $report $mode/$corner before]
+      set after [report_figures $report $mode/$corner after]
+      if {$before eq "" || $after eq ""} {
+        error "the one-sweep report has no setup figures for $mode/$corner"
+      }
+      set target [expr {0.4 * [dict get $before setup_tns]}]
+      if {[dict get $after setup_count] > 0 && [dict get $after setup_tns] < $target} {
+        lappend short $mode/$corner
+      }
+    }
+  }
+  if {[llength $short] == 0} {
+    error "every slow scene meets its TNS target after one sweep, so basic cannot show a second sweep"
+  }
+  say "short of the TNS target after sweep 1: $short"
+
+  # Plan with the default and check the sweep numbers
+  set sweeps [dict get [planned_sweeps sweeps_default basic {rounds 1}] sweeps]
+  set faults {}
+  if {[lsearch -exact $sweeps 2] < 0} {
+    lappend faults "no setup sweep 2"
+  }
+  set expected {}
+  for {set sweep 1} {$sweep <= [llength $sweeps]} {incr sweep} {
+    lappend expected $sweep
+  }
+  if {$sweeps ne $expected} {
+    lappend faults "sweeps {$sweeps} do not run from 1 in order"
+  }
+  if {[llength $sweeps] > 8} {
+    lappend faults "[llength $sweeps] sweeps, more than 8"
+  }
+  set faults
+} -result {}
+
 finish
