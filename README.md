@@ -72,7 +72,7 @@ processes (default 4). The full-size runs took 15.8 GB at most, in the router.
 ## Status
 
 Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The unit-test count is from commit 59d3940.
+commit of its code. The unit-test count is from commit b856162.
 
 | Part | State |
 |---|---|
@@ -82,12 +82,12 @@ commit of its code. The unit-test count is from commit 59d3940.
 | ECO route, route check, extraction, noise and comparison runs | Built; clock wires are held unchanged through the route |
 | Replay | Built; replays to the run's digest (test `modes-replay-1`) |
 | Judge | Built |
-| Unit tests | 102 passed, 5 failed, the five listed as known misses |
+| Unit tests | 141 passed, 6 failed, the six listed as known misses |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
-| fft stock flow, full size | Run 1 missed the WNS window (`runs/fft-start-1.md`); run 2 stopped in detailed routing at off-track SRAM pins (`runs/fft-start-2.md`); run 3 routed once a congested incremental global route is followed by a full one, and missed the window at -153.4 ps, 11.4% of its 1350 ps period (`runs/fft-start-3.md`); runs at 1380 and 1410 ps are not yet recorded |
+| fft stock flow, full size | Frozen at commit a4df882: run 4 at a 1380 ps core, setup WNS -101.7 ps at func/SS (7.4% of the period, window 5 to 10%), 65.5% utilisation, 57,445 cells, every sign-off group run passing but slack (`runs/fft-start-4.md`). Runs 1, 3 and 5 missed the window and run 2 stopped in detailed routing (`runs/fft-start-1.md` to `-5.md`) |
 | ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
-| ecofix on the full-size fft | Not yet run on a frozen start; one routed round on run 1's layout (`runs/fft-rehearsal-1.md`) |
+| ecofix on the full-size fft | On the frozen start the planner predicts 33.0% of func/slow's TNS and 27.5% of half/slow's removed, hold cleared, 2.8 um2 (`runs/fft-plan-1.md`, code of a4df882). The run with all its rounds is not yet done; one routed round ran on run 1's layout (`runs/fft-rehearsal-1.md`) |
 
 | Bar (reduced fft, `runs/fft-ci-eco-5.md`) | Start | After | Met |
 |---|---|---|---|
@@ -113,35 +113,30 @@ pass on its result.
 
 ## Known issues
 
-- The full-size start is not frozen. Run 1 at a 1400 ps core missed the WNS
-  window by 4.1% of the period (`runs/fft-start-1.md`). Run 2 at 1350 ps
-  stopped in detailed routing (DRT-0255), because the SRAM placement left every
-  pin of the six mirrored top-row SRAMs 18 nm off the M4 tracks
-  (`runs/fft-start-2.md`). Run 3, with the SRAMs on the tracks, first stopped
-  at global route, where OpenROAD's incremental route after the repair
-  reported congestion that a full route of the same netlist does not have.
-  The flow now routes every net again after such a route. Run 3 then routed
-  and missed the window at -153.4 ps (11.4% of 1350 ps), with a zero-slack
-  period of 1503 ps against run 1's 1458 ps (`runs/fft-start-3.md`). The
-  stock repair's outcome varies by some 50 ps between runs at nearly the same
-  settings, so runs at 1380 and 1410 ps were started together. Until one of
-  them is frozen, the start record, the planner's predicted gain on the start
-  (review finding R15), the full run with all its rounds, its noise and
-  comparison runs, the judge and sign-off on it are not recorded, and no bar
-  has been judged at full size.
-- The TNS bar is unlikely to be met at full size. On run 1's layout the
-  planner predicted 22% of func/slow's TNS removed and the routed round
-  measured 23%, where the bar needs 60%, with 3 of the 214 um2 of area used
-  (`runs/fft-rehearsal-1.md`). The stock flow's repair steps had LVT and SLVT
-  open, so 89% of the pins on the failing paths are SLVT already. The plan's
-  lever for this case, wider wires for critical nets in the ECO route, is
-  built as `eco::widen`, but on ASAP7 it can only double the spacing: a
-  doubled width breaks the kit's DRC deck (M4.W.3 to M7.W.3) and extracts
-  with the same resistance. On run 1's layout wires carry 1.6% of the
-  data-path delay of the failing func/slow paths, and even with no wire
-  delay at all TNS would fall by 40% at most (`scripts/wire_share.tcl`).
-  Useful skew at the capture registers would still act, but it needs
-  clock-net edits, which the plan rules out.
+- ecofix has not yet run end to end on the frozen full-size start. The start
+  was frozen late in the session that built it (run 4, `runs/fft-start-4.md`),
+  after runs 1, 3 and 5 missed the WNS window and run 2 stopped in detailed
+  routing; the stock repair's outcome varied by some 50 ps between runs at
+  nearly the same settings. Only the planner has run on it
+  (`runs/fft-plan-1.md`). The run with all its rounds (about 80 minutes a
+  round by the rehearsal), its noise and comparison runs, the judge and
+  sign-off on its result are not recorded, and no bar has been judged on a
+  routed result at full size.
+- The TNS bar is not met by the planner at full size. On the frozen start it
+  predicts 33.0% of func/slow's TNS and 27.5% of half/slow's removed, where
+  the bar needs 60% in each, using 2.8 of the 214.8 um2 allowed
+  (`runs/fft-plan-1.md`). The setup pass stopped at its eighth sweep while
+  still keeping edits. With 20 sweeps (`setup_sweeps`) it converged at 40.2%
+  and 27.5%, so the sweep limit costs some 7 points and the levers the rest. The
+  failing core paths are about 1,300 ps of cells, mostly SLVT after the stock
+  repair. The 32 failing output ports carry about 40 ps of wire each, and
+  with no wire delay at all func/slow's TNS would fall by 70% at most
+  (`scripts/wire_share.tcl`). The plan's lever for wires, `eco::widen`, can
+  only double the spacing on ASAP7 (a doubled width breaks the kit's DRC deck
+  and extracts with the same resistance), and it was kept on 2 nets. A
+  repeater on a long single-load net would act on the output ports, and the
+  setup pass has none. Useful skew at the capture registers needs clock-net
+  edits, which the plan rules out.
 - The rehearsal's figures in `runs/fft-rehearsal-1.md` come from workers that
   read the SDC before the SPEF, so the SDC's port budgets took their reference
   register from arrivals without wire parasitics, and the tool timed the
