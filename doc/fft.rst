@@ -224,6 +224,29 @@ released after that, so the datapath clock never switches while the
 datapath runs. To change mode, write CONTROL and then pulse
 ``rst_core_n``. STATUS shows the select in effect.
 
+The periods are set so that the stock flow's start misses setup at the slow
+corner by 5 to 10% of the core period (the run records give how each was
+found):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Full size (ps)
+     - Reduced (ps)
+   * - ``clk_sample``
+     - 500
+     - 470
+   * - ``clk_core``
+     - 1380
+     - 840
+   * - ``clk_datapath`` in mode ``half``
+     - 2760
+     - 1680
+   * - ``clk_bus``
+     - 540
+     - 470
+
 The domains cross only through two-flop synchronizers and the Gray-coded
 pointers of the two FIFOs. The FIFO words are held in flip-flops of the
 writing domain and read once the pointer has crossed.
