@@ -60,12 +60,7 @@ proc ecofix::digest::lines {} {
 }
 
 proc ecofix::digest::widening_rule {net} {
-    if {[namespace which ecofix::edits::rule_of] ne ""} {
-        set rule [ecofix::edits::rule_of $net]
-    } else {
-        set object [$net getNonDefaultRule]
-        set rule [expr {$object eq "NULL" ? "" : [$object getName]}]
-    }
+    set rule [ecofix::edits::rule_of $net]
     if {[string match ecofix_* $rule]} {
         return $rule
     }

@@ -71,9 +71,6 @@ proc ecofix::setup::fresh_name {state_var kind} {
 # Options and figures the passes share
 
 proc ecofix::setup::option {config name} {
-    if {![dict exists $config options $name] && [dict exists $ecofix::runfile::defaults $name]} {
-        return [dict get $ecofix::runfile::defaults $name]
-    }
     return [dict get $config options $name]
 }
 
