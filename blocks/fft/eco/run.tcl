@@ -59,3 +59,8 @@ route -min_layer M2 -max_layer M7 -clock_min_layer M4 \
       FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 
 output out
+
+# The setup pass on the frozen full-size start gained up to the 20th sweep
+# (33.0% of func/slow's TNS after 8 sweeps, 40.2% after 20),
+# as its planner record in the run records shows.
+option setup_sweeps 20
