@@ -8,13 +8,26 @@ FFT_CI_CORES   ?= 4
 # The flow's own rules, which belong to its sources
 include blocks/fft/flow/start.mk
 
-.PHONY: fft-start fft-ci-start fft-signoff fft-ci-signoff
+.PHONY: fft-frozen-src fft-start fft-ci-start fft-signoff fft-ci-signoff
 
-fft-start:
-	$(call fft_flow,$(FFT_FULL_DIR),config.mk,fft,$(FFT_FULL_CORES))
+# The full-size start is frozen, so it is built from the block's sources
+# at the commit where it was frozen, whatever the reduced configuration
+# later changes in files that both share. This needs the git history.
+FFT_FROZEN     := a4df882
+FFT_FROZEN_SRC := $(BUILD)/fft_frozen_src
+
+fft-frozen-src:
+	@git cat-file -e $(FFT_FROZEN)^{commit} 2>/dev/null || \
+	  { echo "fft: commit $(FFT_FROZEN) of the frozen start is not in this checkout's history"; exit 1; }
+	@rm -rf $(FFT_FROZEN_SRC) && mkdir -p $(FFT_FROZEN_SRC)
+	@git archive $(FFT_FROZEN) blocks/fft/rtl blocks/fft/sdc blocks/fft/flow | tar -x -C $(FFT_FROZEN_SRC)
+	@echo "fft: sources of the frozen start taken from commit $(FFT_FROZEN)"
+
+fft-start: fft-frozen-src
+	$(call fft_flow,$(FFT_FULL_DIR),config.mk,fft,$(FFT_FULL_CORES),$(FFT_FROZEN_SRC))
 
 fft-ci-start:
-	$(call fft_flow,$(FFT_CI_DIR),config_ci.mk,fft_ci,$(FFT_CI_CORES))
+	$(call fft_flow,$(FFT_CI_DIR),config_ci.mk,fft_ci,$(FFT_CI_CORES),$(CURDIR))
 
 # Judge a start with the sign-off checks that bear on it. The frozen check
 # is left out, since it compares an ECO result with the start.
