@@ -95,6 +95,11 @@ Options and defaults:
      - 3
      - Wire delay in ps from which a net on a failing path is a widening
        candidate
+   * - ``group_wire_ps``
+     - -1
+     - Wire delay in ps from which a net on a failing path with four loads
+       or more is split by location. A negative value, the default, turns
+       the lever off
 
 Commands
 --------
@@ -363,6 +368,52 @@ capacitance that it removes. It adds no cell area, but it counts as two
 sites in the gain per um2, because it takes routing tracks and forces a
 reroute. At equal gain a Vt swap or a pin swap is therefore kept first. The
 same keep rules apply as to every setup candidate.
+
+When ``group_wire_ps`` is zero or more, a net on the path with four loads or
+more is also split by location when its wire delay to the on-path load is at
+least ``group_wire_ps``. This is the lever for a long net that fans out
+widely, such as a read pointer that selects every output bit, where the wire
+of the whole tree slows each load. It is off by default because on the fft's
+frozen start it lowered the planner's predicted gain (40.2% of func/slow's
+TNS removed without it, 36.5% with it at 3 ps): the one split that it kept
+took a port path from -26.8 to -16.6 ps, and the trials showed that an extra
+buffer stage costs more than the wire it saves on that block's nets. The loads
+are cut in two at the median of their positions along the longer side of
+their bounding box, with the lower half taking the smaller count when the
+count is odd. The half that holds the on-path load is cut again in the same
+way when it has four loads or more. Each of these groups, the half and the
+quarter, gives two candidates, which take the whole group with the on-path
+load included and are placed at the free site nearest the group's centroid:
+
+* a clone of the driver, when the driver is a combinational cell that the
+  tool may edit, scored by the driver's drive resistance times the
+  capacitance that leaves its net, less the previous stage's drive
+  resistance times the clone's input capacitance;
+* a buffer from ``-buffers``, scored by the driver's drive resistance times
+  the capacitance that leaves its net less the buffer's input capacitance,
+  less the buffer's own stage delay at the group's load. The buffer with
+  the best score is offered.
+
+The same net also gives a buffer tree: all its loads are cut into two groups
+by the median rule, and into four by cutting each half again, when the net
+has at least two loads a group. Each group gets its own buffer from
+``-buffers`` on a free site nearest its centroid (a tree that would need a
+nudge is not offered), chosen for the least stage delay at the group's load
+plus the driver's drive resistance times the buffer's input capacitance. A
+tree is scored by the driver's drive resistance times the capacitance that
+leaves its net less the buffers' input capacitance, less the slowest
+buffer's stage delay.
+
+The capacitance that leaves the net is the group's pin capacitance plus its
+share of the net's wire capacitance, counted per load. The score leaves out
+the wire resistance that the split removes, which is most of its gain on a
+long net, so it only ranks these candidates among themselves. In each sweep
+the best of them not yet tried for the endpoint is tried in addition to the
+``candidates`` best by score, whatever its score, and the same keep rules
+apply as to every setup candidate. A group that equals the on-path load
+alone is the plain clone above and is not offered again. The
+new net takes its wire from the spanning-tree estimate, and the driver's net
+keeps its extracted wire less the branches that no longer lead to a pin.
 
 The cap on widened nets bounds the routing that the lever takes. At twice
 the minimum spacing a neighbouring wire can no longer use the adjacent track,

@@ -14,6 +14,7 @@ namespace eval ecofix::runfile {
         route_retries 2
         widen_nets 50
         widen_wire_ps 3
+        group_wire_ps -1
     }
 
     # Option value checks as {type minimum}
@@ -30,6 +31,7 @@ namespace eval ecofix::runfile {
         route_retries {integer 0}
         widen_nets {integer 0}
         widen_wire_ps {double 0}
+        group_wire_ps {double {}}
     }
 
     variable state

@@ -485,6 +485,29 @@ proc ecofix::setup::candidates {config state scene path blocked_var} {
                 stage $stage on_path $on_path gain {} \
                 area [ecofix::area::master_area [dict get $stage master]]]
         }
+
+        # Groups of loads by location, the on-path load with them
+        set threshold [option $config group_wire_ps]
+        set wire [expr {[dict get $next arrival] - [dict get $stage out arrival]}]
+        if {$threshold < 0 || $wire < $threshold} {
+            continue
+        }
+        foreach count {2 4} {
+            set groups [load_partition $net $count]
+            if {$groups ne {}} {
+                lappend result [dict create kind tree object $net net $net stage $stage group 1 \
+                    on_path $on_path gain {} area 0.0 buffers $buffers groups $groups]
+            }
+        }
+        foreach group [load_groups $net $on_path] {
+            lappend result [dict create kind split object $net stage $stage group 1 \
+                on_path $on_path gain {} area 0.0 buffers $buffers loads $group]
+            if {$combinational && $touch} {
+                lappend result [dict create kind clone inst $inst object $inst master [dict get $stage master] \
+                    stage $stage on_path $on_path gain {} group 1 loads $group \
+                    area [ecofix::area::master_area [dict get $stage master]]]
+            }
+        }
     }
 
     # Vt swap of the capturing register
@@ -544,6 +567,82 @@ proc ecofix::setup::widen_candidate {config state stage inst} {
         wire $wire stage $stage layers [widen_layers $config] gain {} area 0.0]
 }
 
+# Loads of NET grouped by location around the on-path pin: the half of a
+# median cut along the longer side of their bounding box, then the quarter
+# from the same cut of that half. Groups of one load are the plain clone.
+proc ecofix::setup::load_groups {net on_path} {
+    set topology [ecofix::electrical::topology $net]
+    if {$topology eq {}} {
+        return {}
+    }
+    set loads {}
+    foreach load [dict get $topology loads] {
+        lassign $load pin location
+        lappend loads [list $pin {*}$location]
+    }
+    set result {}
+    set group $loads
+    while {[llength $group] >= 4 && [llength $result] < 2} {
+        set group [median_half $group $on_path]
+        if {[llength $group] < 2} {
+            break
+        }
+        lappend result [lmap item $group {lindex $item 0}]
+    }
+    return $result
+}
+
+# Every load of NET in COUNT groups (2 or 4) by median cuts, each group
+# cut along its own longer side. Empty when the net has fewer than two
+# loads a group.
+proc ecofix::setup::load_partition {net count} {
+    set topology [ecofix::electrical::topology $net]
+    if {$topology eq {} || [llength [dict get $topology loads]] < 2 * $count} {
+        return {}
+    }
+    set loads {}
+    foreach load [dict get $topology loads] {
+        lassign $load pin location
+        lappend loads [list $pin {*}$location]
+    }
+    set groups [list $loads]
+    while {[llength $groups] < $count} {
+        set next {}
+        foreach group $groups {
+            lassign [median_cut $group] lower upper
+            lappend next $lower $upper
+        }
+        set groups $next
+    }
+    return [lmap group $groups {lmap item $group {lindex $item 0}}]
+}
+
+# LOADS ({pin x y} each) cut at the median along the longer side of their
+# bounding box, as {lower upper}. The lower half takes the smaller count.
+proc ecofix::setup::median_cut {loads} {
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lsort -index 0 $loads]]
+    set cut [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# The half of LOADS ({pin x y} each) that holds ON_PATH, cut at the median
+# along the longer side of their bounding box. The lower half takes the
+# smaller count.
+proc ecofix::setup::median_half {loads on_path} {
+    lassign [median_cut $loads] lower upper
+    foreach item $lower {
+        if {[lindex $item 0] eq $on_path} {
+            return $lower
+        }
+    }
+    return $upper
+}
+
 proc ecofix::setup::is_sequential {master} {
     variable sequential
     learn_cells
@@ -601,8 +700,18 @@ proc ecofix::setup::estimate {config scene candidates} {
             swap_vt - resize {
                 lappend result $candidate
             }
+            tree {
+                set candidate [estimate_tree $config $scene $candidate]
+                if {$candidate ne {}} {
+                    lappend result $candidate
+                }
+            }
             split - clone {
-                set candidate [estimate_split $config $scene $candidate]
+                if {[dict exists $candidate group]} {
+                    set candidate [estimate_group $config $scene $candidate]
+                } else {
+                    set candidate [estimate_split $config $scene $candidate]
+                }
                 if {$candidate ne {}} {
                     lappend result $candidate
                 }
@@ -735,6 +844,142 @@ proc ecofix::setup::estimate_split {config scene candidate} {
     return [dict merge $candidate [dict create gain $gain loads [list $on_path]]]
 }
 
+# A group of loads, the on-path load among them, taken by a clone or a
+# buffer. The score leaves out the wire resistance that the split removes,
+# so it only ranks group candidates among themselves.
+proc ecofix::setup::estimate_group {config scene candidate} {
+    set stage [dict get $candidate stage]
+    set driver [dict get $stage out]
+    set loads [ecofix::proc::ask $scene [list ecofix::query::loads [dict get $driver pin]]]
+    set pins_total 0.0
+    foreach load $loads {
+        set pins_total [expr {$pins_total + [dict get $load cap]}]
+    }
+    set wire [expr {max(0.0, [dict get $stage load] - $pins_total)}]
+    set wire_share [expr {[llength $loads] > 0 ? $wire / [llength $loads] : 0.0}]
+    set drive [drive [dict get $stage master] [dict get $stage out_port]]
+    if {$drive <= 0} {
+        set drive [drive [dict get $driver master] [dict get $driver port]]
+    }
+
+    # Capacitance that leaves the driver's net
+    set group [dict get $candidate loads]
+    set cap 0.0
+    set found 0
+    foreach load $loads {
+        set name [dict get $load pin]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            continue
+        }
+        set db_name "[db_inst [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]"
+        if {$db_name in $group} {
+            set cap [expr {$cap + [dict get $load cap] + $wire_share}]
+            incr found
+        }
+    }
+    if {$found != [llength $group]} {
+        return {}
+    }
+
+    if {[dict get $candidate kind] eq "clone"} {
+        set cin [input_cap [dict get $stage master] [dict get $stage in_port]]
+        set gain [expr {$drive * $cap - [dict get $stage previous_drive] * $cin}]
+        return [dict replace $candidate gain $gain]
+    }
+
+    set best {}
+    foreach buffer [dict get $candidate buffers] {
+        if {![allowed $config $buffer]} {
+            continue
+        }
+        lassign [ecofix::edits::signal_mterms [[ord::get_db] findMaster $buffer]] inputs outputs
+        set delay [stage_delay $buffer [lindex $outputs 0] $cap]
+        if {$delay eq {}} {
+            continue
+        }
+        set gain [expr {$drive * ($cap - [input_cap $buffer [lindex $inputs 0]]) - $delay}]
+        if {$best eq {} || $gain > [dict get $best gain]} {
+            set best [dict create gain $gain master $buffer area [ecofix::area::master_area $buffer]]
+        }
+    }
+    if {$best eq {}} {
+        return {}
+    }
+    return [dict merge $candidate $best [dict create net [dict get $candidate object]]]
+}
+
+# Every load of the net behind one buffer a group. Each group gets the
+# buffer of least delay at its load plus the delay its input adds to the
+# driver. Scored like a group candidate.
+proc ecofix::setup::estimate_tree {config scene candidate} {
+    set stage [dict get $candidate stage]
+    set driver [dict get $stage out]
+    set loads [ecofix::proc::ask $scene [list ecofix::query::loads [dict get $driver pin]]]
+    set pins_total 0.0
+    foreach load $loads {
+        set pins_total [expr {$pins_total + [dict get $load cap]}]
+    }
+    set wire [expr {max(0.0, [dict get $stage load] - $pins_total)}]
+    set wire_share [expr {[llength $loads] > 0 ? $wire / [llength $loads] : 0.0}]
+    set drive [drive [dict get $stage master] [dict get $stage out_port]]
+    if {$drive <= 0} {
+        set drive [drive [dict get $driver master] [dict get $driver port]]
+    }
+    set caps {}
+    foreach load $loads {
+        set name [dict get $load pin]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            continue
+        }
+        set db_name "[db_inst [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]"
+        dict set caps $db_name [expr {[dict get $load cap] + $wire_share}]
+    }
+
+    set masters {}
+    set area 0.0
+    set moved 0.0
+    set inputs_cap 0.0
+    set slowest 0.0
+    foreach group [dict get $candidate groups] {
+        set cap 0.0
+        foreach pin $group {
+            if {![dict exists $caps $pin]} {
+                return {}
+            }
+            set cap [expr {$cap + [dict get $caps $pin]}]
+        }
+        set best {}
+        foreach buffer [dict get $candidate buffers] {
+            if {![allowed $config $buffer]} {
+                continue
+            }
+            lassign [ecofix::edits::signal_mterms [[ord::get_db] findMaster $buffer]] inputs outputs
+            set delay [stage_delay $buffer [lindex $outputs 0] $cap]
+            if {$delay eq {}} {
+                continue
+            }
+            set cin [input_cap $buffer [lindex $inputs 0]]
+            set cost [expr {$delay + $drive * $cin}]
+            if {$best eq {} || $cost < [lindex $best 1]} {
+                set best [list $buffer $cost $delay $cin]
+            }
+        }
+        if {$best eq {}} {
+            return {}
+        }
+        lassign $best buffer - delay cin
+        lappend masters $buffer
+        set area [expr {$area + [ecofix::area::master_area $buffer]}]
+        set moved [expr {$moved + $cap}]
+        set inputs_cap [expr {$inputs_cap + $cin}]
+        set slowest [expr {max($slowest, $delay)}]
+    }
+    set gain [expr {$drive * ($moved - $inputs_cap) - $slowest}]
+    return [dict merge $candidate [dict create gain $gain masters $masters area $area]]
+}
+
 proc ecofix::setup::estimate_pin_swap {scene candidate} {
     set master [dict get $candidate master]
     set port [dict get $candidate port]
@@ -796,6 +1041,34 @@ proc ecofix::setup::commands {state_var candidate reason no_room_var} {
             lappend result [list eco::resize -inst [dict get $candidate inst] \
                 -from [dict get $candidate from] -to [dict get $candidate to] \
                 -loc [dict get $found loc] -orient [dict get $found orient] -reason $reason]
+            return $result
+        }
+        tree {
+            set result {}
+            set held {}
+            foreach group [dict get $candidate groups] master [dict get $candidate masters] {
+                lassign [centroid $group] x y
+                set found [ecofix::place::find_site $master $x $y -pins $group]
+                if {[dict get $found status] ne "ok" || [dict get $found moves] ne {}} {
+                    foreach key $held {
+                        ecofix::place::release $key
+                    }
+                    set no_room $found
+                    return {}
+                }
+                lassign [dict get $found loc] left bottom
+                set cell [[ord::get_db] findMaster $master]
+                set key "tree [llength $held]"
+                ecofix::place::occupy $key $left $bottom [expr {$left + [$cell getWidth]}] [expr {$bottom + [$cell getHeight]}]
+                lappend held $key
+                lassign [fresh_name state buf] inst net
+                lappend result [list eco::insert_buffer -net [dict get $candidate net] -master $master \
+                    -inst $inst -new_net $net -loads $group -loc [dict get $found loc] \
+                    -orient [dict get $found orient] -reason $reason]
+            }
+            foreach key $held {
+                ecofix::place::release $key
+            }
             return $result
         }
         split - clone {
@@ -994,6 +1267,12 @@ proc ecofix::setup::try_endpoint {config state_var targets before_var scene endp
         set why ""
         set score [accept $targets $before $after why]
         ecofix::edits::undo
+        if {[dict exists $candidate group]} {
+            ecofix::log [format "setup: group %s %s, %s loads, for %s %s: %s" \
+                [dict get $candidate kind] [dict get $candidate object] \
+                [expr {[dict exists $candidate loads] ? [llength [dict get $candidate loads]] : [join [lmap group [dict get $candidate groups] {llength $group}] +]}] \
+                $scene $endpoint [expr {$score eq {} ? $why : "score [format %.2f $score]"}]]
+        }
         if {$score eq {}} {
             dict lappend causes unimproved "[dict get $candidate kind] [dict get $candidate object]: $why"
             continue
@@ -1091,10 +1370,15 @@ proc ecofix::setup::pass {config state} {
         [ecofix::area::available setup] [estimate_error $state]]
     ecofix::log "setup: $widened of [option $config widen_nets] nets widened so far,\
         wires from [option $config widen_wire_ps] ps are candidates"
+    if {[option $config group_wire_ps] >= 0} {
+        ecofix::log "setup: nets of four loads or more are split by location from [option $config group_wire_ps] ps of wire"
+    }
 
     set left {}
     set tried {}
     set kept 0
+    set group_tried 0
+    set group_kept 0
     set ranked {}
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
         if {[met $targets $before]} {
@@ -1141,6 +1425,22 @@ proc ecofix::setup::pass {config state} {
                 }
             }
             set ranked [lrange [lsort -real -decreasing -command ecofix::setup::by_gain $fresh] 0 [expr {$count - 1}]]
+
+            # The best group candidate goes to the trials whatever its score
+            set groups {}
+            foreach candidate $fresh {
+                if {[dict exists $candidate group] && $candidate ni $ranked} {
+                    lappend groups $candidate
+                }
+            }
+            if {$groups ne {}} {
+                lappend ranked [lindex [lsort -real -decreasing -command ecofix::setup::by_gain $groups] 0]
+            }
+            foreach candidate $ranked {
+                if {[dict exists $candidate group]} {
+                    incr group_tried
+                }
+            }
             if {$ranked eq {}} {
                 if {![dict exists $left $scene/$endpoint]} {
                     dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
@@ -1160,6 +1460,9 @@ proc ecofix::setup::pass {config state} {
                 set candidate [dict get $outcome candidate]
                 if {[dict get $candidate kind] eq "widen"} {
                     incr widened
+                }
+                if {[dict exists $candidate group]} {
+                    incr group_kept
                 }
                 ecofix::log [format "setup: %s %s for %s %s, %.1f -> %.1f ps" \
                     [dict get $candidate kind] [dict get $candidate object] $scene $endpoint \
@@ -1191,6 +1494,7 @@ proc ecofix::setup::pass {config state} {
     }
     ecofix::log [format "setup: %d edits kept, %d trials in %.1f s (%.1f trials/s), %.2f um2 added" \
         $kept $trials $seconds [expr {$trials / $seconds}] $area]
+    ecofix::log "setup: $group_kept of $group_tried group candidates kept"
     dict set state setup_prediction [dict create scenes $prediction area_um2 $area \
         trials $trials seconds $seconds available_um2 [ecofix::area::available setup]]
 
@@ -1236,7 +1540,7 @@ proc ecofix::setup::key {candidate} {
             lappend result [dict get $candidate $name]
         }
     }
-    foreach name {pins loads} {
+    foreach name {pins loads groups} {
         if {[dict exists $candidate $name]} {
             lappend result [lsort [dict get $candidate $name]]
         }
