@@ -10,6 +10,7 @@ export ECOFIX_ROOT := $(ROOT)
 -include mk/fft.mk
 -include mk/fft_bench.mk
 -include mk/tests.mk
+-include mk/planted.mk
 -include mk/judge.mk
 -include mk/fft_eco.mk
 -include mk/ci.mk
@@ -18,4 +19,5 @@ export ECOFIX_ROOT := $(ROOT)
 help:
 	@echo "make ci          unit tests and the reduced fft end to end (the CI test command)"
 	@echo "make unit        unit tests on the small cases"
+	@echo "make planted     plants the faults of tests/planted/faults.tsv and runs their checks"
 	@echo "make fft-start   the full-size fft start through the stock flow"

@@ -4,7 +4,8 @@ CI_DIR := $(BUILD)/ci
 CI_FLOW_CORES ?= 10
 
 .PHONY: ci ci-clean
-# The unit tests run beside the reduced flow, which takes most of the cores
+# The unit tests, the bench and the planted faults run beside the reduced
+# flow, which takes most of the cores
 ci: ci-clean
 	@echo "ci: unit tests beside the reduced fft flow, logs in $(CI_DIR)"
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
@@ -13,9 +14,11 @@ ci: ci-clean
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
-	  bench=$$?; wait $$flow; flow_status=$$?; \
+	  bench=$$?; \
+	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
+	  planted=$$?; wait $$flow; flow_status=$$?; \
 	  tail -3 $(CI_DIR)/fft-ci-start.out; \
-	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$flow_status -eq 0 ]
+	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$planted -eq 0 ] && [ $$flow_status -eq 0 ]
 	@STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci

@@ -20,12 +20,10 @@ namespace eval plant {
         design blocks/fft/rtl/fft_stage.sv sv {{bench full reduced}}
         design blocks/fft/rtl/fft_sync.sv sv {{bench full reduced}}
         design blocks/fft/rtl/fft_top.sv sv {{bench full reduced}}
-        constraints tests/cases/basic/func.sdc sdc {{cases basic}
-            {unit review_cases s2_hold_guard_band-1 s4_mode_targets-1}
-            {unit runfile runfile-sweeps-6 runfile-sweeps-7}}
-        constraints tests/cases/basic/half.sdc sdc {{cases basic}
-            {unit review_cases s2_hold_guard_band-1 s4_mode_targets-1}
-            {unit runfile runfile-sweeps-6 runfile-sweeps-7}}
+        constraints tests/cases/basic/func.sdc sdc {{cases basic} {unit cases_constraints}
+            {unit review_cases s2_hold_guard_band-1 s4_mode_targets-1}}
+        constraints tests/cases/basic/half.sdc sdc {{cases basic} {unit cases_constraints}
+            {unit review_cases s2_hold_guard_band-1 s4_mode_targets-1}}
         constraints tests/cases/modes/func.sdc sdc {{cases modes} {unit modes_run}}
         constraints tests/cases/modes/half.sdc sdc {{cases modes} {unit modes_run}}
     }

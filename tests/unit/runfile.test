@@ -221,6 +221,135 @@ test runfile-error-7 {a run file without a design is an error} -body {
   expect_error [variant error_design modes {replace_line "design *" ""}]
 } -result {}
 
+# Relative run file paths
+
+# Copy the modes case into block/, with the SPEFs and SDCs in subfolders and
+# every path of the run file relative, beside the empty folders work/ and
+# other/deeper/, which sit at different depths
+proc relative_layout {} {
+  if {[info exists ::relative_layout]} {
+    return $::relative_layout
+  }
+  set dir [scratch relative_cwd]
+  set case [require_case modes]
+  set block $dir/block
+  file mkdir $block/parasitics $block/sdc $dir/work $dir/other/deeper
+  foreach name {modes.odb modes.v} {
+    file copy $case/$name $block/$name
+  }
+  foreach name {slow.spef fast.spef} {
+    file copy $case/$name $block/parasitics/$name
+  }
+  foreach name {func.sdc half.sdc} {
+    file copy $case/$name $block/sdc/$name
+  }
+
+  # Rewrite the case's run file, which must still hold the lines rewritten here
+  set platform [relative_to $block $::cases_dir/platform]
+  set original [read_text $case/run.tcl]
+  foreach line {"-spef slow.spef" "-spef fast.spef" "-sdc func.sdc" "-sdc half.sdc" "../platform/" "output eco"} {
+    if {[string first $line $original] < 0} {
+      error "the modes run file no longer holds \"$line\", which this layout rewrites"
+    }
+  }
+  set text [string map [list "-spef slow.spef" "-spef parasitics/slow.spef" \
+    "-spef fast.spef" "-spef parasitics/fast.spef" "-sdc func.sdc" "-sdc sdc/func.sdc" \
+    "-sdc half.sdc" "-sdc sdc/half.sdc" "../platform/" "$platform/"] $original]
+  write_text $block/run.tcl $text
+  say "relative layout in $dir, platform at $platform"
+  set ::relative_layout [dict create dir $dir block $block text $text]
+  return $::relative_layout
+}
+
+# Read a run file from another working directory, and restore it after
+proc read_from {folder path} {
+  set saved [pwd]
+  cd $folder
+  try {
+    say "reading $path from $folder"
+    return [read_config $path]
+  } finally {
+    cd $saved
+  }
+}
+
+# Check every path of the configuration against the file it must name in FOLDER
+proc relative_faults {config folder} {
+  set platform [relative_to $folder $::cases_dir/platform]
+  set expected [list runfile [dict get $config runfile] run.tcl \
+    db [dict get $config design db] modes.odb \
+    verilog [dict get $config design verilog] modes.v \
+    output [dict get $config output] eco \
+    rcx_rules [dict get $config route rcx_rules] $platform/rcx_patterns.rules \
+    layer_rc [dict get $config route layer_rc] $platform/setRC.tcl]
+  foreach corner {slow fast} {
+    lappend expected "$corner spef" [dict get $config corners $corner spef] parasitics/$corner.spef
+    foreach library [dict get $config corners $corner liberty] {
+      lappend expected "$corner liberty" $library $platform/lib/[file tail $library]
+    }
+  }
+  foreach mode {func half} {
+    lappend expected "$mode sdc" [dict get $config modes $mode sdc] sdc/$mode.sdc
+  }
+
+  set faults {}
+  foreach {what path name} $expected {
+    set want [file normalize [file join $folder $name]]
+    if {[file pathtype $path] ne "absolute"} {
+      lappend faults "$what is not absolute: $path"
+    } elseif {$path ne $want} {
+      lappend faults "$what is $path, not $want"
+    }
+  }
+  return $faults
+}
+
+test runfile-relative-1 {a run file read by a relative path from another folder gives absolute paths in its own folder} -body {
+  set layout [relative_layout]
+  set config [read_from [dict get $layout dir]/work ../block/run.tcl]
+  relative_faults $config [dict get $layout block]
+} -result {}
+
+test runfile-relative-2 {the paths still name the run file's own files after the working directory changes} -body {
+  set layout [relative_layout]
+  set config [read_from [dict get $layout dir]/work ../block/run.tcl]
+  set files [list [dict get $config runfile] [dict get $config design db] [dict get $config design verilog] \
+    [dict get $config corners slow spef] [dict get $config corners fast spef] \
+    {*}[dict get $config corners slow liberty] {*}[dict get $config corners fast liberty] \
+    {*}[dict get $config modes func sdc] {*}[dict get $config modes half sdc] \
+    [dict get $config route rcx_rules] [dict get $config route layer_rc]]
+  set saved [pwd]
+  cd [dict get $layout dir]/other/deeper
+  try {
+    set faults [relative_faults $config [dict get $layout block]]
+    foreach path $files {
+      if {![file isfile $path]} {
+        lappend faults "$path is not found from [pwd]"
+      }
+    }
+    if {[file isfile [dict get $config runfile]] && [read_text [dict get $config runfile]] ne [dict get $layout text]} {
+      lappend faults "[dict get $config runfile] is not the run file that was read"
+    }
+  } finally {
+    cd $saved
+  }
+  set faults
+} -result {}
+
+test runfile-relative-3 {a run file read by its bare name in its own folder gives the same configuration} -body {
+  set layout [relative_layout]
+  set block [dict get $layout block]
+  set near [read_from $block run.tcl]
+  set far [read_from [dict get $layout dir]/work ../block/run.tcl]
+  set faults [relative_faults $near $block]
+  foreach key {design corners modes scenes cells route options output runfile} {
+    if {[dict get $near $key] ne [dict get $far $key]} {
+      lappend faults "$key differs: [dict get $near $key] / [dict get $far $key]"
+    }
+  }
+  set faults
+} -result {}
+
 # Setup sweeps
 
 # Plan a round on a bad option value and list every way the result falls
