@@ -64,3 +64,7 @@ output out
 # (33.0% of func/slow's TNS after 8 sweeps, 40.2% after 20),
 # as its planner record in the run records shows.
 option setup_sweeps 20
+
+# The last round plans no setup, and the second round of the first full-size
+# run still removed 16% of func/slow's start TNS, so the fft gets four rounds.
+option rounds 4
