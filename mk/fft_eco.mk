@@ -26,7 +26,8 @@ FFT_ECO_DIR   := $(FFT_FULL_DIR)/eco
 FFT_NOISE_DIR := $(FFT_FULL_DIR)/noise
 FFT_JUDGE_DIR := $(FFT_FULL_DIR)/judge
 
-.PHONY: fft-plan fft-eco fft-noise fft-compare fft-judge-start fft-judge-eco fft-eco-signoff
+.PHONY: fft-plan fft-eco fft-noise fft-compare fft-judge-start fft-judge-eco fft-judge-noise \
+        fft-eco-signoff fft-noise-signoff
 
 # A planned round with no route: the gain that the planner predicts
 fft-plan:
@@ -65,14 +66,33 @@ fft-judge-start:
 	  JUDGE_OUT=$(FFT_JUDGE_DIR)/start JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/start_spef JUDGE_JOBS=4
 
 fft-judge-eco:
+	@test -d $(FFT_FULL_DIR)/signoff_eco/parasitics || { echo "fft-judge-eco: run make fft-eco-signoff first"; exit 1; }
+	@mkdir -p $(FFT_JUDGE_DIR)/eco_spef
+	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_eco/parasitics/SS.spef $(FFT_JUDGE_DIR)/eco_spef/slow.spef
+	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_eco/parasitics/FF.spef $(FFT_JUDGE_DIR)/eco_spef/fast.spef
 	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_ECO_DIR)/run.tcl JUDGE_DB=$(FFT_ECO_DIR)/out/final.odb \
-	  JUDGE_OUT=$(FFT_JUDGE_DIR)/eco JUDGE_JOBS=4
+	  JUDGE_OUT=$(FFT_JUDGE_DIR)/eco JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/eco_spef JUDGE_JOBS=4
 
-# Sign-off groups that bear on an ECO, on ecofix's result
+fft-judge-noise:
+	@test -d $(FFT_FULL_DIR)/signoff_noise/parasitics || { echo "fft-judge-noise: run make fft-noise-signoff first"; exit 1; }
+	@mkdir -p $(FFT_JUDGE_DIR)/noise_spef
+	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_noise/parasitics/SS.spef $(FFT_JUDGE_DIR)/noise_spef/slow.spef
+	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_noise/parasitics/FF.spef $(FFT_JUDGE_DIR)/noise_spef/fast.spef
+	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_ECO_DIR)/run.tcl JUDGE_DB=$(FFT_NOISE_DIR)/noise.odb \
+	  JUDGE_OUT=$(FFT_JUDGE_DIR)/noise JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/noise_spef JUDGE_JOBS=4
+
+# Sign-off groups that bear on an ECO, on ecofix's result and on the noise
+# reference. The noise reference changes no netlist, so the frozen and
+# equivalence checks hold it to the start as well.
 fft-eco-signoff:
 	@test -f $(FFT_ECO_DIR)/out/final.odb || { echo "fft-eco-signoff: no ecofix result"; exit 1; }
 	signoff run signoff/fft.toml -D odb=$(FFT_ECO_DIR)/out/final.odb --only $(SIGNOFF_CI_CHECKS) \
 	  -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff_eco | tail -40
+
+fft-noise-signoff:
+	@test -f $(FFT_NOISE_DIR)/noise.odb || { echo "fft-noise-signoff: no noise reference; run make fft-noise"; exit 1; }
+	signoff run signoff/fft.toml -D odb=$(FFT_NOISE_DIR)/noise.odb --only $(SIGNOFF_CI_CHECKS) \
+	  -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff_noise | tail -40
 
 # A small placement picture of a database, edited cells in red:
 # PICTURE_DB, PICTURE_PNG and, for an ECO, PICTURE_CHANGES (its change list)
