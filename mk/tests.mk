@@ -1,6 +1,6 @@
 # Test cases and unit tests
 
-CASES := basic modes sram
+CASES := basic modes sram fanout
 CASE_JOBS ?= 4
 UNIT_JOBS ?= 4
 
