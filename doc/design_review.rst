@@ -101,8 +101,11 @@ First review
        fragment made the timer recompute every delay, about 20 s a trial at
        57,000 cells. The route process finds access points once and the
        detailed router takes them from the database, where it found them a
-       second time before (about ten minutes a round at full size)
-     - Run record of the fft, time per phase and per trial
+       second time before (about ten minutes a round at full size). On the
+       frozen fft start a routed round took 54 to 60 minutes, 32 to 34 of
+       them in the route, whose first two passes cover the whole die however
+       few nets change, so more than two routed rounds exceed 150 minutes
+     - Run record of the fft's full run, time per phase and per trial
    * - R12
      - CI does not fit 20 minutes
      - Serious
@@ -131,8 +134,14 @@ First review
        ASAP7 a wider wire fails the kit's DRC deck and extracts with no less
        resistance, so the lever acts through coupling alone. Wires carry 1.6%
        of the data-path delay on that layout's failing func/slow paths, and
-       with no wire delay at all the TNS would fall by 40% at most
-     - Planner run record of the fft; tests ``widen-*``
+       with no wire delay at all the TNS would fall by 40% at most. On the
+       frozen start the planner predicts 40.2% of func/slow's TNS removed
+       with 20 sweeps, and splitting a wide net's loads by location, a third
+       lever, lowered that to 36.5%, so it is off by default. The full run
+       removed 56.5% of func/slow's TNS and 46.0% of half/slow's in two
+       setup rounds, so the bar is not yet shown reachable
+     - Planner run records of the fft; the fft's full run; tests ``widen-*``
+       and ``group-*``
    * - R16
      - Six workers and the router do not fit the memory given
      - Moderate
@@ -144,8 +153,12 @@ First review
        worst endpoint can lose WNS from the route alone
      - Moderate
      - Each scene's worst endpoint is driven past the start by the reroute
-       noise plus the estimate error
-     - Run record of the fft, WNS against the start
+       noise plus the estimate error. On the frozen fft start the noise
+       reference moved func/slow's WNS by 11.0 ps, above the default
+       ``noise_ps`` of 7 ps, while the run's own WNS ended 42 ps better than
+       the start's, so the default is not yet shown to suffice
+     - Run record of the fft's full run, WNS against the start and the noise
+       reference
 
 Second review
 -------------

@@ -66,5 +66,5 @@ output out
 option setup_sweeps 20
 
 # The last round plans no setup, and the second round of the first full-size
-# run still removed 16% of func/slow's start TNS, so the fft gets four rounds.
+# run still removed 11% of func/slow's start TNS, so the fft gets four rounds.
 option rounds 4
