@@ -44,9 +44,10 @@ The test command is:
 
     make ci
 
-It runs the unit tests on the small cases under `tests/cases` and the fft testbench, takes the reduced
-fft (64 points, 8 bits) through the stock flow, runs ecofix on it with one
-routed round, judges the result and runs the sign-off groups that bear on it.
+It runs the unit tests on the small cases under `tests/cases`, the fft
+testbench and the planted faults of `tests/planted`, takes the reduced fft
+(64 points, 8 bits) through the stock flow, runs ecofix on it with one routed
+round, judges the result and runs the sign-off groups that bear on it.
 Each stage prints its time. The last line counts the unit tests and the stages,
 and tests that fail as listed known misses are counted apart.
 
@@ -57,37 +58,50 @@ Other targets:
 | `make unit` | Builds the small cases and runs the unit tests |
 | `make fft-bench` | Runs the fft model's self-test and every testbench run in both configurations |
 | `make fft-ci-start` | The reduced fft through the stock flow |
-| `make fft-start` | The full-size fft through the stock flow (about three and a half hours on 12 cores) |
+| `make planted` | Plants each fault of `tests/planted/faults.tsv` in a copy of the tree and runs its check |
+| `make fft-start` | The full-size fft through the stock flow from the sources of commit a4df882, where its start was frozen (233 minutes for run 4) |
 | `make fft-signoff` | Sign-off's checks of the full-size start |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
 | `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
 | `make fft-noise`, `make fft-compare` | The noise reference and OpenROAD's own repair on the full-size start |
-| `make fft-judge-start`, `make fft-judge-eco`, `make fft-eco-signoff` | The judge of the full-size start and result, and sign-off's ECO checks |
+| `make fft-eco-signoff`, `make fft-noise-signoff` | Sign-off's ECO checks of the full-size result and of the noise reference |
+| `make fft-judge-start`, `make fft-judge-eco`, `make fft-judge-noise` | The judge of the full-size start, result and noise reference, on sign-off's SPEF |
 | `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run of any run file, see `mk/judge.mk` |
 | `make picture` | A small placement picture, with the cells of a change list in red |
 
 `ECOFIX_THREADS` sets the threads of the route, extraction and checker
-processes (default 4). The full-size runs took 15.8 GB at most, in the router.
+processes (default 4). The full-size runs took 17.5 GB at most, in the router.
 
 ## Status
 
 Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The unit-test count is from commit b856162.
+commit of its code. The unit-test count is from commit 2f591e7.
 
 | Part | State |
 |---|---|
 | Interfaces, run file, change list, report, worker protocol | Built |
 | Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack exactly (tests `trial-1` to `-3`, `pi_models-1` to `-5`) |
-| Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and run 1's full-size layout. The setup pass can give a long net on a failing path double spacing (`eco::widen`, tests `widen-*`) |
+| Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and the frozen full-size start. The setup pass can give a long net on a failing path double spacing (`eco::widen`, tests `widen-*`), and can split a wide net's loads by location (`group_wire_ps`, off by default, `runs/fft-plan-2.md`) |
 | ECO route, route check, extraction, noise and comparison runs | Built; clock wires are held unchanged through the route |
 | Replay | Built; replays to the run's digest (test `modes-replay-1`) |
 | Judge | Built |
-| Unit tests | 141 passed, 6 failed, the six listed as known misses |
+| Unit tests | 174 passed, 6 failed, the six listed as known misses |
+| Planted faults | Built and run in CI: three rows drawn before any run (one in the tool, one in the fft RTL, one in a case's constraints), all three caught after two tests were added for the two that the first run missed (`tests/planted/README.rst`) |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
 | fft stock flow, full size | Frozen at commit a4df882: run 4 at a 1380 ps core, setup WNS -101.7 ps at func/SS (7.4% of the period, window 5 to 10%), 65.5% utilisation, 57,445 cells, every sign-off group run passing but slack (`runs/fft-start-4.md`). Runs 1, 3 and 5 missed the window and run 2 stopped in detailed routing (`runs/fft-start-1.md` to `-5.md`) |
 | ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
-| ecofix on the full-size fft | On the frozen start the planner predicts 33.0% of func/slow's TNS and 27.5% of half/slow's removed, hold cleared, 2.8 um2 (`runs/fft-plan-1.md`, code of a4df882). The run with all its rounds is not yet done; one routed round ran on run 1's layout (`runs/fft-rehearsal-1.md`) |
+| ecofix on the full-size fft | Run end to end on the frozen start with three rounds (`runs/fft-eco-1.md`, code of 1c3c37a): every bar met but setup TNS, which fell by 56.5% in func/slow and 46.0% in half/slow against 60%. The judge on sign-off's SPEF equals the tool, and sign-off's placement, routing, frozen, equivalence, electrical and constraint groups pass |
+
+| Bar (full-size fft, `runs/fft-eco-1.md`) | Start | After | Met |
+|---|---|---|---|
+| Slew and capacitance, both corners | 0 | 0 | yes |
+| Hold, fast corner | 2 endpoints, WNS -71.8 ps | 0, WNS +8.6 ps | yes |
+| Setup TNS, func/slow | -811.1 ps | -352.9 ps (56.5% cut) | no, 60% needed |
+| Setup TNS, half/slow | -470.8 ps | -254.1 ps (46.0% cut) | no, 60% needed |
+| Setup WNS, slow | -101.7 and -26.8 ps | -59.7 and -11.7 ps | yes |
+| Area | 7,158.4 um2 | +3.54 um2 (0.05%) | yes |
+| Other checks and DRC, against a reroute with no edits | noise reference: 1 short, sign-off's routing fails | 0 router markers, sign-off's groups pass but slack | yes |
 
 | Bar (reduced fft, `runs/fft-ci-eco-5.md`) | Start | After | Met |
 |---|---|---|---|
@@ -103,40 +117,36 @@ hundredth of a ps. Sign-off's placement, parasitics, electrical, frozen,
 equivalence, routing, clocks and constraint checks pass on the result, with
 slack open at the -2.06 ps left in func/slow.
 
-On run 1's full-size layout, read at the current 1350 ps core period, one
-routed round took func/slow TNS from -810.7 to -625.6 ps (23%) and half/slow
-from -319.4 to -261.1 ps (18%), cleared the 61 slew violations that the
-layout's repair left, and added 3.3 um2. The planner had predicted -632.2 ps.
-The round took 82 minutes, 58 of them in the route phase. The judge gives
-24% and 22% for the same round, and sign-off's placement and routing checks
-pass on its result.
+An earlier rehearsal of one routed round on run 1's full-size layout, before
+the start was frozen, is in `runs/fft-rehearsal-1.md`.
 
 ## Known issues
 
-- ecofix has not yet run end to end on the frozen full-size start. The start
-  was frozen late in the session that built it (run 4, `runs/fft-start-4.md`),
-  after runs 1, 3 and 5 missed the WNS window and run 2 stopped in detailed
-  routing; the stock repair's outcome varied by some 50 ps between runs at
-  nearly the same settings. Only the planner has run on it
-  (`runs/fft-plan-1.md`). The run with all its rounds (about 80 minutes a
-  round by the rehearsal), its noise and comparison runs, the judge and
-  sign-off on its result are not recorded, and no bar has been judged on a
-  routed result at full size.
-- The TNS bar is not met by the planner at full size. On the frozen start it
-  predicts 33.0% of func/slow's TNS and 27.5% of half/slow's removed, where
-  the bar needs 60% in each, using 2.8 of the 214.8 um2 allowed
-  (`runs/fft-plan-1.md`). The setup pass stopped at its eighth sweep while
-  still keeping edits. With 20 sweeps (`setup_sweeps`) it converged at 40.2%
-  and 27.5%, so the sweep limit costs some 7 points and the levers the rest. The
-  failing core paths are about 1,300 ps of cells, mostly SLVT after the stock
-  repair. The 32 failing output ports carry about 40 ps of wire each, and
-  with no wire delay at all func/slow's TNS would fall by 70% at most
-  (`scripts/wire_share.tcl`). The plan's lever for wires, `eco::widen`, can
-  only double the spacing on ASAP7 (a doubled width breaks the kit's DRC deck
-  and extracts with the same resistance), and it was kept on 2 nets. A
-  repeater on a long single-load net would act on the output ports, and the
-  setup pass has none. Useful skew at the capture registers needs clock-net
-  edits, which the plan rules out.
+- The setup TNS bar is not met at full size. On the frozen start the full run
+  removed 56.5% of func/slow's TNS and 46.0% of half/slow's, where the bar
+  needs 60% in each (`runs/fft-eco-1.md`). Three levers were tried and
+  measured: the setup pass's Vt swaps, resizes, buffering, pin swaps and
+  clones (the planner predicts 40.2% and 27.5% with 20 sweeps,
+  `runs/fft-plan-1.md`), double spacing for long nets (kept on 4 nets), and
+  loads split by location (`runs/fft-plan-2.md`, which lowered the planner's
+  prediction to 36.5% and is off by default). What is left is 4 core
+  endpoints (98.8 ps) and 31 output ports of `clk_sample` (254.1 ps in each
+  slow scene). The ports are reached through the output FIFO's read pointer,
+  whose register the run file's dont-use list keeps, and a 45-load net of
+  14.9 fF and 6.4 kOhm that no split shortened, and the core paths are about
+  1,300 ps of cells that are mostly SLVT. Useful skew at the capture
+  registers needs clock-net edits, which the plan rules out.
+- The noise reference at full size (`runs/fft-eco-1.md`) moved func/slow's
+  setup WNS by 11.0 ps, more than the 7 ps of `noise_ps`, and lowered both
+  slow scenes' TNS by about 100 ps with no edit, so part of the run's TNS
+  gain comes from the route itself. Why was not traced. Its route also left
+  one short against a held clock net, which sign-off fails; the run's own
+  result has none.
+- With three rounds only two plan setup, because the last round plans no
+  setup. In the full run round 2 still removed 11% of func/slow's start TNS
+  and round 3 routed nothing. The fft's run file now asks for four rounds;
+  that run (`build/fft/eco2`) was not finished when these figures were
+  taken.
 - The rehearsal's figures in `runs/fft-rehearsal-1.md` come from workers that
   read the SDC before the SPEF, so the SDC's port budgets took their reference
   register from arrivals without wire parasitics, and the tool timed the
@@ -144,23 +154,25 @@ pass on its result.
   ps of TNS in each slow scene). The workers now read the SPEF first, and on
   the reduced fft the two agree (`runs/fft-ci-eco-5.md`); the full-size
   rehearsal was not repeated.
-- A routed round at full size took 82 minutes on run 1's layout, 58 of them in
-  the route phase (the router 44, its pin access twice, once in the access
-  check and once in the router). The route process now finds access points
-  once and hands them to the router, which saved a quarter of the route phase
-  on the reduced fft (1,179 to 947 s); the full-size saving is not measured.
-  Three rounds would still exceed the plan's 150 minutes (review finding R11
-  is open), because the detailed router's first two passes cover the whole
-  die however few nets change. A trial took 661 ms, a little under half of it
-  in the workers.
-- CI takes far longer than the plan's 20 minutes: 45 minutes (2,677 s) at the
-  last landed stop, commit 96337ee. The reduced fft synthesizes to about
-  10,400 cells rather than the 2,000 to 3,000 that the plan estimated, and
-  its flow alone takes about 50 minutes on 4 cores (the stock repair at
-  global route 28, detailed routing 22), which CI shortens with 10 cores. The
-  stock repair is kept whole, since the start must be the best the flow gives
-  (review finding R12 is open). The stage times are printed at the end of
-  every CI run.
+- A routed round at full size takes about an hour: on the frozen start, 54
+  and 60 minutes, 32 to 34 of them in the route (`runs/fft-eco-1.md`). The
+  detailed router's first two passes cover the whole die however few nets
+  change (10.3 and 11.1 minutes for 257 nets), so more than two routed
+  rounds exceed the plan's 150 minutes (review finding R11 is open). A trial
+  took 500 ms.
+- CI takes far longer than the plan's 20 minutes: 48 minutes (2,883 s) at the
+  last landed stop. The reduced fft synthesizes to about 10,400 cells rather
+  than the 2,000 to 3,000 that the plan estimated, and its flow takes about
+  25 minutes on CI's 10 cores, the stock repair at global route most of it,
+  which is kept whole since the start must be the best the flow gives. A
+  reduced block of 16 points and 4 bits (2,821 cells, both SRAMs) was built
+  and kept on the branch `reduced-16-point`, not on main: on 4 cores its flow
+  took 18 minutes and ecofix's routed round 19, its frame counter left
+  func/slow's TNS bar missed (27.5% removed), and sign-off's routing check
+  found 2 shorts on held wires of `clknet_0_clk_sample` that the noise route
+  with no edits also makes, so CI on it would fail (review finding R12 is
+  open). The planted faults add about 8 minutes beside the reduced flow.
+  The stage times are printed at the end of every CI run.
 - No case yet makes a first round regress an endpoint, so the rule of review
   finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
   listed misses).
