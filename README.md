@@ -144,9 +144,10 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   result has none.
 - With three rounds only two plan setup, because the last round plans no
   setup. In the full run round 2 still removed 11% of func/slow's start TNS
-  and round 3 routed nothing. The fft's run file now asks for four rounds;
-  that run (`build/fft/eco2`) was not finished when these figures were
-  taken.
+  and round 3 routed nothing. The fft's run file now asks for four rounds.
+  With them (`runs/fft-eco-2.md`, the tool's own figures, not yet judged or
+  signed off) round 3 took func/slow to -332.8 ps (59.0% removed) and
+  half/slow to -253.7 ps (46.1%), in 3 hours, so the bar stays missed.
 - The rehearsal's figures in `runs/fft-rehearsal-1.md` come from workers that
   read the SDC before the SPEF, so the SDC's port budgets took their reference
   register from arrivals without wire parasitics, and the tool timed the
