@@ -161,6 +161,15 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   change (10.3 and 11.1 minutes for 257 nets), so more than two routed
   rounds exceed the plan's 150 minutes (review finding R11 is open). A trial
   took 500 ms.
+- Holding every wire that a round does not reroute as special wires of its
+  shapes, so that only edited nets change, was built and kept on the branch
+  `held-route`, not on main. On the reduced fft's start one round of 49 nets
+  routed with 0 markers and no other wire changed (the route with only clock
+  and dont-touch wires held changed 5 others), but it took 313 s against
+  165 s, on a machine loaded by a full-size flow, so it is not yet shown to
+  shorten a round (review findings R11 and R17). The noise tests
+  `noise-changes-1`, `noise-route-1`, `noise-netlist-1` and `noise-netlist-2`
+  fail with it, and why was not traced. Its own tests are not written.
 - CI takes far longer than the plan's 20 minutes: 48 minutes (2,883 s) at the
   last landed stop. The reduced fft synthesizes to about 10,400 cells rather
   than the 2,000 to 3,000 that the plan estimated, and its flow takes about
