@@ -169,7 +169,9 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   165 s, on a machine loaded by a full-size flow, so it is not yet shown to
   shorten a round (review findings R11 and R17). The noise tests
   `noise-changes-1`, `noise-route-1`, `noise-netlist-1` and `noise-netlist-2`
-  fail with it, and why was not traced. Its own tests are not written.
+  fail with it, and why was not traced. Its own tests, written from the
+  specification, are on the branch and have been run only on main, where
+  they fail without the feature. The fall-back has no test.
 - CI takes far longer than the plan's 20 minutes: 48 minutes (2,883 s) at the
   last landed stop. The reduced fft synthesizes to about 10,400 cells rather
   than the 2,000 to 3,000 that the plan estimated, and its flow takes about
