@@ -6,6 +6,8 @@ cells = 45000
 
 [timing]
 max_delay_ns = 0.6
+max_slew_ns = 0.1
+max_fanout = 32
 
 [[timing.clock]]
 name = "*"

@@ -43,14 +43,8 @@ reason = "frame count in Gray code into the bus domain; synthesis merges its top
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.half", "input_fifo.read_alive", "output_fifo.read_alive", "datapath_reset_sync.synced_n"]
-reason = "single-bit levels: the clock select request, the FIFO read sides out of reset, and the datapath's reset state"
-
-[[crossing]]
-scheme = "other"
-from = ["core.frame_real", "core.in_position", "core.out_position", "core.reorder.full"]
-to = ["status_sync.sync_ff1"]
-reason = "the busy status is an OR of core registers taken unregistered into its synchronizer; it only sets a status bit that the bus reads"
+from = ["registers.half", "input_fifo.read_alive", "output_fifo.read_alive", "datapath_reset_sync.synced_n", "core.busy"]
+reason = "single-bit levels: the clock select request, the FIFO read sides out of reset, the datapath's reset state and its registered busy status"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,6 +58,8 @@ reason = "asynchronous reset inputs, each taken through a reset synchronizer in 
 
 [timing]
 max_delay_ns = 0.47
+max_slew_ns = 0.094
+max_fanout = 32
 
 [[timing.clock]]
 name = "*"

@@ -45,7 +45,6 @@ module fft_core #(
 
   assign advance = !advanced && input_ok && output_ok;
   assign in_ready = advance && take;
-  assign busy = drain || reorder_pending;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -61,6 +60,12 @@ module fft_core #(
         if (frame_start) frame_real <= {frame_real[1:0], in_valid};
       end
     end
+  end
+
+  // Register the busy status, which crosses to the bus clock
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) busy <= 1'b0;
+    else busy <= drain || reorder_pending;
   end
 
   // Input register, zero in a flush frame

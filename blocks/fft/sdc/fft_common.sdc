@@ -58,6 +58,14 @@ foreach clock [all_clocks] {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
+# Transition and fanout limits
+# Clock nets are held to 90 ps at every corner, which at the slow corner
+# matches the 60 ps that clock pins must meet at the typical one.
+set data_transition [expr {0.2 * min($sample_period, $core_period, $bus_period)}]
+set_max_transition $data_transition [current_design]
+set_max_transition -clock_path 90 [all_clocks]
+set_max_fanout 32 [current_design]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
