@@ -251,6 +251,61 @@ The domains cross only through two-flop synchronizers and the Gray-coded
 pointers of the two FIFOs. The FIFO words are held in flip-flops of the
 writing domain and read once the pointer has crossed.
 
+Electrical limits
+-----------------
+
+Both modes' SDCs set the block's own transition and fanout limits, so that
+the stock flow's repairs work to them and sign-off checks them. The Liberty
+tables of the kit end at 320 ps of transition and allow loads of up to
+hundreds of fF on the smallest cells, which no block owner would sign off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Full size
+     - Reduced
+     - Rule
+   * - Data transition
+     - 100 ps
+     - 94 ps
+     - A fifth of the shortest period (``clk_sample``, ``clk_bus``)
+   * - Clock transition
+     - 90 ps
+     - 90 ps
+     - The slow-corner image of 60 ps at the typical corner
+   * - Fanout
+     - 32
+     - 32
+     - The loads that an x12 buffer drives within the data transition
+
+The data transition is a fifth of the shortest period, so that an edge
+takes a small part of a cycle and the cell delays are read well inside the
+Liberty tables, whose last points lie at 160 and 320 ps. At the slow corner
+an x2 buffer reaches 100 ps with 13 fF of load and an x12 buffer with 71
+fF, so the limit binds on long or heavily loaded nets only, where a
+repeater or a stronger driver belongs.
+
+Clock pins must see at most 60 ps at the typical corner, which is
+sign-off's clock-slew limit for ASAP7. The clock-tree buffers (x4, x8 and
+x12) reach 60 ps at the typical corner with 24, 46 and 65 fF, and at those
+loads the slow corner gives 92 to 95 ps. The SDC limit of 90 ps, which
+applies at every corner, therefore holds the tree to the typical limit at
+the slow corner, where the tree is built and repaired.
+
+A load of a spread register group costs about 2 fF (a pin of about 0.6 fF
+and 8 um of wire at 0.17 fF/um). An x12 buffer within 100 ps at the slow
+corner therefore drives about 35 such loads, and the fanout limit is set
+to 32. The SDCs set no capacitance limit of their own. Every driver meets
+the transition limit at a load well below its Liberty capacitance limit (13
+fF against 92 fF for an x2 buffer), so a block-wide capacitance figure would
+either repeat the transition limit or replace a cell's own limit with an
+arbitrary one. Capacitance is checked against the Liberty limits.
+
+The figures come from the kit's RVT Liberty tables (``INVBUF``, slow and
+typical corners) with the input transition at the limit, and from the
+platform's wire capacitance per micron.
+
 Resets
 ------
 
@@ -333,7 +388,9 @@ after the ``bus_ready`` cycle, or the next cycle starts another access.
      - Read as 0, writes are ignored
 
 STATUS passes through two-flop synchronizers, so it lags the datapath by
-up to three ``clk_bus`` cycles. The frame count crosses in Gray code. The
+up to three ``clk_bus`` cycles. Bit ``busy`` is registered in the datapath
+clock domain before its synchronizer and lags by one datapath clock cycle
+more. The frame count crosses in Gray code. The
 block has no overflow flag, because the arithmetic cannot overflow and
 every stream is flow-controlled.
 
