@@ -33,8 +33,9 @@ model = ["blocks/fft/sim/fakeram7_256x32.v"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["input_fifo.write_gray", "input_fifo.read_gray", "output_fifo.write_gray", "output_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each through a two-flop synchronizer"
+from = ["input_fifo.write_gray", "input_fifo.read_gray", "output_fifo.write_gray", "output_fifo.read_gray",
+        "output_fifo.write_pointer[3]"]
+reason = "FIFO pointers in Gray code, each through a two-flop synchronizer; synthesis merges the output FIFO's Gray write pointer's top bit with the binary pointer's"
 
 [[crossing]]
 scheme = "synchroniser"
