@@ -21,6 +21,7 @@ ci: ci-clean
 	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$planted -eq 0 ] && [ $$flow_status -eq 0 ]
 	@STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
+	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh bars-ci $(MAKE) --no-print-directory bars-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci
 	@scripts/ci_summary.sh $(CI_DIR)
 
@@ -53,5 +54,15 @@ SIGNOFF_CI_CHECKS ?= timing,placement,routing,frozen,equiv
 .PHONY: signoff-ci
 signoff-ci:
 	@test -f $(FFT_CI_ECO)/out/final.odb || { echo "signoff-ci: no ecofix result"; exit 1; }
-	signoff run signoff/fft_ci.toml -D odb=$(FFT_CI_ECO)/out/final.odb --only $(SIGNOFF_CI_CHECKS) \
+	signoff run signoff/fft_ci.toml -D odb=$(FFT_CI_ECO)/out/final.odb -D stage=eco --only $(SIGNOFF_CI_CHECKS) \
 	  --out $(FFT_CI_DIR)/signoff_eco | tail -40
+
+# The bars on the judge's figures. The start judged against itself misses
+# its TNS and hold bars, so a bar check that passes it is broken.
+.PHONY: bars-ci
+bars-ci:
+	@echo "bars-ci: the start against itself, which must miss"
+	@tclsh scripts/bars.tcl -start $(FFT_CI_DIR)/judge_start -result $(FFT_CI_DIR)/judge_start; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "bars-ci: the start passed its own bars (status $$status)"; exit 1; fi
+	@echo "bars-ci: the result"
+	@tclsh scripts/bars.tcl -start $(FFT_CI_DIR)/judge_start -result $(FFT_CI_DIR)/judge -out $(FFT_CI_DIR)/bars.txt

@@ -14,6 +14,22 @@ set netlist [file join $out netlist.v]
 ecofix::extract::netlist $netlist
 ecofix::log "judge: wrote $netlist"
 
+# Measure the logic cell area, without macros, fill, decaps, taps and end caps
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}
+            && ![string match -nocase *DECAP* [$master getName]]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set channel [open [file join $out area.tcl] w]
+puts $channel [list cell_area_um2 [format %.3f $area]]
+close $channel
+ecofix::log [format "judge: logic cell area %.3f um2" $area]
+
 # Extract unless sign-off's SPEF is given
 if {[info exists ::env(JUDGE_SPEF_DIR)] && $::env(JUDGE_SPEF_DIR) ne ""} {
     set spef_dir [file normalize $::env(JUDGE_SPEF_DIR)]

@@ -4,10 +4,13 @@ kind = "block"
 kit = "asap7"
 cells = 2500
 design = "blocks/fft/design.json"
+name = "fft_ci-$stage"
 
-# The layout under judgement; CI points odb at ecofix's result with -D
+# The layout under judgement; CI points odb at ecofix's result and sets
+# stage to eco with -D
 [vars]
 odb = "build/fft_ci/results/asap7/fft_ci/base/6_final.odb"
+stage = "start"
 
 [files]
 synth = "build/fft_ci/results/asap7/fft_ci/base/1_2_yosys.v"
