@@ -83,10 +83,10 @@ proc ecofix::main {arguments} {
             ecofix::prepare $config
             set status [ecofix::run::main $config]
             catch {ecofix::proc::stop}
-            if {$status in {0 1}} {
-                return $status
+            if {$status ni {0 1}} {
+                error "the run ended with status $status, which is neither 0 nor 1"
             }
-            return 0
+            return $status
         }
         report {
             if {[llength $rest] != 1} {
