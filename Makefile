@@ -14,6 +14,7 @@ export ECOFIX_ROOT := $(ROOT)
 -include mk/judge.mk
 -include mk/fft_eco.mk
 -include mk/ci.mk
+-include mk/release.mk
 
 .PHONY: help
 help:
@@ -21,3 +22,4 @@ help:
 	@echo "make unit        unit tests on the small cases"
 	@echo "make planted     plants the faults of tests/planted/faults.tsv and runs their checks"
 	@echo "make fft-start   the full-size fft start through the stock flow"
+	@echo "make release     the full-size fft release, each stage redone only when its inputs change"

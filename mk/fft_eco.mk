@@ -18,6 +18,45 @@ define eco_inputs
 	@{ cat blocks/fft/eco/run.tcl; echo; $(3); } > $(1)/run.tcl
 endef
 
+# ecofix with every round: $(1) run folder, $(2) start database, $(3) shell
+# commands whose output ends the run file, $(4) name in messages
+define eco_run
+	$(call eco_inputs,$(1),$(2),$(3))
+	@/usr/bin/time -v -o $(1)/time.txt bin/ecofix run $(1)/run.tcl; \
+	  status=$$?; echo "$(4): ecofix ended with status $$status"; [ $$status -le 1 ]
+	@sed -n '1,80p' $(1)/out/report.txt
+endef
+
+# The same routes on the start with no netlist change: $(1) ecofix's run
+# folder, $(2) noise folder
+define noise_run
+	@rm -rf $(2) && mkdir -p $(2)
+	@/usr/bin/time -v -o $(2)/time.txt bin/ecofix noise -db $(1)/start/start.odb \
+	  -changes $(1)/out/changes.tcl -out $(2)/noise.odb -run $(1)/run.tcl
+endef
+
+# The judge of a database on the parasitics of its sign-off, which names
+# its corners SS and FF where the run file has slow and fast: $(1) sign-off
+# folder, $(2) run file, $(3) database, $(4) judge folder
+define judge_signoff
+	@mkdir -p $(4)_spef
+	@ln -sf $(abspath $(1))/parasitics/SS.spef $(4)_spef/slow.spef
+	@ln -sf $(abspath $(1))/parasitics/FF.spef $(4)_spef/fast.spef
+	$(MAKE) --no-print-directory judge JUDGE_RUN=$(2) JUDGE_DB=$(3) JUDGE_OUT=$(4) \
+	  JUDGE_SPEF_DIR=$(4)_spef JUDGE_JOBS=4
+endef
+
+# Sign-off groups that bear on an ECO: $(1) configuration, $(2) database,
+# $(3) folder, $(4) cores, $(5) more sign-off arguments, $(6) the highest
+# sign-off status that still counts as a run. The log goes beside the
+# folder, because sign-off empties the folder first.
+define eco_signoff
+	@mkdir -p $(dir $(3))
+	signoff run $(1) -D odb=$(2) $(5) --only $(SIGNOFF_CI_CHECKS) -j $(4) --out $(3) > $(3).log 2>&1; \
+	  status=$$?; tail -40 $(3).log; \
+	  [ $$status -le $(6) ] && [ -f $(3)/report.json ] || { echo "signoff: status $$status, see $(3).log"; exit 1; }
+endef
+
 # The full-size fft: the planner alone (R15), the run with all its rounds,
 # the noise reference, the comparison run, and the judge of each
 FFT_FINAL     := $(FFT_FULL_DIR)/results/asap7/fft/base/6_final.odb
@@ -37,62 +76,42 @@ fft-plan:
 
 # Every round, as a block owner runs it
 fft-eco:
-	$(call eco_inputs,$(FFT_ECO_DIR),$(FFT_FINAL),echo "# Every round")
-	@/usr/bin/time -v -o $(FFT_ECO_DIR)/time.txt bin/ecofix run $(FFT_ECO_DIR)/run.tcl; \
-	  status=$$?; echo "fft-eco: ecofix ended with status $$status"; [ $$status -le 1 ]
-	@sed -n '1,80p' $(FFT_ECO_DIR)/out/report.txt
+	$(call eco_run,$(FFT_ECO_DIR),$(FFT_FINAL),echo "# Every round",fft-eco)
 
 # The same routes on the start with no netlist change
 fft-noise:
 	@test -f $(FFT_ECO_DIR)/out/changes.tcl || { echo "fft-noise: no change list; run make fft-eco"; exit 1; }
-	@rm -rf $(FFT_NOISE_DIR) && mkdir -p $(FFT_NOISE_DIR)
-	@/usr/bin/time -v -o $(FFT_NOISE_DIR)/time.txt bin/ecofix noise -db $(FFT_ECO_DIR)/start/start.odb \
-	  -changes $(FFT_ECO_DIR)/out/changes.tcl -out $(FFT_NOISE_DIR)/noise.odb -run $(FFT_ECO_DIR)/run.tcl
+	$(call noise_run,$(FFT_ECO_DIR),$(FFT_NOISE_DIR))
 
 # OpenROAD's own repair on the same start
 fft-compare:
 	@test -f $(FFT_ECO_DIR)/run.tcl || { echo "fft-compare: no run file; run make fft-eco"; exit 1; }
 	$(MAKE) --no-print-directory compare COMPARE_RUN=$(FFT_ECO_DIR)/run.tcl COMPARE_OUT=$(FFT_FULL_DIR)/compare
 
-# The judge, on sign-off's parasitics where sign-off has run. Sign-off names
-# its corners SS and FF, the run file slow and fast.
+# The judge, on sign-off's parasitics where sign-off has run
 fft-judge-start:
 	@test -d $(FFT_FULL_DIR)/signoff/parasitics || { echo "fft-judge-start: run make fft-signoff first"; exit 1; }
 	$(call eco_inputs,$(FFT_JUDGE_DIR)/inputs,$(FFT_FINAL),echo "# The judge's run file")
-	@mkdir -p $(FFT_JUDGE_DIR)/start_spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff/parasitics/SS.spef $(FFT_JUDGE_DIR)/start_spef/slow.spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff/parasitics/FF.spef $(FFT_JUDGE_DIR)/start_spef/fast.spef
-	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_JUDGE_DIR)/inputs/run.tcl JUDGE_DB=$(FFT_FINAL) \
-	  JUDGE_OUT=$(FFT_JUDGE_DIR)/start JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/start_spef JUDGE_JOBS=4
+	$(call judge_signoff,$(FFT_FULL_DIR)/signoff,$(FFT_JUDGE_DIR)/inputs/run.tcl,$(FFT_FINAL),$(FFT_JUDGE_DIR)/start)
 
 fft-judge-eco:
 	@test -d $(FFT_FULL_DIR)/signoff_eco/parasitics || { echo "fft-judge-eco: run make fft-eco-signoff first"; exit 1; }
-	@mkdir -p $(FFT_JUDGE_DIR)/eco_spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_eco/parasitics/SS.spef $(FFT_JUDGE_DIR)/eco_spef/slow.spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_eco/parasitics/FF.spef $(FFT_JUDGE_DIR)/eco_spef/fast.spef
-	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_ECO_DIR)/run.tcl JUDGE_DB=$(FFT_ECO_DIR)/out/final.odb \
-	  JUDGE_OUT=$(FFT_JUDGE_DIR)/eco JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/eco_spef JUDGE_JOBS=4
+	$(call judge_signoff,$(FFT_FULL_DIR)/signoff_eco,$(FFT_ECO_DIR)/run.tcl,$(FFT_ECO_DIR)/out/final.odb,$(FFT_JUDGE_DIR)/eco)
 
 fft-judge-noise:
 	@test -d $(FFT_FULL_DIR)/signoff_noise/parasitics || { echo "fft-judge-noise: run make fft-noise-signoff first"; exit 1; }
-	@mkdir -p $(FFT_JUDGE_DIR)/noise_spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_noise/parasitics/SS.spef $(FFT_JUDGE_DIR)/noise_spef/slow.spef
-	@ln -sf $(ROOT)/$(FFT_FULL_DIR)/signoff_noise/parasitics/FF.spef $(FFT_JUDGE_DIR)/noise_spef/fast.spef
-	$(MAKE) --no-print-directory judge JUDGE_RUN=$(FFT_ECO_DIR)/run.tcl JUDGE_DB=$(FFT_NOISE_DIR)/noise.odb \
-	  JUDGE_OUT=$(FFT_JUDGE_DIR)/noise JUDGE_SPEF_DIR=$(FFT_JUDGE_DIR)/noise_spef JUDGE_JOBS=4
+	$(call judge_signoff,$(FFT_FULL_DIR)/signoff_noise,$(FFT_ECO_DIR)/run.tcl,$(FFT_NOISE_DIR)/noise.odb,$(FFT_JUDGE_DIR)/noise)
 
-# Sign-off groups that bear on an ECO, on ecofix's result and on the noise
-# reference. The noise reference changes no netlist, so the frozen and
-# equivalence checks hold it to the start as well.
+# Sign-off on ecofix's result and on the noise reference. The noise
+# reference changes no netlist, so the frozen and equivalence checks hold
+# it to the start as well.
 fft-eco-signoff:
 	@test -f $(FFT_ECO_DIR)/out/final.odb || { echo "fft-eco-signoff: no ecofix result"; exit 1; }
-	signoff run signoff/fft.toml -D odb=$(FFT_ECO_DIR)/out/final.odb --only $(SIGNOFF_CI_CHECKS) \
-	  -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff_eco | tail -40
+	$(call eco_signoff,signoff/fft.toml,$(FFT_ECO_DIR)/out/final.odb,$(FFT_FULL_DIR)/signoff_eco,$(FFT_FULL_CORES),,0)
 
 fft-noise-signoff:
 	@test -f $(FFT_NOISE_DIR)/noise.odb || { echo "fft-noise-signoff: no noise reference; run make fft-noise"; exit 1; }
-	signoff run signoff/fft.toml -D odb=$(FFT_NOISE_DIR)/noise.odb --only $(SIGNOFF_CI_CHECKS) \
-	  -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff_noise | tail -40
+	$(call eco_signoff,signoff/fft.toml,$(FFT_NOISE_DIR)/noise.odb,$(FFT_FULL_DIR)/signoff_noise,$(FFT_FULL_CORES),,0)
 
 # A small placement picture of a database, edited cells in red:
 # PICTURE_DB, PICTURE_PNG and, for an ECO, PICTURE_CHANGES (its change list)

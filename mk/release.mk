@@ -1,0 +1,139 @@
+# Release of one block
+
+RELEASE_BLOCK ?= fft
+
+ifeq ($(RELEASE_BLOCK),fft)
+RELEASE_DIR          ?= $(FFT_FULL_DIR)
+RELEASE_START_TARGET ?= fft-start
+RELEASE_FLOW         := $(FFT_FULL_DIR)/results/asap7/fft/base
+RELEASE_SIGNOFF      := signoff/fft.toml signoff/fft.limits.toml
+RELEASE_CORES        ?= $(FFT_FULL_CORES)
+RELEASE_FIGURES      ?= runs/fft-start.figures
+RELEASE_RUN_LINES    := echo "\# Every round"
+RELEASE_ECO_STAGE    :=
+else ifeq ($(RELEASE_BLOCK),fft_ci)
+# The reduced start belongs to CI, so the release takes it as built
+RELEASE_DIR          ?= $(BUILD)/release/fft_ci
+RELEASE_START_TARGET ?=
+RELEASE_FLOW         := $(FFT_CI_DIR)/results/asap7/fft_ci/base
+RELEASE_SIGNOFF      := signoff/fft_ci.toml
+RELEASE_CORES        ?= $(FFT_CI_CORES)
+RELEASE_FIGURES      ?= runs/fft-ci-start.figures
+RELEASE_RUN_LINES    := echo "\# The reduced block routes one round"; echo "option rounds 1"
+RELEASE_ECO_STAGE    := -D stage=eco
+else
+$(error RELEASE_BLOCK must be fft or fft_ci, not $(RELEASE_BLOCK))
+endif
+
+RELEASE_START  := $(RELEASE_FLOW)/6_final.odb
+RELEASE_KEYS   := $(RELEASE_DIR)/release/keys
+RELEASE_ECO    := $(RELEASE_DIR)/eco
+RELEASE_JUDGE  := $(RELEASE_DIR)/judge
+RELEASE_NOISE  := $(RELEASE_DIR)/noise
+
+# What each stage reads, by content
+RELEASE_TOOL    := bin/ecofix lib/ecofix scripts/start_inputs.tcl tool:openroad
+RELEASE_JUDGING := bin/ecofix-judge lib/judge scripts/judge_prepare.tcl tool:openroad tool:sta
+RELEASE_INPUTS  := blocks/fft/eco/run.tcl blocks/fft/sdc
+RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending blocks/fft/design.json blocks/fft/rtl \
+                   blocks/fft/sdc blocks/fft/sim tool:signoff
+
+# Run a stage unless its key matches and its outputs exist: $(1) stage,
+# $(2) earlier stages whose keys it takes, $(3) input files and folders,
+# $(4) outputs, $(5) a setting, $(6) the target that does the work
+define release_stage
+	@if scripts/stage_key.sh check $(RELEASE_KEYS) $(1) -after "$(2)" -outputs "$(4)" -setting '$(5)' -- $(3); then \
+	  true; \
+	else \
+	  status=$$?; [ $$status -eq 1 ] || exit $$status; \
+	  echo "release: $(1) starts at $$(date +%H:%M:%S)"; started=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(6) && scripts/stage_key.sh store $(RELEASE_KEYS) $(1) && \
+	  echo "release: $(1) done in $$(( $$(date +%s) - started )) s"; \
+	fi
+endef
+
+.PHONY: release release-start release-start-signoff release-start-judge release-start-check \
+        release-noise-ps release-eco release-eco-signoff release-eco-judge release-noise \
+        release-noise-signoff release-noise-judge release-compare release-summary
+
+release:
+	@echo "release: $(RELEASE_BLOCK) in $(RELEASE_DIR), started $$(date '+%F %H:%M:%S')"
+	@mkdir -p $(RELEASE_DIR)/release
+	$(if $(RELEASE_START_TARGET),$(MAKE) --no-print-directory $(RELEASE_START_TARGET),@echo "release: the start in $(RELEASE_FLOW) is taken as built")
+	$(call release_stage,start,,$(RELEASE_START) $(RELEASE_FLOW)/6_final.gds $(RELEASE_FLOW)/1_2_yosys.v,,,release-start)
+	$(call release_stage,start-signoff,start,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff/report.json,,release-start-signoff)
+	$(call release_stage,start-judge,start start-signoff,$(RELEASE_TOOL) $(RELEASE_JUDGING) $(RELEASE_INPUTS),$(RELEASE_JUDGE)/start/judge.json,,release-start-judge)
+	$(call release_stage,start-check,start-signoff start-judge,$(RELEASE_FIGURES) scripts/release_summary.tcl,$(RELEASE_DIR)/release/start.figures,,release-start-check)
+	$(call release_stage,noise-ps,start,$(RELEASE_TOOL) $(RELEASE_JUDGING) $(RELEASE_INPUTS) scripts/noise_ps.tcl,$(RELEASE_DIR)/noise_ps/noise_ps.txt,,release-noise-ps)
+	@tclsh scripts/release_summary.tcl noise-option $(RELEASE_DIR)/noise_ps/noise_ps.txt blocks/fft/eco/run.tcl \
+	  $(RELEASE_DIR)/release/noise_ps.option
+	$(call release_stage,eco,start,$(RELEASE_TOOL) $(RELEASE_INPUTS) $(RELEASE_DIR)/release/noise_ps.option,$(RELEASE_ECO)/out/final.odb $(RELEASE_ECO)/out/changes.tcl,$(RELEASE_RUN_LINES),release-eco)
+	$(call release_stage,eco-signoff,eco,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff_eco/report.json,$(RELEASE_ECO_STAGE),release-eco-signoff)
+	$(call release_stage,eco-judge,eco eco-signoff,$(RELEASE_JUDGING),$(RELEASE_JUDGE)/eco/judge.json,,release-eco-judge)
+	$(call release_stage,noise,eco,$(RELEASE_TOOL),$(RELEASE_NOISE)/noise.odb,,release-noise)
+	$(call release_stage,noise-signoff,noise,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff_noise/report.json,,release-noise-signoff)
+	$(call release_stage,noise-judge,eco noise noise-signoff,$(RELEASE_JUDGING),$(RELEASE_JUDGE)/noise/judge.json,,release-noise-judge)
+	$(call release_stage,compare,eco,$(RELEASE_TOOL) $(RELEASE_JUDGING) scripts/compare_repair.tcl,$(RELEASE_DIR)/compare/judge/judge.json,,release-compare)
+	$(call release_stage,summary,start-signoff start-judge start-check noise-ps eco eco-signoff eco-judge noise-signoff noise-judge compare,scripts/release_summary.tcl scripts/bars.tcl,$(RELEASE_DIR)/release/summary.txt,,release-summary)
+	@cat $(RELEASE_DIR)/release/summary.txt
+	@grep -q '^release: every bar met' $(RELEASE_DIR)/release/summary.txt || \
+	  { echo "release: bars missed, see $(RELEASE_DIR)/release/summary.txt"; exit 1; }
+
+# The stages' work
+
+release-start:
+	@test -f $(RELEASE_START) || { echo "release: no start database $(RELEASE_START)"; exit 1; }
+	@echo "release: start $(RELEASE_START)"
+
+# The start is frozen, so a failing sign-off verdict on it stops nothing
+# as long as the report is written. The start check then holds its
+# figures to the record.
+release-start-signoff:
+	@rm -rf $(RELEASE_DIR)/signoff
+	@echo "release: sign-off of the start, log $(RELEASE_DIR)/signoff.log"
+	@signoff run $(firstword $(RELEASE_SIGNOFF)) --only $(FFT_START_CHECKS) -j $(RELEASE_CORES) \
+	  --out $(RELEASE_DIR)/signoff > $(RELEASE_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(RELEASE_DIR)/signoff.log; \
+	  [ $$status -le 1 ] && [ -f $(RELEASE_DIR)/signoff/report.json ] || \
+	  { echo "release: sign-off of the start ended with status $$status"; exit 1; }
+
+release-start-judge:
+	$(call eco_inputs,$(RELEASE_JUDGE)/inputs,$(RELEASE_START),echo "# The judge's run file")
+	$(call judge_signoff,$(RELEASE_DIR)/signoff,$(RELEASE_JUDGE)/inputs/run.tcl,$(RELEASE_START),$(RELEASE_JUDGE)/start)
+
+release-start-check:
+	@tclsh scripts/release_summary.tcl start-check $(RELEASE_FIGURES) $(RELEASE_DIR)/signoff \
+	  $(RELEASE_JUDGE)/start $(RELEASE_DIR)/release/start.figures
+
+release-noise-ps:
+	$(call eco_inputs,$(RELEASE_DIR)/noise_ps_run,$(RELEASE_START),echo "# The noise_ps measurement")
+	@tclsh scripts/noise_ps.tcl -run $(RELEASE_DIR)/noise_ps_run/run.tcl -out $(RELEASE_DIR)/noise_ps -jobs 4
+
+release-eco:
+	$(call eco_run,$(RELEASE_ECO),$(RELEASE_START),$(RELEASE_RUN_LINES); cat $(RELEASE_DIR)/release/noise_ps.option,release-eco)
+
+# A failing verdict on the result or the noise reference is a finding of
+# the summary, which reads every item, so only a sign-off error stops here
+release-eco-signoff:
+	@test -f $(RELEASE_ECO)/out/final.odb || { echo "release: no ecofix result"; exit 1; }
+	$(call eco_signoff,$(firstword $(RELEASE_SIGNOFF)),$(RELEASE_ECO)/out/final.odb,$(RELEASE_DIR)/signoff_eco,$(RELEASE_CORES),$(RELEASE_ECO_STAGE),1)
+
+release-eco-judge:
+	$(call judge_signoff,$(RELEASE_DIR)/signoff_eco,$(RELEASE_ECO)/run.tcl,$(RELEASE_ECO)/out/final.odb,$(RELEASE_JUDGE)/eco)
+
+release-noise:
+	@test -f $(RELEASE_ECO)/out/changes.tcl || { echo "release: no change list"; exit 1; }
+	$(call noise_run,$(RELEASE_ECO),$(RELEASE_NOISE))
+
+release-noise-signoff:
+	$(call eco_signoff,$(firstword $(RELEASE_SIGNOFF)),$(RELEASE_NOISE)/noise.odb,$(RELEASE_DIR)/signoff_noise,$(RELEASE_CORES),,1)
+
+release-noise-judge:
+	$(call judge_signoff,$(RELEASE_DIR)/signoff_noise,$(RELEASE_ECO)/run.tcl,$(RELEASE_NOISE)/noise.odb,$(RELEASE_JUDGE)/noise)
+
+release-compare:
+	$(MAKE) --no-print-directory compare COMPARE_RUN=$(RELEASE_ECO)/run.tcl COMPARE_OUT=$(RELEASE_DIR)/compare
+
+release-summary:
+	@tclsh scripts/release_summary.tcl summary -block $(RELEASE_BLOCK) -dir $(RELEASE_DIR) \
+	  -out $(RELEASE_DIR)/release/summary.txt > /dev/null

@@ -1,0 +1,365 @@
+#!/usr/bin/env tclsh
+# Release figures and bars
+
+package require json
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set usage "usage: release_summary.tcl start-check RECORD SIGNOFF_DIR JUDGE_DIR MEASURED_OUT
+       release_summary.tcl noise-option RESULT RUNFILE OPTION_OUT
+       release_summary.tcl summary -block NAME -dir RELEASE_DIR -out FILE"
+
+proc say {message} {
+    puts "release: $message"
+    flush stdout
+}
+
+proc fail {message} {
+    puts stderr "release: error: $message"
+    exit 2
+}
+
+proc read_text {path} {
+    if {![file isfile $path]} {
+        fail "$path does not exist"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc read_json {path} {
+    if {[catch {json::json2dict [read_text $path]} value]} {
+        fail "cannot read $path: $value"
+    }
+    return $value
+}
+
+proc number {value where} {
+    if {![string is double -strict $value]} {
+        fail "$where is not a number: \"$value\""
+    }
+    return $value
+}
+
+# The start's figures as a dict of name to value, from sign-off's report
+# and from the judge on sign-off's parasitics
+proc start_figures {signoff_dir judge_dir} {
+    set figures [dict create]
+    set report [read_json [file join $signoff_dir report.json]]
+    foreach name {cell_area_um2 utilisation_pct wire_length_um router_violations setup_slack_ns hold_slack_ns} {
+        if {[dict exists $report figures $name]} {
+            dict set figures signoff.$name [dict get $report figures $name]
+        }
+    }
+    set judge [read_json [file join $judge_dir judge.json]]
+    dict for {scene values} [dict get $judge scenes] {
+        dict for {name value} $values {
+            dict set figures judge.$scene.$name $value
+        }
+    }
+    set area [read_text [file join $judge_dir area.tcl]]
+    if {[catch {dict get $area cell_area_um2} value]} {
+        fail "[file join $judge_dir area.tcl] gives no cell_area_um2"
+    }
+    dict set figures judge.cell_area_um2 $value
+    return $figures
+}
+
+# Compare the start's figures with the committed record
+proc start_check {record_path signoff_dir judge_dir measured_path} {
+    set measured [start_figures $signoff_dir $judge_dir]
+    set lines {}
+    set differ 0
+    set missing 0
+    set number 0
+    set output {}
+    foreach line [split [string trimright [read_text $record_path] \n] \n] {
+        incr number
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            lappend output $line
+            continue
+        }
+        if {[llength $line] != 3} {
+            fail "$record_path line $number: expected a figure, its value and its tolerance"
+        }
+        lassign $line name recorded tolerance
+        number $tolerance "$record_path line $number: the tolerance"
+        if {![dict exists $measured $name]} {
+            fail "$name of $record_path is not among the measured figures"
+        }
+        set value [number [dict get $measured $name] $name]
+        lappend output [format "%-36s %16s %s" $name $value $tolerance]
+        if {$recorded eq "not_yet_measured"} {
+            set verdict "not yet measured"
+            incr missing
+        } else {
+            number $recorded "$record_path line $number: the value"
+            if {abs($value - $recorded) > $tolerance + 1e-9} {
+                set verdict DIFFERS
+                incr differ
+            } else {
+                set verdict same
+            }
+        }
+        lappend lines [format "  %-36s %14s %16s %8s  %s" $name $value $recorded $tolerance $verdict]
+    }
+    if {$lines eq {}} {
+        fail "$record_path holds no figure"
+    }
+    puts [format "  %-36s %14s %16s %8s" figure measured recorded tolerance]
+    puts [join $lines \n]
+
+    # Write the measured figures in the record's own format
+    set channel [open $measured_path w]
+    puts $channel [join $output \n]
+    close $channel
+    say "measured figures in $measured_path"
+    if {$missing > 0} {
+        say "$missing figures of $record_path are not yet measured; the measured ones are in $measured_path"
+        exit 1
+    }
+    if {$differ > 0} {
+        say "$differ of [llength $lines] figures differ from $record_path beyond their tolerance"
+        exit 1
+    }
+    say "all [llength $lines] figures agree with $record_path"
+}
+
+# Check the noise_ps result and write the run-file option
+proc noise_option {result_path runfile option_path} {
+    set fields {noise_ps nets failing_path_nets neighbour_nets failing_endpoints endpoints_compared
+        worst_move_ps worst_scene worst_check worst_endpoint worst_start_ps worst_noise_ps
+        router_markers seconds}
+    set numbers {noise_ps nets failing_path_nets neighbour_nets failing_endpoints endpoints_compared
+        worst_move_ps worst_start_ps worst_noise_ps router_markers seconds}
+    set result [dict create]
+    set number 0
+    foreach line [split [string trim [read_text $result_path]] \n] {
+        incr number
+        if {![regexp {^(\S+) (\S.*)$} $line -> name value] || $name ni $fields} {
+            fail "cannot read line $number of $result_path: $line"
+        }
+        dict set result $name $value
+    }
+    foreach name $fields {
+        if {![dict exists $result $name]} {
+            fail "$result_path has no $name"
+        }
+        if {$name in $numbers} {
+            number [dict get $result $name] "$name of $result_path"
+        }
+    }
+
+    # Take the committed value from the run file, else ecofix's default
+    set committed ""
+    foreach line [split [read_text $runfile] \n] {
+        if {[regexp {^\s*option\s+noise_ps\s+(\S+)\s*$} $line -> value]} {
+            set committed "$value ps"
+        }
+    }
+    if {$committed eq ""} {
+        namespace eval ::ecofix {}
+        source [file join $::root lib ecofix runfile.tcl]
+        set committed "no value, so ecofix's default of [dict get $::ecofix::runfile::defaults noise_ps] ps"
+    }
+
+    dict with result {
+        say "noise_ps $noise_ps ps measured; the committed run file gives $committed"
+        say "worst move $worst_move_ps ps: $worst_check at $worst_endpoint in $worst_scene,\
+            $worst_start_ps ps at the start and $worst_noise_ps ps after the noise route of $nets nets"
+        set channel [open $option_path w]
+        puts $channel "# Measured on the start by the noise_ps stage"
+        puts $channel [list option noise_ps $noise_ps]
+        close $channel
+    }
+}
+
+# Failed items of each sign-off check
+proc failed_items {report} {
+    set counts [dict create]
+    dict for {check values} [dict get $report checks] {
+        set count 0
+        foreach item [dict get $values items] {
+            if {[dict get $item status] ni {pass n/a}} {
+                incr count
+            }
+        }
+        dict set counts $check $count
+    }
+    return $counts
+}
+
+# Statuses of the items of a sign-off check that match PATTERN, none when
+# the check did not run
+proc item_status {report check pattern} {
+    if {![dict exists $report checks $check]} {
+        return ""
+    }
+    set statuses {}
+    foreach item [dict get $report checks $check items] {
+        if {[string match $pattern [dict get $item name]]} {
+            lappend statuses [dict get $item status]
+        }
+    }
+    return $statuses
+}
+
+# Add a bar to the caller's rows with its figure, its limit and the stage
+# that gives it
+proc bar {name met figure limit stage} {
+    upvar rows rows missed missed
+    lappend rows [format "%-28s %-18s %-26s %-7s %s" $name $figure $limit \
+        [expr {$met ? "met" : "MISSED"}] $stage]
+    if {!$met} {
+        incr missed
+    }
+}
+
+proc summary {arguments} {
+    set options [dict create]
+    foreach {name value} $arguments {
+        if {$name ni {-block -dir -out} || $value eq ""} {
+            fail $::usage
+        }
+        dict set options $name $value
+    }
+    foreach name {-block -dir -out} {
+        if {![dict exists $options $name]} {
+            fail $::usage
+        }
+    }
+    set dir [dict get $options -dir]
+    set rows {}
+    set missed 0
+
+    # Take the judge's bars from bars.tcl
+    set bars [file join $dir release bars.txt]
+    set status [catch {exec tclsh [file join $::root scripts bars.tcl] -start [file join $dir judge start] \
+        -result [file join $dir judge eco] -out $bars 2>@1} text result]
+    set code [expr {$status ? [lindex [dict get $result -errorcode] end] : 0}]
+    if {$code ni {0 1}} {
+        fail "bars.tcl failed: $text"
+    }
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^bars: \d+ of \d+ missed$} $line] || $line eq "child process exited abnormally"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(met|missed)\s+(\S+)\s+against (.+)$} $line -> scene name verdict figure limit]} {
+            fail "cannot read this line of bars.tcl: $line"
+        }
+        set stage [expr {$name eq "area" ? "eco-judge, start-judge (judge's cell area)" : "eco-judge, start-judge"}]
+        switch -- $name {
+            setup_tns { set limit "$limit (40% of start)" }
+            setup_wns { set limit "$limit (start)" }
+            area { set limit "$limit (103%)" }
+            default { set limit "0" }
+        }
+        bar "$name $scene" [expr {$verdict eq "met"}] $figure $limit $stage
+    }
+
+    # Check sign-off's electrical items at the slow and fast corners
+    set eco [read_json [file join $dir signoff_eco report.json]]
+    set noise [read_json [file join $dir signoff_noise report.json]]
+    foreach {kind item} {slew slew capacitance capacitance} {
+        foreach {corner name} {SS slow FF fast} {
+            set statuses [item_status $eco electrical $item/*/$corner]
+            if {$statuses eq {}} {
+                fail "sign-off of the result has no electrical item $item/*/$corner"
+            }
+            set failed [llength [lsearch -all -not -exact $statuses pass]]
+            bar "$kind $name (sign-off)" [expr {$failed == 0}] "$failed of [llength $statuses] failed" \
+                "0 failed" eco-signoff
+        }
+    }
+
+    # Hold routing, DRC and other checks to the noise reference
+    set eco_failed [failed_items $eco]
+    set noise_failed [failed_items $noise]
+    foreach figure {router_violations} {
+        foreach {side report} [list result $eco noise $noise] {
+            if {![dict exists $report figures $figure]} {
+                fail "sign-off of the $side gives no $figure"
+            }
+        }
+        set value [dict get $eco figures $figure]
+        set limit [dict get $noise figures $figure]
+        bar "router markers" [expr {$value <= $limit}] $value "$limit (noise run)" "eco-signoff, noise-signoff"
+    }
+    dict for {check count} $eco_failed {
+        if {$check in {equiv frozen}} {
+            continue
+        }
+        if {![dict exists $noise_failed $check]} {
+            fail "sign-off of the noise reference has no check $check"
+        }
+        set limit [dict get $noise_failed $check]
+        bar "check $check" [expr {$count <= $limit}] "$count failed items" "$limit (noise run)" \
+            "eco-signoff, noise-signoff"
+    }
+
+    # Require logic proved equal and frozen
+    foreach check {equiv frozen} {
+        if {![dict exists $eco checks $check]} {
+            fail "sign-off of the result has no check $check"
+        }
+        set status [dict get $eco checks $check status]
+        bar "logic $check" [expr {$status eq "pass"}] $status pass eco-signoff
+    }
+
+    # Gather the lines that are no bar
+    set start [read_json [file join $dir signoff report.json]]
+    set notes [list "start figures agree with the committed record (start-check)"]
+    set channel [open [file join $dir release noise_ps.option]]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^option noise_ps (\S+)$} $line -> value]} {
+            lappend notes "noise_ps measured on the start: $value ps (noise-ps)"
+        }
+    }
+    close $channel
+    lappend notes "sign-off verdicts: start [dict get $start verdict], result [dict get $eco verdict],\
+        noise reference [dict get $noise verdict]"
+    set compare [read_json [file join $dir compare judge judge.json]]
+    set result [read_json [file join $dir judge eco judge.json]]
+    dict for {scene values} [dict get $compare scenes] {
+        if {[string match */slow $scene]} {
+            lappend notes [format "comparison run %s: setup WNS %.2f ps, TNS %.2f ps; ecofix %.2f ps, %.2f ps (compare, not a bar)" \
+                $scene [dict get $values setup_wns_ps] [dict get $values setup_tns_ps] \
+                [dict get $result scenes $scene setup_wns_ps] [dict get $result scenes $scene setup_tns_ps]]
+        }
+    }
+
+    set lines [list "Release of [dict get $options -block] in $dir" ""]
+    lappend lines [format "%-28s %-18s %-26s %-7s %s" bar figure limit result stage]
+    lappend lines {*}$rows "" {*}$notes ""
+    if {$missed == 0} {
+        lappend lines "release: every bar met ([llength $rows] bars)"
+    } else {
+        lappend lines "release: $missed of [llength $rows] bars missed"
+    }
+    set channel [open [dict get $options -out] w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+switch -- [lindex $argv 0] {
+    start-check {
+        if {[llength $argv] != 5} {
+            fail $usage
+        }
+        start_check {*}[lrange $argv 1 end]
+    }
+    noise-option {
+        if {[llength $argv] != 4} {
+            fail $usage
+        }
+        noise_option {*}[lrange $argv 1 end]
+    }
+    summary {
+        summary [lrange $argv 1 end]
+    }
+    default {
+        fail $usage
+    }
+}
