@@ -238,10 +238,10 @@ found):
      - 500
      - 470
    * - ``clk_core``
-     - 1380
+     - 1310
      - 840
    * - ``clk_datapath`` in mode ``half``
-     - 2760
+     - 2620
      - 1680
    * - ``clk_bus``
      - 540

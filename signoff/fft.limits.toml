@@ -15,21 +15,21 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 1.38
+period_ns = 1.31
 
 [[timing.clock]]
 name = "clk_core_half"
-period_ns = 2.76
+period_ns = 2.62
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["func"]
-period_ns = 1.38
+period_ns = 1.31
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["half"]
-period_ns = 2.76
+period_ns = 2.62
 
 [[timing.clock]]
 name = "clk_sample"

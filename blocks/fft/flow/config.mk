@@ -5,6 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 export DESIGN_NICKNAME    = fft
 export VERILOG_TOP_PARAMS = LOG2_POINTS 10 WIDTH 16
 
-export ABC_CLOCK_PERIOD_IN_PS = 1380
+export ABC_CLOCK_PERIOD_IN_PS = 1310
 export CORE_UTILIZATION       = 62
 export FFT_SRAM_CHANNEL       = 10
