@@ -13,7 +13,7 @@ include blocks/fft/flow/start.mk
 # The full-size start is frozen, so it is built from the block's sources
 # at the commit where it was frozen, whatever the reduced configuration
 # later changes in files that both share. This needs the git history.
-FFT_FROZEN     := a4df882
+FFT_FROZEN     := 051408f
 FFT_FROZEN_SRC := $(BUILD)/fft_frozen_src
 
 fft-frozen-src:
