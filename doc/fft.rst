@@ -437,6 +437,45 @@ W by W+1 multiplier. An SRAM delay line registers its write word before
 the macro and its read word after it. The reorder buffer output goes
 straight into the output FIFO.
 
+Cell count. The full-size block synthesizes to 53,836 standard cells and
+12 SRAMs, and the frozen start places 60,121 standard cells besides 5,321
+tap cells and the SRAMs (``scripts/cell_mix.tcl`` on the synthesis and
+final databases, run 9 of the run records). Both counts are above the 45,000
+that the block was planned at. The synthesized count is inside the 25,000
+to 55,000 cells that the tool is specified for, and the placed count is
+9% above it. Nothing was cut or added to move either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - After synthesis
+     - Frozen start
+   * - Registers
+     - 6,264
+     - 6,264
+   * - Other logic
+     - 32,413
+     - 32,439
+   * - Inverters
+     - 12,198
+     - 12,412
+   * - Buffers
+     - 2,959
+     - 8,623
+   * - Tie cells
+     - 2
+     - 383
+   * - Standard cells in all
+     - 53,836
+     - 60,121
+   * - Tap cells
+     -
+     - 5,321
+
+The 5,664 buffers that the flow adds are the clock trees and the stock
+repairs' buffers for slew, fanout and timing.
+
 The Verilog files in ``blocks/fft/sim`` are behavioural models for
 simulation only. Note that the model of ``fakeram7_256x32`` that comes
 with the platform ORs a write into the old word, so a testbench must use
