@@ -209,3 +209,70 @@ Second review
      - Edits whose rerouted nets pass through a marker's area are dropped too,
        and retries per round are limited
      - Tests ``s5_marker_retry-1`` to ``-4``
+
+Review of the revision after the first full-size run
+----------------------------------------------------
+
+The plan was revised after the first full-size run on the earlier start,
+which met every bar but setup TNS, and the revision was reviewed in the
+same way. Rows V1 to V5 are its findings. W1 is a fault found in the
+route's set-up while the revision was being built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A Vt swap that moves the clock of 20 of 31 output-port registers 6 ps
+       earlier shows +120 ps of TNS in the worker, but sign-off reads the SDC
+       again, the mean arrival moves 3.9 ps and the gain sums to zero
+     - Serious
+     - After an edit that moves a register's clock arrival, each worker sets
+       the port budgets again from the new mean before it answers
+     - Not built: the useful-skew lever does not exist yet
+   * - V2
+     - Downsizing a leaf buffer of 24 flops raises clock-pin slew at the
+       typical corner from 55 to 68 ps, over sign-off's 60 ps, while slow and
+       fast pass
+     - Serious
+     - An edit that touches a clock net is checked for clock-pin slew with
+       the typical Liberty, and a rerouted clock net is estimated whole
+     - Not built: no edit touches a clock net yet
+   * - V3
+     - A register clone may fail sign-off's frozen-logic check
+     - Serious
+     - A clone was planted by hand first. Sign-off's frozen check refuses a
+       cloned register under either name tried and accepts a clone of the
+       first gate after it, so the register clone is not built
+     - Run ``runs/fft-ci-clone-1.md``
+   * - V4
+     - A layer-range edit changes no pin, so the worker keeps the start's
+       parasitics and the route never reroutes the net
+     - Serious
+     - A net whose layer range changes is estimated whole on its new layers
+       and destroyed and rerouted like an edited net
+     - Not built: the layer-range lever does not exist yet
+   * - V5
+     - ``noise_ps`` guards WNS from round 1, but the noise reference over a
+       run's nets exists only after the run
+     - Serious
+     - ``noise_ps`` is measured once per block before the first round, from
+       noise routes of the start's failing-path nets and their neighbours
+       (``scripts/noise_ps.tcl``, the release's noise-ps stage)
+     - Run ``runs/fft-ci-release-1.md`` (reduced start). Not yet measured
+       at full size
+   * - W1
+     - The guarded route rewrites clock and dont-touch wires as FIXED paths,
+       the detailed router reroutes them anyway, and the route puts the old
+       wires back over the new routing, which makes shorts (8 clock wires
+       changed and 2 shorts when the 154 signal nets of ``basic`` are
+       rerouted)
+     - Serious
+     - Open: the held route keeps every other wire as special wires instead,
+       and is not yet shown to remove the shorts
+     - README, known issues
