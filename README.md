@@ -6,7 +6,7 @@ cuts setup TNS at the slow corner, in both modes of a block, with edits that fit
 legally. Every edit carries its reason, and the change list replays on a fresh
 copy of the start database.
 
-The tool is specified in `doc/specification.rst` and its internals are described
+A block owner starts with the user guide, `doc/guide.rst`. The tool is specified in `doc/specification.rst` and its internals are described
 in `doc/internals.rst`. The review of its plan, with the test or run that covers
 each finding, is in `doc/design_review.rst`. The fft test block is specified in
 `doc/fft.rst`.
@@ -59,7 +59,7 @@ Other targets:
 | `make fft-bench` | Runs the fft model's self-test and every testbench run in both configurations |
 | `make fft-ci-start` | The reduced fft through the stock flow |
 | `make planted` | Plants each fault of `tests/planted/faults.tsv` in a copy of the tree and runs its check |
-| `make fft-start` | The full-size fft through the stock flow from the sources of commit a4df882, where its start was frozen (233 minutes for run 4) |
+| `make fft-start` | The full-size fft through the stock flow from the sources of commit 051408f, where its start was frozen (112 minutes for run 9 on 7 cores) |
 | `make fft-signoff` | Sign-off's checks of the full-size start |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
 | `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
@@ -68,6 +68,7 @@ Other targets:
 | `make fft-judge-start`, `make fft-judge-eco`, `make fft-judge-noise` | The judge of the full-size start, result and noise reference, on sign-off's SPEF |
 | `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run of any run file, see `mk/judge.mk` |
 | `make picture` | A small placement picture, with the cells of a change list in red |
+| `make release` | The whole full-size release: the frozen start and its check against `runs/fft-start.figures`, the noise_ps measure, ecofix with every round, sign-off and the judge on the result and on the DRC noise reference, the comparison run and a summary of every bar. Each stage is redone only when the content of its inputs changes, so a release can continue from the build cache (`RELEASE_BLOCK=fft_ci` runs it on the reduced start) |
 
 `ECOFIX_THREADS` sets the threads of the route, extraction and checker
 processes (default 4). The full-size runs took 17.5 GB at most, in the router.
@@ -75,7 +76,12 @@ processes (default 4). The full-size runs took 17.5 GB at most, in the router.
 ## Status
 
 Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The unit-test count is from commit 2f591e7.
+commit of its code. The unit-test count is from commit 2f591e7. The
+full-size start was frozen again at commit 051408f, with the block's own
+transition and fanout limits (runs 6 to 9), and ecofix has not yet run on
+it. The bars below were judged on the earlier start, run 4 of commit
+a4df882, whose SDCs set no limit below the Liberty tables' bounds, so that
+the electrical pass had nothing to do there.
 
 | Part | State |
 |---|---|
@@ -88,12 +94,12 @@ commit of its code. The unit-test count is from commit 2f591e7.
 | Unit tests | 174 passed, 6 failed, the six listed as known misses |
 | Planted faults | Built and run in CI: three rows drawn before any run (one in the tool, one in the fft RTL, one in a case's constraints), all three caught after two tests were added for the two that the first run missed (`tests/planted/README.rst`) |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
-| fft stock flow, reduced | Built and run in CI (`runs/fft-ci-start.md`) |
-| fft stock flow, full size | Frozen at commit a4df882: run 4 at a 1380 ps core, setup WNS -101.7 ps at func/SS (7.4% of the period, window 5 to 10%), 65.5% utilisation, 57,445 cells, every sign-off group run passing but slack (`runs/fft-start-4.md`). Runs 1, 3 and 5 missed the window and run 2 stopped in detailed routing (`runs/fft-start-1.md` to `-5.md`) |
+| fft stock flow, reduced | Built and run in CI, with the block's own limits (`runs/fft-ci-start-2.md`) |
+| fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5% of the period, window 5 to 10%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 67.0% utilisation, 60,121 standard cells and 5,321 taps; sign-off passes every group run but slack and electrical (`runs/fft-start-9.md`). Runs 6 and 7 missed the window (`runs/fft-start-6.md`). Run 4 (commit a4df882) is kept as history |
 | ecofix on the reduced fft | One routed round meets every bar, and the judge's figures equal the tool's (`runs/fft-ci-eco-5.md`, code of 59d3940) |
 | ecofix on the full-size fft | Run end to end on the frozen start with three rounds (`runs/fft-eco-1.md`, code of 1c3c37a): every bar met but setup TNS, which fell by 56.5% in func/slow and 46.0% in half/slow against 60%. The judge on sign-off's SPEF equals the tool, and sign-off's placement, routing, frozen, equivalence, electrical and constraint groups pass |
 
-| Bar (full-size fft, `runs/fft-eco-1.md`) | Start | After | Met |
+| Bar (full-size fft, run 4's start, `runs/fft-eco-1.md`) | Start | After | Met |
 |---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | yes |
 | Hold, fast corner | 2 endpoints, WNS -71.8 ps | 0, WNS +8.6 ps | yes |
@@ -103,7 +109,7 @@ commit of its code. The unit-test count is from commit 2f591e7.
 | Area | 7,158.4 um2 | +3.54 um2 (0.05%) | yes |
 | Other checks and DRC, against a reroute with no edits | noise reference: 1 short, sign-off's routing fails | 0 router markers, sign-off's groups pass but slack | yes |
 
-| Bar (reduced fft, `runs/fft-ci-eco-5.md`) | Start | After | Met |
+| Bar (reduced fft before its own limits, `runs/fft-ci-eco-5.md`) | Start | After | Met |
 |---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | yes |
 | Hold, fast corner | 2 endpoints, WNS -64.4 ps | 0, WNS +7.0 ps | yes |
@@ -122,7 +128,14 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
 
 ## Known issues
 
-- The setup TNS bar is not met at full size. On the frozen start the full run
+- ecofix has not yet run on the new frozen start (run 9, commit 051408f),
+  so none of the bars is judged on it. Its noise_ps has not been measured,
+  the full run with all its rounds, its judge, sign-off's ECO groups, the
+  DRC noise reference and the comparison run are still to do, and so are
+  the release run from a clean checkout (`make release`) and the rebuild
+  of the start from a clean checkout that its figures would be compared
+  with.
+- The setup TNS bar was not met on the earlier start (run 4). There the full run
   removed 56.5% of func/slow's TNS and 46.0% of half/slow's, where the bar
   needs 60% in each (`runs/fft-eco-1.md`). Three levers were tried and
   measured: the setup pass's Vt swaps, resizes, buffering, pin swaps and
@@ -135,7 +148,13 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   whose register the run file's dont-use list keeps, and a 45-load net of
   14.9 fF and 6.4 kOhm that no split shortened, and the core paths are about
   1,300 ps of cells that are mostly SLVT. Useful skew at the capture
-  registers needs clock-net edits, which the plan rules out.
+  registers needs clock-net edits, which the plan rules out. On the new
+  start the further levers of the revised plan (a layer range for long
+  nets, a repeater on long single-load wires, useful skew at a clock buffer
+  that is not dont-touch) are not built yet. A register clone is not built
+  at all, because sign-off's frozen check refuses one (18 logic changes)
+  while it accepts a clone of the first gate after the register
+  (`runs/fft-ci-clone-1.md`).
 - The noise reference at full size (`runs/fft-eco-1.md`) moved func/slow's
   setup WNS by 11.0 ps, more than the 7 ps of `noise_ps`, and lowered both
   slow scenes' TNS by about 100 ps with no edit, so part of the run's TNS
@@ -162,29 +181,32 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   rounds exceed the plan's 150 minutes (review finding R11 is open). A trial
   took 500 ms.
 - Holding every wire that a round does not reroute as special wires of its
-  shapes, so that only edited nets change, was built and kept on the branch
-  `held-route`, not on main. On the reduced fft's start one round of 49 nets
-  routed with 0 markers and no other wire changed (the route with only clock
-  and dont-touch wires held changed 5 others), but it took 313 s against
-  165 s, on a machine loaded by a full-size flow, so it is not yet shown to
-  shorten a round (review findings R11 and R17). The noise tests
-  `noise-changes-1`, `noise-route-1`, `noise-netlist-1` and `noise-netlist-2`
-  fail with it, and why was not traced. Its own tests, written from the
-  specification, are on the branch and have been run only on main, where
-  they fail without the feature. The fall-back has no test.
-- CI takes far longer than the plan's 20 minutes: 48 minutes (2,883 s) at the
-  last landed stop. The reduced fft synthesizes to about 10,400 cells rather
-  than the 2,000 to 3,000 that the plan estimated, and its flow takes about
-  25 minutes on CI's 10 cores, the stock repair at global route most of it,
-  which is kept whole since the start must be the best the flow gives. A
-  reduced block of 16 points and 4 bits (2,821 cells, both SRAMs) was built
-  and kept on the branch `reduced-16-point`, not on main: on 4 cores its flow
-  took 18 minutes and ecofix's routed round 19, its frame counter left
-  func/slow's TNS bar missed (27.5% removed), and sign-off's routing check
-  found 2 shorts on held wires of `clknet_0_clk_sample` that the noise route
-  with no edits also makes, so CI on it would fail (review finding R12 is
-  open). The planted faults add about 8 minutes beside the reduced flow.
-  The stage times are printed at the end of every CI run.
+  shapes (the held route) is not on main yet. An earlier build of it was
+  kept on a branch and lost with its machine, and it is being built again.
+- CI took 1,623 s at the last landed stop, against the plan's 20 minutes
+  (review finding R12). With the block's own limits the reduced fft's flow
+  is shorter (the repair at global route took 4 minutes on 4 cores), and CI
+  now also checks the judged bars of its result (`make bars-ci`), but it has
+  not been timed again on a clean clone. The unit tests already run beside
+  the flow. The reduced block of 16 points and 4 bits that the plan's 2,000
+  to 3,000 cells call for is not built on main: its earlier trial found
+  shorts against held clock wires (see the ECO route below).
+- The reduced start no longer misses setup by 5 to 10% of its core period:
+  with the new limits it misses by 1.37 ps at 840 ps. At 780 ps it misses by
+  58.6 ps (7.5%), but one routed round there removes only 55% and 33% of the
+  slow scenes' TNS, so the bar check would fail CI (`runs/fft-ci-start-2.md`).
+  CI keeps 840 ps until it runs more rounds or holds the reduced block to
+  its recorded figures.
+- The guarded ECO route (clock and dont-touch wires rewritten as FIXED paths
+  and put back after the route) makes shorts. The detailed router ignores
+  the FIXED type and reroutes those wires, and the route then puts the old
+  wires back over the new routing. Rerouting the 154 signal nets of the
+  `basic` case this way changed 8 held clock wires, and the router's
+  checker then found 2 shorts (`_065_` against `clknet_1_0__leaf_clk_mux`
+  on M2, `_103_` against `clknet_1_0__leaf_clk_core_regs` on M3) where the
+  start had none. The shorts against held clock wires seen at full size and
+  on the 16-point block fit this cause, but their databases are gone, so it
+  was not confirmed on them. The case is `scripts/guarded_short.tcl`.
 - No case yet makes a first round regress an endpoint, so the rule of review
   finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
   listed misses).
