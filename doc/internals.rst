@@ -43,7 +43,9 @@ Files and owners of the interfaces
    * - ``main.tcl``
      - Command line and dispatch of ``run``, ``report`` and ``replay``
    * - ``runfile.tcl``
-     - ``ecofix::runfile::read PATH`` returns the configuration dict
+     - ``ecofix::runfile::read PATH`` returns the configuration dict. Each
+       option's check is ``{TYPE MINIMUM MAXIMUM}``, an empty bound being
+       open
    * - ``validate.tcl``
      - Checks of bad input before any edit
    * - ``load.tcl``
@@ -83,7 +85,7 @@ Configuration dict
    scenes  {func/slow func/fast half/slow half/fast}
    cells   {allow {PATTERNS} dont_use {PATTERNS} buffers {CELLS} delays {CELLS}}
    route   {min_layer M2 max_layer M7 clock_min_layer M4 rcx_rules PATH layer_rc PATH fill {CELLS}}
-   options {area_pct 3 setup_margin_ps 10 ...}
+   options {area_pct 3 setup_margin_ps 10 ... hold_all_wires 1}
    output  PATH
    runfile PATH
    no_route 0|1
@@ -129,18 +131,25 @@ Controller procedures
    * - ``ecofix::changelist::routed N NETS ?RESULT?``
      - Records the nets whose wires round N destroyed, with the marker count
        of the route's RESULT dict
-   * - ``ecofix::route::eco_route CONFIG DB_IN NETS DB_OUT LOG``
+   * - ``ecofix::route::eco_route CONFIG DB_IN NETS DB_OUT LOG ?INSTS? ?HOLD?``
      - Destroys the wires of NETS in DB_IN, routes incrementally in a process
        of its own, restores fill and supply connections, and writes DB_OUT.
-       Returns a dict: ``status`` (``routed``, ``blocked`` or ``failed``),
+       HOLD is ``all``, ``guarded`` or ``auto`` (the default), which takes
+       the run file's ``hold_all_wires`` and, with 1, falls back from the
+       held route to the guarded one as the specification says. Returns a
+       dict: ``status`` (``routed``, ``blocked``, ``access`` or ``failed``),
+       ``checked`` (markers of the router's checker that name a net of NETS,
+       when HOLD is ``auto`` and ``hold_all_wires`` is 1),
        ``unrouted``, ``markers`` (the router's own, each a dict of ``rule``,
        ``layer``, ``bbox`` in DBU and ``nets``), ``retried``, ``blocked``
        (clock or dont-touch nets whose pins had no access point, with the
-       pin), ``changed`` (nets not listed whose wires changed) and
-       ``seconds``. When the status is not ``routed``, DB_OUT is a copy of
-       DB_IN and every net of NETS is listed as unrouted. The wires of clock
-       and dont-touch nets that are not in NETS are held as FIXED paths during
-       the route and restored exactly after it
+       pin), ``changed`` (nets not listed whose wires changed), ``hold``
+       (the route kept), ``held_attempt`` (the held route's ``status``,
+       ``unrouted``, ``markers`` and ``seconds`` after a fall-back, else
+       empty), ``times`` (seconds to hold, to route in detail and to
+       release, in the kept route's process) and ``seconds`` (both routes
+       after a fall-back). When the status is not ``routed``, DB_OUT is a
+       copy of DB_IN and every net of NETS is listed as unrouted
    * - ``ecofix::route::check CONFIG DB SPEF_DIR NOISE_MARKERS ?NETS? ?NOISE?``
      - The route check. NOISE_MARKERS is the start's count, and NOISE a
        command that gives the noise run's count, called only when the markers
@@ -154,13 +163,20 @@ Controller procedures
        (17, 21.3 and 13.1 um). A marker counts only when every size finds it,
        because the checker also reports false markers at its tile edges. The
        key ``tiles`` gives the count at each size
-   * - ``ecofix::route::noise_reference CONFIG START NETS FOLDER``
-     - Routes NETS on START with no edit, once for each set of nets, and
+   * - ``ecofix::route::noise_reference CONFIG START NETS FOLDER HOLD``
+     - Routes NETS on START with no edit and with HOLD (``all`` or
+       ``guarded``, no fall-back), once for each set of nets and hold, and
        returns the marker count
    * - ``ecofix::route::noise ARGS``
      - ``ecofix noise -db START -changes LIST -out DB ?-run RUNFILE?``. Routes
-       each round's ``eco::route`` nets on START with no edit, and writes the
-       marker count beside DB in ``NAME.markers``
+       each round's ``eco::route`` nets on START with no edit and with the
+       round's ``-hold``, and writes the marker count beside DB in
+       ``NAME.markers``
+   * - ``ecofix::route::hold_all_wires BLOCK ROUTED``,
+       ``ecofix::route::release_all_wires HELD``
+     - In the route process: hold every signal net with a wire that is not
+       in ROUTED as special wires, and give the held nets their own wires
+       back (see The held route below)
    * - ``ecofix::extract::spef CONFIG DB SPEF_DIR``
      - Extracts in a process of its own and writes ``CORNER.spef`` for each
        corner. Returns a dict of corner to path
@@ -219,6 +235,72 @@ then runs ``pin_access`` once, reports the edited cells' pins that have no
 access point (the round is then planned again without those edits), and
 hands the access points to the detailed router with ``-no_pin_access``.
 Replay and the noise run route through the same process.
+
+The held route
+--------------
+
+``route_job`` takes the hold from the key ``hold`` of its settings. With
+``all``, and after the global route, ``hold_all_wires`` gives every signal
+net that has a wire and is not rerouted one special wire (``dbSWire``, type
+FIXED) and a box (``dbSBox``) for each shape, sets the net special and
+detaches its wire. Detaching keeps the wire object with its opcodes and
+data, so ``release_all_wires`` only destroys the special wires, clears the
+flag and attaches the same wire again. ``wire_prints`` before and after the
+route then compare equal for every held net, and ``route_job`` stops with an
+error when one does not. The guarded route holds the clock and dont-touch
+nets alone in the same way (``hold_all_wires`` with its guarded-only flag).
+An earlier guarded route rewrote those wires with FIXED paths, which the
+detailed router ignores: rerouting every other signal net of ``basic``
+changed 8 of them, and putting the old wires back made 2 shorts
+(``scripts/guarded_short.tcl``). With special wires no held wire changes,
+but the same 2 shorts remain, laid by the router over held clock shapes
+without a marker in its own report. The checker run afresh on the written
+database finds them, which is why the fall-back and the route check count
+the checker's markers and not the router's.
+
+The shapes come from ``dbWirePathItr``, which gives each segment with its
+extensions and each via with its origin (``getViaXY``), and from a
+``dbWireDecoder`` pass for the patches (RECT), which the iterator skips. A
+patch is an offset box from the last point of its path, on the path's layer
+or, after a via, on the via's other layer. ``getRect`` of the decoder takes
+output references that Tcl can't pass, so the four offsets are read with
+``getData`` at the patch's junction id. A via becomes a via box, so the
+router sees its cut and both enclosures.
+
+The detailed router reads a box of shape type NONE as a path whose ends
+reach half its width past the box, and every other type with truncated
+ends, so the boxes are COREWIRE. It reads a box as a path along the box's
+direction, with the side across it as the path's width. A patch can have an
+odd side (the basic case has 9 by 18 and 18 by 5 DBU patches, at 1000 DBU
+per um), and an odd width puts the path's centre line between grid points,
+so ``special_box`` lays the box along the direction whose width is even,
+and a box with two odd sides as two overlapping boxes one unit narrower.
+
+Every net with a wire is held, not only those near the rerouted nets. On
+the reduced fft's start, with the 23 nets of one round, holding only the
+nets whose guides came within 10 um of a rerouted net's guides left 8 other
+nets changed (six of them clock nets), and within 2 um 14, while the hold
+of all 13,033 nets took 4 s of a 325 s route and its detailed route was no
+slower. Holding comes after the global route, so that the global router
+sees the same database for either hold.
+
+The detailed router does not report a short that it lays against a special
+wire. On the basic case, with another net's M2 wire laid over the pins of a
+new buffer, the held route ended with no marker of its own, while the
+router's checker, run afresh on the database written with the special wires
+still in place, found 8 markers, shorts of rerouted nets with held wires
+among them. The router's own markers therefore decide nothing.
+``checked_markers`` runs ``audit`` on each route's database and counts the
+markers that name a net of the round or a net retried after DRT-1231. Those
+counts and the unrouted nets decide the fall-back and the comparison. The
+route check then audits the kept database again, which costs one more
+checker run a round (22 s on the reduced fft).
+
+After a fall-back, the held route's database is ``NAME_held.odb`` and the
+guarded one's ``NAME_guarded.odb`` (log ``LOG_guarded.log``) beside DB_OUT.
+The kept one is renamed to DB_OUT and the other is deleted. A failure of the
+held route's process is caught and logged. A failure of the guarded route's
+process is an error of the route.
 
 Worker requests
 ---------------
@@ -329,6 +411,7 @@ Replay
 one database only. A short process checks the start against ``eco::begin``
 before anything is written. Each round's edits then run in a process of their
 own on the previous round's routed database, and ``ecofix::route::eco_route``
-routes the result. A last process gives the digest that is compared with
+routes the result with the round's ``-hold`` (``guarded`` when the line has
+none). A last process gives the digest that is compared with
 ``eco::end``. The files of each round go to a folder beside the output
 database, named after it with ``_replay`` added.

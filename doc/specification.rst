@@ -100,6 +100,12 @@ Options and defaults:
      - Wire delay in ps from which a net on a failing path with four loads
        or more is split by location. A negative value, the default, turns
        the lever off
+   * - ``hold_all_wires``
+     - 1
+     - 0 or 1. With 1, each round's ECO route holds the wire of every net
+       that it does not reroute, and falls back to the guarded route when
+       that leaves a router marker or an unrouted net. With 0, every round
+       is routed guarded (see Held wires)
 
 Commands
 --------
@@ -119,9 +125,10 @@ Commands
      - Applies a change list to a fresh copy of START and routes it round by round
    * - ``ecofix noise -db START -changes LIST -out DB [-run RUNFILE]``
      - The noise reference: routes on a copy of START, with no netlist change,
-       the nets that each round of LIST rerouted and that START holds, and
-       writes DB and the router checker's marker count beside it. The route
-       settings come from RUNFILE, else from START
+       the nets that each round of LIST rerouted and that START holds, with
+       the hold that the round's ``eco::route`` records, and writes DB and the
+       router checker's marker count beside it. The route settings come from
+       RUNFILE, else from START
 
 The exit status is 0 on success, 1 when a run ends with a miss, 2 on bad
 input, and 3 when the tool itself fails. Bad input stops the run before any edit, with a message that begins
@@ -467,9 +474,8 @@ without an access point fails the route before any wire is laid. If the
 detailed router stops on a pin without access (DRT-1231), the nets of those
 pins are routed again once. A clock or
 dont-touch net is never rerouted: the edit that blocked its pin is undone.
-
-The wires of clock and dont-touch nets that no edit touched are held fixed
-during the route and restored exactly after it.
+The wires of the nets that a round does not reroute are held during the
+detailed route, as described under Held wires below.
 
 A widened net is rerouted like any edited net. Its wires are destroyed, and
 the detailed router lays the new ones under its rule, whose layer rule is
@@ -482,8 +488,9 @@ wire and appears in each corner's SPEF, and the router markers are no more than
 the noise run's over the same nets. Markers are counted by the router's checker
 at three tile sizes (17, 21.3 and 13.1 um), and a marker counts only when every
 size finds it, because the checker also reports false markers at its tile
-edges. The noise run is routed only when the markers exceed the start's
-count. A failed check restores the round's start.
+edges. The noise run routes with the hold of the round's kept route, and is
+routed only when the markers exceed the start's count. A failed check restores
+the round's start.
 Every edited cell on an unrouted or blocked net, on a net that crosses a
 marker, or inside a marker's box is barred, and the round is planned again.
 When the failure points at no edited cell, every cell that the attempt edited
@@ -501,6 +508,61 @@ plans no setup. The run stops after ``rounds`` rounds, or when a round meets no
 new bar, removes no hard violation and gains less than 1% of the start's TNS.
 The outputs are then the best round's.
 
+Held wires
+~~~~~~~~~~
+
+An ECO route should change the wires of the nets that the round reroutes and
+of no other net, and the held route (hold ``all``) ensures it. While the
+detailed router runs, every signal net that has a wire and is not rerouted is
+made a special net, and each shape of its wire becomes a special wire box of
+that net: a segment or a patch as a box of exactly its size, and a via as a via
+box at its origin, so that the router sees the cut and both enclosures. The
+router neither rips up nor moves special wires, and it routes the destroyed
+nets around them where it can. After the detailed route the special wires are
+removed, the special flag is cleared and the saved wire is attached again.
+Every net that the round does not reroute therefore leaves the route with
+exactly the wire that it had, clock and dont-touch nets included, and the count
+of other nets changed is 0. A held net whose wire differs after the route is a
+fault of the tool: the held route then ends with an error, which counts as a
+failed process.
+
+The guarded route (hold ``guarded``) holds only the wires of clock and
+dont-touch nets, as special wires in the same way. The detailed router may rip
+up and reroute any other net that is in its way, and the nets that it changed
+are listed in the round's log and in the report. Note that a wire whose paths
+are merely marked FIXED is rerouted by the detailed router like any other, so
+FIXED paths hold nothing.
+
+With ``hold_all_wires`` 1 (the default), every round is routed held first. A
+held route that leaves no marker and no unrouted net is kept. Otherwise the
+same nets are routed again, from the same database, with the guarded route,
+and the better of the two is kept:
+
+1. the route with fewer unrouted nets;
+2. at equal unrouted counts, the route with fewer markers;
+3. at equal counts of both, the held route.
+
+Markers here are the markers that the router's checker finds on the route's
+database, counted as the route check counts them, that name at least one net
+that the route rerouted. The detailed router's own report is not used, because the
+router does not report a short that it lays against a held wire. On the basic
+case, with another net's M2 wire laid over the pins of a new buffer, the held
+route reported no marker, and the checker found shorts between rerouted nets
+and held wires. Unrouted nets are the signal nets with two or more pins and no
+wire. A held route that stops twice on a pin without an access point
+(DRT-1231) counts as leaving every net of the round unrouted. When the held
+route's process or its check fails (a crash or a time-out), the guarded route
+is kept, whatever it gives. A route that stops because a clock or dont-touch
+net would have to be rerouted, or because a pin of an edited cell has no
+access point, is not routed again with the other hold, because the hold does
+not change that outcome. With ``hold_all_wires`` 0, every round is routed
+guarded alone.
+
+The check of the held route's database costs a run of the router's checker,
+and a fall-back costs a second route and a second check. The log names the
+route that each round kept, and after a fall-back it gives the held route's
+figures, which are also kept with the round (``held_attempt`` in the report).
+
 Change list
 -----------
 
@@ -517,7 +579,7 @@ ends with the nets whose wires were destroyed before its route.
        -to NAND2xp5_ASAP7_75t_L \
        -reason {violation setup scene func/slow object u_core/r_reg[3]/D before -41.2 gain 6.3}
    ...
-   eco::route -round 1 -nets {n1 n2 n3} -markers 0
+   eco::route -round 1 -nets {n1 n2 n3} -markers 0 -hold all
    eco::end -digest 9b1c...04
 
 The digest is the SHA-1 of the sorted lines ``INSTANCE MASTER X Y ORIENT``
@@ -530,6 +592,14 @@ records the run file's route settings, without its file names, so that a
 replay routes each round as the run did. ``-markers`` of ``eco::route`` is the
 count of router markers after the run's route, which a replay prints beside
 its own.
+
+``-hold`` of ``eco::route`` is the hold of the route that the run kept for the
+round: ``all`` for the held route and ``guarded`` for the guarded one. A replay
+and ``ecofix noise`` route each round with that hold alone and never fall back
+to the other. A list without ``-hold``, such as one written before the option
+existed, is routed guarded. Any other value is bad input: the replay or the
+noise run stops with exit status 2 and a line that begins with
+``ecofix: error:``, before it routes or writes anything.
 ``eco::end`` gives the digest of the netlist and placement after the last
 round.
 
@@ -575,16 +645,49 @@ at the end with one cause and the figures that show it.
 
 The report also gives each bar, met or missed, with its figures, the area
 (start, limit, added, and added by pass), and for each round its router
-markers, the nets whose wires changed although they were not edited, and the
-estimate error. It ends with each phase's time, the number of trials and the
-time per trial. A run exits with status 1 when any bar is missed or any
-violation is left as a miss.
+markers, the nets whose wires changed although they were not edited, the
+route that was kept and the estimate error. It ends with each phase's time,
+the number of trials and the time per trial. A run exits with status 1 when
+any bar is missed or any violation is left as a miss.
+
+In ``report.json`` each entry of ``rounds`` has these keys:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``round``
+     - The round number
+   * - ``figures``
+     - Each scene's figures after the round's route
+   * - ``markers``
+     - Markers of the router's checker after the route
+   * - ``disturbed_nets``
+     - Nets whose wires changed although the round did not reroute them
+   * - ``estimate_error``
+     - The estimate error on the round's edited nets
+   * - ``hold``
+     - ``all`` or ``guarded``: the route that was kept, as in the change list
+   * - ``held_attempt``
+     - ``null``, unless a guarded route followed a held route in the round.
+       It then holds the held route's ``status`` (``routed``, ``failed`` after
+       two DRT-1231 stops, or ``error`` when its process failed), ``unrouted``
+       and ``markers`` (counts, as the two routes were compared under Held
+       wires) and
+       ``seconds``. After a process failure ``unrouted`` is the count of the
+       round's nets and ``markers`` is 0
+
+The text report gives the same on each round's line: ``held route`` or
+``guarded route``, and after a fall-back the held route's status, unrouted
+nets and router markers.
 
 Replay
 ------
 
 ``ecofix replay`` prints one line for each round with its edits, the destroyed
-nets, the run's router markers, its own markers and the unrouted nets, then the
+nets, the hold that it routed with, the run's router markers, its own markers
+and the unrouted nets, then the
 run's and its own end digests. It exits with status 0 when the digests are
 equal and 1 when they differ. Each round's files go to ``round_N/`` in a folder
 beside the output database.

@@ -72,15 +72,18 @@ foreach {iterm net} $disconnected {
 global_route -end_incremental -congestion_iterations 30
 
 # Hold clock and dont-touch wires as the guarded route does
-set frozen [ecofix::route::hold_wires $block $routed]
 set held [dict create]
-foreach {net copy} $frozen {
-    dict set held [$net getName] [shapes $copy]
+foreach net [$block getNets] {
+    if {[ecofix::route::is_signal $net] && [$net getWire] ne "NULL" && [ecofix::route::guarded $net] ne ""} {
+        dict set held [$net getName] [shapes [$net getWire]]
+    }
 }
+lassign [ecofix::route::hold_all_wires $block $routed 1] special boxes
 puts "guarded_short: holding [dict size $held] clock and dont-touch nets"
 detailed_route -output_drc [file join $::env(SHORT_OUT) route_drc.rpt] -droute_end_iter 64 -verbose 0 -no_pin_access
 
-# Compare the held wires before they are put back
+# Put the held wires back and compare them
+ecofix::route::release_all_wires $special
 set moved {}
 dict for {name boxes} $held {
     set wire [[$block findNet $name] getWire]
@@ -88,8 +91,7 @@ dict for {name boxes} $held {
         lappend moved $name
     }
 }
-puts "guarded_short: held wires that the router changed: [llength $moved] $moved"
-ecofix::route::release_wires $frozen
+puts "guarded_short: held wires changed by the route: [llength $moved] $moved"
 
 # Check the restored database in a fresh process, because the router's
 # checker in this session still sees the wires that the router laid

@@ -65,7 +65,7 @@ proc ecofix::changelist::record {command} {
 }
 
 # Record the nets whose wires round NUMBER destroyed.  RESULT is the
-# route's result dict, whose marker count goes in for the replay.
+# route's result dict, whose marker count and kept hold go in for the replay.
 proc ecofix::changelist::routed {number nets {result {}}} {
     variable channel
     if {$channel eq ""} {
@@ -74,6 +74,9 @@ proc ecofix::changelist::routed {number nets {result {}}} {
     set line [list eco::route -round $number -nets [lsort $nets]]
     if {[dict exists $result markers]} {
         lappend line -markers [marker_count [dict get $result markers]]
+    }
+    if {[dict exists $result hold]} {
+        lappend line -hold [dict get $result hold]
     }
     puts $channel $line
     flush $channel
@@ -154,8 +157,20 @@ proc ecofix::changelist::on_round {arguments} {
 }
 
 proc ecofix::changelist::on_route {arguments} {
-    keys eco::route $arguments {round nets} {markers}
+    route_values $arguments
     return
+}
+
+# The options of an eco::route line, with hold guarded when it is absent
+proc ecofix::changelist::route_values {arguments} {
+    set values [keys eco::route $arguments {round nets} {markers hold}]
+    if {![dict exists $values hold]} {
+        dict set values hold guarded
+    }
+    if {[dict get $values hold] ni {all guarded}} {
+        error "eco::route: -hold must be all or guarded, not \"[dict get $values hold]\""
+    }
+    return $values
 }
 
 proc ecofix::changelist::on_end {arguments} {
@@ -243,7 +258,7 @@ proc ecofix::changelist::parse_route {args} {
     if {[dict get $parsed state] ne "round"} {
         error "eco::route must close a round"
     }
-    set values [keys eco::route $args {round nets} {markers}]
+    set values [route_values $args]
     set number [dict size [dict get $parsed rounds]]
     if {[dict get $values round] != $number} {
         error "eco::route: round [dict get $values round] is not the open round $number"
@@ -337,7 +352,7 @@ proc ecofix::changelist::replay {start changes out} {
             ecofix::fail "round $number: $message"
         }
         set row [dict create round $number edits [llength [dict get $round commands]] \
-            nets - run_markers - markers - unrouted -]
+            nets - hold - run_markers - markers - unrouted -]
         set current $edited
 
         set route [dict get $round route]
@@ -355,10 +370,12 @@ proc ecofix::changelist::replay {start changes out} {
                 output $work]
             set routed [file join $folder routed.odb]
             set nets [dict get $route nets]
-            ecofix::log "round $number: routing [llength $nets] nets"
+            set hold [dict get $route hold]
+            ecofix::log "round $number: routing [llength $nets] nets with $hold hold"
             set result [ecofix::route::eco_route $config $edited $nets $routed \
-                [file join $folder route.log]]
+                [file join $folder route.log] {} $hold]
             dict set row nets [llength $nets]
+            dict set row hold $hold
             if {[dict exists $route markers]} {
                 dict set row run_markers [dict get $route markers]
             }
@@ -377,10 +394,10 @@ proc ecofix::changelist::replay {start changes out} {
     file copy $current $out
     set expected [dict get $parsed end digest]
 
-    puts [format "%-6s %6s %8s %12s %15s %9s" round edits nets run_markers replay_markers unrouted]
+    puts [format "%-6s %6s %8s %-8s %12s %15s %9s" round edits nets hold run_markers replay_markers unrouted]
     foreach row $table {
-        puts [format "%-6s %6s %8s %12s %15s %9s" [dict get $row round] [dict get $row edits] \
-            [dict get $row nets] [dict get $row run_markers] [dict get $row markers] \
+        puts [format "%-6s %6s %8s %-8s %12s %15s %9s" [dict get $row round] [dict get $row edits] \
+            [dict get $row nets] [dict get $row hold] [dict get $row run_markers] [dict get $row markers] \
             [dict get $row unrouted]]
     }
     puts "end digest: run $expected"

@@ -241,6 +241,14 @@ proc ecofix::report::text {config result summary} {
                 append line [format ", %.2f ps endpoint slack lost on %d endpoints" \
                     [dict get $error slack_ps] [dict get $error endpoints]]
             }
+            if {[dict exists $record hold]} {
+                append line ", [expr {[dict get $record hold] eq "all" ? "held" : "guarded"}] route"
+            }
+            if {[dict exists $record held_attempt] && [dict get $record held_attempt] ne {}} {
+                set attempt [dict get $record held_attempt]
+                append line [format " (the held route ended %s with %d unrouted nets and %d markers on rerouted nets)" \
+                    [dict get $attempt status] [dict get $attempt unrouted] [dict get $attempt markers]]
+            }
             lappend lines $line
         }
         lappend lines ""
@@ -380,11 +388,23 @@ proc ecofix::report::json {config result summary} {
     set rounds {}
     if {[dict exists $result rounds]} {
         foreach record [dict get $result rounds] {
+            set hold null
+            if {[dict exists $record hold]} {
+                set hold [json::write string [dict get $record hold]]
+            }
+            set attempt null
+            if {[dict exists $record held_attempt] && [dict get $record held_attempt] ne {}} {
+                set values [dict get $record held_attempt]
+                set attempt [json::write object status [json::write string [dict get $values status]] \
+                    unrouted [dict get $values unrouted] markers [dict get $values markers] \
+                    seconds [dict get $values seconds]]
+            }
             lappend rounds [json::write object round [dict get $record round] \
                 figures [figures_json [dict get $record figures]] \
                 markers [json_value [dict get $record markers]] \
                 disturbed_nets [json::write array {*}[lmap net [dict get $record disturbed] {json::write string $net}]] \
-                estimate_error [json_value [dict get $record estimate_error]]]
+                estimate_error [json_value [dict get $record estimate_error]] \
+                hold $hold held_attempt $attempt]
         }
     }
     set trials [dict get $result trials]

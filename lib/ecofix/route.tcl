@@ -339,84 +339,152 @@ proc ecofix::route::crossing {block markers halo} {
     return $with
 }
 
-# Encode the wire of NET again with every path FIXED, which the detailed
-# router neither rips up nor rewrites.  The router reads the type of each
-# path, so setting the net's wire type alone changes nothing.  A path's
-# layer rule follows it as an opcode of its own, so each path is opened
-# once its rule is known.
-proc ecofix::route::fix_wire {net} {
-    set old [$net getWire]
-    set decoder [odb::new_dbWireDecoder]
-    set encoder [odb::new_dbWireEncoder]
-    set wire [odb::dbWire_create [$net getBlock]]
-    $decoder begin $old
-    $encoder begin $wire
-    set ids {}
-    set path {}
+# Every shape of WIRE as {LAYER X0 Y0 X1 Y1} for a segment or a patch and
+# {via VIA X Y} for a via.  The path iterator gives segments with their
+# extensions and vias with their origins, but skips the patches (RECT),
+# which are read with the decoder relative to the point before them.
+proc ecofix::route::wire_shapes {wire iterator path path_shape decoder} {
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via $via {*}[$shape getViaXY]]
+                continue
+            }
+            lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+
+    # Find the patches
+    $decoder begin $wire
+    set layer NULL
+    set x 0
+    set y 0
     while 1 {
         set op [$decoder next]
-        if {$path ne {}} {
-            if {$op == $odb::dbWireDecoder_RULE} {
-                lappend path [$decoder getRule]
-            }
-            $encoder {*}$path
-            set path {}
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
         }
-        # Opcodes as the decoder numbers them
-        switch -- $op {
-            0 { set path [list newPath [$decoder getLayer] FIXED] }
-            1 { set path [list newPath [dict get $ids [$decoder getJunctionValue]] FIXED] }
-            2 { set path [list newPathShort [dict get $ids [$decoder getJunctionValue]] [$decoder getLayer] FIXED] }
-            3 { set path [list newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] [$decoder getLayer] FIXED] }
-            4 { dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]] }
-            5 {
-                lassign [$decoder getPoint_ext] x y extension
-                dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
-            }
-            6 { dict set ids [$decoder getJunctionId] [$encoder addVia [$decoder getVia]] }
-            7 { dict set ids [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]] }
-            8 {
+        switch -- $op \
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set layer [$decoder getLayer]
+            } \
+            $odb::dbWireDecoder_POINT {
+                lassign [$decoder getPoint] x y
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                lassign [$decoder getPoint_ext] x y
+            } \
+            $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+                set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set bottom [$via getBottomLayer]
+                set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+            } \
+            $odb::dbWireDecoder_RECT {
+                # The decoder's getRect takes output references that Tcl
+                # can't pass, so read the four offsets from the wire itself
                 set at [$decoder getJunctionId]
-                $encoder addRect [$old getData $at] [$old getData [expr {$at + 1}]] \
-                    [$old getData [expr {$at + 2}]] [$old getData [expr {$at + 3}]]
+                set offsets {}
+                for {set i 0} {$i < 4} {incr i} {
+                    lappend offsets [$wire getData [expr {$at + $i}]]
+                }
+                lassign $offsets dx0 dy0 dx1 dy1
+                lappend shapes [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                    [expr {$x + $dx1}] [expr {$y + $dy1}]]
             }
-            9 { $encoder addITerm [$decoder getITerm] }
-            10 { $encoder addBTerm [$decoder getBTerm] }
-            11 {}
-            12 { break }
-            default { error "ecofix: fix_wire: opcode $op in the wire of [$net getName]" }
-        }
     }
-    $encoder end
-    odb::dbWire_destroy $old
-    $wire attach $net
+    return $shapes
 }
 
-# Make the wires of clock and dont-touch nets that are not being routed
-# FIXED, because the detailed router rips up and reroutes them otherwise.
-# Returns each net with a saved copy of its wire.
-proc ecofix::route::hold_wires {block routed} {
-    set frozen {}
+# Add a box of LAYER to SWIRE that the detailed router reads back at exactly
+# its size.  The router reads a box as a path along its direction, as wide
+# as the side across it, and an odd width puts the path's centre line off
+# the grid.  The box is laid along the direction whose width is even, and a
+# box with two odd sides as two overlapping boxes one unit narrower.
+proc ecofix::route::special_box {swire layer x0 y0 x1 y1} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    if {$dx % 2 && $dy % 2} {
+        special_box $swire $layer $x0 $y0 $x1 [expr {$y1 - 1}]
+        special_box $swire $layer $x0 [expr {$y0 + 1}] $x1 $y1
+        return 2
+    }
+    if {$dy % 2 || (!($dx % 2) && $dy > $dx)} {
+        set direction $odb::dbSBox_VERTICAL
+    } else {
+        set direction $odb::dbSBox_HORIZONTAL
+    }
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $direction
+    return 1
+}
+
+# Make every signal net with a wire that is not in ROUTED a special net,
+# with each shape of its wire as a special box, and take its wire off.
+# With GUARDED_ONLY, only clock and dont-touch nets are held. The detailed
+# router neither rips up nor moves special wires, whereas it reroutes a
+# wire whose paths are FIXED.  Returns the held nets with their wires and
+# the count of boxes.
+proc ecofix::route::hold_all_wires {block routed {guarded_only 0}} {
+    set skip [dict create]
+    foreach name $routed {
+        dict set skip $name 1
+    }
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set decoder [odb::new_dbWireDecoder]
+    set held {}
+    set boxes 0
     foreach net [$block getNets] {
-        if {[is_signal $net] && [$net getWire] ne "NULL" && [$net getName] ni $routed
-                && [guarded $net] ne ""} {
-            set copy [odb::dbWire_create $block]
-            $copy append [$net getWire]
-            fix_wire $net
-            lappend frozen $net $copy
+        if {![is_signal $net] || [dict exists $skip [$net getName]]
+                || ($guarded_only && [guarded $net] eq "")} {
+            continue
         }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+
+        # The router extends both ends of a box of shape type NONE by half
+        # its width, and truncates every other type, so COREWIRE boxes keep
+        # their size
+        set swire [odb::dbSWire_create $net FIXED]
+        foreach shape [wire_shapes $wire $iterator $path $path_shape $decoder] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                odb::dbSBox_create $swire $via $x $y COREWIRE
+                incr boxes
+            } else {
+                incr boxes [special_box $swire {*}$shape]
+            }
+        }
+        $net setSpecial
+        $wire detach
+        lappend held $net $wire
     }
-    return $frozen
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWireDecoder $decoder
+    return [list $held $boxes]
 }
 
-# Put the saved wires back, so that the database keeps them exactly as
-# they were
-proc ecofix::route::release_wires {frozen} {
-    foreach {net copy} $frozen {
+# Take the special wires off the held nets and give each its own wire back
+proc ecofix::route::release_all_wires {held} {
+    foreach {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        $copy attach $net
+        $wire attach $net
     }
 }
 
@@ -426,8 +494,15 @@ proc ecofix::route::release_wires {frozen} {
 # earlier attempt for want of an access point, and their nets are
 # rerouted too unless they are clock or dont-touch nets. Every pin of the
 # instances INSTS must have an access point, or the job routes nothing.
+# The key hold of SETTINGS is all (the default) to hold the wires of every
+# net that is not rerouted, or guarded to hold only clock and dont-touch
+# wires.
 proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts {}}} {
     set start [clock milliseconds]
+    set hold [expr {[dict exists $settings hold] ? [dict get $settings hold] : "all"}]
+    if {$hold ni {all guarded}} {
+        error "ecofix: route_job: hold must be all or guarded, not \"$hold\""
+    }
     read_db $db_in
     set block [ord::get_db_block]
 
@@ -550,7 +625,8 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts
     }
 
     # Route globally
-    set frozen {}
+    set special {}
+    set times {}
     if {$routed ne {}} {
         global_route -start_incremental
         foreach {iterm net} $held {
@@ -559,11 +635,16 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts
         global_route -end_incremental -congestion_iterations 30 -verbose
         puts "ecofix: global route of [llength $routed] nets done"
 
-        # Hold clock and dont-touch wires
-        set frozen [hold_wires $block $routed]
-        puts "ecofix: holding the wires of [expr {[llength $frozen] / 2}] clock and dont-touch nets"
+        # Hold the wires after the global route, so that it sees the same
+        # database for either hold
+        set clock [clock milliseconds]
+        lassign [hold_all_wires $block $routed [expr {$hold ne "all"}]] special boxes
+        set kind [expr {$hold eq "all" ? "" : "clock and dont-touch "}]
+        puts "ecofix: holding the wires of [expr {[llength $special] / 2}] ${kind}nets as $boxes special boxes"
+        dict set times hold [expr {([clock milliseconds] - $clock) / 1000.0}]
 
         # Route in detail as the stock flow does
+        set clock [clock milliseconds]
         set failed [catch {
             detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
                 -drc_report_iter_step 5 -no_pin_access
@@ -575,7 +656,11 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts
             }
             error $message
         }
-        release_wires $frozen
+        dict set times detailed_route [expr {([clock milliseconds] - $clock) / 1000.0}]
+        set clock [clock milliseconds]
+        release_all_wires $special
+        dict set times release [expr {([clock milliseconds] - $clock) / 1000.0}]
+        puts "ecofix: hold $hold: [dict get $times hold] s to hold, [dict get $times detailed_route] s of detailed route, [dict get $times release] s to release"
     }
     if {![file exists $drc_report]} {
         close [open $drc_report w]
@@ -595,13 +680,13 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts
         }
     }
     set moved {}
-    foreach {net copy} $frozen {
+    foreach {net wire} $special {
         if {[$net getName] in $changed} {
             lappend moved [$net getName]
         }
     }
     if {$moved ne {}} {
-        error "ecofix: the route changed the held wires of [llength $moved] clock or dont-touch nets: [lrange $moved 0 9]"
+        error "ecofix: the route changed the held wires of [llength $moved] nets: [lrange $moved 0 9]"
     }
 
     # Restore fill and supply connections
@@ -613,7 +698,7 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report {insts
 
     set unrouted [unrouted $block]
     finish [dict create status routed unrouted $unrouted markers $markers \
-        retried $retried changed $changed spacers $spacers \
+        retried $retried changed $changed spacers $spacers hold $hold times $times \
         seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
@@ -634,20 +719,147 @@ proc ecofix::route::audit_job {db report halo} {
 
 # ECO route
 
-proc ecofix::route::eco_route {config db_in nets db_out log {insts {}}} {
-    variable route_minutes
+# Route NETS of DB_IN into DB_OUT with HOLD (all, guarded, or auto for the
+# run file's hold_all_wires).  With auto and hold_all_wires 1, a held route
+# that leaves markers or unrouted nets is followed by a guarded route of the
+# same nets, and the better one is kept.  The markers compared are those of
+# the router's checker on each route's database that name a net of NETS,
+# because the detailed router does not report a short that it lays against
+# a held wire.
+proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold auto}} {
     set start [clock milliseconds]
     if {![file isfile $db_in]} {
         error "ecofix: eco_route: $db_in does not exist"
     }
     set nets [lsort -unique $nets]
-    set settings [settings $config]
+    set fallback 0
+    if {$hold eq "auto"} {
+        set all 1
+        if {[dict exists $config options hold_all_wires]} {
+            set all [dict get $config options hold_all_wires]
+        }
+        set hold [expr {$all ? "all" : "guarded"}]
+        set fallback $all
+    }
+    if {$hold ni {all guarded}} {
+        error "ecofix: eco_route: hold must be all, guarded or auto, not \"$hold\""
+    }
     file delete -force $db_out
+    if {!$fallback} {
+        set result [route_with $config $db_in $nets $db_out $log $insts $hold]
+        dict set result hold $hold
+        dict set result held_attempt {}
+        return $result
+    }
+
+    # Route with every wire held
+    set held_db [file rootname $db_out]_held.odb
+    set guarded_db [file rootname $db_out]_guarded.odb
+    file delete -force $held_db $guarded_db
+    set failed [catch {
+        set held [route_with $config $db_in $nets $held_db $log $insts all]
+        dict set held checked [checked_markers $config $held $held_db $nets $log]
+    } message]
+    if {!$failed} {
+        set status [dict get $held status]
+        if {$status in {access blocked}
+                || ($status eq "routed" && [dict get $held unrouted] eq {} && [dict get $held checked] == 0)} {
+            if {[file exists $held_db]} {
+                file rename -force $held_db $db_out
+            }
+            dict set held hold all
+            dict set held held_attempt {}
+            dict set held seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+            return $held
+        }
+        lassign [route_counts $held $nets] unrouted markers
+        set attempt [dict create status $status unrouted $unrouted markers $markers \
+            seconds [dict get $held seconds]]
+        ecofix::log "route: the held route left [dict get $attempt unrouted] nets unrouted and\
+            [dict get $attempt markers] markers on rerouted nets, so the same nets are routed guarded"
+    } else {
+        set attempt [dict create status error unrouted [llength $nets] markers 0 \
+            seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
+        ecofix::log "route: the held route failed ([string range $message 0 300]), so the same nets are routed guarded"
+    }
+
+    # Route again with clock and dont-touch wires held
+    set guarded_log "[file rootname $log]_guarded.log"
+    set guarded [route_with $config $db_in $nets $guarded_db $guarded_log $insts guarded]
+    dict set guarded checked [checked_markers $config $guarded $guarded_db $nets $guarded_log]
+    set keep guarded
+    if {!$failed} {
+        set held_count [route_counts $held $nets]
+        set guarded_count [route_counts $guarded $nets]
+        if {[lindex $held_count 0] < [lindex $guarded_count 0]
+                || ([lindex $held_count 0] == [lindex $guarded_count 0] && [lindex $held_count 1] <= [lindex $guarded_count 1])} {
+            set keep all
+        }
+        ecofix::log "route: unrouted nets and markers on rerouted nets, held [join $held_count /], guarded [join $guarded_count /]"
+    }
+    if {$keep eq "all"} {
+        set result $held
+        set kept_db $held_db
+    } else {
+        set result $guarded
+        set kept_db $guarded_db
+    }
+    if {[file exists $kept_db]} {
+        file rename -force $kept_db $db_out
+    }
+    file delete -force $held_db $guarded_db
+    ecofix::log "route: kept the [expr {$keep eq "all" ? "held" : "guarded"}] route"
+    dict set result hold $keep
+    dict set result held_attempt $attempt
+    dict set result seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    return $result
+}
+
+# Markers of the router's checker on DB that name one of NETS or a net that
+# the route retried, or 0 when the route laid no wire
+proc ecofix::route::checked_markers {config result db nets log} {
+    if {[dict get $result status] ne "routed"} {
+        return 0
+    }
+    set names [dict create]
+    foreach name [concat $nets [dict get $result retried]] {
+        dict set names [string map {\\ {}} $name] 1
+    }
+    set audit [audit $config $db "[file rootname $log]_check.log"]
+    set count 0
+    foreach marker [dict get $audit markers] {
+        foreach name [dict get $marker nets] {
+            if {[dict exists $names $name]} {
+                incr count
+                break
+            }
+        }
+    }
+    ecofix::log "route: [dict get $result hold] hold, $count of [llength [dict get $audit markers]] markers of the router's checker name a rerouted net"
+    return $count
+}
+
+# Unrouted nets and checked markers of a route, every net counted as
+# unrouted when the route laid no wire
+proc ecofix::route::route_counts {result nets} {
+    if {![dict exists $result unrouted]} {
+        return [list [llength $nets] 0]
+    }
+    return [list [llength [dict get $result unrouted]] [dict get $result checked]]
+}
+
+# One route of NETS with HOLD, retried once with the nets of the pins that
+# stopped the detailed router
+proc ecofix::route::route_with {config db_in nets db_out log insts hold} {
+    variable route_minutes
+    set start [clock milliseconds]
+    set settings [settings $config]
+    dict set settings hold $hold
     set pins {}
     set result {}
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         set attempt_log [expr {$attempt == 1 ? $log : "[file rootname $log]_retry.log"}]
-        ecofix::log "route: attempt $attempt, [llength $nets] nets, [llength $pins] pins without access, log $attempt_log"
+        ecofix::log "route: $hold hold, attempt $attempt, [llength $nets] nets, [llength $pins] pins without access, log $attempt_log"
         set script [list ecofix::route::route_job $settings $db_in $nets $pins $db_out \
             [file rootname $attempt_log].drc.rpt $insts]
         set result [child $config $attempt_log $script $route_minutes]
@@ -819,9 +1031,10 @@ proc ecofix::route::check {config db spef_dir noise_markers {nets {}} {noise {}}
 }
 
 # The marker count of the same ECO route of NETS on START with no netlist
-# change, as the route check counts markers.  Nets that START lacks are left
-# out, and each set of nets is routed once per run.
-proc ecofix::route::noise_reference {config start nets folder} {
+# change, routed with HOLD, as the route check counts markers.  Nets that
+# START lacks are left out, and each set of nets is routed once per run and
+# hold.
+proc ecofix::route::noise_reference {config start nets folder hold} {
     variable noise_cache
     variable start_nets
     if {![dict exists $start_nets $start]} {
@@ -839,15 +1052,15 @@ proc ecofix::route::noise_reference {config start nets folder} {
             lappend kept $name
         }
     }
-    set key [list $start $kept]
+    set key [list $start $kept $hold]
     if {[dict exists $noise_cache $key]} {
         ecofix::log "noise: [dict get $noise_cache $key] markers for these [llength $kept] nets, routed earlier"
         return [dict get $noise_cache $key]
     }
-    set name noise_[format %08x [zlib crc32 [join $kept \n]]]
-    ecofix::log "noise: routing [llength $kept] nets of [llength [lsort -unique $nets]] on the start, into $folder/$name"
+    set name noise_${hold}_[format %08x [zlib crc32 [join $kept \n]]]
+    ecofix::log "noise: routing [llength $kept] nets of [llength [lsort -unique $nets]] on the start with $hold hold, into $folder/$name"
     set db [file join $folder $name.odb]
-    set result [eco_route $config $start $kept $db [file join $folder $name.log]]
+    set result [eco_route $config $start $kept $db [file join $folder $name.log] {} $hold]
     if {[dict get $result status] ne "routed"} {
         error "ecofix: the noise route did not finish ([dict get $result status]), see $folder"
     }
@@ -860,7 +1073,9 @@ proc ecofix::route::noise_reference {config start nets folder} {
 
 # Noise run
 
-# The rounds of a change list as a dict of round number to nets
+# The rounds of a change list as a dict of round number to a dict of nets
+# and hold.  A round without -hold is routed guarded, as lists were before
+# the held route.
 proc ecofix::route::rounds_of {path} {
     if {![file isfile $path]} {
         ecofix::fail "change list $path does not exist"
@@ -893,20 +1108,25 @@ proc ecofix::route::rounds_of {path} {
 
 proc ecofix::route::record_round {args} {
     variable recorded
+    set usage "eco::route takes -round N -nets NETS \[-markers N\] \[-hold all|guarded\]"
     if {[llength $args] % 2 != 0} {
-        error "eco::route takes -round N -nets NETS \[-markers N\]"
+        error $usage
     }
-    set options [dict create]
+    set options [dict create -hold guarded]
     foreach {name value} $args {
-        if {$name ni {-round -nets -markers}} {
-            error "eco::route takes -round N -nets NETS \[-markers N\], not $name"
+        if {$name ni {-round -nets -markers -hold}} {
+            error "$usage, not $name"
         }
         dict set options $name $value
     }
     if {![dict exists $options -round] || ![dict exists $options -nets]} {
-        error "eco::route takes -round N -nets NETS \[-markers N\]"
+        error $usage
     }
-    dict set recorded [dict get $options -round] [dict get $options -nets]
+    if {[dict get $options -hold] ni {all guarded}} {
+        error "eco::route: -hold must be all or guarded, not \"[dict get $options -hold]\""
+    }
+    dict set recorded [dict get $options -round] \
+        [dict create nets [dict get $options -nets] hold [dict get $options -hold]]
 }
 
 proc ecofix::route::database_settings {db log} {
@@ -994,20 +1214,21 @@ proc ecofix::route::noise {arguments} {
     foreach round [lsort -integer [dict keys $rounds]] {
         set nets {}
         set absent 0
-        foreach name [dict get $rounds $round] {
+        set hold [dict get $rounds $round hold]
+        foreach name [dict get $rounds $round nets] {
             if {[dict exists $known $name]} {
                 lappend nets $name
             } else {
                 incr absent
             }
         }
-        ecofix::log "noise: round $round, [llength $nets] nets, $absent new nets of the run left out"
+        ecofix::log "noise: round $round, [llength $nets] nets, $absent new nets of the run left out, $hold hold"
         set db_out [file join $folder round_$round.odb]
-        set result [eco_route $config $db_in $nets $db_out [file join $folder route_$round.log]]
+        set result [eco_route $config $db_in $nets $db_out [file join $folder route_$round.log] {} $hold]
         if {[dict get $result status] ne "routed"} {
             error "ecofix: noise: round $round did not route ([dict get $result status]), see $folder"
         }
-        dict set figures $round [dict create nets [llength $nets] absent $absent \
+        dict set figures $round [dict create hold $hold nets [llength $nets] absent $absent \
             markers [llength [dict get $result markers]] changed [llength [dict get $result changed]] \
             unrouted [llength [dict get $result unrouted]] seconds [dict get $result seconds]]
         set db_in $db_out
@@ -1020,10 +1241,10 @@ proc ecofix::route::noise {arguments} {
     set channel [open [file rootname $out].markers w]
     puts $channel $count
     close $channel
-    ecofix::log "noise: round  nets  absent  router markers  changed  unrouted  seconds"
+    ecofix::log "noise: round  hold     nets  absent  router markers  changed  unrouted  seconds"
     dict for {round values} $figures {
         dict with values {
-            ecofix::log [format "noise: %5d %5d %7d %15d %8d %9d %8.0f" $round $nets $absent $markers $changed $unrouted $seconds]
+            ecofix::log [format "noise: %5d  %-7s %5d %7d %15d %8d %9d %8.0f" $round $hold $nets $absent $markers $changed $unrouted $seconds]
         }
     }
     ecofix::log "noise: wrote $out, [llength [dict get $audit unrouted]] unrouted nets, $count markers from the router's checker"

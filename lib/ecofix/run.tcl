@@ -920,6 +920,11 @@ proc ecofix::run::main {config} {
             [file join $output log start_audit.log]]
         dict set state noise_markers [llength [dict get $audit markers]]
         ecofix::log "start: [dict get $state noise_markers] router markers in the start database"
+        if {[dict get $config options hold_all_wires]} {
+            ecofix::log "start: each round is routed with every other wire held, and guarded if that leaves markers or unrouted nets"
+        } else {
+            ecofix::log "start: each round is routed guarded, with only clock and dont-touch wires held (hold_all_wires 0)"
+        }
     }
     set current [dict create db [dict get $config design db] spefs [start_spefs $config]]
     set rounds_done {}
@@ -1014,7 +1019,8 @@ proc ecofix::run::main {config} {
                 set spef_dir [file join $folder spef]
                 ecofix::extract::spef $config $routed $spef_dir
                 set noise [list ecofix::route::noise_reference $config [dict get $config design db] \
-                    [concat [dict get $state routed_nets] $reroute] [file join $folder noise]]
+                    [concat [dict get $state routed_nets] $reroute] [file join $folder noise] \
+                    [dict get $result hold]]
                 set check [ecofix::route::check $config $routed $spef_dir \
                     [dict get $state noise_markers] $reroute $noise]
                 if {[dict get $result unrouted] ne {} && [dict get $check ok]} {
@@ -1062,6 +1068,16 @@ proc ecofix::run::main {config} {
         }
         odb::dbDatabase_endEco $block
         ecofix::edits::journal_end
+        set hold [dict get $outcome result hold]
+        set held_attempt [dict get $outcome result held_attempt]
+        set kept [expr {$hold eq "all" ? "held" : "guarded"}]
+        if {$held_attempt eq {}} {
+            ecofix::log "round $round: kept the $kept route (hold $hold)"
+        } else {
+            ecofix::log "round $round: kept the $kept route (hold $hold) after a fall-back, the held route\
+                ended [dict get $held_attempt status] with [dict get $held_attempt unrouted] unrouted nets\
+                and [dict get $held_attempt markers] markers on rerouted nets"
+        }
         ecofix::changelist::routed $round $reroute [dict get $outcome result]
         set routed_rounds $round
         set retries 0
@@ -1105,6 +1121,7 @@ proc ecofix::run::main {config} {
             db [dict get $current db] misses [dict get $state misses] \
             scans [dict create endpoints $ends nets $nets] disturbed $disturbed \
             estimate_error $error markers [llength [dict get $outcome markers]] \
+            hold $hold held_attempt $held_attempt \
             kinds [kinds $commands] area [ecofix::area::summary] checks $checks]
         lappend rounds_done $record
         ecofix::log "round $round: [describe $round_score], against round [dict get $best round]: [describe [dict get $best score]]"

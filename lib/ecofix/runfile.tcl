@@ -15,23 +15,25 @@ namespace eval ecofix::runfile {
         widen_nets 50
         widen_wire_ps 3
         group_wire_ps -1
+        hold_all_wires 1
     }
 
-    # Option value checks as {type minimum}
+    # Option value checks as {type minimum maximum}, an empty bound open
     variable option_types {
-        area_pct {double 0}
-        setup_margin_ps {double {}}
-        hold_margin_ps {double {}}
-        noise_ps {double 0}
-        search_radius_um {double 0}
-        nudge_window_um {double 0}
-        rounds {integer 1}
-        candidates {integer 1}
-        setup_sweeps {integer 1}
-        route_retries {integer 0}
-        widen_nets {integer 0}
-        widen_wire_ps {double 0}
-        group_wire_ps {double {}}
+        area_pct {double 0 {}}
+        setup_margin_ps {double {} {}}
+        hold_margin_ps {double {} {}}
+        noise_ps {double 0 {}}
+        search_radius_um {double 0 {}}
+        nudge_window_um {double 0 {}}
+        rounds {integer 1 {}}
+        candidates {integer 1 {}}
+        setup_sweeps {integer 1 {}}
+        route_retries {integer 0 {}}
+        widen_nets {integer 0 {}}
+        widen_wire_ps {double 0 {}}
+        group_wire_ps {double {} {}}
+        hold_all_wires {integer 0 1}
     }
 
     variable state
@@ -287,12 +289,15 @@ proc ecofix::runfile::cmd_option {args} {
     if {![dict exists $option_types $name]} {
         error "option: unknown option $name (expected one of [join [lsort [dict keys $option_types]] {, }])"
     }
-    lassign [dict get $option_types $name] type minimum
+    lassign [dict get $option_types $name] type minimum maximum
     if {![string is $type -strict $value]} {
         error "option $name: \"$value\" is not [expr {$type eq "integer" ? "an integer" : "a number"}]"
     }
     if {$minimum ne "" && $value < $minimum} {
         error "option $name: $value is below $minimum"
+    }
+    if {$maximum ne "" && $value > $maximum} {
+        error "option $name: $value is above $maximum"
     }
     dict set state options $name $value
     return

@@ -194,7 +194,7 @@ proc bad_changes {name pattern replacement} {
   return $dir/changes.tcl
 }
 
-test noise-changes-1 {the run's change list routes each round with -round, -nets and -markers} -body {
+test noise-changes-1 {the run's change list routes each round with -round, -nets, -markers and -hold} -body {
   set lines [route_lines]
   if {[llength $lines] == 0} {
     error "the change list has no eco::route line"
@@ -206,7 +206,7 @@ test noise-changes-1 {the run's change list routes each round with -round, -nets
       continue
     }
     foreach key [dict keys $arguments] {
-      if {$key ni {-round -nets -markers}} {
+      if {$key ni {-round -nets -markers -hold}} {
         lappend faults "eco::route has the unknown option $key"
       }
     }
@@ -220,6 +220,9 @@ test noise-changes-1 {the run's change list routes each round with -round, -nets
     if {![dict exists $arguments -markers] || ![string is integer -strict [dict get $arguments -markers]]
         || [dict get $arguments -markers] < 0} {
       lappend faults "eco::route has no marker count"
+    }
+    if {![dict exists $arguments -hold] || [dict get $arguments -hold] ni {all guarded}} {
+      lappend faults "eco::route has no hold of all or guarded"
     }
   }
   say "[llength $lines] eco::route lines checked"
