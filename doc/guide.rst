@@ -1,0 +1,712 @@
+ecofix user guide
+=================
+
+ecofix repairs timing on a block after routing and extraction. It reads your
+routed database with its Verilog netlist, Liberty for each corner, an SDC for
+each mode and a SPEF for each corner, and times every mode at the slow and the
+fast corner (four scenes for a block with two modes). It clears slew,
+capacitance, fanout and hold violations and cuts setup TNS at the slow corner,
+with edits that fit in free sites or by a legal nudge of neighbouring cells.
+Every edit is checked in every scene before it is kept, so a fix at one corner
+does not break the other. Edits are batched into rounds, and each round is
+routed, extracted and measured before the next one is planned.
+
+You get the edited and routed database, a change list that you can read and
+replay on a fresh copy of your start, and a report that gives a cause for every
+violation that is left. The tool does not judge itself. The judge times the
+result in fresh ``sta`` processes, and sign-off gives every other figure.
+
+Every rule is given in full in the ecofix specification. This guide gives the
+owner's view and refers to the specification's sections for detail.
+
+A first run on the fft block
+----------------------------
+
+The reduced fft block (64 points, 8 bits) is the quickest way to see a whole
+run. You need the tools listed in the README, with ``FLOW_HOME`` pointing at
+OpenROAD-flow-scripts. Run every command from the top of the repository.
+
+First build the start with the stock flow, then make a run folder for it.
+The flow takes about 25 minutes on 10 cores (``FFT_CI_CORES=10``, default 4).
+The second target copies the start database to ``build/fft_ci/eco/start``,
+writes its netlist and SPEF beside it, links the platform and the block's
+constraints, and writes ``build/fft_ci/eco/run.tcl`` from the fft's run file
+with ``option rounds 1`` appended. It removes the run folder first, so move
+aside any earlier results that you want to keep:
+
+::
+
+   make fft-ci-start
+   make eco-ci-inputs
+
+Look at the start before you run anything that edits:
+
+::
+
+   export ECOFIX_THREADS=4
+   bin/ecofix report build/fft_ci/eco/run.tcl
+
+The report command writes its logs to the run's output folder
+(``build/fft_ci/eco/out``), and a run refuses an output folder that is not
+empty. Move the folder aside before each further run, here and below.
+
+Plan one round without routing it. This shows what the planner predicts and
+writes the change list, in about a minute on the reduced block:
+
+::
+
+   mv build/fft_ci/eco/out build/fft_ci/eco/report
+   bin/ecofix run build/fft_ci/eco/run.tcl -no_route
+
+Then run the routed round:
+
+::
+
+   mv build/fft_ci/eco/out build/fft_ci/eco/plan
+   bin/ecofix run build/fft_ci/eco/run.tcl
+
+The run prints its progress as it goes. These lines end the round in the run
+record of the reduced fft with the SPEF read before the SDC
+(``runs/fft-ci-eco-5.md``):
+
+::
+
+   ecofix: round 1: estimate error on 31 edited nets: slew 1.28 ps (90%), 0.40 ps mean,
+           cap 0.2% of its limit (90%), endpoint slack lost 7.15 ps (90%, worst scene) on 12 endpoints
+   ecofix: round 1: 8 of 8 bars met, 0 hard violations, WNS lost 0.00 ps, slow TNS -3.5 ps
+
+In that run func/slow went from -10.00 ps WNS and -27.16 ps TNS to -2.06 ps and
+-2.89 ps, and the hold misses of mode ``half`` were cleared with 20 edits.
+The route took 1,287 s of the run. A start built from later sources will give
+other figures, but the same kinds of line.
+
+Judge the result and replay the change list on a fresh copy of the start.
+The replay's output database must not exist yet, and its folder must:
+
+::
+
+   make judge JUDGE_RUN=build/fft_ci/eco/run.tcl JUDGE_DB=build/fft_ci/eco/out/final.odb \
+       JUDGE_OUT=build/fft_ci/judge
+   mkdir -p build/fft_ci/replay
+   bin/ecofix replay -db build/fft_ci/eco/start/start.odb \
+       -changes build/fft_ci/eco/out/changes.tcl -out build/fft_ci/replay/final.odb
+
+The judge prints one row for each scene. Its figures should equal the figures
+after in ``out/report.txt``, as they did on both fft blocks. The replay ends
+with the run's and its own end digest, which must be equal.
+
+The full-size fft has its own targets (``make fft-plan``, ``make fft-eco``,
+``make fft-noise`` and the judge targets listed in the README), which run the
+same commands on ``build/fft``.
+
+What ecofix changes
+-------------------
+
+ecofix edits standard cells and the routing of the nets that it edits. The
+edits are:
+
+* a Vt swap to a master of the same footprint, or a resize in either direction
+* a buffer that takes some loads of a net, or a delay cell for hold
+* a clone of a driver that takes some of its loads
+* a swap of the nets on two commutative input pins
+* a nudge of an unlocked neighbour within one row to make room
+* double spacing for a long signal net on a failing path (a widening)
+
+A sequential cell is only ever replaced by a cell of its own kind. The masters
+that the edits may use come from your run file. How candidates are chosen and
+kept is given in the ecofix specification, sections Placement, Area and Repair
+passes.
+
+ecofix leaves these alone:
+
+* dont-touch instances and nets
+* clock nets and their wires, apart from a same-footprint Vt swap of a clock
+  buffer or inverter that is not dont-touch
+* the placement of registers, clock-tree cells, dont-touch instances and every
+  cell with a pin on a clock or dont-touch net
+* macros, their halos, and a 5 um channel at each macro's pin edge, which only
+  a cell that serves those pins may use
+* the logic function of the block, and your input files, which are never
+  written
+
+Fill and decap cells are removed while the tool works, placed again after each
+route with the run file's fill cells, and the supply connections are restored.
+
+The ECO route reroutes only the edited nets. By default each round is first
+routed held, which means that the wire of every net that the round does not
+reroute is held as special wires and put back exactly, and no other net
+changes. When the held
+route leaves a router marker or an unrouted net, the round is routed again
+guarded, with only clock and dont-touch wires held, and the better of the two
+routes is kept (fewer unrouted nets, then fewer markers, then the held one).
+A guarded route can move the wires of nets nearby, and the report lists every
+net whose wires changed although it was not rerouted. The rules are in the
+ecofix specification, section Held wires.
+
+Preparing the inputs
+--------------------
+
+ecofix needs the files below. It checks all of them before any edit, and on a
+problem it stops with status 2 and a list of the problems found, each naming
+its file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Requirement
+   * - Routed database
+     - Every signal net with two or more pins has wires. The top block's name
+       equals the run file's ``-top``
+   * - Verilog netlist
+     - The netlist of that database without physical-only cells. It must
+       match the database instance by instance and master by master, and in
+       the pins that each net joins (net names may differ)
+   * - Liberty, each corner
+     - Every master in the block, macros included, and every master that the
+       edits may use
+   * - SPEF, each corner
+     - Extracted from that database. It holds every net with two or more pins
+       and no net that the database lacks. ecofix calibrates its wire
+       estimate against it
+   * - SDC, each mode
+     - Read after the corner's SPEF, and without a single warning or error
+
+``scripts/start_inputs.tcl`` writes a matching netlist and the SPEF of the
+corners ``slow`` and ``fast`` from an ASAP7 database, as the fft targets do:
+
+::
+
+   START_DB=blk/start.odb START_OUT=blk \
+   START_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+       openroad -no_init -no_splash -exit scripts/start_inputs.tcl
+
+The platform has one set of extraction rules, so both corners get the same
+SPEF. Keep a copy of the start database, because a replay and the noise
+reference need it unchanged.
+
+Your SDC must contain, for each mode:
+
+* every clock and generated clock, with ``set_propagated_clock``
+* the ``set_case_analysis`` that selects the mode
+* the transition, capacitance and fanout limits that the block must meet
+  (``set_max_transition`` with its ``-clock_path`` limit, ``set_max_fanout``),
+  since ecofix repairs to these and to the limits of the Liberty files
+* input and output delays, driving cells and output loads on every port
+* the on-chip variation derates of your sign-off (the fft uses 5%)
+* the false paths and delay bounds of resets and clock-domain crossings,
+  because without them ecofix spends hold delay and area on paths that sign-off
+  does not time
+* ``set_dont_touch`` on every instance and net that must not change
+
+ecofix and the judge read the SDC with the Tcl variable ``::clock_tree_built``
+set to 1, as sign-off does after clock-tree synthesis. An SDC can test it for
+what differs before the tree is built (``blocks/fft/sdc/fft_common.sdc`` does
+so for its clock at the mux output). An SDC that times the clock tree while it
+is read, such as one that sets port budgets from the clock arrivals, sees the
+SPEF, because the SPEF is read first.
+
+Writing a run file
+------------------
+
+A run file is a Tcl script, but only the commands below exist in it. Not even
+``set``, ``source`` or ``foreach`` is available, so write every list out in
+full. A path is taken relative to the run file's folder. Times are in ps,
+capacitance in fF, lengths in um and area in um2. ``blocks/fft/eco/run.tcl``
+is a complete example, and the ecofix specification defines each command and
+option in section Run file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Gives
+   * - ``design -db FILE -verilog FILE -top NAME``
+     - The routed start database, its netlist and the top module
+   * - ``corner NAME -role slow|fast -liberty FILES -spef FILE``
+     - A corner with its Liberty files and SPEF. You need one corner of each
+       role
+   * - ``mode NAME -sdc FILES``
+     - A mode and its SDC files, read in order
+   * - ``cells -allow PATTERNS -dont_use PATTERNS -buffers CELLS -delays CELLS``
+     - The masters that edits may use and those they never use, the buffers
+       for load splitting and the delay cells for hold
+   * - ``route -min_layer L -max_layer L -clock_min_layer L -rcx_rules FILE -layer_rc FILE -fill CELLS``
+     - The layers of signal and clock nets in the ECO route, the extraction
+       rules, the layer RC script of the platform and the fill cells
+   * - ``option NAME VALUE``
+     - One of the options below
+   * - ``output DIR``
+     - The output folder, which must be empty or absent
+
+Names of corners and modes are a letter followed by letters, digits or
+underscores. A scene is named ``MODE/CORNER``, for example ``func/slow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Unit
+     - Meaning
+   * - ``area_pct``
+     - 3
+     - percent
+     - Cell area that edits may add, as a share of the start's standard-cell
+       area (macros, fill, taps and decaps excluded)
+   * - ``setup_margin_ps``
+     - 10
+     - ps
+     - Setup slack that every slow scene keeps on a path where hold delay is
+       added
+   * - ``hold_margin_ps``
+     - 0
+     - ps
+     - Hold slack that counts as met
+   * - ``noise_ps``
+     - 7
+     - ps
+     - Slack that a reroute with no edits can move. Worst endpoints and near
+       hold misses are driven past it
+   * - ``search_radius_um``
+     - 10
+     - um
+     - Radius in which a new or wider cell looks for free sites
+   * - ``nudge_window_um``
+     - 5
+     - um
+     - Half width of the window in which neighbours may be nudged
+   * - ``rounds``
+     - 3
+     -
+     - Most routed rounds in a run
+   * - ``candidates``
+     - 4
+     -
+     - Setup candidates for each endpoint that the workers judge
+   * - ``setup_sweeps``
+     - 8
+     -
+     - Sweeps of the setup pass over the violating endpoints in a round. Each
+       sweep keeps at most one edit an endpoint
+   * - ``route_retries``
+     - 2
+     -
+     - Routes that a round may try after a failed route check
+   * - ``widen_nets``
+     - 50
+     -
+     - Most nets that a run may widen, over all its rounds. 0 turns widening
+       off
+   * - ``widen_wire_ps``
+     - 3
+     - ps
+     - Wire delay from which a net on a failing path is a widening candidate
+   * - ``group_wire_ps``
+     - -1
+     - ps
+     - Wire delay from which a net with four loads or more on a failing path
+       is split by location. A negative value turns the lever off
+   * - ``hold_all_wires``
+     - 1
+     - 0 or 1
+     - With 1, each round's route holds the wire of every net that it does
+       not reroute, and falls back to the guarded route when that leaves a
+       router marker or an unrouted net. With 0, every round is routed
+       guarded
+
+The last round of a run with more than one round plans no setup, only hold and
+electrical repair. Ask for one round more than the setup rounds you want (the
+fft's run file asks for four).
+
+Two environment variables change how a run uses the machine and not what it
+does. ``ECOFIX_THREADS`` sets the threads of the route, extraction and checker
+processes (default 4). ``ECOFIX_CHECK_UNDO=1`` makes every worker check that
+each undo restores every slack, which costs a full slack scan for each trial
+and is meant for debugging.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``bin/ecofix report RUNFILE``
+     - Loads and checks the inputs and prints each scene's figures and
+       violations at the start. Nothing is edited
+   * - ``bin/ecofix run RUNFILE -no_route``
+     - Plans and checks one round and writes the change list and a report of
+       predicted figures. Nothing is routed
+   * - ``bin/ecofix run RUNFILE``
+     - Every round, with its route, and the outputs
+   * - ``bin/ecofix replay -db START -changes LIST -out DB``
+     - Applies a change list to a fresh copy of START and routes it round by
+       round
+   * - ``bin/ecofix noise -db START -changes LIST -out DB [-run RUNFILE]``
+     - The noise reference, described below
+
+A run starts one controller and one timing worker for each scene, each an
+``openroad`` process. The controller's progress lines begin with ``ecofix:``
+and are also written to ``log/controller.log``. The lines you will watch are
+these:
+
+* the load, with the netlist check (``Verilog netlist matches the
+  database``), the workers ready, and the area and the start figures of each
+  scene
+* the plan of each pass, with one line for each kept edit that names the
+  endpoint or net and its slack before and after, and a summary of the
+  predicted TNS, the edits kept and the trials
+* the checks before the route (placement, dont_touch, area, prediction and
+  digests), each ``pass`` or ``fail``
+* the route, with the nets routed and the pins without access
+* after the route, the estimate error, the measured figures, and the round's
+  score (bars met, hard violations, WNS lost and slow TNS) with whether it is
+  the best round so far
+
+The setup pass on the full-size fft ends with lines like these
+(``runs/fft-plan-1.md``):
+
+::
+
+   ecofix: setup: func/slow TNS -811.1 -> -543.8 ps predicted, 33.0% of the start's TNS removed, WNS -81.3 ps
+   ecofix: setup: 81 edits kept, 1166 trials in 1012.0 s (1.2 trials/s), 2.78 um2 added
+
+The route line counts the unrouted nets, the router markers and the other
+nets whose wires changed. The estimate error compares the planner's estimate
+on the edited nets with the new extraction. Its endpoint slack lost (90th
+percentile) is added to the next round's guard bands for setup and hold, so
+a large figure there makes the next round more cautious.
+
+A failed route check restores the round's start, bars the cells that it points
+at and plans the round again. The run stops after ``rounds`` rounds, or
+earlier when a round meets no new bar, removes no hard violation and gains
+less than 1% of the start's TNS. The outputs are then those of the best round,
+and the run says which round it fell back to.
+
+The output folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``changes.tcl``
+     - The change list
+   * - ``report.txt``, ``report.json``
+     - The report, as text and as JSON
+   * - ``final.odb``
+     - The edited, routed database with fill and supply connections restored
+   * - ``round_N/``
+     - The routed database, SPEF and figures of round N
+   * - ``log/``
+     - The logs of the controller, of every worker and of every route
+
+Reading the report
+------------------
+
+The report begins with each scene's figures before and after: setup WNS, TNS
+and violating endpoints, hold WNS, TNS and violating endpoints, and the counts
+of slew, capacitance and fanout violations. A routed run gives the figures
+measured after the best round's route. A ``-no_route`` run gives predictions,
+with estimated parasitics on the edited nets.
+
+The bars come next, each ``met`` or ``MISS`` with its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Scenes
+     - Met when
+   * - ``electrical``
+     - Every scene
+     - No slew, capacitance or fanout violation is left, apart from those
+       with an unfixable cause
+   * - ``hold``
+     - Fast scenes
+     - No hold violation is left, apart from those with an unfixable cause
+   * - ``setup_tns``
+     - Slow scenes
+     - TNS is at most 40% of the start's (60% removed)
+   * - ``setup_wns``
+     - Slow scenes
+     - WNS is no worse than the start's
+   * - ``area``
+     - The block
+     - The added area is within ``area_pct``
+
+Then come the edits by kind, the area (start, limit, added, and added by
+pass), and for each round its router markers, the nets whose wires changed
+although they were not edited, the route that was kept (held or guarded, with
+the held route's figures after a fall-back) and the estimate error. The phase
+times and the time per trial follow.
+
+The report ends with every violation left, each with one cause and the figures
+that show it (ecofix specification, section Report). The text report lists at
+most 200 of each kind, and ``report.json`` lists them all. Setup violations
+left are judged by the setup bars and not one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+     - Class
+     - What you can do
+   * - ``dont_touch``
+     - The failing path or net passes only dont-touch objects
+     - Unfixable
+     - Check the ``set_dont_touch`` list in the SDC, and release objects that
+       need not be kept
+   * - ``clock_net``
+     - A violation on a clock net where no legal Vt swap of a clock buffer
+       was found
+     - Unfixable
+     - Fix it in clock-tree synthesis, since ecofix never restructures a
+       clock net
+   * - ``port``
+     - A net driven by or driving a port where no buffer fits
+     - Unfixable
+     - Check the port's driving cell, load and budget in the SDC, and leave
+       room near the pin in the floorplan
+   * - ``no_room``
+     - No legal place within the search radius and the nudge window
+     - Unfixable
+     - Read the radius, free sites, largest gap and blocking objects in the
+       figures. Raise ``search_radius_um`` or ``nudge_window_um``, or free
+       space in that region
+   * - ``setup_margin``
+     - Hold delay would cut a slow scene's setup slack below
+       ``setup_margin_ps``
+     - Unfixable
+     - Read each candidate pin's setup slack in the figures. Check that the
+       hold path is a real one (a missing false path is common), or repair
+       setup on the shared path first
+   * - ``at_max_drive``
+     - The driver is already the strongest allowed master and no split helps
+     - Unfixable
+     - Allow stronger masters in ``cells``, or shorten the net in the
+       floorplan
+   * - ``area_limit``
+     - The area limit was reached
+     - Miss
+     - Raise ``area_pct`` if your area budget allows it
+   * - ``unimproved``
+     - No tried edit improved it
+     - Miss
+     - Raise ``setup_sweeps``, ``candidates`` or ``rounds``, try
+       ``group_wire_ps``, or look at the path by hand
+
+A violation with an unfixable cause still counts against sign-off, but the
+bars let it stand when its figures show that no legal edit exists.
+
+The change list and replay
+--------------------------
+
+``changes.tcl`` is a Tcl script of ``eco::`` commands, one for each edit, in
+rounds (ecofix specification, sections Edit commands and Change list). Each
+command carries its reason: the violation, the scene, the endpoint or net, the
+figure before, the limit and the predicted gain. Locations are in database
+units, so that a replay places every cell exactly.
+For example, from a planned round of the reduced fft:
+
+::
+
+   eco::resize -inst _12343_ -from INVx2_ASAP7_75t_SL -to INVx3_ASAP7_75t_SL -loc {12474 14310} -orient MX \
+       -reason {violation setup scene func/slow object {out_im[6]} before -0.42 limit 0.0 gain 1.27}
+
+The list begins with ``eco::begin``, which gives the digest of the start
+database and the route settings, and ends with ``eco::end`` and the digest
+after the last round. Each round ends with ``eco::route``, which names the
+nets whose wires were destroyed, the router markers after the run's route and
+the route that was kept (``-hold all`` or ``-hold guarded``). A replay and the
+noise reference route each round with that hold alone, and a list without
+``-hold`` is routed guarded. A change list from a ``-no_route`` run has no
+``eco::route``, because nothing was routed.
+
+``ecofix replay`` checks the start's digest before it writes anything, so it
+stops on a database that is not your start. It also stops when the output
+database exists already or its folder does not. It applies and routes each
+round in turn, then prints one line for each round (edits, destroyed nets, the
+hold it routed with, the run's markers, its own markers and unrouted nets) and
+both end digests. Each round's files go to a folder beside the output
+database, named after it with ``_replay`` added.
+
+The noise reference and the judge
+---------------------------------
+
+The bars ask that checks and DRC be no worse than a reroute with no edits. The
+noise reference is that reroute. It routes the nets that each round of the
+change list rerouted on a copy of the start, with no netlist change, and
+writes the database with the router checker's marker count beside it
+(``NAME.markers``). Give it the run file, so that it uses the run's route
+settings:
+
+::
+
+   bin/ecofix noise -db build/fft_ci/eco/start/start.odb \
+       -changes build/fft_ci/eco/out/changes.tcl \
+       -out build/fft_ci/noise/noise.odb -run build/fft_ci/eco/run.tcl
+
+Judge the noise reference like the result, and the start as well, and compare
+the three:
+
+::
+
+   make judge JUDGE_RUN=build/fft_ci/eco/run.tcl JUDGE_DB=build/fft_ci/noise/noise.odb \
+       JUDGE_OUT=build/fft_ci/judge_noise
+   make judge JUDGE_RUN=build/fft_ci/eco/run.tcl JUDGE_DB=build/fft_ci/eco/start/start.odb \
+       JUDGE_OUT=build/fft_ci/judge_start
+
+The slack that the noise reference moves against the start shows how much of
+the run's gain is the route's, and whether ``noise_ps`` is large enough for
+your block. Its marker count (``noise.markers`` here) is what the result's
+router markers in the report are held to.
+
+The judge, ``bin/ecofix-judge``, times each scene of a routed database in its
+own ``sta`` process with no other corner loaded, with every clock propagated
+and on-chip variation (ecofix specification, section Judge). ``make judge``
+prepares its inputs from a run file and a database, and extracts the database
+with the run file's rules unless you give sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``JUDGE_RUN``
+     - The run file, for the Liberty, SDC and extraction rules
+   * - ``JUDGE_DB``
+     - The routed database to judge
+   * - ``JUDGE_OUT``
+     - The output folder (``judge.txt``, ``judge.json``, one folder for each
+       scene with its ``sta`` log)
+   * - ``JUDGE_SPEF_DIR``
+     - A folder of ``CORNER.spef`` files to time instead of a new extraction
+   * - ``JUDGE_JOBS``
+     - Scenes timed at once (default 4)
+
+The judge prints a table in this form (the full-size result on sign-off's
+SPEF, ``runs/fft-eco-1.md``, where it equalled the tool's figures):
+
+::
+
+   scene           setup WNS    setup TNS  count   hold WNS     hold TNS  count   slew    cap fanout
+   func/slow          -59.73      -352.94     35       1.80         0.00      0      0      0      0
+   half/slow          -11.70      -254.12     31       1.80         0.00      0      0      0      0
+
+A missing file, an unread SPEF line, a loaded net without parasitics, an SDC
+error, a crash or a time-out ends the judge with an error and no figures.
+
+``scripts/bars.tcl`` checks the bars on the judge's figures of the start and
+the result, with the cell area that ``make judge`` measures. It prints one
+line for each bar and exits with 1 when any is missed:
+
+::
+
+   tclsh scripts/bars.tcl -start build/fft_ci/judge_start -result build/fft_ci/judge
+
+It counts every slew, capacitance and hold violation, including those that the
+report gives an unfixable cause, so read a miss there beside the report.
+
+Exit statuses
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - ``ecofix run``
+     - ``ecofix replay``
+     - ``bin/ecofix-judge``
+   * - 0
+     - Every bar met and no violation left as a miss
+     - The end digests are equal
+     - Every scene timed
+   * - 1
+     - A bar missed or a violation left as a miss
+     - The end digests differ
+     - A scene gave no figures
+   * - 2
+     - Bad input, with a message that begins ``ecofix: error:``. Nothing was
+       edited
+     - Bad input, such as a start whose digest differs or an output database
+       that exists
+     - Bad command line or configuration, or a missing file
+   * - 3
+     - The tool itself failed (``ecofix: internal error:`` and a trace)
+     - The tool itself failed
+     -
+
+``ecofix report`` and ``ecofix noise`` exit with 0, 2 or 3 in the same sense.
+
+Run time and memory at full size
+--------------------------------
+
+The full-size fft (57,445 cells, twelve SRAMs) gives an idea of what a block
+of that size costs. The route dominates. Its detailed router makes its first
+two passes over the whole die however few nets change, so a routed round takes
+about an hour even when it edits few nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rounds
+     - ``ECOFIX_THREADS``
+     - Wall time
+     - Peak memory
+   * - Every round (``runs/fft-eco-1.md``)
+     - 3, two of them routed
+     - 12
+     - 1 h 42 min
+     - 17.5 GB, in the router
+   * - Every round (``runs/fft-eco-2.md``)
+     - 4, three of them routed
+     - 8
+     - 3 h 3 min, on a shared machine
+     - Not recorded
+   * - Noise reference (``runs/fft-eco-1.md``)
+     - 2 routes
+     - 6
+     - 1 h 40 min
+     - 15.8 GB
+
+In ``runs/fft-eco-1.md`` the rounds took 1,130 s and 478 s to plan and 2,033 s
+and 1,935 s to route, and a trial took 500 ms on average. Round 3 of
+``runs/fft-eco-2.md`` took 480 s to plan and 2,181 s to route. A ``-no_route``
+plan of the same start took 21 minutes with 8 sweeps and 25 with 20, with
+2.1 GB at most (``runs/fft-plan-1.md``). Give a full-size run a machine with
+at least 18 GB of free memory.
+
+Known limits
+------------
+
+* On the full-size fft the setup TNS bar is missed. Three rounds removed 56.5%
+  of func/slow's TNS and 46.0% of half/slow's, and four rounds 59.0% and 46.1%
+  (the tool's own figures), where 60% is needed. What is left is a few core
+  paths of about 1,300 ps that are mostly SLVT already, and 31 output ports
+  behind a 45-load read-pointer net that no split shortened. Useful skew at
+  the capture registers would need clock-net edits, which ecofix never makes.
+* A reroute with no edits can move slack by more than ``noise_ps``. On the
+  full-size fft it moved func/slow's WNS by 11.0 ps and lowered both slow
+  scenes' TNS by about 100 ps, so part of a run's TNS gain may come from the
+  route itself. Run the noise reference before you credit the edits.
+* The held route has not been timed on an idle machine. On the reduced fft
+  a held round took 354 s of route phase against 396 s for a guarded one
+  (which changed 3 nets that were not edited), on a loaded machine. Each held
+  route also runs the router's checker once, and a round that falls back
+  routes twice.
+* The detailed router can lay a rerouted net over a held wire without
+  reporting it. The checker run afterwards finds such a short, so the round
+  falls back or fails its route check rather than keeping it.
+* A full-size run with more than two routed rounds takes more than two and a
+  half hours, because each routed round takes about an hour.
+* The rule for an endpoint that a round makes worse, and the give-back of
+  setup area for hold when the area runs out, have no block yet that reaches
+  them. On a tight area budget, expect hold misses left as ``area_limit``.
+* On a small block, hold misses at an SRAM's pin edge can need more delay
+  cells than the area limit allows, and are then reported as ``unimproved``
+  rather than ``area_limit``.
