@@ -273,6 +273,8 @@ route's set-up while the revision was being built.
        changed and 2 shorts when the 154 signal nets of ``basic`` are
        rerouted)
      - Serious
-     - Open: the held route keeps every other wire as special wires instead,
-       and is not yet shown to remove the shorts
-     - README, known issues
+     - Both routes hold wires as special wires, which the router never
+       moves. The router can still lay a net over a held shape without a
+       marker, so held routes are judged by the checker afresh. Partly open:
+       the 2 shorts on ``basic`` remain, caught by the checker
+     - ``scripts/guarded_short.tcl``, tests ``held-route-1`` to ``-18``

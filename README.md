@@ -76,7 +76,7 @@ processes (default 4). The full-size runs took 17.5 GB at most, in the router.
 ## Status
 
 Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The unit-test count is from commit 2f591e7. The
+commit of its code. The unit-test count is from commit 794beae. The
 full-size start was frozen again at commit 051408f, with the block's own
 transition and fanout limits (runs 6 to 9), and ecofix has not yet run on
 it. The bars below were judged on the earlier start, run 4 of commit
@@ -88,10 +88,10 @@ the electrical pass had nothing to do there.
 | Interfaces, run file, change list, report, worker protocol | Built |
 | Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack exactly (tests `trial-1` to `-3`, `pi_models-1` to `-5`) |
 | Electrical, setup and hold passes | Built; shown on the small cases, the reduced fft and the frozen full-size start. The setup pass can give a long net on a failing path double spacing (`eco::widen`, tests `widen-*`), and can split a wide net's loads by location (`group_wire_ps`, off by default, `runs/fft-plan-2.md`) |
-| ECO route, route check, extraction, noise and comparison runs | Built; clock wires are held unchanged through the route |
+| ECO route, route check, extraction, noise and comparison runs | Built; every wire that a round does not reroute is held as special wires and comes back unchanged, with a guarded fall-back (`hold_all_wires`, tests `held-route-1` to `-18`) |
 | Replay | Built; replays to the run's digest (test `modes-replay-1`) |
 | Judge | Built |
-| Unit tests | 174 passed, 6 failed, the six listed as known misses |
+| Unit tests | 192 passed, 6 failed, the six listed as known misses |
 | Planted faults | Built and run in CI: three rows drawn before any run (one in the tool, one in the fft RTL, one in a case's constraints), all three caught after two tests were added for the two that the first run missed (`tests/planted/README.rst`) |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI, with the block's own limits (`runs/fft-ci-start-2.md`) |
@@ -180,9 +180,13 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   change (10.3 and 11.1 minutes for 257 nets), so more than two routed
   rounds exceed the plan's 150 minutes (review finding R11 is open). A trial
   took 500 ms.
-- Holding every wire that a round does not reroute as special wires of its
-  shapes (the held route) is not on main yet. An earlier build of it was
-  kept on a branch and lost with its machine, and it is being built again.
+- The held route has not been timed on an idle machine or run at full
+  size. On the reduced fft, with the machine loaded by two full-size flows,
+  a held round took 354 s of route phase against 396 s guarded, and changed
+  no other net where the guarded route changed 3. Each held route also runs
+  the router's checker once more (22 s there), and a round that falls back
+  routes twice, so its effect on the full-size round time (review finding
+  R11) is not known.
 - CI took 1,623 s at the last landed stop, against the plan's 20 minutes
   (review finding R12). With the block's own limits the reduced fft's flow
   is shorter (the repair at global route took 4 minutes on 4 cores), and CI
@@ -197,16 +201,21 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   slow scenes' TNS, so the bar check would fail CI (`runs/fft-ci-start-2.md`).
   CI keeps 840 ps until it runs more rounds or holds the reduced block to
   its recorded figures.
-- The guarded ECO route (clock and dont-touch wires rewritten as FIXED paths
-  and put back after the route) makes shorts. The detailed router ignores
-  the FIXED type and reroutes those wires, and the route then puts the old
-  wires back over the new routing. Rerouting the 154 signal nets of the
+- The guarded ECO route used to rewrite clock and dont-touch wires as FIXED
+  paths and put them back after the route. The detailed router ignores the
+  FIXED type and reroutes those wires, so putting the old wires back made
+  shorts. Rerouting the 154 signal nets of the
   `basic` case this way changed 8 held clock wires, and the router's
   checker then found 2 shorts (`_065_` against `clknet_1_0__leaf_clk_mux`
   on M2, `_103_` against `clknet_1_0__leaf_clk_core_regs` on M3) where the
   start had none. The shorts against held clock wires seen at full size and
   on the 16-point block fit this cause, but their databases are gone, so it
-  was not confirmed on them. The case is `scripts/guarded_short.tcl`.
+  was not confirmed on them. The case is `scripts/guarded_short.tcl`. Both
+  routes now hold wires as special wires, and no held wire changes on that
+  case, but the same 2 shorts remain: the router lays the two nets over held
+  clock shapes and does not report it. Why was not found. The router's
+  checker, run afresh after each held route and in every route check, finds
+  them, so such a route falls back or fails its check and is never kept.
 - No case yet makes a first round regress an endpoint, so the rule of review
   finding R5 is not exercised (tests `basic-r5-1` and `r5_regressed_endpoint-1`,
   listed misses).
