@@ -47,7 +47,9 @@ The test command is:
 It runs the unit tests on the small cases under `tests/cases`, the fft
 testbench and the planted faults of `tests/planted`, takes the reduced fft
 (64 points, 8 bits) through the stock flow, runs ecofix on it with one routed
-round, judges the result and runs the sign-off groups that bear on it.
+round, judges the result, holds the judged figures to the bars (after
+checking that the start judged against itself misses them) and runs the
+sign-off groups that bear on it.
 Each stage prints its time. The last line counts the unit tests and the stages,
 and tests that fail as listed known misses are counted apart.
 
