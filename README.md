@@ -189,14 +189,14 @@ the start was frozen, is in `runs/fft-rehearsal-1.md`.
   the router's checker once more (22 s there), and a round that falls back
   routes twice, so its effect on the full-size round time (review finding
   R11) is not known.
-- CI took 1,623 s at the last landed stop, against the plan's 20 minutes
-  (review finding R12). With the block's own limits the reduced fft's flow
-  is shorter (the repair at global route took 4 minutes on 4 cores), and CI
-  now also checks the judged bars of its result (`make bars-ci`), but it has
-  not been timed again on a clean clone. The unit tests already run beside
-  the flow. The reduced block of 16 points and 4 bits that the plan's 2,000
-  to 3,000 cells call for is not built on main: its earlier trial found
-  shorts against held clock wires (see the ECO route below).
+- CI is at about the plan's 20 minutes but not under it: a clean clone of
+  commit e9ccf98 with an empty HOME ran `.ci/run` in 1,219 s on a 15-core
+  machine of the CI kind (reduced flow 771 s on 10 cores beside the unit
+  tests 563 s, the bench 34 s and the planted faults 249 s, then ecofix's
+  held round 288 s, the judge 27 s, the bar check and sign-off 58 s), all
+  199 checks passing and the 6 listed misses failing as listed. The reduced
+  fft is still about 10,400 cells rather than the plan's 2,000 to 3,000
+  (review finding R12); the 16-point block was not rebuilt on main.
 - The reduced start no longer misses setup by 5 to 10% of its core period:
   with the new limits it misses by 1.37 ps at 840 ps. At 780 ps it misses by
   58.6 ps (7.5%), but one routed round there removes only 55% and 33% of the
