@@ -22,6 +22,11 @@ namespace eval ecofix::skew {
     variable window_before {}
     variable slews_before {}
 
+    # Worker: nets touched since the last clock refresh, and the nets on
+    # generated clocks' source paths ("" until found)
+    variable touched_nets {}
+    variable generator_nets ""
+
     # Sign-off's port-register window on ASAP7: 5% of the period or 30 ps
     variable window_share 0.05
     variable window_least_ps 30.0
@@ -731,8 +736,96 @@ proc ecofix::skew::sweep {config state_var targets before_var work sweep} {
 # Time the clocks again in a worker after an edit or an undo on a clock
 # net. The timer keeps a generated clock's source latency from before the
 # edit, so a divider under the edited cell would keep its old edge until
-# the propagated clocks are set again.
+# the propagated clocks are set again. Setting them makes the next timing
+# update a full one (about 8 s at full size against milliseconds for an
+# edit), so it is done only when the edit touched a net on the clock path
+# that a generated clock takes its latency from.
+
+# Nets on the clock paths into the cells that define generated clocks:
+# every input net of such a cell and, walking back, of the cells that drive
+# them, through the clock pins only of sequential cells. A load change on
+# one of these nets moves a generated clock's edge. Returns a dict of net
+# names, or "always" when a generated clock is defined on a port.
+proc ecofix::skew::generator_nets {} {
+    set todo {}
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} {
+            continue
+        }
+        foreach pin [get_property $clock sources] {
+            if {[$pin is_top_level_port]} {
+                return always
+            }
+            lappend todo [sta::sta_to_db_inst [$pin instance]]
+        }
+    }
+    set nets [dict create]
+    set seen [dict create]
+    while {[llength $todo]} {
+        set todo [lassign $todo inst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set sequential [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {$sequential && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+                continue
+            }
+            dict set nets [$net getName] 1
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend todo [$driver getInst]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# A worker that loads a database starts with no nets known
+proc ecofix::skew::forget_nets {args} {
+    variable touched_nets
+    variable generator_nets
+    set touched_nets {}
+    set generator_nets ""
+}
+
+proc ecofix::skew::note_nets {words operation} {
+    variable touched_nets
+    lappend touched_nets {*}[lindex $words 1]
+}
+
 proc ecofix::skew::refresh_clocks {args} {
+    variable touched_nets
+    variable generator_nets
+    set nets $touched_nets
+    set touched_nets {}
+    if {$generator_nets eq ""} {
+        set generator_nets [generator_nets]
+    }
+    if {$generator_nets ne "always"} {
+        set hit 0
+        foreach net $nets {
+            if {[dict exists $generator_nets $net]} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            return
+        }
+        # The edit may have changed the paths, so they are found again
+        set generator_nets ""
+    }
     foreach clock [all_clocks] {
         if {[get_property $clock is_propagated]} {
             set_propagated_clock $clock
@@ -740,7 +833,9 @@ proc ecofix::skew::refresh_clocks {args} {
     }
 }
 if {[namespace which ecofix::worker::follow_budgets] ne ""} {
+    trace add execution ecofix::edits::log_change enter ecofix::skew::note_nets
     trace add execution ecofix::worker::follow_budgets enter ecofix::skew::refresh_clocks
+    trace add execution ecofix::worker::load leave ecofix::skew::forget_nets
 }
 
 # Follow the workers and the change list in the controller
