@@ -309,5 +309,7 @@ revision was being built.
        generated clock's old source latency (24.5 ps of setup slack off in
        half/slow on a fanout copy)
      - Serious
-     - The workers set every propagated clock again after a clock edit
-     - Tests ``skew-v1-2`` and ``-3``
+     - The workers set every propagated clock again after an edit that
+       touches a net on a generated clock's source path
+     - Tests ``skew-v1-2`` and ``-3`` (both fail when the clocks are never
+       set again)
