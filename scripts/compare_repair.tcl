@@ -88,7 +88,11 @@ proc repair_job {config db_out} {
     set_propagated_clock [all_clocks]
     set hold_margin [sta::time_sta_ui [expr {[dict get $config options hold_margin_ps] * 1e-12}]]
     repair_design -verbose
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    # Without buffer removal: on the full-size fft the resizer removed a
+    # buffer whose nets the incremental global router could not merge, and
+    # the repair stopped on GRT-0013 ("Net net15794 is not present in
+    # FastRouteCore structures when trying to merge with net net15793")
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
 
     # Legalize the new and resized cells with every other cell locked
