@@ -4,21 +4,28 @@ CI_DIR := $(BUILD)/ci
 CI_FLOW_CORES ?= 10
 
 .PHONY: ci ci-clean
-# The unit tests, the bench and the planted faults run beside the reduced
-# flow, which takes most of the cores
+# The reduced flow, which takes most of the cores, runs beside everything
+# up to ecofix: the small cases are built first, and then the unit tests
+# run beside the bench and the planted faults, which need the cases too
 ci: ci-clean
-	@echo "ci: unit tests beside the reduced fft flow, logs in $(CI_DIR)"
+	@echo "ci: unit tests, bench and planted faults beside the reduced fft flow, logs in $(CI_DIR)"
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
 	  $(MAKE) --no-print-directory fft-ci-start FFT_CI_CORES=$(CI_FLOW_CORES) > $(CI_DIR)/fft-ci-start.out 2>&1 & \
 	  flow=$$!; \
+	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh cases $(MAKE) --no-print-directory cases CASE_JOBS=3; \
+	  cases=$$?; \
+	  { STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
+	    bench=$$?; \
+	    STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
+	    planted=$$?; \
+	    [ $$bench -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
+	  side=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \
-	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
-	  bench=$$?; \
-	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
-	  planted=$$?; wait $$flow; flow_status=$$?; \
+	  wait $$side; side=$$?; cat $(CI_DIR)/bench-planted.out; \
+	  wait $$flow; flow_status=$$?; \
 	  tail -3 $(CI_DIR)/fft-ci-start.out; \
-	  [ $$unit -eq 0 ] && [ $$bench -eq 0 ] && [ $$planted -eq 0 ] && [ $$flow_status -eq 0 ]
+	  [ $$cases -eq 0 ] && [ $$unit -eq 0 ] && [ $$side -eq 0 ] && [ $$flow_status -eq 0 ]
 	@STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh bars-ci $(MAKE) --no-print-directory bars-ci

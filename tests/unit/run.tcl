@@ -62,7 +62,25 @@ if {[file exists $unit_dir/known_misses.txt]} {
   close $channel
 }
 
-set queue $files
+# The longest files start first, so that no long file is left to run
+# alone at the end. In CI on a clean clone of 3c7241c, beside the reduced
+# flow, held_route took 491 s, skew 415 s, repeater 168 s and group 148 s;
+# no other file took more than 130 s.
+set longest {held_route skew repeater group}
+set first {}
+foreach name $longest {
+  foreach path $files {
+    if {[file rootname [file tail $path]] eq $name} {
+      lappend first $path
+    }
+  }
+}
+set queue $first
+foreach path $files {
+  if {$path ni $first} {
+    lappend queue $path
+  }
+}
 set running 0
 set passed 0
 set failed 0
