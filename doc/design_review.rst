@@ -104,14 +104,24 @@ First review
        second time before (about ten minutes a round at full size). On the
        frozen fft start a routed round took 54 to 60 minutes, 32 to 34 of
        them in the route, whose first two passes cover the whole die however
-       few nets change, so more than two routed rounds exceed 150 minutes
-     - Run record of the fft's full run, time per phase and per trial
+       few nets change, so more than two routed rounds exceed 150 minutes.
+       On the current start the release run took 2 h 11 min with two routed
+       rounds (48 and 22 minutes of route): both held routes left shorts
+       against held wires and fell back to the guarded route, round 1's
+       held detailed route taking 2,008 s against the guarded 339 s. The
+       held route is therefore slower at full size, not faster; ending it
+       once its markers stop falling is not built
+     - Run records ``runs/fft-eco-1.md`` and ``runs/fft-eco-4.md``, time
+       per phase and per trial
    * - R12
      - CI does not fit 20 minutes
      - Serious
      - The CI block is the reduced fft with one routed round, judged with the
-       sign-off groups that bear on it
-     - CI's printed stage times
+       sign-off groups that bear on it. The unit tests, the bench and the
+       planted faults run beside its flow, the longest test files first
+     - CI's printed stage times: 1,459 s on a clean clone of e1c9415 beside a
+       full-size route, the reduced flow (1,084 s) the longest path; not
+       timed on an idle machine at that commit
    * - R13
      - Full-size runs of both blocks do not fit one release run
      - Serious
@@ -272,8 +282,9 @@ revision was being built.
      - ``noise_ps`` is measured once per block before the first round, from
        noise routes of the start's failing-path nets and their neighbours
        (``scripts/noise_ps.tcl``, the release's noise-ps stage)
-     - Runs ``runs/fft-ci-release-1.md`` (reduced, 5.4 ps) and
-       ``runs/fft-eco-3.md`` (full size, 20.2 ps over 19,500 nets)
+     - Runs ``runs/fft-ci-release-1.md`` (reduced, 5.4 ps),
+       ``runs/fft-eco-3.md`` and ``runs/fft-eco-4.md`` (full size, 20.2 ps
+       over 19,500 nets both times)
    * - W1
      - The guarded route rewrites clock and dont-touch wires as FIXED paths,
        the detailed router reroutes them anyway, and the route puts the old

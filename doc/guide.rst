@@ -660,10 +660,13 @@ Exit statuses
 Run time and memory at full size
 --------------------------------
 
-The full-size fft (57,445 cells, twelve SRAMs) gives an idea of what a block
-of that size costs. The route dominates. Its detailed router makes its first
-two passes over the whole die however few nets change, so a routed round takes
-about an hour even when it edits few nets.
+The full-size fft (60,121 standard cells on its current start, twelve SRAMs)
+gives an idea of what a block of that size costs. The route dominates. Its
+detailed router makes its first two passes over the whole die however few
+nets change, and on this block the held route (every wire that the round
+does not reroute held at its shapes) left shorts against held wires in both
+rounds and fell back to the guarded route, so a routed round took 22 to 48
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +676,17 @@ about an hour even when it edits few nets.
      - ``ECOFIX_THREADS``
      - Wall time
      - Peak memory
-   * - Every round (``runs/fft-eco-1.md``)
+   * - Every round, release run on the current start (``runs/fft-eco-4.md``)
+     - 4 allowed, two routed, the second meeting no further bar
+     - 10
+     - 2 h 11 min
+     - 31.2 GB, in round 1's held route; 16.2 GB in the guarded ones
+   * - Noise reference of that run (``runs/fft-eco-4.md``)
+     - 2 routes
+     - 10
+     - 19 min
+     - 16.5 GB
+   * - Every round, earlier start (``runs/fft-eco-1.md``)
      - 3, two of them routed
      - 12
      - 1 h 42 min
@@ -689,22 +702,25 @@ about an hour even when it edits few nets.
      - 1 h 40 min
      - 15.8 GB
 
+In the release run the rounds took 3,083 s and 237 s to plan (the first
+with 2,334 s of setup trials, most of them useful-skew trials of about 20 s
+each) and 2,898 s and 1,317 s to route, and a trial took 747 ms on average.
 In ``runs/fft-eco-1.md`` the rounds took 1,130 s and 478 s to plan and 2,033 s
 and 1,935 s to route, and a trial took 500 ms on average. Round 3 of
 ``runs/fft-eco-2.md`` took 480 s to plan and 2,181 s to route. A ``-no_route``
 plan of the same start took 21 minutes with 8 sweeps and 25 with 20, with
 2.1 GB at most (``runs/fft-plan-1.md``). Give a full-size run a machine with
-at least 18 GB of free memory.
+at least 32 GB of free memory with 10 route threads, or run it with fewer.
 
 Known limits
 ------------
 
-* On the full-size fft the setup TNS bar is met by one planned round only
-  as the planner predicts it, and by 1.2 ps in func/slow; the routed run is
-  recorded in ``runs/fft-eco-3.md``. Most of the gain on the output ports
-  comes from one useful-skew edit, so a block whose SDC does not load
-  sign-off's clock arrival procedures, or whose run file has no
-  ``clock_check``, gets none of it.
+* On the full-size fft the setup TNS bar is met by 7.3 ps in func/slow
+  (``runs/fft-eco-4.md``), and part of the cut is the reroute's own: the
+  noise reference alone moved that scene's TNS by 19 ps. All of the gain on
+  the output ports comes from one useful-skew edit, so a block whose SDC
+  does not load sign-off's clock arrival procedures, or whose run file has
+  no ``clock_check``, gets none of it.
 * A reroute with no edits can move slack by much more than the 7 ps
   default of ``noise_ps``. Rerouting 19,500 nets of the full-size fft moved
   one endpoint by 20.2 ps. Measure it on your start (the release's noise-ps
@@ -713,9 +729,12 @@ Known limits
 * A held route whose result has a checker marker falls back to the guarded
   route, which routes the same nets again and can change other nets. The
   router's checker, run afresh after each held route, decides this, since
-  the router does not report a short against a held wire.
+  the router does not report a short against a held wire. On the full-size
+  fft both rounds fell back, and the held attempt cost more time than the
+  guarded route that followed it (2,008 against 339 s of detailed route in
+  round 1), so expect a round there to take up to 50 minutes.
 * A full-size run with more than two routed rounds takes more than two and a
-  half hours, because each routed round takes about an hour.
+  half hours.
 * The rule for an endpoint that a round makes worse, and the give-back of
   setup area for hold when the area runs out, have no block yet that reaches
   them. On a tight area budget, expect hold misses left as ``area_limit``.

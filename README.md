@@ -73,19 +73,22 @@ Other targets:
 | `make release` | The whole full-size release: the frozen start and its check against `runs/fft-start.figures`, the noise_ps measure, ecofix with every round, sign-off and the judge on the result and on the DRC noise reference, the comparison run and a summary of every bar. The result's sign-off and judge, the noise reference and the comparison run go side by side. Each stage is redone only when the content of its inputs changes, so a release can continue from the build cache (`RELEASE_BLOCK=fft_ci` runs it on the reduced start) |
 
 `ECOFIX_THREADS` sets the threads of the route, extraction and checker
-processes (default 4). The full-size runs took 17.5 GB at most, in the router.
+processes (default 4). The full-size release took 31.2 GB at most, in the
+held detailed route of its first round with 10 threads; its guarded routes
+took about 16 GB (`runs/fft-eco-4.md`).
 
 ## Status
 
-Figures below come from the run records in `runs/`, each of which names the
-commit of its code. The tool's code is that of commit 6a755af, and the
-unit-test and CI figures are from a clean clone of commit 424130c, which
-has that code (see CI below). The
-full-size start was frozen again at commit 051408f, with the block's own
-transition and fanout limits, and the bars are judged on it from now on;
-the earlier start (run 4, commit a4df882) set no limit below the Liberty
-tables' bounds, so its electrical pass had nothing to do, and its records
-are kept as history.
+Release 1.0 is commit b777c20. Its ecofix code is that of commit 453d137,
+with which the full-size release ran from a clean clone
+(`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
+which the release then ran from a clean clone of b777c20. Figures below
+come from the run records in `runs/`, each of which names the commit of
+its code. The full-size start was frozen again at commit 051408f, with the
+block's own transition and fanout limits, and the bars are judged on it
+from now on; the earlier start (run 4, commit a4df882) set no limit below
+the Liberty tables' bounds, so its electrical pass had nothing to do, and
+its records are kept as history.
 
 | Part | State |
 |---|---|
@@ -101,7 +104,7 @@ are kept as history.
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
-| ecofix on the full-size fft | Planned on the new start: one round meets every bar as predicted (`runs/fft-plan-3.md`). The full release run is recorded in `runs/fft-eco-3.md` as far as it has gone (see Known issues) |
+| ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
 
 Bars on the reduced fft at 780 ps, CI on a clean clone of commit 424130c
 (`make bars-ci`, judged in fresh sta processes):
@@ -119,69 +122,97 @@ Sign-off's placement, routing, frozen, equivalence and timing groups pass
 on the reduced result but slack, which stays open because the bar is a TNS
 cut, not zero slack (`signoff/pending`).
 
-Predicted on the full-size start, one planned round with no route
-(`runs/fft-plan-3.md`, code of c1e4eac before its calibration and
-widening fixes):
+Bars on the full-size fft, release run from a clean clone of 453d137
+(`make release`, judged in fresh processes on sign-off's SPEF of the
+result, `runs/fft-eco-4.md`):
 
-| Scene | Start TNS | Without useful skew | With useful skew | Limit |
+| Bar | Start | After two rounds | Limit | Met |
 |---|---|---|---|---|
-| func/slow | -1,047.8 ps | -417.7 ps (60.1%) | -416.2 ps (60.3%) | -419.1 ps |
-| half/slow | -198.8 ps | -152.1 ps (23.5%) | 0 (100%) | -79.5 ps |
+| Slew and capacitance, both corners | 4 slew violations at the slow corner | 0 | 0 | yes |
+| Hold, fast corner | 2 endpoints, WNS -92.30 ps | 0, WNS +19.99 ps | 0 | yes |
+| Setup TNS, func/slow | -1,047.80 ps | -411.81 ps (60.7% cut) | -419.12 ps | yes |
+| Setup TNS, half/slow | -198.81 ps | 0 (100% cut) | -79.52 ps | yes |
+| Setup WNS, func/slow and half/slow | -84.53 and -19.42 ps | -62.75 and +7.41 ps | no worse | yes |
+| Area | 7,408.8 um2 | +15.99 um2 (0.22%) | +3% | yes |
+| Router markers | 0 | 0, as the DRC noise reference | no more than the noise reference | yes |
 
-One SLVT leaf buffer above the output FIFO's read pointer
-(`clkbuf_leaf_26_clk_sample`) took `out_re[0]` from -19.4 to +6.6 ps and
-cleared all 27 output ports in both modes, which no data-path edit did. On
-the earlier start (run 4) the full run missed the TNS bar with 56.5% and
-46.0% (`runs/fft-eco-1.md`), before useful skew existed.
+The run made 744 edits in two rounds, 26 of them Vt swaps of clock buffers;
+one SLVT leaf buffer above the output FIFO's read pointer
+(`clkbuf_leaf_26_clk_sample`) cleared all 27 output ports in both modes,
+which no data-path edit did. The func/slow TNS bar is met by 7.3 ps; the
+DRC noise reference, the same nets rerouted on the start with no edit,
+moved func/slow's TNS by 18.95 ps on its own, so measured from it the
+edits removed 59.97%. The eco stage took 2 h 11 min against the plan's
+150 minutes for a whole run, and the release 3 h 35 min from its first
+stage to its summary. OpenROAD's own post-route repair on the same start,
+run beside as the comparison (not a bar), ended at -242.56 ps of WNS and
+-62,767 ps of TNS in func/slow.
+
+What the release did not run: sign-off's groups other than timing,
+placement, routing, frozen and equivalence on the result (its decks, DRC
+and LVS, antenna, power and IR drop, the bench, gate-level simulation and
+coverage were not run on it, nor on the start, `runs/fft-start-9.md`); a
+timing of the release on an idle machine; and a held against guarded round
+on an idle machine. The 16-point CI block was not built.
 
 `noise_ps` on the full-size start is 20.2 ps: the largest slack move over
 57,256 endpoint checks when the 809 failing-path nets and 18,691
 neighbours were rerouted with no edit (release stage noise-ps, code of
-80a0c87, held route with 0 markers).
+80a0c87 and again of 52eaa65 from a clean clone, the same 20.174 ps on the
+same endpoint both times, held route with 0 markers).
 
 ### CI
 
-A clean clone of commit 424130c (the code of 6a755af) with an empty HOME
-ran `.ci/run` on this machine in 1,627 s while the full-size release run
-planned beside it: the unit tests 868 s beside the reduced flow 902 s,
-then the bench 29 s, the planted faults 226 s, ecofix's round 422 s, the
-judge 26 s, the bar check and sign-off 55 s, with 261 checks passing and
-the 6 listed misses failing as listed. A rehearsal at commit db855dd under
-the same load took 1,866 s. The last landing's CI, on an idle machine,
-took 1,305 s with the reduced flow at 771 s, so CI is expected near its
-twenty minutes there, but it was not timed idle at this commit.
+A clean clone of commit e1c9415 (release 1.0 with CI's new stage order)
+with an empty HOME ran `.ci/run` on this machine in 1,459 s while the release's
+comparison run routed beside it with 10 threads. The small cases took 65 s;
+then the unit tests (716 s), and the bench (39 s) followed by the planted
+faults (227 s), ran beside the reduced flow, which took 1,084 s from the
+start and is now the longest path; then ecofix's round 297 s, the judge
+23 s, the bar check and sign-off 54 s. 262 checks passed and the 6 listed
+misses failed as listed. Before the planted faults moved beside the unit
+tests, a clean clone of 3c7241c took 1,763 s beside the release's first
+round, and the landing of 52eaa65 took 1,830 s. CI was not timed on an
+idle machine at this commit; the reduced flow alone took 771 s on an idle
+machine several commits earlier.
 
 ## Known issues
 
-- No bar is yet judged on the full-size fft's new start, and release 1.0
-  is not stated. The release run (`make release`, `runs/fft-eco-3.md`)
-  passed its start stages and measured `noise_ps`, but stopped twice in
-  its noise-ps stage and once in its eco stage on faults that are now fixed (the router not seeing the
-  held wires, nets on dont-touch pins left unrouted, a net driven by an
-  input port), and at commit 6a755af it was still planning its first round
-  when this was written. The judge on the result, sign-off's ECO groups,
-  the DRC noise reference, the comparison run and the release from a clean
-  clone are therefore not run. The rebuild of the start from a clean clone
-  is done (`runs/fft-start-9.md`).
-- The setup TNS bar on the full-size fft is met only as predicted by the
-  planner, and by 1.2 ps in func/slow (-416.2 against -419.1 ps). The
-  route can move it either way: on the earlier start the route gained more
-  than the plan predicted, and `noise_ps` is 20.2 ps. The later rounds
-  continue where the first leaves a scene short.
+- The held route fails at full size and makes each round slower, not
+  faster (review finding R11). In the release run both rounds' held
+  routes ended with M2 shorts between a rerouted net, mostly a new
+  buffer's output, and a held wire of a net that the round did not
+  reroute (13 and 3 markers), so both fell back to the guarded route,
+  which moved 18 and 4 such wires and ended clean. Round 1's held detailed
+  route ran all 64 iterations in 2,008 s, its marker count at 13 from the
+  5th iteration on, against 339 s for the guarded one; its route phase took
+  2,898 s and round 2's 1,317 s (`runs/fft-eco-4.md`). On the reduced fft
+  the held route was the faster one (16.4 against 193.7 s,
+  `runs/fft-ci-route-1.md`). Two changes would bear, neither built: end
+  the held attempt once its markers stop falling, and release from the
+  hold the wires that cross an edited cell's pins. The router has no
+  option that confines it to a region, and access points are found over
+  the whole design in each attempt. No round was timed on an idle machine.
+- The setup TNS bar on the full-size fft is met by 7.3 ps in func/slow
+  (-411.81 against -419.12 ps). Part of the cut is the route's own: the
+  DRC noise reference moved func/slow's TNS from -1,047.80 to -1,028.85 ps
+  with no edit, and measured from it the edits removed 59.97%. The setup
+  pass stops once every slow scene is at its target, so the 15 endpoints
+  left in func/slow are reported as unimproved, not as unfixable.
 - `noise_ps` is taken over every endpoint, as the plan asks, so a
   far-from-critical endpoint sets it: the 20.2 ps move was at an endpoint
-  with 1,464 ps of slack. With it, each worst endpoint is driven 20.2 ps
-  past its start and near hold misses are repaired to 20.2 ps, which costs
-  edits that a figure over near-critical endpoints would not.
-- Router confinement (review finding R11): the detailed router has no
-  option that confines it to a region. Since it reads the held nets as
-  special nets, it skips the windows that hold no rerouted net, and on the
-  reduced fft a held round's detailed route took 16.4 s against 193.7 s
-  guarded, its route phase 156 s against 308 s (`runs/fft-ci-route-1.md`,
-  the machine shared with the full-size run's planner, not idle). Access
-  points are still found over the whole design (75 s there). A full-size
-  ECO round with the held route has not been timed; the held noise route of
-  19,500 nets took 996 s at full size.
+  with 1,464 ps of slack. In the release run it made the electrical band
+  20.2 ps wide and the hold guard band 20.2 ps: 201 electrical repairs,
+  all but those of the start's 4 slew violations on nets within their
+  limits (13.15 um2), and 502 hold edits, most of them on endpoints that
+  already met hold (2.65 um2), which made most of the run's 1,131
+  rerouted nets and so most of its route time. A figure taken over
+  near-critical endpoints would not.
+- The comparison run repairs without buffer removal: with it, OpenROAD's
+  `repair_timing` stopped on GRT-0013 (two nets of a removed buffer that
+  the incremental global router could not merge) after seven minutes on
+  the full-size fft. So the comparison is OpenROAD's post-route repair
+  less that one move.
 - The repeater lever has no candidate on either fft start: the longest
   single-load wire on a failing path is 4.6 ps at full size, against a
   buffer's 18 ps. It is shown on a copy of the fanout case whose SPEF was
@@ -196,14 +227,17 @@ twenty minutes there, but it was not timed idle at this commit.
   reroutes a clock net. It needs sign-off's clock arrival procedures in
   the SDC and the run file's `clock_check`, and is off without them. Only
   port budgets set with `at_mean_arrival` are followed after a clock edit.
-- A skew trial at full size takes about 25 s with its undo, since every
-  scene and the typical checkers time the whole block and the workers set
-  the propagated clocks again after each clock edit. The planner round took
-  36 minutes with skew against 18 without, before that refresh was added,
-  and the release's first round took over an hour to plan. Setting the
-  clocks again only after edits in a generated clock's fan-in was tried and
-  left a 0.1 ps difference from a fresh read in `skew-v1-3`, so every clock
-  edit pays for it.
+- A clock trial at full size takes about 20 s: each of the four scene
+  workers and the two typical clock checkers times the edit and its undo,
+  the checkers after the workers (about 6 s for a trial and up to 5 s for
+  an undo in each, of which the port budgets' `at_mean_arrival` takes about
+  0.7 s per clock). The release's setup pass took 2,334 s for 209 trials.
+  The workers set the propagated clocks again, which makes the next timing
+  update a full one (8.4 s), only after edits on a generated clock's source
+  path since commit 453d137; before it every register edit paid that, and
+  the first round at 6a755af was still in its second sweep after 95
+  minutes. The port budgets are still measured again after every edit that
+  touches any clock net, including a register's Vt swap.
 - The reduced fft is still about 10,400 cells rather than the plan's 2,000
   to 3,000 (review finding R12); the 16-point block was not rebuilt, since
   CI is at about twenty minutes on the 64-point block.
