@@ -119,9 +119,9 @@ First review
      - The CI block is the reduced fft with one routed round, judged with the
        sign-off groups that bear on it. The unit tests, the bench and the
        planted faults run beside its flow, the longest test files first
-     - CI's printed stage times: 1,459 s on a clean clone of e1c9415 beside a
-       full-size route, the reduced flow (1,084 s) the longest path; not
-       timed on an idle machine at that commit
+     - CI's printed stage times: 1,185 s on a clean clone of cfa5ed3 on an
+       otherwise idle machine, the reduced flow (801 s) the longest path;
+       1,459 s on a clean clone of e1c9415 beside a full-size route
    * - R13
      - Full-size runs of both blocks do not fit one release run
      - Serious

@@ -106,7 +106,7 @@ its records are kept as history.
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
 
-Bars on the reduced fft at 780 ps, CI on a clean clone of commit 424130c
+Bars on the reduced fft at 780 ps, CI on a clean clone of commit cfa5ed3
 (`make bars-ci`, judged in fresh sta processes):
 
 | Bar | Start | After one round | Limit | Met |
@@ -151,9 +151,10 @@ run beside as the comparison (not a bar), ended at -242.56 ps of WNS and
 What the release did not run: sign-off's groups other than timing,
 placement, routing, frozen and equivalence on the result (its decks, DRC
 and LVS, antenna, power and IR drop, the bench, gate-level simulation and
-coverage were not run on it, nor on the start, `runs/fft-start-9.md`); a
-timing of the release on an idle machine; and a held against guarded round
-on an idle machine. The 16-point CI block was not built.
+coverage were not run on it, nor on the start, `runs/fft-start-9.md`), and
+a timing of the release on an idle machine. A held and a guarded round were
+timed on an idle machine on the reduced block only
+(`runs/fft-ci-route-2.md`). The 16-point CI block was not built.
 
 `noise_ps` on the full-size start is 20.2 ps: the largest slack move over
 57,256 endpoint checks when the 809 failing-path nets and 18,691
@@ -163,18 +164,17 @@ same endpoint both times, held route with 0 markers).
 
 ### CI
 
-A clean clone of commit e1c9415 (release 1.0 with CI's new stage order)
-with an empty HOME ran `.ci/run` on this machine in 1,459 s while the release's
-comparison run routed beside it with 10 threads. The small cases took 65 s;
-then the unit tests (716 s), and the bench (39 s) followed by the planted
-faults (227 s), ran beside the reduced flow, which took 1,084 s from the
-start and is now the longest path; then ecofix's round 297 s, the judge
-23 s, the bar check and sign-off 54 s. 262 checks passed and the 6 listed
-misses failed as listed. Before the planted faults moved beside the unit
-tests, a clean clone of 3c7241c took 1,763 s beside the release's first
-round, and the landing of 52eaa65 took 1,830 s. CI was not timed on an
-idle machine at this commit; the reduced flow alone took 771 s on an idle
-machine several commits earlier.
+A clean clone of commit cfa5ed3 (release 1.0 with CI's new stage order and
+the release records) with an empty HOME ran `.ci/run` on this machine, idle
+but for it, in 1,185 s. The small cases took 63 s; then the unit tests
+(621 s), and the bench (28 s) followed by the planted faults (211 s), ran
+beside the reduced flow, which took 801 s from the start and is the longest
+path; then ecofix's round 293 s, the judge 30 s, the bar check and sign-off
+61 s. 262 checks passed and the 6 listed misses failed as listed. Beside a
+full-size route with 10 threads the same CI took 1,459 s (clean clone of
+e1c9415); before the planted faults moved beside the unit tests, a clean
+clone of 3c7241c took 1,763 s beside the release's first round, and the
+landing of 52eaa65 took 1,830 s.
 
 ## Known issues
 
@@ -188,11 +188,13 @@ machine several commits earlier.
   5th iteration on, against 339 s for the guarded one; its route phase took
   2,898 s and round 2's 1,317 s (`runs/fft-eco-4.md`). On the reduced fft
   the held route was the faster one (16.4 against 193.7 s,
-  `runs/fft-ci-route-1.md`). Two changes would bear, neither built: end
+  `runs/fft-ci-route-1.md`; 14.9 against 151.8 s on an idle machine,
+  `runs/fft-ci-route-2.md`). Two changes would bear, neither built: end
   the held attempt once its markers stop falling, and release from the
   hold the wires that cross an edited cell's pins. The router has no
   option that confines it to a region, and access points are found over
-  the whole design in each attempt. No round was timed on an idle machine.
+  the whole design in each attempt. No full-size round was timed on an
+  idle machine.
 - The setup TNS bar on the full-size fft is met by 7.3 ps in func/slow
   (-411.81 against -419.12 ps). Part of the cut is the route's own: the
   DRC noise reference moved func/slow's TNS from -1,047.80 to -1,028.85 ps
@@ -240,7 +242,7 @@ machine several commits earlier.
   touches any clock net, including a register's Vt swap.
 - The reduced fft is still about 10,400 cells rather than the plan's 2,000
   to 3,000 (review finding R12); the 16-point block was not rebuilt, since
-  CI is at about twenty minutes on the 64-point block.
+  CI takes 1,185 s on the 64-point block on an idle machine.
 - `ecofix report` writes its logs into the run's output folder, which a
   later run then refuses as not empty, and `ecofix replay` needs the
   folder of its output to exist while `ecofix noise` creates it. The guide

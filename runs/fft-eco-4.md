@@ -16,8 +16,12 @@ then stopped for the fix of 453d137 (setting the clocks again only after
 edits on a generated clock's path). The clone of 453d137 found the keys of
 the start, its sign-off, the figures check and noise-ps matching and
 skipped them, judged the start again (its key holds lib/ecofix), and ran
-everything after. The machine ran a CI rehearsal and a reduced ecofix run
-beside the first hour of the eco stage, and nothing else after it.
+everything after but the comparison run, which stopped on an error of
+OpenROAD's repair (below) and ran again from a clean clone of b777c20,
+whose `make release` then found every other key and wrote the summary.
+The machine ran a CI rehearsal and a reduced ecofix run beside the first
+hour of the eco stage, and a second CI rehearsal beside the comparison
+run's route.
 
 ## Result
 
@@ -154,8 +158,9 @@ round rerouted (mostly the output nets of its new buffers,
 `ecofix_r1_net_*`) and a held wire of a net that it did not; the guarded
 route resolved each by moving that held wire, which is why 18 and 4 other
 nets changed. The router's marker count reached 13 at its 5th iteration
-and never fell below it; the rest of the 64 iterations, 25 minutes, could
-not remove a short against a wire that it was not allowed to move.
+and never fell below it; the remaining iterations, most of the 33 minutes
+of its 64, could not remove a short against a wire that it was not allowed
+to move (10 of the 13 shorts were on a new buffer's output net).
 
 A setup trial took 11.2 s on average (209 trials in 2,334 s), since a
 clock trial times the edit and its undo in every scene worker and both
@@ -245,8 +250,9 @@ and equivalence and frozen logic; all are met. The summary's own lines:
 | summary | b777c20 | 09:23 | under 1 s |
 
 From the first stage to the summary the release took 3 h 35 min of wall
-clock, of which 26 minutes went to the eco stage of the clone of 52eaa65
-that was stopped for 453d137.
+clock, of which about 4 minutes went to the eco stage of the clone of
+52eaa65 that was stopped for 453d137, and 7 minutes to the first
+comparison run.
 
 ## Not checked
 
