@@ -35,6 +35,8 @@ machine, not the hold.
 
 At full size the held noise route of 19,500 nets took 996 s, 584 s of it
 in the detailed router, with 0 markers (`fft-eco-3.md`). A full-size ECO
-round with the held route has not been timed yet.
+round with the held route had not been timed then; the release run
+(`fft-eco-4.md`) later timed two, both of which fell back to the guarded
+route.
 
 ![The held round's result, edited cells in red](fft-ci-route-1.png)

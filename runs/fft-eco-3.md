@@ -68,3 +68,8 @@ The comparison run, the DRC noise reference and sign-off's ECO groups
 follow the eco stage in the release and were not reached. The bars are
 therefore not yet judged on this start, and the README lists the TNS bar
 on the full-size fft as open.
+
+## Afterwards
+
+The release ran again from clean clones of 52eaa65, 453d137 and b777c20,
+and met every bar; it is recorded in `fft-eco-4.md`.
