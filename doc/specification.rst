@@ -646,20 +646,21 @@ worker and a fresh read.
 Each worker therefore records, while it reads the SDC, the register that
 ``at_mean_arrival`` chooses for each clock and every ``set_input_delay`` and
 ``set_output_delay`` that names it with ``-reference_pin``. After every edit
-command and every undo that changes a clock net, in any pass (a register's
-Vt swap changes the load of its clock net, too), it first sets every
-propagated clock propagated again if the edit touched a net on the clock
-path into a cell that defines a generated clock (the input nets of that
-cell and, walking back, of the cells that drive them, through the clock
-pins only of sequential cells), because the timer keeps a generated
-clock's source latency from before the edit: on a copy of the fanout case
-whose leaf buffer also clocks the divider of ``clk_half``, an SLVT swap
-left the worker's half/slow setup slack at ``u_out_1/D`` at 252.46 ps
-against 231.23 ps in a fresh read, and setting the clocks propagated again
-gave 231.23 ps. Setting them makes the next timing update a full one
-(8.4 s on the full-size fft start, against 6 ms for a register's Vt swap
-alone), so edits off those paths do not set them. It then evaluates ``at_mean_arrival`` again for each of
-those clocks. When a clock's register
+command and every undo, in any pass, it first sets every propagated clock
+propagated again if the edit touched a net on the clock path into a cell
+that defines a generated clock (the input nets of that cell and, walking
+back, of the cells that drive them, through the clock pins only of
+sequential cells), whether or not that net is a clock net, because the
+timer keeps a generated clock's source latency from before the edit: on a
+copy of the fanout case whose leaf buffer also clocks the divider of
+``clk_half``, an SLVT swap left the worker's half/slow setup slack at
+``u_out_1/D`` at 252.46 ps against 231.23 ps in a fresh read, and setting
+the clocks propagated again gave 231.23 ps. Setting them makes the next
+timing update a full one (8.4 s on the full-size fft start, against 6 ms
+for a register's Vt swap alone), so edits off those paths do not set them.
+If the edit or undo changed a clock net (a register's Vt swap changes the
+load of its clock net, too), it then evaluates ``at_mean_arrival`` again
+for each of those clocks. When a clock's register
 has changed, it gives the recorded commands again, in their order, with the
 new register, so that its figures equal those of a fresh process that
 loads the edited design and reads the SDC. Note that only budgets set with

@@ -733,13 +733,14 @@ proc ecofix::skew::sweep {config state_var targets before_var work sweep} {
     return $kept
 }
 
-# Time the clocks again in a worker after an edit or an undo on a clock
-# net. The timer keeps a generated clock's source latency from before the
-# edit, so a divider under the edited cell would keep its old edge until
-# the propagated clocks are set again. Setting them makes the next timing
-# update a full one (about 8 s at full size against milliseconds for an
-# edit), so it is done only when the edit touched a net on the clock path
-# that a generated clock takes its latency from.
+# Time the clocks again in a worker after an edit or an undo, before the
+# port budgets follow it. The timer keeps a generated clock's source
+# latency from before the edit, so a divider under the edited cell would
+# keep its old edge until the propagated clocks are set again. Setting them
+# makes the next timing update a full one (about 8 s at full size against
+# milliseconds for an edit), so it is done only when the edit touched a net
+# on the clock path that a generated clock takes its latency from, whether
+# or not that net is a clock net.
 
 # Nets on the clock paths into the cells that define generated clocks:
 # every input net of such a cell and, walking back, of the cells that drive
@@ -791,7 +792,9 @@ proc ecofix::skew::generator_nets {} {
     return $nets
 }
 
-# A worker that loads a database starts with no nets known
+# A worker that loads a database starts with no nets known. The nets that
+# an edit touches are noted as it logs them, and checked and dropped when
+# the worker finishes the edit or undo.
 proc ecofix::skew::forget_nets {args} {
     variable touched_nets
     variable generator_nets
@@ -832,9 +835,9 @@ proc ecofix::skew::refresh_clocks {args} {
         }
     }
 }
-if {[namespace which ecofix::worker::follow_budgets] ne ""} {
+if {[namespace which ecofix::worker::after_edit] ne ""} {
     trace add execution ecofix::edits::log_change enter ecofix::skew::note_nets
-    trace add execution ecofix::worker::follow_budgets enter ecofix::skew::refresh_clocks
+    trace add execution ecofix::worker::after_edit enter ecofix::skew::refresh_clocks
     trace add execution ecofix::worker::load leave ecofix::skew::forget_nets
 }
 

@@ -82,7 +82,12 @@ took about 16 GB (`runs/fft-eco-4.md`).
 Release 1.0 is commit b777c20. Its ecofix code is that of commit 453d137,
 with which the full-size release ran from a clean clone
 (`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
-which the release then ran from a clean clone of b777c20. Figures below
+which the release then ran from a clean clone of b777c20. After release
+1.0, main changes one thing in the tool: a worker checks after every edit
+and undo, not only after edits on clock nets, whether the edit touched a
+generated clock's source path (a review of the release's change found that
+a data net on that path, such as a divider's output, would not have set the
+clocks again); its unit tests pass, and it has not run at full size. Figures below
 come from the run records in `runs/`, each of which names the commit of
 its code. The full-size start was frozen again at commit 051408f, with the
 block's own transition and fanout limits, and the bars are judged on it
