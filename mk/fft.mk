@@ -2,13 +2,15 @@
 
 FFT_FULL_DIR   := build/fft
 FFT_CI_DIR     := build/fft_ci
+FFT_WIDE_DIR   := build/fft_wide
 FFT_FULL_CORES ?= 8
 FFT_CI_CORES   ?= 4
 
 # The flow's own rules, which belong to its sources
 include blocks/fft/flow/start.mk
 
-.PHONY: fft-frozen-src fft-start fft-ci-start fft-signoff fft-ci-signoff
+.PHONY: fft-frozen-src fft-start fft-ci-start fft-signoff fft-ci-signoff fft-wide-start fft-wide-signoff \
+        fft-decks fft-wide-decks fft-ci-decks
 
 # The full-size start is frozen, so it is built from the block's sources
 # at the commit where it was frozen, whatever the reduced configuration
@@ -29,6 +31,10 @@ fft-start: fft-frozen-src
 fft-ci-start:
 	$(call fft_flow,$(FFT_CI_DIR),config_ci.mk,fft_ci,$(FFT_CI_CORES),$(CURDIR))
 
+# The netlist drop that widens the samples to 17 bits
+fft-wide-start:
+	$(call fft_flow,$(FFT_WIDE_DIR),config_wide.mk,fft_wide,$(FFT_FULL_CORES),$(CURDIR))
+
 # Judge a start with the sign-off checks that bear on it. The frozen check
 # is left out, since it compares an ECO result with the start.
 FFT_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
@@ -36,5 +42,21 @@ FFT_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
 fft-signoff: fft-start
 	signoff run signoff/fft.toml --only $(FFT_START_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff
 
+fft-wide-signoff: fft-wide-start
+	signoff run signoff/fft_wide.toml --only $(FFT_START_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_WIDE_DIR)/signoff
+
 fft-ci-signoff: fft-ci-start
 	signoff run signoff/fft_ci.toml --only $(FFT_START_CHECKS) -j $(FFT_CI_CORES) --out $(FFT_CI_DIR)/signoff
+
+# Sign-off's decks on a start, which the release's layout bar compares
+# against
+DECK_CHECKS = drc,lvs,antenna
+
+fft-decks: fft-start
+	signoff run signoff/fft.toml --only $(DECK_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/decks
+
+fft-wide-decks: fft-wide-start
+	signoff run signoff/fft_wide.toml --only $(DECK_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_WIDE_DIR)/decks
+
+fft-ci-decks: fft-ci-start
+	signoff run signoff/fft_ci.toml --only $(DECK_CHECKS) -j $(FFT_CI_CORES) --out $(FFT_CI_DIR)/decks

@@ -15,8 +15,10 @@ export CORNER = WC
 # The make rules synthesize with RVT alone, so that the netlist is RVT and
 # the repair steps after synthesis have LVT and SLVT open.
 export ASAP7_USE_VT = RVT LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# Words of 32 bits or fewer use the 32-bit macro, wider ones the 34-bit one
+FFT_SRAM ?= fakeram7_256x32
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(FFT_SRAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(FFT_SRAM).lib
 
 # The flow times the func mode alone. SDC_FILE is unset after synthesis,
 # so the tree hook finds the mode's file under a name of its own.

@@ -15,6 +15,7 @@ module fft_delay_ram #(
   localparam int ADDRESS_WIDTH = DELAY_LOG2 > 8 ? 8 : DELAY_LOG2;
   localparam int BANK_WIDTH = DELAY_LOG2 > 8 ? DELAY_LOG2 - 8 : 1;
   localparam int BANKS = 1 << (DELAY_LOG2 - ADDRESS_WIDTH);
+  localparam int WORD_WIDTH = DATA_WIDTH > 32 ? 34 : 32;
 
   // The advance cycle reads the next slot and the cycle after it writes this one
   logic [DELAY_LOG2-1:0] slot;
@@ -39,20 +40,31 @@ module fft_delay_ram #(
     end
   end
 
-  // Bank the line over 256-word macros
-  logic [31:0] read_words[BANKS];
+  // Bank the line over 256-word macros, 34 bits wide above 32 bits of data
+  logic [WORD_WIDTH-1:0] read_words[BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     wire selected = BANKS == 1 || BANK_WIDTH'(write_address >> ADDRESS_WIDTH) == BANK_WIDTH'(b);
 
-    fakeram7_256x32 sram (
-        .clk(clock),
-        .ce_in(1'b1),
-        .we_in(advanced && selected),
-        .addr_in(8'(address)),
-        .wd_in(32'(write_word)),
-        .rd_out(read_words[b])
-    );
+    if (WORD_WIDTH == 34) begin : wide
+      fakeram7_256x34 sram (
+          .clk(clock),
+          .ce_in(1'b1),
+          .we_in(advanced && selected),
+          .addr_in(8'(address)),
+          .wd_in(34'(write_word)),
+          .rd_out(read_words[b])
+      );
+    end else begin : narrow
+      fakeram7_256x32 sram (
+          .clk(clock),
+          .ce_in(1'b1),
+          .we_in(advanced && selected),
+          .addr_in(8'(address)),
+          .wd_in(32'(write_word)),
+          .rd_out(read_words[b])
+      );
+    end
   end
 
   always_ff @(posedge clock) begin

@@ -25,6 +25,7 @@ module fft_reorder #(
   localparam int ADDRESS_WIDTH = LOG2_POINTS > 8 ? 8 : LOG2_POINTS;
   localparam int BANK_WIDTH = LOG2_POINTS > 8 ? LOG2_POINTS - 8 : 1;
   localparam int BANKS = 1 << (LOG2_POINTS - ADDRESS_WIDTH);
+  localparam int WORD_WIDTH = 2 * WIDTH > 32 ? 34 : 32;
 
   logic [1:0] full;
   logic       write_half;
@@ -80,8 +81,8 @@ module fft_reorder #(
     read_bank <= BANK_WIDTH'(fetch_index >> ADDRESS_WIDTH);
   end
 
-  // Two halves of BANKS macros each
-  logic [31:0] read_words[2][BANKS];
+  // Two halves of BANKS macros each, 34 bits wide above 32 bits of data
+  logic [WORD_WIDTH-1:0] read_words[2][BANKS];
 
   for (genvar h = 0; h < 2; h++) begin : half
     wire writing = write_valid && write_half == h;
@@ -91,14 +92,25 @@ module fft_reorder #(
     for (genvar b = 0; b < BANKS; b++) begin : bank
       wire selected = BANKS == 1 || BANK_WIDTH'(write_address >> ADDRESS_WIDTH) == BANK_WIDTH'(b);
 
-      fakeram7_256x32 sram (
-          .clk(clock),
-          .ce_in(1'b1),
-          .we_in(writing && selected),
-          .addr_in(8'(address)),
-          .wd_in(32'(write_data)),
-          .rd_out(read_words[h][b])
-      );
+      if (WORD_WIDTH == 34) begin : wide
+        fakeram7_256x34 sram (
+            .clk(clock),
+            .ce_in(1'b1),
+            .we_in(writing && selected),
+            .addr_in(8'(address)),
+            .wd_in(34'(write_data)),
+            .rd_out(read_words[h][b])
+        );
+      end else begin : narrow
+        fakeram7_256x32 sram (
+            .clk(clock),
+            .ce_in(1'b1),
+            .we_in(writing && selected),
+            .addr_in(8'(address)),
+            .wd_in(32'(write_data)),
+            .rd_out(read_words[h][b])
+        );
+      end
     end
   end
 

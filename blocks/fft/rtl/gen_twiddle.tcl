@@ -2,11 +2,11 @@
 # Twiddle table generator
 #
 # Usage: tclsh gen_twiddle.tcl ?LOG2_POINTS:WIDTH ...? > fft_twiddle.sv
-# Without arguments the full (10:16) and reduced (6:8) configurations are written.
+# Without arguments the full (10:16), reduced (6:8) and widened (10:17) configurations are written.
 
 set configurations $argv
 if {[llength $configurations] == 0} {
-    set configurations {10:16 6:8}
+    set configurations {10:16 6:8 10:17}
 }
 
 # List the tables that every rotator of each configuration needs

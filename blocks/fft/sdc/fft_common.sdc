@@ -6,6 +6,7 @@ set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set width [llength [get_ports {in_re[*]}]]
 set periods {
   16 {sample 500 core 1310 bus 540}
+  17 {sample 500 core 1310 bus 540}
   8  {sample 470 core 780 bus 470}
 }
 if {![dict exists $periods $width]} {
@@ -73,8 +74,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view alone, so they get twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x*]
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -70,6 +70,7 @@ release's start check compares with a rebuild.
 | Wire length | 202,830 um |
 | Vt mix of the standard cells | RVT 74.7%, LVT 9.5%, SLVT 15.7% |
 | Router markers | 0 |
+| Row area and row density (cells and taps over the rows outside the macros, `scripts/row_density.tcl`) | 11,024.1 um2, 68.6% |
 | Power on the bench's workload (SS) | 44.8 mW |
 
 The cell kinds come from `scripts/cell_mix.tcl` and the Vt mix from `make
@@ -108,3 +109,27 @@ run 9's line for line once their date and version lines are left out.
 The decks (drc, lvs), the bench and gate-level simulation were not run on
 the start. Run 8 was signed off for its slack and slew lines only, and was
 not judged.
+
+## Decks
+
+`make fft-decks` (sign-off 1.6d, `--only drc,lvs,antenna`, 6 cores) on the
+frozen start took 5 min 28 s and 2.65 GB at most:
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 87 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  drc          3 of 3 items passed, 327 s
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+            note: 12861 markers lie in 15 rules that stock blocks break too, and are not judged
+
+| Check | Items | Figure |
+| --- | --- | --- |
+| drc | gds/wires, gds/cells, deck (258 rules): all pass | 0 violations, 12,861 stock markers in 15 rules, on 40 of 196 windows |
+| lvs | gds/wires, gds/cells, wells, devices, ports (148), shorts, opens (67,780 nets): all pass | 0 shorts, 0 opens |
+| antenna | not applicable | the technology LEF has no antenna rules, so neither sign-off nor OpenROAD's check_antennas has anything to hold the wires to |
+
+The release's layout bar compares a result's items with the noise
+reference's, check by check, on the same windows. The deck samples 40
+windows, so edits outside them go unchecked by it; the router's own check
+of every net stays the first layout check.
