@@ -661,7 +661,13 @@ Run time and memory at full size
 --------------------------------
 
 The full-size fft (60,121 standard cells on its current start, twelve SRAMs)
-gives an idea of what a block of that size costs. The route dominates. Its
+gives an idea of what a block of that size costs. Every figure below was
+measured on one host with 15 cores and 48 GB. Hosts of that same kind vary
+widely: a clean clone of commit a3e50df on another one rebuilt the fft
+start in 4 h 28 min, against 110 minutes here (its clock tree took 1 h 43
+min and its global route 1 h 04 min), and measured noise_ps in 2,097 s
+against 923 s (``runs/fft-release-host-2.md``). Plan for up to 2.5 times the
+times given here. The route dominates. Its
 detailed router makes its first two passes over the whole die however few
 nets change, and on this block the held route (every wire that the round
 does not reroute held at its shapes) left shorts against held wires in both
