@@ -3,7 +3,9 @@ fft test block
 
 The fft block is a streaming radix-2² FFT engine that ecofix is proved on.
 The full-size block transforms 1024-point frames of 16-bit I and Q samples.
-A reduced configuration (64 points, 8 bits) is built in CI.
+The widened netlist drop is the same block with 17-bit I and Q, at the
+same frame length and clock periods. A reduced configuration (64 points,
+8 bits) is built in CI.
 
 Ports
 -----
@@ -105,22 +107,27 @@ Parameters
 
    * - Parameter
      - Full
+     - Widened
      - Reduced
      - Meaning
    * - ``LOG2_POINTS``
+     - 10
      - 10
      - 6
      - log2 of the frame length N
    * - ``WIDTH``
      - 16
+     - 17
      - 8
      - Bits of each of I and Q (W below)
 
-``2*WIDTH`` must not exceed 32, the word of the SRAM macro. Every pair of
-parameters needs a twiddle table in ``fft_twiddle.sv``. The tables are
+One sample takes a 2W-bit SRAM word, and the macro is chosen by that
+width: ``fakeram7_256x32`` up to 32 bits and ``fakeram7_256x34`` above,
+so ``2*WIDTH`` must not exceed 34. Every pair of parameters needs a
+twiddle table in ``fft_twiddle.sv``. The tables are
 written by ``blocks/fft/rtl/gen_twiddle.tcl``, which you run with the
 configurations as ``LOG2_POINTS:WIDTH`` arguments, for example
-``tclsh blocks/fft/rtl/gen_twiddle.tcl 10:16 6:8 > blocks/fft/rtl/fft_twiddle.sv``.
+``tclsh blocks/fft/rtl/gen_twiddle.tcl 10:16 6:8 10:17 > blocks/fft/rtl/fft_twiddle.sv``.
 A configuration without a table fails to elaborate.
 
 Operation
@@ -397,7 +404,8 @@ every stream is flow-controlled.
 Implementation
 --------------
 
-Memories. The block uses only ``fakeram7_256x32`` macros, whose word holds
+Memories. The block uses ``fakeram7_256x32`` macros, or ``fakeram7_256x34``
+macros when a sample is wider than 32 bits (the widened drop). A word holds
 one sample (imaginary part in the upper W bits). Delay lines of 128
 samples or more are placed in them. Each such line reads the word for the
 next step in the cycle of a step and writes the new word in the cycle
@@ -428,6 +436,9 @@ The shorter delay lines are shift registers.
    * - Total
      - 12
      - 2
+
+The widened drop has the same macros as the full size, 12 of
+``fakeram7_256x34``.
 
 Pipeline registers. Every register of the datapath moves once per step.
 The input sample is registered, and so is the output of every butterfly.
@@ -480,7 +491,8 @@ The Verilog files in ``blocks/fft/sim`` are behavioural models for
 simulation only. Note that the model of ``fakeram7_256x32`` that comes
 with the platform ORs a write into the old word, so a testbench must use
 the one in ``blocks/fft/sim``, which writes the word and returns the old
-word on a read in the same cycle.
+word on a read in the same cycle. The model of ``fakeram7_256x34`` there
+behaves the same way.
 
 Names for constraints
 ---------------------
@@ -515,8 +527,10 @@ its netlist).
      - ``core.stage[1].twiddle.rotator.keep.product_sign``,
        ``core.stage[1].twiddle.rotator.keep.product_buffer``
    * - SRAM macros
-     - ``core.stage[T].butterfly.memory.line.bank[B].sram`` and
-       ``core.reorder.half[H].bank[B].sram``
+     - ``core.stage[T].butterfly.memory.line.bank[B].narrow.sram`` and
+       ``core.reorder.half[H].bank[B].narrow.sram``, with ``wide`` in
+       place of ``narrow`` for ``fakeram7_256x34``. The frozen full-size
+       start predates this level and names them ``bank[B].sram``.
 
 The dont-touch net is the sign bit of the product of the real part and
 the cosine in the first twiddle multiplier, at the end of the longest

@@ -38,8 +38,9 @@ def twiddle_pair(exponent, span, width):
 
 class FftModel:
     def __init__(self, log2_points, width):
-        if 2 * width > 32:
-            raise ValueError("2*WIDTH must not exceed 32")
+        # Keep to what the widest macro holds, since the RTL drops bits above 34
+        if 2 * width > 34:
+            raise ValueError("2*WIDTH must not exceed 34, the word of fakeram7_256x34")
         self.log2_points = log2_points
         self.width = width
         self.points = 1 << log2_points

@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from fft_model import FftModel  # noqa: E402
 
-CONFIGS = {"10:16": 6, "6:8": 16}
+CONFIGS = {"10:16": 6, "6:8": 16, "10:17": 6}
 COMMAND = "python3 blocks/fft/model/gen_vectors.py"
 
 

@@ -5,7 +5,9 @@ module fft_tb;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_SEQUENCE = 256;
   localparam int MAX_PRINTED = 10;
-  localparam logic [32:0] EMPTY = 33'h1_0000_0000;
+  localparam int MAX_WIDTH = 32;
+  localparam int WORD_WIDTH = 2 * MAX_WIDTH;
+  localparam logic [WORD_WIDTH:0] EMPTY = {1'b1, WORD_WIDTH'(0)};
 
   localparam logic [3:0] ID = 4'd0;
   localparam logic [3:0] CONTROL = 4'd1;
@@ -29,15 +31,15 @@ module fft_tb;
   logic rst_core_n = 1;
   logic rst_bus_n = 1;
 
-  logic        in_valid = 0;
-  logic        in_ready;
-  logic [15:0] in_re = 0;
-  logic [15:0] in_im = 0;
-  logic        out_valid;
-  logic        out_ready = 0;
-  logic [15:0] out_re;
-  logic [15:0] out_im;
-  logic        out_last;
+  logic                 in_valid = 0;
+  logic                 in_ready;
+  logic [MAX_WIDTH-1:0] in_re = 0;
+  logic [MAX_WIDTH-1:0] in_im = 0;
+  logic                 out_valid;
+  logic                 out_ready = 0;
+  logic [MAX_WIDTH-1:0] out_re;
+  logic [MAX_WIDTH-1:0] out_im;
+  logic                 out_last;
 
   logic        bus_valid = 0;
   logic        bus_write = 0;
@@ -46,8 +48,8 @@ module fft_tb;
   logic        bus_ready;
   logic [31:0] bus_rdata;
 
-  // The bench signals are 16 bits wide and follow the configuration that
-  // the ID register reports, so that one bench serves every netlist.
+  // The sample signals are MAX_WIDTH bits wide and follow the configuration
+  // that the ID register reports, so that one bench serves every netlist.
   fft_top dut (
       .clk_sample(clk_sample),
       .rst_sample_n(rst_sample_n),
@@ -77,9 +79,9 @@ module fft_tb;
   int width = 0;
   int points = 1;
   int frames = 0;
-  logic [31:0] mask = 0;
-  logic [32:0] input_words[MAX_WORDS];
-  logic [32:0] output_words[MAX_WORDS];
+  logic [MAX_WIDTH-1:0] mask = 0;
+  logic [WORD_WIDTH:0] input_words[MAX_WORDS];
+  logic [WORD_WIDTH:0] output_words[MAX_WORDS];
 
   // Errors and progress
   int errors = 0;
@@ -147,20 +149,21 @@ module fft_tb;
 
   wire stream_reset = !rst_sample_n || !rst_core_n;
 
-  function automatic logic [31:0] pack(input logic [15:0] re_part, input logic [15:0] im_part);
-    return ((32'(im_part) & mask) << width) | (32'(re_part) & mask);
+  function automatic logic [WORD_WIDTH-1:0] pack(input logic [MAX_WIDTH-1:0] re_part,
+                                                  input logic [MAX_WIDTH-1:0] im_part);
+    return (WORD_WIDTH'(im_part & mask) << width) | WORD_WIDTH'(re_part & mask);
   endfunction
 
   task automatic check_bin();
-    logic [31:0] got;
-    logic [31:0] want;
+    logic [WORD_WIDTH-1:0] got;
+    logic [WORD_WIDTH-1:0] want;
 
     if (expected.size() == 0) begin
       fail($sformatf("bin delivered with no frame expected (%h)", pack(out_re, out_im)));
       return;
     end
     got = pack(out_re, out_im);
-    want = output_words[expected[0] * points + bin][31:0];
+    want = output_words[expected[0] * points + bin][WORD_WIDTH-1:0];
     if (got !== want)
       fail($sformatf("frame %0d (vector %0d) bin %0d: got %h, expected %h",
                      frames_received, expected[0], bin, got, want));
@@ -207,7 +210,7 @@ module fft_tb;
 
   // Drive the stream ports at the falling edge
   always @(negedge clk_sample) begin
-    logic [32:0] word;
+    logic [WORD_WIDTH:0] word;
 
     if (stall_phases) begin
       if (phase_left == 0) begin
@@ -228,8 +231,8 @@ module fft_tb;
     if (checking && feed_frame < frames_to_send && !chance(input_gap)) begin
       word = input_words[frame_order[feed_frame] * points + feed_sample];
       in_valid = 1;
-      in_re = 16'(word[31:0] & mask);
-      in_im = 16'((word[31:0] >> width) & mask);
+      in_re = MAX_WIDTH'(word[WORD_WIDTH-1:0]) & mask;
+      in_im = MAX_WIDTH'(word[WORD_WIDTH-1:0] >> width) & mask;
     end else begin
       in_valid = 0;
     end
@@ -420,10 +423,10 @@ module fft_tb;
     bus_access(0, ID, 0, identity, 1);
     log2_points = int'(identity[15:8]);
     width = int'(identity[7:0]);
-    if (identity[31:16] !== 16'h4646 || log2_points < 4 || log2_points > 10 || width < 4 || width > 16)
+    if (identity[31:16] !== 16'h4646 || log2_points < 4 || log2_points > 10 || width < 4 || width > MAX_WIDTH)
       stop($sformatf("ID reads %h, which is no configuration of the block", identity));
     points = 1 << log2_points;
-    mask = (32'd1 << width) - 1;
+    mask = MAX_WIDTH'((64'd1 << width) - 1);
     $display("fft_tb: ID %h, %0d points of %0d bits", identity, points, width);
 
     // Load the model's vectors

@@ -46,7 +46,8 @@ mkdir -p "$out"
 # Check the model and the committed vectors
 note "model self-test"
 if python3 blocks/fft/model/fft_model.py 10:16 --self-test 2 --rtl-table blocks/fft/rtl/fft_twiddle.sv > "$out/model_10_16.log" 2>&1 &&
-   python3 blocks/fft/model/fft_model.py 6:8 --self-test 20 --rtl-table blocks/fft/rtl/fft_twiddle.sv > "$out/model_6_8.log" 2>&1; then
+   python3 blocks/fft/model/fft_model.py 6:8 --self-test 20 --rtl-table blocks/fft/rtl/fft_twiddle.sv > "$out/model_6_8.log" 2>&1 &&
+   python3 blocks/fft/model/fft_model.py 10:17 --self-test 2 --rtl-table blocks/fft/rtl/fft_twiddle.sv > "$out/model_10_17.log" 2>&1; then
   result pass "model" "$(grep -h 'worst error' "$out"/model_*.log | sed 's/^ *//' | paste -sd ';' -)"
 else
   result fail "model" "see $out/model_*.log"
@@ -75,6 +76,28 @@ if [ ${#rtl[@]} -eq 0 ]; then
   echo "$passed passed, $((failed + 1)) failed"
   exit 1
 fi
+
+# Copy fft_top with other parameter defaults, since a bench may not override them
+copy_top() {
+  local folder=$1 expected=$2
+  shift 2
+  local file changed
+  sources=()
+  for file in "${rtl[@]}"; do
+    if [ "$(basename "$file")" = fft_top.sv ]; then
+      sed "$@" "$file" > "$folder/rtl/fft_top.sv"
+      changed=$(diff "$file" "$folder/rtl/fft_top.sv" | grep -c '^>')
+      if [ "$changed" != "$expected" ]; then
+        note "$config: expected $expected parameter defaults in $file, changed $changed lines"
+        return 1
+      fi
+      sources+=("$folder/rtl/fft_top.sv")
+    else
+      sources+=("$file")
+    fi
+  done
+}
+
 listed=$(python3 -c 'import json; print("\n".join((json.load(open("blocks/fft/design.json")).get("bench") or {}).get("plusargs") or []))')
 [ "$listed" = "$(printf '%s\n' "${runs[@]}")" ] || note "note: the runs in design.json differ from this list"
 
@@ -83,6 +106,7 @@ for config in "${configs[@]}"; do
   rm -rf "$folder"
   mkdir -p "$folder/rtl"
   sources=()
+  copied=0
 
   # Periods of the clocks, from the SDC
   case $config in
@@ -94,31 +118,26 @@ for config in "${configs[@]}"; do
     reduced)
       core_ns=0.9
       extra="+bus_ns=0.5"
-      # Copy fft_top with the reduced defaults, since a bench may not override them
-      for file in "${rtl[@]}"; do
-        if [ "$(basename "$file")" = fft_top.sv ]; then
-          sed -e 's/parameter int LOG2_POINTS = 10/parameter int LOG2_POINTS = 6/' \
-              -e 's/parameter int WIDTH = 16/parameter int WIDTH = 8/' "$file" > "$folder/rtl/fft_top.sv"
-          changed=$(diff "$file" "$folder/rtl/fft_top.sv" | grep -c '^>')
-          if [ "$changed" != 2 ]; then
-            note "$config: expected two parameter defaults in $file, changed $changed lines"
-            result fail "$config build" "fft_top defaults not found"
-            failed=$((failed + ${#runs[@]}))
-            note "$config: ${#runs[@]} runs not run"
-            continue 2
-          fi
-          sources+=("$folder/rtl/fft_top.sv")
-        else
-          sources+=("$file")
-        fi
-      done
+      copy_top "$folder" 2 -e 's/parameter int LOG2_POINTS = 10/parameter int LOG2_POINTS = 6/' \
+                           -e 's/parameter int WIDTH = 16/parameter int WIDTH = 8/' || copied=1
+      ;;
+    wide)
+      core_ns=1.4
+      extra=""
+      copy_top "$folder" 1 -e 's/parameter int WIDTH = 16/parameter int WIDTH = 17/' || copied=1
       ;;
     *)
-      note "unknown configuration $config (full or reduced)"
+      note "unknown configuration $config (full, reduced or wide)"
       failed=$((failed + 1))
       continue
       ;;
   esac
+  if [ $copied -ne 0 ]; then
+    result fail "$config build" "fft_top defaults not found"
+    failed=$((failed + ${#runs[@]}))
+    note "$config: ${#runs[@]} runs not run"
+    continue
+  fi
 
   note "$config: building with Verilator on $jobs cores"
   start=$SECONDS
