@@ -1,21 +1,23 @@
 # ecofix on the fft blocks
 
-# Run folder for the fft's run file: $(1) folder, $(2) start database,
-# $(3) shell commands whose output is appended to the run file. The folder
-# gets links to the platform and the constraints, a copy of the start, and
-# the start's netlist and parasitics, extracted in a process of their own.
+# Run folder for a block's run file: $(1) folder, $(2) start database,
+# $(3) shell commands whose output is appended to the run file, $(4) the
+# run file and $(5) the constraints folder, the fft's if not given. The
+# folder gets links to the platform and the constraints, a copy of the
+# start, and the start's netlist and parasitics, extracted in a process of
+# their own.
 define eco_inputs
 	@test -f $(2) || { echo "eco: no start database $(2)"; exit 1; }
 	@rm -rf $(1) && mkdir -p $(1)/start
 	@ln -s $(FLOW_HOME)/platforms/asap7 $(1)/platform
-	@ln -s $(ROOT)/blocks/fft/sdc $(1)/sdc
+	@ln -s $(ROOT)/$(or $(5),blocks/fft/sdc) $(1)/sdc
 	@cp $(2) $(1)/start/start.odb
 	@echo "eco: netlist and parasitics of the start in $(1)"
 	@START_DB=$(1)/start/start.odb START_OUT=$(1)/start \
 	  START_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -no_init -no_splash -exit scripts/start_inputs.tcl > $(1)/start/inputs.log 2>&1 || \
 	  { tail -20 $(1)/start/inputs.log; exit 1; }
-	@{ cat blocks/fft/eco/run.tcl; echo; $(3); } > $(1)/run.tcl
+	@{ cat $(or $(4),blocks/fft/eco/run.tcl); echo; $(3); } > $(1)/run.tcl
 endef
 
 # ecofix with every round: $(1) run folder, $(2) start database, $(3) shell
@@ -135,3 +137,13 @@ VT_DB ?= $(FFT_FINAL)
 vt-mix:
 	@test -f "$(VT_DB)" || { echo "vt-mix: VT_DB $(VT_DB) is not a file"; exit 2; }
 	@VT_DB=$(VT_DB) openroad -no_init -no_splash -exit scripts/vt_mix.tcl 2>&1 | grep '^vt_mix:'
+
+# The widened fft's start, judged like the fft's
+FFT_WIDE_FINAL := $(FFT_WIDE_DIR)/results/asap7/fft_wide/base/6_final.odb
+FFT_WIDE_RUN   := blocks/fft/eco/run_wide.tcl
+
+.PHONY: fft-wide-judge-start
+fft-wide-judge-start:
+	@test -d $(FFT_WIDE_DIR)/signoff/parasitics || { echo "fft-wide-judge-start: run make fft-wide-signoff first"; exit 1; }
+	$(call eco_inputs,$(FFT_WIDE_DIR)/judge/inputs,$(FFT_WIDE_FINAL),echo "# The judge's run file",$(FFT_WIDE_RUN))
+	$(call judge_signoff,$(FFT_WIDE_DIR)/signoff,$(FFT_WIDE_DIR)/judge/inputs/run.tcl,$(FFT_WIDE_FINAL),$(FFT_WIDE_DIR)/judge/start)
