@@ -4,7 +4,8 @@
 set self [file normalize [info script]]
 set root [file dirname [file dirname $self]]
 
-# Path job, run in sta for one slow scene: the nets of every failing path
+# Path job, run in sta for one scene: the nets of the worst path to each
+# listed endpoint check
 if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "paths"} {
     set ::judge_load_only 1
     source [file join $root lib judge scene.tcl]
@@ -14,38 +15,57 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "paths"} {
     if {[catch {
         judge::load $setup
 
-        # Walk the worst path to every failing endpoint
-        set nets [dict create]
-        set endpoints 0
-        foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
-                -endpoint_path_count 1] {
-            if {[get_property $end slack] >= 0} {
-                continue
+        # Index the endpoints under the names that the judge writes
+        set pins [dict create]
+        foreach pin [sta::endpoints] {
+            dict set pins [get_full_name $pin] $pin
+        }
+
+        set channel [open $::env(NOISE_PS_ENDPOINTS)]
+        set wanted [split [string trim [read $channel]] \n]
+        close $channel
+        set output [open $::env(NOISE_PS_OUT) w]
+        set traced 0
+        foreach line $wanted {
+            lassign [split $line \t] check name
+            if {![dict exists $pins $name]} {
+                error "$name is not an endpoint of this scene"
             }
-            incr endpoints
+
+            # Keep the worst of the path groups' paths
+            set delay [expr {$check eq "setup" ? "max" : "min"}]
+            set worst ""
+            foreach end [find_timing_paths -to [dict get $pins $name] -path_delay $delay \
+                    -group_path_count 1 -endpoint_path_count 1] {
+                if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+                    set worst $end
+                }
+            }
+            if {$worst eq ""} {
+                error "no $check path ends at $name"
+            }
 
             # Name a port's net by the port, since the timer gives a
             # top-level port no net
-            foreach point [get_property $end points] {
+            set items [dict create]
+            foreach point [get_property $worst points] {
                 set pin [get_property $point pin]
                 if {[$pin is_top_level_port]} {
-                    dict set nets [list port [get_full_name $pin]] 1
+                    dict set items [list port [get_full_name $pin]] 1
                     continue
                 }
                 set net [get_nets -quiet -of_objects $pin]
                 if {$net ne "" && $net ne "NULL"} {
-                    dict set nets [list net [get_full_name $net]] 1
+                    dict set items [list net [get_full_name $net]] 1
                 }
             }
+            foreach item [dict keys $items] {
+                puts $output [join [list $check $name {*}$item] \t]
+            }
+            incr traced
         }
-
-        set channel [open $::env(NOISE_PS_OUT) w]
-        puts $channel [list endpoints $endpoints]
-        foreach item [lsort [dict keys $nets]] {
-            puts $channel $item
-        }
-        close $channel
-        puts "noise_ps: $endpoints failing endpoints, [dict size $nets] nets on their paths"
+        close $output
+        puts "noise_ps: $traced endpoint checks traced"
     } message]} {
         puts "noise_ps: error: $message"
         exit 1
@@ -53,10 +73,10 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "paths"} {
     exit 0
 }
 
-# Neighbour job, run in openroad on the start: the signal nets with a wire
-# shape within the halo of a failing-path net's shape on the same layer, and
-# the nets that the ECO route may not take
-if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
+# Net job, run in openroad on the start: the database names of the path
+# nets, the signal nets with a wire shape within the halo of a failing-path
+# net's shape on the same layer, and the nets that the ECO route may not take
+if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
     namespace eval ::ecofix { variable no_main 1 }
     source [file join $root lib ecofix main.tcl]
 
@@ -73,6 +93,20 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
             }
         }
         return NULL
+    }
+
+    # Find the database net of a timer's net or port
+    proc timer_net {block kind name} {
+        if {$kind eq "port"} {
+            set port [$block findBTerm $name]
+            set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        } else {
+            set net [find_net $block $name]
+        }
+        if {$net eq "NULL"} {
+            error "the timer's $kind $name has no net in the database"
+        }
+        return $net
     }
 
     # List the shapes of a net's wire as {layer x0 y0 x1 y1}, a via on both
@@ -121,17 +155,28 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
         set failing [dict create]
         set channel [open $::env(NOISE_PS_NETS)]
         foreach line [split [string trim [read $channel]] \n] {
-            lassign $line kind name
-            if {$kind eq "port"} {
-                set port [$block findBTerm $name]
-                set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-            } else {
-                set net [find_net $block $name]
-            }
-            if {$net eq "NULL"} {
-                error "the timer's $kind $name has no net in the database"
-            }
+            lassign [split $line \t] kind name
+            set net [timer_net $block $kind $name]
             dict set failing [$net getName] $net
+        }
+        close $channel
+
+        # Write the window's paths under database names
+        set window [dict create]
+        set rows [dict create]
+        set channel [open $::env(NOISE_PS_WINDOW)]
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign [split $line \t] scene check pin kind name
+            set net [timer_net $block $kind $name]
+            dict set rows [join [list $scene $check $pin [$net getName]] \t] 1
+            if {![dict exists $failing [$net getName]]} {
+                dict set window [$net getName] $net
+            }
+        }
+        close $channel
+        set channel [open $::env(NOISE_PS_PATHS) w]
+        foreach row [dict keys $rows] {
+            puts $channel $row
         }
         close $channel
 
@@ -154,7 +199,8 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
         # Test every other routed signal net against the index
         set neighbours {}
         foreach net [$block getNets] {
-            if {[dict exists $failing [$net getName]] || ![ecofix::route::is_signal $net]} {
+            if {[dict exists $failing [$net getName]] || [dict exists $window [$net getName]]
+                    || ![ecofix::route::is_signal $net]} {
                 continue
             }
             set near 0
@@ -186,7 +232,8 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
         # Drop the nets that the ECO route refuses or cannot route
         set channel [open $::env(NOISE_PS_OUT) w]
         set kept 0
-        foreach {kind nets} [list failing [dict values $failing] neighbour $neighbours] {
+        foreach {kind nets} [list failing [dict values $failing] window [dict values $window] \
+                neighbour $neighbours] {
             foreach net $nets {
                 set why [ecofix::route::guarded $net]
                 if {![ecofix::route::is_signal $net]} {
@@ -205,7 +252,8 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
             }
         }
         close $channel
-        puts "noise_ps: [dict size $failing] failing-path nets, [llength $neighbours] neighbours, $kept to route"
+        puts "noise_ps: [dict size $failing] failing-path nets, [dict size $window] other window-path nets,\
+            [llength $neighbours] neighbours, $kept to route"
     } message]} {
         puts "noise_ps: error: $message"
         exit 1
@@ -213,8 +261,15 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "neighbours"} {
     exit 0
 }
 
-set usage "usage: noise_ps.tcl -run RUNFILE -out DIR \[-jobs N\] \[-halo_um UM\]"
+set usage "usage: noise_ps.tcl -run RUNFILE -out DIR \[-jobs N\] \[-halo_um UM\]
+       noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR \[-hold_margin_ps PS\]"
 set started [clock seconds]
+
+# Window above each check's bar, floor of the figure, and the largest
+# figure that the window still covers
+set window_ps 20.0
+set floor_ps 7.0
+set window_limit_ps 9.9
 
 proc say {message} {
     puts "noise_ps: $message"
@@ -252,29 +307,256 @@ proc attempt {step log args} {
     return 1
 }
 
+# Read an endpoint table into a dict of scene, check and pin to slack
+proc endpoint_slacks {path} {
+    if {![file isfile $path]} {
+        fail "$path does not exist"
+    }
+    set slacks [dict create]
+    set channel [open $path]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        lassign $fields scene check pin slack
+        if {[llength $fields] != 4 || $check ni {setup hold}
+                || !($slack eq "inf" || [string is double -strict $slack])} {
+            fail "cannot read line $number of $path: $line"
+        }
+        if {[dict exists $slacks [list $scene $check $pin]]} {
+            fail "line $number of $path repeats $scene $check $pin"
+        }
+        dict set slacks [list $scene $check $pin] $slack
+    }
+    close $channel
+    if {$number == 0} {
+        fail "$path is empty"
+    }
+    return $slacks
+}
+
+# Whether a check's start slack lies inside the window
+proc in_window {check slack hold_margin_ps} {
+    global window_ps
+    set bar [expr {$check eq "setup" ? 0.0 : $hold_margin_ps}]
+    return [expr {round($slack * 1000) < round(($bar + $window_ps) * 1000)}]
+}
+
+# Read a path table into a dict of scene, check and pin to net names
+proc path_nets {path} {
+    if {![file isfile $path]} {
+        fail "$path does not exist"
+    }
+    set nets [dict create]
+    set channel [open $path]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        lassign $fields scene check pin net
+        if {[llength $fields] != 4 || $check ni {setup hold} || $net eq ""} {
+            fail "cannot read line $number of $path: $line"
+        }
+        dict lappend nets [list $scene $check $pin] $net
+    }
+    close $channel
+    return $nets
+}
+
+# Read a list of net names, one a line
+proc net_names {path} {
+    if {![file isfile $path]} {
+        fail "$path does not exist"
+    }
+    set names [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {$line ne ""} {
+            dict set names $line 1
+        }
+    }
+    close $channel
+    return $names
+}
+
+# Select the endpoint checks that set noise_ps and measure it. Slacks and
+# moves are compared in thousandths of a ps, as the judge writes them.
+proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps} {
+    global window_ps floor_ps window_limit_ps
+    set before [endpoint_slacks $start_table]
+    set after [endpoint_slacks $noise_table]
+    set paths [path_nets $paths_table]
+    set rerouted [net_names $rerouted_list]
+    say "start $start_table, [dict size $before] endpoint checks; noise route $noise_table;\
+        [dict size $paths] traced paths; [dict size $rerouted] rerouted nets"
+
+    # Check that both tables and the paths name the same endpoint checks
+    if {[dict size $before] != [dict size $after]} {
+        fail "the start has [dict size $before] endpoint checks and the noise route [dict size $after]"
+    }
+    foreach key [dict keys $paths] {
+        if {![dict exists $before $key]} {
+            fail "$paths_table names [join $key { }], which the start's table does not have"
+        }
+    }
+
+    set compared 0
+    set inside 0
+    set counted 0
+    set left_out 0
+    set worst_move 0
+    set worst {}
+    dict for {key slack} $before {
+        if {![dict exists $after $key]} {
+            fail "the noise route has no slack for [join $key { }]"
+        }
+        set other [dict get $after $key]
+        if {$slack eq "inf" || $other eq "inf"} {
+            if {$slack ne $other} {
+                fail "[join $key { }] is timed in only one of the start and the noise route"
+            }
+            continue
+        }
+        incr compared
+
+        # Keep the checks inside the window
+        if {![in_window [lindex $key 1] $slack $hold_margin_ps]} {
+            continue
+        }
+        incr inside
+        if {![dict exists $paths $key]} {
+            fail "[join $key { }] is inside the window but $paths_table gives no path for it"
+        }
+
+        # Leave out a check whose path the noise route did not touch
+        set touched 0
+        foreach net [dict get $paths $key] {
+            if {[dict exists $rerouted $net]} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} {
+            incr left_out
+            continue
+        }
+        incr counted
+
+        set move [expr {abs(round($other * 1000) - round($slack * 1000))}]
+        if {$move > $worst_move || $worst eq {}} {
+            set worst_move $move
+            set worst [list {*}$key $slack $other]
+        }
+    }
+    if {$compared == 0} {
+        fail "no endpoint check is timed in both the start and the noise route"
+    }
+    if {$inside == 0} {
+        fail "no endpoint check of the start is inside the window"
+    }
+    if {$counted == 0} {
+        fail "none of the $inside endpoint checks inside the window has a rerouted net on its path"
+    }
+
+    # Round the move up to 0.1 ps and apply the floor
+    set rounded [expr {(($worst_move + 99) / 100) / 10.0}]
+    set set_by [expr {$rounded < $floor_ps ? "floor" : "move"}]
+    set noise_ps [format %.1f [expr {max($rounded, $floor_ps)}]]
+    lassign $worst worst_scene worst_check worst_pin worst_start worst_noise
+    set worst_move_ps [format %.3f [expr {$worst_move / 1000.0}]]
+
+    say "window: slack below the bar plus $window_ps ps (hold bar $hold_margin_ps ps),\
+        $inside of $compared endpoint checks inside, $counted counted, $left_out left out with no rerouted net"
+    say "worst move $worst_move_ps ps, $worst_check at $worst_pin in $worst_scene\
+        ($worst_start ps at the start, $worst_noise ps after the noise route)"
+    say "noise_ps $noise_ps ps, set by the [expr {$set_by eq "floor" ? "floor of $floor_ps ps" : "move"}]"
+    if {$noise_ps > $window_limit_ps} {
+        say "warning: noise_ps is above $window_limit_ps ps, so twice the figure and the slack\
+            error no longer fit inside the window of $window_ps ps"
+    }
+    return [list \
+        noise_ps $noise_ps \
+        floor_ps [format %.1f $floor_ps] \
+        set_by $set_by \
+        window_ps [format %.1f $window_ps] \
+        hold_margin_ps $hold_margin_ps \
+        window_endpoints $inside \
+        counted_endpoints $counted \
+        left_out_endpoints $left_out \
+        endpoints_compared $compared \
+        worst_move_ps $worst_move_ps \
+        worst_scene $worst_scene \
+        worst_check $worst_check \
+        worst_endpoint $worst_pin \
+        worst_start_ps $worst_start \
+        worst_noise_ps $worst_noise]
+}
+
+# Write the result, one name and value a line
+proc write_result {path fields} {
+    set channel [open $path w]
+    foreach {name value} $fields {
+        puts $channel "$name $value"
+    }
+    close $channel
+    say "wrote $path"
+}
+
 # Read the arguments
-set options [dict create -jobs 4 -halo_um 1]
 if {[llength $argv] % 2 != 0} {
     fail $usage
 }
+set options [dict create]
 foreach {name value} $argv {
-    if {$name ni {-run -out -jobs -halo_um}} {
+    if {$name ni {-run -out -jobs -halo_um -start -noise -paths -rerouted -hold_margin_ps}
+            || [dict exists $options $name]} {
         fail $usage
     }
     dict set options $name $value
 }
-foreach name {-run -out} {
-    if {![dict exists $options $name]} {
+if {![dict exists $options -out]} {
+    fail $usage
+}
+set out [file normalize [dict get $options -out]]
+
+# Measure from given tables alone
+set table_options {-start -noise -paths -rerouted}
+if {![dict exists $options -run]} {
+    foreach name $table_options {
+        if {![dict exists $options $name]} {
+            fail $usage
+        }
+    }
+    foreach name {-jobs -halo_um} {
+        if {[dict exists $options $name]} {
+            fail $usage
+        }
+    }
+    set hold_margin_ps 0
+    if {[dict exists $options -hold_margin_ps]} {
+        set hold_margin_ps [dict get $options -hold_margin_ps]
+        if {![string is double -strict $hold_margin_ps]} {
+            fail $usage
+        }
+    }
+    set result [measure {*}[lmap name $table_options {file normalize [dict get $options $name]}] $hold_margin_ps]
+    file mkdir $out
+    write_result [file join $out noise_ps.txt] $result
+    exit 0
+}
+
+foreach name [list {*}$table_options -hold_margin_ps] {
+    if {[dict exists $options $name]} {
         fail $usage
     }
 }
+set options [dict merge {-jobs 4 -halo_um 1} $options]
 set jobs [dict get $options -jobs]
 set halo_um [dict get $options -halo_um]
 if {![string is integer -strict $jobs] || $jobs < 1 || ![string is double -strict $halo_um] || $halo_um < 0} {
     fail $usage
 }
 set runfile [file normalize [dict get $options -run]]
-set out [file normalize [dict get $options -out]]
 
 # Check the tools
 foreach tool {openroad sta} {
@@ -293,16 +575,18 @@ if {[catch {ecofix::runfile::read $runfile} config]} {
     fail "run file: $config"
 }
 set slow_scenes {}
+set scenes {}
 dict for {mode values} [dict get $config modes] {
     dict for {corner corner_values} [dict get $config corners] {
+        lappend scenes $mode/$corner
         if {[dict get $corner_values role] eq "slow"} {
             lappend slow_scenes $mode/$corner
         }
     }
 }
-set hold_all [expr {[dict exists $config options hold_all_wires] \
-    && [dict get $config options hold_all_wires] == 1}]
-say "run file $runfile, slow scenes [join $slow_scenes {, }], halo $halo_um um"
+set hold_all [expr {[dict get $config options hold_all_wires] == 1}]
+set hold_margin_ps [dict get $config options hold_margin_ps]
+say "run file $runfile, scenes [join $scenes {, }], halo $halo_um um, hold margin $hold_margin_ps ps"
 
 # Copy the start
 file delete -force $out
@@ -346,14 +630,36 @@ foreach command {netlist corner mode} {
 }
 lassign [dict get $judge_config netlist] netlist netlist_options
 
-# Find the nets of the start's failing paths at the slow corner in each
-# mode. They and their neighbours, the signal nets with a wire shape within
-# 1 um (-halo_um) of theirs on the same layer, are the nets that the noise
-# route takes, less the clock and dont-touch nets that the ECO route never
-# reroutes.
-set failing_nets [dict create]
+# List the start's endpoint checks inside the window, scene by scene
+set start_slacks [endpoint_slacks [file join $start_judge endpoints.tsv]]
+set window [dict create]
 set failing_endpoints 0
-foreach scene $slow_scenes {
+dict for {key slack} $start_slacks {
+    lassign $key scene check pin
+    if {$slack eq "inf"} {
+        continue
+    }
+    if {[in_window $check $slack $hold_margin_ps]} {
+        dict lappend window $scene [list $check $pin]
+        if {$check eq "setup" && $scene in $slow_scenes && $slack < 0} {
+            incr failing_endpoints
+        }
+    }
+}
+if {[dict size $window] == 0} {
+    fail "no endpoint check of the start is inside the window, so there is no net to route"
+}
+
+# Trace the worst path of every check inside the window in its own scene.
+# The nets of the slow scenes' failing setup paths are kept apart, since
+# their neighbours are routed as well.
+set window_rows [file join $out window_paths_timer.tsv]
+set failing_items [dict create]
+set rows [open $window_rows w]
+foreach scene $scenes {
+    if {![dict exists $window $scene]} {
+        continue
+    }
     lassign [split $scene /] mode corner
     set corner_values [dict get $judge_config corner $corner]
     set mode_values [dict get $judge_config mode $mode]
@@ -366,55 +672,70 @@ foreach scene $slow_scenes {
     set channel [open $setup_file w]
     puts $channel $setup
     close $channel
+    set endpoints_file [file join $out paths_$name.endpoints]
+    set channel [open $endpoints_file w]
+    foreach check_pin [dict get $window $scene] {
+        puts $channel [join $check_pin \t]
+    }
+    close $channel
     set ::env(NOISE_PS_JOB) paths
     set ::env(NOISE_PS_SETUP) $setup_file
-    set ::env(NOISE_PS_OUT) [file join $out paths_$name.txt]
-    run "failing paths of $scene" [file join $out paths_$name.log] \
-        sta -no_init -no_splash -exit $self
-    set channel [open [file join $out paths_$name.txt]]
-    set lines [split [string trim [read $channel]] \n]
-    close $channel
-    set count ""
-    foreach line $lines {
-        switch -- [lindex $line 0] {
-            endpoints { set count [lindex $line 1] }
-            net - port { dict set failing_nets [lrange $line 0 1] 1 }
-            default { fail "cannot read this line of paths_$name.txt: $line" }
+    set ::env(NOISE_PS_ENDPOINTS) $endpoints_file
+    set ::env(NOISE_PS_OUT) [file join $out paths_$name.tsv]
+    run "paths of $scene" [file join $out paths_$name.log] sta -no_init -no_splash -exit $self
+
+    set traced [dict create]
+    set channel [open [file join $out paths_$name.tsv]]
+    foreach line [split [string trim [read $channel]] \n] {
+        set fields [split $line \t]
+        lassign $fields check pin kind net
+        if {[llength $fields] != 4 || $kind ni {net port}} {
+            fail "cannot read this line of paths_$name.tsv: $line"
+        }
+        dict set traced [list $check $pin] 1
+        puts $rows [join [list $scene {*}$fields] \t]
+        if {$check eq "setup" && $scene in $slow_scenes
+                && [dict get $start_slacks [list $scene $check $pin]] < 0} {
+            dict set failing_items [list $kind $net] 1
         }
     }
-    if {![string is integer -strict $count]} {
-        fail "paths_$name.txt gives no endpoint count"
+    close $channel
+    if {[dict size $traced] != [llength [dict get $window $scene]]} {
+        fail "paths_$name.tsv traces [dict size $traced] of the scene's\
+            [llength [dict get $window $scene]] endpoint checks inside the window"
     }
-    incr failing_endpoints $count
-    say "$scene: $count failing endpoints"
+    say "$scene: [dict size $traced] endpoint checks inside the window"
 }
+close $rows
 unset ::env(NOISE_PS_JOB)
-if {[dict size $failing_nets] == 0} {
-    fail "the start has no failing path at the slow corner, so there is no net to route"
-}
+say "$failing_endpoints failing setup endpoints at the slow corner,\
+    [dict size $failing_items] nets and ports on their paths"
 
 # Add the neighbours and drop what the ECO route must not take
 set nets_file [file join $out failing_nets.txt]
 set channel [open $nets_file w]
-foreach item [lsort [dict keys $failing_nets]] {
-    puts $channel $item
+foreach item [lsort [dict keys $failing_items]] {
+    puts $channel [join $item \t]
 }
 close $channel
-set ::env(NOISE_PS_JOB) neighbours
+set window_paths [file join $out window_paths.tsv]
+set ::env(NOISE_PS_JOB) nets
 set ::env(NOISE_PS_DB) $start
 set ::env(NOISE_PS_NETS) $nets_file
+set ::env(NOISE_PS_WINDOW) $window_rows
+set ::env(NOISE_PS_PATHS) $window_paths
 set ::env(NOISE_PS_HALO_UM) $halo_um
 set ::env(NOISE_PS_OUT) [file join $out route_nets.txt]
-run "neighbours of [dict size $failing_nets] failing-path nets" [file join $out neighbours.log] \
-    openroad -no_init -no_splash -exit $self
+run "window-path nets and neighbours of [dict size $failing_items] failing-path nets" \
+    [file join $out nets.log] openroad -no_init -no_splash -exit $self
 unset ::env(NOISE_PS_JOB)
 set route_nets {}
-set counts [dict create failing 0 neighbour 0]
+set counts [dict create failing 0 window 0 neighbour 0]
 set dropped [dict create]
 set channel [open [file join $out route_nets.txt]]
 foreach line [split [string trim [read $channel]] \n] {
     switch -- [lindex $line 0] {
-        failing - neighbour {
+        failing - window - neighbour {
             lappend route_nets [lindex $line 1]
             dict incr counts [lindex $line 0]
         }
@@ -425,10 +746,15 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 set route_nets [lsort -unique $route_nets]
 if {$route_nets eq {}} {
-    fail "no failing-path net or neighbour may be rerouted"
+    fail "no net of a window path or neighbour may be rerouted"
 }
+set rerouted_list [file join $out rerouted_nets.txt]
+set channel [open $rerouted_list w]
+puts $channel [join $route_nets \n]
+close $channel
 say "routing [llength $route_nets] nets: [dict get $counts failing] on failing paths,\
-    [dict get $counts neighbour] neighbours; left out: [expr {$dropped eq {} ? "none" : $dropped}]"
+    [dict get $counts window] more on window paths, [dict get $counts neighbour] neighbours;\
+    left out: [expr {$dropped eq {} ? "none" : $dropped}]"
 
 # Route them on the start with no netlist change, held first when the run
 # file holds every wire. A held route that does not finish is routed again
@@ -444,7 +770,7 @@ foreach hold $holds {
         lappend route_line -hold all
     }
     set channel [open $changes w]
-    puts $channel "# Noise route of the start's failing-path nets and their neighbours"
+    puts $channel "# Noise route of the start's window-path nets and the neighbours of its failing paths"
     puts $channel [list eco::round 1]
     puts $channel $route_line
     close $channel
@@ -473,94 +799,19 @@ if {![string is integer -strict $markers]} {
 
 set noise_judge [judge noise "noise route" $noise_db]
 
-# Read an endpoint file into a dict of scene, check and pin to slack
-proc endpoint_slacks {path} {
-    if {![file isfile $path]} {
-        fail "$path does not exist"
-    }
-    set slacks [dict create]
-    set channel [open $path]
-    set number 0
-    while {[gets $channel line] >= 0} {
-        incr number
-        set fields [split $line \t]
-        lassign $fields scene check pin slack
-        if {[llength $fields] != 4 || $check ni {setup hold}
-                || !($slack eq "inf" || [string is double -strict $slack])} {
-            fail "cannot read line $number of $path: $line"
-        }
-        if {[dict exists $slacks [list $scene $check $pin]]} {
-            fail "line $number of $path repeats $scene $check $pin"
-        }
-        dict set slacks [list $scene $check $pin] $slack
-    }
-    close $channel
-    if {$number == 0} {
-        fail "$path is empty"
-    }
-    return $slacks
-}
-
-# Take the largest slack move over every endpoint, setup and hold
-set before [endpoint_slacks [file join $start_judge endpoints.tsv]]
-set after [endpoint_slacks [file join $noise_judge endpoints.tsv]]
-if {[dict size $before] != [dict size $after]} {
-    fail "the start has [dict size $before] endpoint slacks and the noise route [dict size $after]"
-}
-set worst_move 0
-set worst {}
-set compared 0
-dict for {key slack} $before {
-    if {![dict exists $after $key]} {
-        fail "the noise route has no slack for [join $key { }]"
-    }
-    set other [dict get $after $key]
-    if {$slack eq "inf" || $other eq "inf"} {
-        if {$slack ne $other} {
-            fail "[join $key { }] is timed in only one of the start and the noise route"
-        }
-        continue
-    }
-    incr compared
-
-    # Compare in thousandths of a ps, as the judge writes them
-    set move [expr {abs(round($other * 1000) - round($slack * 1000))}]
-    if {$move > $worst_move || $worst eq {}} {
-        set worst_move $move
-        set worst [list {*}$key $slack $other]
-    }
-}
-if {$compared == 0} {
-    fail "no endpoint is timed in both the start and the noise route"
-}
-lassign $worst worst_scene worst_check worst_pin worst_start worst_noise
-set noise_ps [format %.1f [expr {(($worst_move + 99) / 100) / 10.0}]]
+# Measure over the window and write the result
+set result [measure [file join $start_judge endpoints.tsv] [file join $noise_judge endpoints.tsv] \
+    $window_paths $rerouted_list $hold_margin_ps]
 set seconds [expr {[clock seconds] - $started}]
-
-# Write the result
-set result [file join $out noise_ps.txt]
-set channel [open $result w]
-foreach {name value} [list \
-        noise_ps $noise_ps \
-        nets [llength $route_nets] \
-        failing_path_nets [dict get $counts failing] \
-        neighbour_nets [dict get $counts neighbour] \
-        failing_endpoints $failing_endpoints \
-        endpoints_compared $compared \
-        worst_move_ps [format %.3f [expr {$worst_move / 1000.0}]] \
-        worst_scene $worst_scene \
-        worst_check $worst_check \
-        worst_endpoint $worst_pin \
-        worst_start_ps $worst_start \
-        worst_noise_ps $worst_noise \
-        router_markers $markers \
-        hold $hold \
-        held_attempt $held_attempt \
-        seconds $seconds] {
-    puts $channel "$name $value"
-}
-close $channel
-say "worst move [format %.3f [expr {$worst_move / 1000.0}]] ps, $worst_check at $worst_pin in $worst_scene\
-    ($worst_start ps at the start, $worst_noise ps after the noise route)"
-say "noise_ps $noise_ps ps over $compared endpoint slacks, [llength $route_nets] nets routed, $seconds s"
-say "wrote $result"
+lappend result \
+    nets [llength $route_nets] \
+    failing_path_nets [dict get $counts failing] \
+    window_path_nets [dict get $counts window] \
+    neighbour_nets [dict get $counts neighbour] \
+    failing_endpoints $failing_endpoints \
+    router_markers $markers \
+    hold $hold \
+    held_attempt $held_attempt \
+    seconds $seconds
+write_result [file join $out noise_ps.txt] $result
+say "noise_ps [dict get $result noise_ps] ps, [llength $route_nets] nets routed, $seconds s"
