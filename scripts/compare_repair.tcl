@@ -8,8 +8,8 @@ set out [file normalize $::env(COMPARE_OUT)]
 file mkdir $out
 set start [clock milliseconds]
 
-# Repair in a process of its own, so that its timer is gone before the route
-proc repair_job {config db_out} {
+# Load the start in one mode, timed as sign-off times it
+proc load_start {config mode} {
     set corners [dict keys [dict get $config corners]]
     define_corners {*}$corners
     foreach corner $corners {
@@ -19,13 +19,6 @@ proc repair_job {config db_out} {
     }
     read_db [dict get $config design db]
 
-    # The stock flow repairs one mode, so the first mode is used
-    set mode [lindex [dict keys [dict get $config modes]] 0]
-    foreach file [dict get $config modes $mode sdc] {
-        read_sdc $file
-    }
-    source [dict get $config route layer_rc]
-
     # Take out fill
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -33,23 +26,63 @@ proc repair_job {config db_out} {
         }
     }
 
-    # Estimate from a fresh global route, as the stock flow's last repair
-    # does.  The resizer cannot mix its estimates with a read SPEF
-    # (EST-0104), and from the database's old guides it stops (RSZ-0074).
-    set guides [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        dict set guides [$net getName] [lmap guide [$net getGuides] {
-            set box [$guide getBox]
-            list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                [$box xMax] [$box yMax] [$guide isCongested]
-        }]
+    # Estimate only the nets that the resizer changes. Every other net keeps
+    # the start's extracted parasitics, read over the estimates.
+    source [dict get $config route layer_rc]
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner [dict get $config corners $corner spef]
     }
-    dict with config route {
-        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+    # Read the SDC after the SPEF and as after the clock tree, as sign-off
+    # does. Before the tree the SDC sets its port budgets against an ideal
+    # clock edge, and the hold repair then pads every port path.
+    set ::clock_tree_built 1
+    foreach file [dict get $config modes $mode sdc] {
+        read_sdc $file
     }
-    global_route -congestion_iterations 30
-    estimate_parasitics -global_routing
-    puts "compare: mode $mode, corners $corners"
+    set_propagated_clock [all_clocks]
+}
+
+# Setup and hold figures of the session
+proc figures {} {
+    set figures {}
+    foreach {name side} {setup max hold min} {
+        dict set figures ${name}_wns [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
+        dict set figures ${name}_tns [format %.2f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
+        dict set figures ${name}_count [sta::endpoint_violation_count $side]
+    }
+    return $figures
+}
+
+# Child jobs
+proc mode_job {config mode} {
+    load_start $config $mode
+    ecofix::route::finish [figures]
+}
+
+# Pins and outline of a master, to tell a resize that moves pins from one
+# that keeps them
+proc footprint {master} {
+    set terms {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend terms [list [$mterm getName] [lsort $boxes]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort -index 0 $terms]]
+}
+
+proc repair_job {config mode db_out} {
+    load_start $config $mode
+    set block [ord::get_db_block]
+    puts "compare: start in mode $mode: [figures]"
 
     # Allow the run file's cells only
     set barred 0
@@ -74,26 +107,47 @@ proc repair_job {config db_out} {
     puts "compare: $barred library cells barred"
 
     # Note the start
-    set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     set pins [dict create]
     foreach net [$block getNets] {
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
 
-    # Repair as the stock flow does after global routing
-    set_propagated_clock [all_clocks]
+    # Set every wire and guide aside for the repair. With them in place the
+    # resizer takes the old routes for its own: its pin swaps crash in the
+    # global router's dirty-net list, its rebuffering stops on routes that
+    # miss the new pins (RSZ-0074), and a fresh global route would strip the
+    # wire of every net that any trial touched.
+    set aside {}
+    set guides [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        dict set guides $name [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested]
+        }]
+        $net clearGuides
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            lappend aside $name $wire
+        }
+    }
+    puts "compare: [expr {[llength $aside] / 2}] wires set aside"
+
+    # Repair as the stock flow does
+    dict with config route {
+        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    }
     set hold_margin [sta::time_sta_ui [expr {[dict get $config options hold_margin_ps] * 1e-12}]]
     repair_design -verbose
-    # Without buffer removal: on the full-size fft the resizer removed a
-    # buffer whose nets the incremental global router could not merge, and
-    # the repair stopped on GRT-0013 ("Net net15794 is not present in
-    # FastRouteCore structures when trying to merge with net net15793")
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
+    puts "compare: repaired in mode $mode: [figures]"
 
     # Legalize the new and resized cells with every other cell locked
     set locked {}
@@ -115,17 +169,34 @@ proc repair_job {config db_out} {
         $inst setPlacementStatus PLACED
     }
 
-    # List every net whose pins changed or moved
+    # List the nets whose pins changed or moved. A resize that keeps the
+    # outline and pins, such as a Vt swap, leaves its nets' wires alone.
+    set prints [dict create]
     set nets {}
+    set kept_pins 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [ecofix::route::is_signal $net]} {
-                    lappend nets [$net getName]
+        set master [$inst getMaster]
+        set now [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]} {
+            set old [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+            foreach cell [list $old $master] {
+                if {![dict exists $prints [$cell getName]]} {
+                    dict set prints [$cell getName] [footprint $cell]
                 }
+            }
+            if {[dict get $prints [$old getName]] eq [dict get $prints [$master getName]]} {
+                incr kept_pins
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [ecofix::route::is_signal $net]} {
+                lappend nets [$net getName]
             }
         }
     }
@@ -136,41 +207,49 @@ proc repair_job {config db_out} {
             lappend nets $name
         }
     }
+    set nets [lsort -unique $nets]
+    puts "compare: $kept_pins resized cells kept their pins"
 
-    # The global router drops the wires of every net that the resizer
-    # touched, trials that it undid included, so those are rerouted too
-    set stripped 0
-    foreach net [$block getNets] {
-        if {[ecofix::route::is_signal $net] && [ecofix::route::terms $net] >= 2
-                && [$net getWire] eq "NULL" && [$net getName] ni $nets} {
-            lappend nets [$net getName]
-            incr stripped
+    # Give every net that is left its wire and guides back
+    set removed 0
+    foreach {name wire} $aside {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        } else {
+            $wire attach $net
         }
     }
-    puts "compare: $stripped more nets lost their wires in the repair"
-
-    # Give the other nets their old guides back, so that the router keeps
-    # their wires as the stock route left them
-    set nets [lsort -unique $nets]
     dict for {name saved} $guides {
         set net [$block findNet $name]
         if {$net eq "NULL" || $name in $nets} {
             continue
         }
-        $net clearGuides
-        foreach guide $saved {
+        foreach guide [lreverse $saved] {
             lassign $guide layer via x0 y0 x1 y1 congested
             odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
         }
     }
+    puts "compare: $removed wires of removed nets dropped"
     write_db $db_out
-    ecofix::route::finish [dict create nets [lsort -unique $nets] added $added resized $resized \
-        stripped $stripped]
+    ecofix::route::finish [dict create nets $nets added $added resized $resized \
+        kept_pins $kept_pins removed $removed]
+}
+
+# Script of a child job with its helpers
+proc job {name args} {
+    set script ""
+    foreach helper {load_start figures footprint} {
+        append script [list proc $helper [info args $helper] [info body $helper]] \n
+    }
+    append script [list proc $name [info args $name] [info body $name]] \n
+    append script [list $name {*}$args]
+    return $script
 }
 
 # Repair
 set repaired [file join $out repaired.odb]
-ecofix::log "compare: repairing [dict get $config design db]"
 set result_file [file join $out repair.result]
 if {[info exists ::env(COMPARE_REUSE_REPAIR)] && $::env(COMPARE_REUSE_REPAIR)
         && [file isfile $repaired] && [file isfile $result_file]} {
@@ -180,12 +259,30 @@ if {[info exists ::env(COMPARE_REUSE_REPAIR)] && $::env(COMPARE_REUSE_REPAIR)
     close $channel
     ecofix::log "compare: reusing the repair in $repaired"
 } else {
+    # Time each mode in its own process. OpenROAD does not time two modes in
+    # one session correctly, and one corner at a time would let a fix at one
+    # corner break the other, so the repair works in the mode with the worse
+    # setup TNS.
+    set mode ""
+    foreach name [dict keys [dict get $config modes]] {
+        set timed [ecofix::route::child $config [file join $out mode_$name.log] [job mode_job $config $name] 60]
+        ecofix::log "compare: start in mode $name: setup WNS [dict get $timed setup_wns] ps,\
+            TNS [dict get $timed setup_tns] ps, hold WNS [dict get $timed hold_wns] ps,\
+            TNS [dict get $timed hold_tns] ps"
+        if {$mode eq "" || [dict get $timed setup_tns] < $worst_tns} {
+            set mode $name
+            set worst_tns [dict get $timed setup_tns]
+        }
+    }
+
+    ecofix::log "compare: repairing [dict get $config design db] in mode $mode"
     set repair [ecofix::route::child $config [file join $out repair.log] \
-        "[list proc repair_job {config db_out} [info body repair_job]]\n[list repair_job $config $repaired]" 240]
+        [job repair_job $config $mode $repaired] 240]
 }
 set nets [dict get $repair nets]
-ecofix::log "compare: [dict get $repair added] cells added, [dict get $repair resized] resized,\
-    [llength $nets] nets to reroute, [dict get $repair stripped] of them stripped by the repair"
+ecofix::log [format "compare: %d cells added, %d resized (%d of them with the same pins), %d nets to reroute; %.0f s" \
+    [dict get $repair added] [dict get $repair resized] [dict get $repair kept_pins] [llength $nets] \
+    [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Route as ecofix does, with the clock nets that the repair changed
 set routed [file join $out final.odb]
