@@ -9,6 +9,8 @@ export ECOFIX_ROOT := $(ROOT)
 
 -include mk/fft.mk
 -include mk/fft_bench.mk
+-include mk/ldpc.mk
+-include mk/ldpc_bench.mk
 -include mk/tests.mk
 -include mk/planted.mk
 -include mk/judge.mk

@@ -6,7 +6,7 @@ CI_FLOW_CORES ?= 10
 .PHONY: ci ci-clean
 # The reduced flow, which takes most of the cores, runs beside everything
 # up to ecofix: the small cases are built first, and then the unit tests
-# run beside the bench and the planted faults, which need the cases too
+# run beside the benches and the planted faults, which need the cases too
 ci: ci-clean
 	@echo "ci: unit tests, bench and planted faults beside the reduced fft flow, logs in $(CI_DIR)"
 	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
@@ -16,9 +16,11 @@ ci: ci-clean
 	  cases=$$?; \
 	  { STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
 	    bench=$$?; \
+	    STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh ldpc-bench $(MAKE) --no-print-directory ldpc-bench-ci; \
+	    ldpc=$$?; \
 	    STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
 	    planted=$$?; \
-	    [ $$bench -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
+	    [ $$bench -eq 0 ] && [ $$ldpc -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
 	  side=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \

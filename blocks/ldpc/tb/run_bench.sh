@@ -1,0 +1,197 @@
+#!/usr/bin/env bash
+# ldpc bench runs under Verilator
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
+out=${LDPC_BENCH_OUT:-$root/build/ldpc_bench}
+jobs=${LDPC_BENCH_JOBS:-3}
+run_seconds=${LDPC_BENCH_RUN_SECONDS:-120}
+configs=("$@")
+[ ${#configs[@]} -gt 0 ] || configs=(full short conflict)
+cd "$root"
+
+runs=(
+  "+test=frames"
+  "+test=sync"
+  "+test=stalls +seed=1"
+  "+test=stalls +seed=2 +sync=1"
+  "+test=stalls +seed=7"
+  "+test=stalls +seed=8 +sync=1"
+  "+test=registers"
+  "+test=reset_io +seed=3"
+  "+test=reset_io +seed=6 +sync=1"
+  "+test=reset_core +seed=4"
+  "+test=reset_bus +seed=5"
+)
+
+passed=0
+failed=0
+
+note() { echo "ldpc-bench: $*"; }
+
+result() {
+  if [ "$1" = pass ]; then
+    passed=$((passed + 1))
+    note "$2: PASS${3:+ ($3)}"
+  else
+    failed=$((failed + 1))
+    note "$2: FAIL${3:+ ($3)}"
+  fi
+}
+
+for tool in verilator python3 timeout; do
+  command -v $tool > /dev/null || { note "$tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
+done
+mkdir -p "$out"
+
+# Check the model
+note "model self-test"
+if python3 blocks/ldpc/model/ldpc_model.py --lift 23 --self-test 20 > "$out/model_23.log" 2>&1 &&
+   python3 blocks/ldpc/model/ldpc_model.py --lift 17 --self-test 20 > "$out/model_17.log" 2>&1; then
+  grep -h 'stalls an iteration' "$out/model_23.log" | sed 's/^ */    /'
+  result pass "model" "$(grep -h '^model Z' "$out"/model_23.log | head -1), Z = 17 too"
+else
+  grep -h 'FAIL' "$out"/model_*.log | sed 's/^/    /'
+  result fail "model" "see $out/model_*.log"
+fi
+
+# Check the committed vectors against the model
+note "vectors against the model"
+rm -rf "$out/vectors"
+if python3 blocks/ldpc/model/gen_vectors.py --out "$out/vectors" > "$out/vectors.log" 2>&1; then
+  stale=""
+  count=0
+  for file in "$out"/vectors/*; do
+    count=$((count + 1))
+    cmp -s "$file" "blocks/ldpc/tb/vectors/$(basename "$file")" || stale="$stale $(basename "$file")"
+  done
+  for file in blocks/ldpc/tb/vectors/*; do
+    [ -e "$out/vectors/$(basename "$file")" ] || stale="$stale $(basename "$file") (not generated)"
+  done
+  if [ $count -eq 0 ]; then
+    result fail "vectors" "the generator wrote no file"
+  elif [ -z "$stale" ]; then
+    result pass "vectors" "$count files up to date"
+  else
+    result fail "vectors" "stale:$stale, run python3 blocks/ldpc/model/gen_vectors.py"
+  fi
+else
+  result fail "vectors" "the generator failed, see $out/vectors.log"
+fi
+
+# Take the RTL list from design.json, or every file of the RTL folder
+if [ -f blocks/ldpc/design.json ]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("blocks/ldpc/design.json"))["files"]))')
+else
+  rtl=(blocks/ldpc/rtl/*.sv)
+fi
+if [ ${#rtl[@]} -eq 0 ] || [ ! -f blocks/ldpc/rtl/ldpc_top.sv ]; then
+  note "no ldpc RTL to run the bench on"
+  failed=$((failed + ${#configs[@]}))
+  note "${#configs[@]} configurations not run"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# Copy ldpc_top with other parameter defaults, since the bench sets no parameter of the block
+override() {
+  local target=$1
+  shift
+  cp blocks/ldpc/rtl/ldpc_top.sv "$target"
+  while [ $# -gt 0 ]; do
+    local count
+    count=$(grep -cE "^\s*parameter int $1 = [0-9]+\b" "$target")
+    if [ "$count" != 1 ]; then
+      note "expected one default of $1 in blocks/ldpc/rtl/ldpc_top.sv, found $count"
+      return 1
+    fi
+    sed -i -E "s/^(\s*parameter int $1 = )[0-9]+\b/\1$2/" "$target"
+    shift 2
+  done
+}
+
+for config in "${configs[@]}"; do
+  folder="$out/$config"
+  rm -rf "$folder"
+  mkdir -p "$folder/rtl"
+  sources=()
+
+  case $config in
+    full)
+      lift=23
+      bank_bit=0
+      ;;
+    short)
+      lift=17
+      bank_bit=0
+      ;;
+    conflict)
+      lift=17
+      bank_bit=3
+      ;;
+    *)
+      note "unknown configuration $config (full, short or conflict)"
+      failed=$((failed + 1))
+      continue
+      ;;
+  esac
+
+  # Build the full size from the RTL as it stands, the others from a copy of ldpc_top
+  if [ "$config" = full ]; then
+    sources=("${rtl[@]}")
+  elif override "$folder/rtl/ldpc_top.sv" Z "$lift" BANK_BIT "$bank_bit"; then
+    for file in "${rtl[@]}"; do
+      if [ "$(basename "$file")" = ldpc_top.sv ]; then
+        sources+=("$folder/rtl/ldpc_top.sv")
+      else
+        sources+=("$file")
+      fi
+    done
+  else
+    result fail "$config build" "cannot set Z = $lift and BANK_BIT = $bank_bit in a copy of ldpc_top"
+    failed=$((failed + ${#runs[@]}))
+    note "$config: ${#runs[@]} runs not run"
+    continue
+  fi
+
+  note "$config: building Z = $lift, BANK_BIT $bank_bit with Verilator on $jobs cores"
+  start=$SECONDS
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+         --top-module ldpc_tb -GLIFT=$lift -GBANK_BIT=$bank_bit -j "$jobs" --build-jobs "$jobs" \
+         -Mdir "$folder/obj" -o ldpc_tb \
+         blocks/ldpc/sim/*.v blocks/fft/sim/*_ASAP7_75t_R.v "${sources[@]}" blocks/ldpc/tb/ldpc_tb.sv > "$folder/build.log" 2>&1; then
+    grep -m 5 '%Error' "$folder/build.log" | sed 's/^/    /'
+    result fail "$config build" "see $folder/build.log"
+    failed=$((failed + ${#runs[@]}))
+    note "$config: ${#runs[@]} runs not run"
+    continue
+  fi
+  note "$config: built in $((SECONDS - start)) s"
+
+  total=0
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$folder/$name.log"
+    start_ns=$(date +%s%N)
+    # shellcheck disable=SC2086
+    timeout "$run_seconds" "$folder/obj/ldpc_tb" $run > "$log" 2>&1
+    status=$?
+    milliseconds=$(( ($(date +%s%N) - start_ns) / 1000000 ))
+    total=$((total + milliseconds))
+    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
+    elapsed="$(printf '%d.%03d s' $((milliseconds / 1000)) $((milliseconds % 1000)))"
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|ERROR' "$log"; then
+      figure=$(grep -o 'FIGURE decode .*' "$log" | sed 's/FIGURE decode //')
+      result pass "$config $name" "$elapsed, $(grep -o '[0-9]* frames and [0-9]* words checked' "$log")${figure:+, cycles: $figure}"
+    else
+      [ $status -eq 124 ] && note "$config $name: timed out after $run_seconds s"
+      grep -m 5 'ERROR\|BENCH FAIL\|%Error' "$log" | sed 's/^/    /'
+      result fail "$config $name" "$elapsed, exit $status, see $log"
+    fi
+  done
+  note "$config: runs took $(printf '%d.%03d' $((total / 1000)) $((total % 1000))) s together"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
