@@ -6,9 +6,9 @@ namespace eval ecofix::report {
     variable keys {setup_wns setup_tns setup_count hold_wns hold_tns hold_count
         slew_count cap_count fanout_count}
     variable causes {dont_touch clock_net port no_room setup_margin at_max_drive
-        area_limit unimproved}
+        area_limit hold_margin pass_limit unimproved}
     variable unfixable {dont_touch clock_net port no_room setup_margin at_max_drive}
-    variable misses {area_limit unimproved}
+    variable misses {area_limit hold_margin pass_limit unimproved}
 
     # Violations printed in the text report for each kind; the JSON has all
     variable text_rows 200

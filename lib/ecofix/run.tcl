@@ -679,6 +679,19 @@ proc ecofix::run::estimate_error {predicted measured} {
         cap_share [percentile $cap 0.9] slew_mean_ps [expr {$slew eq {} ? 0.0 : [tcl::mathop::+ {*}$slew] / [llength $slew]}]]
 }
 
+# TNS that the route lost in each slow scene against the prediction, as
+# records like those of slack_error
+proc ecofix::run::tns_loss {config predicted measured} {
+    set result {}
+    dict for {scene values} $measured {
+        if {[role $config $scene] eq "slow"} {
+            set loss [expr {[dict get $predicted $scene setup_tns] - [dict get $values setup_tns]}]
+            lappend result [dict create scene $scene tns_lost_ps [expr {max(0.0, $loss)}]]
+        }
+    }
+    return $result
+}
+
 # Worker side: the endpoints in the fanout of NETS, as {PIN SETUP HOLD}
 # in ps.  Unconstrained checks are left out.
 proc ecofix::run::cone_slacks {nets} {
@@ -914,7 +927,7 @@ proc ecofix::run::main {config} {
     # Measure the start
     set start [figures]
     set state [dict create round 0 start $start figures $start work {} barred {} \
-        misses {} protected [protected] noise_markers 0 serial 0 routed_nets {}]
+        misses {} protected [protected] noise_markers 0 serial 0 routed_nets {} setup_seconds 0.0]
     if {!$no_route} {
         set audit [ecofix::route::audit $config [dict get $config design db] \
             [file join $output log start_audit.log]]
@@ -929,6 +942,7 @@ proc ecofix::run::main {config} {
     set current [dict create db [dict get $config design db] spefs [start_spefs $config]]
     set rounds_done {}
     set latest_misses {}
+    set setup_misses {}
     set best [dict create round 0 figures $start score [score $config $start $start] \
         db [dict get $config design db] misses {} scans {}]
     set ends [endpoints $config]
@@ -949,6 +963,7 @@ proc ecofix::run::main {config} {
         ecofix::changelist::round $round
         ecofix::area::set_pass "" $round
         set area_mark [ecofix::area::mark]
+        set setup_mark [dict get $state setup_seconds]
         set kept {}
         set trials_before $trials
         set trial_ms_before $trial_ms
@@ -959,6 +974,14 @@ proc ecofix::run::main {config} {
             set state [plan $config $state $last $nets]
         }
         set latest_misses [dict get $state misses]
+        if {!$last} {
+            set setup_misses {}
+            foreach miss $latest_misses {
+                if {[dict get $miss violation] eq "setup"} {
+                    lappend setup_misses $miss
+                }
+            }
+        }
         set commands $kept
         set count [expr {$trials - $trials_before}]
         if {$count > 0} {
@@ -1001,6 +1024,7 @@ proc ecofix::run::main {config} {
         set reroute [reroute_nets $commands]
         set predicted [net_figures $config $reroute]
         set predicted_cone [ecofix::proc::broadcast [list ecofix::run::cone_slacks $reroute]]
+        set predicted_figures [figures]
         set before_ends $ends
         set before_nets $nets
         set before_figures [dict get $state figures]
@@ -1051,6 +1075,7 @@ proc ecofix::run::main {config} {
                 ecofix::log "round $round: the failed route points at none of the [llength $commands] edits, so every edit of the attempt is barred"
             }
             restore_controller $round $area_mark
+            dict set state setup_seconds $setup_mark
             dict set state barred [lsort -unique [concat [dict get $state barred] $cells]]
             foreach cell $cells {
                 dict set barred [plain $cell] 1
@@ -1098,6 +1123,7 @@ proc ecofix::run::main {config} {
         }
         set error [estimate_error $predicted [net_figures $config $reroute]]
         set error [dict merge $error [slack_error $predicted_cone $measured_cone]]
+        dict set error tns_scenes [tns_loss $config $predicted_figures $measured]
         dict set state estimate_error $error
         ecofix::log [format "round %d: estimate error on %d edited nets: slew %.2f ps (90%%), %.2f ps mean, cap %.1f%% of its limit (90%%), endpoint slack lost %.2f ps (90%%, worst scene) on %d endpoints" \
             $round [dict get $error nets] [dict get $error slew_ps] [dict get $error slew_mean_ps] \
@@ -1107,6 +1133,12 @@ proc ecofix::run::main {config} {
                 ecofix::log [format "round %d: %s on %d endpoints: slack lost setup %.2f ps, hold %.2f ps (90%%), mean change setup %+.2f ps, hold %+.2f ps" \
                     $round $scene $endpoints $setup_ps $hold_ps $setup_change_ps $hold_change_ps]
             }
+        }
+        foreach item [dict get $error tns_scenes] {
+            set scene [dict get $item scene]
+            ecofix::log [format "round %d: %s TNS %.2f ps predicted, %.2f ps measured, %.2f ps lost to the route" \
+                $round $scene [dict get $predicted_figures $scene setup_tns] [dict get $measured $scene setup_tns] \
+                [dict get $item tns_lost_ps]]
         }
         set disturbed [dict get $outcome result changed]
         ecofix::log "round $round: [llength $disturbed] nets not edited changed their wires: [lrange $disturbed 0 9]"
@@ -1162,10 +1194,11 @@ proc ecofix::run::main {config} {
         dict set area by_pass {}
     }
     # The latest plan's causes stand for what the best round still leaves,
-    # and the best round's own causes take precedence
+    # and the best round's own causes take precedence. The last round plans
+    # no setup, so setup endpoints keep the causes of the latest setup pass.
     set result [dict create start $start final [dict get $best figures] routed 1 \
         round [dict get $best round] rounds $rounds_done kinds $kinds area $area \
-        misses [concat $latest_misses [dict get $best misses]] \
+        misses [concat $setup_misses $latest_misses [dict get $best misses]] \
         checks [expr {[dict exists $best checks] ? [dict get $best checks] : {}}] \
         phases $phases trials $trials trial_ms $trial_ms scans [dict get $best scans]]
     ecofix::report::write $config $result

@@ -11,6 +11,7 @@ namespace eval ecofix::runfile {
         rounds 3
         candidates 4
         setup_sweeps 8
+        setup_minutes 60
         route_retries 2
         widen_nets 50
         widen_wire_ps 3
@@ -31,6 +32,7 @@ namespace eval ecofix::runfile {
         rounds {integer 1 {}}
         candidates {integer 1 {}}
         setup_sweeps {integer 1 {}}
+        setup_minutes {double 0 {}}
         route_retries {integer 0 {}}
         widen_nets {integer 0 {}}
         widen_wire_ps {double 0 {}}

@@ -18,6 +18,13 @@ namespace eval ecofix::setup {
 
     variable trial_count 0
 
+    # End of the pass's share of the run's setup time, in ms of the clock
+    variable deadline {}
+
+    # Summed slow TNS in ps that a trial must gain when it brings no scene
+    # closer to its target. The pass sets it to noise_ps.
+    variable least_gain_ps 0.0
+
     # Nets that carry the widening rule, counted at the start of the pass
     variable widened 0
 
@@ -1165,9 +1172,10 @@ proc ecofix::setup::baseline {config} {
     return [ecofix::proc::broadcast [list ecofix::query::judge {} {}]]
 }
 
-# Per-mode targets: each slow scene's TNS target is 40% of its own start
-# TNS, and its worst endpoint must end better than at the start by the
-# reroute noise plus the estimate error.
+# Per-scene targets. Each slow scene's TNS target is 40% of its own start
+# TNS raised by a margin for the reroute, and never above zero. Its worst
+# endpoint must end better than at the start by the reroute noise plus the
+# estimate error.
 proc ecofix::setup::targets {config state} {
     set noise [option $config noise_ps]
     set error [estimate_error $state]
@@ -1176,22 +1184,52 @@ proc ecofix::setup::targets {config state} {
         set start [dict get $state start $scene]
         set start_tns [dict get $start setup_tns]
         set start_wns [dict get $start setup_wns]
+        set margin [expr {$noise + [route_tns_loss $state $scene]}]
         set goal [expr {$start_wns < 0 ? $start_wns + $noise + $error : {}}]
         dict set result $scene [dict create start_tns $start_tns start_wns $start_wns \
-            tns [expr {0.4 * $start_tns}] wns $goal]
+            tns [expr {min(0.0, 0.4 * $start_tns + $margin)}] margin $margin wns $goal]
     }
     return $result
 }
 
-# Weight of each slow scene: its remaining distance to its TNS target as a
-# share of its start TNS, and a WNS term while its WNS goal is not reached
+# TNS that the last route lost in SCENE against the prediction, or zero
+# before the first route
+proc ecofix::setup::route_tns_loss {state scene} {
+    if {[dict exists $state estimate_error tns_scenes]} {
+        foreach item [dict get $state estimate_error tns_scenes] {
+            if {[dict get $item scene] eq $scene} {
+                return [dict get $item tns_lost_ps]
+            }
+        }
+    }
+    return 0.0
+}
+
+# Slow scenes short of their TNS target or WNS goal
+proc ecofix::setup::short {targets now} {
+    set result {}
+    dict for {scene target} $targets {
+        set tns [dict get $now $scene setup_tns]
+        set wns [dict get $now $scene setup_wns]
+        if {$tns < [dict get $target tns] || ([dict get $target wns] ne {} && $wns < [dict get $target wns])} {
+            lappend result $scene
+        }
+    }
+    return $result
+}
+
+# Weight of each slow scene: the share of its start TNS still left, one
+# more while it is short of its TNS target, and a WNS term while its WNS
+# goal is not reached. A scene with no negative slack weighs nothing.
 proc ecofix::setup::weights {targets now} {
     set result {}
     dict for {scene target} $targets {
         set tns [dict get $now $scene setup_tns]
         set start [dict get $target start_tns]
-        set distance [expr {[dict get $target tns] - $tns}]
-        set tns_weight [expr {$start < 0 && $distance > 0 ? double($distance) / -$start : 0.0}]
+        set tns_weight [expr {$start < 0 && $tns < 0 ? double($tns) / $start : 0.0}]
+        if {$tns < [dict get $target tns]} {
+            set tns_weight [expr {$tns_weight + 1.0}]
+        }
         set wns_weight 0.0
         if {[dict get $target wns] ne {} && [dict get $now $scene setup_wns] < [dict get $target wns]} {
             set wns_weight 1.0
@@ -1201,7 +1239,7 @@ proc ecofix::setup::weights {targets now} {
     return $result
 }
 
-proc ecofix::setup::met {targets now} {
+proc ecofix::setup::cleared {targets now} {
     dict for {scene weight} [weights $targets $now] {
         if {[lindex $weight 0] > 0 || [lindex $weight 1] > 0} {
             return 0
@@ -1210,13 +1248,28 @@ proc ecofix::setup::met {targets now} {
     return 1
 }
 
+proc ecofix::setup::out_of_time {} {
+    variable deadline
+    return [expr {$deadline ne {} && [clock milliseconds] >= $deadline}]
+}
+
+# The pass is done when no slow scene has negative slack or a WNS goal
+# left, or when its time is spent. The clock sweep asks before each
+# endpoint too.
+proc ecofix::setup::met {targets now} {
+    return [expr {[out_of_time] || [cleared $targets $now]}]
+}
+
 # Accept or reject a trial. Returns {} when rejected, with the reason in
 # WHY_VAR, or the weighted gain of the trial.
 proc ecofix::setup::accept {targets before after why_var} {
     variable tolerance_ps
+    variable least_gain_ps
     upvar 1 $why_var why
     set weights [weights $targets $before]
     set score 0.0
+    set closer 0
+    set total 0.0
     dict for {scene result} $after {
         set old [dict get $before $scene]
         if {[dict get $result hold_worse] ne {}} {
@@ -1237,18 +1290,30 @@ proc ecofix::setup::accept {targets before after why_var} {
         }
         set tns_gain [expr {[dict get $result setup_tns] - [dict get $old setup_tns]}]
         lassign [dict get $weights $scene] tns_weight wns_weight
-        if {$tns_weight > 0 && $tns_gain < -$tolerance_ps} {
+        set behind [expr {[dict get $old setup_tns] < [dict get $targets $scene tns]}]
+        if {$behind && $tns_gain < -$tolerance_ps} {
             set why "TNS in $scene from [dict get $old setup_tns] to [dict get $result setup_tns]"
             return {}
         }
-        if {$tns_weight == 0 && [dict get $result setup_tns] < [dict get $targets $scene tns] - $tolerance_ps} {
+        if {!$behind && [dict get $result setup_tns] < [dict get $targets $scene tns] - $tolerance_ps} {
             set why "TNS in $scene falls below its target"
             return {}
         }
+        if {($behind && $tns_gain > $tolerance_ps) || ($wns_weight > 0 && $wns_gain > $tolerance_ps)} {
+            set closer 1
+        }
+        set total [expr {$total + $tns_gain}]
         set score [expr {$score + $tns_weight * $tns_gain + $wns_weight * max(0.0, $wns_gain)}]
     }
     if {$score <= $tolerance_ps * 0.01} {
         set why "no gain"
+        return {}
+    }
+
+    # A gain that brings no scene closer to its target must clear the
+    # reroute noise, or the route can take it back
+    if {!$closer && $total <= $least_gain_ps} {
+        set why [format "TNS gain %.2f ps, not above noise_ps (%.2f ps)" $total $least_gain_ps]
         return {}
     }
     return $score
@@ -1295,7 +1360,8 @@ proc ecofix::setup::try_endpoint {config state_var targets before_var scene endp
                 $scene $endpoint [expr {$score eq {} ? $why : "score [format %.2f $score]"}]]
         }
         if {$score eq {}} {
-            dict lappend causes unimproved "[dict get $candidate kind] [dict get $candidate object]: $why"
+            set cause [expr {[string match "hold in *" $why] ? "hold_margin" : "unimproved"}]
+            dict lappend causes $cause "[dict get $candidate kind] [dict get $candidate object]: $why"
             continue
         }
         set gain [expr {[lindex [dict get $after $scene slacks] 0 1] - $slack}]
@@ -1371,8 +1437,13 @@ proc ecofix::setup::pass {config state} {
     variable endpoint_count
     variable trial_count
     variable widened
+    variable deadline
+    variable least_gain_ps
     set widened [llength [ecofix::edits::widened_nets]]
     set started [clock milliseconds]
+    set spent [expr {[dict exists $state setup_seconds] ? [dict get $state setup_seconds] : 0.0}]
+    set deadline [expr {$started + round(1000 * (60.0 * [option $config setup_minutes] - $spent))}]
+    set least_gain_ps [option $config noise_ps]
     set trials_before $trial_count
     set count [option $config candidates]
     set sweeps [option $config setup_sweeps]
@@ -1382,11 +1453,14 @@ proc ecofix::setup::pass {config state} {
     set area_start [ecofix::area::used]
 
     dict for {scene target} $targets {
-        ecofix::log [format "setup: %s TNS %.1f ps, target %.1f ps, WNS %.1f ps, goal %s" \
+        ecofix::log [format "setup: %s TNS %.1f ps, target %.1f ps (bar %.1f ps, margin %.1f ps), WNS %.1f ps, goal %s" \
             $scene [dict get $before $scene setup_tns] [dict get $target tns] \
+            [expr {0.4 * [dict get $target start_tns]}] [dict get $target margin] \
             [dict get $before $scene setup_wns] \
             [expr {[dict get $target wns] eq {} ? "none" : [format "%.1f ps" [dict get $target wns]]}]]
     }
+    ecofix::log [format "setup: %.1f of %s minutes left, gains past every target must exceed %.1f ps of TNS" \
+        [expr {max(0.0, ($deadline - $started) / 60000.0)}] [option $config setup_minutes] $least_gain_ps]
     ecofix::log [format "setup: %.2f um2 of area available, estimate error %.2f ps" \
         [ecofix::area::available setup] [estimate_error $state]]
     ecofix::log "setup: $widened of [option $config widen_nets] nets widened so far,\
@@ -1399,24 +1473,33 @@ proc ecofix::setup::pass {config state} {
     }
 
     set left {}
+    set finished {}
     set tried {}
     set kept 0
     set group_tried 0
     set group_kept 0
     set ranked {}
+    set wide 0
+    set exhausted 0
     for {set sweep 1} {$sweep <= $sweeps} {incr sweep} {
         if {[met $targets $before]} {
-            ecofix::log "setup: every slow scene meets its targets"
             break
         }
 
-        # Collect the endpoints of the scenes still short of a target
-        set work {}
-        set weights [weights $targets $before]
-        dict for {scene weight} $weights {
-            if {[lindex $weight 0] == 0 && [lindex $weight 1] == 0} {
-                continue
+        # Collect the endpoints of the scenes short of a target, or of every
+        # scene with negative slack once none is short or they are stuck
+        set failing {}
+        dict for {scene weight} [weights $targets $before] {
+            if {[lindex $weight 0] > 0 || [lindex $weight 1] > 0} {
+                lappend failing $scene
             }
+        }
+        set chosen [short $targets $before]
+        if {$wide || $chosen eq {}} {
+            set chosen $failing
+        }
+        set work {}
+        foreach scene $chosen {
             foreach pair [ecofix::proc::ask $scene [list ecofix::query::setup_endpoints $endpoint_count]] {
                 lappend work [list $scene {*}$pair]
             }
@@ -1472,12 +1555,20 @@ proc ecofix::setup::pass {config state} {
                 }
             }
             if {$ranked eq {}} {
+                dict set finished $scene/$endpoint 1
                 if {![dict exists $left $scene/$endpoint]} {
-                    dict set left $scene/$endpoint [dict create scene $scene object $endpoint \
-                        slack $slack cause [blocked_cause $blocked] evidence $blocked]
+                    if {$found eq {}} {
+                        set entry [dict create cause [blocked_cause $blocked] evidence $blocked]
+                    } else {
+                        set entry [dict create cause unimproved \
+                            evidence "every one of [llength [unique $found]] candidates tried"]
+                    }
+                    dict set left $scene/$endpoint [dict merge $entry \
+                        [dict create scene $scene object $endpoint slack $slack]]
                 }
                 continue
             }
+            dict unset finished $scene/$endpoint
             foreach candidate $ranked {
                 dict set tried $scene/$endpoint [key $candidate] 1
             }
@@ -1504,8 +1595,29 @@ proc ecofix::setup::pass {config state} {
             }
         }
         if {$kept_in_sweep == 0 && $tried_in_sweep == 0} {
+            if {!$wide && [llength $chosen] < [llength $failing]} {
+                ecofix::log "setup: nothing left to try in [join $chosen {, }], going on with every scene"
+                set wide 1
+                continue
+            }
+            set exhausted 1
             break
         }
+    }
+
+    # Say why the pass ended
+    set limit {}
+    if {[cleared $targets $before]} {
+        ecofix::log "setup: no slow scene has negative slack left"
+    } elseif {[out_of_time]} {
+        set limit "setup_minutes [option $config setup_minutes] spent"
+    } elseif {!$exhausted} {
+        set limit "setup_sweeps $sweeps done"
+    } else {
+        ecofix::log "setup: no candidate left to try"
+    }
+    if {$limit ne {}} {
+        ecofix::log "setup: the pass ends with $limit"
     }
 
     # Prediction and misses
@@ -1528,6 +1640,28 @@ proc ecofix::setup::pass {config state} {
     dict set state setup_prediction [dict create scenes $prediction area_um2 $area \
         trials $trials seconds $seconds available_um2 [ecofix::area::available setup]]
 
+    # Give each endpoint left its cause. One that still had candidates when
+    # a limit ended the pass is left to that limit.
+    set ends {}
+    dict for {scene target} $targets {
+        foreach pair [ecofix::proc::ask $scene [list ecofix::query::setup_endpoints $endpoint_count]] {
+            lassign $pair endpoint slack
+            set key $scene/$endpoint
+            if {$limit ne {} && ![dict exists $finished $key]} {
+                set entry [dict create cause pass_limit evidence [dict create limit $limit]]
+                if {[dict exists $left $key]} {
+                    dict set entry evidence tried [dict get $left $key evidence]
+                }
+            } elseif {[dict exists $left $key]} {
+                set entry [dict get $left $key]
+            } else {
+                set entry [dict create cause unimproved evidence "no candidate was tried"]
+            }
+            lappend ends [dict merge $entry [dict create scene $scene object $endpoint slack $slack]]
+        }
+    }
+    set ends [lsort -real -command ecofix::setup::by_slack $ends]
+
     set misses [dict get $state misses]
     dict for {scene target} $targets {
         set now [dict get $before $scene]
@@ -1537,12 +1671,11 @@ proc ecofix::setup::pass {config state} {
             continue
         }
         set mine {}
-        dict for {key entry} $left {
+        foreach entry $ends {
             if {[dict get $entry scene] eq $scene} {
                 lappend mine $entry
             }
         }
-        set mine [lsort -real -command ecofix::setup::by_slack $mine]
         set cause [scene_cause $mine]
         if {$short_tns} {
             lappend misses [dict create violation setup scene $scene object tns \
@@ -1558,6 +1691,13 @@ proc ecofix::setup::pass {config state} {
                 evidence [lrange $mine 0 4]]
         }
     }
+    foreach entry $ends {
+        lappend misses [dict create violation setup scene [dict get $entry scene] \
+            object [dict get $entry object] figure [dict get $entry slack] limit 0.0 \
+            cause [dict get $entry cause] evidence [dict get $entry evidence]]
+    }
+    dict set state setup_seconds [expr {$spent + $seconds}]
+    set deadline {}
     dict set state misses $misses
     return $state
 }
@@ -1617,13 +1757,15 @@ proc ecofix::setup::blocked_cause {blocked} {
 
 # Cause of an endpoint whose candidates were all refused
 proc ecofix::setup::trial_cause {causes} {
-    foreach cause {unimproved area_limit no_room} {
+    foreach cause {unimproved area_limit no_room hold_margin} {
         if {[dict exists $causes $cause] && [dict size $causes] == 1} {
             return $cause
         }
     }
-    if {[dict exists $causes area_limit]} {
-        return area_limit
+    foreach cause {area_limit hold_margin} {
+        if {[dict exists $causes $cause]} {
+            return $cause
+        }
     }
     return unimproved
 }
