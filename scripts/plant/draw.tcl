@@ -16,7 +16,7 @@ proc fail {text} {
 }
 
 proc usage {} {
-    puts stderr "usage: draw.tcl draw -class tool|design|constraints -seed N ?-count N? ?-table PATH?"
+    puts stderr "usage: draw.tcl draw -class tool|design|constraints -seed N ?-files PATTERN? ?-count N? ?-table PATH?"
     puts stderr "       draw.tcl carry ID LINE ?-file PATH? ?-site N? ?-table PATH?"
     puts stderr "       draw.tcl mark ID STATUS NOTE ?-table PATH?"
     puts stderr "       draw.tcl sites FILE LINE"
@@ -31,12 +31,13 @@ proc option {name default} {
     return $default
 }
 
-# Every site that a class offers, skipping lines that a row already holds
-proc candidates {class taken} {
+# Every site that a class offers in the files that match PATTERN, skipping
+# lines that a row already holds
+proc candidates {class pattern taken} {
     global root
     set lines_found {}
     foreach {target_class file language check} $plant::targets {
-        if {$target_class ne $class} {
+        if {$target_class ne $class || ![string match $pattern $file]} {
             continue
         }
         if {![file exists $root/$file]} {
@@ -90,6 +91,22 @@ proc draw {} {
         fail "-seed must be an integer, so that the draw is recorded"
     }
     set count [option -count 1]
+    set pattern [option -files *]
+    set matched 0
+    foreach {target_class file language check} $plant::targets {
+        if {$target_class eq $class && [string match $pattern $file]} {
+            incr matched
+        }
+    }
+    if {$matched == 0} {
+        fail "no target file of class $class matches $pattern"
+    }
+
+    # Record the pattern with the seed, since the same seed on other files gives another row
+    set recorded "seed $seed"
+    if {$pattern ne "*"} {
+        append recorded ", files $pattern"
+    }
     set rows [plant::read_table $table]
     set taken {}
     foreach row $rows {
@@ -99,11 +116,11 @@ proc draw {} {
 
     set drawn {}
     for {set n 1} {$n <= $count} {incr n} {
-        set found [candidates $class $taken]
+        set found [candidates $class $pattern $taken]
         if {[llength $found] == 0} {
-            fail "class $class has no line left to draw"
+            fail "class $class has no line left to draw in $pattern"
         }
-        say "draw $n of class $class: [llength $found] candidate lines"
+        say "draw $n of class $class in $pattern: [llength $found] candidate lines"
 
         # Pick a line, then an operator that applies to it, then one of its sites
         lassign [lindex $found [expr {int(rand() * [llength $found])}]] file index offers check
@@ -117,7 +134,7 @@ proc draw {} {
         set faulted [string trim [plant::apply_site [lindex $lines $index] $site]]
         set row [dict create id [next_id [concat $rows $drawn]] class $class status active file $file \
             {*}$anchor operator $operator faulted $faulted check $check \
-            drawn "seed $seed, draw $n of $count" note ""]
+            drawn "$recorded, draw $n of $count" note ""]
         lappend drawn $row
         lappend taken [list $file [dict get $anchor original]]
         say "[dict get $row id]: $file line [expr {$index + 1}] ([dict get $anchor scope]), $operator"

@@ -20,6 +20,15 @@ namespace eval plant {
         design blocks/fft/rtl/fft_stage.sv sv {{bench full reduced}}
         design blocks/fft/rtl/fft_sync.sv sv {{bench full reduced}}
         design blocks/fft/rtl/fft_top.sv sv {{bench full reduced}}
+        design blocks/ldpc/rtl/ldpc_async_fifo.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_check_node.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_decoder.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_input_buffer.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_registers.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_reset_sync.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_rotate.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_sync.sv sv {{ldpc_bench short conflict}}
+        design blocks/ldpc/rtl/ldpc_top.sv sv {{ldpc_bench short conflict}}
         constraints tests/cases/basic/func.sdc sdc {{cases basic} {unit cases_constraints}
             {unit review_cases s2_hold_guard_band-1 s4_mode_targets-1}}
         constraints tests/cases/basic/half.sdc sdc {{cases basic} {unit cases_constraints}

@@ -33,6 +33,7 @@ set step_paths {
     unit {bin lib tests scripts mk blocks Makefile}
     cases {tests}
     bench {blocks}
+    ldpc_bench {blocks}
 }
 
 proc step_kinds {check} {
@@ -106,16 +107,17 @@ proc judge_unit {status output known} {
     return [list not_run "exit status $status with $passed passed and $failed failed"]
 }
 
-proc judge_bench {status output} {
+# Both benches print the same lines, each under its own prefix
+proc judge_bench {prefix status output} {
     set evidence {}
     set caught {}
     set timed_out {}
     set summary ""
     foreach line [split $output \n] {
-        if {[regexp {^fft-bench: (\S+ build): FAIL} $line -> what]} {
+        if {[regexp "^$prefix: (\\S+ build): FAIL" $line -> what]} {
             return [list no_build "$what failed"]
         }
-        if {[regexp {^fft-bench: (model|vectors): FAIL(.*)$} $line -> what detail]} {
+        if {[regexp "^$prefix: (model|vectors): FAIL(.*)\$" $line -> what detail]} {
             return [list not_run "the bench's $what check failed$detail"]
         }
         if {[regexp {is not installed} $line]} {
@@ -125,18 +127,18 @@ proc judge_bench {status output} {
             lappend evidence $text
             continue
         }
-        if {[regexp {^fft-bench: (\S+ test=\S+): timed out} $line -> run]} {
+        if {[regexp "^$prefix: (\\S+ test=\\S+): timed out" $line -> run]} {
             lappend timed_out $run
             continue
         }
-        if {[regexp {^fft-bench: (\S+ test=\S+): FAIL} $line -> run]} {
+        if {[regexp "^$prefix: (\\S+ test=\\S+): FAIL" $line -> run]} {
             if {[lsearch -regexp $evidence {ERROR|BENCH FAIL|%Error}] >= 0} {
                 lappend caught "$run: [lindex $evidence 0]"
             }
             set evidence {}
             continue
         }
-        if {[regexp {^fft-bench: } $line]} {
+        if {[string match "$prefix: *" $line]} {
             set evidence {}
         }
         if {[regexp {^([0-9]+) passed, ([0-9]+) failed$} $line -> passed failed]} {
@@ -207,7 +209,13 @@ proc run_step {job tree step index} {
             lappend environment FFT_BENCH_OUT $tree/build/fft_bench FFT_BENCH_JOBS [dict get $job threads]
             lassign [run_command $log $seconds [list bash $tree/blocks/fft/tb/run_bench.sh {*}$arguments] \
                 $environment] status elapsed
-            return [concat [judge_bench $status [read_text $log]] $elapsed]
+            return [concat [judge_bench fft-bench $status [read_text $log]] $elapsed]
+        }
+        ldpc_bench {
+            lappend environment LDPC_BENCH_OUT $tree/build/ldpc_bench LDPC_BENCH_JOBS [dict get $job threads]
+            lassign [run_command $log $seconds [list bash $tree/blocks/ldpc/tb/run_bench.sh {*}$arguments] \
+                $environment] status elapsed
+            return [concat [judge_bench ldpc-bench $status [read_text $log]] $elapsed]
         }
         default {
             return [list not_run "unknown step kind $kind" 0]
@@ -365,7 +373,7 @@ foreach row $rows {
 }
 set needs [lsort -unique $needs]
 set tools {timeout tclsh}
-if {"bench" in $needs} {
+if {"bench" in $needs || "ldpc_bench" in $needs} {
     lappend tools verilator python3 bash
 }
 if {"unit" in $needs || "cases" in $needs} {
@@ -426,7 +434,7 @@ foreach row $rows {
     }
     set check [dict get $row check]
     if {[catch {step_kinds $check} kinds] || [llength $kinds] == 0
-            || [llength [lsearch -all -inline -not -regexp $kinds {^(unit|cases|bench)$}]] > 0} {
+            || [llength [lsearch -all -inline -not -regexp $kinds {^(unit|cases|bench|ldpc_bench)$}]] > 0} {
         problem "$id has a check that the runner does not know: $check"
         continue
     }
@@ -440,7 +448,7 @@ dict for {check name} $controls {
     lappend queue [dict create name $name kind control check $check label "$name ([check_text $check])"]
 }
 
-# Longest jobs first: case builds, then unit files, then the bench
+# Longest jobs first: case builds, then unit files, then the benches
 proc weight {job} {
     set total 0
     foreach step [dict get $job check] {
@@ -448,6 +456,7 @@ proc weight {job} {
             cases {incr total [expr {[dict get $job kind] eq "row" ? 150 : 10}]}
             unit {incr total [expr {[lindex $step 1] in {modes_run basic_run badinput sram_run widen} ? 200 : 60}]}
             bench {incr total 60}
+            ldpc_bench {incr total [expr {50 * ([llength $step] - 1)}]}
         }
     }
     return $total
