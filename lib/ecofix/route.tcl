@@ -7,9 +7,16 @@ namespace eval ecofix::route {
     variable marker_name ecofix_check
     variable noise_cache {}
     variable start_nets {}
+    variable access_spacers {}
 
     # Checker tile sizes in um, those of sign-off for this kit
     variable tile_um {17 21.3 13.1}
+
+    # A held attempt ends after this many detailed-route iterations without
+    # a new low in the router's marker count. A full reroute of basic on M2
+    # and M3 alone first reached 1 marker at iteration 13 and cleared it at
+    # iteration 28, and the passes from iteration 42 on are the slow ones.
+    variable stall_iterations 16
 }
 
 # Logging helpers for a process that runs without main.tcl
@@ -179,6 +186,30 @@ proc ecofix::route::find_pin {block name} {
         set inst [$block findInst $candidate]
         if {$inst ne "NULL"} {
             return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        }
+    }
+    return NULL
+}
+
+# Find a net or an instance by a name that may have lost the backslashes
+# that the database keeps before brackets
+proc ecofix::route::find_net {block name} {
+    set plain [string map {\\ {}} $name]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $plain] $plain] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+proc ecofix::route::find_inst {block name} {
+    set plain [string map {\\ {}} $name]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $plain] $plain] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
         }
     }
     return NULL
@@ -523,6 +554,128 @@ proc ecofix::route::release_all_wires {held} {
 
 # Child side: the route
 
+# The detailed router's default schedule, one row for each iteration:
+# clip size, offset, maze iterations, DRC, marker and fixed-shape costs,
+# marker decay, rip-up mode and whether to follow the guides. It is copied
+# from strategy() in OpenROAD's FlexDR.cpp, with the route-shape cost of 8
+# and the marker cost of 32, and must be copied again when the router's
+# schedule changes.
+proc ecofix::route::schedule {} {
+    set S 8
+    set M 32
+    set rows [subst {
+        {7  0  3      $S               0             $S  0.950 ALL     1}
+        {7 -2  3      $S              $S             $S  0.950 ALL     1}
+        {7 -5  3      $S              $S             $S  0.950 ALL     1}
+        {7  0  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -1  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -2  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -3  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -4  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -5  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7 -6  8      $S              $M   [expr {2*$S}] 0.950 DRC     0}
+        {7  0  8 [expr {2*$S}]        $M   [expr {3*$S}] 0.950 DRC     0}
+        {7 -1  8 [expr {2*$S}]        $M   [expr {3*$S}] 0.950 DRC     0}
+        {7 -2  8 [expr {2*$S}]        $M   [expr {3*$S}] 0.950 DRC     0}
+        {7 -3  8 [expr {2*$S}]        $M   [expr {3*$S}] 0.950 DRC     0}
+        {7 -4  8 [expr {2*$S}]        $M   [expr {3*$S}] 0.950 DRC     0}
+        {7 -5  8 [expr {2*$S}]        $M   [expr {4*$S}] 0.950 DRC     0}
+        {7 -6  8 [expr {2*$S}]        $M   [expr {4*$S}] 0.950 DRC     0}
+        {7 -3  8      $S              $M   [expr {4*$S}] 0.950 ALL     0}
+        {7  0  8 [expr {4*$S}]        $M   [expr {4*$S}] 0.950 DRC     0}
+        {7 -1  8 [expr {4*$S}]        $M   [expr {4*$S}] 0.950 DRC     0}
+        {7 -2  8 [expr {4*$S}]        $M  [expr {10*$S}] 0.950 DRC     0}
+        {7 -3  8 [expr {4*$S}]        $M  [expr {10*$S}] 0.950 DRC     0}
+        {7 -4  8 [expr {4*$S}]        $M  [expr {10*$S}] 0.950 DRC     0}
+        {7 -5  8      $S              $M  [expr {10*$S}] 0.950 NEARDRC 0}
+        {7 -6  8 [expr {4*$S}]        $M  [expr {10*$S}] 0.950 DRC     0}
+        {5 -2  8      $S              $M  [expr {10*$S}] 0.950 ALL     0}
+        {7  0  8 [expr {8*$S}] [expr {2*$M}] [expr {10*$S}] 0.950 DRC  0}
+        {7 -1  8 [expr {8*$S}] [expr {2*$M}] [expr {10*$S}] 0.950 DRC  0}
+        {7 -2  8 [expr {8*$S}] [expr {2*$M}] [expr {10*$S}] 0.950 DRC  0}
+        {7 -3  8 [expr {8*$S}] [expr {2*$M}] [expr {10*$S}] 0.950 DRC  0}
+        {7 -4  8      $S              $M  [expr {50*$S}] 0.950 NEARDRC 0}
+        {7 -5  8 [expr {8*$S}] [expr {2*$M}] [expr {50*$S}] 0.950 DRC  0}
+        {7 -6  8 [expr {8*$S}] [expr {2*$M}] [expr {50*$S}] 0.950 DRC  0}
+        {3 -1  8      $S              $M  [expr {50*$S}] 0.950 ALL     0}
+        {7  0  8 [expr {16*$S}] [expr {4*$M}] [expr {50*$S}] 0.950 DRC 0}
+        {7 -1  8 [expr {16*$S}] [expr {4*$M}] [expr {50*$S}] 0.950 DRC 0}
+        {7 -2  8 [expr {16*$S}] [expr {4*$M}] [expr {50*$S}] 0.950 DRC 0}
+        {7 -3  8      $S              $M  [expr {50*$S}] 0.950 NEARDRC 0}
+        {7 -4  8 [expr {16*$S}] [expr {4*$M}] [expr {50*$S}] 0.950 DRC 0}
+        {7 -5  8 [expr {16*$S}] [expr {4*$M}] [expr {50*$S}] 0.950 DRC 0}
+        {7 -6  8 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {3 -2  8      $S              $M [expr {100*$S}] 0.990 ALL     0}
+        {7  0 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {7 -1 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {7 -2 16      $S              $M [expr {100*$S}] 0.990 NEARDRC 0}
+        {7 -3 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {7 -4 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {7 -5 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {7 -6 16 [expr {16*$S}] [expr {4*$M}] [expr {100*$S}] 0.990 DRC 0}
+        {3  0  8      $S              $M [expr {100*$S}] 0.990 ALL     0}
+        {7  0 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -1 32      $S              $M [expr {100*$S}] 0.999 NEARDRC 0}
+        {7 -2 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -3 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -4 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -5 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -6 32 [expr {32*$S}] [expr {8*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {3 -1  8      $S              $M [expr {100*$S}] 0.999 ALL     0}
+        {7  0 64      $S              $M [expr {100*$S}] 0.999 NEARDRC 0}
+        {7 -1 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -2 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -3 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -4 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -5 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+        {7 -6 64 [expr {64*$S}] [expr {16*$M}] [expr {100*$S}] 0.999 DRC 0}
+    }]
+    return $rows
+}
+
+# Route in detail one iteration at a time with the default schedule, and
+# stop once the router's marker count has made no new low for
+# stall_iterations iterations and is back at its low, because the router
+# keeps the routes of its last iteration. detailed_route -single_step_dr
+# prepares the route and runs no iteration, drt::step_dr runs one, and
+# drt::step_end writes the result to the database. Returns the markers
+# after each iteration and why the route ended (clean, stalled or limit).
+proc ecofix::route::stepped_route {drc_report} {
+    variable stall_iterations
+    detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 \
+        -no_pin_access -single_step_dr
+
+    # FlexDR::main runs the first three passes incrementally when a net
+    # that it routes keeps a wire. In the held route every such net is a
+    # special net, so the passes run as listed.
+    set modes {DRC 0 ALL 1 NEARDRC 2 INCR 3}
+    set counts {}
+    set best -1
+    set low 0
+    set ended limit
+    foreach row [schedule] {
+        lassign $row size offset maze drc marker fixed decay mode follow
+        drt::step_dr $size $offset $maze $drc $marker $fixed $decay [dict get $modes $mode] $follow
+        set count [drt::detailed_route_num_drvs]
+        set iteration [llength $counts]
+        lappend counts $count
+        puts "ecofix: detailed route iteration $iteration: $count markers"
+        if {$count == 0} {
+            set ended clean
+            break
+        }
+        if {$best < 0 || $count < $best} {
+            set best $count
+            set low $iteration
+        } elseif {$count == $best && $iteration - $low >= $stall_iterations} {
+            set ended stalled
+            break
+        }
+    }
+    drt::step_end
+    return [list $counts $ended]
+}
+
 # The nets of NETS and of the pins PINS that must not be rerouted, as
 # dicts of net, pin and reason, and the nets of PINS that are not in NETS
 proc ecofix::route::net_check {block settings nets pins db_in} {
@@ -632,13 +785,15 @@ proc ecofix::route::access_job {settings db_in nets db_out insts} {
 # their nets are rerouted too unless they are clock or dont-touch nets.
 # The key hold of SETTINGS is all (the default) to hold the wires of every
 # net that is not rerouted, or guarded to hold only clock and dont-touch
-# wires.
+# wires. The nets of the key released are rerouted as well, and count as
+# changed when their wires differ.
 proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     set start [clock milliseconds]
     set hold [expr {[dict exists $settings hold] ? [dict get $settings hold] : "all"}]
     if {$hold ni {all guarded}} {
         error "ecofix: route_job: hold must be all or guarded, not \"$hold\""
     }
+    set released [expr {[dict exists $settings released] ? [dict get $settings released] : {}}]
     read_db $db_in
     set block [ord::get_db_block]
 
@@ -649,6 +804,15 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         return
     }
     set routed [concat $nets $retried]
+    foreach name $released {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [guarded $net] ne ""} {
+            error "ecofix: route_job: the released net $name is missing or a clock or dont-touch net"
+        }
+        if {$name ni $routed} {
+            lappend routed $name
+        }
+    }
     set before [wire_prints $block]
 
     # Set the layers. OpenROAD refuses a clock range of one layer
@@ -700,11 +864,18 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         puts "ecofix: holding the wires of [expr {[llength $special] / 3}] ${kind}nets as $boxes special boxes"
         dict set times hold [expr {([clock milliseconds] - $clock) / 1000.0}]
 
-        # Route in detail as the stock flow does
+        # Route in detail, the held route one iteration at a time
         set clock [clock milliseconds]
         set failed [catch {
-            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
-                -drc_report_iter_step 5 -no_pin_access
+            if {$hold eq "all"} {
+                lassign [stepped_route $drc_report] counts ended
+                dict set times iterations [llength $counts]
+                dict set times ended $ended
+                dict set times counts $counts
+            } else {
+                detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
+                    -drc_report_iter_step 5 -no_pin_access
+            }
         } message]
         if {$failed} {
             if {[string match *DRT-1231* $message]} {
@@ -718,6 +889,9 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
         release_all_wires $special
         dict set times release [expr {([clock milliseconds] - $clock) / 1000.0}]
         puts "ecofix: hold $hold: [dict get $times hold] s to hold, [dict get $times detailed_route] s of detailed route, [dict get $times release] s to release"
+        if {[dict exists $times ended]} {
+            puts "ecofix: detailed route ended [dict get $times ended] after [dict get $times iterations] iterations"
+        }
     }
     if {![file exists $drc_report]} {
         close [open $drc_report w]
@@ -731,8 +905,12 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     # Compare the wires
     set after [wire_prints $block]
     set changed {}
+    set own [dict create]
+    foreach name [concat $nets $retried] {
+        dict set own $name 1
+    }
     dict for {name print} $after {
-        if {$name ni $routed && (![dict exists $before $name] || [dict get $before $name] ne $print)} {
+        if {![dict exists $own $name] && (![dict exists $before $name] || [dict get $before $name] ne $print)} {
             lappend changed $name
         }
     }
@@ -754,9 +932,17 @@ proc ecofix::route::route_job {settings db_in nets pins db_out drc_report} {
     write_db $db_out
 
     set unrouted [unrouted $block]
-    finish [dict create status routed unrouted $unrouted markers $markers \
-        retried $retried changed $changed hold $hold times $times \
+    set result [dict create status routed unrouted $unrouted markers $markers \
+        retried $retried changed $changed hold $hold released $released times $times \
         seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
+    foreach key {iterations ended counts} {
+        if {[dict exists $times $key]} {
+            dict set result $key [dict get $times $key]
+            dict unset times $key
+        }
+    }
+    dict set result times $times
+    finish $result
 }
 
 # Child side: the audit of a written database
@@ -771,18 +957,185 @@ proc ecofix::route::audit_job {db report halo} {
     }
     lassign [true_markers $block $report] markers counts
     set markers [crossing $block $markers $halo]
-    finish [dict create nets $nets unrouted [unrouted $block] markers $markers tiles $counts]
+
+    # Name the clock and dont-touch nets of each marker
+    set marked {}
+    foreach marker $markers {
+        set guarded {}
+        foreach name [dict get $marker nets] {
+            set net [find_net $block $name]
+            if {$net ne "NULL" && [guarded $net] ne ""} {
+                lappend guarded $name
+            }
+        }
+        lappend marked [dict replace $marker guarded $guarded]
+    }
+    finish [dict create nets $nets unrouted [unrouted $block] markers $marked tiles $counts]
+}
+
+# Child side: the nets to release
+
+# The cells of INSTS at a held attempt's failure (a pin on a net of
+# FAILING or the box meeting one of BOXES, else every cell), and the held
+# signal nets outside EXCLUDE whose wires cross their pin access
+proc ecofix::route::release_job {db insts exclude failing boxes} {
+    read_db $db
+    set block [ord::get_db_block]
+
+    # Find the edited cells at the failure
+    set wanted [dict create]
+    foreach name $failing {
+        dict set wanted [string map {\\ {}} $name] 1
+    }
+    set present {}
+    set cells {}
+    foreach name $insts {
+        set inst [find_inst $block $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lappend present $inst
+        set hit 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $wanted [string map {\\ {}} [$net getName]]]} {
+                set hit 1
+                break
+            }
+        }
+        set area [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$area xMax] >= $x0 && [$area xMin] <= $x1 && [$area yMax] >= $y0 && [$area yMin] <= $y1} {
+                set hit 1
+            }
+        }
+        if {$hit} {
+            lappend cells $inst
+        }
+    }
+    if {$cells eq {}} {
+        set cells $present
+    }
+    puts "ecofix: [llength $cells] of [llength $insts] edited cells are at the failure"
+
+    # Build the pin access boxes, binned by layer and 2 um squares
+    set bin 2000
+    set bins [dict create]
+    set count 0
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                set layers [list $layer]
+                set grow [$layer getPitch]
+                set cut [$layer getUpperLayer]
+                if {$cut ne "NULL" && $cut ne ""} {
+                    set above [$cut getUpperLayer]
+                    if {$above ne "NULL" && $above ne ""} {
+                        lappend layers $cut $above
+                        set grow [$above getPitch]
+                    }
+                }
+                set area [list [expr {[$rect xMin] - $grow}] [expr {[$rect yMin] - $grow}] \
+                    [expr {[$rect xMax] + $grow}] [expr {[$rect yMax] + $grow}]]
+                lassign $area x0 y0 x1 y1
+                foreach layer $layers {
+                    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+                        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                            dict lappend bins "[$layer getName] $i $j" $area
+                        }
+                    }
+                }
+                incr count
+            }
+        }
+    }
+    puts "ecofix: pin access around $count pin shapes of [llength $cells] cells"
+
+    # Find the held wires that cross them
+    set skip [dict create]
+    foreach name $exclude {
+        dict set skip $name 1
+    }
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set decoder [odb::new_dbWireDecoder]
+    set vias [dict create]
+    set released {}
+    foreach net [$block getNets] {
+        if {![is_signal $net] || [dict exists $skip [$net getName]] || [guarded $net] ne ""
+                || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pieces {}
+        foreach shape [wire_shapes [$net getWire] $iterator $path $path_shape $decoder] {
+            if {[lindex $shape 0] ne "via"} {
+                lappend pieces [list [[lindex $shape 0] getName] {*}[lrange $shape 1 4]]
+                continue
+            }
+            lassign $shape - via x y
+            if {![dict exists $vias $via]} {
+                set parts {}
+                foreach box [$via getBoxes] {
+                    lappend parts [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                dict set vias $via $parts
+            }
+            foreach part [dict get $vias $via] {
+                lassign $part layer u0 v0 u1 v1
+                lappend pieces [list $layer [expr {$x + $u0}] [expr {$y + $v0}] [expr {$x + $u1}] [expr {$y + $v1}]]
+            }
+        }
+        if {[crosses $bins $bin $pieces]} {
+            lappend released [$net getName]
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWireDecoder $decoder
+    finish [dict create cells [lmap inst $cells {$inst getName}] nets [lsort $released]]
+}
+
+# Whether a shape of PIECES overlaps a binned box of its layer by a
+# positive area
+proc ecofix::route::crosses {bins bin pieces} {
+    foreach piece $pieces {
+        lassign $piece layer x0 y0 x1 y1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                if {![dict exists $bins "$layer $i $j"]} {
+                    continue
+                }
+                foreach area [dict get $bins "$layer $i $j"] {
+                    lassign $area u0 v0 u1 v1
+                    if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # ECO route
 
 # Route NETS of DB_IN into DB_OUT with HOLD (all, guarded, or auto for the
-# run file's hold_all_wires).  With auto and hold_all_wires 1, a held route
-# that leaves markers or unrouted nets is followed by a guarded route of the
-# same nets, and the better one is kept.  The markers compared are those of
-# the router's checker on each route's database that name a net of NETS,
-# because the detailed router does not report a short that it lays against
-# a held wire.
+# run file's hold_all_wires). INSTS are the cells that the round edited,
+# added or moved. With auto and hold_all_wires 1, a held attempt that
+# leaves markers or unrouted nets is followed by a release attempt, which
+# also reroutes the held signal nets in the pin access of the edited cells
+# at the failure. If the better of the two still fails, and none of its
+# markers is against a clock or dont-touch wire, the same nets are routed
+# guarded and the better route is kept. Markers are those of the router's
+# checker on each route's database, because the detailed router does not
+# report a short that it lays against a held wire.
 proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold auto}} {
     set start [clock milliseconds]
     if {![file isfile $db_in]} {
@@ -803,122 +1156,327 @@ proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold aut
     }
     file delete -force $db_out
     if {!$fallback} {
+        set name [expr {$hold eq "all" ? "held" : "guarded"}]
         set result [route_with $config $db_in $nets $db_out $log $insts $hold]
+        set record [attempt_record $name $result $nets -]
+        log_attempt $record
+        route_report $log $nets [list $record] $name {} {}
         dict set result hold $hold
         dict set result held_attempt {}
+        dict set result kept $name
+        dict set result routes [list $record]
+        dict set result released {}
         return $result
     }
-
-    # Route with every wire held
-    set held_db [file rootname $db_out]_held.odb
-    set guarded_db [file rootname $db_out]_guarded.odb
-    file delete -force $held_db $guarded_db
-    set failed [catch {
-        set held [route_with $config $db_in $nets $held_db $log $insts all]
-        dict set held checked [checked_markers $config $held $held_db $nets $log]
-    } message]
-    if {!$failed} {
-        set status [dict get $held status]
-        if {$status in {access blocked}
-                || ($status eq "routed" && [dict get $held unrouted] eq {} && [dict get $held checked] == 0)} {
-            if {[file exists $held_db]} {
-                file rename -force $held_db $db_out
-            }
-            dict set held hold all
-            dict set held held_attempt {}
-            dict set held seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-            return $held
-        }
-        lassign [route_counts $held $nets] unrouted markers
-        set attempt [dict create status $status unrouted $unrouted markers $markers \
-            seconds [dict get $held seconds]]
-        ecofix::log "route: the held route left [dict get $attempt unrouted] nets unrouted and\
-            [dict get $attempt markers] markers on rerouted nets, so the same nets are routed guarded"
-    } else {
-        set attempt [dict create status error unrouted [llength $nets] markers 0 \
-            seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
-        ecofix::log "route: the held route failed ([string range $message 0 300]), so the same nets are routed guarded"
+    set folder [file rootname $db_out]
+    set access ${folder}_access.odb
+    file delete -force ${folder}_held.odb ${folder}_release.odb ${folder}_guarded.odb $access
+    try {
+        return [held_then_guarded $config $db_in $nets $db_out $log $insts $folder $access $start]
+    } finally {
+        file delete -force $access
     }
+}
+
+# The held, release and guarded attempts of eco_route with auto hold
+proc ecofix::route::held_then_guarded {config db_in nets db_out log insts folder access start} {
+    set tries [dict create]
+
+    # Route with every other wire held
+    set try [held_try $config $db_in $nets ${folder}_held.odb $log $insts {} $access $start]
+    dict set tries held $try
+    set held [dict get $try result]
+    set status [dict get $held status]
+    if {$status in {access blocked}} {
+        if {[file exists ${folder}_held.odb]} {
+            file rename -force ${folder}_held.odb $db_out
+        }
+        return [finish_route $held all held $tries $nets $nets $log {} {} $start]
+    }
+    set names [concat $nets [dict get $held retried]]
+    if {$status eq "routed" && [dict get $held unrouted] eq {}
+            && [counted [dict get $try audit] $names] eq {}} {
+        file rename -force ${folder}_held.odb $db_out
+        return [finish_route $held all held $tries $nets $names $log {} {} $start]
+    }
+
+    # Route again with the held signal nets in the pin access of the
+    # edited cells at the failure rerouted too
+    set cells {}
+    set released {}
+    if {$status eq "routed" && $insts ne {}} {
+        lassign [release_nets $config $db_in $nets $insts $held \
+            [counted [dict get $try audit] $names] $log] cells released
+    }
+    if {$released ne {}} {
+        ecofix::log "route: releasing [llength $released] held nets in the pin access of\
+            [llength $cells] edited cells: [lrange $released 0 19]"
+        set try [held_try $config $db_in $nets ${folder}_release.odb "[file rootname $log]_release.log" \
+            $insts $released $access [clock milliseconds]]
+        dict set tries release $try
+        lappend names {*}[dict get $try result retried] {*}$released
+    } elseif {$status eq "routed" && $insts eq {}} {
+        ecofix::log "route: the round names no edited cell, so nothing is released"
+    } elseif {$status eq "routed"} {
+        ecofix::log "route: no held signal wire lies in the pin access of the edited cells at the failure, so nothing is released"
+    }
+
+    # Keep the better held attempt, the first at equal counts
+    set best held
+    if {[dict exists $tries release] && [dict get $tries release result status] eq "routed"} {
+        set first [standing [dict get $tries held] $nets $names]
+        set second [standing [dict get $tries release] $nets $names]
+        ecofix::log "route: unrouted nets and markers on rerouted nets, held [join $first /], release [join $second /]"
+        if {[lindex $second 0] < [lindex $first 0]
+                || ([lindex $second 0] == [lindex $first 0] && [lindex $second 1] < [lindex $first 1])} {
+            set best release
+        }
+    }
+    set kept_try [dict get $tries $best]
+    set kept_result [dict get $kept_try result]
+    set kept_released [expr {$best eq "release" ? $released : {}}]
+    lassign [standing $kept_try $nets $names] kept_unrouted kept_markers
+    set held_seconds 0.0
+    dict for {name value} $tries {
+        set held_seconds [expr {$held_seconds + [dict get $value result seconds]}]
+    }
+    if {[dict get $kept_result status] eq "routed" && $kept_unrouted == 0 && $kept_markers == 0} {
+        file rename -force [dict get $kept_try db] $db_out
+        file delete -force ${folder}_held.odb ${folder}_release.odb
+        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+    }
+
+    # A marker against a clock or dont-touch wire is kept, so that the route
+    # check fails and the edits beside it are undone, because no release
+    # or guarded route may move that wire
+    set against {}
+    if {[dict get $kept_result status] eq "routed"} {
+        foreach marker [counted [dict get $kept_try audit] $names] {
+            if {[dict get $marker guarded] ne {}} {
+                lappend against $marker
+            }
+        }
+    }
+    if {$against ne {}} {
+        set wires [lsort -unique [concat {*}[lmap marker $against {dict get $marker guarded}]]]
+        ecofix::log "route: the $best attempt left [llength $against] markers against the clock or\
+            dont-touch wires of [lrange $wires 0 9], which are never released, so it is kept without\
+            a guarded route and the edits beside them are undone"
+        file rename -force [dict get $kept_try db] $db_out
+        file delete -force ${folder}_held.odb ${folder}_release.odb
+        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+    }
+    if {[dict get $kept_result status] eq "error"} {
+        set attempt [dict create status error unrouted [llength $nets] markers 0 seconds $held_seconds]
+    } else {
+        set attempt [dict create status [dict get $kept_result status] unrouted $kept_unrouted \
+            markers $kept_markers seconds $held_seconds]
+    }
+    ecofix::log "route: the held route left [dict get $attempt unrouted] nets unrouted and\
+        [dict get $attempt markers] markers on rerouted nets, so the same nets are routed guarded"
 
     # Route again with clock and dont-touch wires held
     set guarded_log "[file rootname $log]_guarded.log"
-    set guarded [route_with $config $db_in $nets $guarded_db $guarded_log $insts guarded]
-    dict set guarded checked [checked_markers $config $guarded $guarded_db $nets $guarded_log]
+    set guarded [route_with $config $db_in $nets ${folder}_guarded.odb $guarded_log $insts guarded {} $access]
+    set audit [checked_audit $config $guarded ${folder}_guarded.odb $guarded_log]
+    dict set tries guarded [dict create result $guarded audit $audit db ${folder}_guarded.odb log $guarded_log]
     set keep guarded
-    if {!$failed} {
-        set held_count [route_counts $held $nets]
-        set guarded_count [route_counts $guarded $nets]
+    if {[dict get $kept_result status] ne "error"} {
+        set held_count [list $kept_unrouted $kept_markers]
+        set guarded_count [standing [dict get $tries guarded] $nets $names]
         if {[lindex $held_count 0] < [lindex $guarded_count 0]
                 || ([lindex $held_count 0] == [lindex $guarded_count 0] && [lindex $held_count 1] <= [lindex $guarded_count 1])} {
-            set keep all
+            set keep $best
         }
-        ecofix::log "route: unrouted nets and markers on rerouted nets, held [join $held_count /], guarded [join $guarded_count /]"
+        ecofix::log "route: unrouted nets and markers on rerouted nets, $best [join $held_count /], guarded [join $guarded_count /]"
     }
-    if {$keep eq "all"} {
-        set result $held
-        set kept_db $held_db
-    } else {
-        set result $guarded
-        set kept_db $guarded_db
-    }
+    set kept_db [dict get $tries $keep db]
     if {[file exists $kept_db]} {
         file rename -force $kept_db $db_out
     }
-    file delete -force $held_db $guarded_db
-    ecofix::log "route: kept the [expr {$keep eq "all" ? "held" : "guarded"}] route"
-    dict set result hold $keep
+    file delete -force ${folder}_held.odb ${folder}_release.odb ${folder}_guarded.odb
+    if {$keep eq "guarded"} {
+        set result [finish_route $guarded guarded guarded $tries $nets $names $log $cells {} $start]
+    } else {
+        set result [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+    }
     dict set result held_attempt $attempt
+    return $result
+}
+
+# One held attempt: a held route of NETS, with RELEASED rerouted too, and
+# the checker's audit of its database. A failed process becomes status
+# error.
+proc ecofix::route::held_try {config db_in nets db_out log insts released access start} {
+    set audit {}
+    set failed [catch {
+        set result [route_with $config $db_in $nets $db_out $log $insts all $released $access]
+        set audit [checked_audit $config $result $db_out $log]
+    } message]
+    if {$failed} {
+        ecofix::log "route: the held [expr {$released eq {} ? "" : "release "}]attempt failed ([string range $message 0 300])"
+        set result [dict create status error retried {} released $released markers {} changed {} \
+            seconds [expr {([clock milliseconds] - $start) / 1000.0}]]
+    }
+    return [dict create result $result audit $audit db $db_out log $log]
+}
+
+# Set the keys of the kept route's result, log the kept attempt and write
+# the route report
+proc ecofix::route::finish_route {result hold kept tries nets names log cells released start} {
+    set records {}
+    dict for {name try} $tries {
+        set markers [expr {[dict get $try result status] eq "routed" ? [llength [counted [dict get $try audit] $names]] : "-"}]
+        set record [attempt_record $name [dict get $try result] $names $markers]
+        log_attempt $record
+        lappend records $record
+    }
+    ecofix::log "route: kept the $kept attempt"
+    route_report $log $nets $records $kept $cells $released
+    dict set result hold $hold
+    dict set result held_attempt {}
+    dict set result kept $kept
+    dict set result routes $records
+    dict set result released $released
     dict set result seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     return $result
 }
 
-# Markers of the router's checker on DB that name one of NETS or a net that
-# the route retried, or 0 when the route laid no wire
-proc ecofix::route::checked_markers {config result db nets log} {
+# What the report gives for one attempt. NAMES are the nets counted as
+# rerouted, and MARKERS the count of checker markers that name one of
+# them, or "-" when the checker did not run.
+proc ecofix::route::attempt_record {name result names markers} {
+    set status [dict get $result status]
+    set record [dict create name $name status $status \
+        released [expr {[dict exists $result released] ? [llength [dict get $result released]] : 0}] \
+        iterations - ended $status router - checked $markers unrouted - \
+        seconds [expr {[dict exists $result seconds] ? [dict get $result seconds] : 0.0}]]
+    if {$status eq "routed"} {
+        dict set record router [llength [dict get $result markers]]
+        dict set record unrouted [llength [dict get $result unrouted]]
+        foreach key {iterations ended} {
+            if {[dict exists $result $key]} {
+                dict set record $key [dict get $result $key]
+            }
+        }
+    }
+    return $record
+}
+
+proc ecofix::route::log_attempt {record} {
+    variable stall_iterations
+    set reasons [list clean "the router's markers reached 0" \
+        stalled "no new low in the router's markers for $stall_iterations iterations" \
+        limit "the whole schedule ran"]
+    dict with record {
+        set why [expr {[dict exists $reasons $ended] ? [dict get $reasons $ended] : $ended}]
+        ecofix::log [format "route: %s attempt: %s iterations, ended %s (%s), %s router markers,\
+            %s checker markers on rerouted nets, %s unrouted, %s released nets, %.0f s" \
+            $name $iterations $ended $why $router $checked $unrouted $released $seconds]
+    }
+}
+
+# Write the route report beside the route's log
+proc ecofix::route::route_report {log nets records kept cells released} {
+    set path "[file rootname $log]_report.txt"
+    set lines [list "ECO route of [llength $nets] nets, kept the $kept attempt" ""]
+    lappend lines [format "%-8s %-8s %10s %-8s %7s %8s %9s %9s %8s" \
+        attempt status iterations ended router checked unrouted released seconds]
+    foreach record $records {
+        set values [lmap key {name status iterations ended router checked unrouted released seconds} {
+            dict get $record $key
+        }]
+        lappend lines [format "%-8s %-8s %10s %-8s %7s %8s %9s %9s %8.1f" {*}$values]
+    }
+    lappend lines ""
+    if {$cells ne {}} {
+        lappend lines "Edited cells at the failure ([llength $cells]): [join $cells { }]"
+    }
+    lappend lines "Released nets ([llength $released]): [join $released { }]"
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
+    ecofix::log "route: report $path"
+}
+
+# The checker's markers on DB, or nothing when the route laid no wire
+proc ecofix::route::checked_audit {config result db log} {
     if {[dict get $result status] ne "routed"} {
-        return 0
+        return {}
     }
-    set names [dict create]
-    foreach name [concat $nets [dict get $result retried]] {
-        dict set names [string map {\\ {}} $name] 1
+    return [dict get [audit $config $db "[file rootname $log]_check.log"] markers]
+}
+
+# The markers of MARKERS that name one of NAMES
+proc ecofix::route::counted {markers names} {
+    set known [dict create]
+    foreach name $names {
+        dict set known [string map {\\ {}} $name] 1
     }
-    set audit [audit $config $db "[file rootname $log]_check.log"]
-    set count 0
-    foreach marker [dict get $audit markers] {
+    set found {}
+    foreach marker $markers {
         foreach name [dict get $marker nets] {
-            if {[dict exists $names $name]} {
-                incr count
+            if {[dict exists $known $name]} {
+                lappend found $marker
                 break
             }
         }
     }
-    ecofix::log "route: [dict get $result hold] hold, $count of [llength [dict get $audit markers]] markers of the router's checker name a rerouted net"
-    return $count
+    return $found
 }
 
-# Unrouted nets and checked markers of a route, every net counted as
-# unrouted when the route laid no wire
-proc ecofix::route::route_counts {result nets} {
-    if {![dict exists $result unrouted]} {
+# Unrouted nets and checked markers of an attempt, every net of NETS
+# counted as unrouted when the route laid no wire
+proc ecofix::route::standing {try nets names} {
+    set result [dict get $try result]
+    if {[dict get $result status] ne "routed"} {
         return [list [llength $nets] 0]
     }
-    return [list [llength [dict get $result unrouted]] [dict get $result checked]]
+    return [list [llength [dict get $result unrouted]] [llength [counted [dict get $try audit] $names]]]
 }
 
-# One route of NETS with HOLD, retried once with the nets of the pins that
-# stopped the detailed router
-proc ecofix::route::route_with {config db_in nets db_out log insts hold} {
+# The edited cells at a held attempt's failure and the held nets that cross
+# their pin access, found in a process of its own on DB_IN
+proc ecofix::route::release_nets {config db_in nets insts result markers log} {
     variable route_minutes
+    set failing [dict get $result unrouted]
+    set boxes {}
+    foreach marker $markers {
+        lappend failing {*}[dict get $marker nets]
+        lappend boxes [dict get $marker bbox]
+    }
+    set exclude [concat $nets [dict get $result retried]]
+    set script [list ecofix::route::release_job $db_in $insts $exclude [lsort -unique $failing] $boxes]
+    set found [child $config "[file rootname $log]_pick.log" $script $route_minutes]
+    return [list [dict get $found cells] [dict get $found nets]]
+}
+
+# One route of NETS with HOLD, and RELEASED rerouted too, retried once
+# with the nets of the pins that stopped the detailed router. ACCESS, when
+# given, is where the access points of DB_IN are kept for the next route
+# of the same nets, and the caller deletes it.
+proc ecofix::route::route_with {config db_in nets db_out log insts hold {released {}} {access ""}} {
+    variable route_minutes
+    variable access_spacers
     set start [clock milliseconds]
     set settings [settings $config]
     dict set settings hold $hold
+    dict set settings released $released
 
-    # Find the access points in a process of their own
-    set access_db [file rootname $db_out]_access.odb
-    set access_log "[file rootname $log]_access.log"
-    ecofix::log "route: access points for [llength $insts] edited cells, log $access_log"
-    set script [list ecofix::route::access_job $settings $db_in $nets $access_db $insts]
-    set result [child $config $access_log $script $route_minutes]
+    # Find the access points in a process of their own, once for each input
+    set access_db [expr {$access eq "" ? "[file rootname $db_out]_access.odb" : $access}]
+    if {$access ne "" && [file exists $access_db] && [dict exists $access_spacers $access_db]} {
+        ecofix::log "route: access points from $access_db"
+        set result [dict create status ready spacers [dict get $access_spacers $access_db]]
+    } else {
+        set access_log "[file rootname $log]_access.log"
+        ecofix::log "route: access points for [llength $insts] edited cells, log $access_log"
+        set script [list ecofix::route::access_job $settings $db_in $nets $access_db $insts]
+        set result [child $config $access_log $script $route_minutes]
+        if {[dict get $result status] eq "ready"} {
+            dict set access_spacers $access_db [dict get $result spacers]
+        }
+    }
     set status [dict get $result status]
     if {$status eq "access"} {
         ecofix::log "route: [llength [dict get $result access]] pins of edited cells have no access point"
@@ -949,7 +1507,9 @@ proc ecofix::route::route_with {config db_in nets db_out log insts hold} {
         }
         dict set result spacers $spacers
     }
-    file delete -force $access_db
+    if {$access eq ""} {
+        file delete -force $access_db
+    }
 
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     dict set result seconds $seconds
@@ -977,6 +1537,15 @@ proc ecofix::route::route_with {config db_in nets db_out log insts hold} {
         return $result
     }
     dict set result blocked {}
+
+    # Count the iterations of a route that ran the stock schedule
+    if {![dict exists $result iterations]} {
+        set channel [open $attempt_log]
+        set text [read $channel]
+        close $channel
+        dict set result iterations [regexp -all {\[INFO DRT-(?:0195|0200)\]} $text]
+        dict set result ended [expr {[dict get $result markers] eq {} ? "clean" : "limit"}]
+    }
     ecofix::log [format "route: routed in %.0f s, %d unrouted, %d router markers, %d retried, %d other nets changed" \
         $seconds [llength [dict get $result unrouted]] [llength [dict get $result markers]] \
         [llength [dict get $result retried]] [llength [dict get $result changed]]]
