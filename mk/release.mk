@@ -6,6 +6,7 @@ ifeq ($(RELEASE_BLOCK),fft)
 RELEASE_DIR          ?= $(FFT_FULL_DIR)
 RELEASE_START_TARGET ?= fft-start
 RELEASE_FLOW         := $(FFT_FULL_DIR)/results/asap7/fft/base
+RELEASE_FLOW_CONFIG  := $(FFT_FULL_DIR)/src/flow/config.mk
 RELEASE_SIGNOFF      := signoff/fft.toml signoff/fft.limits.toml
 RELEASE_CORES        ?= $(FFT_FULL_CORES)
 RELEASE_FIGURES      ?= runs/fft-start.figures
@@ -16,6 +17,7 @@ else ifeq ($(RELEASE_BLOCK),fft_ci)
 RELEASE_DIR          ?= $(BUILD)/release/fft_ci
 RELEASE_START_TARGET ?=
 RELEASE_FLOW         := $(FFT_CI_DIR)/results/asap7/fft_ci/base
+RELEASE_FLOW_CONFIG  := $(FFT_CI_DIR)/src/flow/config_ci.mk
 RELEASE_SIGNOFF      := signoff/fft_ci.toml
 RELEASE_CORES        ?= $(FFT_CI_CORES)
 RELEASE_FIGURES      ?= runs/fft-ci-start.figures
@@ -30,6 +32,11 @@ RELEASE_KEYS   := $(RELEASE_DIR)/release/keys
 RELEASE_ECO    := $(RELEASE_DIR)/eco
 RELEASE_JUDGE  := $(RELEASE_DIR)/judge
 RELEASE_NOISE  := $(RELEASE_DIR)/noise
+RELEASE_STREAM := $(RELEASE_DIR)/stream
+
+# The deck samples windows of the die by a seeded draw, and every layout
+# of one release is checked with the same seed
+RELEASE_DECK_SEED ?= 0
 
 # What each stage reads, by content
 RELEASE_TOOL    := bin/ecofix lib/ecofix scripts/start_inputs.tcl tool:openroad
@@ -42,6 +49,11 @@ RELEASE_JUDGING := bin/ecofix-judge lib/judge scripts/judge_prepare.tcl tool:ope
 RELEASE_INPUTS  := blocks/fft/eco/run.tcl blocks/fft/sdc
 RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending blocks/fft/design.json blocks/fft/rtl \
                    blocks/fft/sdc blocks/fft/sim tool:signoff
+RELEASE_GDS     := scripts/stream_gds.sh $(dir $(RELEASE_FLOW_CONFIG)) $(FLOW_HOME)/Makefile \
+                   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
+                   $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt tool:openroad tool:klayout
+RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending blocks/fft/design.json \
+                   $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc tool:signoff tool:klayout
 
 # Run a stage unless its key matches and its outputs exist: $(1) stage,
 # $(2) earlier stages whose keys it takes, $(3) input files and folders,
@@ -58,8 +70,9 @@ define release_stage
 endef
 
 .PHONY: release release-start release-start-signoff release-start-judge release-start-check \
-        release-noise-ps release-eco release-eco-signoff release-eco-judge release-noise \
-        release-noise-signoff release-noise-judge release-compare release-summary
+        release-start-decks release-noise-ps release-eco release-eco-signoff release-eco-judge \
+        release-eco-stream release-eco-decks release-noise release-noise-signoff release-noise-judge \
+        release-noise-stream release-noise-decks release-compare release-summary
 
 release:
 	@echo "release: $(RELEASE_BLOCK) in $(RELEASE_DIR), started $$(date '+%F %H:%M:%S')"
@@ -69,12 +82,13 @@ release:
 	$(call release_stage,start-signoff,start,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff/report.json,,release-start-signoff)
 	$(call release_stage,start-judge,start start-signoff,$(RELEASE_TOOL) $(RELEASE_JUDGING) $(RELEASE_INPUTS),$(RELEASE_JUDGE)/start/judge.json,,release-start-judge)
 	$(call release_stage,start-check,start-signoff start-judge,$(RELEASE_FIGURES) scripts/release_summary.tcl,$(RELEASE_DIR)/release/start.figures,,release-start-check)
+	$(call release_stage,start-decks,start,$(RELEASE_DECKS),$(RELEASE_DIR)/decks_start/report.json,seed $(RELEASE_DECK_SEED),release-start-decks)
 	$(call release_stage,noise-ps,start,$(RELEASE_ROUTE) $(RELEASE_JUDGING) $(RELEASE_INPUTS) scripts/noise_ps.tcl,$(RELEASE_DIR)/noise_ps/noise_ps.txt,,release-noise-ps)
 	@tclsh scripts/release_summary.tcl noise-option $(RELEASE_DIR)/noise_ps/noise_ps.txt blocks/fft/eco/run.tcl \
 	  $(RELEASE_DIR)/release/noise_ps.option
 	$(call release_stage,eco,start,$(RELEASE_TOOL) $(RELEASE_INPUTS) $(RELEASE_DIR)/release/noise_ps.option,$(RELEASE_ECO)/out/final.odb $(RELEASE_ECO)/out/changes.tcl,$(RELEASE_RUN_LINES),release-eco)
 	@$(MAKE) --no-print-directory -j3 release-after-eco
-	$(call release_stage,summary,start-signoff start-judge start-check noise-ps eco eco-signoff eco-judge noise-signoff noise-judge compare,scripts/release_summary.tcl scripts/bars.tcl,$(RELEASE_DIR)/release/summary.txt,,release-summary)
+	$(call release_stage,summary,start-signoff start-judge start-check start-decks noise-ps eco eco-signoff eco-judge eco-decks noise-signoff noise-judge noise-decks compare,scripts/release_summary.tcl scripts/bars.tcl,$(RELEASE_DIR)/release/summary.txt,,release-summary)
 	@cat $(RELEASE_DIR)/release/summary.txt
 	@grep -q '^release: every bar met' $(RELEASE_DIR)/release/summary.txt || \
 	  { echo "release: bars missed, see $(RELEASE_DIR)/release/summary.txt"; exit 1; }
@@ -86,16 +100,33 @@ release-after-eco: release-chain-eco release-chain-noise release-chain-compare
 release-chain-eco:
 	$(call release_stage,eco-signoff,eco,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff_eco/report.json,$(RELEASE_ECO_STAGE),release-eco-signoff)
 	$(call release_stage,eco-judge,eco eco-signoff,$(RELEASE_JUDGING),$(RELEASE_JUDGE)/eco/judge.json,,release-eco-judge)
+	$(call release_stage,eco-stream,eco,$(RELEASE_GDS),$(RELEASE_STREAM)/eco.gds,,release-eco-stream)
+	$(call release_stage,eco-decks,eco eco-stream,$(RELEASE_DECKS),$(RELEASE_DIR)/decks_eco/report.json,seed $(RELEASE_DECK_SEED),release-eco-decks)
 
 release-chain-noise:
 	$(call release_stage,noise,eco,$(RELEASE_ROUTE),$(RELEASE_NOISE)/noise.odb,,release-noise)
 	$(call release_stage,noise-signoff,noise,$(RELEASE_CHECKS),$(RELEASE_DIR)/signoff_noise/report.json,,release-noise-signoff)
 	$(call release_stage,noise-judge,eco noise noise-signoff,$(RELEASE_JUDGING),$(RELEASE_JUDGE)/noise/judge.json,,release-noise-judge)
+	$(call release_stage,noise-stream,noise,$(RELEASE_GDS),$(RELEASE_STREAM)/noise.gds,,release-noise-stream)
+	$(call release_stage,noise-decks,noise noise-stream,$(RELEASE_DECKS),$(RELEASE_DIR)/decks_noise/report.json,seed $(RELEASE_DECK_SEED),release-noise-decks)
 
 release-chain-compare:
 	$(call release_stage,compare,eco,$(RELEASE_TOOL) $(RELEASE_JUDGING) scripts/compare_repair.tcl,$(RELEASE_DIR)/compare/judge/judge.json,,release-compare)
 
 # The stages' work
+
+# Sign-off's decks on a layout: $(1) database, $(2) its GDS, $(3) folder,
+# $(4) more sign-off arguments. A failing verdict is a finding of the
+# summary, which compares every item with the noise reference's, so only
+# an unwritten report stops here. The log goes beside the folder, because
+# sign-off empties the folder first.
+define release_decks
+	@echo "release: decks on $(1), log $(3).log"
+	@signoff run $(firstword $(RELEASE_SIGNOFF)) -D odb=$(1) -D gds=$(2) $(4) --only $(DECK_CHECKS) \
+	  --seed $(RELEASE_DECK_SEED) -j $(RELEASE_CORES) --out $(3) > $(3).log 2>&1; \
+	  status=$$?; tail -20 $(3).log; \
+	  [ $$status -le 1 ] && [ -f $(3)/report.json ] || { echo "release: decks ended with status $$status"; exit 1; }
+endef
 
 release-start:
 	@test -f $(RELEASE_START) || { echo "release: no start database $(RELEASE_START)"; exit 1; }
@@ -121,6 +152,10 @@ release-start-check:
 	@tclsh scripts/release_summary.tcl start-check $(RELEASE_FIGURES) $(RELEASE_DIR)/signoff \
 	  $(RELEASE_JUDGE)/start $(RELEASE_DIR)/release/start.figures
 
+# The start's own GDS, from the flow
+release-start-decks:
+	$(call release_decks,$(RELEASE_START),$(RELEASE_FLOW)/6_final.gds,$(RELEASE_DIR)/decks_start,)
+
 release-noise-ps:
 	$(call eco_inputs,$(RELEASE_DIR)/noise_ps_run,$(RELEASE_START),echo "# The noise_ps measurement")
 	@tclsh scripts/noise_ps.tcl -run $(RELEASE_DIR)/noise_ps_run/run.tcl -out $(RELEASE_DIR)/noise_ps -jobs 4
@@ -137,6 +172,12 @@ release-eco-signoff:
 release-eco-judge:
 	$(call judge_signoff,$(RELEASE_DIR)/signoff_eco,$(RELEASE_ECO)/run.tcl,$(RELEASE_ECO)/out/final.odb,$(RELEASE_JUDGE)/eco)
 
+release-eco-stream:
+	@scripts/stream_gds.sh $(RELEASE_ECO)/out/final.odb $(RELEASE_FLOW_CONFIG) $(RELEASE_STREAM)/eco.gds
+
+release-eco-decks:
+	$(call release_decks,$(RELEASE_ECO)/out/final.odb,$(RELEASE_STREAM)/eco.gds,$(RELEASE_DIR)/decks_eco,$(RELEASE_ECO_STAGE))
+
 release-noise:
 	@test -f $(RELEASE_ECO)/out/changes.tcl || { echo "release: no change list"; exit 1; }
 	$(call noise_run,$(RELEASE_ECO),$(RELEASE_NOISE))
@@ -146,6 +187,12 @@ release-noise-signoff:
 
 release-noise-judge:
 	$(call judge_signoff,$(RELEASE_DIR)/signoff_noise,$(RELEASE_ECO)/run.tcl,$(RELEASE_NOISE)/noise.odb,$(RELEASE_JUDGE)/noise)
+
+release-noise-stream:
+	@scripts/stream_gds.sh $(RELEASE_NOISE)/noise.odb $(RELEASE_FLOW_CONFIG) $(RELEASE_STREAM)/noise.gds
+
+release-noise-decks:
+	$(call release_decks,$(RELEASE_NOISE)/noise.odb,$(RELEASE_STREAM)/noise.gds,$(RELEASE_DIR)/decks_noise,)
 
 release-compare:
 	$(MAKE) --no-print-directory compare COMPARE_RUN=$(RELEASE_ECO)/run.tcl COMPARE_OUT=$(RELEASE_DIR)/compare

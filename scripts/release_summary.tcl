@@ -128,11 +128,13 @@ proc start_check {record_path signoff_dir judge_dir measured_path} {
 
 # Check the noise_ps result and write the run-file option
 proc noise_option {result_path runfile option_path} {
-    set fields {noise_ps nets failing_path_nets neighbour_nets failing_endpoints endpoints_compared
-        worst_move_ps worst_scene worst_check worst_endpoint worst_start_ps worst_noise_ps
-        router_markers hold held_attempt seconds}
-    set numbers {noise_ps nets failing_path_nets neighbour_nets failing_endpoints endpoints_compared
-        worst_move_ps worst_start_ps worst_noise_ps router_markers seconds}
+    set fields {noise_ps floor_ps set_by window_ps hold_margin_ps window_endpoints counted_endpoints
+        left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
+        endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint worst_start_ps
+        worst_noise_ps router_markers hold held_attempt seconds}
+    set numbers {noise_ps floor_ps window_ps hold_margin_ps window_endpoints counted_endpoints
+        left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
+        endpoints_compared worst_move_ps worst_start_ps worst_noise_ps router_markers seconds}
     set result [dict create]
     set number 0
     foreach line [split [string trim [read_text $result_path]] \n] {
@@ -213,6 +215,130 @@ proc bar {name met figure limit stage} {
         [expr {$met ? "met" : "MISSED"}] $stage]
     if {!$met} {
         incr missed
+    }
+}
+
+# One deck check of a sign-off report: its status ("missing" when it did
+# not run), its figures, its notes and the count of each item, which is
+# the number that begins the item's text. A passed item with no number
+# counts 0, and a failed one has no count.
+proc deck_check {report check} {
+    if {![dict exists $report checks $check]} {
+        return [dict create status missing figures {} notes {} counts {}]
+    }
+    set values [dict get $report checks $check]
+    set counts [dict create]
+    foreach item [dict get $values items] {
+        set name [dict get $item name]
+        if {[regexp {^(\d+)\M} [dict get $item text] -> count]} {
+            dict set counts $name $count
+        } elseif {[dict get $item status] eq "pass"} {
+            dict set counts $name 0
+        } else {
+            dict set counts $name ""
+        }
+    }
+    set figures [dict create]
+    dict for {name figure} [dict get $values figures] {
+        dict set figures $name [dict get $figure value]
+    }
+    return [dict create status [dict get $values status] figures $figures \
+        notes [dict get $values notes] counts $counts]
+}
+
+# Markers of each rule in a drc folder's violations.txt, or "missing"
+proc deck_rules {folder} {
+    set path [file join $folder drc violations.txt]
+    if {![file isfile $path]} {
+        return missing
+    }
+    set rules [dict create]
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^(\S+)(\s+\S+){4}\s*$} $line -> rule]} {
+            dict incr rules $rule
+        } elseif {[string trim $line] ne ""} {
+            return missing
+        }
+    }
+    return $rules
+}
+
+# The deck's windows, from its note, or "every" when it has none
+proc deck_windows {check} {
+    foreach note [dict get $check notes] {
+        if {[regexp {^the deck ran on (\d+) of the die's (\d+) windows} $note -> ran total]} {
+            return "$ran of $total"
+        }
+    }
+    return every
+}
+
+# Add the deck bars to the caller's rows: the result's items, figures and
+# markers of each rule, each no more than the noise reference's
+proc deck_bars {eco_dir noise_dir} {
+    upvar rows rows missed missed
+    set stage "eco-decks, noise-decks"
+    set eco [read_json [file join $eco_dir report.json]]
+    set noise [read_json [file join $noise_dir report.json]]
+    foreach name {drc lvs antenna} {
+        set result [deck_check $eco $name]
+        set reference [deck_check $noise $name]
+        set status [dict get $result status]
+        set limit_status [dict get $reference status]
+
+        # Take a check with nothing to judge only where the noise reference has none either
+        if {$status eq "n/a" || $limit_status eq "n/a"} {
+            bar $name [expr {$status eq "n/a" && $limit_status eq "n/a"}] $status "$limit_status (noise run)" $stage
+            continue
+        }
+        if {$status eq "missing" || $limit_status eq "missing"} {
+            bar $name 0 "$status" "$limit_status (noise run)" $stage
+            continue
+        }
+
+        # Compare each item's count, the rules of drc apart
+        set counts [dict get $result counts]
+        set limits [dict get $reference counts]
+        foreach item [lsort -unique [concat [dict keys $counts] [dict keys $limits]]] {
+            if {[string match rule/* $item]} {
+                continue
+            }
+            set count [expr {[dict exists $counts $item] ? [dict get $counts $item] : ""}]
+            set limit [expr {[dict exists $limits $item] ? [dict get $limits $item] : 0}]
+            if {$count eq "" || $limit eq ""} {
+                bar "$name $item" 0 [expr {$count eq "" ? "no count" : $count}] \
+                    "[expr {$limit eq "" ? "no count" : $limit}] (noise run)" $stage
+            } else {
+                bar "$name $item" [expr {$count <= $limit}] $count "$limit (noise run)" $stage
+            }
+        }
+        if {$name ne "drc"} {
+            continue
+        }
+
+        # Require the same windows of the die on both
+        set windows [deck_windows $result]
+        set limit_windows [deck_windows $reference]
+        bar "drc windows" [expr {$windows eq $limit_windows}] $windows "$limit_windows (noise run)" $stage
+
+        # Compare the deck's figures and its markers rule by rule
+        set figure drc_violations
+        set value [expr {[dict exists $result figures $figure] ? [dict get $result figures $figure] : "none"}]
+        set limit [expr {[dict exists $reference figures $figure] ? [dict get $reference figures $figure] : "none"}]
+        set met [expr {[string is double -strict $value] && [string is double -strict $limit] && $value <= $limit}]
+        bar "drc $figure" $met $value "$limit (noise run)" $stage
+        set markers [deck_rules $eco_dir]
+        set limits [deck_rules $noise_dir]
+        if {$markers eq "missing" || $limits eq "missing"} {
+            bar "drc markers" 0 [expr {$markers eq "missing" ? "no list" : "read"}] \
+                "[expr {$limits eq "missing" ? "no list" : "read"}] (noise run)" $stage
+            continue
+        }
+        foreach rule [lsort -unique [concat [dict keys $markers] [dict keys $limits]]] {
+            set count [expr {[dict exists $markers $rule] ? [dict get $markers $rule] : 0}]
+            set limit [expr {[dict exists $limits $rule] ? [dict get $limits $rule] : 0}]
+            bar "drc $rule" [expr {$count <= $limit}] $count "$limit (noise run)" $stage
+        }
     }
 }
 
@@ -298,6 +424,9 @@ proc summary {arguments} {
             "eco-signoff, noise-signoff"
     }
 
+    # Hold the decks to the noise reference
+    deck_bars [file join $dir decks_eco] [file join $dir decks_noise]
+
     # Require logic proved equal and frozen
     foreach check {equiv frozen} {
         if {![dict exists $eco checks $check]} {
@@ -319,6 +448,22 @@ proc summary {arguments} {
     close $channel
     lappend notes "sign-off verdicts: start [dict get $start verdict], result [dict get $eco verdict],\
         noise reference [dict get $noise verdict]"
+    set decks [read_json [file join $dir decks_start report.json]]
+    set parts {}
+    foreach name {drc lvs antenna} {
+        set check [deck_check $decks $name]
+        set part "$name [dict get $check status]"
+        if {$name eq "drc"} {
+            foreach figure {drc_violations drc_stock_markers} {
+                if {[dict exists $check figures $figure]} {
+                    append part ", $figure [dict get $check figures $figure]"
+                }
+            }
+            append part ", windows [deck_windows $check]"
+        }
+        lappend parts $part
+    }
+    lappend notes "decks on the start: [join $parts {; }] (start-decks, not a bar)"
     set compare [read_json [file join $dir compare judge judge.json]]
     set result [read_json [file join $dir judge eco judge.json]]
     dict for {scene values} [dict get $compare scenes] {

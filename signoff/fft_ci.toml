@@ -7,15 +7,16 @@ design = "blocks/fft/design.json"
 name = "fft_ci-$stage"
 
 # The layout under judgement; CI points odb at ecofix's result and sets
-# stage to eco with -D
+# stage to eco with -D, and the release gives gds, streamed from that odb
 [vars]
 odb = "build/fft_ci/results/asap7/fft_ci/base/6_final.odb"
+gds = "build/fft_ci/results/asap7/fft_ci/base/6_final.gds"
 stage = "start"
 
 [files]
 synth = "build/fft_ci/results/asap7/fft_ci/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/fft_ci/results/asap7/fft_ci/base/6_final.gds"
+gds = "$gds"
 
 # An ECO may only size, buffer, clone and swap like pins
 [frozen]

@@ -3,14 +3,16 @@
 include = "signoff/fft.limits.toml"
 design = "blocks/fft/design.json"
 
-# The layout under judgement; an ECO's result is given with -D odb=PATH
+# The layout under judgement; an ECO's result is given with -D odb=PATH,
+# and its GDS, streamed from that database, with -D gds=PATH
 [vars]
 odb = "build/fft_wide/results/asap7/fft_wide/base/6_final.odb"
+gds = "build/fft_wide/results/asap7/fft_wide/base/6_final.gds"
 
 [files]
 synth = "build/fft_wide/results/asap7/fft_wide/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/fft_wide/results/asap7/fft_wide/base/6_final.gds"
+gds = "$gds"
 
 # An ECO may only size, buffer, clone and swap like pins
 [frozen]
