@@ -293,6 +293,11 @@ underscores. A scene is named ``MODE/CORNER``, for example ``func/slow``.
      -
      - Sweeps of the setup pass over the violating endpoints in a round. Each
        sweep keeps at most one edit an endpoint
+   * - ``setup_minutes``
+     - 60
+     - minutes
+     - Wall-clock time that the setup passes of the whole run may take
+       together. 0 plans no setup
    * - ``route_retries``
      - 2
      -
@@ -329,6 +334,18 @@ underscores. A scene is named ``MODE/CORNER``, for example ``func/slow``.
        not reroute, and falls back to the guarded route when that leaves a
        router marker or an unrouted net. With 0, every round is routed
        guarded
+
+The setup pass does not stop at the setup bar. It first brings each slow
+scene's TNS to the bar with a margin of ``noise_ps`` (plus what the last
+route lost), so that the bar still holds after the route and against the
+noise reference, and then goes on towards zero negative slack. Past that
+point an edit must gain more than ``noise_ps`` of TNS. The pass ends when no
+candidate is left, after ``setup_sweeps`` sweeps, or when ``setup_minutes``
+is spent, and every endpoint that it leaves failing is reported with the
+reason (ecofix specification, section Targets and keep rules). Keep
+``setup_minutes`` at its default in every block's run file, because it is a
+setting of the tool and not a tuning for one block. Note that on a slower or
+busier machine the pass tries fewer candidates in that time.
 
 The last round of a run with more than one round plans no setup, only hold and
 electrical repair. Ask for one round more than the setup rounds you want (the
@@ -625,6 +642,123 @@ line for each bar and exits with 1 when any is missed:
 
 It counts every slew, capacitance and hold violation, including those that the
 report gives an unfixable cause, so read a miss there beside the report.
+
+Layout decks
+~~~~~~~~~~~~
+
+The router's marker count is a quick first check of the layout. A release
+also runs sign-off's ``drc``, ``lvs`` and ``antenna`` checks on the start,
+the noise reference and the result, and holds the result's items to the
+noise reference's, check by check and rule by rule (ecofix specification,
+section Layout decks). The start is checked on the flow's GDS. The other two
+are streamed from their databases with the flow's own stream step, so you
+can do the same for any routed database:
+
+::
+
+   scripts/stream_gds.sh build/fft_ci/eco/out/final.odb build/fft_ci/src/flow/config_ci.mk \
+       build/fft_ci/stream/eco.gds
+   signoff run signoff/fft_ci.toml -D odb=build/fft_ci/eco/out/final.odb \
+       -D gds=build/fft_ci/stream/eco.gds -D stage=eco --only drc,lvs,antenna \
+       --out build/fft_ci/decks_eco
+
+Give the flow configuration that built the start, which the flow copies
+into its own ``src/flow/`` folder, because it names the threshold-voltage
+libraries whose GDS are merged. Stream with the script rather than with
+KLayout by hand: a DEF written outside the flow's results folder loses every
+via with only warnings. On the reduced start that left 194,497 wires, vias
+and pins of the database missing from the GDS, which sign-off's
+``gds/wires`` item reports.
+
+The drc deck checks a sample of 10 um windows (36 of 56 on the reduced fft,
+40 of 196 on the full-size one), drawn from ``--seed`` and weighted by each
+database's wire count. The release passes every run the same seed
+(``RELEASE_DECK_SEED``, default 0), but the summary can only compare how many
+windows each run checked, not which ones. On the reduced fft, seed 0 drew the
+same 36 windows on the start, the result and the noise reference, whereas 3 of
+the first 200 seeds drew one window differently on the result and on the
+noise reference. When a ``drc RULE`` row is missed, check the windows before
+you look for a cause in the edits. An edit outside the drawn windows is seen
+by lvs, which traces every net of the die, but not by drc. A short planted
+between two neighbouring M2 wires of the reduced result lay outside the
+windows, so drc passed and lvs failed on ``shorts``.
+
+The decks take most of a release's layout check. These times were measured
+with ``-j 3`` on the reduced fft, where the result's and the noise
+reference's decks shared three cores with the comparison run, and with
+``-j 6`` on the frozen full-size start (5 min 28 s and 2.65 GB in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Stream
+     - drc
+     - lvs
+   * - Reduced fft, start (the flow's GDS)
+     - None
+     - 550 s
+     - 19 s
+   * - Reduced fft, result
+     - 12 s
+     - 692 s
+     - 32 s
+   * - Reduced fft, noise reference
+     - 11 s
+     - 461 s
+     - 27 s
+   * - Full-size fft, start (the flow's GDS)
+     - None
+     - 327 s
+     - 87 s
+
+The comparison run
+------------------
+
+The comparison run repairs your start with OpenROAD's own post-route repair,
+with the cells that your run file allows, then routes, extracts and judges it
+as an ecofix result. It shows what the stock commands reach on the same start
+(ecofix specification, section Comparison run). Give it the run file and an
+output folder:
+
+::
+
+   make compare COMPARE_RUN=build/fft_ci/eco/run.tcl COMPARE_OUT=build/fft_ci/compare
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``COMPARE_RUN``
+     - The run file, for the start, its SPEF, the SDCs, the cells and the
+       route settings
+   * - ``COMPARE_OUT``
+     - The output folder (default ``build/judge/compare``)
+   * - ``COMPARE_REUSE_REPAIR``
+     - Set to 1 to route again from the repair already in ``COMPARE_OUT``
+
+It first times the start in each mode and repairs the mode with the worse
+setup TNS, then prints what the repair changed:
+
+::
+
+   ecofix: compare: start in mode func: setup WNS -58.63 ps, TNS -254.84 ps, hold WNS 6.61 ps, TNS 0.00 ps
+   ecofix: compare: start in mode half: setup WNS -5.60 ps, TNS -25.41 ps, hold WNS -339.38 ps, TNS -678.71 ps
+   ecofix: compare: repairing build/fft_ci/eco/start/start.odb in mode func
+   ecofix: compare: 6 cells added, 47 resized (45 of them with the same pins), 82 nets to reroute; 102 s
+
+These are the repair's own figures, with both corners in one session. Note
+that the hold figures of a mode with a divided clock are too pessimistic
+there, because the divided clock gets the slow corner's latency at the fast
+corner as well. Read the judge's table in ``COMPARE_OUT/judge/judge.txt`` for
+the result. The repaired mode's setup figures at the start should agree with
+the judge's figures of the start to a fraction of a ps. When they do not, the
+repair works on a different design than sign-off times, so look at its inputs
+before you read anything into its result.
+
+The repair works in one mode only, so the other mode's violations stay as
+they are in the start.
 
 Exit statuses
 -------------

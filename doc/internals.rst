@@ -323,17 +323,70 @@ new buffer, the held route ended with no marker of its own, while the
 router's checker, run afresh on the database written with the special wires
 still in place, found 8 markers, shorts of rerouted nets with held wires
 among them. The router's own markers therefore decide nothing.
-``checked_markers`` runs ``audit`` on each route's database and counts the
-markers that name a net of the round or a net retried after DRT-1231. Those
-counts and the unrouted nets decide the fall-back and the comparison. The
-route check then audits the kept database again, which costs one more
-checker run a round (22 s on the reduced fft).
+``checked_audit`` runs ``audit`` on each attempt's database, and
+``counted`` keeps the markers that name a net of the round, a net retried
+after DRT-1231 or a released net. Those counts and the unrouted nets decide
+the release, the fall-back and the comparisons. ``audit_job`` also lists
+under ``guarded`` the clock and dont-touch nets that each marker names,
+which is how ``held_then_guarded`` finds a marker against a wire that may
+never move. The route check then audits the kept database again, which
+costs one more checker run a round (22 s on the reduced fft).
 
-After a fall-back, the held route's database is ``NAME_held.odb`` and the
-guarded one's ``NAME_guarded.odb`` (log ``LOG_guarded.log``) beside DB_OUT.
-The kept one is renamed to DB_OUT and the other is deleted. A failure of the
-held route's process is caught and logged. A failure of the guarded route's
-process is an error of the route.
+``eco_route`` with auto hold hands the attempts to ``held_then_guarded``.
+Each attempt writes its own database beside DB_OUT: ``NAME_held.odb``,
+``NAME_release.odb`` (log ``LOG_release.log``) and ``NAME_guarded.odb``
+(log ``LOG_guarded.log``). The kept one is renamed to DB_OUT and the others
+are deleted. ``access_job`` runs once, into ``NAME_access.odb``, which
+``route_with`` reuses for the later attempts and ``eco_route`` deletes at
+the end, because the access points depend only on the input database and
+the round's nets (122 s on the reduced fft with three threads). A
+failure of a held attempt's process is caught and logged. A failure of the
+guarded route's process is an error of the route. The result carries
+``kept`` (the attempt's name), ``routes`` (one record for each attempt, as
+the route report prints them), ``released``, and for a held attempt
+``iterations``, ``ended`` and ``counts`` (the router's markers after each
+iteration). ``route_report`` writes ``LOG_report.txt``.
+
+The held attempts route in detail through ``stepped_route``, which stops
+on the rule of the specification. On the fall-back input of the unit tests
+(``basic`` with M2 stripes over two new cells' pins, round 1's 25 nets),
+the stock held route ran all 65 iterations in 320 s of detailed route and
+the stepped one 19 iterations in 45 s, both ending with the same 7 router
+markers and 7 markers of the checker.
+
+``detailed_route`` offers no callback between iterations. Its options bound
+the schedule (``-droute_end_iter``, at most 64) and write a marker report
+every few iterations (``-drc_report_iter_step``), and the log gives the
+count after each iteration (DRT-0199), but none of them can end a route on
+what the counts do. OpenROAD 26Q2 has a hidden flag ``-single_step_dr``
+(left out of the help text, meant for work on the router itself) that
+prepares the route and runs no iteration. ``drt::step_dr`` then runs one
+iteration from the nine fields of ``FlexDR::SearchRepairArgs``,
+``drt::detailed_route_num_drvs`` gives the marker count, and
+``drt::step_end`` writes the routes and the marker report as the end of a
+normal run does. ``schedule`` is a copy of ``strategy()`` in OpenROAD's
+``FlexDR.cpp``, with the route-shape cost of 8 and the marker cost of 32,
+and must be copied again when the router's schedule changes. ``FlexDR::main``
+does two things that the step commands leave to the caller. It runs the
+first three passes incrementally when a routed net keeps a wire, which in
+the held route never happens, since every such net is special. It also
+adds to the clip size of the later passes when its private flag
+``increaseClipsize_`` is set, which Tcl can't read, so the stepped route
+keeps the listed clip sizes. The stepped route gave the
+stock route's count at every iteration that both ran on three inputs: the
+held route of the reduced fft's round 1 (46, then 0), the fall-back input
+above (iterations 0 to 18) and a full reroute of ``basic`` on M2 and M3
+alone (iterations 0 to 28, ending clean). A stock run that followed a
+``pin_access`` command in the same process with ``-no_pin_access`` laid
+less than half that reroute's wire, so the comparison let the stock router
+find its own access points.
+
+``release_job`` picks the released nets in a process of its own, from the
+round's input database, in which the held wires are those of the attempt.
+It bins the pin access boxes by layer in 2 um squares, so that each wire
+shape is compared only with the boxes of its own squares, and reads the
+wires with ``wire_shapes``, each via as the boxes of its via definition
+moved to its origin. Its log is ``LOG_pick.log``.
 
 Worker requests
 ---------------

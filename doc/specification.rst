@@ -71,7 +71,8 @@ Options and defaults:
    * - ``noise_ps``
      - 7
      - Slack that a reroute with no edits can move. Worst endpoints and near
-       hold misses are driven past it
+       hold misses are driven past it, and the setup pass's TNS targets are
+       raised by it
    * - ``search_radius_um``
      - 10
      - Radius in which a new or wider cell looks for free sites
@@ -88,6 +89,10 @@ Options and defaults:
      - 8
      - Sweeps of the setup pass over the violating endpoints in a round.
        Each sweep keeps at most one edit an endpoint
+   * - ``setup_minutes``
+     - 60
+     - Wall-clock minutes that the setup passes of a run may take together
+       (see Targets and keep rules). 0 plans no setup
    * - ``route_retries``
      - 2
      - Routes that a round may try after a failed route check
@@ -116,9 +121,11 @@ Options and defaults:
    * - ``hold_all_wires``
      - 1
      - 0 or 1. With 1, each round's ECO route holds the wire of every net
-       that it does not reroute, and falls back to the guarded route when
-       that leaves a router marker or an unrouted net. With 0, every round
-       is routed guarded (see Held wires)
+       that it does not reroute. When that leaves a router marker or an
+       unrouted net, it routes again with the held signal wires at the
+       edited cells' pin access released, and falls back to the guarded
+       route when that still fails. With 0, every round is routed guarded
+       (see Held wires)
 
 Commands
 --------
@@ -441,14 +448,102 @@ so a widened net takes three tracks instead of one on every layer that it
 uses. The default of 50 allows about one net on each failing path of the
 fft's start (45 paths at func/slow).
 
-The TNS target binds each slow scene on its own: 40% of that scene's start
-TNS. Each slow scene is weighted by its remaining distance to its target, and
-a scene at its target has weight zero. A trial is rejected when it lowers TNS
-in a slow scene still above its target, takes a scene back above its target,
-makes any scene's setup WNS worse, adds a slew or capacitance violation, or
-pushes a hold endpoint below its margin or costs slack to one already below
-it. Each slow scene's worst endpoint is driven past its start WNS by
-``noise_ps`` plus the measured slack error.
+Targets and keep rules
+^^^^^^^^^^^^^^^^^^^^^^
+
+The setup pass aims at zero negative slack in every slow scene, and meets
+each slow scene's TNS target on the way. The target is the bar, 40% of that
+scene's own start TNS, raised by a margin M and capped at zero::
+
+   target = min(0, 0.4 * S + M)
+   M      = noise_ps + L
+
+Here S is the scene's start TNS and L is the TNS that the last route lost in
+that scene: its TNS predicted before the route less its TNS measured after
+it, or 0 when the route gained TNS or no route has run yet. The margin is
+there because a reroute moves TNS by itself. The noise reference reroutes
+the result's nets on the start with no edit, and measured from it the bar is
+40% of the reference's TNS, so a reroute that moves the start's TNS by D
+takes 0.4 D of the margin, and the result's own route may take the rest. On
+the full-size fft's release run the noise reference moved TNS by 18.95 ps in
+func/slow and 20.50 ps in half/slow, ``noise_ps`` was 20.2 ps and round 1's
+route lost 0.6 ps of func/slow TNS, so M covers both with about 12 ps to
+spare. That run met the bar from the start by 7.3 ps and missed it from the
+noise reference by 0.27 ps. Each slow scene's worst endpoint must also end
+better than its start WNS by ``noise_ps`` plus the measured slack error (its
+WNS goal).
+
+A slow scene is short while its TNS is below its target or its WNS below its
+goal. Each slow scene has a TNS weight, which is its TNS over its start TNS
+(0 when either is not negative) plus 1 while its TNS is below its target,
+and a WNS weight, which is 1 while its WNS is below its goal and 0 otherwise.
+A trial's weighted gain is the sum over the slow scenes of the TNS weight
+times the TNS gain and the WNS weight times the WNS gain, when that is
+positive. Changes of 0.05 ps or less count as none. A trial is rejected when
+it:
+
+* lowers TNS in a slow scene whose TNS is below its target;
+* takes the TNS of a slow scene at or above its target below that target;
+* makes the negative setup WNS of any scene worse;
+* adds a slew or capacitance violation;
+* pushes a hold endpoint below its margin, or costs slack to one already
+  below it;
+* has no positive weighted gain;
+* raises neither the TNS of a slow scene below its target nor a WNS below
+  its goal, and raises the summed TNS of the slow scenes by no more than
+  ``noise_ps``. Past every target a smaller gain is within what a reroute
+  can take back.
+
+Each sweep takes the violating endpoints of the short scenes. When no scene
+is short, or when a sweep of the short scenes kept no edit and found no
+untried candidate while another slow scene still has negative slack, the
+sweeps take the violating endpoints of every slow scene with negative slack,
+for the rest of the pass. The pass ends at the first of:
+
+* no slow scene has negative slack left, and every WNS goal is met;
+* a sweep that takes every slow scene with negative slack keeps no edit and
+  finds, clock edits aside, no candidate that it has not tried for any of
+  its endpoints;
+* ``setup_sweeps`` sweeps are done;
+* the run's setup time is spent.
+
+The setup time is ``setup_minutes`` of wall clock for all the setup passes
+of a run, so each pass has what the passes of earlier rounds left. A round
+that is planned again after a failed route check gets back the time that its
+dropped plan took. The pass reads the clock before each endpoint, clock
+edits included, so it can overrun by one endpoint's trials. Note that a
+slower or busier machine tries fewer candidates in the same time, so two
+runs of one start can differ in their last setup edits. The default of 60
+minutes is a tool default, the same for every block. On the full-size fft's
+release run, setup reached the bar in 39 minutes, and the run spent 92
+minutes outside setup, 70 of them routing. With 60 minutes of setup such a
+run takes about 2.5 hours, or 3.1 hours if the routes of the extra edits
+take half as long again.
+
+When the pass ends, each violating endpoint of a slow scene gets one cause,
+which the report gives for it:
+
+* ``pass_limit`` when the pass ended on ``setup_minutes`` or
+  ``setup_sweeps`` and the endpoint was not yet out of candidates (its last
+  visit found one to try, or no sweep reached it). Its figures name the
+  limit and what its earlier trials met.
+* Otherwise, when its last trials were all refused, the cause of those
+  refusals: ``area_limit`` if a candidate did not fit in setup's area, else
+  ``hold_margin`` if a trial was refused by the hold rule above, else
+  ``unimproved``. When every refusal has one cause, ``no_room`` included,
+  that cause is given.
+* Otherwise, when its path gives candidates but the pass has tried them
+  all, ``unimproved``.
+* Otherwise, when its path gives no candidate at all, ``at_max_drive`` if a
+  stage on the path had no faster Vt or stronger size, else ``dont_touch``
+  if a stage was blocked by a dont-touch object, else ``unimproved``.
+
+An endpoint keeps the cause of its last refused trials when a later sweep
+finds nothing new to try for it. ``hold_margin`` and ``pass_limit`` are
+misses like ``area_limit`` and ``unimproved``, and neither is
+unfixable. The last round of a run plans no setup, so the report takes a
+setup endpoint's cause from the best round when that round planned setup,
+and otherwise from the latest round that did.
 
 Repeaters
 ^^^^^^^^^
@@ -571,8 +666,8 @@ Trials
 """"""
 
 Each sweep of the setup pass starts with the clock edits. The violating
-endpoints of the slow scenes still short of a target are taken worst first,
-and for each endpoint whose slack is still negative the best ``candidates``
+endpoints that the sweep takes (see Targets and keep rules) are taken worst
+first, and for each endpoint whose slack is still negative the best ``candidates``
 clock candidates not yet tried for it are tried. An edit that was refused
 is not tried again in the same sweep. Each is judged in every
 scene by the keep rules of every setup candidate, and by the rules
@@ -778,35 +873,193 @@ are listed in the round's log and in the report. Note that a wire whose paths
 are merely marked FIXED is rerouted by the detailed router like any other, so
 FIXED paths hold nothing.
 
-With ``hold_all_wires`` 1 (the default), every round is routed held first. A
-held route that leaves no marker and no unrouted net is kept. Otherwise the
-same nets are routed again, from the same database, with the guarded route,
-and the better of the two is kept:
+With ``hold_all_wires`` 1 (the default), a round is routed in up to three
+attempts, each from the same database and with the same access points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Rerouted nets
+     - Held wires
+     - Runs when
+   * - ``held``
+     - The round's nets
+     - Every other wire
+     - Always
+   * - ``release``
+     - The round's nets and the released nets
+     - Every other wire
+     - The held attempt was routed, left a marker or an unrouted net, and
+       at least one net is released
+   * - ``guarded``
+     - The round's nets
+     - Clock and dont-touch wires
+     - The better held attempt still leaves a marker or an unrouted net,
+       and none of its markers names a clock or dont-touch net
+
+An attempt that leaves no marker and no unrouted net is kept at once. The
+release attempt is preferred to the held attempt only when it leaves fewer
+unrouted nets, or as many and fewer markers. The better of the two is then
+compared with the guarded route, and the better route is kept:
 
 1. the route with fewer unrouted nets;
 2. at equal unrouted counts, the route with fewer markers;
-3. at equal counts of both, the held route.
+3. at equal counts of both, the held attempt.
 
 Markers here are the markers that the router's checker finds on the route's
 database, counted as the route check counts them, that name at least one net
-that the route rerouted. The detailed router's own report is not used, because the
+that the route rerouted. Every attempt of a round is counted over the same
+nets: the round's nets, the nets retried after DRT-1231 and the released
+nets. The detailed router's own report is not used, because the
 router does not report a short that it lays against a held wire. On the basic
 case, with another net's M2 wire laid over the pins of a new buffer, the held
 route reported no marker, and the checker found shorts between rerouted nets
 and held wires. Unrouted nets are the signal nets with two or more pins and no
 wire. A held route that stops twice on a pin without an access point
-(DRT-1231) counts as leaving every net of the round unrouted. When the held
-route's process or its check fails (a crash or a time-out), the guarded route
-is kept, whatever it gives. A route that stops because a clock or dont-touch
+(DRT-1231) counts as leaving every net of the round unrouted, and is not
+followed by a release attempt. When the held attempt's process or its check
+fails (a crash or a time-out), the guarded route is kept, whatever it gives.
+When the release attempt's process fails, the held attempt stands for the
+held route. A route that stops because a clock or dont-touch
 net would have to be rerouted, or because a pin of an edited cell has no
 access point, is not routed again with the other hold, because the hold does
 not change that outcome. With ``hold_all_wires`` 0, every round is routed
 guarded alone.
 
-The check of the held route's database costs a run of the router's checker,
-and a fall-back costs a second route and a second check. The log names the
-route that each round kept, and after a fall-back it gives the held route's
-figures, which are also kept with the round (``held_attempt`` in the report).
+The released nets are the held signal wires that cross the pin access of an
+edited cell at the held attempt's failure. The edited cells are the
+instances that the round's edits name with ``-inst`` or ``-new_inst``, so
+edited, added and moved cells. An edited cell is at the failure when one of
+its pins is on a net that a counted marker names or on a net that the held
+attempt left unrouted, or when its box meets a counted marker's box, edges
+included. When no edited cell is at the failure, every edited cell is taken.
+The pin access of a cell is made of the shapes of its signal pins, supply
+pins left out, each grown on every side by the pitch of the routing layer
+above the pin's layer and taken on the pin's layer, the cut layer above it
+and that routing layer. On ASAP7 an M1 pin shape is grown by 36 nm and taken
+on M1, V1 and M2. A net is released when all of these hold:
+
+* it is a signal net that the round does not reroute;
+* it is not a clock or dont-touch net, nor a net whose every pin is on a
+  dont-touch instance;
+* it has a wire, and a segment of that wire (with its extensions), a patch
+  or one box of one of its vias overlaps a pin access box on the same layer
+  by a positive area.
+
+When no net is released, the release attempt is skipped. A released net is
+rerouted although no edit calls for it, so a released net whose wire changed
+is listed with the nets that the route changed without the round rerouting
+them (``disturbed_nets`` in the report). A round whose release attempt is kept
+is recorded with ``-hold all``, and its change list names the round's nets,
+not the released ones. A replay and ``ecofix noise`` therefore route every
+round recorded with ``-hold all`` as one held attempt and release nothing.
+
+Clock and dont-touch wires are never released, and the guarded route holds
+them as well. When a counted marker of the better held attempt names a clock
+or dont-touch net, the guarded route is not tried. The held attempt is kept
+with that marker and goes to the route check, which counts the marker like
+any other. When the check fails, the edited cells beside the marker are
+barred and the round is planned again, as under Rounds, so that the edit
+that caused the marker is undone.
+
+Iterations of a held attempt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The held and release attempts run the detailed router's stock schedule of
+65 iterations (numbered 0 to 64) one iteration at a time, with the stock
+costs, and read the router's own marker count after each. An attempt ends
+after the first iteration at which one of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ended
+     - When
+   * - ``clean``
+     - The router's count is 0
+   * - ``stalled``
+     - The count equals the lowest count so far, and that low was first
+       reached at least 16 iterations earlier (the count after iteration 0
+       is the first low)
+   * - ``limit``
+     - Iteration 64 has run
+
+An iteration that the router skips (DRT-0200) counts like any other.
+
+The router can't remove a short against a held wire, because it may not move
+that wire. In the release run on the full-size fft, round 1's held route
+reached 13 markers at its 5th iteration and kept them to its 64th, in 2,008 s
+of detailed route. Other markers can take long to clear. A full reroute of
+the basic case on M2 and M3 alone, which holds no wire, first reached 1
+router marker at iteration 13, rose to 13 at iteration 25 and ended clean at
+iteration 28, 15 iterations after its last new low. A wait of 16 iterations
+is longer than that, and would have ended the full-size attempt at about its
+21st iteration, long before the passes from iteration 42 on, which repeat
+each maze search 16 to 64 times instead of 8.
+
+The router keeps the routes of its last iteration, not those of its best,
+and a rip-up pass (iterations 17, 25, 33, 41, 49 and 57) can raise the count
+for a while, so a stalled attempt ends only when the count is back at its
+low. On the basic case with M2 stripes of a held net over two new cells'
+pins (the fall-back input of the held route's unit tests), the held attempt
+had 7 markers from iteration 1 to 16 and 14 after the rip-up pass at
+iteration 17.
+
+The router's count can leave out shorts against held wires, so an attempt
+that ends ``clean`` can still leave markers of the checker, and those decide
+what follows. On round 1 of the reduced fft at 780 ps the held attempt ended
+``clean`` after 2 iterations (46 and 0 router markers) and the checker found
+3 M2 shorts between rerouted nets and held wires. The guarded route runs the
+schedule whole, as the stock flow does, and stops only when the router's
+count is 0.
+
+Route report
+^^^^^^^^^^^^
+
+Every ECO route writes a report beside its log, ``LOG_report.txt``
+(``log/route_N_report.txt`` for round N of a run). It names the attempt
+that was kept, gives a line for each attempt with the columns below, and
+ends with the edited cells at the failure and the released nets. The
+round's log gives the same figures, one line for each attempt, with the
+released nets and the attempt that was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Value
+   * - ``attempt``
+     - ``held``, ``release`` or ``guarded``
+   * - ``status``
+     - ``routed``, ``failed`` (two DRT-1231 stops), ``error`` (the process
+       failed), ``blocked`` or ``access``
+   * - ``iterations``
+     - Detailed-route iterations run, or ``-`` when none ran
+   * - ``ended``
+     - ``clean``, ``stalled`` or ``limit`` for a routed attempt, otherwise
+       its status. A guarded route ends ``clean`` or ``limit``
+   * - ``router``
+     - Markers of the detailed router's own report
+   * - ``checked``
+     - Markers of the checker on the rerouted nets, counted as above, or
+       ``-`` when the checker did not run on the attempt
+   * - ``unrouted``
+     - Unrouted signal nets
+   * - ``released``
+     - Released nets that the attempt rerouted
+   * - ``seconds``
+     - Wall time of the attempt. The first attempt's includes the search
+       for access points, which every later attempt reuses
+
+The check of an attempt's database costs a run of the router's checker. A
+release attempt costs a process that picks the released nets, a second route
+and a second check, and a fall-back a third route and check. The log names
+the route that each round kept. After a fall-back the round keeps the held
+route's figures (``held_attempt`` in the report): the better held attempt's
+status, unrouted nets and markers, and the seconds of both held attempts
+together. A kept release attempt is recorded as the held route (``hold``
+``all``), with no ``held_attempt``.
 
 Change list
 -----------
@@ -937,6 +1190,151 @@ run's and its own end digests. It exits with status 0 when the digests are
 equal and 1 when they differ. Each round's files go to ``round_N/`` in a folder
 beside the output database.
 
+Noise figure
+------------
+
+``noise_ps`` is the largest slack move that a reroute with no edit makes at
+an endpoint that the guard bands protect. The electrical band, the hold guard
+band and the margin on each slow scene's WNS are built on it. Measure it once
+for each start, before the first round, and give the figure in your run file
+(the release's noise-ps stage does both)::
+
+   tclsh scripts/noise_ps.tcl -run RUNFILE -out DIR [-jobs N] [-halo_um UM]
+
+An endpoint check is the setup or the hold check of one endpoint in one
+scene. It is inside the window when its slack at the start is below its bar
+plus 20 ps. The bar is 0 ps for setup and ``hold_margin_ps`` for hold. Every
+failing check of every scene is therefore inside, and a check that no path
+constrains (``inf``) is not.
+
+The window covers the checks whose outcome a reroute can change. A check
+meets its guard band when its slack is at least its bar plus ``noise_ps``
+plus the measured slack error, and the reroute of its own repair can move it
+by up to ``noise_ps`` again. The window must therefore reach twice
+``noise_ps`` plus the error above the bar. On the full-size fft, the
+``noise_ps`` route of release 1.0 moved none of the 684 checks below 20 ps by
+more than 7.557 ps, and that run's slack error after a route was at most
+0.17 ps, which gives 2 × 7.6 + 0.2 = 15.4 ps. On the reduced fft, a measure
+by these rules moved none of the 243 checks inside the window by more than
+5.879 ps. The window holds for a ``noise_ps`` of up to 9.9 ps, which is
+(20 − 0.2) / 2. The script prints a warning when the figure is larger, and
+the window must then be widened.
+
+The measure has four steps:
+
+#. The start is judged with the run file's extraction, as ``ecofix-judge
+   -endpoints`` judges it.
+#. The worst path at the start of every check inside the window is traced in
+   that check's scene, over every path group, with its clock path.
+#. The nets of those paths are routed on a copy of the start with no netlist
+   change, together with every signal net that has a wire shape within 1 um
+   (``-halo_um``) of a failing-path net on the same layer. A failing path is
+   the traced path of a setup check of a slow scene with negative slack.
+   Clock nets, dont-touch nets, nets whose every pin is on a dont-touch
+   instance, unrouted nets and nets with fewer than two pins are left out.
+   The route is held when ``hold_all_wires`` is 1, and falls back to the
+   guarded route as a round does.
+#. The noise route is judged like the start, and the two endpoint tables are
+   compared.
+
+A check inside the window is counted when at least one net of its traced
+path was given to the noise route, and is left out otherwise. Its move is
+the absolute difference of its two slacks, taken in thousandths of a ps as
+the judge writes them. ``noise_ps`` is the largest counted move rounded up to
+0.1 ps, and never less than 7 ps (the move of a reroute measured on the small
+cases). Of the checks with the largest move, the first in the start table's
+order sets the figure. When no check is inside the window, or none is
+counted, the script stops with an error and writes no figure.
+
+Measuring from tables
+~~~~~~~~~~~~~~~~~~~~~
+
+The selection and the figure can be computed without a route::
+
+   tclsh scripts/noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR [-hold_margin_ps PS]
+
+A table has one row a line, with tab-separated fields. A full measure writes
+each input in DIR under the name given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Contents
+     - Full measure's file
+   * - ``-start``, ``-noise``
+     - The judge's endpoint tables of the start and of the noise route. A
+       row gives the scene, the check (``setup`` or ``hold``), the pin and
+       the slack in ps or ``inf``. Both tables must hold the same checks,
+       and a check is ``inf`` in both or in neither
+     - ``judge_start/endpoints.tsv``, ``judge_noise/endpoints.tsv``
+   * - ``-paths``
+     - One row for each net of a traced path: the scene, the check, the pin
+       and the net's database name. Every check inside the window needs a
+       row, and every row must name a check of the start table
+     - ``window_paths.tsv``
+   * - ``-rerouted``
+     - The database names of the nets given to the noise route, one a line
+     - ``rerouted_nets.txt``
+   * - ``-hold_margin_ps``
+     - The hold bar in ps, 0 unless given
+     - The run file's ``hold_margin_ps``
+
+A missing file or a row that does not read stops the script with an error.
+Both forms write ``DIR/noise_ps.txt``, one figure a line as its name and its
+value separated by a space, in the order below. The lines from ``nets`` on
+come from a full measure only. ``counted_endpoints`` and
+``left_out_endpoints`` add up to ``window_endpoints``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``noise_ps``
+     - The figure in ps, with one decimal
+   * - ``floor_ps``
+     - ``7.0``
+   * - ``set_by``
+     - ``floor`` when the rounded move is below the floor, else ``move``
+   * - ``window_ps``
+     - ``20.0``
+   * - ``hold_margin_ps``
+     - The hold bar in ps
+   * - ``window_endpoints``
+     - Checks inside the window
+   * - ``counted_endpoints``
+     - Checks inside the window with a rerouted net on their path
+   * - ``left_out_endpoints``
+     - Checks inside the window with none
+   * - ``endpoints_compared``
+     - Checks timed in both tables
+   * - ``worst_move_ps``
+     - The largest counted move in ps, with three decimals
+   * - ``worst_scene``, ``worst_check``, ``worst_endpoint``
+     - The scene, check and pin that set it, one line each
+   * - ``worst_start_ps``, ``worst_noise_ps``
+     - Its slack in the start and the noise tables, as written there
+   * - ``nets``
+     - Nets given to the noise route
+   * - ``failing_path_nets``
+     - Of those, nets on a failing path
+   * - ``window_path_nets``
+     - Nets on the other traced paths
+   * - ``neighbour_nets``
+     - The other nets near a failing-path net
+   * - ``failing_endpoints``
+     - Setup checks of the slow scenes with negative slack
+   * - ``router_markers``
+     - The noise route's markers, counted as the route check counts them
+   * - ``hold``
+     - ``all`` or ``guarded``, the route that finished
+   * - ``held_attempt``
+     - ``failed`` when a held route came first and did not finish, else
+       ``none``
+   * - ``seconds``
+     - Wall time of the whole measure
+
 Judge
 -----
 
@@ -950,6 +1348,137 @@ slew, capacitance or fanout limit, in ``judge.json`` and as a table in
 ``judge.txt``. A missing file, an unread SPEF line, a loaded net without
 parasitics, an SDC error, a crash or a time-out ends it with an error and no
 figures. Sign-off gives every other figure.
+
+Layout decks
+~~~~~~~~~~~~
+
+A release runs sign-off's ``drc``, ``lvs`` and ``antenna`` checks on the start,
+the noise reference and the result. The start is checked on the flow's own
+GDS. The noise reference and the result are streamed from their databases
+with the flow's own stream step:
+
+::
+
+   scripts/stream_gds.sh DATABASE FLOW_CONFIG GDS
+
+The script writes the database's DEF without routing obstructions, as the
+flow's final stage does, into the results folder of a flow folder named after
+GDS (``eco.gds`` gives ``eco_stream/``), and runs the flow's ``do-gds`` target
+there with the block's own flow configuration. The cells stay instances and
+the platform's .lyt gives the layer map. That .lyt names its LEF files
+relative to the DEF's folder, and KLayout only warns when it cannot read them
+and then drops every via, so the script fails when the stream log contains
+``[ERROR]``, ``Invalid via name``, ``Cannot determine routing layers``, ``could
+not find`` or ``could not open``. It exits with 0 when GDS is written and with
+2 on a wrong command line. A missing database, configuration or
+``FLOW_HOME``, or a failed stream, gives 1, and GDS is then removed rather
+than left from an earlier run.
+
+Every deck run of one release passes the same ``--seed`` (``RELEASE_DECK_SEED``,
+default 0), because the drc deck checks a drawn sample of the die's 10 um
+windows. Sign-off weights that draw by each database's own wire count per
+window, so a reroute can change which windows are drawn even at the same
+seed.
+
+The summary reads ``report.json`` in ``decks_eco/`` and ``decks_noise/``, and
+``drc/violations.txt`` (one marker a line, the rule name and four box
+coordinates) in both. Each row below is a bar that is met when the result's
+figure is no more than the noise reference's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure on each side
+     - Missed also when
+   * - ``drc ITEM`` and ``lvs ITEM``, for every item of either report but
+       ``rule/*``
+     - The number that begins the item's text. A passed item without one
+       counts 0, and an item that the noise reference lacks counts 0 there
+     - The result lacks the item, or a failed item has no number
+   * - ``drc windows``
+     - ``N of M`` from the note ``the deck ran on N of the die's M
+       windows``, or ``every`` without it
+     - The two differ
+   * - ``drc drc_violations``
+     - The drc check's figure
+     - Either side has none
+   * - ``drc RULE``, for every rule in either list
+     - The rule's markers in ``violations.txt``, 0 where the list has none
+     - A list is missing or has a line that is not five words (one row,
+       ``drc markers``)
+   * - ``CHECK``, for a check that is N/A on either side
+     - Its status
+     - Either side is not N/A
+   * - ``CHECK``, for a check that one of the reports lacks
+     - ``missing``
+     - Always
+
+A missing ``report.json`` stops the summary with an error, as a missing
+input of any other bar does. The start's decks give one line among the
+notes (each check's status, and drc's figures and windows) and are no bar.
+
+
+Comparison run
+--------------
+
+The comparison run shows what OpenROAD's own post-route repair reaches on the
+same start with the same cells. ``scripts/compare_repair.tcl`` runs it from a
+run file, and the judge times its routed result as it times ecofix's. It is
+reported beside the result and is no bar.
+
+Each mode is first timed in a process of its own with every corner loaded, and
+the repair works in the mode with the most negative setup TNS. OpenROAD does
+not time a second mode in the same session correctly (with ``func`` loaded
+first, the reduced fft's ``half/slow`` read -783 ps of setup WNS where the
+judge reads -5.58 ps), and a repair at one corner at a time could break the
+other corner. The other mode's violations stay as the start has them.
+
+The repair session reads each corner's Liberty and the start database and
+removes the fill. It estimates every net from placement with the run file's
+layer RC and then reads each corner's SPEF over the estimates, so that the
+resizer times the start on its extracted parasitics and estimates only the
+nets that it changes. The SDC is read after the SPEF with ``clock_tree_built``
+set, as sign-off reads it. Read before the tree, the SDC sets its port budgets
+against an ideal clock edge, and the hold repair then pads the port paths with
+delay cells.
+
+Every wire and guide is set aside while the resizer works. With the old
+routes in place the resizer takes them for its own global routes, so that its
+pin swaps crash and its rebuffering stops on routes that miss the new pins
+(RSZ-0074). The repair is ``repair_design``, then ``repair_timing -setup`` with
+a margin of 0, ``-repair_tns 100`` and every move on, then ``repair_timing
+-hold`` with the run file's ``hold_margin_ps``, with only the run file's cells
+allowed. New and resized cells are legalized with every other cell locked.
+
+The route is the ECO route (see Held wires), and it may also reroute the
+clock nets that the repair changed. It reroutes a net when its pins changed or
+moved:
+
+* every net of a new or moved cell
+* every net whose list of pins changed
+* every net of a resized cell whose new master differs from the old one in
+  outline or pin shapes
+
+A Vt swap keeps its nets' wires, and every other net keeps its wire and its
+guides. The routed result is extracted with the run file's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``COMPARE_OUT``
+     - Contents
+   * - ``mode_MODE.log``
+     - The timing of the start in one mode
+   * - ``repair.log``, ``repair.result``
+     - The repair, with the start's and the repaired figures in the repair's
+       own timing, and the nets to reroute
+   * - ``repaired.odb``
+     - The repaired and legalized database before the route
+   * - ``final.odb``, ``spef/``
+     - The routed result and its extraction
+   * - ``judge/``
+     - The judge's figures, written by ``make compare``
 
 
 Worker protocol
