@@ -81,6 +81,10 @@ route -min_layer M2 -max_layer M7 -clock_min_layer M4 \
 
 output out
 
+# The noise figure of this start, measured by the window rule of the
+# noise-ps stage (runs/fft-noise-ps-2.md)
+option noise_ps 20.1
+
 # The setup pass on the frozen full-size start gained up to the 20th sweep
 # (33.0% of func/slow's TNS after 8 sweeps, 40.2% after 20),
 # as its planner record in the run records shows.
