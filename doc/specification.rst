@@ -541,7 +541,8 @@ which the report gives for it:
 An endpoint keeps the cause of its last refused trials when a later sweep
 finds nothing new to try for it. ``hold_margin`` and ``pass_limit`` are
 misses like ``area_limit`` and ``unimproved``, and neither is
-unfixable. The last round of a run plans no setup, so the report takes a
+unfixable, but a setup endpoint's miss sets no exit status of its own (see
+Report). The last round of a run plans no setup, so the report takes a
 setup endpoint's cause from the best round when that round planned setup,
 and otherwise from the latest round that did.
 
@@ -1098,8 +1099,22 @@ to the other. A list without ``-hold``, such as one written before the option
 existed, is routed guarded. Any other value is bad input: the replay or the
 noise run stops with exit status 2 and a line that begins with
 ``ecofix: error:``, before it routes or writes anything.
+
 ``eco::end`` gives the digest of the netlist and placement after the last
 round.
+
+When the run kept a round's release attempt, its ``eco::route`` also carries
+``-released`` with the released nets in sorted order, after ``-hold all``::
+
+   eco::route -round 1 -nets {n1 n2 n3} -markers 0 -hold all -released {n7 n9}
+
+A replay and ``ecofix noise`` then route the round as one held attempt that
+reroutes the round's nets and the released nets together, as the run's
+release attempt did, and release no other net. ``ecofix noise`` leaves out a
+released net that START lacks, as it does for the round's nets. A round
+without ``-released``, as in every list written before the option existed,
+releases nothing. ``-released`` with ``-hold guarded`` or without ``-hold`` is
+bad input in the same way as a wrong ``-hold``.
 
 Report
 ------
@@ -1140,13 +1155,23 @@ at the end with one cause and the figures that show it.
    * - ``unimproved``
      - No tried edit improved it
      - No, a miss
+   * - ``hold_margin``
+     - A setup endpoint whose last trials the hold rule refused
+     - No, a miss
+   * - ``pass_limit``
+     - A setup endpoint not yet out of candidates when the pass ended on
+       ``setup_minutes`` or ``setup_sweeps``
+     - No, a miss
 
 The report also gives each bar, met or missed, with its figures, the area
 (start, limit, added, and added by pass), and for each round its router
 markers, the nets whose wires changed although they were not edited, the
 route that was kept and the estimate error. It ends with each phase's time,
 the number of trials and the time per trial. A run exits with status 1 when
-any bar is missed or any violation is left as a miss.
+any bar is missed or any slew, capacitance, fanout or hold violation is left
+as a miss. Setup endpoints that are left failing are held to the setup bars
+instead, since the bars ask for a cut in TNS and not for zero slack, and
+their causes explain each of them.
 
 In ``report.json`` each entry of ``rounds`` has these keys:
 
@@ -1180,13 +1205,64 @@ The text report gives the same on each round's line: ``held route`` or
 ``guarded route``, and after a fall-back the held route's status, unrouted
 nets and router markers.
 
+Every process that ecofix starts gives its peak resident memory, ``VmHWM``
+from ``/proc/self/status``. A worker or a clock checker is asked through the
+worker protocol at the end of each round and before it exits. Every other
+process prints ``ecofix: peak memory N kB`` as it ends, and the controller
+reads that line from the end of its log. For each round the run keeps the
+largest peak of each kind of process below. Round 0 is the work before the
+first round, and the work after the last round counts in the last round. The
+controller's figure is its peak so far, because its ``VmHWM`` never falls. A
+process that fails prints no peak and is not counted, and neither is the
+netlist check, which runs ``sta``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Process
+   * - ``controller``
+     - The ``ecofix`` process of the run, replay or noise run
+   * - ``worker``
+     - A timing worker
+   * - ``clock``
+     - A clock checker
+   * - ``apply``
+     - The process that applies a round's edits, in a run or a replay
+   * - ``access``
+     - The search for access points before a route
+   * - ``route``
+     - A held, release or guarded route attempt
+   * - ``pick``
+     - The choice of the released nets
+   * - ``check``
+     - A run of the router's checker: the start's, an attempt's and the
+       route check's
+   * - ``extract``
+     - Extraction
+   * - ``digest``
+     - The end digest of a run that falls back to an earlier round, and a
+       replay's start check and end digest
+   * - ``names``
+     - The reading of the start's nets and route settings before a noise
+       route
+
+The run log gives one line for each round, ``memory: round N peaks (MB):``
+followed by each kind and its peak. The text report gives a table under
+``Peak memory (MB)``, with a row for each round and a column for each kind,
+where a MB is 1,024 kB. ``report.json`` has the key ``memory``, a list with an
+object for each round: ``round`` and ``peak_kb``, which maps each kind to its
+peak in kB. ``ecofix replay`` and ``ecofix noise`` print the same table for
+their own processes.
+
 Replay
 ------
 
 ``ecofix replay`` prints one line for each round with its edits, the destroyed
-nets, the hold that it routed with, the run's router markers, its own markers
-and the unrouted nets, then the
-run's and its own end digests. It exits with status 0 when the digests are
+nets, the hold that it routed with, the released nets that it rerouted, the
+run's router markers, its own markers and the unrouted nets, then the
+run's and its own end digests and the peak memory of its processes (see
+Report). It exits with status 0 when the digests are
 equal and 1 when they differ. Each round's files go to ``round_N/`` in a folder
 beside the output database.
 
@@ -1512,5 +1588,7 @@ A worker's log goes to ``log/worker_MODE_CORNER.log``, never to the socket.
      - A dict of the scene's figures (as in the report)
    * - ``ecofix::worker::digest``
      - The netlist digest and the digest of the edited nets' parasitics
+   * - ``ecofix::worker::memory``
+     - The worker's peak resident memory in kB
    * - ``ecofix::worker::exit``
      - Empty, and the worker exits

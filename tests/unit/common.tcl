@@ -35,8 +35,9 @@ if {[info exists ::env(ECOFIX_TEST_LIB)]} {
 # Figures and causes of the specification
 set figure_keys {setup_wns setup_tns setup_count hold_wns hold_tns hold_count
   slew_count cap_count fanout_count}
-set causes {dont_touch clock_net port no_room setup_margin at_max_drive area_limit unimproved}
-set miss_causes {area_limit unimproved}
+set causes {dont_touch clock_net port no_room setup_margin at_max_drive area_limit hold_margin
+  pass_limit unimproved}
+set miss_causes {area_limit hold_margin pass_limit unimproved}
 set scene_names {func/slow func/fast half/slow half/fast}
 
 proc say {text} {

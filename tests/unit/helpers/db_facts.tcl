@@ -92,9 +92,11 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set signature [wire_signature $wire]
   }
+  set rule [$net getNonDefaultRule]
+  set rule [expr {$rule eq "NULL" ? "" : [$rule getName]}]
   dict set nets $name [dict create sigtype [$net getSigType] special [$net isSpecial] \
     dont_touch [$net isDoNotTouch] pins [lsort $pins] routed [expr {$wire ne "NULL"}] \
-    wire $signature]
+    wire $signature rule $rule]
   if {$clock} {
     lappend clock_nets $name
   }
@@ -180,12 +182,18 @@ dict for {name inst} $instances {
   lappend instance_lines "$name [dict get $inst master] [dict get $inst x] [dict get $inst y] [dict get $inst orient]"
   lappend origin_lines "$name [dict get $inst master] [dict get $inst origin_x] [dict get $inst origin_y] [dict get $inst orient]"
 }
+
+# Name a rule that ecofix creates at the end of its net's line
 set net_lines {}
 set signal_net_lines {}
 dict for {name net} $nets {
-  lappend net_lines [join [concat [list $name] [dict get $net pins]] " "]
+  set line [join [concat [list $name] [dict get $net pins]] " "]
+  if {[string match ecofix_* [dict get $net rule]]} {
+    append line " rule [dict get $net rule]"
+  }
+  lappend net_lines $line
   if {![dict get $net special]} {
-    lappend signal_net_lines [join [concat [list $name] [dict get $net pins]] " "]
+    lappend signal_net_lines $line
   }
 }
 set digests {}
