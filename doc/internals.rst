@@ -44,6 +44,12 @@ from its file and writes one SPEF for each corner. The controller then reloads
 that database file. It never writes a database from a session that ran
 ``extract_parasitics``.
 
+Every process prints ``ecofix: peak memory N kB`` as it ends. ``main.tcl``
+prints it before it exits, for the controller, the workers, the clock
+checkers and the replay's steps, and the job scripts that
+``ecofix::route::child`` and ``ecofix::run::child`` write print it on their
+last line. A job that stops on an error never reaches that line.
+
 Files and owners of the interfaces
 ----------------------------------
 
@@ -145,14 +151,17 @@ Controller procedures
    * - ``ecofix::changelist::round N``
      - Starts round N in the change list
    * - ``ecofix::changelist::routed N NETS ?RESULT?``
-     - Records the nets whose wires round N destroyed, with the marker count
-       of the route's RESULT dict
-   * - ``ecofix::route::eco_route CONFIG DB_IN NETS DB_OUT LOG ?INSTS? ?HOLD?``
+     - Records the nets whose wires round N destroyed, with the marker count,
+       the kept hold and the released nets of the route's RESULT dict
+   * - ``ecofix::route::eco_route CONFIG DB_IN NETS DB_OUT LOG ?INSTS? ?HOLD? ?RELEASED?``
      - Destroys the wires of NETS in DB_IN, routes incrementally in a process
        of its own, restores fill and supply connections, and writes DB_OUT.
        HOLD is ``all``, ``guarded`` or ``auto`` (the default), which takes
        the run file's ``hold_all_wires`` and, with 1, falls back from the
-       held route to the guarded one as the specification says. Returns a
+       held route to the guarded one as the specification says. RELEASED,
+       which needs HOLD ``all``, is rerouted in the same single held
+       attempt, as a replay and the noise run route a round whose release
+       attempt was kept. Returns a
        dict: ``status`` (``routed``, ``blocked``, ``access`` or ``failed``),
        ``checked`` (markers of the router's checker that name a net of NETS,
        when HOLD is ``auto`` and ``hold_all_wires`` is 1),
@@ -185,9 +194,9 @@ Controller procedures
        returns the marker count
    * - ``ecofix::route::noise ARGS``
      - ``ecofix noise -db START -changes LIST -out DB ?-run RUNFILE?``. Routes
-       each round's ``eco::route`` nets on START with no edit and with the
-       round's ``-hold``, and writes the marker count beside DB in
-       ``NAME.markers``
+       each round's ``eco::route`` nets on START with no edit, with the
+       round's ``-hold`` and its ``-released`` nets, and writes the marker
+       count beside DB in ``NAME.markers``
    * - ``ecofix::route::hold_all_wires BLOCK ROUTED``,
        ``ecofix::route::release_all_wires HELD``
      - In the route process: hold every signal net with a wire that is not
@@ -229,6 +238,16 @@ Controller procedures
        ``undoEco``. While the journal is open, rule assignments and the
        creation of the widening rule are kept aside, and ``journal_end``
        writes them into the database
+   * - ``ecofix::proc::peaks_begin``, ``peaks_next ROUND``, ``peaks_end``
+     - The ledger of peak memory. ``peaks_next`` asks the controller, the
+       workers and the clock checkers for their peaks, logs the round's line
+       and counts later peaks under ROUND. ``peaks_end`` does the same for
+       the last round and returns a dict of round to kind to kB
+   * - ``ecofix::proc::job_peak KIND LOG``
+     - Counts the peak that a job printed as it ended, read from the last
+       4 KB of LOG. ``ecofix::route::child``, ``ecofix::run::child`` and the
+       replay's steps call it, and ``ecofix::proc::stop`` asks the workers
+       and clock checkers (``ecofix::worker::memory``) before they exit
    * - ``ecofix::run::main CONFIG``
      - The rounds and the outputs of ``ecofix run``. Returns the exit status
    * - ``ecofix::report::start CONFIG``
@@ -498,6 +517,6 @@ one database only. A short process checks the start against ``eco::begin``
 before anything is written. Each round's edits then run in a process of their
 own on the previous round's routed database, and ``ecofix::route::eco_route``
 routes the result with the round's ``-hold`` (``guarded`` when the line has
-none). A last process gives the digest that is compared with
-``eco::end``. The files of each round go to a folder beside the output
-database, named after it with ``_replay`` added.
+none) and its ``-released`` nets in one held attempt. A last process gives
+the digest that is compared with ``eco::end``. The files of each round go to
+a folder beside the output database, named after it with ``_replay`` added.

@@ -65,7 +65,8 @@ proc ecofix::changelist::record {command} {
 }
 
 # Record the nets whose wires round NUMBER destroyed.  RESULT is the
-# route's result dict, whose marker count and kept hold go in for the replay.
+# route's result dict, whose marker count, kept hold and released nets go
+# in for the replay.
 proc ecofix::changelist::routed {number nets {result {}}} {
     variable channel
     if {$channel eq ""} {
@@ -77,6 +78,9 @@ proc ecofix::changelist::routed {number nets {result {}}} {
     }
     if {[dict exists $result hold]} {
         lappend line -hold [dict get $result hold]
+    }
+    if {[dict exists $result released] && [dict get $result released] ne {}} {
+        lappend line -released [lsort [dict get $result released]]
     }
     puts $channel $line
     flush $channel
@@ -161,14 +165,24 @@ proc ecofix::changelist::on_route {arguments} {
     return
 }
 
-# The options of an eco::route line, with hold guarded when it is absent
+# The options of an eco::route line, with hold guarded and no released
+# net when they are absent
 proc ecofix::changelist::route_values {arguments} {
-    set values [keys eco::route $arguments {round nets} {markers hold}]
+    set values [keys eco::route $arguments {round nets} {markers hold released}]
     if {![dict exists $values hold]} {
         dict set values hold guarded
     }
     if {[dict get $values hold] ni {all guarded}} {
         error "eco::route: -hold must be all or guarded, not \"[dict get $values hold]\""
+    }
+    if {![dict exists $values released]} {
+        dict set values released {}
+    }
+    if {[catch {llength [dict get $values released]}]} {
+        error "eco::route: -released must be a list of nets"
+    }
+    if {[dict get $values released] ne {} && [dict get $values hold] ne "all"} {
+        error "eco::route: -released needs -hold all"
     }
     return $values
 }
@@ -282,6 +296,7 @@ proc ecofix::changelist::step {arguments log} {
     set ::env(ECOFIX_ARGS) [join $arguments \n]
     set failed [catch {exec openroad -no_init -no_splash -exit $main >& $log} message]
     unset ::env(ECOFIX_ARGS)
+    ecofix::proc::job_peak [expr {[lindex $arguments 0] eq "replay_round" ? "apply" : "digest"}] $log
     set channel [open $log r]
     set text [read $channel]
     close $channel
@@ -315,6 +330,7 @@ proc ecofix::changelist::replay {start changes out} {
     set parsed [parse $changes]
     set begin [dict get $parsed begin]
     set rounds [dict get $parsed rounds]
+    ecofix::proc::peaks_begin
 
     # Check the start before anything is written
     ecofix::log "checking $start against the change list's start digest"
@@ -336,6 +352,7 @@ proc ecofix::changelist::replay {start changes out} {
     set current $start
     set table {}
     dict for {number round} $rounds {
+        ecofix::proc::peaks_next $number
         set folder [file join $work round_$number]
         file mkdir $folder
         set script [file join $folder edits.tcl]
@@ -352,7 +369,7 @@ proc ecofix::changelist::replay {start changes out} {
             ecofix::fail "round $number: $message"
         }
         set row [dict create round $number edits [llength [dict get $round commands]] \
-            nets - hold - run_markers - markers - unrouted -]
+            nets - hold - released - run_markers - markers - unrouted -]
         set current $edited
 
         set route [dict get $round route]
@@ -371,11 +388,14 @@ proc ecofix::changelist::replay {start changes out} {
             set routed [file join $folder routed.odb]
             set nets [dict get $route nets]
             set hold [dict get $route hold]
-            ecofix::log "round $number: routing [llength $nets] nets with $hold hold"
+            set released [dict get $route released]
+            ecofix::log "round $number: routing [llength $nets] nets with $hold hold and\
+                [llength $released] released nets"
             set result [ecofix::route::eco_route $config $edited $nets $routed \
-                [file join $folder route.log] {} $hold]
+                [file join $folder route.log] {} $hold $released]
             dict set row nets [llength $nets]
             dict set row hold $hold
+            dict set row released [llength $released]
             if {[dict exists $route markers]} {
                 dict set row run_markers [dict get $route markers]
             }
@@ -394,14 +414,20 @@ proc ecofix::changelist::replay {start changes out} {
     file copy $current $out
     set expected [dict get $parsed end digest]
 
-    puts [format "%-6s %6s %8s %-8s %12s %15s %9s" round edits nets hold run_markers replay_markers unrouted]
+    set peaks [ecofix::proc::peaks_end]
+
+    puts [format "%-6s %6s %8s %-8s %9s %12s %15s %9s" round edits nets hold released run_markers \
+        replay_markers unrouted]
     foreach row $table {
-        puts [format "%-6s %6s %8s %-8s %12s %15s %9s" [dict get $row round] [dict get $row edits] \
-            [dict get $row nets] [dict get $row hold] [dict get $row run_markers] [dict get $row markers] \
-            [dict get $row unrouted]]
+        puts [format "%-6s %6s %8s %-8s %9s %12s %15s %9s" [dict get $row round] [dict get $row edits] \
+            [dict get $row nets] [dict get $row hold] [dict get $row released] [dict get $row run_markers] \
+            [dict get $row markers] [dict get $row unrouted]]
     }
     puts "end digest: run $expected"
     puts "            replay $digest"
+    puts ""
+    puts "Peak memory (MB)"
+    puts [join [ecofix::proc::peak_table $peaks] \n]
     flush stdout
     if {$digest ne $expected} {
         ecofix::log "the replay's netlist and placement differ from the run's"

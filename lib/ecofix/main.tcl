@@ -21,6 +21,24 @@ proc ecofix::log {message} {
     }
 }
 
+# Peak resident memory of this process in kB, or empty where /proc has none
+proc ecofix::peak_kb {} {
+    if {[catch {open /proc/self/status r} channel]} {
+        return ""
+    }
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^VmHWM:\s+([0-9]+) kB} $text -> kb]} {
+        return $kb
+    }
+    return ""
+}
+
+# Print the peak as the process ends, for the process that started it
+proc ecofix::print_peak {} {
+    ecofix::log "peak memory [ecofix::peak_kb] kB"
+}
+
 # Source the library
 foreach ecofix::name {
     digest runfile validate load parasitics edits changelist proc worker
@@ -170,6 +188,7 @@ if {[info exists ::env(ECOFIX_ARGS)] && ![info exists ::ecofix::no_main]} {
         }
         catch {ecofix::proc::kill}
     }
+    ecofix::print_peak
     flush stdout
     flush stderr
     exit $ecofix::status

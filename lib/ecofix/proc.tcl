@@ -6,6 +6,20 @@ namespace eval ecofix::proc {
     variable workers {}
     variable arrived {}
     variable hello_timeout_s 300
+
+    # Largest peak resident memory in kB, by round and process kind
+    variable peaks {}
+    variable peak_round 0
+    variable kinds {controller worker clock apply access route pick check extract digest names}
+    variable job_kinds {
+        ecofix::route::access_job access
+        ecofix::route::route_job route
+        ecofix::route::release_job pick
+        ecofix::route::audit_job check
+        ecofix::route::net_names_job names
+        ecofix::route::settings_job names
+        ecofix::extract::job extract
+    }
 }
 
 # Each frame is a decimal byte count, a newline and that many bytes of UTF-8
@@ -211,6 +225,7 @@ proc ecofix::proc::ask {scene script} {
 proc ecofix::proc::stop {} {
     variable workers
     variable server
+    ask_peaks
     dict for {scene worker} $workers {
         catch {send [dict get $worker channel] ecofix::worker::exit}
     }
@@ -275,4 +290,149 @@ proc ecofix::proc::check_digests {} {
         error "digests differ: [join $errors {; }]"
     }
     return $own
+}
+
+# Peak memory
+
+proc ecofix::proc::peaks_begin {} {
+    variable peaks
+    variable peak_round
+    set peaks {}
+    set peak_round 0
+}
+
+proc ecofix::proc::note_peak {kind kb} {
+    variable peaks
+    variable peak_round
+    if {![string is integer -strict $kb]} {
+        return
+    }
+    if {![dict exists $peaks $peak_round $kind] || $kb > [dict get $peaks $peak_round $kind]} {
+        dict set peaks $peak_round $kind $kb
+    }
+}
+
+# Ask the controller, the workers and the clock checkers for their peaks
+# so far. The checkers are asked here because they stop in a trace that
+# runs after stop.
+proc ecofix::proc::ask_peaks {} {
+    note_peak controller [ecofix::peak_kb]
+    if {[running]} {
+        catch {
+            dict for {scene kb} [broadcast ecofix::worker::memory] {
+                note_peak worker $kb
+            }
+        }
+    }
+    if {[namespace which ecofix::skew::ask_checkers] ne "" && $ecofix::skew::checkers ne {}} {
+        catch {
+            dict for {scene kb} [ecofix::skew::ask_checkers ecofix::worker::memory] {
+                note_peak clock $kb
+            }
+        }
+    }
+}
+
+# The kind of a job, from the procedure that its script calls
+proc ecofix::proc::job_kind {script} {
+    variable job_kinds
+    set name [lindex $script 0]
+    if {[dict exists $job_kinds $name]} {
+        return [dict get $job_kinds $name]
+    }
+    return [regsub {_job$} [namespace tail $name] {}]
+}
+
+# Take the peak that a job printed as it ended. Only the end of its log is
+# read, because a route log can run to many megabytes.
+proc ecofix::proc::job_peak {kind log} {
+    if {[catch {open $log r} channel]} {
+        return
+    }
+    catch {seek $channel -4096 end}
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline {ecofix: peak memory ([0-9]+) kB} $text]
+    if {$found ne {}} {
+        note_peak $kind [lindex $found end]
+    }
+}
+
+# Close the current round's peaks and count what follows under ROUND
+proc ecofix::proc::peaks_next {round} {
+    variable peak_round
+    if {$round == $peak_round} {
+        return
+    }
+    ask_peaks
+    log_peaks $peak_round
+    set peak_round $round
+}
+
+# Close the last round's peaks and return every round's
+proc ecofix::proc::peaks_end {} {
+    variable peaks
+    variable peak_round
+    ask_peaks
+    log_peaks $peak_round
+    return $peaks
+}
+
+proc ecofix::proc::log_peaks {round} {
+    variable peaks
+    if {![dict exists $peaks $round]} {
+        return
+    }
+    set parts {}
+    foreach kind [peak_kinds $peaks] {
+        if {[dict exists $peaks $round $kind]} {
+            lappend parts "$kind [mb [dict get $peaks $round $kind]]"
+        }
+    }
+    ecofix::log "memory: round $round peaks (MB): [join $parts {, }]"
+}
+
+# The kinds that PEAKS holds, in the order of the process list
+proc ecofix::proc::peak_kinds {peaks} {
+    variable kinds
+    set found {}
+    dict for {round values} $peaks {
+        foreach kind [dict keys $values] {
+            dict set found $kind 1
+        }
+    }
+    set ordered {}
+    foreach kind $kinds {
+        if {[dict exists $found $kind]} {
+            lappend ordered $kind
+            dict unset found $kind
+        }
+    }
+    return [concat $ordered [lsort [dict keys $found]]]
+}
+
+proc ecofix::proc::mb {kb} {
+    return [expr {round($kb / 1024.0)}]
+}
+
+# A table of PEAKS in MB, one row a round
+proc ecofix::proc::peak_table {peaks} {
+    set kinds [peak_kinds $peaks]
+    set line [format %-6s round]
+    foreach kind $kinds {
+        append line [format " %10s" $kind]
+    }
+    set lines [list $line]
+    foreach round [lsort -integer [dict keys $peaks]] {
+        set line [format %-6s $round]
+        foreach kind $kinds {
+            set value -
+            if {[dict exists $peaks $round $kind]} {
+                set value [mb [dict get $peaks $round $kind]]
+            }
+            append line [format " %10s" $value]
+        }
+        lappend lines $line
+    }
+    return $lines
 }

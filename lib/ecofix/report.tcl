@@ -254,6 +254,14 @@ proc ecofix::report::text {config result summary} {
         lappend lines ""
     }
 
+    if {[dict exists $result memory] && [dict size [dict get $result memory]] > 0} {
+        lappend lines "Peak memory (MB)"
+        foreach line [ecofix::proc::peak_table [dict get $result memory]] {
+            lappend lines "  $line"
+        }
+        lappend lines ""
+    }
+
     lappend lines "Time"
     foreach phase [dict get $result phases] {
         lappend lines [format "  round %-3s %-8s %10.1f s" [dict get $phase round] [dict get $phase phase] [dict get $phase seconds]]
@@ -407,6 +415,20 @@ proc ecofix::report::json {config result summary} {
                 hold $hold held_attempt $attempt]
         }
     }
+    set memory {}
+    if {[dict exists $result memory]} {
+        set peaks [dict get $result memory]
+        set peak_kinds [ecofix::proc::peak_kinds $peaks]
+        foreach round [lsort -integer [dict keys $peaks]] {
+            set pairs {}
+            foreach kind $peak_kinds {
+                if {[dict exists $peaks $round $kind]} {
+                    lappend pairs $kind [dict get $peaks $round $kind]
+                }
+            }
+            lappend memory [json::write object round $round peak_kb [json::write object {*}$pairs]]
+        }
+    }
     set trials [dict get $result trials]
     return [json::write object \
         design [json::write string [dict get $config design top]] \
@@ -423,6 +445,7 @@ proc ecofix::report::json {config result summary} {
         violations [json::write array {*}$violations] \
         rounds [json::write array {*}$rounds] \
         phases [json::write array {*}$phases] \
+        memory [json::write array {*}$memory] \
         trials $trials \
         trial_ms [expr {$trials > 0 ? [dict get $result trial_ms] / $trials : 0}]]
 }

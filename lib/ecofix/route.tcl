@@ -57,6 +57,7 @@ proc ecofix::route::child {config log script minutes} {
     puts $channel [list source [file join $lib_dir main.tcl]]
     puts $channel [list set ::ecofix::route::result_file $result]
     puts $channel $script
+    puts $channel ecofix::print_peak
     close $channel
 
     set command [list timeout --kill-after=60 [expr {int($minutes * 60)}] \
@@ -80,6 +81,7 @@ proc ecofix::route::child {config log script minutes} {
     set channel [open $result]
     set value [read $channel]
     close $channel
+    ecofix::proc::job_peak [ecofix::proc::job_kind $script] $log
     return [string trimright $value]
 }
 
@@ -1135,8 +1137,9 @@ proc ecofix::route::crosses {bins bin pieces} {
 # markers is against a clock or dont-touch wire, the same nets are routed
 # guarded and the better route is kept. Markers are those of the router's
 # checker on each route's database, because the detailed router does not
-# report a short that it lays against a held wire.
-proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold auto}} {
+# report a short that it lays against a held wire. RELEASED, given by a
+# replay or a noise run with hold all, is rerouted in the one held attempt.
+proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold auto} {released {}}} {
     set start [clock milliseconds]
     if {![file isfile $db_in]} {
         error "ecofix: eco_route: $db_in does not exist"
@@ -1154,18 +1157,21 @@ proc ecofix::route::eco_route {config db_in nets db_out log {insts {}} {hold aut
     if {$hold ni {all guarded}} {
         error "ecofix: eco_route: hold must be all, guarded or auto, not \"$hold\""
     }
+    if {$released ne {} && ($fallback || $hold ne "all")} {
+        error "ecofix: eco_route: released nets need hold all"
+    }
     file delete -force $db_out
     if {!$fallback} {
-        set name [expr {$hold eq "all" ? "held" : "guarded"}]
-        set result [route_with $config $db_in $nets $db_out $log $insts $hold]
+        set name [expr {$hold eq "guarded" ? "guarded" : $released eq {} ? "held" : "release"}]
+        set result [route_with $config $db_in $nets $db_out $log $insts $hold $released]
         set record [attempt_record $name $result $nets -]
         log_attempt $record
-        route_report $log $nets [list $record] $name {} {}
+        route_report $log $nets [list $record] $name {} $released
         dict set result hold $hold
         dict set result held_attempt {}
         dict set result kept $name
         dict set result routes [list $record]
-        dict set result released {}
+        dict set result released $released
         return $result
     }
     set folder [file rootname $db_out]
@@ -1714,9 +1720,10 @@ proc ecofix::route::noise_reference {config start nets folder hold} {
 
 # Noise run
 
-# The rounds of a change list as a dict of round number to a dict of nets
-# and hold.  A round without -hold is routed guarded, as lists were before
-# the held route.
+# The rounds of a change list as a dict of round number to a dict of nets,
+# hold and released nets.  A round without -hold is routed guarded, as
+# lists were before the held route, and one without -released releases
+# nothing.
 proc ecofix::route::rounds_of {path} {
     if {![file isfile $path]} {
         ecofix::fail "change list $path does not exist"
@@ -1749,13 +1756,13 @@ proc ecofix::route::rounds_of {path} {
 
 proc ecofix::route::record_round {args} {
     variable recorded
-    set usage "eco::route takes -round N -nets NETS \[-markers N\] \[-hold all|guarded\]"
+    set usage "eco::route takes -round N -nets NETS \[-markers N\] \[-hold all|guarded\] \[-released NETS\]"
     if {[llength $args] % 2 != 0} {
         error $usage
     }
-    set options [dict create -hold guarded]
+    set options [dict create -hold guarded -released {}]
     foreach {name value} $args {
-        if {$name ni {-round -nets -markers -hold}} {
+        if {$name ni {-round -nets -markers -hold -released}} {
             error "$usage, not $name"
         }
         dict set options $name $value
@@ -1766,8 +1773,14 @@ proc ecofix::route::record_round {args} {
     if {[dict get $options -hold] ni {all guarded}} {
         error "eco::route: -hold must be all or guarded, not \"[dict get $options -hold]\""
     }
-    dict set recorded [dict get $options -round] \
-        [dict create nets [dict get $options -nets] hold [dict get $options -hold]]
+    if {[catch {llength [dict get $options -released]}]} {
+        error "eco::route: -released must be a list of nets"
+    }
+    if {[dict get $options -released] ne {} && [dict get $options -hold] ne "all"} {
+        error "eco::route: -released needs -hold all"
+    }
+    dict set recorded [dict get $options -round] [dict create nets [dict get $options -nets] \
+        hold [dict get $options -hold] released [dict get $options -released]]
 }
 
 proc ecofix::route::database_settings {db log} {
@@ -1828,6 +1841,7 @@ proc ecofix::route::noise {arguments} {
     }
     set rounds [rounds_of [dict get $options -changes]]
     set folder [file rootname $out]_rounds
+    ecofix::proc::peaks_begin
 
     # Take the settings from the run file, else from the start database
     if {[dict exists $options -run]} {
@@ -1853,25 +1867,31 @@ proc ecofix::route::noise {arguments} {
     set db_in $start
     set figures {}
     foreach round [lsort -integer [dict keys $rounds]] {
-        set nets {}
-        set absent 0
+        ecofix::proc::peaks_next $round
         set hold [dict get $rounds $round hold]
-        foreach name [dict get $rounds $round nets] {
-            if {[dict exists $known $name]} {
-                lappend nets $name
-            } else {
-                incr absent
+        set absent 0
+        foreach key {nets released} {
+            set $key {}
+            foreach name [dict get $rounds $round $key] {
+                if {[dict exists $known $name]} {
+                    lappend $key $name
+                } else {
+                    incr absent
+                }
             }
         }
-        ecofix::log "noise: round $round, [llength $nets] nets, $absent new nets of the run left out, $hold hold"
+        ecofix::log "noise: round $round, [llength $nets] nets, [llength $released] released nets,\
+            $absent new nets of the run left out, $hold hold"
         set db_out [file join $folder round_$round.odb]
-        set result [eco_route $config $db_in $nets $db_out [file join $folder route_$round.log] {} $hold]
+        set result [eco_route $config $db_in $nets $db_out [file join $folder route_$round.log] {} \
+            $hold $released]
         if {[dict get $result status] ne "routed"} {
             error "ecofix: noise: round $round did not route ([dict get $result status]), see $folder"
         }
-        dict set figures $round [dict create hold $hold nets [llength $nets] absent $absent \
-            markers [llength [dict get $result markers]] changed [llength [dict get $result changed]] \
-            unrouted [llength [dict get $result unrouted]] seconds [dict get $result seconds]]
+        dict set figures $round [dict create hold $hold nets [llength $nets] released [llength $released] \
+            absent $absent markers [llength [dict get $result markers]] \
+            changed [llength [dict get $result changed]] unrouted [llength [dict get $result unrouted]] \
+            seconds [dict get $result seconds]]
         set db_in $db_out
     }
     file copy -force $db_in $out
@@ -1882,12 +1902,19 @@ proc ecofix::route::noise {arguments} {
     set channel [open [file rootname $out].markers w]
     puts $channel $count
     close $channel
-    ecofix::log "noise: round  hold     nets  absent  router markers  changed  unrouted  seconds"
+    set peaks [ecofix::proc::peaks_end]
+    ecofix::log "noise: round  hold     nets  released  absent  router markers  changed  unrouted  seconds"
     dict for {round values} $figures {
         dict with values {
-            ecofix::log [format "noise: %5d  %-7s %5d %7d %15d %8d %9d %8.0f" $round $hold $nets $absent $markers $changed $unrouted $seconds]
+            ecofix::log [format "noise: %5d  %-7s %5d %9d %7d %15d %8d %9d %8.0f" $round $hold $nets \
+                $released $absent $markers $changed $unrouted $seconds]
         }
     }
+    ecofix::log "noise: peak memory (MB)"
+    foreach line [ecofix::proc::peak_table $peaks] {
+        ecofix::log "noise: $line"
+    }
     ecofix::log "noise: wrote $out, [llength [dict get $audit unrouted]] unrouted nets, $count markers from the router's checker"
-    return [dict create rounds $figures markers $count unrouted [dict get $audit unrouted] db $out]
+    return [dict create rounds $figures markers $count unrouted [dict get $audit unrouted] db $out \
+        memory $peaks]
 }

@@ -465,17 +465,19 @@ proc ecofix::run::write_script {path commands} {
 
 # Child processes
 
-proc ecofix::run::child {log script {threads 1}} {
+proc ecofix::run::child {kind log script {threads 1}} {
     set path [file rootname $log].tcl
     set channel [open $path w]
     puts $channel "namespace eval ::ecofix {}"
     puts $channel "set ::ecofix::no_main 1"
     puts $channel [list source [file join $ecofix::lib_dir main.tcl]]
     puts $channel $script
+    puts $channel ecofix::print_peak
     close $channel
     if {[catch {exec openroad -no_init -no_splash -threads $threads -exit $path >& $log} message]} {
         error "ecofix: child process $path failed, see $log: [string range $message 0 400]"
     }
+    ecofix::proc::job_peak $kind $log
 }
 
 # Apply the round's edits to the last routed database. The route job then
@@ -484,7 +486,7 @@ proc ecofix::run::child {log script {threads 1}} {
 # earlier rounds.
 proc ecofix::run::apply_edits {config db_in edits db_out log} {
     set child_config [dict replace $config design [dict replace [dict get $config design] db $db_in]]
-    child $log [string map [list @CONFIG@ [list $child_config] @EDITS@ [list $edits] \
+    child apply $log [string map [list @CONFIG@ [list $child_config] @EDITS@ [list $edits] \
         @OUT@ [list $db_out]] {
         ecofix::load::controller @CONFIG@
         source @EDITS@
@@ -882,7 +884,7 @@ proc ecofix::run::trim_changes {path last digest} {
 
 proc ecofix::run::final_digest {config db log} {
     set out [file rootname $log].digest
-    child $log [string map [list @CONFIG@ [list [scene_config $config $db {}]] @OUT@ [list $out]] {
+    child digest $log [string map [list @CONFIG@ [list [scene_config $config $db {}]] @OUT@ [list $out]] {
         ecofix::load::controller @CONFIG@
         set channel [open @OUT@ w]
         puts $channel [dict get [ecofix::digest::netlist] digest]
@@ -923,6 +925,7 @@ proc ecofix::run::main {config} {
     ecofix::area::init $config
     watch
     ecofix::changelist::start $config
+    ecofix::proc::peaks_begin
 
     # Measure the start
     set start [figures]
@@ -955,6 +958,7 @@ proc ecofix::run::main {config} {
     set status 0
     set routed_rounds 0
     while {$round <= $rounds} {
+        ecofix::proc::peaks_next $round
         set folder [file join $output round_$round]
         file mkdir $folder
         set last [expr {$round == $rounds && $rounds > 1 && !$no_route}]
@@ -1003,7 +1007,8 @@ proc ecofix::run::main {config} {
                 routed 0 round $round checks $checks kinds [kinds $commands] \
                 area [ecofix::area::summary] misses [dict get $state misses] \
                 phases $phases trials $trials trial_ms $trial_ms \
-                scans [dict create endpoints [endpoints $config] nets [electrical_nets]]]
+                scans [dict create endpoints [endpoints $config] nets [electrical_nets]] \
+                memory [ecofix::proc::peaks_end]]
             ecofix::report::write $config $result
             return [expr {[checks_pass $checks] ? [ecofix::report::status $config $result] : 1}]
         }
@@ -1200,7 +1205,8 @@ proc ecofix::run::main {config} {
         round [dict get $best round] rounds $rounds_done kinds $kinds area $area \
         misses [concat $setup_misses $latest_misses [dict get $best misses]] \
         checks [expr {[dict exists $best checks] ? [dict get $best checks] : {}}] \
-        phases $phases trials $trials trial_ms $trial_ms scans [dict get $best scans]]
+        phases $phases trials $trials trial_ms $trial_ms scans [dict get $best scans] \
+        memory [ecofix::proc::peaks_end]]
     ecofix::report::write $config $result
     return [expr {$status ? 1 : [ecofix::report::status $config $result]}]
 }

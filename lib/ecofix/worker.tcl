@@ -113,6 +113,11 @@ proc ecofix::worker::exit {} {
     return
 }
 
+# Peak resident memory in kB, which the controller asks for before exit
+proc ecofix::worker::memory {} {
+    return [ecofix::peak_kb]
+}
+
 # Clock nets and dont-touch objects that this scene's SDC defines
 proc ecofix::worker::protected {} {
     set block [ord::get_db_block]
