@@ -952,9 +952,10 @@ When no net is released, the release attempt is skipped. A released net is
 rerouted although no edit calls for it, so a released net whose wire changed
 is listed with the nets that the route changed without the round rerouting
 them (``disturbed_nets`` in the report). A round whose release attempt is kept
-is recorded with ``-hold all``, and its change list names the round's nets,
-not the released ones. A replay and ``ecofix noise`` therefore route every
-round recorded with ``-hold all`` as one held attempt and release nothing.
+is recorded with ``-hold all`` and ``-released``, which names the released
+nets beside the round's own (see Change list). A replay and ``ecofix noise``
+route every round recorded with ``-hold all`` as one held attempt, which
+reroutes the nets that ``-released`` names and releases no other.
 
 Clock and dont-touch wires are never released, and the guarded route holds
 them as well. When a counted marker of the better held attempt names a clock

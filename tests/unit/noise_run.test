@@ -194,7 +194,7 @@ proc bad_changes {name pattern replacement} {
   return $dir/changes.tcl
 }
 
-test noise-changes-1 {the run's change list routes each round with -round, -nets, -markers and -hold} -body {
+test noise-changes-1 {the run's change list routes each round with -round, -nets, -markers, -hold and -released} -body {
   set lines [route_lines]
   if {[llength $lines] == 0} {
     error "the change list has no eco::route line"
@@ -206,7 +206,7 @@ test noise-changes-1 {the run's change list routes each round with -round, -nets
       continue
     }
     foreach key [dict keys $arguments] {
-      if {$key ni {-round -nets -markers -hold}} {
+      if {$key ni {-round -nets -markers -hold -released}} {
         lappend faults "eco::route has the unknown option $key"
       }
     }
