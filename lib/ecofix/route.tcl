@@ -1249,7 +1249,8 @@ proc ecofix::route::held_then_guarded {config db_in nets db_out log insts folder
     if {[dict get $kept_result status] eq "routed" && $kept_unrouted == 0 && $kept_markers == 0} {
         file rename -force [dict get $kept_try db] $db_out
         file delete -force ${folder}_held.odb ${folder}_release.odb
-        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start \
+            $released]
     }
 
     # A marker against a clock or dont-touch wire is kept, so that the route
@@ -1270,7 +1271,8 @@ proc ecofix::route::held_then_guarded {config db_in nets db_out log insts folder
             a guarded route and the edits beside them are undone"
         file rename -force [dict get $kept_try db] $db_out
         file delete -force ${folder}_held.odb ${folder}_release.odb
-        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+        return [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start \
+            $released]
     }
     if {[dict get $kept_result status] eq "error"} {
         set attempt [dict create status error unrouted [llength $nets] markers 0 seconds $held_seconds]
@@ -1302,9 +1304,10 @@ proc ecofix::route::held_then_guarded {config db_in nets db_out log insts folder
     }
     file delete -force ${folder}_held.odb ${folder}_release.odb ${folder}_guarded.odb
     if {$keep eq "guarded"} {
-        set result [finish_route $guarded guarded guarded $tries $nets $names $log $cells {} $start]
+        set result [finish_route $guarded guarded guarded $tries $nets $names $log $cells {} $start $released]
     } else {
-        set result [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start]
+        set result [finish_route $kept_result all $best $tries $nets $names $log $cells $kept_released $start \
+            $released]
     }
     dict set result held_attempt $attempt
     return $result
@@ -1329,7 +1332,12 @@ proc ecofix::route::held_try {config db_in nets db_out log insts released access
 
 # Set the keys of the kept route's result, log the kept attempt and write
 # the route report
-proc ecofix::route::finish_route {result hold kept tries nets names log cells released start} {
+# The report lists every net released at the failure, whichever attempt
+# is kept; the result carries only the released nets of a kept release
+proc ecofix::route::finish_route {result hold kept tries nets names log cells released start {listed -}} {
+    if {$listed eq "-"} {
+        set listed $released
+    }
     set records {}
     dict for {name try} $tries {
         set markers [expr {[dict get $try result status] eq "routed" ? [llength [counted [dict get $try audit] $names]] : "-"}]
@@ -1338,7 +1346,7 @@ proc ecofix::route::finish_route {result hold kept tries nets names log cells re
         lappend records $record
     }
     ecofix::log "route: kept the $kept attempt"
-    route_report $log $nets $records $kept $cells $released
+    route_report $log $nets $records $kept $cells $listed
     dict set result hold $hold
     dict set result held_attempt {}
     dict set result kept $kept

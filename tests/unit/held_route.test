@@ -1,171 +1,10 @@
 # Held-wire ECO route
 
 source [file join [file dirname [info script]] common.tcl]
-
-# Run one routed round on a copy of basic, on a given start database if one is named
-proc run_basic {name options {start ""}} {
-  if {[info exists ::broken($name)]} {
-    error $::broken($name)
-  }
-  if {[info exists ::runs($name)]} {
-    return $::runs($name)
-  }
-  set runfile [make_run $name basic [concat {rounds 1} $options]]
-  set config [read_runfile $runfile]
-  if {$start ne ""} {
-    file copy -force $start [dict get $config design db]
-  }
-  set result [ecofix run $runfile]
-  set dir [file dirname $runfile]/eco
-
-  # Remember a failed run, so that later tests fail on it without running it again
-  set missing [missing_outputs $dir]
-  if {[dict get $result status] ni {0 1}} {
-    set ::broken($name) "ecofix run exited with status [dict get $result status]:\n[string range [dict get $result output] end-1500 end]"
-  } elseif {[llength $missing] > 0} {
-    set ::broken($name) "the run left no $missing"
-  }
-  if {[info exists ::broken($name)]} {
-    error $::broken($name)
-  }
-  set ::runs($name) [dict create config $config runfile $runfile dir $dir result $result]
-  return $::runs($name)
-}
-
-proc held_run {} {
-  return [run_basic held {}]
-}
+source [file join $helpers_dir held_runs.tcl]
 
 proc guarded_run {} {
   return [run_basic guarded {hold_all_wires 0}]
-}
-
-proc start_db {run} {
-  return [dict get $run config design db]
-}
-
-# Read the shapes of every net once for each database, in a fresh process
-proc wires {db} {
-  if {![file exists $db]} {
-    error "no database at $db"
-  }
-  if {![info exists ::wires($db)]} {
-    set ::wires($db) [dict get [helper wire_shapes.tcl [dict create db $db]] nets]
-  }
-  return $::wires($db)
-}
-
-proc route_lines {path} {
-  set lines {}
-  foreach change [parse_changes $path] {
-    lassign $change command arguments
-    if {$command eq "eco::route"} {
-      lappend lines $arguments
-    }
-  }
-  if {[llength $lines] == 0} {
-    error "$path has no eco::route line"
-  }
-  return $lines
-}
-
-proc route_of_round {path round} {
-  foreach arguments [route_lines $path] {
-    if {[dict get $arguments -round] == $round} {
-      return $arguments
-    }
-  }
-  error "$path has no eco::route for round $round"
-}
-
-# List the nets that any round of a change list destroyed and routed again
-proc rerouted_nets {path} {
-  set nets {}
-  foreach arguments [route_lines $path] {
-    lappend nets {*}[dict get $arguments -nets]
-  }
-  return [lsort -unique $nets]
-}
-
-proc hold_of {arguments} {
-  if {![dict exists $arguments -hold]} {
-    return "none"
-  }
-  return [dict get $arguments -hold]
-}
-
-proc report_rounds {dir} {
-  set report [read_report $dir]
-  if {![dict exists $report rounds]} {
-    error "report.json has no rounds"
-  }
-  return [dict get $report rounds]
-}
-
-proc round_entry {dir round} {
-  foreach entry [report_rounds $dir] {
-    if {[is_dict $entry] && [dict exists $entry round] && [dict get $entry round] == $round} {
-      return $entry
-    }
-  }
-  error "report.json has no entry for round $round"
-}
-
-proc entry_value {entry key} {
-  return [expr {[dict exists $entry $key] ? [dict get $entry $key] : "(none)"}]
-}
-
-proc is_null {value} {
-  return [expr {$value in {null {}}}]
-}
-
-# Compare the wire shapes of each net in two databases, rerouted nets aside
-proc moved_wires {before after rerouted kinds} {
-  set faults {}
-  set names {}
-  set compared {}
-  dict for {name net} $before {
-    if {[dict get $net kind] ni $kinds || ![dict get $net routed] || $name in $rerouted} {
-      continue
-    }
-    dict incr compared [dict get $net kind]
-    if {[dict get $net dont_touch]} {
-      dict incr compared dont_touch
-    }
-    if {![dict exists $after $name]} {
-      lappend faults "$name is gone"
-      lappend names $name
-      continue
-    }
-    set now [dict get $after $name]
-    if {[dict get $now digest] ne [dict get $net digest]} {
-      lappend faults "$name ([dict get $net kind]) has other wire shapes,\
-        [dict get $net shapes] before and [dict get $now shapes] after"
-      lappend names $name
-    }
-    foreach key {special swires} {
-      if {[dict get $now $key] != [dict get $net $key]} {
-        lappend faults "$name has $key [dict get $now $key], not [dict get $net $key]"
-        lappend names $name
-      }
-    }
-  }
-  set names [lsort -unique $names]
-  say "compared wires: $compared, [llength $names] differ"
-  return [list $compared $faults $names]
-}
-
-proc first_faults {faults} {
-  if {[llength $faults] > 12} {
-    return [concat [lrange $faults 0 11] [list "and [expr {[llength $faults] - 12}] more"]]
-  }
-  return $faults
-}
-
-# Find the lines of report.txt that speak of a round
-proc round_text {dir round} {
-  set text [read_text $dir/report.txt]
-  return [lsearch -all -inline -regexp [split $text \n] "(?i)\\mround\\s+$round\\M"]
 }
 
 # Find the hold that a replay or noise run printed for a round, in a table
@@ -283,67 +122,12 @@ proc held_changes {} {
   return [with_hold [dict get [held_run] dir]/changes.tcl $::scratch_dir/lists/hold_all.tcl all]
 }
 
-# Build a start in which a held net's wire covers every M2 track over a pin of
-# a cell that round 1 of the held run adds, and run round 1 on it. The planner
-# reads the SPEF, not the wires, so it plans the same round on this start.
+# Build a start that neither the held nor the release attempt can route:
+# stripes of a held signal net fence two new cells' pins in on M2 and cap
+# them on M3, and stop at the edge of every edited cell's pin access, so
+# that no stripe is released. Only the guarded route may move them.
 proc fallback_run {} {
-  if {[info exists ::fallback]} {
-    return $::fallback
-  }
-  # Find the cells that round 1 adds
-  set run [held_run]
-  set change_list [dict get $run dir]/changes.tcl
-  set cells {}
-  foreach change [parse_changes $change_list] {
-    lassign $change command arguments
-    switch -- $command {
-      eco::round {
-        if {$arguments ne "1"} {
-          break
-        }
-      }
-      eco::insert_buffer - eco::insert_delay {
-        dict set cells [dict get $arguments -inst] [list [dict get $arguments -inst] \
-          [dict get $arguments -master] {*}[dict get $arguments -loc] [dict get $arguments -orient]]
-      }
-      eco::clone {
-        dict set cells [dict get $arguments -new_inst] [list [dict get $arguments -new_inst] \
-          [dict get $arguments -master] {*}[dict get $arguments -loc] [dict get $arguments -orient]]
-      }
-    }
-  }
-  if {[dict size $cells] == 0} {
-    error "the fall-back input could not be built: round 1 of the held run adds no cell"
-  }
-
-  # Close their pins with stripes on one held net
-  set dir [scratch blocked_start]
-  set rerouted [dict get [route_of_round $change_list 1] -nets]
-  set block [helper block_access.tcl [dict create db [start_db $run] to $dir/blocked.odb \
-    cells [dict values $cells] rerouted $rerouted margin 100]]
-  set closed {}
-  foreach cell [dict get $block cells] {
-    foreach pin [dict get $cell blocked] {
-      lappend closed [dict get $cell inst]/$pin
-    }
-  }
-  say "[dict get $block stripes] M2 stripes on [dict get $block net] close $closed"
-  if {[llength $closed] == 0} {
-    error "the fall-back input could not be built: no pin of the [dict size $cells] cells\
-      that round 1 adds could be closed by held wires"
-  }
-
-  # Check that the stripes add no marker to the start
-  set start_markers [dict get [helper markers.tcl [dict create db [start_db $run]]] markers]
-  set blocked_markers [dict get [helper markers.tcl [dict create db $dir/blocked.odb]] markers]
-  if {$blocked_markers != $start_markers} {
-    error "the fall-back input could not be built: the stripes raise the start's router\
-      markers from $start_markers to $blocked_markers"
-  }
-
-  set ::fallback [dict merge [run_basic fallback {} $dir/blocked.odb] \
-    [dict create held_net [dict get $block net] closed $closed cells $cells start $dir/blocked.odb]]
-  return $::fallback
+  return [blocked_run fallback signal 1 {}]
 }
 
 # Read round 1 of the fall-back run, which must have fallen back
@@ -353,16 +137,6 @@ proc fallback_entry {} {
     error "round 1 of the fall-back run has no held attempt (see held-route-16)"
   }
   return $entry
-}
-
-proc count_unrouted {nets} {
-  set count 0
-  dict for {name net} $nets {
-    if {[dict get $net kind] ne "supply" && [dict get $net pins] >= 2 && ![dict get $net routed]} {
-      incr count
-    }
-  }
-  return $count
 }
 
 test held-route-1 {with the default hold, every net that the round does not reroute keeps its start wire} -body {
@@ -573,7 +347,7 @@ test held-route-15 {ecofix noise with a list whose eco::route has -hold sideways
     -run [dict get $run runfile]] $dir/noise.odb [list $dir/start.odb $change_list [dict get $run runfile]]
 } -result {}
 
-test held-route-16 {a held route that cannot reach a pin falls back to the guarded route and records its attempt} -body {
+test held-route-16 {a round that neither the held nor the release attempt can route falls back to the guarded route and records its held attempt} -body {
   set run [fallback_run]
   set entry [round_entry [dict get $run dir] 1]
   if {![dict exists $entry held_attempt]} {
@@ -595,7 +369,7 @@ test held-route-16 {a held route that cannot reach a pin falls back to the guard
     }
     set where [expr {[llength $placed] > 0 ? "kept [lsort -unique $placed] in place"
       : "planned the round again without those cells"}]
-    return "no held attempt in round 1, although held wires of [dict get $run held_net] close\
+    return "no held attempt in round 1, although held wires of [dict get $run held_net] fence in\
       [dict get $run closed]. The final change list $where, and round 1 reports hold\
       [entry_value $entry hold] and [entry_value $entry markers] markers"
   }
@@ -667,6 +441,9 @@ test held-route-18 {after a fall-back the text report gives the kept route and t
   set attempt [dict get $entry held_attempt]
   set phrase [expr {[dict get $entry hold] eq "all" ? "held route" : "guarded route"}]
   foreach line [round_text [dict get [fallback_run] dir] 1] {
+    if {[dict get $entry hold] eq "all" && [regexp -nocase {\mguarded route\M} $line]} {
+      continue
+    }
     if {[regexp -nocase "\\m$phrase\\M" $line] && [regexp "\\m[dict get $attempt status]\\M" $line]
         && [regexp "\\m[dict get $attempt unrouted]\\M" $line] && [regexp "\\m[dict get $attempt markers]\\M" $line]} {
       return found
@@ -675,5 +452,96 @@ test held-route-18 {after a fall-back the text report gives the kept route and t
   return "no round 1 line of report.txt names the $phrase with $attempt:\
     [round_text [dict get [fallback_run] dir] 1]"
 } -result found
+
+proc fallback_report {} {
+  return [route_report [dict get [fallback_run] dir] 1]
+}
+
+# The better of the held and release attempts, as the two are compared
+proc better_held {report} {
+  set best [report_attempt $report held]
+  set release [report_attempt $report release]
+  if {$release ne "" && [dict get $release status] eq "routed"} {
+    if {[dict get $best status] ne "routed"} {
+      return $release
+    }
+    lassign [list [dict get $best unrouted] [dict get $best checked]] unrouted markers
+    if {[dict get $release unrouted] < $unrouted
+        || ([dict get $release unrouted] == $unrouted && [dict get $release checked] < $markers)} {
+      return $release
+    }
+  }
+  return $best
+}
+
+test held-route-19 {the fall-back round's route report lists every attempt, and the guarded route is kept only when it is better} -body {
+  set report [fallback_report]
+  set faults [report_faults $report]
+  set names [report_names $report]
+  say "route report: [join [lmap attempt [dict get $report attempts] {join [dict values $attempt] { }}] {; }], kept [dict get $report kept]"
+  if {[lindex $names end] ne "guarded"} {
+    return [concat $faults [list "the report lists $names, with no guarded route last"]]
+  }
+  foreach name [lrange $names 0 end-1] {
+    if {![attempt_failed [report_attempt $report $name]]} {
+      lappend faults "the $name attempt did not fail, yet a guarded route followed"
+    }
+  }
+  set best [better_held $report]
+  set guarded [report_attempt $report guarded]
+  set expected [dict get $best attempt]
+  if {[dict get $best status] eq "error" || [dict get $guarded unrouted] < [dict get $best unrouted]
+      || ([dict get $guarded unrouted] == [dict get $best unrouted]
+          && [dict get $guarded checked] < [dict get $best checked])} {
+    set expected guarded
+  }
+  if {[dict get $report kept] ne $expected} {
+    lappend faults "the report keeps the [dict get $report kept] attempt, the order gives $expected"
+  }
+  set hold [entry_value [round_entry [dict get [fallback_run] dir] 1] hold]
+  if {$hold ne [expr {$expected eq "guarded" ? "guarded" : "all"}]} {
+    lappend faults "report.json round 1 has hold $hold with the $expected attempt kept"
+  }
+  set faults
+} -result {}
+
+test held-route-20 {after a fall-back, held_attempt gives the better held attempt's figures and the seconds of both held attempts} -body {
+  set report [fallback_report]
+  set attempt [dict get [fallback_entry] held_attempt]
+  set best [better_held $report]
+  set faults {}
+  foreach {key column} {status status unrouted unrouted markers checked} {
+    if {[dict get $attempt $key] ne [dict get $best $column]} {
+      lappend faults "held_attempt has $key [dict get $attempt $key], the $column of the        [dict get $best attempt] attempt is [dict get $best $column]"
+    }
+  }
+  set seconds 0.0
+  foreach name {held release} {
+    set line [report_attempt $report $name]
+    if {$line ne ""} {
+      set seconds [expr {$seconds + [dict get $line seconds]}]
+    }
+  }
+  if {abs([dict get $attempt seconds] - $seconds) > 1.0 + 0.01 * $seconds} {
+    lappend faults "held_attempt has [dict get $attempt seconds] s, the held attempts took $seconds s"
+  }
+  set faults
+} -result {}
+
+test held-route-21 {the fall-back round's report lists the nets that the release attempt rerouted, and the fence is not among them} -body {
+  set run [fallback_run]
+  set report [fallback_report]
+  set release [report_attempt $report release]
+  set count [expr {$release eq "" ? 0 : [dict get $release released]}]
+  set faults {}
+  if {$count != [llength [dict get $report released]]} {
+    lappend faults "the release line gives $count released nets, the report lists\
+      [llength [dict get $report released]]: [dict get $report released]"
+  }
+  if {[dict get $run held_net] in [dict get $report released]} {
+    lappend faults "the fence net [dict get $run held_net] is released, although its stripes stop at the pin access"
+  }
+  concat $faults [released_faults $run $report [dict get $run dir]/final.odb]
+} -result {}
 
 finish

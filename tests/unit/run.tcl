@@ -65,8 +65,9 @@ if {[file exists $unit_dir/known_misses.txt]} {
 # The longest files start first, so that no long file is left to run
 # alone at the end. In CI on a clean clone of 3c7241c, beside the reduced
 # flow, held_route took 491 s, skew 415 s, repeater 168 s and group 148 s;
-# no other file took more than 130 s.
-set longest {held_route skew repeater group}
+# no other file took more than 130 s. Run alone on a loaded machine,
+# setup_targets took 925 s and held_release 309 s.
+set longest {setup_targets held_route skew held_release repeater group}
 set first {}
 foreach name $longest {
   foreach path $files {

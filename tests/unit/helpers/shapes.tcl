@@ -86,3 +86,56 @@ proc net_kind {net} {
   }
   return signal
 }
+
+# List a wire's shapes by layer as {LAYER X0 Y0 X1 Y1}: segments with their
+# extensions, every box of every via, and patches
+proc wire_pieces {wire} {
+  set pieces {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend pieces [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set bounds [$via getBBox]
+      set dx [expr {[$shape xMin] - [$bounds xMin]}]
+      set dy [expr {[$shape yMin] - [$bounds yMin]}]
+      foreach box [$via getBoxes] {
+        lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] \
+          [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    }
+  }
+
+  # Take each patch's layer from the decoder, which cannot give its box
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend layers [[$decoder getLayer] getName]
+    }
+  }
+  set patches [lsearch -all -inline -index 0 [wire_shape_list $wire] patch]
+  if {[llength $patches] != [llength $layers]} {
+    error "wire_pieces: [llength $patches] patches against [llength $layers] patch layers"
+  }
+  foreach patch $patches layer $layers {
+    lappend pieces [list $layer {*}[lrange $patch 1 4]]
+  }
+  return $pieces
+}
