@@ -324,3 +324,120 @@ revision was being built.
        touches a net on a generated clock's source path
      - Tests ``skew-v1-2`` and ``-3`` (both fail when the clocks are never
        set again)
+
+Second release
+--------------
+
+A review of the plan for the second release added the cases X1 to X5, and a
+review of release 1.0's record added L8 to L12 and a second look at the held
+route (R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The ldpc's APP memory is single-port. With layer l writing one column
+       while layer l+1 reads another from the same bank, the pending-column
+       rule does not hold the read, and the macro returns the written word
+     - Serious
+     - The APP banks have a column-to-bank map, a read that meets a write in
+       its bank stalls, and the model counts those stalls. The built map
+       (column c in bank c mod 2) never meets a write; ``BANK_BIT`` = 3 maps
+       columns by halves so that the bench can show the rule holding reads
+     - ``make ldpc-bench``, configuration ``conflict``: 18 bank stalls an
+       iteration, every frame bit-exact with the model's cycle count; the
+       same runs fail with the rule switched off
+   * - X2
+     - The macro area can dwarf the ldpc's cells, so the rows outside the
+       macros stay nearly empty although sign-off's utilisation reads 65%
+     - Serious
+     - The specification derives the memory map from the lanes and frames
+       held (28 fakeram7_64x21, 1,728 um2 against 3,991 um2 of cells after
+       synthesis), and the start records the rows' density beside sign-off's
+       utilisation (``scripts/row_density.tcl``)
+     - The ldpc start record
+   * - X3
+     - A noise figure taken over a slack window is measured on wires that
+       never moved, so it falls towards 0 and the hold guard band with it
+     - Serious
+     - The noise route also reroutes the window endpoints' paths, only
+       window checks with a rerouted net count, and 7 ps is a floor
+     - Tests ``noise_window-*`` (``unrerouted-1`` leaves out a window
+       endpoint with no rerouted net); the reduced measure gave the 7 ps
+       floor over 243 window checks, the full-size fft 20.1 ps over 684
+       (above what the 20 ps window supports, a listed issue). The hold and
+       electrical bars after routing with the new figure are not yet shown
+   * - X4
+     - The widened fft's 34-bit macro was thought to have no layout
+     - None (a fact corrected)
+     - Every fakeram7 is a black box to sign-off, whose pins are compared and
+       whose metal is checked for spacing and shorts
+     - The widened start's decks (drc and lvs pass with fakeram7_256x34
+       taken as its LEF pins)
+   * - X5
+     - A held route beside a planning phase, or two full-size processes, can
+       pass the machine's 48 GB
+     - Serious
+     - Two processes run side by side only if their measured peaks, scaled
+       by cell count, add to under 40 GB, and every process kind's peak is
+       measured and reported
+     - The report's peak memory table (one routed round of the reduced fft:
+       checker 2.9 GB, route 2.6 GB, each scene worker 0.9 GB); the widened
+       fft's flow took 17.8 GB and the full-size noise route 15.0 GB
+       (``runs/fft-noise-ps-2.md``). No full-size release has run with it
+   * - L8
+     - The layout bar rested on the router's markers, since sign-off's decks
+       never ran on the start, the result or the noise reference
+     - Serious
+     - The release streams the result and the noise reference with the
+       flow's stream step and holds the result to the noise reference check
+       by check and rule by rule
+     - Reduced release: 58 bars met; a planted M2 short misses exactly the
+       lvs shorts bar
+   * - L9
+     - The setup pass stopped at its target, so the TNS bar held by 7.3 ps,
+       less than the reroute's own 19 ps move
+     - Serious
+     - The pass aims at zero negative slack, its target carries noise_ps and
+       the last route's loss as margin, and it runs within ``setup_minutes``
+     - Tests ``setup_targets-*``
+   * - L10
+     - noise_ps was set by an endpoint with 1,464 ps of slack, and its 20.2 ps
+       band made most of the run's edits
+     - Serious
+     - As X3
+     - As X3
+   * - L11
+     - The comparison run ended 60 times worse than the start
+     - Serious
+     - Its SDC was read before the tree was built, so the port budgets stood
+       against an ideal edge and its hold repair padded the ports. It now
+       repairs on the start's own SPEF with the tree built, in the worse
+       mode, and reroutes only nets whose pins changed
+     - Reduced comparison: func/slow TNS -254.64 to -205.24 ps (was
+       -15,251.52)
+   * - L12
+     - The fft's run file gave no noise_ps, so ``make fft-eco`` ran with the
+       7 ps default
+     - Moderate
+     - Each run file names its measured noise_ps and the run that measured it
+     - The fft's run file (20.1 ps, ``runs/fft-noise-ps-2.md``); the other
+       two blocks' figures wait for their frozen starts
+   * - R11
+     - At full size both held routes ended with M2 shorts against held wires
+       and fell back after up to 2,008 s, markers flat from the fifth
+       iteration
+     - Serious
+     - A held attempt ends once its markers stay at their low for 16
+       iterations, and the held signal wires at the failing edited cells'
+       pin access are released and routed again before the fall-back
+     - Tests ``held-route-16`` to ``-21`` and ``held_release-1`` to ``-11``;
+       on the reduced fft the release attempt routed clean where the held
+       one left 3 shorts, and its replay gives the run's wires. Not run at
+       full size

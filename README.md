@@ -8,8 +8,9 @@ copy of the start database.
 
 A block owner starts with the user guide, `doc/guide.rst`. The tool is specified in `doc/specification.rst` and its internals are described
 in `doc/internals.rst`. The review of its plan, with the test or run that covers
-each finding, is in `doc/design_review.rst`. The fft test block is specified in
-`doc/fft.rst`.
+each finding, is in `doc/design_review.rst`. The test blocks are specified in
+`doc/fft.rst` (the fft, and its widened netlist drop) and `doc/ldpc.rst` (the
+ldpc decoder).
 
 ## Installing
 
@@ -45,7 +46,8 @@ The test command is:
     make ci
 
 It runs the unit tests on the small cases under `tests/cases`, the fft
-testbench and the planted faults of `tests/planted`, takes the reduced fft
+testbench, the ldpc model and its short and bank-conflict testbench
+configurations and the planted faults of `tests/planted`, takes the reduced fft
 (64 points, 8 bits) through the stock flow, runs ecofix on it with one routed
 round, judges the result, holds the judged figures to the bars (after
 checking that the start judged against itself misses them) and runs the
@@ -63,6 +65,11 @@ Other targets:
 | `make planted` | Plants each fault of `tests/planted/faults.tsv` in a copy of the tree and runs its check |
 | `make fft-start` | The full-size fft through the stock flow from the sources of commit 051408f, where its start was frozen (112 minutes for run 9 on 7 cores) |
 | `make fft-signoff` | Sign-off's checks of the full-size start |
+| `make fft-decks`, `make fft-wide-decks`, `make ldpc-decks` | Sign-off's drc, lvs and antenna checks on a start |
+| `make fft-bench-wide` | The fft testbench at 17-bit samples |
+| `make fft-wide-start`, `make fft-wide-signoff`, `make fft-wide-judge-start` | The widened fft (17-bit samples, fakeram7_256x34) through the stock flow, its sign-off and its judge |
+| `make ldpc-bench`, `make ldpc-bench-ci` | The ldpc model's self-test and the testbench in the full, short and conflict configurations, or CI's share of them |
+| `make ldpc-start`, `make ldpc-signoff` | The ldpc decoder through the stock flow and its sign-off |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
 | `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
 | `make fft-noise`, `make fft-compare` | The noise reference and OpenROAD's own repair on the full-size start |
@@ -82,12 +89,32 @@ took about 16 GB (`runs/fft-eco-4.md`).
 Release 1.0 is commit b777c20. Its ecofix code is that of commit 453d137,
 with which the full-size release ran from a clean clone
 (`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
-which the release then ran from a clean clone of b777c20. After release
-1.0, main changes one thing in the tool: a worker checks after every edit
-and undo, not only after edits on clock nets, whether the edit touched a
-generated clock's source path (a review of the release's change found that
-a data net on that path, such as a divider's output, would not have set the
-clocks again); its unit tests pass, and it has not run at full size. Figures below
+which the release then ran from a clean clone of b777c20.
+
+Release 2.0 is in progress and has not run. Since release 1.0, main has:
+
+- the ldpc decoder block (specification, RTL, model, testbench in CI) and
+  the widened fft drop (17-bit samples, bench passing); neither start is
+  frozen yet (below);
+- noise_ps taken over the checks within 20 ps of their bar that have a
+  rerouted net on their path, with 7 ps as a floor (tests `noise_window-*`);
+  on the full-size fft it came out at 20.1 ps (`runs/fft-noise-ps-2.md`),
+  and the fft's run file now gives it;
+- a setup pass that goes on past its target towards zero negative slack
+  within `setup_minutes` (tests `setup_targets-*`);
+- a held route that ends its attempt when its markers stop falling and
+  releases held wires at the failing edited cells' pins before it falls
+  back, with the released nets in the change list (tests `held-route-*`,
+  `held_release-*`);
+- sign-off's decks on the start, the result and the noise reference in the
+  release, compared check by check (shown on the reduced release);
+- a comparison run on the start's own parasitics and timing;
+- the peak memory of every process kind in the report;
+- a worker checks after every edit and undo whether it touched a
+  generated clock's source path.
+
+None of these tool changes has run at full size but the noise figure's
+measure. Figures below
 come from the run records in `runs/`, each of which names the commit of
 its code. The full-size start was frozen again at commit 051408f, with the
 block's own transition and fanout limits, and the bars are judged on it
@@ -98,15 +125,19 @@ its records are kept as history.
 | Part | State |
 |---|---|
 | Interfaces, run file, change list, report, worker protocol | Built |
-| Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack exactly (tests `trial-1` to `-3`, `pi_models-1` to `-5`) |
+| Controller and four scene workers, trials and undo | Built; an edited net reaches the timer as a pi model and Elmore delays on its driver, and an undo restores every slack on the trial cases (tests `trial-1` to `-3`, `pi_models-1` to `-5`), but not exactly on every case (known issues) |
 | Electrical, setup and hold passes | Built. The setup pass has Vt swaps, resizes, buffering, pin swaps, clones, double spacing (`eco::widen`), loads split by location (`group_wire_ps`, off by default), repeaters on long single-load wires (tests `repeater-*`) and useful skew, Vt swaps of clock buffers judged in every scene and at the typical corner (tests `skew-*`) |
 | ECO route, route check, extraction, noise and comparison runs | Built; every wire that a round does not reroute is held as special wires, with access points found in a process of their own so that the router sees the hold, and a guarded fall-back (tests `held-route-*`, `scripts/guarded_short.tcl`) |
 | Replay | Built; replays to the run's digest (tests `modes-replay-1`, `repeater-replay-1`, `skew-replay-1`) |
 | Judge | Built |
 | Unit tests | All pass but the six listed known misses (CI below) |
-| Planted faults | Built and run in CI: three rows drawn before any run, all three caught (`tests/planted/README.rst`) |
+| Planted faults | Built and run in CI: four rows (the fourth in the ldpc RTL), all caught (`tests/planted/README.rst`) |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
+| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 35 runs (full Z = 23, short Z = 17, and the conflict configuration that shows the bank rule); CI runs the short and conflict ones |
+| ldpc stock flow | Runs at several core periods in progress, not frozen |
+| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%); runs at 1370 and 1390 ps were in progress, not frozen |
+| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1310 ps the same (5 min 05 s) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
@@ -183,43 +214,59 @@ landing of 52eaa65 took 1,830 s.
 
 ## Known issues
 
-- The held route fails at full size and makes each round slower, not
-  faster (review finding R11). In the release run both rounds' held
-  routes ended with M2 shorts between a rerouted net, mostly a new
-  buffer's output, and a held wire of a net that the round did not
-  reroute (13 and 3 markers), so both fell back to the guarded route,
-  which moved 18 and 4 such wires and ended clean. Round 1's held detailed
-  route ran all 64 iterations in 2,008 s, its marker count at 13 from the
-  5th iteration on, against 339 s for the guarded one; its route phase took
-  2,898 s and round 2's 1,317 s (`runs/fft-eco-4.md`). On the reduced fft
-  the held route was the faster one (16.4 against 193.7 s,
-  `runs/fft-ci-route-1.md`; 14.9 against 151.8 s on an idle machine,
-  `runs/fft-ci-route-2.md`). Two changes would bear, neither built: end
-  the held attempt once its markers stop falling, and release from the
-  hold the wires that cross an edited cell's pins. The router has no
-  option that confines it to a region, and access points are found over
-  the whole design in each attempt. No full-size round was timed on an
-  idle machine.
-- The setup TNS bar on the full-size fft is met by 7.3 ps in func/slow
-  (-411.81 against -419.12 ps). Part of the cut is the route's own: the
-  DRC noise reference moved func/slow's TNS from -1,047.80 to -1,028.85 ps
-  with no edit, and measured from it the edits removed 59.97%. The setup
-  pass stops once every slow scene is at its target, so the 15 endpoints
-  left in func/slow are reported as unimproved, not as unfixable.
-- `noise_ps` is taken over every endpoint, as the plan asks, so a
-  far-from-critical endpoint sets it: the 20.2 ps move was at an endpoint
-  with 1,464 ps of slack. In the release run it made the electrical band
-  20.2 ps wide and the hold guard band 20.2 ps: 201 electrical repairs,
-  all but those of the start's 4 slew violations on nets within their
-  limits (13.15 um2), and 502 hold edits, most of them on endpoints that
-  already met hold (2.65 um2), which made most of the run's 1,131
-  rerouted nets and so most of its route time. A figure taken over
-  near-critical endpoints would not.
-- The comparison run repairs without buffer removal: with it, OpenROAD's
-  `repair_timing` stopped on GRT-0013 (two nets of a removed buffer that
-  the incremental global router could not merge) after seven minutes on
-  the full-size fft. So the comparison is OpenROAD's post-route repair
-  less that one move.
+- Release 2.0 has not run: none of the three blocks' releases (fft,
+  widened fft, ldpc) has run from a clean clone, and neither new start is
+  frozen, so its bars are unmeasured. The widened fft's and the ldpc's run
+  files give no noise_ps yet, since it is measured on a frozen start.
+- The held route's stop rule and release were shown on the reduced fft and
+  the small cases only. In release 1.0 both full-size rounds' held routes
+  ended with M2 shorts against held wires and fell back after up to 2,008 s
+  (`runs/fft-eco-4.md`); no full-size round has been timed with the new
+  rule. The stop rule steps the router through a copy of its 65-row
+  schedule, taken from OpenROAD's source, since this build has no callback
+  between iterations, and it cannot copy the router's private clip-size
+  growth.
+- The window rule for noise_ps did not lower the figure on the full-size
+  fft: a bus register's input 12 ps from its bar moved by 20.0 ps, so
+  noise_ps is 20.1 ps (`runs/fft-noise-ps-2.md`). That is above the 9.9 ps
+  for which the specification's 20 ps window holds, so the window is too
+  narrow for this start; widening it by rule is not built.
+- The setup pass past its target keeps only candidates that gain more than
+  noise_ps of summed TNS once every scene meets its target, and most single
+  edits on these blocks gain 0.5 to 6 ps, so with 20.1 ps few edits will be
+  kept past the bar. Not run at full size.
+- An undo does not restore every slack exactly on every case: with
+  `ECOFIX_CHECK_UNDO=1` the basic case's plan logs six slacks moved per
+  worker, up to 0.55 ps, so a clean replay of the kept edits ends about
+  0.7 ps from the pass's own figures.
+- The comparison run now repairs the mode with the worse TNS on the start's
+  own SPEF, with the tree built, and reroutes only nets whose pins changed.
+  On the reduced start it ends at -205.24 ps of func/slow TNS against the
+  start's -254.64 (it was -15,251.52); it has not run at full size, so
+  whether buffer removal still stops there on GRT-0013 is unknown. The
+  other mode is not repaired, because OpenROAD does not time a second mode
+  correctly in one session.
+- Sign-off's drc deck checks a sample of the die's 10 um windows (40 of 196
+  on the fft start) and signoff has no setting for every window, so an edit
+  outside them is checked by lvs and the router only. The release passes
+  one seed to every deck run, but signoff weights its draw by each
+  database's wire count, so the result and the noise reference can be
+  checked on different windows; the summary compares only the window
+  counts.
+- Antenna checks cannot run on these blocks: the asap7 technology LEF has no
+  antenna rules, so sign-off reports the check not applicable and no own
+  check has rules to hold the wires to.
+- The widened start's sign-off runs power and IR drop on nothing, and its
+  rtl check compares with the 16-bit RTL, because the design file elaborates
+  the fft top with its 16-bit default (pending rows).
+- The ldpc's built bank map (column c in bank c mod 2) never makes a read
+  meet a write, so the bank rule is shown only by the testbench's conflict
+  configuration (`BANK_BIT` = 3). The decoder's Q values pass through a
+  fixed delay line, which is right only while no read inside a layer
+  waits, and the RTL refuses a bank map that would make one wait.
+- `runs/fft-ci-start.figures` still holds the reduced start at 840 ps, while
+  its SDC says 780 ps, so `make release RELEASE_BLOCK=fft_ci` fails its start
+  check until the figures are recorded again. CI does not use that file.
 - The repeater lever has no candidate on either fft start: the longest
   single-load wire on a failing path is 4.6 ps at full size, against a
   buffer's 18 ps. It is shown on a copy of the fanout case whose SPEF was
