@@ -135,9 +135,9 @@ its records are kept as history.
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
 | ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 35 runs (full Z = 23, short Z = 17, and the conflict configuration that shows the bank rule); CI runs the short and conflict ones |
-| ldpc stock flow | Runs at several core periods in progress, not frozen |
-| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%); runs at 1370 and 1390 ps were in progress, not frozen |
-| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1310 ps the same (5 min 05 s) |
+| ldpc stock flow | Constraints and flow settings written and probed at several core periods but not committed; no start |
+| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); runs at 1370 and 1390 ps ended unfinished, so it is not frozen |
+| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1310 ps the same (5 min 05 s, `runs/fft-wide-start-1.md`) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
