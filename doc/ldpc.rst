@@ -985,3 +985,247 @@ flow's synthesis with the slang frontend.
 
 The dont-touch net is the sign bit of Q + R_new in lane 0, before the
 saturation, at the end of the write-back path.
+
+Constraints
+-----------
+
+Each mode has its own SDC (``blocks/ldpc/sdc/ldpc_func.sdc`` and
+``ldpc_sync.sdc``) that names the mode and sources ``ldpc_common.sdc``.
+Times are in ps and capacitances in fF. Sign-off and ecofix read both
+modes, and the flow reads mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode ``func``
+     - Mode ``sync``
+   * - ``clk_io``
+     - Port ``clk_io``
+     - 1500
+     - 1500
+   * - ``clk_bus``
+     - Port ``clk_bus``
+     - 1000
+     - 1000
+   * - ``clk_core``
+     - Port ``clk_core``
+     - Core period
+     - Core period
+   * - ``clk_decoder``
+     - ``clk_mux/Y``, once the tree is built
+     - From ``clk_core``
+     - From ``clk_io``
+
+Case analysis on ``clk_mux/A2`` and ``clk_mux/B2`` selects the decoder
+clock of each mode. The generated clock ``clk_decoder`` is created only
+when the SDC is read with ``::clock_tree_built`` set, because the tree
+builder stops on a generated clock at a mux (CTS-0114). Before that, the
+decoder registers are clocked by the selected port clock through the mux.
+
+Every stream and bus port has a budget against the mean clock arrival at
+its clock's registers (``at_mean_arrival`` of the sign-off helper): 10 to
+40% of the period for inputs and 0 to 40% for outputs. Inputs are driven
+by ``BUFx2_ASAP7_75t_R`` and outputs are loaded with 2 fF. The clock
+uncertainty is 20 ps for setup and 10 ps for hold. The derates are 5%
+early and late on cells and nets, and 10% on ``fakeram7_64x21``, whose
+Liberty file has a typical view only. The transition and fanout limits
+are those of Electrical limits.
+
+Every path between asynchronous clocks is bounded with
+``set_max_delay -ignore_clock_latency`` by the shorter of the two periods,
+and its hold check is cut. The FIFOs are bounded the same way in both
+modes. In mode ``sync`` their two ends share ``clk_io`` as the master, but
+the pointers still pass synchronizers and the words are still qualified,
+so any phase between the ends is safe. Timed as ordinary paths, they would
+carry the skew between the io tree and the decoder tree, which the flow
+never balances because it builds the tree in mode ``func``. A first
+routed start timed them so and missed hold by up to 397 ps on 124 FIFO
+endpoints in mode ``sync``. In mode ``sync`` the core clock's registers
+also cross into the decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Modes
+     - Bound
+     - Reason
+   * - From ``rst_io_n``, ``rst_core_n``, ``rst_bus_n``
+     - Both
+     - The shortest period
+     - Asynchronous inputs that reach only reset synchronizers
+   * - Between ``clk_io`` and ``clk_core`` or ``clk_decoder``
+     - ``func``
+     - Core period
+     - FIFO pointers and ``read_alive`` through synchronizers, and FIFO
+       words read only after their pointer has crossed
+   * - Between ``clk_io`` and ``clk_decoder``
+     - ``sync``
+     - 1500 ps
+     - The same FIFO paths, once the tree is built
+   * - From the output FIFO's words to the stream outputs
+     - Both
+     - 1500 ps, against the 600 ps output budget
+     - The words have stood for two io cycles when the read mux selects
+       them, and the core period would leave them less than 100 ps
+   * - From ``clk_core`` to ``clk_io`` or ``clk_decoder``
+     - ``sync``
+     - Core period
+     - ``clock_hold`` releases the decoder's reset synchronizer
+   * - Between ``clk_bus`` and the decoder's clocks
+     - Both
+     - The shorter of 1000 ps and the decoder's period
+     - Settings request, acknowledge and word, status and Gray counters
+   * - Between ``clk_bus`` and ``clk_core``
+     - ``sync``
+     - Core period
+     - CONTROL.sync into the clock select, and the select into STATUS
+
+In mode ``func`` the path from ``clock_hold`` to the decoder's reset
+synchronizer stays in one clock family and is timed as recovery and
+removal. The synchronizer flip-flops and the net
+``decoder.lane[0].node.keep.sum_sign`` are dont-touch.
+
+The committed core period is ``core_period`` in ``ldpc_common.sdc``. It
+must agree with ``clk_core`` in ``signoff/ldpc.limits.toml`` and in
+``blocks/ldpc/design.json`` with its bench runs. The flow configuration
+reads it from the SDC. A probe run gives another period in the
+environment variable ``LDPC_CORE_PS``, which the SDC reads in place of its
+own, and sign-off takes it as ``-D core_ps=PS``. Sign-off sets the
+variable in its sessions from ``core_ps``, empty by default, so a value
+left in your shell cannot reach the judgement of the frozen start. ecofix
+reads the SDCs in its own processes, so you must not have
+``LDPC_CORE_PS`` set when you run it.
+
+Flow
+----
+
+The block is taken through the stock OpenROAD flow (OpenROAD-flow-scripts,
+platform asap7) with every repair step on at the slow and the fast corner.
+The routed database is the start on which ecofix is run and judged. You
+build and judge it from the repository root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make ldpc-start``
+     - The flow from synthesis to GDS, into ``build/ldpc``
+   * - ``make ldpc-signoff``
+     - Sign-off's timing, layout and logic checks on the start, the frozen
+       check aside, into ``build/ldpc/signoff``
+   * - ``make ldpc-decks``
+     - Sign-off's drc, lvs and antenna checks on the start, into
+       ``build/ldpc/decks``
+
+``LDPC_DIR`` names another work folder, ``LDPC_CORES`` the cores (6 by
+default) and ``LDPC_CORE_PS`` a probe's core period, for example
+``make ldpc-start LDPC_DIR=build/ldpc_runs/p780 LDPC_CORE_PS=780``. The
+sign-off targets take the same variables and judge that folder's layout at
+that period. ``FLOW_HOME`` must point at the flow's ``flow`` folder.
+
+The start rules are in ``blocks/ldpc/flow/start.mk``. They copy the RTL,
+the SDCs, the flow folder and the fft hooks that the configuration uses
+into ``src`` below the work folder, with the repository's layout, and run
+the flow on that copy, so that edits made during a run do not reach it.
+The SHA-1 of the sources and of a probe's period is kept beside the copy.
+When either changes, the next run discards every stage and starts again
+from synthesis, and a finished start is left as it is. Every stage's
+database is in ``results/asap7/ldpc/base``, the start is ``6_final.odb``
+with ``6_final.gds``, and the synthesized netlist is ``1_2_yosys.v``.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+The settings are in ``blocks/ldpc/flow/config.mk`` and follow the fft's.
+The generic hooks of ``blocks/fft/flow`` are used from there by path, and
+only the macro placement is the block's own.
+
+Synthesis. The make rules run synthesis alone with ``ASAP7_USE_VT=RVT``
+and the rest of the flow with RVT, LVT and SLVT, so the netlist is RVT and
+every repair step may swap threshold voltage. Synthesis reads the slow
+corner, with ABC's delay target at the core period.
+
+Constraints. The flow reads mode ``func`` through the fft's ``flow.sdc``,
+which reads the file that ``FFT_SDC`` names where it stands.
+
+Corners. The flow times the slow (SS) and the fast (FF) corner at once,
+each with the SRAM's own Liberty file.
+
+Floorplan. The core is square and sized by utilisation, and
+``macro_place.tcl`` places the SRAMs (see below). The fft's
+``free_dont_touch.tcl`` clears the dont-touch flags of the synchronizers
+before the first repair, because ``repair_design`` stops with RSZ-3006 on
+a net that needs buffers and has a load on a dont-touch instance.
+
+Clock tree. The fft's ``pre_cts.tcl`` estimates clock wires on M5 and
+takes the SRAM clock pins off their nets, so that the tree builder gives
+the SRAMs no macro tree of their own. The block's own ``post_cts.tcl``
+hangs each SRAM clock pin on the nearest leaf of the decoder clock's tree
+that holds no other SRAM. The SRAMs of a column stand so close that the
+nearest leaf is often shared, and two SRAM clock pins of 25 fF on one leaf
+put its registers' clock pins at up to 96 ps at the typical corner,
+against sign-off's 60 ps. It then sources the fft's ``post_cts.tcl``,
+which reads the SDC again with the tree built and only then repairs setup
+and hold to a hold margin of 10 ps.
+
+Global route and final database. The fft's ``pre_grt.tcl`` routes every
+net again after an incremental route that ends with congestion, and its
+``final.tcl`` connects the supply pins of the freed instances and sets
+their dont-touch flags again.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The pins of a ``fakeram7_64x21`` are all on its left edge, on M4, 51 of
+them along 11.2 um. The 28 SRAMs are stacked in four columns, which stand
+in two back-to-back pairs, and split the rows into three regions of equal
+width. Every column faces its pins to a region: the input buffer to the
+left one, both APP banks to the middle one, where the rotators and the
+check-node units are placed, and the sign and magnitude memories to the
+right one. A right-facing column is mirrored (MY). The columns are
+centred in height, and the longest holds 8 SRAMs.
+
+Each SRAM is placed so that its first pin's centre lies on an M4 track and
+an M5 track, because the router cannot always reach a pin that lies off
+them (DRT-0255). The SRAMs of a column are 11.232 um apart, 234 M4 tracks,
+so that every pin of every SRAM is on a track, and the two columns of a
+pair stand up to 48 nm apart for the same reason.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Utilisation. Sign-off's utilisation counts cells, taps and macros over the
+core, and the start must come out at about 65%. At the floorplan the
+block holds 4,031 um² of standard cells and 1,728 um² of SRAMs (LEF
+outlines), and ``CORE_UTILIZATION`` of 60% gives a core of 9,516 um², 97.6
+um square.
+Placement adds its buffers and the taps (62.3%), and the clock tree, the
+hold buffers and the repairs add a few points more.
+
+Row density. The rows outside the SRAMs must also be about 65% full, so
+that the tool meets crowded SRAM pin edges. With both figures at 65%, the
+rows must lose about half the macro area again to the halos around the
+columns, since (0.65 A - M) / (A - M - H) = 0.65 needs H = 0.54 M for a
+core of area A with macros of area M. Rows stop 2 um short of every SRAM
+(``MACRO_ROWS_HALO_X`` and ``_Y``), which in this arrangement costs
+H = 870 um² (0.50 M) and leaves 6,919 um² of rows. At 65% utilisation the
+rows are then 64.4% full. A halo of 3 um costs 0.76 M and would put them
+near 69%.
+
+SRAM hold room. Every SRAM input must be held 50 ps after the clock at
+every corner. A register that drives an SRAM input directly has about
+50 ps of clock-to-output at the fast corner, against the 50 ps of hold,
+10 ps of uncertainty and the flow's 10 ps margin, so such an input needs
+two ``BUFx2`` of about 15 ps and 0.073 um² each, and more where the SRAM's
+clock arrives late. At five buffers an input, the 588 data inputs would
+need 215 um², or 7.7 um² beside the 11.2 um pin edge of each SRAM, which
+the rows of its region hold within about 1 um of the halo. The address,
+enable and write-enable nets are shared by every SRAM of a group and are
+delayed once at their driver.
+
+Hold margin. The flow repairs hold to 10 ps, because its parasitics are
+estimates and sign-off extracts the routed wires afresh.

@@ -1,6 +1,6 @@
 # fft block, widened to 17-bit samples: the start of the stock flow
 
-include = "signoff/fft.limits.toml"
+include = "signoff/fft_wide.limits.toml"
 design = "blocks/fft/design.json"
 
 # The layout under judgement; an ECO's result is given with -D odb=PATH,

@@ -6,7 +6,7 @@ set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set width [llength [get_ports {in_re[*]}]]
 set periods {
   16 {sample 500 core 1310 bus 540}
-  17 {sample 500 core 1310 bus 540}
+  17 {sample 500 core 1380 bus 540}
   8  {sample 470 core 780 bus 470}
 }
 if {![dict exists $periods $width]} {

@@ -1,0 +1,34 @@
+# ldpc block: stock flow and sign-off
+
+LDPC_DIR     ?= build/ldpc
+LDPC_CORES   ?= 6
+LDPC_CORE_PS ?=
+
+# The flow's own rules, which belong to its sources
+include blocks/ldpc/flow/start.mk
+
+.PHONY: ldpc-start ldpc-signoff ldpc-decks
+
+ldpc-start:
+	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(CURDIR))
+
+# Sign-off reads the layout of LDPC_DIR, and a probe's core period
+LDPC_RESULTS       = $(LDPC_DIR)/results/asap7/ldpc/base
+LDPC_SIGNOFF_FILES = -D odb=$(LDPC_RESULTS)/6_final.odb -D gds=$(LDPC_RESULTS)/6_final.gds \
+                     -D synth=$(LDPC_RESULTS)/1_2_yosys.v $(if $(LDPC_CORE_PS),-D core_ps=$(LDPC_CORE_PS))
+
+# Judge a start with the sign-off checks that bear on it. The frozen check
+# is left out, since it compares an ECO result with the start.
+LDPC_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
+
+ldpc-signoff: ldpc-start
+	signoff run signoff/ldpc.toml --only $(LDPC_START_CHECKS) -j $(LDPC_CORES) $(LDPC_SIGNOFF_FILES) \
+	  --out $(LDPC_DIR)/signoff
+
+# Sign-off's decks on the start, which the release's layout bar compares
+# against
+LDPC_DECK_CHECKS = drc,lvs,antenna
+
+ldpc-decks: ldpc-start
+	signoff run signoff/ldpc.toml --only $(LDPC_DECK_CHECKS) -j $(LDPC_CORES) $(LDPC_SIGNOFF_FILES) \
+	  --out $(LDPC_DIR)/decks
