@@ -1276,11 +1276,12 @@ band and the margin on each slow scene's WNS are built on it. Measure it once
 for each start, before the first round, and give the figure in your run file
 (the release's noise-ps stage does both)::
 
-   tclsh scripts/noise_ps.tcl -run RUNFILE -out DIR [-jobs N] [-halo_um UM]
+   tclsh scripts/noise_ps.tcl -run RUNFILE -out DIR [-jobs N] [-halo_um UM] [-window_ps PS]
 
 An endpoint check is the setup or the hold check of one endpoint in one
 scene. It is inside the window when its slack at the start is below its bar
-plus 20 ps. The bar is 0 ps for setup and ``hold_margin_ps`` for hold. Every
+plus the window, which is 20 ps at the first pass. The bar is 0 ps for
+setup and ``hold_margin_ps`` for hold. Every
 failing check of every scene is therefore inside, and a check that no path
 constrains (``inf``) is not.
 
@@ -1293,9 +1294,30 @@ by up to ``noise_ps`` again. The window must therefore reach twice
 more than 7.557 ps, and that run's slack error after a route was at most
 0.17 ps, which gives 2 × 7.6 + 0.2 = 15.4 ps. On the reduced fft, a measure
 by these rules moved none of the 243 checks inside the window by more than
-5.879 ps. The window holds for a ``noise_ps`` of up to 9.9 ps, which is
-(20 − 0.2) / 2. The script prints a warning when the figure is larger, and
-the window must then be widened.
+5.879 ps. The window of 20 ps therefore holds for a ``noise_ps`` of up to
+9.9 ps, which is (20 − 0.2) / 2.
+
+When a measure gives a larger figure, the window is too narrow for it, and
+the full measure widens the window and measures again. The new window is
+twice the figure plus the slack error of 0.2 ps, rounded up to a whole ps
+(20.1 ps gives 41 ps). ``-window_ps`` sets the first pass's window, 20 ps
+unless given. A narrower first window serves tests of the widening on a
+small case. The next pass selects the checks inside the new
+window, traces them and routes their nets, with the failing paths' nets and
+their neighbours, on a fresh copy of the start. The start is judged only
+once. A pass whose figure fits its own window, that is whose twice the
+figure plus 0.2 ps is at most the window, ends the measure with that
+figure. The measure makes at most four passes. When the fourth still does
+not fit, the script stops with an error and writes no figure. A window
+never narrows from one pass to the next, so every check of an earlier pass
+is also inside the later one.
+
+Each pass writes its inputs and its ``noise_ps.txt`` in ``DIR/pass1``,
+``DIR/pass2`` and so on, and the last pass's file is copied to
+``DIR/noise_ps.txt``. The table form makes one pass with the window given
+by ``-window_ps`` (20 ps unless given). It cannot route, so when its figure
+does not fit it prints a warning, writes the figure with ``fits`` at 0, and
+ends with status 0.
 
 The measure has four steps:
 
@@ -1328,7 +1350,7 @@ Measuring from tables
 
 The selection and the figure can be computed without a route::
 
-   tclsh scripts/noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR [-hold_margin_ps PS]
+   tclsh scripts/noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR [-hold_margin_ps PS] [-window_ps PS]
 
 A table has one row a line, with tab-separated fields. A full measure writes
 each input in DIR under the name given below.
@@ -1356,6 +1378,9 @@ each input in DIR under the name given below.
    * - ``-hold_margin_ps``
      - The hold bar in ps, 0 unless given
      - The run file's ``hold_margin_ps``
+   * - ``-window_ps``
+     - The window in ps, 20 unless given
+     - The pass's window
 
 A missing file or a row that does not read stops the script with an error.
 Both forms write ``DIR/noise_ps.txt``, one figure a line as its name and its
@@ -1375,7 +1400,11 @@ come from a full measure only. ``counted_endpoints`` and
    * - ``set_by``
      - ``floor`` when the rounded move is below the floor, else ``move``
    * - ``window_ps``
-     - ``20.0``
+     - The window of the pass that gave the figure, in ps with one decimal
+   * - ``fits``
+     - 1 when twice the figure plus 0.2 ps is at most ``window_ps``, else 0
+   * - ``passes``
+     - The number of passes, 1 in the table form
    * - ``hold_margin_ps``
      - The hold bar in ps
    * - ``window_endpoints``
