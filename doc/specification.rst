@@ -1308,7 +1308,7 @@ their neighbours, on a fresh copy of the start. The start is judged only
 once. A pass whose figure fits its own window, that is whose twice the
 figure plus 0.2 ps is at most the window, ends the measure with that
 figure. The measure makes at most four passes. When the fourth still does
-not fit, the script stops with an error and writes no figure. A window
+not fit, the script stops with an error and writes no ``DIR/noise_ps.txt``. A window
 never narrows from one pass to the next, so every check of an earlier pass
 is also inside the later one.
 

@@ -261,15 +261,15 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
     exit 0
 }
 
-set usage "usage: noise_ps.tcl -run RUNFILE -out DIR \[-jobs N\] \[-halo_um UM\]
-       noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR \[-hold_margin_ps PS\]"
+set usage "usage: noise_ps.tcl -run RUNFILE -out DIR \[-jobs N\] \[-halo_um UM\] \[-window_ps PS\]
+       noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR \[-hold_margin_ps PS\] \[-window_ps PS\]"
 set started [clock seconds]
-
-# Window above each check's bar, floor of the figure, and the largest
-# figure that the window still covers
-set window_ps 20.0
 set floor_ps 7.0
-set window_limit_ps 9.9
+
+# Slack error after a route, which the window must cover beside twice the
+# figure, and the most passes of a full measure
+set slack_error_ps 0.2
+set most_passes 4
 
 proc say {message} {
     puts "noise_ps: $message"
@@ -336,10 +336,15 @@ proc endpoint_slacks {path} {
 }
 
 # Whether a check's start slack lies inside the window
-proc in_window {check slack hold_margin_ps} {
-    global window_ps
+proc in_window {check slack hold_margin_ps window_ps} {
     set bar [expr {$check eq "setup" ? 0.0 : $hold_margin_ps}]
     return [expr {round($slack * 1000) < round(($bar + $window_ps) * 1000)}]
+}
+
+# Twice the figure plus the slack error, in thousandths of a ps
+proc needed_window {noise_ps} {
+    global slack_error_ps
+    return [expr {2 * round($noise_ps * 1000) + round($slack_error_ps * 1000)}]
 }
 
 # Read a path table into a dict of scene, check and pin to net names
@@ -381,8 +386,8 @@ proc net_names {path} {
 
 # Select the endpoint checks that set noise_ps and measure it. Slacks and
 # moves are compared in thousandths of a ps, as the judge writes them.
-proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps} {
-    global window_ps floor_ps window_limit_ps
+proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps window_ps passes} {
+    global floor_ps
     set before [endpoint_slacks $start_table]
     set after [endpoint_slacks $noise_table]
     set paths [path_nets $paths_table]
@@ -420,7 +425,7 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps} 
         incr compared
 
         # Keep the checks inside the window
-        if {![in_window [lindex $key 1] $slack $hold_margin_ps]} {
+        if {![in_window [lindex $key 1] $slack $hold_margin_ps $window_ps]} {
             continue
         }
         incr inside
@@ -470,15 +475,14 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps} 
     say "worst move $worst_move_ps ps, $worst_check at $worst_pin in $worst_scene\
         ($worst_start ps at the start, $worst_noise ps after the noise route)"
     say "noise_ps $noise_ps ps, set by the [expr {$set_by eq "floor" ? "floor of $floor_ps ps" : "move"}]"
-    if {$noise_ps > $window_limit_ps} {
-        say "warning: noise_ps is above $window_limit_ps ps, so twice the figure and the slack\
-            error no longer fit inside the window of $window_ps ps"
-    }
+    set fits [expr {[needed_window $noise_ps] <= round($window_ps * 1000)}]
     return [list \
         noise_ps $noise_ps \
         floor_ps [format %.1f $floor_ps] \
         set_by $set_by \
         window_ps [format %.1f $window_ps] \
+        fits $fits \
+        passes $passes \
         hold_margin_ps $hold_margin_ps \
         window_endpoints $inside \
         counted_endpoints $counted \
@@ -508,7 +512,7 @@ if {[llength $argv] % 2 != 0} {
 }
 set options [dict create]
 foreach {name value} $argv {
-    if {$name ni {-run -out -jobs -halo_um -start -noise -paths -rerouted -hold_margin_ps}
+    if {$name ni {-run -out -jobs -halo_um -start -noise -paths -rerouted -hold_margin_ps -window_ps}
             || [dict exists $options $name]} {
         fail $usage
     }
@@ -518,6 +522,16 @@ if {![dict exists $options -out]} {
     fail $usage
 }
 set out [file normalize [dict get $options -out]]
+
+# Check the first window, which must be a positive, finite number of ps
+set window_ps 20
+if {[dict exists $options -window_ps]} {
+    set window_ps [dict get $options -window_ps]
+    if {![string is double -strict $window_ps]
+            || [catch {expr {$window_ps > 0 && $window_ps * 0 == 0}} positive] || !$positive} {
+        fail "-window_ps $window_ps is not a positive number of ps"
+    }
+}
 
 # Measure from given tables alone
 set table_options {-start -noise -paths -rerouted}
@@ -539,7 +553,16 @@ if {![dict exists $options -run]} {
             fail $usage
         }
     }
-    set result [measure {*}[lmap name $table_options {file normalize [dict get $options $name]}] $hold_margin_ps]
+    set result [measure {*}[lmap name $table_options {file normalize [dict get $options $name]}] \
+        $hold_margin_ps $window_ps 1]
+
+    # Warn of a figure that the window does not cover, since only a full
+    # measure can route again at a wider window
+    if {![dict get $result fits]} {
+        say "warning: twice noise_ps plus $slack_error_ps ps is\
+            [format %.1f [expr {[needed_window [dict get $result noise_ps]] / 1000.0}]] ps,\
+            more than the window of $window_ps ps, so fits is 0"
+    }
     file mkdir $out
     write_result [file join $out noise_ps.txt] $result
     exit 0
@@ -586,32 +609,33 @@ dict for {mode values} [dict get $config modes] {
 }
 set hold_all [expr {[dict get $config options hold_all_wires] == 1}]
 set hold_margin_ps [dict get $config options hold_margin_ps]
-say "run file $runfile, scenes [join $scenes {, }], halo $halo_um um, hold margin $hold_margin_ps ps"
+say "run file $runfile, scenes [join $scenes {, }], halo $halo_um um, hold margin $hold_margin_ps ps,\
+    first window $window_ps ps"
 
-# Copy the start
+# Copy the start. Every pass routes from this copy, which no step writes.
 file delete -force $out
 file mkdir $out
 set start [file join $out start.odb]
 file copy [dict get $config design db] $start
 say "copied the start [dict get $config design db] to $start"
 
-# Judge a database with the run file's extraction, writing every endpoint's slack
-proc judge {name label db} {
-    global root runfile out jobs
-    set folder [file join $out judge_$name]
+# Judge a database with the run file's extraction into FOLDER, writing every
+# endpoint's slack
+proc judge {folder label db} {
+    global root runfile jobs
     set ::env(JUDGE_RUN) $runfile
     set ::env(JUDGE_DB) $db
     set ::env(JUDGE_OUT) $folder
     set ::env(JUDGE_SPEF_DIR) ""
-    run "extraction of the $label" [file join $out judge_$name.prepare.log] \
+    run "extraction of the $label" $folder.prepare.log \
         openroad -no_init -no_splash -exit [file join $root scripts judge_prepare.tcl]
-    run "timing of the $label" [file join $out judge_$name.log] \
+    run "timing of the $label" $folder.log \
         [file join $root bin ecofix-judge] [file join $folder judge.cfg] -out $folder -jobs $jobs \
         -endpoints [file join $folder endpoints.tsv]
     return $folder
 }
 
-set start_judge [judge start start $start]
+set start_judge [judge [file join $out judge_start] start $start]
 
 # Read the judge's configuration of the start, one line a command
 set judge_config [dict create]
@@ -629,189 +653,219 @@ foreach command {netlist corner mode} {
     }
 }
 lassign [dict get $judge_config netlist] netlist netlist_options
-
-# List the start's endpoint checks inside the window, scene by scene
 set start_slacks [endpoint_slacks [file join $start_judge endpoints.tsv]]
-set window [dict create]
-set failing_endpoints 0
-dict for {key slack} $start_slacks {
-    lassign $key scene check pin
-    if {$slack eq "inf"} {
-        continue
-    }
-    if {[in_window $check $slack $hold_margin_ps]} {
-        dict lappend window $scene [list $check $pin]
-        if {$check eq "setup" && $scene in $slow_scenes && $slack < 0} {
-            incr failing_endpoints
+
+# Measure pass by pass until the figure fits its pass's window
+for {set pass 1} {1} {incr pass} {
+    set pass_dir [file join $out pass$pass]
+    file mkdir $pass_dir
+    say "pass $pass in $pass_dir, window $window_ps ps above each check's bar"
+
+    # List the start's endpoint checks inside the window, scene by scene
+    set window [dict create]
+    set failing_endpoints 0
+    dict for {key slack} $start_slacks {
+        lassign $key scene check pin
+        if {$slack eq "inf"} {
+            continue
+        }
+        if {[in_window $check $slack $hold_margin_ps $window_ps]} {
+            dict lappend window $scene [list $check $pin]
+            if {$check eq "setup" && $scene in $slow_scenes && $slack < 0} {
+                incr failing_endpoints
+            }
         }
     }
-}
-if {[dict size $window] == 0} {
-    fail "no endpoint check of the start is inside the window, so there is no net to route"
-}
-
-# Trace the worst path of every check inside the window in its own scene.
-# The nets of the slow scenes' failing setup paths are kept apart, since
-# their neighbours are routed as well.
-set window_rows [file join $out window_paths_timer.tsv]
-set failing_items [dict create]
-set rows [open $window_rows w]
-foreach scene $scenes {
-    if {![dict exists $window $scene]} {
-        continue
+    if {[dict size $window] == 0} {
+        fail "no endpoint check of the start is inside the window, so there is no net to route"
     }
-    lassign [split $scene /] mode corner
-    set corner_values [dict get $judge_config corner $corner]
-    set mode_values [dict get $judge_config mode $mode]
-    set setup [dict create scene $scene top [dict get $netlist_options -top] netlist $netlist \
-        liberty [dict get $corner_values -liberty] spef [dict get $corner_values -spef] \
-        sdc [dict get $mode_values -sdc] vars [dict get $mode_values -vars] \
-        folder $out output ""]
-    set name [string map {/ _} $scene]
-    set setup_file [file join $out paths_$name.setup]
-    set channel [open $setup_file w]
-    puts $channel $setup
-    close $channel
-    set endpoints_file [file join $out paths_$name.endpoints]
-    set channel [open $endpoints_file w]
-    foreach check_pin [dict get $window $scene] {
-        puts $channel [join $check_pin \t]
+
+    # Trace the worst path of every check inside the window in its own scene.
+    # The nets of the slow scenes' failing setup paths are kept apart, since
+    # their neighbours are routed as well.
+    set window_rows [file join $pass_dir window_paths_timer.tsv]
+    set failing_items [dict create]
+    set rows [open $window_rows w]
+    foreach scene $scenes {
+        if {![dict exists $window $scene]} {
+            continue
+        }
+        lassign [split $scene /] mode corner
+        set corner_values [dict get $judge_config corner $corner]
+        set mode_values [dict get $judge_config mode $mode]
+        set setup [dict create scene $scene top [dict get $netlist_options -top] netlist $netlist \
+            liberty [dict get $corner_values -liberty] spef [dict get $corner_values -spef] \
+            sdc [dict get $mode_values -sdc] vars [dict get $mode_values -vars] \
+            folder $pass_dir output ""]
+        set name [string map {/ _} $scene]
+        set setup_file [file join $pass_dir paths_$name.setup]
+        set channel [open $setup_file w]
+        puts $channel $setup
+        close $channel
+        set endpoints_file [file join $pass_dir paths_$name.endpoints]
+        set channel [open $endpoints_file w]
+        foreach check_pin [dict get $window $scene] {
+            puts $channel [join $check_pin \t]
+        }
+        close $channel
+        set ::env(NOISE_PS_JOB) paths
+        set ::env(NOISE_PS_SETUP) $setup_file
+        set ::env(NOISE_PS_ENDPOINTS) $endpoints_file
+        set ::env(NOISE_PS_OUT) [file join $pass_dir paths_$name.tsv]
+        run "paths of $scene" [file join $pass_dir paths_$name.log] sta -no_init -no_splash -exit $self
+
+        set traced [dict create]
+        set channel [open [file join $pass_dir paths_$name.tsv]]
+        foreach line [split [string trim [read $channel]] \n] {
+            set fields [split $line \t]
+            lassign $fields check pin kind net
+            if {[llength $fields] != 4 || $kind ni {net port}} {
+                fail "cannot read this line of paths_$name.tsv: $line"
+            }
+            dict set traced [list $check $pin] 1
+            puts $rows [join [list $scene {*}$fields] \t]
+            if {$check eq "setup" && $scene in $slow_scenes
+                    && [dict get $start_slacks [list $scene $check $pin]] < 0} {
+                dict set failing_items [list $kind $net] 1
+            }
+        }
+        close $channel
+        if {[dict size $traced] != [llength [dict get $window $scene]]} {
+            fail "paths_$name.tsv traces [dict size $traced] of the scene's\
+                [llength [dict get $window $scene]] endpoint checks inside the window"
+        }
+        say "$scene: [dict size $traced] endpoint checks inside the window"
+    }
+    close $rows
+    unset ::env(NOISE_PS_JOB)
+    say "$failing_endpoints failing setup endpoints at the slow corner,\
+        [dict size $failing_items] nets and ports on their paths"
+
+    # Add the neighbours and drop what the ECO route must not take
+    set nets_file [file join $pass_dir failing_nets.txt]
+    set channel [open $nets_file w]
+    foreach item [lsort [dict keys $failing_items]] {
+        puts $channel [join $item \t]
     }
     close $channel
-    set ::env(NOISE_PS_JOB) paths
-    set ::env(NOISE_PS_SETUP) $setup_file
-    set ::env(NOISE_PS_ENDPOINTS) $endpoints_file
-    set ::env(NOISE_PS_OUT) [file join $out paths_$name.tsv]
-    run "paths of $scene" [file join $out paths_$name.log] sta -no_init -no_splash -exit $self
-
-    set traced [dict create]
-    set channel [open [file join $out paths_$name.tsv]]
+    set window_paths [file join $pass_dir window_paths.tsv]
+    set ::env(NOISE_PS_JOB) nets
+    set ::env(NOISE_PS_DB) $start
+    set ::env(NOISE_PS_NETS) $nets_file
+    set ::env(NOISE_PS_WINDOW) $window_rows
+    set ::env(NOISE_PS_PATHS) $window_paths
+    set ::env(NOISE_PS_HALO_UM) $halo_um
+    set ::env(NOISE_PS_OUT) [file join $pass_dir route_nets.txt]
+    run "window-path nets and neighbours of [dict size $failing_items] failing-path nets" \
+        [file join $pass_dir nets.log] openroad -no_init -no_splash -exit $self
+    unset ::env(NOISE_PS_JOB)
+    set route_nets {}
+    set counts [dict create failing 0 window 0 neighbour 0]
+    set dropped [dict create]
+    set channel [open [file join $pass_dir route_nets.txt]]
     foreach line [split [string trim [read $channel]] \n] {
-        set fields [split $line \t]
-        lassign $fields check pin kind net
-        if {[llength $fields] != 4 || $kind ni {net port}} {
-            fail "cannot read this line of paths_$name.tsv: $line"
-        }
-        dict set traced [list $check $pin] 1
-        puts $rows [join [list $scene {*}$fields] \t]
-        if {$check eq "setup" && $scene in $slow_scenes
-                && [dict get $start_slacks [list $scene $check $pin]] < 0} {
-            dict set failing_items [list $kind $net] 1
+        switch -- [lindex $line 0] {
+            failing - window - neighbour {
+                lappend route_nets [lindex $line 1]
+                dict incr counts [lindex $line 0]
+            }
+            dropped { dict incr dropped [lindex $line 1] }
+            default { fail "cannot read this line of route_nets.txt: $line" }
         }
     }
     close $channel
-    if {[dict size $traced] != [llength [dict get $window $scene]]} {
-        fail "paths_$name.tsv traces [dict size $traced] of the scene's\
-            [llength [dict get $window $scene]] endpoint checks inside the window"
+    set route_nets [lsort -unique $route_nets]
+    if {$route_nets eq {}} {
+        fail "no net of a window path or neighbour may be rerouted"
     }
-    say "$scene: [dict size $traced] endpoint checks inside the window"
-}
-close $rows
-unset ::env(NOISE_PS_JOB)
-say "$failing_endpoints failing setup endpoints at the slow corner,\
-    [dict size $failing_items] nets and ports on their paths"
-
-# Add the neighbours and drop what the ECO route must not take
-set nets_file [file join $out failing_nets.txt]
-set channel [open $nets_file w]
-foreach item [lsort [dict keys $failing_items]] {
-    puts $channel [join $item \t]
-}
-close $channel
-set window_paths [file join $out window_paths.tsv]
-set ::env(NOISE_PS_JOB) nets
-set ::env(NOISE_PS_DB) $start
-set ::env(NOISE_PS_NETS) $nets_file
-set ::env(NOISE_PS_WINDOW) $window_rows
-set ::env(NOISE_PS_PATHS) $window_paths
-set ::env(NOISE_PS_HALO_UM) $halo_um
-set ::env(NOISE_PS_OUT) [file join $out route_nets.txt]
-run "window-path nets and neighbours of [dict size $failing_items] failing-path nets" \
-    [file join $out nets.log] openroad -no_init -no_splash -exit $self
-unset ::env(NOISE_PS_JOB)
-set route_nets {}
-set counts [dict create failing 0 window 0 neighbour 0]
-set dropped [dict create]
-set channel [open [file join $out route_nets.txt]]
-foreach line [split [string trim [read $channel]] \n] {
-    switch -- [lindex $line 0] {
-        failing - window - neighbour {
-            lappend route_nets [lindex $line 1]
-            dict incr counts [lindex $line 0]
-        }
-        dropped { dict incr dropped [lindex $line 1] }
-        default { fail "cannot read this line of route_nets.txt: $line" }
-    }
-}
-close $channel
-set route_nets [lsort -unique $route_nets]
-if {$route_nets eq {}} {
-    fail "no net of a window path or neighbour may be rerouted"
-}
-set rerouted_list [file join $out rerouted_nets.txt]
-set channel [open $rerouted_list w]
-puts $channel [join $route_nets \n]
-close $channel
-say "routing [llength $route_nets] nets: [dict get $counts failing] on failing paths,\
-    [dict get $counts window] more on window paths, [dict get $counts neighbour] neighbours;\
-    left out: [expr {$dropped eq {} ? "none" : $dropped}]"
-
-# Route them on the start with no netlist change, held first when the run
-# file holds every wire. A held route that does not finish is routed again
-# guarded, as ecofix's own rounds fall back. A route line without -hold
-# replays guarded.
-set noise_db [file join $out noise noise.odb]
-set holds [expr {$hold_all ? {all guarded} : {guarded}}]
-set held_attempt none
-foreach hold $holds {
-    set changes [file join $out noise_changes_$hold.tcl]
-    set route_line [list eco::route -round 1 -nets $route_nets]
-    if {$hold eq "all"} {
-        lappend route_line -hold all
-    }
-    set channel [open $changes w]
-    puts $channel "# Noise route of the start's window-path nets and the neighbours of its failing paths"
-    puts $channel [list eco::round 1]
-    puts $channel $route_line
+    set rerouted_list [file join $pass_dir rerouted_nets.txt]
+    set channel [open $rerouted_list w]
+    puts $channel [join $route_nets \n]
     close $channel
+    say "routing [llength $route_nets] nets: [dict get $counts failing] on failing paths,\
+        [dict get $counts window] more on window paths, [dict get $counts neighbour] neighbours;\
+        left out: [expr {$dropped eq {} ? "none" : $dropped}]"
 
-    file delete -force [file dirname $noise_db]
-    file mkdir [file dirname $noise_db]
-    if {[attempt "noise route, $hold hold" [file join $out noise_$hold.log] \
-            [file join $root bin ecofix] noise -db $start -changes $changes -out $noise_db -run $runfile]} {
+    # Route them on the start with no netlist change, held first when the run
+    # file holds every wire. A held route that does not finish is routed again
+    # guarded, as ecofix's own rounds fall back. A route line without -hold
+    # replays guarded.
+    set noise_db [file join $pass_dir noise noise.odb]
+    set holds [expr {$hold_all ? {all guarded} : {guarded}}]
+    set held_attempt none
+    foreach hold $holds {
+        set changes [file join $pass_dir noise_changes_$hold.tcl]
+        set route_line [list eco::route -round 1 -nets $route_nets]
+        if {$hold eq "all"} {
+            lappend route_line -hold all
+        }
+        set channel [open $changes w]
+        puts $channel "# Noise route of the start's window-path nets and the neighbours of its failing paths"
+        puts $channel [list eco::round 1]
+        puts $channel $route_line
+        close $channel
+
+        file delete -force [file dirname $noise_db]
+        file mkdir [file dirname $noise_db]
+        if {[attempt "noise route, $hold hold" [file join $pass_dir noise_$hold.log] \
+                [file join $root bin ecofix] noise -db $start -changes $changes -out $noise_db -run $runfile]} {
+            break
+        }
+        if {$hold eq "guarded"} {
+            fail "the noise route failed"
+        }
+        set held_attempt failed
+        say "the held noise route did not finish, so the same nets are routed guarded"
+    }
+    if {![file isfile $noise_db]} {
+        fail "the noise route wrote no $noise_db"
+    }
+    set channel [open [file rootname $noise_db].markers]
+    set markers [string trim [read $channel]]
+    close $channel
+    if {![string is integer -strict $markers]} {
+        fail "cannot read the marker count in [file rootname $noise_db].markers"
+    }
+
+    set noise_judge [judge [file join $pass_dir judge_noise] "noise route" $noise_db]
+
+    # Keep the start's table beside the pass's other inputs
+    file mkdir [file join $pass_dir judge_start]
+    set start_table [file join $pass_dir judge_start endpoints.tsv]
+    file copy [file join $start_judge endpoints.tsv] $start_table
+
+    # Measure over the window and write the pass's result
+    set result [measure $start_table [file join $noise_judge endpoints.tsv] \
+        $window_paths $rerouted_list $hold_margin_ps $window_ps $pass]
+    set seconds [expr {[clock seconds] - $started}]
+    lappend result \
+        nets [llength $route_nets] \
+        failing_path_nets [dict get $counts failing] \
+        window_path_nets [dict get $counts window] \
+        neighbour_nets [dict get $counts neighbour] \
+        failing_endpoints $failing_endpoints \
+        router_markers $markers \
+        hold $hold \
+        held_attempt $held_attempt \
+        seconds $seconds
+    write_result [file join $pass_dir noise_ps.txt] $result
+    if {[dict get $result fits]} {
         break
     }
-    if {$hold eq "guarded"} {
-        fail "the noise route failed"
+
+    # Widen the window to twice the figure plus the slack error, in whole ps
+    set needed [needed_window [dict get $result noise_ps]]
+    set needed_ps [format %.1f [expr {$needed / 1000.0}]]
+    if {$pass == $most_passes} {
+        fail "pass $pass: noise_ps [dict get $result noise_ps] ps needs a window of $needed_ps ps,\
+            more than its own of $window_ps ps, after $most_passes passes"
     }
-    set held_attempt failed
-    say "the held noise route did not finish, so the same nets are routed guarded"
-}
-if {![file isfile $noise_db]} {
-    fail "the noise route wrote no $noise_db"
-}
-set channel [open [file rootname $noise_db].markers]
-set markers [string trim [read $channel]]
-close $channel
-if {![string is integer -strict $markers]} {
-    fail "cannot read the marker count in [file rootname $noise_db].markers"
+    say "pass $pass: noise_ps [dict get $result noise_ps] ps needs a window of $needed_ps ps,\
+        more than $window_ps ps, so pass [expr {$pass + 1}] measures at [expr {($needed + 999) / 1000}] ps"
+    set window_ps [expr {($needed + 999) / 1000}]
 }
 
-set noise_judge [judge noise "noise route" $noise_db]
-
-# Measure over the window and write the result
-set result [measure [file join $start_judge endpoints.tsv] [file join $noise_judge endpoints.tsv] \
-    $window_paths $rerouted_list $hold_margin_ps]
-set seconds [expr {[clock seconds] - $started}]
-lappend result \
-    nets [llength $route_nets] \
-    failing_path_nets [dict get $counts failing] \
-    window_path_nets [dict get $counts window] \
-    neighbour_nets [dict get $counts neighbour] \
-    failing_endpoints $failing_endpoints \
-    router_markers $markers \
-    hold $hold \
-    held_attempt $held_attempt \
-    seconds $seconds
-write_result [file join $out noise_ps.txt] $result
-say "noise_ps [dict get $result noise_ps] ps, [llength $route_nets] nets routed, $seconds s"
+file copy [file join $pass_dir noise_ps.txt] [file join $out noise_ps.txt]
+say "copied pass $pass's result to [file join $out noise_ps.txt]"
+say "noise_ps [dict get $result noise_ps] ps at a window of [dict get $result window_ps] ps after $pass\
+    [expr {$pass == 1 ? "pass" : "passes"}], [llength $route_nets] nets routed in the last, $seconds s"

@@ -1,79 +1,15 @@
 # Noise figure from tables
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] noise_tables.tcl]
 
 set noise_script $root/scripts/noise_ps.tcl
 set case_dir $root/tests/cases/noise_window
-set figure_names {noise_ps floor_ps set_by window_ps hold_margin_ps window_endpoints counted_endpoints
+set figure_names {noise_ps floor_ps set_by window_ps fits passes hold_margin_ps window_endpoints counted_endpoints
   left_out_endpoints endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint
   worst_start_ps worst_noise_ps}
 set full_measure_names {nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
   router_markers hold held_attempt seconds}
-
-# Run the script in table mode and keep its status and output
-proc run_script {arguments} {
-  if {![file exists $::noise_script]} {
-    error "$::noise_script is missing"
-  }
-  set status 0
-  if {[catch {exec timeout -k 5 120 tclsh $::noise_script {*}$arguments < /dev/null 2>@1} output options]} {
-    set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS"} {
-      error "noise_ps.tcl did not run: $output"
-    }
-    set status [lindex $code 2]
-  }
-  regsub {\n?child process exited abnormally$} $output {} output
-  if {$status == 124 || $status == 137} {
-    error "noise_ps.tcl timed out"
-  }
-  return [dict create status $status output $output]
-}
-
-# Write the four tables of a check list into a fresh folder.
-# A check is {scene check pin start noise nets}. The noise table is written
-# in reverse, so the script must pair rows by check and not by line.
-proc write_tables {name checks rerouted} {
-  set dir [scratch $name]
-  set start {}
-  set noise {}
-  set paths {}
-  foreach item $checks {
-    lassign $item scene check pin start_slack noise_slack nets
-    lappend start [join [list $scene $check $pin $start_slack] \t]
-    set noise [linsert $noise 0 [join [list $scene $check $pin $noise_slack] \t]]
-    foreach net $nets {
-      lappend paths [join [list $scene $check $pin $net] \t]
-    }
-  }
-  write_text $dir/start.tsv "[join $start \n]\n"
-  write_text $dir/noise.tsv "[join $noise \n]\n"
-  write_text $dir/paths.tsv "[join $paths \n]\n"
-  write_text $dir/rerouted.txt "[join $rerouted \n]\n"
-  file mkdir $dir/out
-  return $dir
-}
-
-proc table_arguments {dir} {
-  return [list -start $dir/start.tsv -noise $dir/noise.tsv -paths $dir/paths.tsv \
-    -rerouted $dir/rerouted.txt -out $dir/out]
-}
-
-# Read noise_ps.txt as an ordered list of names and values
-proc read_figures {dir} {
-  set path $dir/noise_ps.txt
-  if {![file exists $path]} {
-    error "no noise_ps.txt in $dir"
-  }
-  set figures {}
-  foreach line [split [string trimright [read_text $path] \n] \n] {
-    if {![regexp {^(\S+) (\S+)$} $line -> name value]} {
-      error "noise_ps.txt has a line that is not a name and a value: '$line'"
-    }
-    lappend figures $name $value
-  }
-  return $figures
-}
 
 # Measure a check list and return the script's result and its figures
 proc measure {name checks rerouted {options {}}} {
@@ -86,26 +22,6 @@ proc measure {name checks rerouted {options {}}} {
   say "$name: noise_ps [dict get $figures noise_ps] set by [dict get $figures set_by],\
     [dict get $figures counted_endpoints] of [dict get $figures window_endpoints] window checks counted"
   return [dict create figures $figures output [dict get $result output]]
-}
-
-# Compare the named figures, numbers by value and words as written
-proc figure_faults {figures expected} {
-  set faults {}
-  dict for {name value} $expected {
-    if {![dict exists $figures $name]} {
-      lappend faults "no $name line"
-      continue
-    }
-    set actual [dict get $figures $name]
-    if {[string is double -strict $value] && [string is double -strict $actual]} {
-      if {$actual != $value} {
-        lappend faults "$name is $actual, not $value"
-      }
-    } elseif {$actual ne $value} {
-      lappend faults "$name is $actual, not $value"
-    }
-  }
-  return $faults
 }
 
 # Run the script on bad input and list every way the stop falls short

@@ -32,3 +32,8 @@ narrow for this start and must be widened. The widening is not yet a rule
 of the tool (a measure at a wider window would reroute more paths and could
 move the figure again), and it was not run. The fft's run file gives the
 figure of this run.
+
+The rule was added afterwards (specification, section Noise figure): a
+measure whose figure does not fit widens the window to twice the figure
+plus 0.2 ps and routes again, up to four passes. On this start that is a
+second pass at 41 ps, which has not been run.
