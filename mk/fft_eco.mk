@@ -21,9 +21,10 @@ define eco_inputs
 endef
 
 # ecofix with every round: $(1) run folder, $(2) start database, $(3) shell
-# commands whose output ends the run file, $(4) name in messages
+# commands whose output ends the run file, $(4) name in messages, $(5) run
+# file and $(6) constraints folder, the fft's if not given
 define eco_run
-	$(call eco_inputs,$(1),$(2),$(3))
+	$(call eco_inputs,$(1),$(2),$(3),$(5),$(6))
 	@/usr/bin/time -v -o $(1)/time.txt bin/ecofix run $(1)/run.tcl; \
 	  status=$$?; echo "$(4): ecofix ended with status $$status"; [ $$status -le 1 ]
 	@sed -n '1,80p' $(1)/out/report.txt
@@ -147,3 +148,11 @@ fft-wide-judge-start:
 	@test -d $(FFT_WIDE_DIR)/signoff/parasitics || { echo "fft-wide-judge-start: run make fft-wide-signoff first"; exit 1; }
 	$(call eco_inputs,$(FFT_WIDE_DIR)/judge/inputs,$(FFT_WIDE_FINAL),echo "# The judge's run file",$(FFT_WIDE_RUN))
 	$(call judge_signoff,$(FFT_WIDE_DIR)/signoff,$(FFT_WIDE_DIR)/judge/inputs/run.tcl,$(FFT_WIDE_FINAL),$(FFT_WIDE_DIR)/judge/start)
+
+# Write the widened start's figures record from its sign-off and judge
+.PHONY: fft-wide-figures
+fft-wide-figures:
+	@test -f $(FFT_WIDE_DIR)/judge/start/judge.json || \
+	  { echo "fft-wide-figures: run make fft-wide-signoff and make fft-wide-judge-start first"; exit 1; }
+	@tclsh scripts/release_summary.tcl figures $(FFT_WIDE_DIR)/signoff $(FFT_WIDE_DIR)/judge/start \
+	  runs/fft-wide-start.figures -title "Start figures of the widened fft"

@@ -32,3 +32,21 @@ LDPC_DECK_CHECKS = drc,lvs,antenna
 ldpc-decks: ldpc-start
 	signoff run signoff/ldpc.toml --only $(LDPC_DECK_CHECKS) -j $(LDPC_CORES) $(LDPC_SIGNOFF_FILES) \
 	  --out $(LDPC_DIR)/decks
+
+# Judge the start on sign-off's parasitics
+LDPC_FINAL = $(LDPC_RESULTS)/6_final.odb
+LDPC_RUN  := blocks/ldpc/eco/run.tcl
+LDPC_SDC  := blocks/ldpc/sdc
+
+.PHONY: ldpc-judge-start ldpc-figures
+ldpc-judge-start:
+	@test -d $(LDPC_DIR)/signoff/parasitics || { echo "ldpc-judge-start: run make ldpc-signoff first"; exit 1; }
+	$(call eco_inputs,$(LDPC_DIR)/judge/inputs,$(LDPC_FINAL),echo "# The judge's run file",$(LDPC_RUN),$(LDPC_SDC))
+	$(call judge_signoff,$(LDPC_DIR)/signoff,$(LDPC_DIR)/judge/inputs/run.tcl,$(LDPC_FINAL),$(LDPC_DIR)/judge/start)
+
+# Write the start's figures record from its sign-off and judge
+ldpc-figures:
+	@test -f $(LDPC_DIR)/judge/start/judge.json || \
+	  { echo "ldpc-figures: run make ldpc-signoff and make ldpc-judge-start first"; exit 1; }
+	@tclsh scripts/release_summary.tcl figures $(LDPC_DIR)/signoff $(LDPC_DIR)/judge/start \
+	  runs/ldpc-start.figures -title "Start figures of the ldpc decoder"

@@ -7,24 +7,74 @@ RELEASE_DIR          ?= $(FFT_FULL_DIR)
 RELEASE_START_TARGET ?= fft-start
 RELEASE_FLOW         := $(FFT_FULL_DIR)/results/asap7/fft/base
 RELEASE_FLOW_CONFIG  := $(FFT_FULL_DIR)/src/flow/config.mk
+RELEASE_HOME         := blocks/fft
+RELEASE_RUN          := blocks/fft/eco/run.tcl
+RELEASE_SDC          := blocks/fft/sdc
 RELEASE_SIGNOFF      := signoff/fft.toml signoff/fft.limits.toml
+RELEASE_START_CHECKS := $(FFT_START_CHECKS)
+RELEASE_DECK_CHECKS  := $(DECK_CHECKS)
 RELEASE_CORES        ?= $(FFT_FULL_CORES)
 RELEASE_FIGURES      ?= runs/fft-start.figures
 RELEASE_RUN_LINES    := echo "\# Every round"
 RELEASE_ECO_STAGE    :=
+RELEASE_REFUSED      :=
 else ifeq ($(RELEASE_BLOCK),fft_ci)
 # The reduced start belongs to CI, so the release takes it as built
 RELEASE_DIR          ?= $(BUILD)/release/fft_ci
 RELEASE_START_TARGET ?=
 RELEASE_FLOW         := $(FFT_CI_DIR)/results/asap7/fft_ci/base
 RELEASE_FLOW_CONFIG  := $(FFT_CI_DIR)/src/flow/config_ci.mk
+RELEASE_HOME         := blocks/fft
+RELEASE_RUN          := blocks/fft/eco/run.tcl
+RELEASE_SDC          := blocks/fft/sdc
 RELEASE_SIGNOFF      := signoff/fft_ci.toml
+RELEASE_START_CHECKS := $(FFT_START_CHECKS)
+RELEASE_DECK_CHECKS  := $(DECK_CHECKS)
 RELEASE_CORES        ?= $(FFT_CI_CORES)
 RELEASE_FIGURES      ?= runs/fft-ci-start.figures
 RELEASE_RUN_LINES    := echo "\# The reduced block routes one round"; echo "option rounds 1"
 RELEASE_ECO_STAGE    := -D stage=eco
+RELEASE_REFUSED      :=
+else ifeq ($(RELEASE_BLOCK),fft_wide)
+RELEASE_DIR          ?= $(FFT_WIDE_DIR)
+RELEASE_START_TARGET ?= fft-wide-start
+RELEASE_FLOW         := $(FFT_WIDE_DIR)/results/asap7/fft_wide/base
+RELEASE_FLOW_CONFIG  := $(FFT_WIDE_DIR)/src/flow/config_wide.mk
+RELEASE_HOME         := blocks/fft
+RELEASE_RUN          := $(FFT_WIDE_RUN)
+RELEASE_SDC          := blocks/fft/sdc
+RELEASE_SIGNOFF      := signoff/fft_wide.toml signoff/fft_wide.limits.toml
+RELEASE_START_CHECKS := $(FFT_START_CHECKS)
+RELEASE_DECK_CHECKS  := $(DECK_CHECKS)
+RELEASE_CORES        ?= $(FFT_FULL_CORES)
+RELEASE_FIGURES      ?= runs/fft-wide-start.figures
+RELEASE_RUN_LINES    := echo "\# Every round"
+RELEASE_ECO_STAGE    :=
+RELEASE_REFUSED      :=
+else ifeq ($(RELEASE_BLOCK),ldpc)
+RELEASE_DIR          ?= $(LDPC_DIR)
+RELEASE_START_TARGET ?= ldpc-start
+RELEASE_FLOW         := $(LDPC_RESULTS)
+RELEASE_FLOW_CONFIG  := $(LDPC_DIR)/src/blocks/ldpc/flow/config.mk
+RELEASE_HOME         := blocks/ldpc
+RELEASE_RUN          := $(LDPC_RUN)
+RELEASE_SDC          := $(LDPC_SDC)
+RELEASE_SIGNOFF      := signoff/ldpc.toml signoff/ldpc.limits.toml
+RELEASE_START_CHECKS := $(LDPC_START_CHECKS)
+RELEASE_DECK_CHECKS  := $(LDPC_DECK_CHECKS)
+RELEASE_CORES        ?= $(LDPC_CORES)
+RELEASE_FIGURES      ?= runs/ldpc-start.figures
+RELEASE_RUN_LINES    := echo "\# Every round"
+RELEASE_ECO_STAGE    :=
+
+# Refuse a probe's core period, which the SDC would take from the
+# environment, and another work folder, since sign-off's configuration
+# names the frozen start in build/ldpc
+RELEASE_MOVED        := $(filter-out $(abspath build/ldpc),$(abspath $(LDPC_DIR)))
+RELEASE_REFUSED      := $(if $(LDPC_CORE_PS),LDPC_CORE_PS is set)$(if $(LDPC_CORE_PS),$(if $(RELEASE_MOVED), and ))$(if \
+                        $(RELEASE_MOVED),LDPC_DIR is not build/ldpc)
 else
-$(error RELEASE_BLOCK must be fft or fft_ci, not $(RELEASE_BLOCK))
+$(error RELEASE_BLOCK must be fft, fft_ci, fft_wide or ldpc, not $(RELEASE_BLOCK))
 endif
 
 RELEASE_START  := $(RELEASE_FLOW)/6_final.odb
@@ -46,13 +96,13 @@ RELEASE_ROUTE   := bin/ecofix $(addprefix lib/ecofix/,main.tcl runfile.tcl valid
                    parasitics.tcl edits.tcl changelist.tcl digest.tcl proc.tcl worker.tcl route.tcl \
                    extract.tcl) scripts/start_inputs.tcl tool:openroad
 RELEASE_JUDGING := bin/ecofix-judge lib/judge scripts/judge_prepare.tcl tool:openroad tool:sta
-RELEASE_INPUTS  := blocks/fft/eco/run.tcl blocks/fft/sdc
-RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending blocks/fft/design.json blocks/fft/rtl \
-                   blocks/fft/sdc blocks/fft/sim tool:signoff
+RELEASE_INPUTS  := $(RELEASE_RUN) $(RELEASE_SDC)
+RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_HOME)/design.json $(RELEASE_HOME)/rtl \
+                   $(RELEASE_SDC) $(RELEASE_HOME)/sim tool:signoff
 RELEASE_GDS     := scripts/stream_gds.sh $(dir $(RELEASE_FLOW_CONFIG)) $(FLOW_HOME)/Makefile \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
                    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt tool:openroad tool:klayout
-RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending blocks/fft/design.json \
+RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_HOME)/design.json \
                    $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc tool:signoff tool:klayout
 
 # Run a stage unless its key matches and its outputs exist: $(1) stage,
@@ -75,6 +125,7 @@ endef
         release-noise-stream release-noise-decks release-compare release-summary
 
 release:
+	$(if $(RELEASE_REFUSED),@echo "release: $(RELEASE_BLOCK) refused because $(RELEASE_REFUSED)"; exit 1)
 	@echo "release: $(RELEASE_BLOCK) in $(RELEASE_DIR), started $$(date '+%F %H:%M:%S')"
 	@mkdir -p $(RELEASE_DIR)/release
 	$(if $(RELEASE_START_TARGET),$(MAKE) --no-print-directory $(RELEASE_START_TARGET),@echo "release: the start in $(RELEASE_FLOW) is taken as built")
@@ -84,7 +135,7 @@ release:
 	$(call release_stage,start-check,start-signoff start-judge,$(RELEASE_FIGURES) scripts/release_summary.tcl,$(RELEASE_DIR)/release/start.figures,,release-start-check)
 	$(call release_stage,start-decks,start,$(RELEASE_DECKS),$(RELEASE_DIR)/decks_start/report.json,seed $(RELEASE_DECK_SEED),release-start-decks)
 	$(call release_stage,noise-ps,start,$(RELEASE_ROUTE) $(RELEASE_JUDGING) $(RELEASE_INPUTS) scripts/noise_ps.tcl,$(RELEASE_DIR)/noise_ps/noise_ps.txt,,release-noise-ps)
-	@tclsh scripts/release_summary.tcl noise-option $(RELEASE_DIR)/noise_ps/noise_ps.txt blocks/fft/eco/run.tcl \
+	@tclsh scripts/release_summary.tcl noise-option $(RELEASE_DIR)/noise_ps/noise_ps.txt $(RELEASE_RUN) \
 	  $(RELEASE_DIR)/release/noise_ps.option
 	$(call release_stage,eco,start,$(RELEASE_TOOL) $(RELEASE_INPUTS) $(RELEASE_DIR)/release/noise_ps.option,$(RELEASE_ECO)/out/final.odb $(RELEASE_ECO)/out/changes.tcl,$(RELEASE_RUN_LINES),release-eco)
 	@$(MAKE) --no-print-directory -j3 release-after-eco
@@ -122,7 +173,7 @@ release-chain-compare:
 # sign-off empties the folder first.
 define release_decks
 	@echo "release: decks on $(1), log $(3).log"
-	@signoff run $(firstword $(RELEASE_SIGNOFF)) -D odb=$(1) -D gds=$(2) $(4) --only $(DECK_CHECKS) \
+	@signoff run $(firstword $(RELEASE_SIGNOFF)) -D odb=$(1) -D gds=$(2) $(4) --only $(RELEASE_DECK_CHECKS) \
 	  --seed $(RELEASE_DECK_SEED) -j $(RELEASE_CORES) --out $(3) > $(3).log 2>&1; \
 	  status=$$?; tail -20 $(3).log; \
 	  [ $$status -le 1 ] && [ -f $(3)/report.json ] || { echo "release: decks ended with status $$status"; exit 1; }
@@ -138,14 +189,14 @@ release-start:
 release-start-signoff:
 	@rm -rf $(RELEASE_DIR)/signoff
 	@echo "release: sign-off of the start, log $(RELEASE_DIR)/signoff.log"
-	@signoff run $(firstword $(RELEASE_SIGNOFF)) --only $(FFT_START_CHECKS) -j $(RELEASE_CORES) \
+	@signoff run $(firstword $(RELEASE_SIGNOFF)) --only $(RELEASE_START_CHECKS) -j $(RELEASE_CORES) \
 	  --out $(RELEASE_DIR)/signoff > $(RELEASE_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(RELEASE_DIR)/signoff.log; \
 	  [ $$status -le 1 ] && [ -f $(RELEASE_DIR)/signoff/report.json ] || \
 	  { echo "release: sign-off of the start ended with status $$status"; exit 1; }
 
 release-start-judge:
-	$(call eco_inputs,$(RELEASE_JUDGE)/inputs,$(RELEASE_START),echo "# The judge's run file")
+	$(call eco_inputs,$(RELEASE_JUDGE)/inputs,$(RELEASE_START),echo "# The judge's run file",$(RELEASE_RUN),$(RELEASE_SDC))
 	$(call judge_signoff,$(RELEASE_DIR)/signoff,$(RELEASE_JUDGE)/inputs/run.tcl,$(RELEASE_START),$(RELEASE_JUDGE)/start)
 
 release-start-check:
@@ -157,11 +208,11 @@ release-start-decks:
 	$(call release_decks,$(RELEASE_START),$(RELEASE_FLOW)/6_final.gds,$(RELEASE_DIR)/decks_start,)
 
 release-noise-ps:
-	$(call eco_inputs,$(RELEASE_DIR)/noise_ps_run,$(RELEASE_START),echo "# The noise_ps measurement")
+	$(call eco_inputs,$(RELEASE_DIR)/noise_ps_run,$(RELEASE_START),echo "# The noise_ps measurement",$(RELEASE_RUN),$(RELEASE_SDC))
 	@tclsh scripts/noise_ps.tcl -run $(RELEASE_DIR)/noise_ps_run/run.tcl -out $(RELEASE_DIR)/noise_ps -jobs 4
 
 release-eco:
-	$(call eco_run,$(RELEASE_ECO),$(RELEASE_START),$(RELEASE_RUN_LINES); cat $(RELEASE_DIR)/release/noise_ps.option,release-eco)
+	$(call eco_run,$(RELEASE_ECO),$(RELEASE_START),$(RELEASE_RUN_LINES); cat $(RELEASE_DIR)/release/noise_ps.option,release-eco,$(RELEASE_RUN),$(RELEASE_SDC))
 
 # A failing verdict on the result or the noise reference is a finding of
 # the summary, which reads every item, so only a sign-off error stops here

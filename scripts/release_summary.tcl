@@ -5,6 +5,7 @@ package require json
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set usage "usage: release_summary.tcl start-check RECORD SIGNOFF_DIR JUDGE_DIR MEASURED_OUT
+       release_summary.tcl figures SIGNOFF_DIR JUDGE_DIR OUT -title TEXT
        release_summary.tcl noise-option RESULT RUNFILE OPTION_OUT
        release_summary.tcl summary -block NAME -dir RELEASE_DIR -out FILE"
 
@@ -42,12 +43,26 @@ proc number {value where} {
     return $value
 }
 
+# Figures of a start record
+set signoff_figures {cell_area_um2 utilisation_pct wire_length_um router_violations setup_slack_ns hold_slack_ns}
+set scene_figures {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps slew_violations cap_violations}
+
+# Tolerance of each kind of figure, the first matching pattern
+set tolerances {
+    signoff.router_violations 0
+    signoff.*_slack_ns        0.00001
+    signoff.*                 0.01
+    judge.cell_area_um2       0.001
+    judge.*_violations        0
+    judge.*_ps                0.01
+}
+
 # The start's figures as a dict of name to value, from sign-off's report
 # and from the judge on sign-off's parasitics
 proc start_figures {signoff_dir judge_dir} {
     set figures [dict create]
     set report [read_json [file join $signoff_dir report.json]]
-    foreach name {cell_area_um2 utilisation_pct wire_length_um router_violations setup_slack_ns hold_slack_ns} {
+    foreach name $::signoff_figures {
         if {[dict exists $report figures $name]} {
             dict set figures signoff.$name [dict get $report figures $name]
         }
@@ -126,13 +141,130 @@ proc start_check {record_path signoff_dir judge_dir measured_path} {
     say "all [llength $lines] figures agree with $record_path"
 }
 
+# Comment lines of a paragraph, wrapped at 76 columns
+proc comment {text} {
+    set lines {}
+    set line "#"
+    foreach word [split $text] {
+        if {$word eq ""} {
+            continue
+        }
+        if {[string length "$line $word"] > 76 && $line ne "#"} {
+            lappend lines $line
+            set line "#"
+        }
+        append line " $word"
+    }
+    lappend lines $line
+    return $lines
+}
+
+# A file followed through its links
+proc resolved {path} {
+    set path [file normalize $path]
+    for {set depth 0} {$depth < 8 && [file type $path] eq "link"} {incr depth} {
+        set path [file normalize [file join [file dirname $path] [file readlink $path]]]
+    }
+    return $path
+}
+
+# Write a start record from sign-off's report and the judge of the start
+proc figures_record {signoff_dir judge_dir out title} {
+    if {$title eq "" || [string first \n $title] >= 0} {
+        fail "the title must be one line of text"
+    }
+    set measured [start_figures $signoff_dir $judge_dir]
+    set report [read_json [file join $signoff_dir report.json]]
+    set judge [read_json [file join $judge_dir judge.json]]
+    foreach key {version verdict} {
+        if {![dict exists $report $key]} {
+            fail "[file join $signoff_dir report.json] gives no $key"
+        }
+    }
+
+    # Require the judge to have timed sign-off's own parasitics
+    if {![file isdirectory [file join $signoff_dir parasitics]]} {
+        fail "[file join $signoff_dir parasitics] does not exist"
+    }
+    set parasitics [resolved [file join $signoff_dir parasitics]]
+    if {![dict exists $judge spef] || [dict size [dict get $judge spef]] == 0} {
+        fail "[file join $judge_dir judge.json] names no parasitics"
+    }
+    dict for {corner spef} [dict get $judge spef] {
+        if {![file exists $spef]} {
+            fail "the judge's $corner parasitics $spef do not exist"
+        }
+        if {[file dirname [resolved $spef]] ne $parasitics} {
+            fail "the judge in $judge_dir timed $spef at $corner, which is not sign-off's in $parasitics"
+        }
+    }
+
+    # List the record's figures in order, signoff first
+    set names [lmap name $::signoff_figures {string cat signoff. $name}]
+    lappend names judge.cell_area_um2
+    set scenes [dict keys [dict get $judge scenes]]
+    if {$scenes eq {}} {
+        fail "[file join $judge_dir judge.json] holds no scene"
+    }
+    foreach scene $scenes {
+        foreach name $::scene_figures {
+            lappend names judge.$scene.$name
+        }
+    }
+
+    # Take each figure's value and the tolerance of its kind
+    set lines {}
+    foreach name $names {
+        if {![dict exists $measured $name]} {
+            fail "no figure $name in $signoff_dir or $judge_dir"
+        }
+        set value [number [dict get $measured $name] $name]
+        set tolerance ""
+        foreach {pattern limit} $::tolerances {
+            if {[string match $pattern $name]} {
+                set tolerance $limit
+                break
+            }
+        }
+        if {$tolerance eq ""} {
+            fail "no tolerance for $name"
+        }
+        lappend lines [format "%-36s %16s %s" $name $value $tolerance]
+    }
+
+    # Write the header
+    set header [list "# $title" "#"]
+    lappend header {*}[comment "One figure a line: its name, its value and the largest difference that\
+        still counts as equal. signoff figures come from sign-off's report of the start, judge figures\
+        from the judge on sign-off's parasitics."] "#"
+    lappend header {*}[comment "Measured by sign-off [dict get $report version] in $signoff_dir\
+        (verdict [dict get $report verdict]) and by the judge in $judge_dir on the parasitics in\
+        [file join $signoff_dir parasitics]. The tolerances are those of an exact rebuild."] "#"
+    lappend header {*}[comment "This file is generated. Write it again with this command rather than by hand:"]
+    lappend header "#   tclsh scripts/release_summary.tcl figures $signoff_dir $judge_dir $out \\"
+    lappend header "#     -title \"$title\""
+
+    # Write the record whole, so that a failed write leaves no partial one
+    set partial $out.partial
+    if {[catch {
+        set channel [open $partial w]
+        puts $channel [join [concat $header [list ""] $lines] \n]
+        close $channel
+        file rename -force $partial $out
+    } message]} {
+        file delete $partial
+        fail "cannot write $out: $message"
+    }
+    say "wrote [llength $lines] figures of [llength $scenes] scenes to $out"
+}
+
 # Check the noise_ps result and write the run-file option
 proc noise_option {result_path runfile option_path} {
-    set fields {noise_ps floor_ps set_by window_ps hold_margin_ps window_endpoints counted_endpoints
-        left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
-        endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint worst_start_ps
-        worst_noise_ps router_markers hold held_attempt seconds}
-    set numbers {noise_ps floor_ps window_ps hold_margin_ps window_endpoints counted_endpoints
+    set fields {noise_ps floor_ps set_by window_ps fits passes hold_margin_ps window_endpoints
+        counted_endpoints left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets
+        failing_endpoints endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint
+        worst_start_ps worst_noise_ps router_markers hold held_attempt seconds}
+    set numbers {noise_ps floor_ps window_ps fits passes hold_margin_ps window_endpoints counted_endpoints
         left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
         endpoints_compared worst_move_ps worst_start_ps worst_noise_ps router_markers seconds}
     set result [dict create]
@@ -153,6 +285,12 @@ proc noise_option {result_path runfile option_path} {
         }
     }
 
+    # Refuse a figure that its own window does not cover
+    if {[dict get $result fits] ne "1"} {
+        fail "$result_path gives fits [dict get $result fits]: noise_ps [dict get $result noise_ps] ps\
+            does not fit its window of [dict get $result window_ps] ps"
+    }
+
     # Take the committed value from the run file, else ecofix's default
     set committed ""
     foreach line [split [read_text $runfile] \n] {
@@ -167,7 +305,8 @@ proc noise_option {result_path runfile option_path} {
     }
 
     dict with result {
-        say "noise_ps $noise_ps ps measured; the committed run file gives $committed"
+        say "noise_ps $noise_ps ps measured at a window of $window_ps ps (pass $passes);\
+            the committed run file gives $committed"
         say "worst move $worst_move_ps ps: $worst_check at $worst_endpoint in $worst_scene,\
             $worst_start_ps ps at the start and $worst_noise_ps ps after the noise route of $nets nets"
         set channel [open $option_path w]
@@ -494,6 +633,12 @@ switch -- [lindex $argv 0] {
             fail $usage
         }
         start_check {*}[lrange $argv 1 end]
+    }
+    figures {
+        if {[llength $argv] != 6 || [lindex $argv 4] ne "-title"} {
+            fail $usage
+        }
+        figures_record {*}[lrange $argv 1 3] [lindex $argv 5]
     }
     noise-option {
         if {[llength $argv] != 4} {

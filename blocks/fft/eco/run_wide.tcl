@@ -81,11 +81,8 @@ route -min_layer M2 -max_layer M7 -clock_min_layer M4 \
 
 output out
 
-# The setup pass on the frozen full-size start gained up to the 20th sweep
-# (33.0% of func/slow's TNS after 8 sweeps, 40.2% after 20),
-# as its planner record in the run records shows.
+# Set the tuning options as in every block's run file. On the 16-bit fft's
+# full-size start the setup pass gained up to its 20th sweep, and a second
+# round still removed 11% of func/slow's start TNS.
 option setup_sweeps 20
-
-# The last round plans no setup, and the second round of the first full-size
-# run still removed 11% of func/slow's start TNS, so the fft gets four rounds.
 option rounds 4

@@ -69,7 +69,8 @@ Other targets:
 | `make fft-bench-wide` | The fft testbench at 17-bit samples |
 | `make fft-wide-start`, `make fft-wide-signoff`, `make fft-wide-judge-start` | The widened fft (17-bit samples, fakeram7_256x34) through the stock flow, its sign-off and its judge |
 | `make ldpc-bench`, `make ldpc-bench-ci` | The ldpc model's self-test and the testbench in the full, short and conflict configurations, or CI's share of them |
-| `make ldpc-start`, `make ldpc-signoff` | The ldpc decoder through the stock flow and its sign-off |
+| `make ldpc-start`, `make ldpc-signoff`, `make ldpc-judge-start` | The ldpc decoder through the stock flow, its sign-off and its judge |
+| `make fft-wide-figures`, `make ldpc-figures` | Writes the start's figures record (`runs/fft-wide-start.figures`, `runs/ldpc-start.figures`) from its sign-off and its judge, for the release's start check |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
 | `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
 | `make fft-noise`, `make fft-compare` | The noise reference and OpenROAD's own repair on the full-size start |
@@ -77,7 +78,7 @@ Other targets:
 | `make fft-judge-start`, `make fft-judge-eco`, `make fft-judge-noise` | The judge of the full-size start, result and noise reference, on sign-off's SPEF |
 | `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run of any run file, see `mk/judge.mk` |
 | `make picture` | A small placement picture, with the cells of a change list in red |
-| `make release` | The whole full-size release: the frozen start and its check against `runs/fft-start.figures`, the noise_ps measure, ecofix with every round, sign-off and the judge on the result and on the DRC noise reference, the comparison run and a summary of every bar. The result's sign-off and judge, the noise reference and the comparison run go side by side. Each stage is redone only when the content of its inputs changes, so a release can continue from the build cache (`RELEASE_BLOCK=fft_ci` runs it on the reduced start) |
+| `make release` | The whole full-size release: the frozen start and its check against the start's figures record (`runs/fft-start.figures` for the fft), the noise_ps measure, ecofix with every round, sign-off and the judge on the result and on the DRC noise reference, the comparison run and a summary of every bar. The result's sign-off and judge, the noise reference and the comparison run go side by side. Each stage is redone only when the content of its inputs changes, so a release can continue from the build cache (`RELEASE_BLOCK=fft_wide` or `RELEASE_BLOCK=ldpc` runs it on another block with its own run file, constraints and sign-off, and `RELEASE_BLOCK=fft_ci` on the reduced start). The ldpc release refuses to run with `LDPC_CORE_PS` set or with an `LDPC_DIR` other than `build/ldpc` |
 
 `ECOFIX_THREADS` sets the threads of the route, extraction and checker
 processes (default 4). The full-size release took 31.2 GB at most, in the
@@ -230,7 +231,9 @@ landing of 52eaa65 took 1,830 s.
   fft: a bus register's input 12 ps from its bar moved by 20.0 ps, so
   noise_ps is 20.1 ps (`runs/fft-noise-ps-2.md`). That is above the 9.9 ps
   for which the specification's 20 ps window holds, so the window is too
-  narrow for this start; widening it by rule is not built.
+  narrow for this start. The measure now widens the window by rule and
+  routes again (tests `noise_widen-*`), but the wider measure has not run
+  on the full-size fft, so its figure is not known.
 - The setup pass past its target keeps only candidates that gain more than
   noise_ps of summed TNS once every scene meets its target, and most single
   edits on these blocks gain 0.5 to 6 ps, so with 20.1 ps few edits will be
