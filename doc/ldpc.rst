@@ -912,7 +912,11 @@ would need an addressed store.
 Cycle count. A testbench can count C(n) in decoder clock cycles from the
 cycle in which ``decoder.copy_first`` is high to the cycle in which
 ``decoder.frame_done`` is high, both included. ``decoder.frame_done`` is
-high in the cycle of a frame's last output FIFO write.
+high in the cycle of a frame's last output FIFO write. The project's
+testbench reads these signals and the APP macro ports only when it is
+built with ``LDPC_PROBES`` defined, as ``make ldpc-bench`` builds it.
+Sign-off builds it without the define, around the flat netlists as
+well, and the bench then checks every frame at the ports alone.
 
 Cell count. The full-size block synthesizes to 25,656 standard cells and
 28 SRAMs with the flow's own synthesis (Yosys with the slang frontend, RVT

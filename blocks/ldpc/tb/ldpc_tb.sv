@@ -246,6 +246,11 @@ module ldpc_tb;
     out_ready = checking && !chance(output_gap);
   end
 
+`ifdef LDPC_PROBES
+  // The monitors below reach inside dut, so they are built only with
+  // LDPC_PROBES defined. Leave it undefined for a netlist, which has no
+  // hierarchy to reach into.
+
   // Base matrix and APP bank map
   localparam int LAYERS = 4;
   localparam int ROW_WEIGHT = 14;
@@ -425,7 +430,11 @@ module ldpc_tb;
   int smallest_gap = 1 << 30;
   longint pending_stalls = 0;
   longint bank_stalls = 0;
-  bit exact_cycles = 1;
+
+  // Hold to the model's count exactly in the runs that never stall the output
+  function automatic bit exact_cycles();
+    return test == "frames" || test == "sync" || test == "registers";
+  endfunction
 
   always @(posedge clk_io) begin
     if (stream_reset) decode_queue.delete();
@@ -472,7 +481,7 @@ module ldpc_tb;
           pending_stalls += frame_pending[decoding];
           bank_stalls += frame_bank[decoding];
           app_finish(decoding);
-          if (exact_cycles ? count != longint'(frame_cycles[decoding]) : count < longint'(frame_cycles[decoding]))
+          if (exact_cycles() ? count != longint'(frame_cycles[decoding]) : count < longint'(frame_cycles[decoding]))
             fail($sformatf("vector %0d (%s, %0d iterations): %0d decode cycles, the model gives %0d",
                            decoding, frame_kind[decoding], frame_iterations[decoding], count,
                            frame_cycles[decoding]));
@@ -485,6 +494,21 @@ module ldpc_tb;
       end
     end
   end
+
+  // Summarise cycles and stalls
+  task automatic report_cycles(input string what);
+    $display("ldpc_tb: %s: %0d frames timed, %0d at exactly the model's decode cycles, smallest gap %0d",
+             what, frames_timed, frames_timed_exact, smallest_gap == (1 << 30) ? 0 : smallest_gap);
+    $display("ldpc_tb: %s: stalls counted at the APP memory %0d pending and %0d bank, by the model %0d and %0d",
+             what, counted_pending, counted_bank, pending_stalls, bank_stalls);
+    $display("ldpc_tb: cycles %0d frames, %0d exact, stalls counted %0d pending %0d bank, by the model %0d pending %0d bank",
+             frames_timed, frames_timed_exact, counted_pending, counted_bank, pending_stalls, bank_stalls);
+  endtask
+`else
+  task automatic report_cycles(input string what);
+    $display("ldpc_tb: %s: decode cycles and APP stalls not checked, since LDPC_PROBES is not defined", what);
+  endtask
+`endif
 
   // Register bus monitor
   int bus_done = 0;
@@ -774,15 +798,6 @@ module ldpc_tb;
     expect_idle("after reset");
   endtask
 
-  task automatic report_cycles(input string what);
-    $display("ldpc_tb: %s: %0d frames timed, %0d at exactly the model's decode cycles, smallest gap %0d",
-             what, frames_timed, frames_timed_exact, smallest_gap == (1 << 30) ? 0 : smallest_gap);
-    $display("ldpc_tb: %s: stalls counted at the APP memory %0d pending and %0d bank, by the model %0d and %0d",
-             what, counted_pending, counted_bank, pending_stalls, bank_stalls);
-    $display("FIGURE decode %0d frames, %0d exact, stalls counted %0d pending %0d bank, by the model %0d pending %0d bank",
-             frames_timed, frames_timed_exact, counted_pending, counted_bank, pending_stalls, bank_stalls);
-  endtask
-
   // Runs
   task automatic run_frames(input bit sync);
     $display("ldpc_tb: every vector frame in mode %s, group by group, without stalls", sync ? "sync" : "func");
@@ -795,7 +810,9 @@ module ldpc_tb;
                group_count[g]);
     end
     expect_idle("after every frame");
+`ifdef LDPC_PROBES
     if (frames_timed != frames) fail($sformatf("%0d frames timed, expected %0d", frames_timed, frames));
+`endif
     report_cycles("frames");
   endtask
 
@@ -804,7 +821,6 @@ module ldpc_tb;
 
     $display("ldpc_tb: every group twice in random order with random valid and ready gaps");
     if (sync_run != 0) set_mode(1);
-    exact_cycles = 0;
     stall_phases = 1;
     for (int pass = 0; pass < 2; pass++) begin
       for (int g = 0; g < groups; g++) order[g] = g;
@@ -915,7 +931,6 @@ module ldpc_tb;
     name = core ? "core" : "io";
     $display("ldpc_tb: %s reset alone, in mid-traffic", name);
     if (sync_run != 0) set_mode(1);
-    exact_cycles = 0;
     bus_write_word(SCRATCH, 16'h5a3c);
     group = find_group("noisy_offset3");
     if (group < 0) stop("the vectors have no noisy_offset3 group");
@@ -992,7 +1007,6 @@ module ldpc_tb;
     int slow;
 
     $display("ldpc_tb: bus reset alone, in mid-traffic");
-    exact_cycles = 0;
 
     // Frames that decode alike with max_iterations 3 and 8 run across the reset
     bus_write_word(SCRATCH, 16'hc0de);

@@ -8,7 +8,7 @@ out=${LDPC_BENCH_OUT:-$root/build/ldpc_bench}
 jobs=${LDPC_BENCH_JOBS:-3}
 run_seconds=${LDPC_BENCH_RUN_SECONDS:-120}
 configs=("$@")
-[ ${#configs[@]} -gt 0 ] || configs=(full short conflict)
+[ ${#configs[@]} -gt 0 ] || configs=(full short conflict ports)
 cd "$root"
 
 runs=(
@@ -94,6 +94,32 @@ if [ ${#rtl[@]} -eq 0 ] || [ ! -f blocks/ldpc/rtl/ldpc_top.sv ]; then
   exit 1
 fi
 
+# Check that only LDPC_PROBES brings in the monitors inside dut, because
+# sign-off builds the bench without it, on its netlists too
+note "bench without LDPC_PROBES"
+if verilator -E -P blocks/ldpc/tb/ldpc_tb.sv > "$out/ldpc_tb_ports.sv" 2> "$out/rules.log" &&
+   verilator -E -P -DLDPC_PROBES blocks/ldpc/tb/ldpc_tb.sv > "$out/ldpc_tb_probes.sv" 2>> "$out/rules.log" &&
+   verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module ldpc_tb \
+     blocks/ldpc/sim/*.v blocks/fft/sim/*_ASAP7_75t_R.v "${rtl[@]}" blocks/ldpc/tb/ldpc_tb.sv >> "$out/rules.log" 2>&1; then
+  inside=$(sed 's/"[^"]*"//g' "$out/ldpc_tb_ports.sv" | grep -cE '\bdut\s*\.')
+  probes=$(sed 's/"[^"]*"//g' "$out/ldpc_tb_probes.sv" | grep -cE '\bdut\s*\.')
+  if [ "$inside" -ne 0 ]; then
+    sed 's/"[^"]*"//g' "$out/ldpc_tb_ports.sv" | grep -m 5 -E '\bdut\s*\.' | sed 's/^ */    /'
+    result fail "bench without LDPC_PROBES" "$inside lines reach inside dut"
+  elif [ "$probes" -eq 0 ]; then
+    result fail "bench without LDPC_PROBES" "LDPC_PROBES adds no monitor inside dut, so the probed runs would check less"
+  else
+    result pass "bench without LDPC_PROBES" "lints, no line inside dut, $probes with LDPC_PROBES"
+  fi
+else
+  grep -m 5 '%Error' "$out/rules.log" | sed 's/^/    /'
+  result fail "bench without LDPC_PROBES" "does not preprocess or lint, see $out/rules.log"
+fi
+
+# Take sign-off's runs from design.json
+signoff_runs=()
+mapfile -t signoff_runs < <(python3 -c 'import json; print("\n".join(json.load(open("blocks/ldpc/design.json"))["bench"]["plusargs"]))' 2> /dev/null)
+
 # Copy ldpc_top with other parameter defaults, since the bench sets no parameter of the block
 override() {
   local target=$1
@@ -116,6 +142,8 @@ for config in "${configs[@]}"; do
   rm -rf "$folder"
   mkdir -p "$folder/rtl"
   sources=()
+  probes=(-DLDPC_PROBES)
+  config_runs=("${runs[@]}")
 
   case $config in
     full)
@@ -130,15 +158,26 @@ for config in "${configs[@]}"; do
       lift=17
       bank_bit=3
       ;;
+    ports)
+      lift=23
+      bank_bit=0
+      probes=()
+      config_runs=("${signoff_runs[@]}")
+      ;;
     *)
-      note "unknown configuration $config (full, short or conflict)"
+      note "unknown configuration $config (full, short, conflict or ports)"
       failed=$((failed + 1))
       continue
       ;;
   esac
 
+  if [ ${#config_runs[@]} -eq 0 ]; then
+    result fail "$config runs" "no bench plusargs in blocks/ldpc/design.json"
+    continue
+  fi
+
   # Build the full size from the RTL as it stands, the others from a copy of ldpc_top
-  if [ "$config" = full ]; then
+  if [ "$lift" = 23 ]; then
     sources=("${rtl[@]}")
   elif override "$folder/rtl/ldpc_top.sv" Z "$lift" BANK_BIT "$bank_bit"; then
     for file in "${rtl[@]}"; do
@@ -150,29 +189,31 @@ for config in "${configs[@]}"; do
     done
   else
     result fail "$config build" "cannot set Z = $lift and BANK_BIT = $bank_bit in a copy of ldpc_top"
-    failed=$((failed + ${#runs[@]}))
-    note "$config: ${#runs[@]} runs not run"
+    failed=$((failed + ${#config_runs[@]}))
+    note "$config: ${#config_runs[@]} runs not run"
     continue
   fi
 
-  note "$config: building Z = $lift, BANK_BIT $bank_bit with Verilator on $jobs cores"
+  note "$config: building Z = $lift, BANK_BIT $bank_bit${probes[*]:+, LDPC_PROBES} with Verilator on $jobs cores"
   start=$SECONDS
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-         --top-module ldpc_tb -GLIFT=$lift -GBANK_BIT=$bank_bit -j "$jobs" --build-jobs "$jobs" \
+         --top-module ldpc_tb -GLIFT=$lift -GBANK_BIT=$bank_bit "${probes[@]}" -j "$jobs" --build-jobs "$jobs" \
          -Mdir "$folder/obj" -o ldpc_tb \
          blocks/ldpc/sim/*.v blocks/fft/sim/*_ASAP7_75t_R.v "${sources[@]}" blocks/ldpc/tb/ldpc_tb.sv > "$folder/build.log" 2>&1; then
     grep -m 5 '%Error' "$folder/build.log" | sed 's/^/    /'
     result fail "$config build" "see $folder/build.log"
-    failed=$((failed + ${#runs[@]}))
-    note "$config: ${#runs[@]} runs not run"
+    failed=$((failed + ${#config_runs[@]}))
+    note "$config: ${#config_runs[@]} runs not run"
     continue
   fi
   note "$config: built in $((SECONDS - start)) s"
 
   total=0
-  for run in "${runs[@]}"; do
+  logs=()
+  for run in "${config_runs[@]}"; do
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
     log="$folder/$name.log"
+    logs+=("$log")
     start_ns=$(date +%s%N)
     # shellcheck disable=SC2086
     timeout "$run_seconds" "$folder/obj/ldpc_tb" $run > "$log" 2>&1
@@ -182,7 +223,7 @@ for config in "${configs[@]}"; do
     last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
     elapsed="$(printf '%d.%03d s' $((milliseconds / 1000)) $((milliseconds % 1000)))"
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|ERROR' "$log"; then
-      figure=$(grep -o 'FIGURE decode .*' "$log" | sed 's/FIGURE decode //')
+      figure=$(grep -o 'ldpc_tb: cycles .*' "$log" | sed 's/ldpc_tb: cycles //')
       result pass "$config $name" "$elapsed, $(grep -o '[0-9]* frames and [0-9]* words checked' "$log")${figure:+, cycles: $figure}"
     else
       [ $status -eq 124 ] && note "$config $name: timed out after $run_seconds s"
@@ -191,6 +232,18 @@ for config in "${configs[@]}"; do
     fi
   done
   note "$config: runs took $(printf '%d.%03d' $((total / 1000)) $((total % 1000))) s together"
+
+  # Hold sign-off's runs to its 40 s of processor time together
+  if [ "$config" = ports ]; then
+    seconds=$(cat "${logs[@]}" | awk '/^- Verilator: cpu / { sum += $4; count++ } END { printf "%d %.3f", count, sum }')
+    if [ "${seconds% *}" != ${#config_runs[@]} ]; then
+      result fail "ports time" "Verilator reported the processor time of ${seconds% *} of ${#config_runs[@]} runs"
+    elif awk -v sum="${seconds#* }" 'BEGIN { exit !(sum < 40) }'; then
+      result pass "ports time" "${seconds#* } s of processor time in ${#config_runs[@]} runs, under 40 s"
+    else
+      result fail "ports time" "${seconds#* } s of processor time in ${#config_runs[@]} runs, 40 s at most"
+    fi
+  fi
 done
 
 echo "$passed passed, $failed failed"
