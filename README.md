@@ -135,7 +135,7 @@ its records are kept as history.
 | Planted faults | Built and run in CI: four rows (the fourth in the ldpc RTL), all caught (`tests/planted/README.rst`) |
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
-| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 35 runs (full Z = 23, short Z = 17, and the conflict configuration that shows the bank rule); CI runs the short and conflict ones |
+| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 48 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones |
 | ldpc stock flow | Constraints and flow settings written and probed at several core periods but not committed; no start |
 | Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); runs at 1370 and 1390 ps ended unfinished, so it is not frozen |
 | Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1310 ps the same (5 min 05 s, `runs/fft-wide-start-1.md`) |
