@@ -9,7 +9,7 @@ FFT_CI_CORES   ?= 4
 # The flow's own rules, which belong to its sources
 include blocks/fft/flow/start.mk
 
-.PHONY: fft-frozen-src fft-start fft-ci-start fft-signoff fft-ci-signoff fft-wide-start fft-wide-signoff \
+.PHONY: fft-frozen-src fft-start fft-ci-start fft-signoff fft-ci-signoff fft-wide-frozen-src fft-wide-start fft-wide-signoff \
         fft-decks fft-wide-decks fft-ci-decks
 
 # The full-size start is frozen, so it is built from the block's sources
@@ -31,9 +31,20 @@ fft-start: fft-frozen-src
 fft-ci-start:
 	$(call fft_flow,$(FFT_CI_DIR),config_ci.mk,fft_ci,$(FFT_CI_CORES),$(CURDIR))
 
-# The netlist drop that widens the samples to 17 bits
-fft-wide-start:
-	$(call fft_flow,$(FFT_WIDE_DIR),config_wide.mk,fft_wide,$(FFT_FULL_CORES),$(CURDIR))
+# The netlist drop that widens the samples to 17 bits, frozen at its own
+# commit like the full-size start
+FFT_WIDE_FROZEN     := 8f6493a
+FFT_WIDE_FROZEN_SRC := $(BUILD)/fft_wide_frozen_src
+
+fft-wide-frozen-src:
+	@git cat-file -e $(FFT_WIDE_FROZEN)^{commit} 2>/dev/null || \
+	  { echo "fft: commit $(FFT_WIDE_FROZEN) of the widened start is not in this checkout's history"; exit 1; }
+	@rm -rf $(FFT_WIDE_FROZEN_SRC) && mkdir -p $(FFT_WIDE_FROZEN_SRC)
+	@git archive $(FFT_WIDE_FROZEN) blocks/fft/rtl blocks/fft/sdc blocks/fft/flow | tar -x -C $(FFT_WIDE_FROZEN_SRC)
+	@echo "fft: sources of the widened start taken from commit $(FFT_WIDE_FROZEN)"
+
+fft-wide-start: fft-wide-frozen-src
+	$(call fft_flow,$(FFT_WIDE_DIR),config_wide.mk,fft_wide,$(FFT_FULL_CORES),$(FFT_WIDE_FROZEN_SRC))
 
 # Judge a start with the sign-off checks that bear on it. The frozen check
 # is left out, since it compares an ECO result with the start.
