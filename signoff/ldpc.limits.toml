@@ -17,12 +17,12 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.75
+period_ns = 0.66
 
 [[timing.clock]]
 name = "clk_decoder"
 modes = ["func"]
-period_ns = 0.75
+period_ns = 0.66
 
 [[timing.clock]]
 name = "clk_decoder"

@@ -5,7 +5,7 @@ set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 # Clock periods (ps)
 set io_period 1500
 set bus_period 1000
-set core_period 750
+set core_period 660
 
 # A probe run of the flow gives its own core period in the environment.
 # Never leave LDPC_CORE_PS set in a shell that runs sign-off or ecofix on
