@@ -7,10 +7,31 @@ LDPC_CORE_PS ?=
 # The flow's own rules, which belong to its sources
 include blocks/ldpc/flow/start.mk
 
-.PHONY: ldpc-start ldpc-signoff ldpc-decks
+.PHONY: ldpc-frozen-src ldpc-start ldpc-signoff ldpc-decks
 
-ldpc-start:
-	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(CURDIR))
+# The start is frozen, so it is built from the block's sources at the
+# commit where it was frozen. A probe's period runs on the working tree.
+LDPC_FROZEN     := f01812d
+LDPC_FROZEN_SRC := $(BUILD)/ldpc_frozen_src
+
+ldpc-frozen-src:
+	@git cat-file -e $(LDPC_FROZEN)^{commit} 2>/dev/null || \
+	  { echo "ldpc: commit $(LDPC_FROZEN) of the frozen start is not in this checkout's history"; exit 1; }
+	@rm -rf $(LDPC_FROZEN_SRC) && mkdir -p $(LDPC_FROZEN_SRC)
+	@git archive $(LDPC_FROZEN) blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow | \
+	  tar -x -C $(LDPC_FROZEN_SRC)
+	@echo "ldpc: sources of the frozen start taken from commit $(LDPC_FROZEN)"
+
+ldpc-start: $(if $(LDPC_CORE_PS),,ldpc-frozen-src)
+	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(if $(LDPC_CORE_PS),$(CURDIR),$(abspath $(LDPC_FROZEN_SRC))))
+
+# Check that LDPC_DIR holds a finished start. Sign-off never builds one,
+# because a period given on the command line that differs from the one a
+# start was built with would make the start rules discard it.
+.PHONY: ldpc-built
+ldpc-built:
+	@test -f $(LDPC_RESULTS)/6_final.odb && test -f $(LDPC_RESULTS)/6_final.gds || \
+	  { echo "ldpc: $(LDPC_DIR) holds no finished start; run make ldpc-start first"; exit 1; }
 
 # Sign-off reads the layout of LDPC_DIR, and a probe's core period
 LDPC_RESULTS       = $(LDPC_DIR)/results/asap7/ldpc/base
@@ -21,7 +42,7 @@ LDPC_SIGNOFF_FILES = -D odb=$(LDPC_RESULTS)/6_final.odb -D gds=$(LDPC_RESULTS)/6
 # is left out, since it compares an ECO result with the start.
 LDPC_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
 
-ldpc-signoff: ldpc-start
+ldpc-signoff: ldpc-built
 	signoff run signoff/ldpc.toml --only $(LDPC_START_CHECKS) -j $(LDPC_CORES) $(LDPC_SIGNOFF_FILES) \
 	  --out $(LDPC_DIR)/signoff
 
@@ -29,7 +50,7 @@ ldpc-signoff: ldpc-start
 # against
 LDPC_DECK_CHECKS = drc,lvs,antenna
 
-ldpc-decks: ldpc-start
+ldpc-decks: ldpc-built
 	signoff run signoff/ldpc.toml --only $(LDPC_DECK_CHECKS) -j $(LDPC_CORES) $(LDPC_SIGNOFF_FILES) \
 	  --out $(LDPC_DIR)/decks
 
