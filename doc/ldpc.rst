@@ -587,7 +587,7 @@ select logic runs on it.
    * - Clock
      - Period (ps)
    * - ``clk_core``
-     - 1250 at the first run, then steered
+     - 660, steered
    * - ``clk_io``
      - 1500
    * - ``clk_bus``
@@ -595,25 +595,26 @@ select logic runs on it.
    * - ``clk_decoder`` in mode ``sync``
      - 1500
 
-The core period is steered by the flow. The first routed start gives the
-period at which setup WNS at the slow corner would be zero, and the next
-run sets the period so that the start's WNS lies between 5 and 10% of the
-period. The first run starts at 1250 ps. The synthesized netlist, with its
-high-fanout nets buffered and no wires, has its worst decoder path at
-1,092 ps at the slow corner (``w1_position`` through the index compare and
-the write-back sum of stage W1 into ``app_new``). The start adds wires, the clock tree, 20 ps
-of uncertainty and the 5% derate, and the flow's repairs take some of that
-back with LVT and SLVT cells.
+The core period is steered so that the start's setup WNS at the slow
+corner, as sign-off measures it, lies between 5 and 10% of the period.
+The RTL was planned at 1250 ps, where the synthesized netlist, in RVT
+cells with its high-fanout nets buffered and no wires, has its worst
+decoder path at 1,092 ps (``w1_position`` through the index compare and
+the write-back sum of stage W1 into ``app_new``). Synthesis at the core
+period and the flow's repairs with LVT and SLVT cells reach much shorter
+periods than that. Starts at 750 and 775 ps met setup after the route
+(+3.3 and +9.7 ps), so runs at 640, 660 and 690 ps followed. The run at
+640 ps missed by 64.9 ps (10.1%) and the one at 660 ps by 54.9 ps (8.3%),
+so the core period is 660 ps.
 
 The io period follows from two needs. In mode ``sync`` the decoder runs
 on ``clk_io``, so the io period must stay at least 10% above the core
 period for the decoder paths to keep their slack in that mode. 1500 ps
-is 20% above the first run's core period, and it must be raised if the
-core period is steered above 1360 ps. The
-streams need far less. A frame is 16 beats in and 16 words out, and at
-1500 ps the io side moves it in 24 ns each way (about 36 ns with the
-round trip of the 4-entry input FIFO), against 155 ns for the shortest
-frame in mode ``func``.
+was chosen against the planned core period of 1250 ps and is far above
+the steered one. The streams need far less. A frame is 16 beats in and
+16 words out, and at 1500 ps the io side moves it in 24 ns each way
+(about 36 ns with the round trip of the 4-entry input FIFO), against
+82 ns for the shortest frame in mode ``func``.
 
 The bus carries only register accesses, so its period is not set by
 throughput. It is 1000 ps, which keeps the bus logic away from its limit.
@@ -625,20 +626,20 @@ most once in 89 decoder cycles, can be sampled in Gray code.
 
    * - Iterations n
      - Cycles C(n) + 1
-     - Frame time, ``func`` at 1250 ps
+     - Frame time, ``func`` at 660 ps
      - Code bits per second
    * - 1
      - 124
-     - 155 ns
-     - 2.37 Gb/s
+     - 82 ns
+     - 4.50 Gb/s
    * - 4
      - 391
-     - 489 ns
-     - 0.75 Gb/s
+     - 258 ns
+     - 1.43 Gb/s
    * - 8
      - 747
-     - 934 ns
-     - 0.39 Gb/s
+     - 493 ns
+     - 0.75 Gb/s
 
 In mode ``sync`` a frame takes the same number of cycles of ``clk_io``.
 
@@ -921,7 +922,8 @@ well, and the bench then checks every frame at the ports alone.
 Cell count. The full-size block synthesizes to 25,656 standard cells and
 28 SRAMs with the flow's own synthesis (Yosys with the slang frontend, RVT
 cells, ABC at 1250 ps). That is 3% above the 25,000 that the block was
-planned at. Nothing was cut or added to move it.
+planned at. Nothing was cut or added to move it. With ABC at the steered
+660 ps, the frozen start's synthesis gives 25,717 standard cells.
 
 .. list-table::
    :header-rows: 1
