@@ -4,7 +4,8 @@ fft test block
 The fft block is a streaming radix-2² FFT engine that ecofix is proved on.
 The full-size block transforms 1024-point frames of 16-bit I and Q samples.
 The widened netlist drop is the same block with 17-bit I and Q, at the
-same frame length and clock periods. A reduced configuration (64 points,
+same frame length and sample and bus periods. Its core period was steered
+to 1380 ps so that its start misses setup by 5 to 10% of the period. A reduced configuration (64 points,
 8 bits) is built in CI.
 
 Ports
@@ -129,6 +130,17 @@ written by ``blocks/fft/rtl/gen_twiddle.tcl``, which you run with the
 configurations as ``LOG2_POINTS:WIDTH`` arguments, for example
 ``tclsh blocks/fft/rtl/gen_twiddle.tcl 10:16 6:8 10:17 > blocks/fft/rtl/fft_twiddle.sv``.
 A configuration without a table fails to elaborate.
+
+Sign-off judges the widened drop against its own design file,
+``blocks/fft/design_wide.json``, which gives ``clk_core`` a period of
+1380 ps and lists ``fakeram7_256x34``. Sign-off elaborates the top at its
+parameter defaults and its bench may not override them, so the file names
+a copy of ``fft_top.sv`` with ``WIDTH`` set to 17
+(``build/fft_wide_rtl/fft_top.sv``). You make the copy with
+``make fft-wide-rtl``, which ``make fft-wide-signoff``,
+``make fft-wide-decks`` and the widened release run first. The copy is
+refused unless ``fft_top.sv`` has one ``WIDTH`` default and the edit
+changes one line.
 
 Operation
 ---------

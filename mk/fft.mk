@@ -46,6 +46,26 @@ fft-wide-frozen-src:
 fft-wide-start: fft-wide-frozen-src
 	$(call fft_flow,$(FFT_WIDE_DIR),config_wide.mk,fft_wide,$(FFT_FULL_CORES),$(FFT_WIDE_FROZEN_SRC))
 
+# Sign-off elaborates the widened drop from a copy of fft_top.sv whose WIDTH
+# defaults to 17, because its bench may not override parameters. The copy
+# is refused unless the source has exactly one WIDTH default and the edit
+# changes exactly one line.
+FFT_WIDE_RTL := build/fft_wide_rtl
+
+.PHONY: fft-wide-rtl
+fft-wide-rtl: $(FFT_WIDE_RTL)/fft_top.sv
+
+$(FFT_WIDE_RTL)/fft_top.sv: blocks/fft/rtl/fft_top.sv mk/fft.mk
+	@mkdir -p $(@D)
+	@copy=$@.$$$$; \
+	defaults=$$(grep -cE '\bparameter\b.*\bWIDTH *=' $<); \
+	[ "$$defaults" = 1 ] || { echo "fft: $< has $$defaults WIDTH defaults, not one"; exit 1; }; \
+	sed 's/parameter int WIDTH = 16/parameter int WIDTH = 17/' $< > $$copy; \
+	changed=$$(diff $< $$copy | grep -c '^>'); \
+	[ "$$changed" = 1 ] || { rm -f $$copy; echo "fft: no WIDTH default of 16 to change in $<"; exit 1; }; \
+	sed -i '1i // Generated from $< by make fft-wide-rtl, with WIDTH 17' $$copy && \
+	mv $$copy $@ && echo "fft: $@ written with WIDTH 17"
+
 # Judge a start with the sign-off checks that bear on it. The frozen check
 # is left out, since it compares an ECO result with the start.
 FFT_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
@@ -53,7 +73,7 @@ FFT_START_CHECKS = timing,layout,size,equiv,rtl,structure,crossings
 fft-signoff: fft-start
 	signoff run signoff/fft.toml --only $(FFT_START_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/signoff
 
-fft-wide-signoff: fft-wide-start
+fft-wide-signoff: fft-wide-start fft-wide-rtl
 	signoff run signoff/fft_wide.toml --only $(FFT_START_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_WIDE_DIR)/signoff
 
 fft-ci-signoff: fft-ci-start
@@ -66,7 +86,7 @@ DECK_CHECKS = drc,lvs,antenna
 fft-decks: fft-start
 	signoff run signoff/fft.toml --only $(DECK_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_FULL_DIR)/decks
 
-fft-wide-decks: fft-wide-start
+fft-wide-decks: fft-wide-start fft-wide-rtl
 	signoff run signoff/fft_wide.toml --only $(DECK_CHECKS) -j $(FFT_FULL_CORES) --out $(FFT_WIDE_DIR)/decks
 
 fft-ci-decks: fft-ci-start

@@ -8,6 +8,7 @@ RELEASE_START_TARGET ?= fft-start
 RELEASE_FLOW         := $(FFT_FULL_DIR)/results/asap7/fft/base
 RELEASE_FLOW_CONFIG  := $(FFT_FULL_DIR)/src/flow/config.mk
 RELEASE_HOME         := blocks/fft
+RELEASE_DESIGN       := blocks/fft/design.json
 RELEASE_RUN          := blocks/fft/eco/run.tcl
 RELEASE_SDC          := blocks/fft/sdc
 RELEASE_SIGNOFF      := signoff/fft.toml signoff/fft.limits.toml
@@ -25,6 +26,7 @@ RELEASE_START_TARGET ?=
 RELEASE_FLOW         := $(FFT_CI_DIR)/results/asap7/fft_ci/base
 RELEASE_FLOW_CONFIG  := $(FFT_CI_DIR)/src/flow/config_ci.mk
 RELEASE_HOME         := blocks/fft
+RELEASE_DESIGN       := blocks/fft/design.json
 RELEASE_RUN          := blocks/fft/eco/run.tcl
 RELEASE_SDC          := blocks/fft/sdc
 RELEASE_SIGNOFF      := signoff/fft_ci.toml
@@ -41,6 +43,7 @@ RELEASE_START_TARGET ?= fft-wide-start
 RELEASE_FLOW         := $(FFT_WIDE_DIR)/results/asap7/fft_wide/base
 RELEASE_FLOW_CONFIG  := $(FFT_WIDE_DIR)/src/flow/config_wide.mk
 RELEASE_HOME         := blocks/fft
+RELEASE_DESIGN       := blocks/fft/design_wide.json
 RELEASE_RUN          := $(FFT_WIDE_RUN)
 RELEASE_SDC          := blocks/fft/sdc
 RELEASE_SIGNOFF      := signoff/fft_wide.toml signoff/fft_wide.limits.toml
@@ -51,12 +54,18 @@ RELEASE_FIGURES      ?= runs/fft-wide-start.figures
 RELEASE_RUN_LINES    := echo "\# Every round"
 RELEASE_ECO_STAGE    :=
 RELEASE_REFUSED      :=
+
+# Sign-off reads the 17-bit copy of fft_top.sv, which is built and never
+# committed, so every stage that runs sign-off makes it first
+release-start-signoff release-start-decks release-eco-signoff release-eco-decks \
+release-noise-signoff release-noise-decks: fft-wide-rtl
 else ifeq ($(RELEASE_BLOCK),ldpc)
 RELEASE_DIR          ?= $(LDPC_DIR)
 RELEASE_START_TARGET ?= ldpc-start
 RELEASE_FLOW         := $(LDPC_RESULTS)
 RELEASE_FLOW_CONFIG  := $(LDPC_DIR)/src/blocks/ldpc/flow/config.mk
 RELEASE_HOME         := blocks/ldpc
+RELEASE_DESIGN       := blocks/ldpc/design.json
 RELEASE_RUN          := $(LDPC_RUN)
 RELEASE_SDC          := $(LDPC_SDC)
 RELEASE_SIGNOFF      := signoff/ldpc.toml signoff/ldpc.limits.toml
@@ -97,12 +106,12 @@ RELEASE_ROUTE   := bin/ecofix $(addprefix lib/ecofix/,main.tcl runfile.tcl valid
                    extract.tcl) scripts/start_inputs.tcl tool:openroad
 RELEASE_JUDGING := bin/ecofix-judge lib/judge scripts/judge_prepare.tcl tool:openroad tool:sta
 RELEASE_INPUTS  := $(RELEASE_RUN) $(RELEASE_SDC)
-RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_HOME)/design.json $(RELEASE_HOME)/rtl \
+RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_DESIGN) $(RELEASE_HOME)/rtl \
                    $(RELEASE_SDC) $(RELEASE_HOME)/sim tool:signoff
 RELEASE_GDS     := scripts/stream_gds.sh $(dir $(RELEASE_FLOW_CONFIG)) $(FLOW_HOME)/Makefile \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
                    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt tool:openroad tool:klayout
-RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_HOME)/design.json \
+RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_DESIGN) \
                    $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc tool:signoff tool:klayout
 
 # Run a stage unless its key matches and its outputs exist: $(1) stage,

@@ -1,7 +1,7 @@
 # fft block, widened to 17-bit samples: the start of the stock flow
 
 include = "signoff/fft_wide.limits.toml"
-design = "blocks/fft/design.json"
+design = "blocks/fft/design_wide.json"
 
 # The layout under judgement; an ECO's result is given with -D odb=PATH,
 # and its GDS, streamed from that database, with -D gds=PATH
