@@ -69,6 +69,14 @@ come from the design file, which the widened drop still shares with the
 16-bit block: it gives clk_core a target of 1.31 ns and elaborates the RTL
 at its default width.
 
+Commit 9a3376c gives the widened drop its own design file, with a 17-bit
+copy of the top, the 1380 ps target and fakeram7_256x34. Sign-off on the
+frozen start then passed design, bench, rtl (70 outputs, 6,654 registers
+and 540 macro inputs proved), sdc, power (43.5 mW on the workload) and ir,
+run as `--only design,bench,rtl` and `--only sdc,power,ir` at `-j 1`,
+since `-j 4` took over 6 GB. equiv, timing, electrical and the decks were
+not run again with the new file.
+
 ## Decks
 
 `make fft-wide-decks FFT_FULL_CORES=4`, about 9 minutes on the loaded
@@ -118,6 +126,5 @@ machine:
 
 ## Not checked
 
-The bench, gate-level simulation, power and IR drop were not run on this
-start with a widened design file. The start was not rebuilt from a clean
-checkout.
+Gate-level simulation was not run on this start. The start was not
+rebuilt from a clean checkout.
