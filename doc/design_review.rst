@@ -361,7 +361,8 @@ route (R11).
        held (28 fakeram7_64x21, 1,728 um2 against 3,991 um2 of cells after
        synthesis), and the start records the rows' density beside sign-off's
        utilisation (``scripts/row_density.tcl``)
-     - The ldpc start record
+     - The ldpc start record (``runs/ldpc-start-1.md``): sign-off's
+       utilisation 65.7%, the rows outside the SRAMs 65.3% full
    * - X3
      - A noise figure taken over a slack window is measured on wires that
        never moved, so it falls towards 0 and the hold guard band with it
@@ -370,16 +371,19 @@ route (R11).
        window checks with a rerouted net count, and 7 ps is a floor
      - Tests ``noise_window-*`` (``unrerouted-1`` leaves out a window
        endpoint with no rerouted net); the reduced measure gave the 7 ps
-       floor over 243 window checks, the full-size fft 20.1 ps over 684
-       (above what the 20 ps window supports, a listed issue). The hold and
-       electrical bars after routing with the new figure are not yet shown
+       floor over 243 window checks, the full-size fft 20.1 ps over 684,
+       above what the 20 ps window supports. A figure that does not fit
+       now widens the window and routes again (tests ``noise_widen-*``);
+       the wider measure has not run at full size. The hold and electrical
+       bars after routing with the new figure are not yet shown
    * - X4
      - The widened fft's 34-bit macro was thought to have no layout
      - None (a fact corrected)
      - Every fakeram7 is a black box to sign-off, whose pins are compared and
        whose metal is checked for spacing and shorts
-     - The widened start's decks (drc and lvs pass with fakeram7_256x34
-       taken as its LEF pins)
+     - The widened start's decks (``runs/fft-wide-start-2.md``: drc and lvs
+       pass with fakeram7_256x34 taken as its LEF pins, 12,647 stock
+       markers on 45 of 225 windows)
    * - X5
      - A held route beside a planning phase, or two full-size processes, can
        pass the machine's 48 GB

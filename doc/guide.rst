@@ -852,6 +852,42 @@ plan of the same start took 21 minutes with 8 sweeps and 25 with 20, with
 2.1 GB at most (``runs/fft-plan-1.md``). Give a full-size run a machine with
 at least 32 GB of free memory with 10 route threads, or run it with fewer.
 
+The starts themselves, built by the stock flow from synthesis, took the
+times below. The widened fft and the ldpc were built beside four other
+flows and a CI run (load average 20 to 27 on the 15 cores), so on an idle
+host expect them to be shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Standard cells
+     - Flow cores
+     - Flow time
+     - Peak memory
+     - Decks
+   * - fft, run 9 (``runs/fft-start-9.md``)
+     - 60,121
+     - 7
+     - 1 h 52 min
+     - 15.6 GB, detailed route
+     - 5 min 28 s, 2.65 GB
+   * - Widened fft (``runs/fft-wide-start-2.md``)
+     - 65,846
+     - 5
+     - 2 h 31 min
+     - 16.5 GB, detailed route
+     - about 9 min
+   * - ldpc (``runs/ldpc-start-1.md``)
+     - 29,434
+     - 3
+     - 1 h 27 min
+     - 9.1 GB, detailed route
+     - 6 min 21 s, 1.6 GB
+
+On the loaded host, the first pass of the widened fft's noise_ps measure
+rerouted 16,251 nets with 4 route threads in 2,144 s.
+
 Known limits
 ------------
 

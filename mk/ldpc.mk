@@ -71,3 +71,12 @@ ldpc-figures:
 	  { echo "ldpc-figures: run make ldpc-signoff and make ldpc-judge-start first"; exit 1; }
 	@tclsh scripts/release_summary.tcl figures $(LDPC_DIR)/signoff $(LDPC_DIR)/judge/start \
 	  runs/ldpc-start.figures -title "Start figures of the ldpc decoder"
+
+# Plan one round on the start with no route
+LDPC_PLAN_DIR = $(LDPC_DIR)/plan
+
+.PHONY: ldpc-plan
+ldpc-plan: ldpc-built
+	$(call eco_inputs,$(LDPC_PLAN_DIR),$(LDPC_FINAL),echo "# The planner alone",$(LDPC_RUN),$(LDPC_SDC))
+	@/usr/bin/time -v -o $(LDPC_PLAN_DIR)/time.txt bin/ecofix run $(LDPC_PLAN_DIR)/run.tcl -no_route; \
+	  status=$$?; echo "ldpc-plan: ecofix ended with status $$status"; [ $$status -le 1 ]

@@ -86,3 +86,7 @@ output out
 # round still removed 11% of func/slow's start TNS.
 option setup_sweeps 20
 option rounds 4
+
+# Use the noise figure of this start, measured by the noise-ps stage with
+# its window widened once (runs/fft-wide-noise-ps-1.md)
+option noise_ps 14.5

@@ -68,8 +68,10 @@ Other targets:
 | `make fft-decks`, `make fft-wide-decks`, `make ldpc-decks` | Sign-off's drc, lvs and antenna checks on a start |
 | `make fft-bench-wide` | The fft testbench at 17-bit samples |
 | `make fft-wide-start`, `make fft-wide-signoff`, `make fft-wide-judge-start` | The widened fft (17-bit samples, fakeram7_256x34) through the stock flow, its sign-off and its judge |
+| `make fft-wide-rtl` | The 17-bit copy of `fft_top.sv` in `build/fft_wide_rtl` that the widened drop's design file names, made before its sign-off |
 | `make ldpc-bench`, `make ldpc-bench-ci` | The ldpc model's self-test and the testbench in the full, short and conflict configurations, or CI's share of them |
-| `make ldpc-start`, `make ldpc-signoff`, `make ldpc-judge-start` | The ldpc decoder through the stock flow, its sign-off and its judge |
+| `make ldpc-start`, `make ldpc-signoff`, `make ldpc-judge-start`, `make ldpc-decks` | The ldpc decoder through the stock flow, its sign-off, its judge and its decks |
+| `make ldpc-plan` | ecofix's planner for one round with no route on the ldpc start |
 | `make fft-wide-figures`, `make ldpc-figures` | Writes the start's figures record (`runs/fft-wide-start.figures`, `runs/ldpc-start.figures`) from its sign-off and its judge, for the release's start check |
 | `make eco-ci` | ecofix with one routed round on the reduced fft start |
 | `make fft-plan`, `make fft-eco` | ecofix on the full-size start: one planned round with no route, then every round |
@@ -95,8 +97,12 @@ which the release then ran from a clean clone of b777c20.
 Release 2.0 is in progress and has not run. Since release 1.0, main has:
 
 - the ldpc decoder block (specification, RTL, model, testbench in CI) and
-  the widened fft drop (17-bit samples, bench passing); neither start is
-  frozen yet (below);
+  the widened fft drop (17-bit samples, bench passing), with their starts
+  frozen at 660 and 1380 ps (below);
+- noise_ps widened by rule when its figure does not fit the window (tests
+  `noise_widen-*`); on the widened fft it widened once, from 20 to 32 ps,
+  and gave 14.5 ps (`runs/fft-wide-noise-ps-1.md`), which its run file now
+  gives;
 - noise_ps taken over the checks within 20 ps of their bar that have a
   rerouted net on their path, with 7 ps as a floor (tests `noise_window-*`);
   on the full-size fft it came out at 20.1 ps (`runs/fft-noise-ps-2.md`),
@@ -136,9 +142,9 @@ its records are kept as history.
 | fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
 | ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 48 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones |
-| ldpc stock flow | Constraints and flow settings written and probed at several core periods but not committed; no start |
-| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); runs at 1370 and 1390 ps ended unfinished, so it is not frozen |
-| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1310 ps the same (5 min 05 s, `runs/fft-wide-start-1.md`) |
+| ldpc stock flow | Steered to a 660 ps core and frozen at commit f01812d: func/SS setup WNS -54.93 ps (8.3%), TNS -3,875.31 ps, no hold, slew or capacitance violation, 29,434 standard cells and 2,230 taps, sign-off's utilisation 65.7% and row density 65.3%, 87 min and 9.1 GB on a loaded machine (`runs/ldpc-start-1.md`) |
+| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a: func/SS setup WNS -119.67 ps (8.7%), TNS -683.52 ps, 38 slew pins at the slow corner, 65,846 standard cells and 5,407 taps, 2 h 31 min and 16.5 GB (`runs/fft-wide-start-2.md`) |
+| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1380 ps the same, 12,647 stock markers on 45 of 225 windows (`runs/fft-wide-start-2.md`); ldpc start the same, 12,166 stock markers on 36 of 121 windows, 6 min 21 s (`runs/ldpc-start-1.md`) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
@@ -211,14 +217,22 @@ path; then ecofix's round 293 s, the judge 30 s, the bar check and sign-off
 full-size route with 10 threads the same CI took 1,459 s (clean clone of
 e1c9415); before the planted faults moved beside the unit tests, a clean
 clone of 3c7241c took 1,763 s beside the release's first round, and the
-landing of 52eaa65 took 1,830 s.
+landing of 52eaa65 took 1,830 s. The landing of 520aade took 1,525 s. A clean clone of
+f527d40 (both new starts frozen) passed 321 checks, with the 6 listed
+misses, in 2,223 s beside the widened fft's release, the fft's start and
+an ldpc plan; its reduced flow took 1,493 s and the unit tests 1,082 s.
 
 ## Known issues
 
 - Release 2.0 has not run: none of the three blocks' releases (fft,
-  widened fft, ldpc) has run from a clean clone, and neither new start is
-  frozen, so its bars are unmeasured. The widened fft's and the ldpc's run
-  files give no noise_ps yet, since it is measured on a frozen start.
+  widened fft, ldpc) has run from a clean clone to its end, so no bar of
+  the new code is measured at full size. Both new starts are frozen. A
+  release of the widened fft from a clean clone of f32ab3f signed off,
+  judged and checked its start (all 31 figures agree), ran the decks and
+  measured noise_ps, and its eco stage was running when the session
+  ended. The ldpc has only a planned round with no route
+  (`runs/ldpc-plan-1.md`: func/slow TNS -3,875.31 to a predicted -56.35
+  ps with 20 edits), and its run file gives no noise_ps yet.
 - The held route's stop rule and release were shown on the reduced fft and
   the small cases only. In release 1.0 both full-size rounds' held routes
   ended with M2 shorts against held wires and fell back after up to 2,008 s
@@ -232,8 +246,9 @@ landing of 52eaa65 took 1,830 s.
   noise_ps is 20.1 ps (`runs/fft-noise-ps-2.md`). That is above the 9.9 ps
   for which the specification's 20 ps window holds, so the window is too
   narrow for this start. The measure now widens the window by rule and
-  routes again (tests `noise_widen-*`), but the wider measure has not run
-  on the full-size fft, so its figure is not known.
+  routes again (tests `noise_widen-*`); on the widened fft it gave 14.5 ps
+  at a 32 ps window, but it has not run again on the 16-bit fft, whose run
+  file still gives 20.1 ps.
 - The setup pass past its target keeps only candidates that gain more than
   noise_ps of summed TNS once every scene meets its target, and most single
   edits on these blocks gain 0.5 to 6 ps, so with 20.1 ps few edits will be
@@ -259,9 +274,11 @@ landing of 52eaa65 took 1,830 s.
 - Antenna checks cannot run on these blocks: the asap7 technology LEF has no
   antenna rules, so sign-off reports the check not applicable and no own
   check has rules to hold the wires to.
-- The widened start's sign-off runs power and IR drop on nothing, and its
-  rtl check compares with the 16-bit RTL, because the design file elaborates
-  the fft top with its 16-bit default (pending rows).
+- The widened drop's design file names a generated 17-bit copy of
+  `fft_top.sv` (`make fft-wide-rtl`), because sign-off elaborates the top
+  at its defaults. The release's stage keys cover the design file and the
+  RTL but not the copy or its recipe, and the bench's wide configuration
+  makes the same edit in its own copy.
 - The ldpc's built bank map (column c in bank c mod 2) never makes a read
   meet a write, so the bank rule is shown only by the testbench's conflict
   configuration (`BANK_BIT` = 3). The decoder's Q values pass through a
