@@ -18,12 +18,18 @@ include blocks/fft/flow/start.mk
 FFT_FROZEN     := 051408f
 FFT_FROZEN_SRC := $(BUILD)/fft_frozen_src
 
+# Take a frozen start's sources from its commit: $(1) commit, $(2) folder,
+# $(3) paths, $(4) block in messages, $(5) the start in messages
+define frozen_src
+	@git cat-file -e $(1)^{commit} 2>/dev/null || \
+	  { echo "$(4): commit $(1) of the $(5) is not in this checkout's history"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@git archive $(1) $(3) | tar -x -C $(2)
+	@echo "$(4): sources of the $(5) taken from commit $(1)"
+endef
+
 fft-frozen-src:
-	@git cat-file -e $(FFT_FROZEN)^{commit} 2>/dev/null || \
-	  { echo "fft: commit $(FFT_FROZEN) of the frozen start is not in this checkout's history"; exit 1; }
-	@rm -rf $(FFT_FROZEN_SRC) && mkdir -p $(FFT_FROZEN_SRC)
-	@git archive $(FFT_FROZEN) blocks/fft/rtl blocks/fft/sdc blocks/fft/flow | tar -x -C $(FFT_FROZEN_SRC)
-	@echo "fft: sources of the frozen start taken from commit $(FFT_FROZEN)"
+	$(call frozen_src,$(FFT_FROZEN),$(FFT_FROZEN_SRC),blocks/fft/rtl blocks/fft/sdc blocks/fft/flow,fft,frozen start)
 
 fft-start: fft-frozen-src
 	$(call fft_flow,$(FFT_FULL_DIR),config.mk,fft,$(FFT_FULL_CORES),$(FFT_FROZEN_SRC))
@@ -37,11 +43,7 @@ FFT_WIDE_FROZEN     := 8f6493a
 FFT_WIDE_FROZEN_SRC := $(BUILD)/fft_wide_frozen_src
 
 fft-wide-frozen-src:
-	@git cat-file -e $(FFT_WIDE_FROZEN)^{commit} 2>/dev/null || \
-	  { echo "fft: commit $(FFT_WIDE_FROZEN) of the widened start is not in this checkout's history"; exit 1; }
-	@rm -rf $(FFT_WIDE_FROZEN_SRC) && mkdir -p $(FFT_WIDE_FROZEN_SRC)
-	@git archive $(FFT_WIDE_FROZEN) blocks/fft/rtl blocks/fft/sdc blocks/fft/flow | tar -x -C $(FFT_WIDE_FROZEN_SRC)
-	@echo "fft: sources of the widened start taken from commit $(FFT_WIDE_FROZEN)"
+	$(call frozen_src,$(FFT_WIDE_FROZEN),$(FFT_WIDE_FROZEN_SRC),blocks/fft/rtl blocks/fft/sdc blocks/fft/flow,fft,widened start)
 
 fft-wide-start: fft-wide-frozen-src
 	$(call fft_flow,$(FFT_WIDE_DIR),config_wide.mk,fft_wide,$(FFT_FULL_CORES),$(FFT_WIDE_FROZEN_SRC))

@@ -30,6 +30,15 @@ define eco_run
 	@sed -n '1,80p' $(1)/out/report.txt
 endef
 
+# The planner alone for one round with no route: $(1) run folder, $(2)
+# start database, $(3) name in messages, $(4) run file and $(5) constraints
+# folder, the fft's if not given
+define eco_plan
+	$(call eco_inputs,$(1),$(2),echo "# The planner alone",$(4),$(5))
+	@/usr/bin/time -v -o $(1)/time.txt bin/ecofix run $(1)/run.tcl -no_route; \
+	  status=$$?; echo "$(3): ecofix ended with status $$status"; [ $$status -le 1 ]
+endef
+
 # The same routes on the start with no netlist change: $(1) ecofix's run
 # folder, $(2) noise folder
 define noise_run
@@ -73,9 +82,7 @@ FFT_JUDGE_DIR := $(FFT_FULL_DIR)/judge
 
 # A planned round with no route: the gain that the planner predicts
 fft-plan:
-	$(call eco_inputs,$(FFT_PLAN_DIR),$(FFT_FINAL),echo "# The planner alone")
-	@/usr/bin/time -v -o $(FFT_PLAN_DIR)/time.txt bin/ecofix run $(FFT_PLAN_DIR)/run.tcl -no_route; \
-	  status=$$?; echo "fft-plan: ecofix ended with status $$status"; [ $$status -le 1 ]
+	$(call eco_plan,$(FFT_PLAN_DIR),$(FFT_FINAL),fft-plan)
 
 # Every round, as a block owner runs it
 fft-eco:

@@ -15,12 +15,7 @@ LDPC_FROZEN     := f01812d
 LDPC_FROZEN_SRC := $(BUILD)/ldpc_frozen_src
 
 ldpc-frozen-src:
-	@git cat-file -e $(LDPC_FROZEN)^{commit} 2>/dev/null || \
-	  { echo "ldpc: commit $(LDPC_FROZEN) of the frozen start is not in this checkout's history"; exit 1; }
-	@rm -rf $(LDPC_FROZEN_SRC) && mkdir -p $(LDPC_FROZEN_SRC)
-	@git archive $(LDPC_FROZEN) blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow | \
-	  tar -x -C $(LDPC_FROZEN_SRC)
-	@echo "ldpc: sources of the frozen start taken from commit $(LDPC_FROZEN)"
+	$(call frozen_src,$(LDPC_FROZEN),$(LDPC_FROZEN_SRC),blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow,ldpc,frozen start)
 
 ldpc-start: $(if $(LDPC_CORE_PS),,ldpc-frozen-src)
 	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(if $(LDPC_CORE_PS),$(CURDIR),$(abspath $(LDPC_FROZEN_SRC))))
@@ -77,6 +72,4 @@ LDPC_PLAN_DIR = $(LDPC_DIR)/plan
 
 .PHONY: ldpc-plan
 ldpc-plan: ldpc-built
-	$(call eco_inputs,$(LDPC_PLAN_DIR),$(LDPC_FINAL),echo "# The planner alone",$(LDPC_RUN),$(LDPC_SDC))
-	@/usr/bin/time -v -o $(LDPC_PLAN_DIR)/time.txt bin/ecofix run $(LDPC_PLAN_DIR)/run.tcl -no_route; \
-	  status=$$?; echo "ldpc-plan: ecofix ended with status $$status"; [ $$status -le 1 ]
+	$(call eco_plan,$(LDPC_PLAN_DIR),$(LDPC_FINAL),ldpc-plan,$(LDPC_RUN),$(LDPC_SDC))
