@@ -128,12 +128,14 @@ define release_stage
 	fi
 endef
 
-.PHONY: release release-start release-start-signoff release-start-judge release-start-check \
+.PHONY: release release-first release-start release-start-signoff release-start-judge release-start-check \
         release-start-decks release-noise-ps release-eco release-eco-signoff release-eco-judge \
         release-eco-stream release-eco-decks release-noise release-noise-signoff release-noise-judge \
         release-noise-stream release-noise-decks release-compare release-summary
 
-release:
+# The stages before ecofix, alone, so that the eco stage, the release's
+# largest process, can be started when the machine has the memory for it
+release-first:
 	$(if $(RELEASE_REFUSED),@echo "release: $(RELEASE_BLOCK) refused because $(RELEASE_REFUSED)"; exit 1)
 	@echo "release: $(RELEASE_BLOCK) in $(RELEASE_DIR), started $$(date '+%F %H:%M:%S')"
 	@mkdir -p $(RELEASE_DIR)/release
@@ -146,6 +148,8 @@ release:
 	$(call release_stage,noise-ps,start,$(RELEASE_ROUTE) $(RELEASE_JUDGING) $(RELEASE_INPUTS) scripts/noise_ps.tcl,$(RELEASE_DIR)/noise_ps/noise_ps.txt,,release-noise-ps)
 	@tclsh scripts/release_summary.tcl noise-option $(RELEASE_DIR)/noise_ps/noise_ps.txt $(RELEASE_RUN) \
 	  $(RELEASE_DIR)/release/noise_ps.option
+
+release: release-first
 	$(call release_stage,eco,start,$(RELEASE_TOOL) $(RELEASE_INPUTS) $(RELEASE_DIR)/release/noise_ps.option,$(RELEASE_ECO)/out/final.odb $(RELEASE_ECO)/out/changes.tcl,$(RELEASE_RUN_LINES),release-eco)
 	@$(MAKE) --no-print-directory -j3 release-after-eco
 	$(call release_stage,summary,start-signoff start-judge start-check start-decks noise-ps eco eco-signoff eco-judge eco-decks noise-signoff noise-judge noise-decks compare,scripts/release_summary.tcl scripts/bars.tcl,$(RELEASE_DIR)/release/summary.txt,,release-summary)

@@ -81,6 +81,7 @@ Other targets:
 | `make judge`, `make noise`, `make compare` | The judge, the noise reference and the comparison run of any run file, see `mk/judge.mk` |
 | `make picture` | A small placement picture, with the cells of a change list in red |
 | `make release` | The whole full-size release: the frozen start and its check against the start's figures record (`runs/fft-start.figures` for the fft), the noise_ps measure, ecofix with every round, sign-off and the judge on the result and on the DRC noise reference, the comparison run and a summary of every bar. The result's sign-off and judge, the noise reference and the comparison run go side by side. Each stage is redone only when the content of its inputs changes, so a release can continue from the build cache (`RELEASE_BLOCK=fft_wide` or `RELEASE_BLOCK=ldpc` runs it on another block with its own run file, constraints and sign-off, and `RELEASE_BLOCK=fft_ci` on the reduced start). The ldpc release refuses to run with `LDPC_CORE_PS` set or with an `LDPC_DIR` other than `build/ldpc` |
+| `make release-first` | The release's stages before ecofix alone (start, its sign-off, judge, figures check and decks, and the noise_ps measure), so that the eco stage, the largest process, is started by `make release` once the machine has the memory for it; takes `RELEASE_BLOCK` too |
 
 `ECOFIX_THREADS` sets the threads of the route, extraction and checker
 processes (default 4). The full-size release took 31.2 GB at most, in the
