@@ -101,6 +101,20 @@ copy_top() {
 listed=$(python3 -c 'import json; print("\n".join((json.load(open("blocks/fft/design.json")).get("bench") or {}).get("plusargs") or []))')
 [ "$listed" = "$(printf '%s\n' "${runs[@]}")" ] || note "note: the runs in design.json differ from this list"
 
+# Read one width's clock periods (ns) from the SDC's table
+sdc_periods() {
+  local line
+  line=$(sed -n "s/^ *$1 *{sample \([0-9]*\) core \([0-9]*\) bus \([0-9]*\)} *$/\1 \2 \3/p" blocks/fft/sdc/fft_common.sdc)
+  if [ "$(echo "$line" | wc -w)" != 3 ]; then
+    note "no clock periods for $1-bit samples in blocks/fft/sdc/fft_common.sdc"
+    return 1
+  fi
+  read -r sample_ps core_ps bus_ps <<< "$line"
+  sample_ns=$(awk -v ps="$sample_ps" 'BEGIN { print ps / 1000 }')
+  core_ns=$(awk -v ps="$core_ps" 'BEGIN { print ps / 1000 }')
+  bus_ns=$(awk -v ps="$bus_ps" 'BEGIN { print ps / 1000 }')
+}
+
 for config in "${configs[@]}"; do
   folder="$out/$config"
   rm -rf "$folder"
@@ -108,22 +122,18 @@ for config in "${configs[@]}"; do
   sources=()
   copied=0
 
-  # Periods of the clocks, from the SDC
   case $config in
     full)
-      core_ns=1.4
-      extra=""
+      width=16
       sources=("${rtl[@]}")
       ;;
     reduced)
-      core_ns=0.9
-      extra="+bus_ns=0.5"
+      width=8
       copy_top "$folder" 2 -e 's/parameter int LOG2_POINTS = 10/parameter int LOG2_POINTS = 6/' \
                            -e 's/parameter int WIDTH = 16/parameter int WIDTH = 8/' || copied=1
       ;;
     wide)
-      core_ns=1.4
-      extra=""
+      width=17
       copy_top "$folder" 1 -e 's/parameter int WIDTH = 16/parameter int WIDTH = 17/' || copied=1
       ;;
     *)
@@ -132,6 +142,13 @@ for config in "${configs[@]}"; do
       continue
       ;;
   esac
+  if ! sdc_periods $width; then
+    result fail "$config periods" "the SDC has no $width-bit row"
+    failed=$((failed + ${#runs[@]}))
+    note "$config: ${#runs[@]} runs not run"
+    continue
+  fi
+  note "$config: clk_core $core_ns ns, clk_sample $sample_ns ns, clk_bus $bus_ns ns, from the SDC"
   if [ $copied -ne 0 ]; then
     result fail "$config build" "fft_top defaults not found"
     failed=$((failed + ${#runs[@]}))
@@ -158,7 +175,7 @@ for config in "${configs[@]}"; do
     log="$folder/$name.log"
     start_ns=$(date +%s%N)
     # shellcheck disable=SC2086
-    timeout "$run_seconds" "$folder/obj/fft_tb" $run $extra "+period_ns=$core_ns" > "$log" 2>&1
+    timeout "$run_seconds" "$folder/obj/fft_tb" $run "+period_ns=$core_ns" "+sample_ns=$sample_ns" "+bus_ns=$bus_ns" > "$log" 2>&1
     status=$?
     seconds=$(( ($(date +%s%N) - start_ns) / 1000000 ))
     total=$((total + seconds))
