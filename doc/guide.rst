@@ -99,6 +99,114 @@ The full-size fft has its own targets (``make fft-plan``, ``make fft-eco``,
 ``make fft-noise`` and the judge targets listed in the README), which run the
 same commands on ``build/fft``.
 
+A run on the ldpc block
+-----------------------
+
+The ldpc block is a layered min-sum decoder with 29,434 standard cells and
+28 SRAMs, described in the ldpc test block document. You run ecofix on it
+as on the fft, and only what differs is given here.
+
+Both blocks make their second mode with an AO22 clock mux (``clk_mux``)
+whose select is set by case analysis in each mode's SDC. In the fft the mux
+chooses between ``clk_core`` and its divide-by-two. In the ldpc it chooses
+between two independent port clocks, ``clk_core`` (660 ps) in mode
+``func`` and ``clk_io`` (1500 ps) in mode ``sync``. Its output is the
+generated clock ``clk_decoder``, created only with ``::clock_tree_built``
+set, as in the fft. Each mode's SDC (``ldpc_func.sdc``, ``ldpc_sync.sdc``)
+names the mode and sources ``ldpc_common.sdc``, so the run file declares
+``mode func`` and ``mode sync``. As on the widened fft, only the inputs of
+``blocks/ldpc/eco/run.tcl`` differ from the fft's run file (the modes, the
+top and the macro Liberty file), and the cells, route, clock check and
+tuning options are the same. The ldpc run file gives no ``noise_ps`` yet,
+so a run by hand uses the default of 7 ps.
+
+The flow builds the clock tree in mode ``func``, so the io tree and the
+decoder tree are not balanced for mode ``sync``. The SDC therefore bounds
+every path between ``clk_io`` and the decoder clocks with ``set_max_delay``
+and cuts its hold check in both modes. Timed as ordinary paths, they missed
+hold by up to 397 ps on 124 FIFO endpoints of a first routed start (ldpc
+test block, section Constraints). The SDC also takes the core period from
+``LDPC_CORE_PS`` when that variable is set, for a probe of the flow, so
+unset it in every shell where you run ecofix or the judge.
+
+The APP values, check messages and input frames are held in 28
+``fakeram7_64x21`` macros (single port, 1,727.9 um2 in all), stacked in
+four columns. Each macro has its 51 pins on its left edge, on M4 along
+11.2 um (ldpc test block, section SRAM placement). ecofix leaves the macros
+and their halos alone and keeps the 5 um channel at each pin edge for
+cells that serve those pins. Every SRAM input must be held 50 ps after its
+clock at every corner, which the flow's hold repair met on the start. A
+setup edit that speeds up a path into an SRAM input is refused when it
+would take that input below the hold margin. A delay cell at an SRAM input
+may use the channel, and is left as ``no_room`` when no site is free
+within the search radius.
+
+The area limit counts standard cells alone, so the macros add nothing to
+it (3% of 4,454.5 um2 is 133.63 um2). Sign-off's utilisation of 65.7%
+counts the macros, and the rows outside them are 65.3% full
+(``scripts/row_density.tcl``), so free sites near a pin edge are as scarce
+as anywhere in the core. The flow's repairs had already made 10.4% of the
+start's cells LVT and 16.8% SLVT.
+
+``make ldpc-start`` runs the stock flow into ``build/ldpc`` on the block's
+sources at commit f01812d, where the start was frozen, and reports a
+finished start up to date. The sign-off, judge, deck and plan targets stop
+when ``build/ldpc`` holds no finished start, rather than build one.
+``LDPC_CORES`` sets the cores of the flow, sign-off and the decks
+(default 6).
+
+::
+
+   make ldpc-start
+   make ldpc-signoff
+   make ldpc-judge-start
+   make ldpc-decks
+   make ldpc-plan
+   make release-first RELEASE_BLOCK=ldpc
+   make release RELEASE_BLOCK=ldpc
+
+``make ldpc-plan`` plans one round with ``-no_route`` in ``build/ldpc/plan``,
+as the fft example does by hand. ``make release-first`` runs the release
+stages before ecofix: the start through ``make ldpc-start``, its sign-off,
+judge and decks, the check of its figures against
+``runs/ldpc-start.figures``, and the ``noise_ps`` measure. ``make release``
+skips those stages when their inputs are unchanged, then runs ecofix with
+every round and the measured ``noise_ps`` appended to its copy of the run
+file. Both targets refuse to run, with a line that begins ``release: ldpc
+refused because``, when ``LDPC_CORE_PS`` is set or ``LDPC_DIR`` is not
+``build/ldpc``. The SDC would take the probe's period, and sign-off's
+configuration names the frozen start in ``build/ldpc``.
+
+In mode ``sync`` the decoder runs at 1500 ps, so sync/slow passes setup by
+133.01 ps at the start and only func/slow has setup work. The planned
+round's figures are predictions with estimated parasitics on the edited
+nets, because nothing was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (``runs/ldpc-start-1.md``)
+     - Planned round (``runs/ldpc-plan-1.md``)
+   * - func/slow setup WNS
+     - -54.93 ps
+     - -10.00 ps
+   * - func/slow setup TNS
+     - -3,875.31 ps
+     - -56.35 ps
+   * - func/slow failing endpoints
+     - 162
+     - 22, all ``unimproved``
+   * - func/fast hold WNS
+     - 8.40 ps
+     - 8.39 ps
+
+The plan's 20 edits (0.20 um2) are 11 Vt swaps (most of them on clock buffers
+for useful skew), 3 pin swaps, 3 resizes, a buffer, a clone and a widened
+net. It took 30 min 14 s and 1.46 GB at most. The worst endpoint left is
+on the write-back sum after ``w1_position``, the worst decoder path that
+the ldpc test block gives in section Clocks.
+
 What ecofix changes
 -------------------
 
