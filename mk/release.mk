@@ -56,8 +56,9 @@ RELEASE_ECO_STAGE    :=
 RELEASE_REFUSED      :=
 
 # Sign-off reads the 17-bit copy of fft_top.sv, which is built and never
-# committed, so every stage that runs sign-off makes it first
-release-start-signoff release-start-decks release-eco-signoff release-eco-decks \
+# committed, so the release makes it first and keys its checks on it
+RELEASE_GENERATED    := $(FFT_WIDE_RTL)/fft_top.sv
+release-first release-start-signoff release-start-decks release-eco-signoff release-eco-decks \
 release-noise-signoff release-noise-decks: fft-wide-rtl
 else ifeq ($(RELEASE_BLOCK),ldpc)
 RELEASE_DIR          ?= $(LDPC_DIR)
@@ -107,11 +108,11 @@ RELEASE_ROUTE   := bin/ecofix $(addprefix lib/ecofix/,main.tcl runfile.tcl valid
 RELEASE_JUDGING := bin/ecofix-judge lib/judge scripts/judge_prepare.tcl tool:openroad tool:sta
 RELEASE_INPUTS  := $(RELEASE_RUN) $(RELEASE_SDC)
 RELEASE_CHECKS  := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_DESIGN) $(RELEASE_HOME)/rtl \
-                   $(RELEASE_SDC) $(RELEASE_HOME)/sim tool:signoff
+                   $(RELEASE_GENERATED) $(RELEASE_SDC) $(RELEASE_HOME)/sim tool:signoff
 RELEASE_GDS     := scripts/stream_gds.sh $(dir $(RELEASE_FLOW_CONFIG)) $(FLOW_HOME)/Makefile \
                    $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
                    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt tool:openroad tool:klayout
-RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_DESIGN) \
+RELEASE_DECKS   := $(RELEASE_SIGNOFF) signoff/pending $(RELEASE_DESIGN) $(RELEASE_GENERATED) \
                    $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc tool:signoff tool:klayout
 
 # Run a stage unless its key matches and its outputs exist: $(1) stage,

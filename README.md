@@ -277,9 +277,8 @@ an ldpc plan; its reduced flow took 1,493 s and the unit tests 1,082 s.
   check has rules to hold the wires to.
 - The widened drop's design file names a generated 17-bit copy of
   `fft_top.sv` (`make fft-wide-rtl`), because sign-off elaborates the top
-  at its defaults. The release's stage keys cover the design file and the
-  RTL but not the copy or its recipe, and the bench's wide configuration
-  makes the same edit in its own copy.
+  at its defaults. The release keys its checks on the copy's content, and
+  the bench's wide configuration makes the same edit in its own copy.
 - The ldpc's built bank map (column c in bank c mod 2) never makes a read
   meet a write, so the bank rule is shown only by the testbench's conflict
   configuration (`BANK_BIT` = 3). The decoder's Q values pass through a
