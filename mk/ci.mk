@@ -4,13 +4,21 @@ CI_DIR := $(BUILD)/ci
 CI_FLOW_CORES ?= 10
 
 .PHONY: ci ci-clean
-# The reduced flow, which takes most of the cores, runs beside everything
-# up to ecofix: the small cases are built first, and then the unit tests
-# run beside the benches and the planted faults, which need the cases too
+# The reduced flow and the ecofix round on its start, which take most of
+# the cores, run beside the rest: the small cases are built first, and then
+# the unit tests run beside the benches and the planted faults, which need
+# the cases too
 ci: ci-clean
-	@echo "ci: unit tests, bench and planted faults beside the reduced fft flow, logs in $(CI_DIR)"
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
-	  $(MAKE) --no-print-directory fft-ci-start FFT_CI_CORES=$(CI_FLOW_CORES) > $(CI_DIR)/fft-ci-start.out 2>&1 & \
+	@echo "ci: unit tests, bench and planted faults beside the reduced fft flow and its round, logs in $(CI_DIR)"
+	@{ STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-ci-start \
+	     $(MAKE) --no-print-directory fft-ci-start FFT_CI_CORES=$(CI_FLOW_CORES) > $(CI_DIR)/fft-ci-start.out 2>&1 || \
+	     { tail -3 $(CI_DIR)/fft-ci-start.out; exit 1; }; \
+	   tail -3 $(CI_DIR)/fft-ci-start.out; \
+	   STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci && \
+	   STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci && \
+	   STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh bars-ci $(MAKE) --no-print-directory bars-ci && \
+	   STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci; \
+	 } > $(CI_DIR)/flow-round.out 2>&1 & \
 	  flow=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh cases $(MAKE) --no-print-directory cases CASE_JOBS=3; \
 	  cases=$$?; \
@@ -25,13 +33,8 @@ ci: ci-clean
 	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \
 	  wait $$side; side=$$?; cat $(CI_DIR)/bench-planted.out; \
-	  wait $$flow; flow_status=$$?; \
-	  tail -3 $(CI_DIR)/fft-ci-start.out; \
+	  wait $$flow; flow_status=$$?; cat $(CI_DIR)/flow-round.out; \
 	  [ $$cases -eq 0 ] && [ $$unit -eq 0 ] && [ $$side -eq 0 ] && [ $$flow_status -eq 0 ]
-	@STAGE_LOG_DIR=$(CI_DIR) ECOFIX_THREADS=$(CI_FLOW_CORES) scripts/stage.sh eco-ci $(MAKE) --no-print-directory eco-ci
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh judge-ci $(MAKE) --no-print-directory judge-ci
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh bars-ci $(MAKE) --no-print-directory bars-ci
-	@STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci
 	@scripts/ci_summary.sh $(CI_DIR)
 
 ci-clean:
