@@ -70,9 +70,13 @@ Options and defaults:
      - Hold slack that counts as met
    * - ``noise_ps``
      - 7
-     - Slack that a reroute with no edits can move. Worst endpoints and near
-       hold misses are driven past it, and the setup pass's TNS targets are
-       raised by it
+     - Setup slack that a reroute with no edits can move. Worst endpoints are
+       driven past it, the setup pass's TNS targets are raised by it, and it
+       is the electrical pass's slew band
+   * - ``hold_noise_ps``
+     - 7
+     - Hold slack that a reroute with no edits can move. Near hold misses at
+       the fast corner are driven past it
    * - ``search_radius_um``
      - 10
      - Radius in which a new or wider cell looks for free sites
@@ -768,8 +772,8 @@ Hold
 
 Violating endpoints are taken at the fast corner first, then at the slow one.
 At the fast corner, endpoints are repaired up to ``hold_margin_ps`` plus
-``noise_ps`` plus the measured slack error, so that near misses survive the
-last route. Delay goes only at a pin where, in every slow scene, the setup
+``hold_noise_ps`` plus the measured slack error, so that near misses survive
+the last route. Delay goes only at a pin where, in every slow scene, the setup
 slack through the pin less the slow-corner delay of the edit stays at least
 ``setup_margin_ps``. A fan-in pin shared by several failing endpoints is
 preferred, and a slower Vt or a smaller size is tried before a delay cell
@@ -1270,11 +1274,17 @@ beside the output database.
 Noise figure
 ------------
 
-``noise_ps`` is the largest slack move that a reroute with no edit makes at
-an endpoint that the guard bands protect. The electrical band, the hold guard
-band and the margin on each slow scene's WNS are built on it. Measure it once
-for each start, before the first round, and give the figure in your run file
-(the release's noise-ps stage does both)::
+``noise_ps`` is the largest setup slack move that a reroute with no edit
+makes at an endpoint that the guard bands protect, and ``hold_noise_ps`` the
+largest hold slack move. The electrical band and the margin on each slow
+scene's WNS are built on ``noise_ps``, the hold guard band on
+``hold_noise_ps``. The two are measured apart because a reroute moves a long
+setup path far more than a short hold path: on the three blocks' starts the
+largest hold move was 4.96 to 10.68 ps and the largest setup move 14.45 to
+39.44 ps, and a hold band at the setup figure delayed every hold check
+within 21.3 ps of its bar on the ldpc (1,441 at func/fast, most of round
+1's 1,724 edits). Measure both once for each start, before the first round,
+and give them in your run file (the release's noise-ps stage does both)::
 
    tclsh scripts/noise_ps.tcl -run RUNFILE -out DIR [-jobs N] [-halo_um UM] [-window_ps PS]
 
@@ -1286,10 +1296,11 @@ failing check of every scene is therefore inside, and a check that no path
 constrains (``inf``) is not.
 
 The window covers the checks whose outcome a reroute can change. A check
-meets its guard band when its slack is at least its bar plus ``noise_ps``
-plus the measured slack error, and the reroute of its own repair can move it
-by up to ``noise_ps`` again. The window must therefore reach twice
-``noise_ps`` plus the error above the bar. On the full-size fft, the
+meets its guard band when its slack is at least its bar plus its figure
+(``noise_ps`` for setup, ``hold_noise_ps`` for hold) plus the measured slack
+error, and the reroute of its own repair can move it by up to that figure
+again. The window must therefore reach twice the larger figure plus the
+error above the bar. On the full-size fft, the
 ``noise_ps`` route of release 1.0 moved none of the 684 checks below 20 ps by
 more than 7.557 ps, and that run's slack error after a route was at most
 0.17 ps, which gives 2 × 7.6 + 0.2 = 15.4 ps. On the reduced fft, a measure
@@ -1300,14 +1311,15 @@ by these rules moved none of the 243 checks inside the window by more than
 When a measure gives a larger figure, the window is too narrow for it, and
 the full measure widens the window and measures again. The new window is
 twice the figure plus the slack error of 0.2 ps, rounded up to a whole ps
-(20.1 ps gives 41 ps). ``-window_ps`` sets the first pass's window, 20 ps
+(20.1 ps gives 41 ps), taken from the larger of the two figures.
+``-window_ps`` sets the first pass's window, 20 ps
 unless given. A narrower first window serves tests of the widening on a
 small case. The next pass selects the checks inside the new
 window, traces them and routes their nets, with the failing paths' nets and
 their neighbours, on a fresh copy of the start. The start is judged only
-once. A pass whose figure fits its own window, that is whose twice the
-figure plus 0.2 ps is at most the window, ends the measure with that
-figure. The measure makes at most four passes. When the fourth still does
+once. A pass whose figures fit its own window, that is whose twice the
+larger figure plus 0.2 ps is at most the window, ends the measure with its
+figures. The measure makes at most four passes. When the fourth still does
 not fit, the script stops with an error and writes no ``DIR/noise_ps.txt``. A window
 never narrows from one pass to the next, so every check of an earlier pass
 is also inside the later one.
@@ -1337,20 +1349,32 @@ The measure has four steps:
    compared.
 
 A check inside the window is counted when at least one net of its traced
-path was given to the noise route, and is left out otherwise. Its move is
-the absolute difference of its two slacks, taken in thousandths of a ps as
-the judge writes them. ``noise_ps`` is the largest counted move rounded up to
-0.1 ps, and never less than 7 ps (the move of a reroute measured on the small
-cases). Of the checks with the largest move, the first in the start table's
-order sets the figure. When no check is inside the window, or none is
-counted, the script stops with an error and writes no figure.
+path was given to the noise route and no net of its traced path has an
+electrical violation at the start, and is left out otherwise. A net has an
+electrical violation when a pin on it misses a slew, capacitance or fanout
+limit in any scene, as the judge reports the start. Such a net is edited by
+the electrical pass in the first round, before a guard band applies to any
+check through it, so its reroute at the start's drive says nothing about the
+result. On the full-size fft a half adder of drive xp5 (``_099303_``, 111 ps
+of slew against the 100 ps limit) drives such a net, whose reroute moved six
+rotator products by 25 to 39 ps; with those checks left out, the largest
+setup move of the same route was 19.02 ps.
+
+A counted check's move is the absolute difference of its two slacks, taken
+in thousandths of a ps as the judge writes them. ``noise_ps`` is the largest
+move of a counted setup check and ``hold_noise_ps`` that of a counted hold
+check, each rounded up to 0.1 ps and never less than 7 ps (the move of a
+reroute measured on the small cases). Of the checks with the largest move,
+the first in the start table's order sets the figure. A figure with no
+counted check of its kind is the floor. When no check is inside the window,
+or none is counted, the script stops with an error and writes no figure.
 
 Measuring from tables
 ~~~~~~~~~~~~~~~~~~~~~
 
 The selection and the figure can be computed without a route::
 
-   tclsh scripts/noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR [-hold_margin_ps PS] [-window_ps PS]
+   tclsh scripts/noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR [-electrical NETS] [-hold_margin_ps PS] [-window_ps PS]
 
 A table has one row a line, with tab-separated fields. A full measure writes
 each input in DIR under the name given below.
@@ -1375,6 +1399,10 @@ each input in DIR under the name given below.
    * - ``-rerouted``
      - The database names of the nets given to the noise route, one a line
      - ``rerouted_nets.txt``
+   * - ``-electrical``
+     - The database names of the nets with an electrical violation at the
+       start, one a line; none unless given
+     - ``electrical_nets.txt``
    * - ``-hold_margin_ps``
      - The hold bar in ps, 0 unless given
      - The run file's ``hold_margin_ps``
@@ -1386,7 +1414,12 @@ A missing file or a row that does not read stops the script with an error.
 Both forms write ``DIR/noise_ps.txt``, one figure a line as its name and its
 value separated by a space, in the order below. The lines from ``nets`` on
 come from a full measure only. ``counted_endpoints`` and
-``left_out_endpoints`` add up to ``window_endpoints``.
+``left_out_endpoints`` add up to ``window_endpoints``, and
+``electrical_endpoints`` is the part of ``left_out_endpoints`` that has a
+rerouted net on its path but is left out for an electrical violation. The
+``worst_`` lines describe the setup figure and the ``hold_worst_`` lines the
+hold figure. A figure with no counted check of its kind gives ``0.000`` as
+its worst move and ``none`` on its other ``worst_`` lines.
 
 .. list-table::
    :header-rows: 1
@@ -1394,15 +1427,21 @@ come from a full measure only. ``counted_endpoints`` and
    * - Name
      - Value
    * - ``noise_ps``
-     - The figure in ps, with one decimal
+     - The setup figure in ps, with one decimal
+   * - ``hold_noise_ps``
+     - The hold figure in ps, with one decimal
    * - ``floor_ps``
      - ``7.0``
    * - ``set_by``
-     - ``floor`` when the rounded move is below the floor, else ``move``
+     - ``floor`` when the setup figure's rounded move is below the floor,
+       else ``move``
+   * - ``hold_set_by``
+     - The same for the hold figure
    * - ``window_ps``
-     - The window of the pass that gave the figure, in ps with one decimal
+     - The window of the pass that gave the figures, in ps with one decimal
    * - ``fits``
-     - 1 when twice the figure plus 0.2 ps is at most ``window_ps``, else 0
+     - 1 when twice the larger figure plus 0.2 ps is at most ``window_ps``,
+       else 0
    * - ``passes``
      - The number of passes, 1 in the table form
    * - ``hold_margin_ps``
@@ -1412,15 +1451,27 @@ come from a full measure only. ``counted_endpoints`` and
    * - ``counted_endpoints``
      - Checks inside the window with a rerouted net on their path
    * - ``left_out_endpoints``
-     - Checks inside the window with none
+     - Checks inside the window with no rerouted net on their path or with
+       an electrical violation on it
+   * - ``electrical_endpoints``
+     - Checks left out for an electrical violation alone
    * - ``endpoints_compared``
      - Checks timed in both tables
    * - ``worst_move_ps``
-     - The largest counted move in ps, with three decimals
+     - The largest counted setup move in ps, with three decimals
    * - ``worst_scene``, ``worst_check``, ``worst_endpoint``
-     - The scene, check and pin that set it, one line each
+     - The scene, check (``setup`` or ``none``) and pin that set it, one
+       line each
    * - ``worst_start_ps``, ``worst_noise_ps``
      - Its slack in the start and the noise tables, as written there
+   * - ``hold_worst_move_ps``
+     - The largest counted hold move in ps, with three decimals
+   * - ``hold_worst_scene``, ``hold_worst_endpoint``
+     - The scene and pin that set it, one line each
+   * - ``hold_worst_start_ps``, ``hold_worst_noise_ps``
+     - Its slack in the start and the noise tables, as written there
+   * - ``electrical_nets``
+     - Nets with an electrical violation at the start
    * - ``nets``
      - Nets given to the noise route
    * - ``failing_path_nets``
