@@ -152,7 +152,9 @@ Commands
        the nets that each round of LIST rerouted and that START holds, with
        the hold that the round's ``eco::route`` records, and writes DB and the
        router checker's marker count beside it. The route settings come from
-       RUNFILE, else from START
+       RUNFILE, else from START. A change list with no edit, from a run that
+       kept none, gives START itself; one with edits and no ``eco::route``
+       line is refused
 
 The exit status is 0 on success, 1 when a run ends with a miss, 2 on bad
 input, and 3 when the tool itself fails. Bad input stops the run before any edit, with a message that begins

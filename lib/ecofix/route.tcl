@@ -1743,20 +1743,27 @@ proc ecofix::route::rounds_of {path} {
     # Skip every edit, since the noise run changes no netlist
     $interp eval {
         namespace eval eco {}
+        set edits 0
+        proc eco::begin {args} {}
+        proc eco::end {args} {}
         proc unknown {name args} {
             if {![string match eco::* $name] && ![string match ::eco::* $name]} {
                 error "invalid command name \"$name\""
             }
+            incr ::edits
         }
     }
     $interp alias eco::route ecofix::route::record_round
     variable recorded {}
     set failed [catch {$interp eval $script} message]
+    set edits [expr {$failed ? 0 : [$interp eval {set ::edits}]}]
     interp delete $interp
     if {$failed} {
         ecofix::fail "change list $path: $message"
     }
-    if {[dict size $recorded] == 0} {
+
+    # A run that kept no edit routes nothing, and its noise reference is the start
+    if {[dict size $recorded] == 0 && $edits > 0} {
         ecofix::fail "change list $path has no eco::route line"
     }
     return $recorded
@@ -1874,6 +1881,9 @@ proc ecofix::route::noise {arguments} {
     }
     set db_in $start
     set figures {}
+    if {[dict size $rounds] == 0} {
+        ecofix::log "noise: the change list holds no edit and no round, so the noise reference is the start"
+    }
     foreach round [lsort -integer [dict keys $rounds]] {
         ecofix::proc::peaks_next $round
         set hold [dict get $rounds $round hold]

@@ -298,6 +298,82 @@ test noise-netlist-2 {every net routed at the start or named by eco::route has w
   set faults
 } -result {}
 
+# Write the run's own begin line and an end line with the begin's digest,
+# as a run that kept no edit would leave them
+proc empty_changes {name} {
+  set begin {}
+  foreach change [parse_changes [dict get [run_basic] changes]] {
+    lassign $change command arguments
+    if {$command eq "eco::begin"} {
+      set begin $arguments
+    }
+  }
+  if {$begin eq {} || ![dict exists $begin -digest]} {
+    error "the change list has no eco::begin line with a digest"
+  }
+  set dir [scratch $name]
+  write_text $dir/changes.tcl "[list eco::begin {*}$begin]\n[list eco::end -digest [dict get $begin -digest]]\n"
+  return $dir/changes.tcl
+}
+
+# Everything db_facts reads, keyed so that layout_differences can compare it
+proc full_layout {facts} {
+  set layout {}
+  dict for {name inst} [dict get $facts instances] {
+    dict set layout inst:$name $inst
+  }
+  dict for {name net} [dict get $facts nets] {
+    dict set layout net:$name $net
+  }
+  dict for {reading digest} [dict get $facts digests] {
+    dict set layout digest:$reading $digest
+  }
+  return $layout
+}
+
+test noise-empty-1 {a change list with no edit and no round gives the start with status 0 and a marker count} -body {
+  set changes [empty_changes empty]
+  set dir [file dirname $changes]
+  set out $dir/noise.odb
+  set inputs [list [start_db] $changes [dict get [run_basic] runfile]]
+  set before [file_hashes $inputs]
+  set result [ecofix -timeout 600 noise -db [start_db] -changes $changes -out $out \
+    -run [dict get [run_basic] runfile]]
+  foreach line [lrange [split [string trim [dict get $result output]] \n] end-3 end] {
+    say $line
+  }
+
+  # Check the status, the outputs and the inputs
+  set faults {}
+  if {[dict get $result status] != 0} {
+    lappend faults "exit status [dict get $result status], not 0:\
+      [string range [dict get $result output] end-600 end]"
+  }
+  set markers [file rootname $out].markers
+  if {![file exists $markers]} {
+    lappend faults "no marker count at $markers"
+  } elseif {![string is integer -strict [string trim [read_text $markers]]]} {
+    lappend faults "the marker count is not a number: [string range [read_text $markers] 0 80]"
+  }
+  dict for {path hash} [file_hashes $inputs] {
+    if {[dict get $before $path] ne $hash} {
+      lappend faults "[file tail $path] changed"
+    }
+  }
+  if {![file exists $out] || [file size $out] == 0} {
+    lappend faults "no database at $out"
+    return $faults
+  }
+
+  # Compare instances, nets, wires and digests with the start
+  set start_job [helper_start db_facts.tcl [dict create db [start_db]]]
+  set out_job [helper_start db_facts.tcl [dict create db $out]]
+  set start [full_layout [helper_finish $start_job]]
+  set noise [full_layout [helper_finish $out_job]]
+  say "[dict size [dict filter $start key inst:*]] instances and [dict size [dict filter $start key net:*]] nets compared"
+  concat $faults [layout_differences $start $noise]
+} -result {}
+
 test noise-badinput-1 {a change list with no eco::route line is refused with status 2 and nothing written} -body {
   set changes [bad_changes no_route {^eco::route .*$} {}]
   expect_refused no_route [list -db [start_db] -changes $changes] [list [start_db] $changes]
