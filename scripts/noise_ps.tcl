@@ -75,33 +75,59 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "paths"} {
 
 # Net job, run in openroad on the start: the database names of the path
 # nets, the signal nets with a wire shape within the halo of a failing-path
-# net's shape on the same layer, and the nets that the ECO route may not take
+# net's shape on the same layer, the nets that the ECO route may not take,
+# and the nets of the pins that miss an electrical limit
 if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
     namespace eval ::ecofix { variable no_main 1 }
     source [file join $root lib ecofix main.tcl]
 
-    # Find a net under the name that sta printed, with or without the
-    # backslashes that the database keeps before brackets
-    proc find_net {block name} {
+    # Find a net, instance or port under the name that sta printed, with or
+    # without the backslashes that the database keeps before brackets
+    proc find_named {block command name} {
         set plain [string map {\\ {}} $name]
         set escaped [string map {[ \\[ ] \\]} $plain]
         regsub {\\\[([0-9]+)\\\]$} $escaped {[\1]} bus
         foreach candidate [list $name $plain $escaped $bus] {
-            set net [$block findNet $candidate]
-            if {$net ne "NULL"} {
-                return $net
+            set object [$block $command $candidate]
+            if {$object ne "NULL"} {
+                return $object
             }
         }
         return NULL
     }
 
+    # Find the database net of a pin that sta printed, INSTANCE/PIN or a port
+    proc pin_net {block name} {
+        set slash [string last / $name]
+        set instance NULL
+        if {$slash > 0} {
+            set instance [find_named $block findInst [string range $name 0 [expr {$slash - 1}]]]
+        }
+        if {$instance ne "NULL"} {
+            set term [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$term eq "NULL"} {
+                error "instance [$instance getName] has no pin [string range $name [expr {$slash + 1}] end]"
+            }
+        } else {
+            set term [find_named $block findBTerm $name]
+            if {$term eq "NULL"} {
+                error "the timer's pin $name is neither an instance pin nor a port in the database"
+            }
+        }
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            error "the timer's pin $name has no net in the database"
+        }
+        return $net
+    }
+
     # Find the database net of a timer's net or port
     proc timer_net {block kind name} {
         if {$kind eq "port"} {
-            set port [$block findBTerm $name]
+            set port [find_named $block findBTerm $name]
             set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
         } else {
-            set net [find_net $block $name]
+            set net [find_named $block findNet $name]
         }
         if {$net eq "NULL"} {
             error "the timer's $kind $name has no net in the database"
@@ -180,6 +206,26 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
         }
         close $channel
 
+        # Write the nets of the pins that miss a limit at the start
+        set electrical [dict create]
+        set channel [open $::env(NOISE_PS_VIOLATORS)]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            set fields [split $line \t]
+            if {[llength $fields] != 3} {
+                error "cannot read this line of $::env(NOISE_PS_VIOLATORS): $line"
+            }
+            dict set electrical [[pin_net $block [lindex $fields 2]] getName] 1
+        }
+        close $channel
+        set channel [open $::env(NOISE_PS_ELECTRICAL) w]
+        foreach name [lsort [dict keys $electrical]] {
+            puts $channel $name
+        }
+        close $channel
+
         # Index their shapes, grown by the halo, in bins of 10 um
         set index [dict create]
         dict for {name net} $failing {
@@ -253,7 +299,7 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
         }
         close $channel
         puts "noise_ps: [dict size $failing] failing-path nets, [dict size $window] other window-path nets,\
-            [llength $neighbours] neighbours, $kept to route"
+            [llength $neighbours] neighbours, $kept to route, [dict size $electrical] with an electrical violation"
     } message]} {
         puts "noise_ps: error: $message"
         exit 1
@@ -262,7 +308,8 @@ if {[info exists ::env(NOISE_PS_JOB)] && $::env(NOISE_PS_JOB) eq "nets"} {
 }
 
 set usage "usage: noise_ps.tcl -run RUNFILE -out DIR \[-jobs N\] \[-halo_um UM\] \[-window_ps PS\]
-       noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR \[-hold_margin_ps PS\] \[-window_ps PS\]"
+       noise_ps.tcl -start TABLE -noise TABLE -paths TABLE -rerouted NETS -out DIR \[-electrical NETS\]
+           \[-hold_margin_ps PS\] \[-window_ps PS\]"
 set started [clock seconds]
 set floor_ps 7.0
 
@@ -341,7 +388,7 @@ proc in_window {check slack hold_margin_ps window_ps} {
     return [expr {round($slack * 1000) < round(($bar + $window_ps) * 1000)}]
 }
 
-# Twice the figure plus the slack error, in thousandths of a ps
+# Twice a figure plus the slack error, in thousandths of a ps
 proc needed_window {noise_ps} {
     global slack_error_ps
     return [expr {2 * round($noise_ps * 1000) + round($slack_error_ps * 1000)}]
@@ -384,16 +431,40 @@ proc net_names {path} {
     return $names
 }
 
-# Select the endpoint checks that set noise_ps and measure it. Slacks and
-# moves are compared in thousandths of a ps, as the judge writes them.
-proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps window_ps passes} {
+# Read the pins of a report_check_types -violators report as the judge
+# writes it. Every line must be a title, a header, a rule or a row.
+proc limit_violators {path} {
+    if {![file isfile $path]} {
+        fail "$path does not exist"
+    }
+    set pins {}
+    set channel [open $path]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+(\s+[-\d.]+)?\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {![regexp {^\s*$|^max (slew|capacitance|fanout)$|^Pin\s+Limit\s+\S+\s+Slack$|^-+$} $line]} {
+            fail "cannot read line $number of $path: $line"
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# Select the endpoint checks that set the two figures and measure them.
+# Slacks and moves are compared in thousandths of a ps, as the judge writes
+# them. ELECTRICAL_LIST is empty when no net has an electrical violation.
+proc measure {start_table noise_table paths_table rerouted_list electrical_list hold_margin_ps window_ps passes} {
     global floor_ps
     set before [endpoint_slacks $start_table]
     set after [endpoint_slacks $noise_table]
     set paths [path_nets $paths_table]
     set rerouted [net_names $rerouted_list]
+    set electrical [expr {$electrical_list eq "" ? [dict create] : [net_names $electrical_list]}]
     say "start $start_table, [dict size $before] endpoint checks; noise route $noise_table;\
-        [dict size $paths] traced paths; [dict size $rerouted] rerouted nets"
+        [dict size $paths] traced paths; [dict size $rerouted] rerouted nets;\
+        [dict size $electrical] nets with an electrical violation"
 
     # Check that both tables and the paths name the same endpoint checks
     if {[dict size $before] != [dict size $after]} {
@@ -409,8 +480,8 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps w
     set inside 0
     set counted 0
     set left_out 0
-    set worst_move 0
-    set worst {}
+    set left_electrical 0
+    set worst [dict create setup {} hold {}]
     dict for {key slack} $before {
         if {![dict exists $after $key]} {
             fail "the noise route has no slack for [join $key { }]"
@@ -425,7 +496,8 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps w
         incr compared
 
         # Keep the checks inside the window
-        if {![in_window [lindex $key 1] $slack $hold_margin_ps $window_ps]} {
+        set check [lindex $key 1]
+        if {![in_window $check $slack $hold_margin_ps $window_ps]} {
             continue
         }
         incr inside
@@ -433,24 +505,31 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps w
             fail "[join $key { }] is inside the window but $paths_table gives no path for it"
         }
 
-        # Leave out a check whose path the noise route did not touch
+        # Leave out a check whose path the noise route did not touch, or
+        # whose path the first round's electrical pass will edit
         set touched 0
+        set violated 0
         foreach net [dict get $paths $key] {
             if {[dict exists $rerouted $net]} {
                 set touched 1
-                break
+            }
+            if {[dict exists $electrical $net]} {
+                set violated 1
             }
         }
-        if {!$touched} {
+        if {!$touched || $violated} {
             incr left_out
+            if {$touched} {
+                incr left_electrical
+            }
             continue
         }
         incr counted
 
         set move [expr {abs(round($other * 1000) - round($slack * 1000))}]
-        if {$move > $worst_move || $worst eq {}} {
-            set worst_move $move
-            set worst [list {*}$key $slack $other]
+        set best [dict get $worst $check]
+        if {$best eq {} || $move > [lindex $best 0]} {
+            dict set worst $check [list $move {*}$key $slack $other]
         }
     }
     if {$compared == 0} {
@@ -459,27 +538,48 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps w
     if {$inside == 0} {
         fail "no endpoint check of the start is inside the window"
     }
+    say "window: slack below the bar plus $window_ps ps (hold bar $hold_margin_ps ps),\
+        $inside of $compared endpoint checks inside, $counted counted, $left_out left out,\
+        $left_electrical of them for an electrical violation alone"
     if {$counted == 0} {
-        fail "none of the $inside endpoint checks inside the window has a rerouted net on its path"
+        fail "none of the $inside endpoint checks inside the window has a rerouted net on its path\
+            and no net with an electrical violation"
     }
 
-    # Round the move up to 0.1 ps and apply the floor
-    set rounded [expr {(($worst_move + 99) / 100) / 10.0}]
-    set set_by [expr {$rounded < $floor_ps ? "floor" : "move"}]
-    set noise_ps [format %.1f [expr {max($rounded, $floor_ps)}]]
-    lassign $worst worst_scene worst_check worst_pin worst_start worst_noise
-    set worst_move_ps [format %.3f [expr {$worst_move / 1000.0}]]
+    # Round each kind's move up to 0.1 ps and apply the floor. A kind with
+    # no counted check takes the floor.
+    set figures [dict create]
+    foreach check {setup hold} {
+        set best [dict get $worst $check]
+        if {$best eq {}} {
+            set best {0 none none none none none}
+            say "$check: no counted check"
+        }
+        lassign $best move scene kind pin start_slack noise_slack
+        set rounded [expr {(($move + 99) / 100) / 10.0}]
+        set figure [format %.1f [expr {max($rounded, $floor_ps)}]]
+        set set_by [expr {$rounded < $floor_ps ? "floor" : "move"}]
+        set move_ps [format %.3f [expr {$move / 1000.0}]]
+        if {$kind ne "none"} {
+            say "$check: worst move $move_ps ps at $pin in $scene\
+                ($start_slack ps at the start, $noise_slack ps after the noise route)"
+        }
+        dict set figures $check [list $figure $set_by $move_ps $scene $kind $pin $start_slack $noise_slack]
+    }
+    lassign [dict get $figures setup] noise_ps set_by worst_move_ps worst_scene worst_check worst_pin \
+        worst_start worst_noise
+    lassign [dict get $figures hold] hold_noise_ps hold_set_by hold_move_ps hold_scene - hold_pin \
+        hold_start hold_noise
+    say "noise_ps $noise_ps ps set by the $set_by, hold_noise_ps $hold_noise_ps ps set by the $hold_set_by\
+        (floor $floor_ps ps)"
 
-    say "window: slack below the bar plus $window_ps ps (hold bar $hold_margin_ps ps),\
-        $inside of $compared endpoint checks inside, $counted counted, $left_out left out with no rerouted net"
-    say "worst move $worst_move_ps ps, $worst_check at $worst_pin in $worst_scene\
-        ($worst_start ps at the start, $worst_noise ps after the noise route)"
-    say "noise_ps $noise_ps ps, set by the [expr {$set_by eq "floor" ? "floor of $floor_ps ps" : "move"}]"
-    set fits [expr {[needed_window $noise_ps] <= round($window_ps * 1000)}]
+    set fits [expr {[needed_window [expr {max($noise_ps, $hold_noise_ps)}]] <= round($window_ps * 1000)}]
     return [list \
         noise_ps $noise_ps \
+        hold_noise_ps $hold_noise_ps \
         floor_ps [format %.1f $floor_ps] \
         set_by $set_by \
+        hold_set_by $hold_set_by \
         window_ps [format %.1f $window_ps] \
         fits $fits \
         passes $passes \
@@ -487,13 +587,20 @@ proc measure {start_table noise_table paths_table rerouted_list hold_margin_ps w
         window_endpoints $inside \
         counted_endpoints $counted \
         left_out_endpoints $left_out \
+        electrical_endpoints $left_electrical \
         endpoints_compared $compared \
         worst_move_ps $worst_move_ps \
         worst_scene $worst_scene \
         worst_check $worst_check \
         worst_endpoint $worst_pin \
         worst_start_ps $worst_start \
-        worst_noise_ps $worst_noise]
+        worst_noise_ps $worst_noise \
+        hold_worst_move_ps $hold_move_ps \
+        hold_worst_scene $hold_scene \
+        hold_worst_endpoint $hold_pin \
+        hold_worst_start_ps $hold_start \
+        hold_worst_noise_ps $hold_noise \
+        electrical_nets [dict size $electrical]]
 }
 
 # Write the result, one name and value a line
@@ -512,7 +619,8 @@ if {[llength $argv] % 2 != 0} {
 }
 set options [dict create]
 foreach {name value} $argv {
-    if {$name ni {-run -out -jobs -halo_um -start -noise -paths -rerouted -hold_margin_ps -window_ps}
+    if {$name ni {-run -out -jobs -halo_um -start -noise -paths -rerouted -electrical -hold_margin_ps
+            -window_ps}
             || [dict exists $options $name]} {
         fail $usage
     }
@@ -553,14 +661,19 @@ if {![dict exists $options -run]} {
             fail $usage
         }
     }
+    set electrical_list ""
+    if {[dict exists $options -electrical]} {
+        set electrical_list [file normalize [dict get $options -electrical]]
+    }
     set result [measure {*}[lmap name $table_options {file normalize [dict get $options $name]}] \
-        $hold_margin_ps $window_ps 1]
+        $electrical_list $hold_margin_ps $window_ps 1]
 
-    # Warn of a figure that the window does not cover, since only a full
+    # Warn of figures that the window does not cover, since only a full
     # measure can route again at a wider window
     if {![dict get $result fits]} {
-        say "warning: twice noise_ps plus $slack_error_ps ps is\
-            [format %.1f [expr {[needed_window [dict get $result noise_ps]] / 1000.0}]] ps,\
+        set larger [expr {max([dict get $result noise_ps], [dict get $result hold_noise_ps])}]
+        say "warning: twice the larger figure ([format %.1f $larger] ps) plus $slack_error_ps ps is\
+            [format %.1f [expr {[needed_window $larger] / 1000.0}]] ps,\
             more than the window of $window_ps ps, so fits is 0"
     }
     file mkdir $out
@@ -568,7 +681,7 @@ if {![dict exists $options -run]} {
     exit 0
 }
 
-foreach name [list {*}$table_options -hold_margin_ps] {
+foreach name [list {*}$table_options -electrical -hold_margin_ps] {
     if {[dict exists $options $name]} {
         fail $usage
     }
@@ -654,6 +767,38 @@ foreach command {netlist corner mode} {
 }
 lassign [dict get $judge_config netlist] netlist netlist_options
 set start_slacks [endpoint_slacks [file join $start_judge endpoints.tsv]]
+
+# List the pins that miss a slew, capacitance or fanout limit in any scene
+# of the start. Each report must hold as many rows as the judge counted.
+set violators_file [file join $out electrical_pins.tsv]
+set channel [open $violators_file w]
+set violator_count 0
+foreach scene $scenes {
+    set folder [file join $start_judge [string map {/ _} $scene]]
+    set result_file [file join $folder result.tcl]
+    if {![file isfile $result_file]} {
+        fail "$result_file does not exist"
+    }
+    set result_channel [open $result_file]
+    set figures [read $result_channel]
+    close $result_channel
+    foreach kind {slew cap fanout} {
+        set report [file join $folder $kind.rpt]
+        set pins [limit_violators $report]
+        if {[catch {dict get $figures ${kind}_violations} judged]} {
+            fail "$result_file has no ${kind}_violations"
+        }
+        if {[llength $pins] != $judged} {
+            fail "$report lists [llength $pins] pins, but the judge counted $judged"
+        }
+        foreach pin $pins {
+            puts $channel [join [list $scene $kind $pin] \t]
+        }
+        incr violator_count [llength $pins]
+    }
+}
+close $channel
+say "$violator_count slew, capacitance and fanout misses at the start, listed in $violators_file"
 
 # Measure pass by pass until the figure fits its pass's window
 for {set pass 1} {1} {incr pass} {
@@ -756,6 +901,9 @@ for {set pass 1} {1} {incr pass} {
     set ::env(NOISE_PS_PATHS) $window_paths
     set ::env(NOISE_PS_HALO_UM) $halo_um
     set ::env(NOISE_PS_OUT) [file join $pass_dir route_nets.txt]
+    set ::env(NOISE_PS_VIOLATORS) $violators_file
+    set electrical_list [file join $pass_dir electrical_nets.txt]
+    set ::env(NOISE_PS_ELECTRICAL) $electrical_list
     run "window-path nets and neighbours of [dict size $failing_items] failing-path nets" \
         [file join $pass_dir nets.log] openroad -no_init -no_splash -exit $self
     unset ::env(NOISE_PS_JOB)
@@ -836,7 +984,7 @@ for {set pass 1} {1} {incr pass} {
 
     # Measure over the window and write the pass's result
     set result [measure $start_table [file join $noise_judge endpoints.tsv] \
-        $window_paths $rerouted_list $hold_margin_ps $window_ps $pass]
+        $window_paths $rerouted_list $electrical_list $hold_margin_ps $window_ps $pass]
     set seconds [expr {[clock seconds] - $started}]
     lappend result \
         nets [llength $route_nets] \
@@ -853,19 +1001,22 @@ for {set pass 1} {1} {incr pass} {
         break
     }
 
-    # Widen the window to twice the figure plus the slack error, in whole ps
-    set needed [needed_window [dict get $result noise_ps]]
+    # Widen the window to twice the larger figure plus the slack error, in
+    # whole ps
+    set measured "noise_ps [dict get $result noise_ps] ps and hold_noise_ps [dict get $result hold_noise_ps] ps"
+    set needed [needed_window [expr {max([dict get $result noise_ps], [dict get $result hold_noise_ps])}]]
     set needed_ps [format %.1f [expr {$needed / 1000.0}]]
     if {$pass == $most_passes} {
-        fail "pass $pass: noise_ps [dict get $result noise_ps] ps needs a window of $needed_ps ps,\
+        fail "pass $pass: $measured need a window of $needed_ps ps,\
             more than its own of $window_ps ps, after $most_passes passes"
     }
-    say "pass $pass: noise_ps [dict get $result noise_ps] ps needs a window of $needed_ps ps,\
+    say "pass $pass: $measured need a window of $needed_ps ps,\
         more than $window_ps ps, so pass [expr {$pass + 1}] measures at [expr {($needed + 999) / 1000}] ps"
     set window_ps [expr {($needed + 999) / 1000}]
 }
 
 file copy [file join $pass_dir noise_ps.txt] [file join $out noise_ps.txt]
 say "copied pass $pass's result to [file join $out noise_ps.txt]"
-say "noise_ps [dict get $result noise_ps] ps at a window of [dict get $result window_ps] ps after $pass\
+say "noise_ps [dict get $result noise_ps] ps and hold_noise_ps [dict get $result hold_noise_ps] ps\
+    at a window of [dict get $result window_ps] ps after $pass\
     [expr {$pass == 1 ? "pass" : "passes"}], [llength $route_nets] nets routed in the last, $seconds s"

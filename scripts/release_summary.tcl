@@ -258,15 +258,18 @@ proc figures_record {signoff_dir judge_dir out title} {
     say "wrote [llength $lines] figures of [llength $scenes] scenes to $out"
 }
 
-# Check the noise_ps result and write the run-file option
+# Check the noise_ps result and write the run-file options
 proc noise_option {result_path runfile option_path} {
-    set fields {noise_ps floor_ps set_by window_ps fits passes hold_margin_ps window_endpoints
-        counted_endpoints left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets
-        failing_endpoints endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint
-        worst_start_ps worst_noise_ps router_markers hold held_attempt seconds}
-    set numbers {noise_ps floor_ps window_ps fits passes hold_margin_ps window_endpoints counted_endpoints
-        left_out_endpoints nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
-        endpoints_compared worst_move_ps worst_start_ps worst_noise_ps router_markers seconds}
+    set fields {noise_ps hold_noise_ps floor_ps set_by hold_set_by window_ps fits passes hold_margin_ps
+        window_endpoints counted_endpoints left_out_endpoints electrical_endpoints endpoints_compared
+        worst_move_ps worst_scene worst_check worst_endpoint worst_start_ps worst_noise_ps
+        hold_worst_move_ps hold_worst_scene hold_worst_endpoint hold_worst_start_ps hold_worst_noise_ps
+        electrical_nets nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
+        router_markers hold held_attempt seconds}
+    set numbers {noise_ps hold_noise_ps floor_ps window_ps fits passes hold_margin_ps window_endpoints
+        counted_endpoints left_out_endpoints electrical_endpoints endpoints_compared worst_move_ps
+        hold_worst_move_ps electrical_nets nets failing_path_nets window_path_nets neighbour_nets
+        failing_endpoints router_markers seconds}
     set result [dict create]
     set number 0
     foreach line [split [string trim [read_text $result_path]] \n] {
@@ -285,33 +288,60 @@ proc noise_option {result_path runfile option_path} {
         }
     }
 
-    # Refuse a figure that its own window does not cover
-    if {[dict get $result fits] ne "1"} {
-        fail "$result_path gives fits [dict get $result fits]: noise_ps [dict get $result noise_ps] ps\
-            does not fit its window of [dict get $result window_ps] ps"
-    }
-
-    # Take the committed value from the run file, else ecofix's default
-    set committed ""
-    foreach line [split [read_text $runfile] \n] {
-        if {[regexp {^\s*option\s+noise_ps\s+(\S+)\s*$} $line -> value]} {
-            set committed "$value ps"
+    # Take the slacks of a worst line as numbers unless its figure has no
+    # counted check
+    foreach {prefix check} {worst_ worst_check hold_worst_ hold_worst_scene} {
+        if {[dict get $result $check] ne "none"} {
+            foreach name {start_ps noise_ps} {
+                number [dict get $result $prefix$name] "$prefix$name of $result_path"
+            }
         }
     }
-    if {$committed eq ""} {
-        namespace eval ::ecofix {}
-        source [file join $::root lib ecofix runfile.tcl]
-        set committed "no value, so ecofix's default of [dict get $::ecofix::runfile::defaults noise_ps] ps"
+
+    # Refuse figures that their own window does not cover
+    if {[dict get $result fits] ne "1"} {
+        fail "$result_path gives fits [dict get $result fits]: noise_ps [dict get $result noise_ps] ps\
+            and hold_noise_ps [dict get $result hold_noise_ps] ps do not fit their window of\
+            [dict get $result window_ps] ps"
+    }
+
+    # Take the committed values from the run file, else ecofix's defaults
+    namespace eval ::ecofix {}
+    source [file join $::root lib ecofix runfile.tcl]
+    set committed [dict create]
+    foreach line [split [read_text $runfile] \n] {
+        if {[regexp {^\s*option\s+(noise_ps|hold_noise_ps)\s+(\S+)\s*$} $line -> name value]} {
+            dict set committed $name "$value ps"
+        }
+    }
+    foreach name {noise_ps hold_noise_ps} {
+        if {![dict exists $committed $name]} {
+            dict set committed $name "no value, so ecofix's default of\
+                [dict get $::ecofix::runfile::defaults $name] ps"
+        }
     }
 
     dict with result {
-        say "noise_ps $noise_ps ps measured at a window of $window_ps ps (pass $passes);\
-            the committed run file gives $committed"
-        say "worst move $worst_move_ps ps: $worst_check at $worst_endpoint in $worst_scene,\
-            $worst_start_ps ps at the start and $worst_noise_ps ps after the noise route of $nets nets"
+        say "noise_ps $noise_ps ps and hold_noise_ps $hold_noise_ps ps measured at a window of\
+            $window_ps ps (pass $passes), $electrical_endpoints checks left out for an electrical violation"
+        say "noise_ps: the committed run file gives [dict get $committed noise_ps]"
+        say "hold_noise_ps: the committed run file gives [dict get $committed hold_noise_ps]"
+        if {$worst_check eq "none"} {
+            say "no setup check was counted, so noise_ps is the floor of $floor_ps ps"
+        } else {
+            say "worst setup move $worst_move_ps ps at $worst_endpoint in $worst_scene,\
+                $worst_start_ps ps at the start and $worst_noise_ps ps after the noise route of $nets nets"
+        }
+        if {$hold_worst_scene eq "none"} {
+            say "no hold check was counted, so hold_noise_ps is the floor of $floor_ps ps"
+        } else {
+            say "worst hold move $hold_worst_move_ps ps at $hold_worst_endpoint in $hold_worst_scene,\
+                $hold_worst_start_ps ps at the start and $hold_worst_noise_ps ps after the noise route"
+        }
         set channel [open $option_path w]
         puts $channel "# Measured on the start by the noise_ps stage"
         puts $channel [list option noise_ps $noise_ps]
+        puts $channel [list option hold_noise_ps $hold_noise_ps]
         close $channel
     }
 }
@@ -580,8 +610,8 @@ proc summary {arguments} {
     set notes [list "start figures agree with the committed record (start-check)"]
     set channel [open [file join $dir release noise_ps.option]]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^option noise_ps (\S+)$} $line -> value]} {
-            lappend notes "noise_ps measured on the start: $value ps (noise-ps)"
+        if {[regexp {^option (noise_ps|hold_noise_ps) (\S+)$} $line -> name value]} {
+            lappend notes "$name measured on the start: $value ps (noise-ps)"
         }
     }
     close $channel

@@ -360,7 +360,7 @@ proc ecofix::hold::pass {config state} {
     set started [clock milliseconds]
     set trials_before $ecofix::setup::trial_count
     set margin [option $config hold_margin_ps]
-    set guard [expr {[option $config noise_ps] + [ecofix::setup::estimate_error $state]}]
+    set guard [expr {[option $config hold_noise_ps] + [ecofix::setup::estimate_error $state]}]
     set fast [ecofix::setup::scenes $config fast]
     set order [concat $fast [ecofix::setup::scenes $config slow]]
     set before [ecofix::setup::baseline $config]

@@ -6,6 +6,7 @@ namespace eval ecofix::runfile {
         setup_margin_ps 10
         hold_margin_ps 0
         noise_ps 7
+        hold_noise_ps 7
         search_radius_um 10
         nudge_window_um 5
         rounds 3
@@ -27,6 +28,7 @@ namespace eval ecofix::runfile {
         setup_margin_ps {double {} {}}
         hold_margin_ps {double {} {}}
         noise_ps {double 0 {}}
+        hold_noise_ps {double 0 {}}
         search_radius_um {double 0 {}}
         nudge_window_um {double 0 {}}
         rounds {integer 1 {}}

@@ -6,11 +6,8 @@ source [file join [file dirname [info script]] noise_tables.tcl]
 set noise_script $root/scripts/noise_ps.tcl
 set case_dir $root/tests/cases/noise_window
 set widen_dir $root/tests/cases/noise_widen
-set table_names {noise_ps floor_ps set_by window_ps fits passes hold_margin_ps window_endpoints
-  counted_endpoints left_out_endpoints endpoints_compared worst_move_ps worst_scene worst_check
-  worst_endpoint worst_start_ps worst_noise_ps}
-set full_measure_names {nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
-  router_markers hold held_attempt seconds}
+set table_names $noise_table_names
+set full_measure_names $noise_full_names
 
 # Run the full measure on modes, one of the smallest cases, from a 1 ps
 # window. The floor of 7 ps alone then forces a second pass.
@@ -25,13 +22,9 @@ proc measure {name dir options} {
     error "noise_ps.tcl exited with status [dict get $result status] on $name:\n[dict get $result output]"
   }
   set figures [read_figures $dir/out]
-  foreach key {noise_ps window_ps fits passes} {
-    if {![dict exists $figures $key]} {
-      dict set figures $key absent
-    }
-  }
-  say "$name: noise_ps [dict get $figures noise_ps] in a window of [dict get $figures window_ps] ps,\
-    fits [dict get $figures fits], passes [dict get $figures passes]"
+  say "$name: noise_ps [figure_text $figures noise_ps] and hold_noise_ps [figure_text $figures hold_noise_ps]\
+    in a window of [figure_text $figures window_ps] ps, fits [figure_text $figures fits],\
+    passes [figure_text $figures passes]"
   return [dict create figures $figures output [dict get $result output]]
 }
 
@@ -78,6 +71,11 @@ proc next_window {figure} {
   return [expr {(2 * [tenths $figure] + 2 + 9) / 10 * 10}]
 }
 
+# Take the larger of a pass's two figures, which sets its fit and the next window
+proc larger_figure {figures} {
+  return [expr {max([dict get $figures noise_ps], [dict get $figures hold_noise_ps])}]
+}
+
 # Good tables for the window and bad-value tests
 set base_checks {
   {func/slow setup u_base/D 2.000 5.000 {base_d}}
@@ -92,8 +90,8 @@ proc single_check {move} {
 test noise_widen-fit-1 {a figure that fits a wider -window_ps gives fits 1 and no warning, though above 9.9 ps} -body {
   set checks [concat $base_checks {{func/slow setup u_wide/D 30.000 42.000 {wide_d}}}]
   set run [measure_checks fit $checks {base_d low_d wide_d} {-window_ps 40}]
-  set faults [figure_faults [dict get $run figures] {noise_ps 12.0 set_by move window_ps 40.0 fits 1 passes 1
-    window_endpoints 3 counted_endpoints 3 worst_endpoint u_wide/D}]
+  set faults [figure_faults [dict get $run figures] {noise_ps 12.0 set_by move hold_noise_ps 7.0 window_ps 40.0
+    fits 1 passes 1 window_endpoints 3 counted_endpoints 3 worst_endpoint u_wide/D}]
   if {[warned [dict get $run output]]} {
     lappend faults "a warning is shown: [dict get $run output]"
   }
@@ -186,24 +184,25 @@ test noise_widen-select-1 {the checks inside the window are those below the bar 
 
   # Widen the window to 40 ps
   set run [measure_checks select_wide $checks $rerouted {-window_ps 40 -hold_margin_ps 5}]
-  foreach fault [figure_faults [dict get $run figures] {noise_ps 12.0 set_by move window_ps 40.0 fits 1
-    hold_margin_ps 5 window_endpoints 5 counted_endpoints 4 left_out_endpoints 1 worst_move_ps 12.000
-    worst_scene func/fast worst_check hold worst_endpoint u_hold_in/D}] {
+  foreach fault [figure_faults [dict get $run figures] {noise_ps 11.5 set_by move hold_noise_ps 12.0
+    hold_set_by move window_ps 40.0 fits 1 hold_margin_ps 5 window_endpoints 5 counted_endpoints 4
+    left_out_endpoints 1 worst_move_ps 11.500 worst_scene func/slow worst_check setup worst_endpoint u_wide/D
+    hold_worst_move_ps 12.000 hold_worst_scene func/fast hold_worst_endpoint u_hold_in/D}] {
     lappend faults "window 40: $fault"
   }
 
   # Leave the window at its default
   set run [measure_checks select_default $checks $rerouted {-hold_margin_ps 5}]
-  foreach fault [figure_faults [dict get $run figures] {noise_ps 7.0 set_by floor window_ps 20.0 fits 1
-    window_endpoints 2 counted_endpoints 2 left_out_endpoints 0 worst_move_ps 3.000
-    worst_endpoint u_base/D}] {
+  foreach fault [figure_faults [dict get $run figures] {noise_ps 7.0 set_by floor hold_noise_ps 7.0
+    hold_set_by floor window_ps 20.0 fits 1 window_endpoints 2 counted_endpoints 2 left_out_endpoints 0
+    worst_move_ps 3.000 worst_endpoint u_base/D hold_worst_move_ps 2.000 hold_worst_endpoint u_low/D}] {
     lappend faults "window 20: $fault"
   }
 
   # Narrow the window to 1.5 ps, leaving only the failing hold check inside
   set run [measure_checks select_narrow $checks $rerouted {-window_ps 1.5 -hold_margin_ps 5}]
-  foreach fault [figure_faults [dict get $run figures] {noise_ps 7.0 window_ps 1.5 fits 0
-    window_endpoints 1 counted_endpoints 1 worst_endpoint u_low/D}] {
+  foreach fault [figure_faults [dict get $run figures] [dict merge $setup_none {hold_noise_ps 7.0 window_ps 1.5
+    fits 0 window_endpoints 1 counted_endpoints 1 hold_worst_endpoint u_low/D}]] {
     lappend faults "window 1.5: $fault"
   }
   set faults
@@ -212,12 +211,14 @@ test noise_widen-select-1 {the checks inside the window are those below the bar 
 test noise_widen-case-1 {the noise_widen case gives the figures of its README at windows of 20, 30 and 40 ps} -body {
   set faults {}
   foreach {name options expected} {
-    case_default {} {noise_ps 9.1 window_ps 20.0 fits 1 passes 1 window_endpoints 3 counted_endpoints 3
-      left_out_endpoints 0 worst_move_ps 9.050 worst_endpoint u_near/D}
-    case_wide {-window_ps 40} {noise_ps 15.3 window_ps 40.0 fits 1 passes 1 window_endpoints 5
-      counted_endpoints 4 left_out_endpoints 1 worst_move_ps 15.250 worst_endpoint u_mid/D}
-    case_mid {-window_ps 30} {noise_ps 15.3 window_ps 30.0 fits 0 passes 1 window_endpoints 4
-      counted_endpoints 4 left_out_endpoints 0 worst_endpoint u_mid/D}
+    case_default {} {noise_ps 9.1 hold_noise_ps 7.0 window_ps 20.0 fits 1 passes 1 window_endpoints 3
+      counted_endpoints 3 left_out_endpoints 0 worst_move_ps 9.050 worst_endpoint u_near/D
+      hold_worst_move_ps 3.000 hold_worst_endpoint u_hold/D}
+    case_wide {-window_ps 40} {noise_ps 15.3 hold_noise_ps 7.0 window_ps 40.0 fits 1 passes 1
+      window_endpoints 5 counted_endpoints 4 left_out_endpoints 1 worst_move_ps 15.250 worst_endpoint u_mid/D
+      hold_worst_endpoint u_hold/D}
+    case_mid {-window_ps 30} {noise_ps 15.3 hold_noise_ps 7.0 window_ps 30.0 fits 0 passes 1
+      window_endpoints 4 counted_endpoints 4 left_out_endpoints 0 worst_endpoint u_mid/D}
   } {
     set dir [scratch $name]
     set arguments [list -start $widen_dir/start.tsv -noise $widen_dir/noise.tsv -paths $widen_dir/paths.tsv \
@@ -228,7 +229,7 @@ test noise_widen-case-1 {the noise_widen case gives the figures of its README at
       continue
     }
     set figures [read_figures $dir]
-    say "$name: noise_ps [dict get $figures noise_ps], worst [dict get $figures worst_endpoint]"
+    say "$name: noise_ps [figure_text $figures noise_ps], worst [figure_text $figures worst_endpoint]"
     foreach fault [figure_faults $figures $expected] {
       lappend faults "$name: $fault"
     }
@@ -259,7 +260,8 @@ test noise_widen-file-1 {noise_ps.txt of the table form lists fits and passes af
         lappend faults "$name: $key is written by a measure from tables"
       }
     }
-    set formats [list window_ps "^[string map {. \\.} $window]\$" fits {^[01]$} passes {^1$} noise_ps {^\d+\.\d$}]
+    set formats [list window_ps "^[string map {. \\.} $window]\$" fits {^[01]$} passes {^1$} noise_ps {^\d+\.\d$} \
+      hold_noise_ps {^\d+\.\d$}]
     dict for {key pattern} $formats {
       if {[dict exists $figures $key] && ![regexp $pattern [dict get $figures $key]]} {
         lappend faults "$name: $key is written as [dict get $figures $key]"
@@ -339,14 +341,15 @@ test noise_widen-run-1 {a full measure from a 1 ps window widens until its figur
   set index 0
   foreach figures [dict get $measure passes] {
     incr index
-    foreach key {noise_ps window_ps fits window_endpoints} {
+    foreach key {noise_ps hold_noise_ps window_ps fits window_endpoints} {
       if {![dict exists $figures $key]} {
         error "pass$index/noise_ps.txt has no $key line"
       }
     }
     set window [dict get $figures window_ps]
-    set figure [dict get $figures noise_ps]
-    say "pass $index: window $window ps, noise_ps $figure, fits [dict get $figures fits],\
+    set figure [larger_figure $figures]
+    say "pass $index: window $window ps, noise_ps [dict get $figures noise_ps],\
+      hold_noise_ps [dict get $figures hold_noise_ps], fits [dict get $figures fits],\
       [dict get $figures window_endpoints] checks inside"
     set fits [expr {2 * [tenths $figure] + 2 <= [tenths $window]}]
     if {[dict get $figures fits] != $fits} {
@@ -359,10 +362,10 @@ test noise_widen-run-1 {a full measure from a 1 ps window widens until its figur
       lappend faults "pass 1: window_ps is $window, not 1.0"
     }
     if {$previous ne ""} {
-      set expected [next_window [dict get $previous noise_ps]]
+      set expected [next_window [larger_figure $previous]]
       if {[tenths $window] != $expected} {
         lappend faults "pass $index: window_ps is $window, not [format %.1f [expr {$expected / 10.0}]] from\
-          noise_ps [dict get $previous noise_ps]"
+          the larger figure [larger_figure $previous]"
       }
       if {[tenths $window] < [tenths [dict get $previous window_ps]]} {
         lappend faults "pass $index: the window narrows from [dict get $previous window_ps] to $window"
@@ -394,7 +397,8 @@ test noise_widen-run-2 {every pass writes its inputs, and the table form gives t
     incr index
     set dir $out/pass$index
 
-    # Take the start's table from the pass, or from the one judge of the start
+    # Take the start's table and its electrical nets from the pass, or from
+    # the one judge of the start
     set start ""
     foreach candidate [list $dir $out $out/pass1] {
       if {[file exists $candidate/judge_start/endpoints.tsv]} {
@@ -404,6 +408,17 @@ test noise_widen-run-2 {every pass writes its inputs, and the table form gives t
     }
     if {$start eq ""} {
       lappend faults "pass $index: no judge_start/endpoints.tsv"
+      continue
+    }
+    set electrical ""
+    foreach candidate [list $dir $out $out/pass1] {
+      if {[file exists $candidate/electrical_nets.txt]} {
+        set electrical $candidate/electrical_nets.txt
+        break
+      }
+    }
+    if {$electrical eq ""} {
+      lappend faults "pass $index: no electrical_nets.txt"
       continue
     }
     set missing 0
@@ -419,8 +434,8 @@ test noise_widen-run-2 {every pass writes its inputs, and the table form gives t
 
     set table [scratch replay_$index]
     set arguments [list -start $start -noise $dir/judge_noise/endpoints.tsv -paths $dir/window_paths.tsv \
-      -rerouted $dir/rerouted_nets.txt -out $table -window_ps [dict get $figures window_ps] \
-      -hold_margin_ps [dict get $figures hold_margin_ps]]
+      -rerouted $dir/rerouted_nets.txt -electrical $electrical -out $table \
+      -window_ps [dict get $figures window_ps] -hold_margin_ps [dict get $figures hold_margin_ps]]
     set result [run_script $arguments]
     if {[dict get $result status] != 0} {
       lappend faults "pass $index: the table form exited with status [dict get $result status]:\
@@ -428,10 +443,10 @@ test noise_widen-run-2 {every pass writes its inputs, and the table form gives t
       continue
     }
     set replay [read_figures $table]
-    say "pass $index: noise_ps [dict get $figures noise_ps] measured, [dict get $replay noise_ps] from its tables"
-    foreach key {noise_ps set_by window_ps fits hold_margin_ps window_endpoints counted_endpoints
-        left_out_endpoints endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint
-        worst_start_ps worst_noise_ps} {
+    say "pass $index: noise_ps [figure_text $figures noise_ps] and hold_noise_ps\
+      [figure_text $figures hold_noise_ps] measured, [figure_text $replay noise_ps] and\
+      [figure_text $replay hold_noise_ps] from its tables"
+    foreach key [lsearch -all -inline -not -exact $::table_names passes] {
       if {![dict exists $figures $key]} {
         lappend faults "pass $index: no $key line"
       } elseif {![dict exists $replay $key] || [dict get $replay $key] ne [dict get $figures $key]} {

@@ -5,11 +5,8 @@ source [file join [file dirname [info script]] noise_tables.tcl]
 
 set noise_script $root/scripts/noise_ps.tcl
 set case_dir $root/tests/cases/noise_window
-set figure_names {noise_ps floor_ps set_by window_ps fits passes hold_margin_ps window_endpoints counted_endpoints
-  left_out_endpoints endpoints_compared worst_move_ps worst_scene worst_check worst_endpoint
-  worst_start_ps worst_noise_ps}
-set full_measure_names {nets failing_path_nets window_path_nets neighbour_nets failing_endpoints
-  router_markers hold held_attempt seconds}
+set figure_names $noise_table_names
+set full_measure_names $noise_full_names
 
 # Measure a check list and return the script's result and its figures
 proc measure {name checks rerouted {options {}}} {
@@ -19,8 +16,9 @@ proc measure {name checks rerouted {options {}}} {
     error "noise_ps.tcl exited with status [dict get $result status] on $name:\n[dict get $result output]"
   }
   set figures [read_figures $dir/out]
-  say "$name: noise_ps [dict get $figures noise_ps] set by [dict get $figures set_by],\
-    [dict get $figures counted_endpoints] of [dict get $figures window_endpoints] window checks counted"
+  say "$name: noise_ps [figure_text $figures noise_ps] set by [figure_text $figures set_by],\
+    hold_noise_ps [figure_text $figures hold_noise_ps] set by [figure_text $figures hold_set_by],\
+    [figure_text $figures counted_endpoints] of [figure_text $figures window_endpoints] window checks counted"
   return [dict create figures $figures output [dict get $result output]]
 }
 
@@ -55,65 +53,8 @@ proc good_tables {name} {
   return [write_tables $name $::good_checks $::good_rerouted]
 }
 
-proc thousandths {value} {
-  return [expr {round($value * 1000)}]
-}
-
-# Compute the expected figures, in thousandths of a ps
-proc expected_figures {checks rerouted margin} {
-  set bar(setup) 0
-  set bar(hold) [thousandths $margin]
-  set window 0
-  set counted 0
-  set compared 0
-  set worst -1
-  foreach item $checks {
-    lassign $item scene check pin start_slack noise_slack nets
-    if {$start_slack eq "inf"} {
-      continue
-    }
-    incr compared
-    if {[thousandths $start_slack] >= $bar($check) + 20000} {
-      continue
-    }
-    incr window
-    set hit 0
-    foreach net $nets {
-      if {$net in $rerouted} {
-        set hit 1
-      }
-    }
-    if {!$hit} {
-      continue
-    }
-    incr counted
-    set move [expr {abs([thousandths $noise_slack] - [thousandths $start_slack])}]
-    if {$move > $worst} {
-      set worst $move
-      set worst_item $item
-    }
-  }
-  set tenths [expr {($worst + 99) / 100}]
-  set set_by [expr {$tenths < 70 ? "floor" : "move"}]
-  set tenths [expr {max($tenths, 70)}]
-  lassign $worst_item scene check pin start_slack noise_slack
-  return [dict create noise_ps [format %d.%d [expr {$tenths / 10}] [expr {$tenths % 10}]] set_by $set_by \
-    window_endpoints $window counted_endpoints $counted left_out_endpoints [expr {$window - $counted}] \
-    worst_move_ps [format %d.%03d [expr {$worst / 1000}] [expr {$worst % 1000}]] worst_scene $scene \
-    worst_check $check worst_endpoint $pin worst_start_ps $start_slack worst_noise_ps $noise_slack \
-    compared $compared]
-}
-
-# Step a fixed pseudo-random sequence, so every run writes the same tables
+# Seed the generated tables, so every run writes the same ones
 set seed 20251
-proc next_number {limit} {
-  set ::seed [expr {($::seed * 1103515245 + 12345) % 2147483648}]
-  return [expr {($::seed >> 8) % $limit}]
-}
-
-proc slack_text {value} {
-  return [format %.3f [expr {$value / 1000.0}]]
-}
 
 test noise_window-case-1 {the noise_window case gives the floor, with its unrerouted check left out} -body {
   set dir [scratch case]
@@ -123,10 +64,13 @@ test noise_window-case-1 {the noise_window case gives the floor, with its unrero
     error "noise_ps.tcl exited with status [dict get $result status]:\n[dict get $result output]"
   }
   set figures [read_figures $dir]
-  say "case: noise_ps [dict get $figures noise_ps], worst [dict get $figures worst_endpoint]"
-  figure_faults $figures {noise_ps 7.0 floor_ps 7.0 set_by floor window_ps 20.0 hold_margin_ps 0
-    window_endpoints 4 counted_endpoints 3 left_out_endpoints 1 worst_move_ps 4.100 worst_scene func/fast
-    worst_check hold worst_endpoint u_hold/D worst_start_ps 2.000 worst_noise_ps 6.100}
+  say "case: noise_ps [figure_text $figures noise_ps], worst [figure_text $figures worst_endpoint],\
+    hold_noise_ps [figure_text $figures hold_noise_ps], worst [figure_text $figures hold_worst_endpoint]"
+  figure_faults $figures {noise_ps 7.0 hold_noise_ps 7.0 floor_ps 7.0 set_by floor hold_set_by floor
+    window_ps 20.0 hold_margin_ps 0 window_endpoints 4 counted_endpoints 3 left_out_endpoints 1
+    electrical_endpoints 0 worst_move_ps 3.200 worst_scene func/slow worst_check setup worst_endpoint u_fail/D
+    worst_start_ps -12.400 worst_noise_ps -15.600 hold_worst_move_ps 4.100 hold_worst_scene func/fast
+    hold_worst_endpoint u_hold/D hold_worst_start_ps 2.000 hold_worst_noise_ps 6.100 electrical_nets 0}
 } -result {}
 
 test noise_window-file-1 {noise_ps.txt holds the table form's names in the specified order and formats} -body {
@@ -149,9 +93,11 @@ test noise_window-file-1 {noise_ps.txt holds the table form's names in the speci
       lappend faults "$name is written by a measure from tables"
     }
   }
-  set formats {noise_ps {^\d+\.\d$} floor_ps {^7\.0$} window_ps {^20\.0$} set_by {^(floor|move)$}
-    worst_move_ps {^\d+\.\d{3}$} window_endpoints {^\d+$} counted_endpoints {^\d+$}
-    left_out_endpoints {^\d+$} endpoints_compared {^\d+$}}
+  set formats {noise_ps {^\d+\.\d$} hold_noise_ps {^\d+\.\d$} floor_ps {^7\.0$} window_ps {^20\.0$}
+    set_by {^(floor|move)$} hold_set_by {^(floor|move)$} worst_move_ps {^\d+\.\d{3}$}
+    hold_worst_move_ps {^\d+\.\d{3}$} worst_check {^(setup|none)$} window_endpoints {^\d+$}
+    counted_endpoints {^\d+$} left_out_endpoints {^\d+$} electrical_endpoints {^\d+$}
+    endpoints_compared {^\d+$} electrical_nets {^\d+$}}
   dict for {name pattern} $formats {
     if {[dict exists $figures $name] && ![regexp $pattern [dict get $figures $name]]} {
       lappend faults "$name is written as [dict get $figures $name]"
@@ -174,8 +120,8 @@ test noise_window-edge-1 {a check exactly at its bar plus 20 ps is outside the w
     {func/fast setup u_low/D -1.000 0.000 {low_d}}
   }
   set run [measure edge $checks {edge_d hold_edge_d in_d low_d}]
-  figure_faults [dict get $run figures] {noise_ps 8.0 set_by move window_endpoints 2 counted_endpoints 2
-    left_out_endpoints 0 worst_move_ps 8.000 worst_endpoint u_in/D worst_check setup}
+  figure_faults [dict get $run figures] [dict merge $hold_none {noise_ps 8.0 set_by move window_endpoints 2
+    counted_endpoints 2 left_out_endpoints 0 worst_move_ps 8.000 worst_endpoint u_in/D worst_check setup}]
 } -result {}
 
 test noise_window-hold-1 {-hold_margin_ps raises the hold bar, and not the setup bar} -body {
@@ -186,9 +132,11 @@ test noise_window-hold-1 {-hold_margin_ps raises the hold bar, and not the setup
     {func/slow setup u_setup_in/D 10.000 11.000 {setup_in_d}}
   }
   set run [measure hold_margin $checks {hold_in_d hold_edge_d setup_out_d setup_in_d} {-hold_margin_ps 12.5}]
-  figure_faults [dict get $run figures] {hold_margin_ps 12.5 noise_ps 8.6 set_by move window_endpoints 2
-    counted_endpoints 2 left_out_endpoints 0 worst_move_ps 8.501 worst_scene func/fast worst_check hold
-    worst_endpoint u_hold_in/D worst_start_ps 32.499 worst_noise_ps 41.000}
+  figure_faults [dict get $run figures] {hold_margin_ps 12.5 hold_noise_ps 8.6 hold_set_by move
+    window_endpoints 2 counted_endpoints 2 left_out_endpoints 0 hold_worst_move_ps 8.501
+    hold_worst_scene func/fast hold_worst_endpoint u_hold_in/D hold_worst_start_ps 32.499
+    hold_worst_noise_ps 41.000 noise_ps 7.0 set_by floor worst_move_ps 1.000 worst_check setup
+    worst_endpoint u_setup_in/D}
 } -result {}
 
 test noise_window-hold-2 {without -hold_margin_ps the hold bar is 0 ps} -body {
@@ -199,8 +147,10 @@ test noise_window-hold-2 {without -hold_margin_ps the hold bar is 0 ps} -body {
     {func/slow setup u_setup_in/D 10.000 11.000 {setup_in_d}}
   }
   set run [measure hold_default $checks {hold_in_d hold_near_d setup_out_d setup_in_d}]
-  figure_faults [dict get $run figures] {hold_margin_ps 0 noise_ps 7.6 set_by move window_endpoints 2
-    counted_endpoints 2 left_out_endpoints 0 worst_move_ps 7.501 worst_endpoint u_hold_near/D}
+  figure_faults [dict get $run figures] {hold_margin_ps 0 hold_noise_ps 7.6 hold_set_by move
+    window_endpoints 2 counted_endpoints 2 left_out_endpoints 0 hold_worst_move_ps 7.501
+    hold_worst_endpoint u_hold_near/D noise_ps 7.0 set_by floor worst_move_ps 1.000
+    worst_endpoint u_setup_in/D}
 } -result {}
 
 test noise_window-unrerouted-1 {a window check with no rerouted net on its path is left out, though it moves most} -body {
@@ -213,9 +163,9 @@ test noise_window-unrerouted-1 {a window check with no rerouted net on its path 
   # Reroute one net of the failing path only, and a net whose name begins
   # with a quiet path's net name, to catch matching by prefix.
   set run [measure unrerouted $checks {fail_a quiet_d_buf neighbour_1}]
-  figure_faults [dict get $run figures] {noise_ps 8.3 set_by move window_endpoints 3 counted_endpoints 1
-    left_out_endpoints 2 worst_move_ps 8.250 worst_endpoint u_fail/D worst_start_ps -6.000
-    worst_noise_ps -14.250}
+  figure_faults [dict get $run figures] [dict merge $hold_none {noise_ps 8.3 set_by move window_endpoints 3
+    counted_endpoints 1 left_out_endpoints 2 electrical_endpoints 0 worst_move_ps 8.250 worst_endpoint u_fail/D
+    worst_start_ps -6.000 worst_noise_ps -14.250}]
 } -result {}
 
 test noise_window-floor-1 {a largest move that rounds to 6.9 ps gives the floor of 7.0 ps, set by floor} -body {
@@ -225,7 +175,7 @@ test noise_window-floor-1 {a largest move that rounds to 6.9 ps gives the floor 
   }
   set run [measure floor_below $checks {a_d b_d}]
   figure_faults [dict get $run figures] {noise_ps 7.0 floor_ps 7.0 set_by floor worst_move_ps 6.900
-    worst_endpoint u_a/D}
+    worst_endpoint u_a/D hold_noise_ps 7.0 hold_set_by floor hold_worst_move_ps 1.000 hold_worst_endpoint u_b/D}
 } -result {}
 
 test noise_window-floor-2 {a largest move that rounds up to exactly 7.0 ps is set by the move} -body {
@@ -269,13 +219,18 @@ test noise_window-round-1 {the largest move is rounded up to 0.1 ps from its tho
 
 test noise_window-tie-1 {of two checks with the same largest move, the first in the start table sets the figure} -body {
   set zeta {func/slow setup u_zeta/D 2.000 11.000 {zeta_d}}
-  set alpha {func/fast hold u_alpha/D 12.000 3.000 {alpha_d}}
+  set alpha {func/fast setup u_alpha/D 12.000 3.000 {alpha_d}}
   set small {half/slow setup u_small/D 5.000 6.000 {small_d}}
+  set hold_zeta {func/fast hold u_hold_zeta/D 1.000 10.000 {hold_zeta_d}}
+  set hold_alpha {half/fast hold u_hold_alpha/D 11.000 2.000 {hold_alpha_d}}
   set faults {}
-  foreach {name checks first} [list tie_zeta [list $small $zeta $alpha] u_zeta/D \
-                                     tie_alpha [list $alpha $small $zeta] u_alpha/D] {
-    set run [measure $name $checks {alpha_d small_d zeta_d}]
-    foreach fault [figure_faults [dict get $run figures] [list noise_ps 9.0 worst_move_ps 9.000 worst_endpoint $first]] {
+  foreach {name checks first hold_first} [list \
+      tie_zeta [list $small $zeta $hold_zeta $alpha $hold_alpha] u_zeta/D u_hold_zeta/D \
+      tie_alpha [list $hold_alpha $alpha $small $zeta $hold_zeta] u_alpha/D u_hold_alpha/D] {
+    set run [measure $name $checks {alpha_d small_d zeta_d hold_zeta_d hold_alpha_d}]
+    set expected [list noise_ps 9.0 worst_move_ps 9.000 worst_endpoint $first \
+      hold_noise_ps 9.0 hold_worst_move_ps 9.000 hold_worst_endpoint $hold_first]
+    foreach fault [figure_faults [dict get $run figures] $expected] {
       lappend faults "$name: $fault"
     }
   }
@@ -286,10 +241,12 @@ test noise_window-tie-2 {the largest move in thousandths sets the figure, not th
   set checks {
     {func/slow setup u_first/D 0.000 9.001 {first_d}}
     {func/slow setup u_second/D 0.000 9.050 {second_d}}
+    {func/fast hold u_hold_first/D 0.000 9.002 {hold_first_d}}
     {func/fast hold u_third/D 0.000 9.049 {third_d}}
   }
-  set run [measure tie_rounded $checks {first_d second_d third_d}]
-  figure_faults [dict get $run figures] {noise_ps 9.1 worst_move_ps 9.050 worst_endpoint u_second/D}
+  set run [measure tie_rounded $checks {first_d second_d hold_first_d third_d}]
+  figure_faults [dict get $run figures] {noise_ps 9.1 worst_move_ps 9.050 worst_endpoint u_second/D
+    hold_noise_ps 9.1 hold_worst_move_ps 9.049 hold_worst_endpoint u_third/D}
 } -result {}
 
 test noise_window-inf-1 {a check that is inf in both tables is outside the window, whatever its path} -body {
@@ -300,8 +257,8 @@ test noise_window-inf-1 {a check that is inf in both tables is outside the windo
   }
   set run [measure inf $checks {open_d a_d} {-hold_margin_ps 5}]
   set figures [dict get $run figures]
-  set faults [figure_faults $figures {noise_ps 7.5 window_endpoints 1 counted_endpoints 1 left_out_endpoints 0
-    worst_endpoint u_a/D}]
+  set faults [figure_faults $figures [dict merge $hold_none {noise_ps 7.5 window_endpoints 1 counted_endpoints 1
+    left_out_endpoints 0 worst_endpoint u_a/D}]]
 
   # Accept both readings of a check timed in both tables
   if {[dict exists $figures endpoints_compared] && [dict get $figures endpoints_compared] ni {1 3}} {
@@ -336,21 +293,26 @@ test noise_window-counts-1 {on 64 mixed checks the counts add up and every figur
   lappend checks {func/fast hold u_open/D inf inf {}} {half/slow hold u_open/D inf inf {}}
   lappend rerouted far_d
   set expected [expected_figures $checks $rerouted 3.5]
-  set tie [list [lindex $checks 0 0] setup u_tie/D 0.000 [dict get $expected worst_move_ps] {tie_d}]
-  lappend checks $tie
-  lappend rerouted tie_d
+  lappend checks [list [lindex $checks 0 0] setup u_tie/D 0.000 [dict get $expected worst_move_ps] {tie_d}]
+  lappend checks [list [lindex $checks 1 0] hold u_hold_tie/D 0.000 [dict get $expected hold_worst_move_ps] \
+    {hold_tie_d}]
+  lappend rerouted tie_d hold_tie_d
   set expected [expected_figures $checks $rerouted 3.5]
   say "model: [dict get $expected counted_endpoints] counted and [dict get $expected left_out_endpoints]\
-    left out of [dict get $expected window_endpoints], noise_ps [dict get $expected noise_ps]"
+    left out of [dict get $expected window_endpoints], noise_ps [dict get $expected noise_ps],\
+    hold_noise_ps [dict get $expected hold_noise_ps]"
   if {[dict get $expected counted_endpoints] < 5 || [dict get $expected left_out_endpoints] < 5} {
     error "the generated tables do not mix counted and left-out checks"
+  }
+  if {[dict get $expected worst_move_ps] == 0 || [dict get $expected hold_worst_move_ps] == 0} {
+    error "the generated tables do not count a check of each kind"
   }
 
   set run [measure counts $checks $rerouted {-hold_margin_ps 3.5}]
   set figures [dict get $run figures]
   set faults [figure_faults $figures [dict remove $expected compared]]
-  foreach name {window_endpoints counted_endpoints left_out_endpoints} {
-    if {![string is integer -strict [dict get $figures $name]]} {
+  foreach name {window_endpoints counted_endpoints left_out_endpoints electrical_endpoints} {
+    if {![dict exists $figures $name] || ![string is integer -strict [dict get $figures $name]]} {
       lappend faults "$name is not a count"
     }
   }
@@ -384,7 +346,7 @@ test noise_window-warning-1 {a figure above 9.9 ps is warned about, and 9.9 ps i
 
 test noise_window-control-1 {the tables from which the bad inputs are made give a figure} -body {
   set run [measure control $good_checks $good_rerouted]
-  figure_faults [dict get $run figures] {noise_ps 8.3 window_endpoints 2 counted_endpoints 2}
+  figure_faults [dict get $run figures] {noise_ps 8.3 hold_noise_ps 7.0 window_endpoints 2 counted_endpoints 2}
 } -result {}
 
 test noise_window-stop-1 {a missing table stops the script with no figure} -body {

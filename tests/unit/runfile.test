@@ -116,7 +116,7 @@ test runfile-read-1 {the basic case's run file gives the configuration dict} -bo
 
 test runfile-read-2 {options take their specified defaults} -body {
   set config [read_config [require_case basic]/run.tcl]
-  set expected {area_pct 3 setup_margin_ps 10 hold_margin_ps 0 noise_ps 7 search_radius_um 10
+  set expected {area_pct 3 setup_margin_ps 10 hold_margin_ps 0 noise_ps 7 hold_noise_ps 7 search_radius_um 10
     nudge_window_um 5 rounds 3 candidates 4 route_retries 2}
   set faults {}
   dict for {key value} $expected {
@@ -489,6 +489,33 @@ test runfile-sweeps-7 {a planned round with the default setup_sweeps goes past s
     lappend faults "[llength $sweeps] sweeps, more than 8"
   }
   set faults
+} -result {}
+
+# Hold noise figure
+
+test runfile-hold-noise-1 {hold_noise_ps is 7 when the run file does not set it} -body {
+  set path [require_case basic]/run.tcl
+  if {[dict exists [read_runfile $path] options hold_noise_ps]} {
+    error "the basic case's run file sets hold_noise_ps, so it cannot show the default"
+  }
+  dict get [read_config $path] options hold_noise_ps
+} -result 7
+
+test runfile-hold-noise-2 {hold_noise_ps and noise_ps are read apart} -body {
+  set path [variant hold_noise_apart modes {append_line "option noise_ps 21.3\noption hold_noise_ps 5.5"}]
+  set config [read_config $path]
+  list [dict get $config options noise_ps] [dict get $config options hold_noise_ps]
+} -result {21.3 5.5}
+
+# Read a positive value first, so that the refusal cannot come from an
+# unknown option
+test runfile-hold-noise-3 {a negative hold_noise_ps is refused} -body {
+  set control [variant hold_noise_positive modes {append_line "option hold_noise_ps 10.7"}]
+  set value [dict get [read_config $control] options hold_noise_ps]
+  if {$value != 10.7} {
+    error "hold_noise_ps 10.7 is read as $value"
+  }
+  expect_option_error [variant hold_noise_negative modes {append_line "option hold_noise_ps -1"}] hold_noise_ps
 } -result {}
 
 finish
