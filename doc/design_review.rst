@@ -373,9 +373,15 @@ route (R11).
        endpoint with no rerouted net); the reduced measure gave the 7 ps
        floor over 243 window checks, the full-size fft 20.1 ps over 684,
        above what the 20 ps window supports. A figure that does not fit
-       now widens the window and routes again (tests ``noise_widen-*``);
-       the wider measure has not run at full size. The hold and electrical
-       bars after routing with the new figure are not yet shown
+       now widens the window and routes again (tests ``noise_widen-*``):
+       14.5 ps at 32 ps on the widened fft, 21.3 ps at 47 ps on the ldpc,
+       and 20.0, 39.4 and 25.5 ps over three passes on the fft, set by a
+       check behind a net that misses its slew limit
+       (``runs/fft-noise-ps-3.md``). Hold moves were 2.8 to 10.7 ps on
+       all three, so the hold guard band now has its own figure and such
+       checks are left out (tests ``noise_kinds-*``), not yet run at full
+       size. The ldpc's release with the single figure broke the
+       electrical bar after routing (``runs/ldpc-release-1.md``)
    * - X4
      - The widened fft's 34-bit macro was thought to have no layout
      - None (a fact corrected)
@@ -394,7 +400,10 @@ route (R11).
      - The report's peak memory table (one routed round of the reduced fft:
        checker 2.9 GB, route 2.6 GB, each scene worker 0.9 GB); the widened
        fft's flow took 17.8 GB and the full-size noise route 15.0 GB
-       (``runs/fft-noise-ps-2.md``). No full-size release has run with it
+       (``runs/fft-noise-ps-2.md``). The ldpc's release: route 12.9 GB,
+       route check 7.3 GB, scene worker 1.5 GB, clock checker 1.3 GB,
+       which scales to 26.4 GB for the fft and 28.9 GB for the widened fft,
+       so those two do not run side by side (``runs/ldpc-release-1.md``)
    * - L8
      - The layout bar rested on the router's markers, since sign-off's decks
        never ran on the start, the result or the noise reference
@@ -431,8 +440,10 @@ route (R11).
        7 ps default
      - Moderate
      - Each run file names its measured noise_ps and the run that measured it
-     - The fft's run file (20.1 ps, ``runs/fft-noise-ps-2.md``); the other
-       two blocks' figures wait for their frozen starts
+     - The fft's run file (20.1 ps, ``runs/fft-noise-ps-2.md``) and the
+       widened fft's (14.5 ps, ``runs/fft-wide-noise-ps-1.md``). Both
+       predate the split hold figure, and the ldpc's run file gives none;
+       the releases take the measured figures from their own noise stage
    * - R11
      - At full size both held routes ended with M2 shorts against held wires
        and fell back after up to 2,008 s, markers flat from the fifth
@@ -443,5 +454,7 @@ route (R11).
        pin access are released and routed again before the fall-back
      - Tests ``held-route-16`` to ``-21`` and ``held_release-1`` to ``-11``;
        on the reduced fft the release attempt routed clean where the held
-       one left 3 shorts, and its replay gives the run's wires. Not run at
-       full size
+       one left 3 shorts, and its replay gives the run's wires. At full
+       size (ldpc round 1, 3,077 nets) both attempts stalled, at 4 and 2
+       markers after 1,879 and 1,072 s, and the guarded route took 624 s
+       (``runs/ldpc-release-1.md``)

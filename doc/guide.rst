@@ -378,8 +378,13 @@ underscores. A scene is named ``MODE/CORNER``, for example ``func/slow``.
    * - ``noise_ps``
      - 7
      - ps
-     - Slack that a reroute with no edits can move. Worst endpoints and near
-       hold misses are driven past it
+     - Setup slack that a reroute with no edits can move. Worst endpoints are
+       driven past it, and it is the electrical pass's slew band
+   * - ``hold_noise_ps``
+     - 7
+     - ps
+     - Hold slack that a reroute with no edits can move. Near hold misses at
+       the fast corner are driven past it
    * - ``search_radius_um``
      - 10
      - um
@@ -1007,9 +1012,10 @@ Known limits
   no ``clock_check``, gets none of it.
 * A reroute with no edits can move slack by much more than the 7 ps
   default of ``noise_ps``. Rerouting 19,500 nets of the full-size fft moved
-  one endpoint by 20.2 ps. Measure it on your start (the release's noise-ps
-  stage, ``scripts/noise_ps.tcl``) and give the figure in your run file, and
-  run the noise reference before you credit the edits.
+  one endpoint by 20.2 ps. Measure ``noise_ps`` and ``hold_noise_ps`` on
+  your start (the release's noise-ps stage, ``scripts/noise_ps.tcl``) and
+  give both in your run file, and run the noise reference before you credit
+  the edits.
 * A held route whose result has a checker marker falls back to the guarded
   route, which routes the same nets again and can change other nets. The
   router's checker, run afresh after each held route, decides this, since

@@ -95,7 +95,11 @@ with which the full-size release ran from a clean clone
 (`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
 which the release then ran from a clean clone of b777c20.
 
-Release 2.0 is in progress and has not run. Since release 1.0, main has:
+Release 2.0 is in progress. The ldpc's release ran once, from a clean
+clone of 0ad8c84, and returned its start unchanged with the setup TNS bar
+missed (`runs/ldpc-release-1.md`, below); the fft's and the widened fft's
+releases have run their stages up to the noise measure only. Since
+release 1.0, main has:
 
 - the ldpc decoder block (specification, RTL, model, testbench in CI) and
   the widened fft drop (17-bit samples, bench passing), with their starts
@@ -103,11 +107,16 @@ Release 2.0 is in progress and has not run. Since release 1.0, main has:
 - noise_ps widened by rule when its figure does not fit the window (tests
   `noise_widen-*`); on the widened fft it widened once, from 20 to 32 ps,
   and gave 14.5 ps (`runs/fft-wide-noise-ps-1.md`), which its run file now
-  gives;
+  gives, on the ldpc it gave 21.3 ps at 47 ps and on the fft 25.5 ps after
+  three passes (`runs/fft-noise-ps-3.md`);
 - noise_ps taken over the checks within 20 ps of their bar that have a
   rerouted net on their path, with 7 ps as a floor (tests `noise_window-*`);
   on the full-size fft it came out at 20.1 ps (`runs/fft-noise-ps-2.md`),
   and the fft's run file now gives it;
+- a separate hold figure, `hold_noise_ps`, measured beside `noise_ps` and
+  used for the fast corner's hold guard band, with the checks through a net
+  that misses a slew, capacitance or fanout limit at the start left out of
+  both figures (not run at full size);
 - a setup pass that goes on past its target towards zero negative slack
   within `setup_minutes` (tests `setup_targets-*`);
 - a held route that ends its attempt when its markers stop falling and
@@ -225,35 +234,54 @@ an ldpc plan; its reduced flow took 1,493 s and the unit tests 1,082 s.
 
 ## Known issues
 
-- Release 2.0 has not run: none of the three blocks' releases (fft,
-  widened fft, ldpc) has run from a clean clone to its end, so no bar of
-  the new code is measured at full size. Both new starts are frozen. A
-  release of the widened fft from a clean clone of f32ab3f signed off,
-  judged and checked its start (all 31 figures agree), ran the decks and
-  measured noise_ps, and its eco stage was running when the session
-  ended. The ldpc has only a planned round with no route
-  (`runs/ldpc-plan-1.md`: func/slow TNS -3,875.31 to a predicted -56.35
-  ps with 20 edits), and its run file gives no noise_ps yet.
-- The held route's stop rule and release were shown on the reduced fft and
-  the small cases only. In release 1.0 both full-size rounds' held routes
-  ended with M2 shorts against held wires and fell back after up to 2,008 s
-  (`runs/fft-eco-4.md`); no full-size round has been timed with the new
-  rule. The stop rule steps the router through a copy of its 65-row
+- The ldpc misses its setup TNS bar in its first release (clean clone of
+  0ad8c84, `runs/ldpc-release-1.md`): func/slow TNS stays at the start's
+  -3,875.31 ps against a bar of -1,550.12 ps. Round 1 measured -159.80 ps
+  (95.9% cut) with 10 setup edits, but its hold pass, whose guard band was
+  the setup-set noise_ps of 21.3 ps, padded 1,441 endpoints with 1,692
+  edits, many of them driver downsizes, and 17 pins ended up to 12.84 ps
+  over the 100 ps slew limit after the route. That round ranked below the
+  start, round 2's prediction still had 4 slew pins, and ecofix fell back to
+  the start. This is the first of the attempts on this bar. The fix since
+  (`hold_noise_ps`, below) has not run on the ldpc; the ldpc's run file
+  still gives no noise figure.
+- A trial of any pass is refused when it adds a slew or capacitance
+  violation, not when it takes a net inside the electrical band, so an edit
+  can leave a net within a few ps of its limit for the route to push over
+  (the 17 pins above).
+- Releases of the fft and the widened fft have not run past their noise
+  measure, so no bar of the new code is measured on them. The fft's start
+  was rebuilt from its stage databases and its figures agree with the
+  record (clean clone of 941fdd3). Its noise measure by the code of that
+  commit widened twice and stored 25.5 ps (`runs/fft-noise-ps-3.md`), and
+  the widened fft's (clean clone of f32ab3f) 14.5 ps; both are superseded
+  by the split figures, which have not run at full size.
+- `noise_ps` and `hold_noise_ps` by the current measure have not run at
+  full size, so the three run files give the older single figure (fft 20.1
+  ps, widened fft 14.5 ps) or none (ldpc), and no `hold_noise_ps`. A run by
+  hand with them uses the 7 ps default for the hold band. The recount of
+  the fft's tables in `runs/fft-noise-ps-3.md` gives 19.1 and 8.2 ps.
+- Sign-off's frozen check stops with an error when ecofix returns the start
+  unchanged, because the result is the start's own layout.
+- The held route's stop rule ends an attempt only after 16 iterations
+  with no new low in the router's markers. On the ldpc's round 1 (3,077
+  nets, `runs/ldpc-release-1.md`) the held attempt stalled at 4 markers
+  after 1,879 s and the release attempt at 2 after 1,072 s, and the guarded
+  route then finished clean in 624 s, so the route phase took 3,975 s. In
+  release 1.0 both full-size held routes fell back after up to 2,008 s
+  (`runs/fft-eco-4.md`). The stop rule steps the router through a copy of its 65-row
   schedule, taken from OpenROAD's source, since this build has no callback
   between iterations, and it cannot copy the router's private clip-size
   growth.
-- The window rule for noise_ps did not lower the figure on the full-size
-  fft: a bus register's input 12 ps from its bar moved by 20.0 ps, so
-  noise_ps is 20.1 ps (`runs/fft-noise-ps-2.md`). That is above the 9.9 ps
-  for which the specification's 20 ps window holds, so the window is too
-  narrow for this start. The measure now widens the window by rule and
-  routes again (tests `noise_widen-*`); on the widened fft it gave 14.5 ps
-  at a 32 ps window, but it has not run again on the 16-bit fft, whose run
-  file still gives 20.1 ps.
+- The widened window did not settle on the fft by the single-figure
+  measure: 20.0, 39.4 and 25.5 ps over three passes, the last two set by a
+  check behind a net that misses its slew limit at the start
+  (`runs/fft-noise-ps-3.md`). The measure now leaves such checks out.
 - The setup pass past its target keeps only candidates that gain more than
   noise_ps of summed TNS once every scene meets its target, and most single
-  edits on these blocks gain 0.5 to 6 ps, so with 20.1 ps few edits will be
-  kept past the bar. Not run at full size.
+  edits on these blocks gain 0.5 to 6 ps, so with about 20 ps few edits are
+  kept past the bar. The ldpc's two rounds logged 82 trials refused for
+  this (`runs/ldpc-release-1.md`).
 - An undo does not restore every slack exactly on every case: with
   `ECOFIX_CHECK_UNDO=1` the basic case's plan logs six slacks moved per
   worker, up to 0.55 ps, so a clean replay of the kept edits ends about
