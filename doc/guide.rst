@@ -117,8 +117,9 @@ names the mode and sources ``ldpc_common.sdc``, so the run file declares
 ``mode func`` and ``mode sync``. As on the widened fft, only the inputs of
 ``blocks/ldpc/eco/run.tcl`` differ from the fft's run file (the modes, the
 top and the macro Liberty file), and the cells, route, clock check and
-tuning options are the same. The ldpc run file gives no ``noise_ps`` yet,
-so a run by hand uses the default of 7 ps.
+tuning options are the same. The ldpc run file gives no ``noise_ps`` or
+``hold_noise_ps`` yet, so a run by hand uses the default of 7 ps for both;
+the release measures them first.
 
 The flow builds the clock tree in mode ``func``, so the io tree and the
 decoder tree are not balanced for mode ``sync``. The SDC therefore bounds
@@ -998,8 +999,36 @@ host expect them to be shorter.
      - 9.1 GB, detailed route
      - 6 min 21 s, 1.6 GB
 
-On the loaded host, the first pass of the widened fft's noise_ps measure
-rerouted 16,251 nets with 4 route threads in 2,144 s.
+The noise measure and the ldpc's first release ran on the same loaded host
+with 4 route threads (``ECOFIX_THREADS`` unset in the release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Peak memory
+   * - fft noise measure, three passes of 20,435 to 33,128 nets
+       (``runs/fft-noise-ps-3.md``)
+     - 1 h 48 min
+     - 15.5 GB, route job
+   * - Widened fft noise measure, two passes of 16,251 and 17,101 nets
+       (``runs/fft-wide-noise-ps-1.md``)
+     - 1 h 13 min
+     - Not recorded
+   * - ldpc noise measure, two passes of 11,264 and 17,965 nets
+       (``runs/ldpc-release-1.md``)
+     - 44 min
+     - 9.4 GB, route job
+   * - ldpc ecofix, one routed round and one dropped
+       (``runs/ldpc-release-1.md``)
+     - 2 h 17 min, of which the round 1 route 66 min
+     - 12.9 GB in the route, 7.3 GB in its check, 1.5 GB for each scene
+       worker and 0.75 GB for the controller
+
+Scaled by standard cells, the ldpc's route peak stands for about 26 GB on
+the fft and 29 GB on the widened fft, so those two blocks should not run
+side by side on a 48 GB host, while either can run beside the ldpc.
 
 Known limits
 ------------
