@@ -159,17 +159,22 @@ its records are kept as history.
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
 
-Bars on the reduced fft at 780 ps, CI on a clean clone of commit cfa5ed3
-(`make bars-ci`, judged in fresh sta processes):
+Bars on the reduced fft at 780 ps, CI on a clean clone of commit 63dfbaf,
+with the hold band at the 7 ps default of `hold_noise_ps` (`make bars-ci`,
+judged in fresh sta processes; the hold WNS is ecofix's own figure):
 
 | Bar | Start | After one round | Limit | Met |
 |---|---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | 0 | yes |
-| Hold, fast corner | 2 endpoints, WNS -67.2 ps | 0 | 0 | yes |
-| Setup TNS, func/slow | -254.63 ps | -85.33 ps (66.5% cut) | -101.86 ps | yes |
+| Hold, fast corner | 2 endpoints, WNS -67.20 ps | 0, WNS +5.84 ps | 0 | yes |
+| Setup TNS, func/slow | -254.63 ps | -67.19 ps (73.6% cut) | -101.86 ps | yes |
 | Setup TNS, half/slow | -25.20 ps | 0 (100% cut) | -10.08 ps | yes |
-| Setup WNS, func/slow and half/slow | -58.63 and -5.58 ps | -44.93 and +7.38 ps | no worse | yes |
-| Area | 1,663.4 um2 | +0.16 um2 | +3% | yes |
+| Setup WNS, func/slow and half/slow | -58.63 and -5.58 ps | -38.09 and +7.38 ps | no worse | yes |
+| Area | 1,663.4 um2 | +1.24 um2 | +3% | yes |
+
+Before the hold figure was split (clean clone of cfa5ed3, hold band at the
+run file's 20.1 ps), the same round ended at -85.33 ps (66.5% cut) with
++0.16 um2.
 
 Sign-off's placement, routing, frozen, equivalence and timing groups pass
 on the reduced result but slack, which stays open because the bar is a TNS
@@ -231,6 +236,13 @@ landing of 52eaa65 took 1,830 s. The landing of 520aade took 1,525 s. A clean cl
 f527d40 (both new starts frozen) passed 321 checks, with the 6 listed
 misses, in 2,223 s beside the widened fft's release, the fft's start and
 an ldpc plan; its reduced flow took 1,493 s and the unit tests 1,082 s.
+Since commit 27cdbb1 the ecofix round, judge, bar check and sign-off follow
+the reduced flow in its own branch instead of waiting for the unit tests.
+A clean clone of 63dfbaf passed 331 checks, with the 6 listed misses, in
+1,581 s beside two noise measures (fft and ldpc); its reduced flow took
+1,116 s and its round 386 s, and the unit tests 797 s in the other branch.
+On an idle machine the flow branch took 801 + 293 + 91 s before, which
+puts the whole run near 20 minutes; CI has not been timed idle since.
 
 ## Known issues
 
