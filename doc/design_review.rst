@@ -379,9 +379,11 @@ route (R11).
        check behind a net that misses its slew limit
        (``runs/fft-noise-ps-3.md``). Hold moves were 2.8 to 10.7 ps on
        all three, so the hold guard band now has its own figure and such
-       checks are left out (tests ``noise_kinds-*``), not yet run at full
-       size. The ldpc's release with the single figure broke the
-       electrical bar after routing (``runs/ldpc-release-1.md``)
+       checks are left out (tests ``noise_kinds-*``): 19.1 and 8.2 ps on
+       the fft, 21.3 and 10.1 ps on the ldpc (``runs/noise-ps-split-1.md``).
+       The ldpc's release with the single figure broke the electrical bar
+       after routing (``runs/ldpc-release-1.md``); no eco stage has run
+       with the split figures
    * - X4
      - The widened fft's 34-bit macro was thought to have no layout
      - None (a fact corrected)

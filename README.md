@@ -116,7 +116,8 @@ release 1.0, main has:
 - a separate hold figure, `hold_noise_ps`, measured beside `noise_ps` and
   used for the fast corner's hold guard band, with the checks through a net
   that misses a slew, capacitance or fanout limit at the start left out of
-  both figures (not run at full size);
+  both figures: 19.1 and 8.2 ps on the fft, 21.3 and 10.1 ps on the ldpc
+  (`runs/noise-ps-split-1.md`), with no eco stage run on them yet;
 - a setup pass that goes on past its target towards zero negative slack
   within `setup_minutes` (tests `setup_targets-*`);
 - a held route that ends its attempt when its markers stop falling and
@@ -267,12 +268,13 @@ puts the whole run near 20 minutes; CI has not been timed idle since.
   record (clean clone of 941fdd3). Its noise measure by the code of that
   commit widened twice and stored 25.5 ps (`runs/fft-noise-ps-3.md`), and
   the widened fft's (clean clone of f32ab3f) 14.5 ps; both are superseded
-  by the split figures, which have not run at full size.
-- `noise_ps` and `hold_noise_ps` by the current measure have not run at
-  full size, so the three run files give the older single figure (fft 20.1
-  ps, widened fft 14.5 ps) or none (ldpc), and no `hold_noise_ps`. A run by
-  hand with them uses the 7 ps default for the hold band. The recount of
-  the fft's tables in `runs/fft-noise-ps-3.md` gives 19.1 and 8.2 ps.
+  by the split figures.
+- The split measure gave 19.1 and 8.2 ps on the fft and 21.3 and 10.1 ps
+  on the ldpc (`runs/noise-ps-split-1.md`), stored by their release stages,
+  and has not run on the widened fft. The run files still give the older
+  single figure (fft 20.1 ps, widened fft 14.5 ps) or none (ldpc), and no
+  `hold_noise_ps`, because the measure's stage key includes the run file;
+  a run by hand with them uses the 7 ps default for the hold band.
 - Sign-off's frozen check stops with an error when ecofix returns the start
   unchanged, because the result is the start's own layout.
 - The held route's stop rule ends an attempt only after 16 iterations
