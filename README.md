@@ -326,9 +326,6 @@ puts the whole run near 20 minutes; CI has not been timed idle since.
   configuration (`BANK_BIT` = 3). The decoder's Q values pass through a
   fixed delay line, which is right only while no read inside a layer
   waits, and the RTL refuses a bank map that would make one wait.
-- `runs/fft-ci-start.figures` still holds the reduced start at 840 ps, while
-  its SDC says 780 ps, so `make release RELEASE_BLOCK=fft_ci` fails its start
-  check until the figures are recorded again. CI does not use that file.
 - The repeater lever has no candidate on either fft start: the longest
   single-load wire on a failing path is 4.6 ps at full size, against a
   buffer's 18 ps. It is shown on a copy of the fanout case whose SPEF was
