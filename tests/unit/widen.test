@@ -807,39 +807,6 @@ test widen-replay-1 {a replay on a fresh copy routes the widenings and ends with
   set faults
 } -result {}
 
-# Digests of a database's facts as if no net had a rule
-proc digests_without_rules {facts} {
-  package require sha1
-  set instance_lines {}
-  set origin_lines {}
-  dict for {name inst} [dict get $facts instances] {
-    if {[dict get $inst type] eq "CORE_SPACER"} {
-      continue
-    }
-    lappend instance_lines "$name [dict get $inst master] [dict get $inst x] [dict get $inst y] [dict get $inst orient]"
-    lappend origin_lines "$name [dict get $inst master] [dict get $inst origin_x] [dict get $inst origin_y] [dict get $inst orient]"
-  }
-  set net_lines {}
-  set signal_net_lines {}
-  dict for {name net} [dict get $facts nets] {
-    set line [join [concat [list $name] [dict get $net pins]] " "]
-    lappend net_lines $line
-    if {![dict get $net special]} {
-      lappend signal_net_lines $line
-    }
-  }
-  set digests {}
-  foreach {label lines} [list location [concat $instance_lines $net_lines] \
-                           origin [concat $origin_lines $net_lines] \
-                           location_signal [concat $instance_lines $signal_net_lines] \
-                           origin_signal [concat $origin_lines $signal_net_lines]] {
-    set sorted [lsort $lines]
-    dict set digests $label [sha1::sha1 -hex [join $sorted \n]]
-    dict set digests ${label}_newline [sha1::sha1 -hex "[join $sorted \n]\n"]
-  }
-  return $digests
-}
-
 test widen-replay-2 {the change list's end digest differs from the same netlist without its widenings} -body {
   set facts [db_facts [dict get [replay] db]]
   lassign [lindex [lever_changes full] end] command arguments
@@ -848,7 +815,7 @@ test widen-replay-2 {the change list's end digest differs from the same netlist 
   if {$matched eq ""} {
     error "the replayed database's own digest does not match the change list's"
   }
-  set without [dict create digests [digests_without_rules $facts]]
+  set without [dict create digests [dict get $facts rule_free_digests]]
   digest_matches $without $digest
 } -result {}
 

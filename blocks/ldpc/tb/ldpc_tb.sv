@@ -501,8 +501,6 @@ module ldpc_tb;
              what, frames_timed, frames_timed_exact, smallest_gap == (1 << 30) ? 0 : smallest_gap);
     $display("ldpc_tb: %s: stalls counted at the APP memory %0d pending and %0d bank, by the model %0d and %0d",
              what, counted_pending, counted_bank, pending_stalls, bank_stalls);
-    $display("ldpc_tb: cycles %0d frames, %0d exact, stalls counted %0d pending %0d bank, by the model %0d pending %0d bank",
-             frames_timed, frames_timed_exact, counted_pending, counted_bank, pending_stalls, bank_stalls);
   endtask
 `else
   task automatic report_cycles(input string what);

@@ -223,7 +223,10 @@ for config in "${configs[@]}"; do
     last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
     elapsed="$(printf '%d.%03d s' $((milliseconds / 1000)) $((milliseconds % 1000)))"
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|ERROR' "$log"; then
-      figure=$(grep -o 'ldpc_tb: cycles .*' "$log" | sed 's/ldpc_tb: cycles //')
+      # Shorten the bench's cycle and stall lines for the summary
+      figure=$(sed -n -e "s/^ldpc_tb: .*: \([0-9]*\) frames timed, \([0-9]*\) at exactly the model's decode cycles, .*/\1 frames, \2 exact/p" \
+                      -e 's/^ldpc_tb: .*: stalls counted at the APP memory \([0-9]*\) pending and \([0-9]*\) bank, by the model \([0-9]*\) and \([0-9]*\)$/stalls counted \1 pending \2 bank, by the model \3 pending \4 bank/p' \
+                 "$log" | paste -sd ';' - | sed 's/;/, /g')
       result pass "$config $name" "$elapsed, $(grep -o '[0-9]* frames and [0-9]* words checked' "$log")${figure:+, cycles: $figure}"
     else
       [ $status -eq 124 ] && note "$config $name: timed out after $run_seconds s"

@@ -183,33 +183,47 @@ dict for {name inst} $instances {
   lappend origin_lines "$name [dict get $inst master] [dict get $inst origin_x] [dict get $inst origin_y] [dict get $inst orient]"
 }
 
-# Name a rule that ecofix creates at the end of its net's line
-set net_lines {}
-set signal_net_lines {}
-dict for {name net} $nets {
-  set line [join [concat [list $name] [dict get $net pins]] " "]
-  if {[string match ecofix_* [dict get $net rule]]} {
-    append line " rule [dict get $net rule]"
+# Net lines of every net and of the signal nets alone, where a rule that
+# ecofix creates is named at the end of its net's line unless rules are left out
+proc digest_net_lines {nets with_rules} {
+  set all {}
+  set signal {}
+  dict for {name net} $nets {
+    set line [join [concat [list $name] [dict get $net pins]] " "]
+    if {$with_rules && [string match ecofix_* [dict get $net rule]]} {
+      append line " rule [dict get $net rule]"
+    }
+    lappend all $line
+    if {![dict get $net special]} {
+      lappend signal $line
+    }
   }
-  lappend net_lines $line
-  if {![dict get $net special]} {
-    lappend signal_net_lines $line
+  return [list $all $signal]
+}
+
+# Hash the sorted lines, without and with a final newline
+proc line_digests {instance_lines origin_lines net_lines signal_net_lines} {
+  set digests {}
+  foreach {label lines} [list location [concat $instance_lines $net_lines] \
+                           origin [concat $origin_lines $net_lines] \
+                           location_signal [concat $instance_lines $signal_net_lines] \
+                           origin_signal [concat $origin_lines $signal_net_lines]] {
+    set sorted [lsort $lines]
+    dict set digests $label [sha1::sha1 -hex [join $sorted \n]]
+    dict set digests ${label}_newline [sha1::sha1 -hex "[join $sorted \n]\n"]
   }
+  return $digests
 }
-set digests {}
-foreach {label lines} [list location [concat $instance_lines $net_lines] \
-                         origin [concat $origin_lines $net_lines] \
-                         location_signal [concat $instance_lines $signal_net_lines] \
-                         origin_signal [concat $origin_lines $signal_net_lines]] {
-  set sorted [lsort $lines]
-  dict set digests $label [sha1::sha1 -hex [join $sorted \n]]
-  dict set digests ${label}_newline [sha1::sha1 -hex "[join $sorted \n]\n"]
-}
+
+# Digests as the database stands and as if no net had a rule
+lassign [digest_net_lines $nets 1] net_lines signal_net_lines
+set digests [line_digests $instance_lines $origin_lines $net_lines $signal_net_lines]
+set rule_free_digests [line_digests $instance_lines $origin_lines {*}[digest_net_lines $nets 0]]
 
 set channel [open [dict get $args out] w]
 puts $channel [list dbu $dbu instances $instances nets $nets clock_nets $clock_nets \
   cell_area $cell_area free_without_fill $free_without_fill free_with_fill $free_with_fill \
-  blockages $blockages digests $digests \
+  blockages $blockages digests $digests rule_free_digests $rule_free_digests \
   instance_count [llength $instance_lines] net_count [llength $net_lines] \
   signal_net_count [llength $signal_net_lines]]
 close $channel

@@ -11,11 +11,9 @@ proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-# List every shape of a wire as {NAME X0 Y0 X1 Y1 LAYERS}, segments and vias
-# from the path iterator, and the router's patches from the raw stream.
-# The path iterator skips patches, so they are decoded here relative to the
-# last point, and their layer is not known.
-proc wire_shape_list {wire} {
+# List the path iterator's segments and vias as {KIND OBJECT X0 Y0 X1 Y1},
+# where KIND is segment with the layer name or via with the via
+proc path_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]
   $iterator begin $wire
@@ -24,21 +22,25 @@ proc wire_shape_list {wire} {
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set name [$via getName]
-        set layers [via_layers $via]
+        lappend shapes [list via $via {*}$box]
       } else {
-        set name [[$shape getTechLayer] getName]
-        set layers [list $name]
+        lappend shapes [list segment [[$shape getTechLayer] getName] {*}$box]
       }
-      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layers]
     }
   }
+  return $shapes
+}
 
+# List the router's patches as {X0 Y0 X1 Y1} from the raw stream. The path
+# iterator skips them, so they are decoded here relative to the last point.
+proc wire_patches {wire} {
+  set patches {}
   set x 0
   set y 0
   set length [$wire length]
@@ -54,10 +56,27 @@ proc wire_shape_list {wire} {
         lappend deltas [$wire getData [expr {$i + $k}]]
       }
       lassign $deltas dx0 dy0 dx1 dy1
-      lappend shapes [list patch [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] \
-        [expr {$y + $dy1}] {}]
+      lappend patches [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
       incr i 3
     }
+  }
+  return $patches
+}
+
+# List every shape of a wire as {NAME X0 Y0 X1 Y1 LAYERS}, where a patch is
+# named patch and has no layers, because the raw stream does not give them
+proc wire_shape_list {wire} {
+  set shapes {}
+  foreach shape [path_shapes $wire] {
+    lassign $shape kind object x0 y0 x1 y1
+    if {$kind eq "via"} {
+      lappend shapes [list [$object getName] $x0 $y0 $x1 $y1 [via_layers $object]]
+    } else {
+      lappend shapes [list $object $x0 $y0 $x1 $y1 [list $object]]
+    }
+  }
+  foreach patch [wire_patches $wire] {
+    lappend shapes [list patch {*}$patch {}]
   }
   return $shapes
 }
@@ -91,29 +110,18 @@ proc net_kind {net} {
 # extensions, every box of every via, and patches
 proc wire_pieces {wire} {
   set pieces {}
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend pieces [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set bounds [$via getBBox]
-      set dx [expr {[$shape xMin] - [$bounds xMin]}]
-      set dy [expr {[$shape yMin] - [$bounds yMin]}]
-      foreach box [$via getBoxes] {
-        lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] \
-          [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-      }
+  foreach shape [path_shapes $wire] {
+    lassign $shape kind object x0 y0 x1 y1
+    if {$kind eq "segment"} {
+      lappend pieces [list $object $x0 $y0 $x1 $y1]
+      continue
+    }
+    set bounds [$object getBBox]
+    set dx [expr {$x0 - [$bounds xMin]}]
+    set dy [expr {$y0 - [$bounds yMin]}]
+    foreach box [$object getBoxes] {
+      lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] \
+        [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
     }
   }
 
@@ -130,12 +138,12 @@ proc wire_pieces {wire} {
       lappend layers [[$decoder getLayer] getName]
     }
   }
-  set patches [lsearch -all -inline -index 0 [wire_shape_list $wire] patch]
+  set patches [wire_patches $wire]
   if {[llength $patches] != [llength $layers]} {
     error "wire_pieces: [llength $patches] patches against [llength $layers] patch layers"
   }
   foreach patch $patches layer $layers {
-    lappend pieces [list $layer {*}[lrange $patch 1 4]]
+    lappend pieces [list $layer {*}$patch]
   }
   return $pieces
 }
