@@ -382,8 +382,9 @@ route (R11).
        checks are left out (tests ``noise_kinds-*``): 19.1 and 8.2 ps on
        the fft, 21.3 and 10.1 ps on the ldpc (``runs/noise-ps-split-1.md``).
        The ldpc's release with the single figure broke the electrical bar
-       after routing (``runs/ldpc-release-1.md``); no eco stage has run
-       with the split figures
+       after routing (``runs/ldpc-release-1.md``); with the split figures
+       the fft's and the ldpc's releases met every bar
+       (``runs/fft-release-2.md``, ``runs/ldpc-release-2.md``)
    * - X4
      - The widened fft's 34-bit macro was thought to have no layout
      - None (a fact corrected)
@@ -405,7 +406,10 @@ route (R11).
        (``runs/fft-noise-ps-2.md``). The ldpc's release: route 12.9 GB,
        route check 7.3 GB, scene worker 1.5 GB, clock checker 1.3 GB,
        which scales to 26.4 GB for the fft and 28.9 GB for the widened fft,
-       so those two do not run side by side (``runs/ldpc-release-1.md``)
+       so those two do not run side by side (``runs/ldpc-release-1.md``).
+       The fft's and the ldpc's second releases ran side by side: fft route
+       19.8 GB, route check 12.7 GB, scene worker 2.1 GB, clock checker
+       2.0 GB; ldpc route 9.1 GB (``runs/fft-release-2.md``)
    * - L8
      - The layout bar rested on the router's markers, since sign-off's decks
        never ran on the start, the result or the noise reference
@@ -414,14 +418,18 @@ route (R11).
        flow's stream step and holds the result to the noise reference check
        by check and rule by rule
      - Reduced release: 58 bars met; a planted M2 short misses exactly the
-       lvs shorts bar
+       lvs shorts bar. At full size the fft's and the ldpc's releases met
+       all 60 bars, every deck item no worse than the noise reference's
+       (``runs/fft-release-2.md``, ``runs/ldpc-release-2.md``)
    * - L9
      - The setup pass stopped at its target, so the TNS bar held by 7.3 ps,
        less than the reroute's own 19 ps move
      - Serious
      - The pass aims at zero negative slack, its target carries noise_ps and
        the last route's loss as margin, and it runs within ``setup_minutes``
-     - Tests ``setup_targets-*``
+     - Tests ``setup_targets-*``. The fft's second release met the bar by
+       19.2 ps, and by 61.0% measured from the noise reference; its pass
+       spent the 60 minutes on a loaded machine (``runs/fft-release-2.md``)
    * - L10
      - noise_ps was set by an endpoint with 1,464 ps of slack, and its 20.2 ps
        band made most of the run's edits
@@ -436,7 +444,8 @@ route (R11).
        repairs on the start's own SPEF with the tree built, in the worse
        mode, and reroutes only nets whose pins changed
      - Reduced comparison: func/slow TNS -254.64 to -205.24 ps (was
-       -15,251.52)
+       -15,251.52). Full-size fft: -1,047.80 to -713.31 ps (was -62,767),
+       ``runs/fft-release-2.md``
    * - L12
      - The fft's run file gave no noise_ps, so ``make fft-eco`` ran with the
        7 ps default
@@ -459,4 +468,6 @@ route (R11).
        one left 3 shorts, and its replay gives the run's wires. At full
        size (ldpc round 1, 3,077 nets) both attempts stalled, at 4 and 2
        markers after 1,879 and 1,072 s, and the guarded route took 624 s
-       (``runs/ldpc-release-1.md``)
+       (``runs/ldpc-release-1.md``). In the fft's second release the
+       release attempt routed clean in both rounds (627 and 495 s) after
+       held attempts of 2,836 and 1,336 s (``runs/fft-release-2.md``)

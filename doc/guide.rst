@@ -1026,6 +1026,34 @@ with 4 route threads (``ECOFIX_THREADS`` unset in the release):
      - 12.9 GB in the route, 7.3 GB in its check, 1.5 GB for each scene
        worker and 0.75 GB for the controller
 
+The second releases of the fft and the ldpc ran side by side on that host,
+each with its stages up to the noise measure taken from earlier runs, and
+with unit test runs beside them for the first two hours (load average 17
+to 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Peak memory
+   * - fft ecofix, two routed rounds (``runs/fft-release-2.md``)
+     - 3 h 03 min: plans 66 and 7 min, routes 65 and 38 min
+     - 19.8 GB in the route, 12.7 GB in its check, 2.1 GB for each scene
+       worker, 1.1 GB for the controller
+   * - fft release after ecofix (noise reference, decks, sign-off,
+       comparison run, side by side)
+     - 1 h 03 min
+     - 11.7 GB, noise route
+   * - ldpc ecofix, two routed rounds, the second dropped
+       (``runs/ldpc-release-2.md``)
+     - 2 h 28 min: plans 28 and 30 min, routes 60 and 26 min
+     - 9.1 GB in the route, 7.2 GB in its check, 1.4 GB for each scene
+       worker, 0.7 GB for the controller
+   * - ldpc release after ecofix
+     - 46 min
+     - 9.4 GB, noise route
+
 Scaled by standard cells, the ldpc's route peak stands for about 26 GB on
 the fft and 29 GB on the widened fft, so those two blocks should not run
 side by side on a 48 GB host, while either can run beside the ldpc.
@@ -1033,9 +1061,11 @@ side by side on a 48 GB host, while either can run beside the ldpc.
 Known limits
 ------------
 
-* On the full-size fft the setup TNS bar is met by 7.3 ps in func/slow
-  (``runs/fft-eco-4.md``), and part of the cut is the reroute's own: the
-  noise reference alone moved that scene's TNS by 19 ps. All of the gain on
+* On the full-size fft the setup TNS bar is met by 19.2 ps in func/slow
+  (``runs/fft-release-2.md``; 7.3 ps in release 1.0), and part of the cut
+  is the reroute's own: the noise reference alone moved that scene's TNS by
+  22 ps. The setup pass works within ``setup_minutes`` of wall clock, so on
+  a busy machine it makes fewer trials and ends with less margin. All of the gain on
   the output ports comes from one useful-skew edit, so a block whose SDC
   does not load sign-off's clock arrival procedures, or whose run file has
   no ``clock_check``, gets none of it.

@@ -95,10 +95,12 @@ with which the full-size release ran from a clean clone
 (`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
 which the release then ran from a clean clone of b777c20.
 
-Release 2.0 is in progress. The ldpc's release ran once, from a clean
-clone of 0ad8c84, and returned its start unchanged with the setup TNS bar
-missed (`runs/ldpc-release-1.md`, below); the fft's and the widened fft's
-releases have run their stages up to the noise measure only. Since
+Release 2.0 is in progress. Its tool code is that of commit cd66b29, and
+with it the releases of the fft and the ldpc met every bar, each from a
+clean clone with an empty HOME and judged in fresh processes on sign-off's
+SPEF (`runs/fft-release-2.md`, clean clone of cd66b29, and
+`runs/ldpc-release-2.md`, clean clone of 5d02c78, whose tool code is the
+same). The widened fft's release has not run on this code. Since
 release 1.0, main has:
 
 - the ldpc decoder block (specification, RTL, model, testbench in CI) and
@@ -117,7 +119,7 @@ release 1.0, main has:
   used for the fast corner's hold guard band, with the checks through a net
   that misses a slew, capacitance or fanout limit at the start left out of
   both figures: 19.1 and 8.2 ps on the fft, 21.3 and 10.1 ps on the ldpc
-  (`runs/noise-ps-split-1.md`), with no eco stage run on them yet;
+  (`runs/noise-ps-split-1.md`), which both releases used;
 - a setup pass that goes on past its target towards zero negative slack
   within `setup_minutes` (tests `setup_targets-*`);
 - a held route that ends its attempt when its markers stop falling and
@@ -131,8 +133,7 @@ release 1.0, main has:
 - a worker checks after every edit and undo whether it touched a
   generated clock's source path.
 
-None of these tool changes has run at full size but the noise figure's
-measure. Figures below
+Figures below
 come from the run records in `runs/`, each of which names the commit of
 its code. The full-size start was frozen again at commit 051408f, with the
 block's own transition and fanout limits, and the bars are judged on it
@@ -158,7 +159,9 @@ its records are kept as history.
 | Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1380 ps the same, 12,647 stock markers on 45 of 225 windows (`runs/fft-wide-start-2.md`); ldpc start the same, 12,166 stock markers on 36 of 121 windows, 6 min 21 s (`runs/ldpc-start-1.md`) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
-| ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release run from a clean clone with two routed rounds (`runs/fft-eco-4.md`); sign-off's ECO groups pass but slack, which stays open by design |
+| ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release runs from clean clones of 453d137 (`runs/fft-eco-4.md`) and cd66b29 (`runs/fft-release-2.md`), two routed rounds each; sign-off's ECO groups pass but slack, which stays open by design |
+| ecofix on the ldpc | Every bar met in the release run from a clean clone of 5d02c78 (`runs/ldpc-release-2.md`), after the first release (0ad8c84) missed the TNS bar |
+| ecofix on the widened fft | Not run |
 
 Bars on the reduced fft at 780 ps, CI on a clean clone of commit 63dfbaf,
 with the hold band at the 7 ps default of `hold_noise_ps` (`make bars-ci`,
@@ -215,6 +218,35 @@ a timing of the release on an idle machine. A held and a guarded round were
 timed on an idle machine on the reduced block only
 (`runs/fft-ci-route-2.md`). The 16-point CI block was not built.
 
+Release 2.0 bars, judged in fresh processes on sign-off's SPEF of each
+result against its start (`make release RELEASE_BLOCK=...`, tool code of
+cd66b29):
+
+| Block | Bar | Start | Result | Limit | Met |
+|---|---|---|---|---|---|
+| fft | Slew and capacitance, both corners | 4 slew pins at the slow corner | 0 | 0 | yes |
+| fft | Hold, fast corner | 2 endpoints, WNS -92.30 ps | 0, WNS +8.54 ps | 0 | yes |
+| fft | Setup TNS, func/slow | -1,047.80 ps | -399.96 ps (61.8% cut) | -419.12 ps | yes |
+| fft | Setup TNS, half/slow | -198.81 ps | 0 | -79.52 ps | yes |
+| fft | Setup WNS, func/slow and half/slow | -84.53 and -19.42 ps | -62.28 and +6.41 ps | no worse | yes |
+| fft | Area | 7,408.83 um2 | +14.23 um2 | +3% | yes |
+| fft | Decks and sign-off's ECO groups against the noise reference | drc and lvs pass | drc and lvs pass, every item no worse | no worse | yes |
+| ldpc | Slew and capacitance, both corners | 0 | 0 | 0 | yes |
+| ldpc | Hold, fast corner | 0, WNS +8.40 ps | 0, WNS +10.12 ps | 0 | yes |
+| ldpc | Setup TNS, func/slow | -3,875.31 ps | -147.32 ps (96.2% cut) | -1,550.12 ps | yes |
+| ldpc | Setup TNS, sync/slow | 0 | 0 | 0 | yes |
+| ldpc | Setup WNS, func/slow | -54.93 ps | -14.64 ps | no worse | yes |
+| ldpc | Area | 4,454.45 um2 | +2.57 um2 | +3% | yes |
+| ldpc | Decks and sign-off's ECO groups against the noise reference | drc and lvs pass | drc and lvs pass, every item no worse | no worse | yes |
+| widened fft | every bar | | | | not run |
+
+Each release summary reads "every bar met (60 bars)". The fft release took
+4 h 06 min and the ldpc's 3 h 15 min, side by side on a loaded machine,
+with the stages through the noise measure taken from earlier clean clones
+by their content keys. OpenROAD's own repair, run beside as the comparison,
+ended at -713.31 ps of func/slow TNS on the fft and -2,940.45 ps on the
+ldpc.
+
 `noise_ps` on the full-size start is 20.2 ps: the largest slack move over
 57,256 endpoint checks when the 809 failing-path nets and 18,691
 neighbours were rerouted with no edit (release stage noise-ps, code of
@@ -247,41 +279,40 @@ puts the whole run near 20 minutes; CI has not been timed idle since.
 
 ## Known issues
 
-- The ldpc misses its setup TNS bar in its first release (clean clone of
-  0ad8c84, `runs/ldpc-release-1.md`): func/slow TNS stays at the start's
-  -3,875.31 ps against a bar of -1,550.12 ps. Round 1 measured -159.80 ps
-  (95.9% cut) with 10 setup edits, but its hold pass, whose guard band was
-  the setup-set noise_ps of 21.3 ps, padded 1,441 endpoints with 1,692
-  edits, many of them driver downsizes, and 17 pins ended up to 12.84 ps
-  over the 100 ps slew limit after the route. That round ranked below the
-  start, round 2's prediction still had 4 slew pins, and ecofix fell back to
-  the start. This is the first of the attempts on this bar. The fix since
-  (`hold_noise_ps`, below) has not run on the ldpc; the ldpc's run file
-  still gives no noise figure.
+- The ldpc missed its setup TNS bar in its first release (clean clone of
+  0ad8c84, `runs/ldpc-release-1.md`), because its hold pass, banded at the
+  setup-set 21.3 ps, padded 1,441 endpoints and left 17 pins over the slew
+  limit after the route. With the hold band measured apart (10.1 ps) the
+  second release met every bar (`runs/ldpc-release-2.md`).
 - A trial of any pass is refused when it adds a slew or capacitance
   violation, not when it takes a net inside the electrical band, so an edit
   can leave a net within a few ps of its limit for the route to push over
-  (the 17 pins above).
-- Releases of the fft and the widened fft have not run past their noise
-  measure, so no bar of the new code is measured on them. The fft's start
-  was rebuilt from its stage databases and its figures agree with the
-  record (clean clone of 941fdd3). Its noise measure by the code of that
-  commit widened twice and stored 25.5 ps (`runs/fft-noise-ps-3.md`), and
-  the widened fft's (clean clone of f32ab3f) 14.5 ps; both are superseded
-  by the split figures.
-- The split measure gave 19.1 and 8.2 ps on the fft and 21.3 and 10.1 ps
-  on the ldpc (`runs/noise-ps-split-1.md`), stored by their release stages,
-  and has not run on the widened fft. The run files still give the older
-  single figure (fft 20.1 ps, widened fft 14.5 ps) or none (ldpc), and no
-  `hold_noise_ps`, because the measure's stage key includes the run file;
-  a run by hand with them uses the 7 ps default for the hold band.
+  (the 17 pins above). The second releases left no such pin, but the rule
+  does not rule it out.
+- The widened fft's release has not run on the release's tool code, and
+  its split noise measure has not run. Its scaled route peak (28.9 GB) does
+  not fit beside the fft's.
+- The run files still give the older single noise figure (fft 20.1 ps,
+  widened fft 14.5 ps) or none (ldpc), and no `hold_noise_ps`, because the
+  measure's stage key includes the run file and the stored measures of
+  19.1 and 8.2 ps (fft) and 21.3 and 10.1 ps (ldpc) served the releases. A
+  run by hand with the committed run files uses the 7 ps default for the
+  hold band.
+- The setup pass's time budget binds on a loaded machine. In the fft's
+  second release it made 564 trials in its 60 minutes (0.2 a second, with
+  load averages of 17 to 25 on 15 cores), and 14 of the 15 endpoints left
+  carry `pass_limit` (`runs/fft-release-2.md`). The bar held by 19.2 ps.
 - Sign-off's frozen check stops with an error when ecofix returns the start
   unchanged, because the result is the start's own layout.
 - The held route's stop rule ends an attempt only after 16 iterations
-  with no new low in the router's markers. On the ldpc's round 1 (3,077
-  nets, `runs/ldpc-release-1.md`) the held attempt stalled at 4 markers
-  after 1,879 s and the release attempt at 2 after 1,072 s, and the guarded
-  route then finished clean in 624 s, so the route phase took 3,975 s. In
+  with no new low in the router's markers, and only once the count is back
+  at its low. On the ldpc's round 1 (3,077 nets, `runs/ldpc-release-1.md`)
+  the held attempt stalled at 4 markers after 1,879 s and the release
+  attempt at 2 after 1,072 s, and the guarded route then finished clean in
+  624 s, so the route phase took 3,975 s. In the fft's second release the
+  held attempt of round 1 (297 nets) ran 51 iterations (2,836 s), because
+  its markers fell to 9 at the 5th and stayed at 11 to 13 until late, and
+  the release attempt then finished clean in 627 s. In
   release 1.0 both full-size held routes fell back after up to 2,008 s
   (`runs/fft-eco-4.md`). The stop rule steps the router through a copy of its 65-row
   schedule, taken from OpenROAD's source, since this build has no callback
@@ -300,13 +331,13 @@ puts the whole run near 20 minutes; CI has not been timed idle since.
   `ECOFIX_CHECK_UNDO=1` the basic case's plan logs six slacks moved per
   worker, up to 0.55 ps, so a clean replay of the kept edits ends about
   0.7 ps from the pass's own figures.
-- The comparison run now repairs the mode with the worse TNS on the start's
+- The comparison run repairs the mode with the worse TNS on the start's
   own SPEF, with the tree built, and reroutes only nets whose pins changed.
-  On the reduced start it ends at -205.24 ps of func/slow TNS against the
-  start's -254.64 (it was -15,251.52); it has not run at full size, so
-  whether buffer removal still stops there on GRT-0013 is unknown. The
-  other mode is not repaired, because OpenROAD does not time a second mode
-  correctly in one session.
+  On the full-size fft it ended at -713.31 ps of func/slow TNS against the
+  start's -1,047.80 (release 1.0's set-up ended at -62,767), with WNS 1.3
+  ps worse than the start's (`runs/fft-release-2.md`). The other mode is
+  not repaired, because OpenROAD does not time a second mode correctly in
+  one session, so half's hold misses stay.
 - Sign-off's drc deck checks a sample of the die's 10 um windows (40 of 196
   on the fft start) and signoff has no setting for every window, so an edit
   outside them is checked by lvs and the router only. The release passes
