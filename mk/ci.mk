@@ -3,6 +3,10 @@
 CI_DIR := $(BUILD)/ci
 CI_FLOW_CORES ?= 10
 
+# The flow and its round are CI's longest chain, so the checks beside it
+# run at a lower priority and take the cores that the flow leaves
+CI_SIDE := nice -n 10
+
 .PHONY: ci ci-clean
 # The reduced flow and the ecofix round on its start, which take most of
 # the cores, run beside the rest: the small cases are built first, and then
@@ -20,17 +24,17 @@ ci: ci-clean
 	   STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh signoff-ci $(MAKE) --no-print-directory signoff-ci; \
 	 } > $(CI_DIR)/flow-round.out 2>&1 & \
 	  flow=$$!; \
-	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh cases $(MAKE) --no-print-directory cases CASE_JOBS=3; \
+	  STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh cases $(MAKE) --no-print-directory cases CASE_JOBS=3; \
 	  cases=$$?; \
-	  { STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
+	  { STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
 	    bench=$$?; \
-	    STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh ldpc-bench $(MAKE) --no-print-directory ldpc-bench-ci; \
+	    STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh ldpc-bench $(MAKE) --no-print-directory ldpc-bench-ci; \
 	    ldpc=$$?; \
-	    STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
+	    STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
 	    planted=$$?; \
 	    [ $$bench -eq 0 ] && [ $$ldpc -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
 	  side=$$!; \
-	  STAGE_LOG_DIR=$(CI_DIR) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
+	  STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \
 	  wait $$side; side=$$?; cat $(CI_DIR)/bench-planted.out; \
 	  wait $$flow; flow_status=$$?; cat $(CI_DIR)/flow-round.out; \
