@@ -274,8 +274,16 @@ the reduced flow in its own branch instead of waiting for the unit tests.
 A clean clone of 63dfbaf passed 331 checks, with the 6 listed misses, in
 1,581 s beside two noise measures (fft and ldpc); its reduced flow took
 1,116 s and its round 386 s, and the unit tests 797 s in the other branch.
-On an idle machine the flow branch took 801 + 293 + 91 s before, which
-puts the whole run near 20 minutes; CI has not been timed idle since.
+Since commit 9a1f03d the cases, benches, planted faults and unit tests run
+under nice 10 beside the flow branch. A clean clone of 9a1f03d, alone on
+the machine, passed 332 checks with the 6 listed misses in 1,779 s: the
+reduced flow took 1,094 s, the ecofix round 587 s, judge and sign-off 98
+s, and the unit tests 1,067 s in the other branch. The round made the same
+205 trials as in the clone of 63dfbaf but took 705 ms a trial against 416
+ms there, with nothing else running, so the host was slower that day than
+in the earlier timings, and CI stays about 10 minutes over the 20 it
+aims at. The longest path is the flow branch (801 + 293 + 91 s when first
+timed idle).
 
 ## Known issues
 
