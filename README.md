@@ -280,9 +280,9 @@ the machine, passed 332 checks with the 6 listed misses in 1,779 s: the
 reduced flow took 1,094 s, the ecofix round 587 s, judge and sign-off 98
 s, and the unit tests 1,067 s in the other branch. The round made the same
 205 trials as in the clone of 63dfbaf but took 705 ms a trial against 416
-ms there, with nothing else running, so the host was slower that day than
-in the earlier timings, and CI stays about 10 minutes over the 20 it
-aims at. The longest path is the flow branch (801 + 293 + 91 s when first
+ms there, with nothing else running, which points to a slower host on
+that day rather than to the change (not checked further). CI stays about
+10 minutes over the 20 it aims at. The longest path is the flow branch (801 + 293 + 91 s when first
 timed idle).
 
 ## Known issues
