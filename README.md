@@ -310,6 +310,10 @@ timed idle).
   second release it made 564 trials in its 60 minutes (0.2 a second, with
   load averages of 17 to 25 on 15 cores), and 14 of the 15 endpoints left
   carry `pass_limit` (`runs/fft-release-2.md`). The bar held by 19.2 ps.
+- CI takes about 30 minutes rather than 20 (1,779 s alone on the machine
+  for a clean clone of 9a1f03d). Its longest path is the reduced flow
+  followed by one routed ecofix round, and the reduced block has about
+  10,400 cells rather than the plan's 2,000 to 3,000 (below).
 - Sign-off's frozen check stops with an error when ecofix returns the start
   unchanged, because the result is the start's own layout.
 - The held route's stop rule ends an attempt only after 16 iterations
