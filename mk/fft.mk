@@ -54,19 +54,18 @@ fft-wide-start: fft-wide-frozen-src
 # changes exactly one line.
 FFT_WIDE_RTL := build/fft_wide_rtl
 
-# The bench's wide configuration reads this line for its own copy, so keep
-# it a plain sed expression on one line
-FFT_WIDE_TOP_EDIT := s/parameter int WIDTH = 16/parameter int WIDTH = 17/
+# The bench's wide configuration makes its own copy with the same script
+FFT_WIDE_TOP_EDIT := blocks/fft/tb/wide_top.sed
 
 .PHONY: fft-wide-rtl
 fft-wide-rtl: $(FFT_WIDE_RTL)/fft_top.sv
 
-$(FFT_WIDE_RTL)/fft_top.sv: blocks/fft/rtl/fft_top.sv mk/fft.mk
+$(FFT_WIDE_RTL)/fft_top.sv: blocks/fft/rtl/fft_top.sv $(FFT_WIDE_TOP_EDIT) mk/fft.mk
 	@mkdir -p $(@D)
 	@copy=$@.$$$$; \
 	defaults=$$(grep -cE '\bparameter\b.*\bWIDTH *=' $<); \
 	[ "$$defaults" = 1 ] || { echo "fft: $< has $$defaults WIDTH defaults, not one"; exit 1; }; \
-	sed '$(FFT_WIDE_TOP_EDIT)' $< > $$copy; \
+	sed -f $(FFT_WIDE_TOP_EDIT) $< > $$copy; \
 	changed=$$(diff $< $$copy | grep -c '^>'); \
 	[ "$$changed" = 1 ] || { rm -f $$copy; echo "fft: no WIDTH default of 16 to change in $<"; exit 1; }; \
 	sed -i '1i // Generated from $< by make fft-wide-rtl, with WIDTH 17' $$copy && \

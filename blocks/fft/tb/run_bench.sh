@@ -134,14 +134,8 @@ for config in "${configs[@]}"; do
       ;;
     wide)
       width=17
-      # Take the edit that makes sign-off's 17-bit copy, so that both copies agree
-      edit=$(sed -n 's/^FFT_WIDE_TOP_EDIT *:= *//p' mk/fft.mk)
-      if [ "$(grep -c '^FFT_WIDE_TOP_EDIT *:=' mk/fft.mk)" != 1 ] || [ -z "$edit" ]; then
-        note "$config: no single FFT_WIDE_TOP_EDIT line in mk/fft.mk"
-        copied=1
-      else
-        copy_top "$folder" 1 -e "$edit" || copied=1
-      fi
+      # Use the script of sign-off's 17-bit copy, so that both copies agree
+      copy_top "$folder" 1 -f blocks/fft/tb/wide_top.sed || copied=1
       ;;
     *)
       note "unknown configuration $config (full, reduced or wide)"

@@ -363,7 +363,8 @@ timed idle).
 - The widened drop's design file names a generated 17-bit copy of
   `fft_top.sv` (`make fft-wide-rtl`), because sign-off elaborates the top
   at its defaults. The release keys its checks on the copy's content, and
-  the bench's wide configuration makes the same edit in its own copy.
+  the bench's wide configuration makes its own copy with the same sed
+  script (`blocks/fft/tb/wide_top.sed`).
 - The ldpc's built bank map (column c in bank c mod 2) never makes a read
   meet a write, so the bank rule is shown only by the testbench's conflict
   configuration (`BANK_BIT` = 3). The decoder's Q values pass through a
