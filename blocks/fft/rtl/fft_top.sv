@@ -168,11 +168,13 @@ module fft_top #(
   logic [15:0] frame_gray_synced;
   logic [15:0] frame_count;
 
+  // Leave these synchronizers out of the bus reset, so that a read right
+  // after a bus reset shows the stream path's values, not a cleared copy
   fft_sync #(.WIDTH(3)) status_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n),
+      .clock(clk_bus), .reset_n(1'b1),
       .data({core_busy, clock_select, datapath_reset_n}), .synced(status_synced));
   fft_sync #(.WIDTH(16)) frame_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n), .data(core_frame_gray), .synced(frame_gray_synced));
+      .clock(clk_bus), .reset_n(1'b1), .data(core_frame_gray), .synced(frame_gray_synced));
 
   always_comb begin
     for (int i = 0; i < 16; i++) frame_count[i] = ^(frame_gray_synced >> i);

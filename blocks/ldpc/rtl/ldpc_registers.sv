@@ -79,22 +79,27 @@ module ldpc_registers #(
 
   // Send the settings to the decoder whenever they change or it asks for them.
   // The word is changed only while no transfer is in flight, so the decoder
-  // can take it as soon as the request toggle has crossed.
+  // can take it as soon as the request toggle has crossed. It is left out of
+  // the bus reset for the same reason: a reset that clears the request makes
+  // the decoder take the unchanged word again, and the defaults follow.
   logic sent;
 
   wire handshake_idle = settings_request == settings_acknowledge;
   wire settings_changed = settings_word != {max_iterations, offset};
+  wire send = handshake_idle && (!sent || settings_needed || settings_changed);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       settings_request <= 1'b0;
-      settings_word <= SETTINGS_RESET;
       sent <= 1'b0;
-    end else if (handshake_idle && (!sent || settings_needed || settings_changed)) begin
+    end else if (send) begin
       settings_request <= !settings_request;
-      settings_word <= {max_iterations, offset};
       sent <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (send && reset_n) settings_word <= {max_iterations, offset};
   end
 
 endmodule

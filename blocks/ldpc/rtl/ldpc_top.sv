@@ -221,8 +221,10 @@ module ldpc_top #(
   logic [15:0] iteration_count;
   logic [15:0] failure_count;
 
+  // Leave the status and counter synchronizers out of the bus reset, so
+  // that a read right after a bus reset shows the stream path's values
   ldpc_sync #(.WIDTH(5)) status_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n),
+      .clock(clk_bus), .reset_n(1'b1),
       .data({settings_needed, decoder_waiting, decoder_busy, clock_select, decoder_reset_n}),
       .synced(status_synced));
 
@@ -233,11 +235,11 @@ module ldpc_top #(
       .data(settings_acknowledge), .synced(settings_acknowledge_synced));
 
   ldpc_sync #(.WIDTH(16)) frame_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n), .data(frame_gray), .synced(frame_gray_synced));
+      .clock(clk_bus), .reset_n(1'b1), .data(frame_gray), .synced(frame_gray_synced));
   ldpc_sync #(.WIDTH(16)) iteration_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n), .data(iteration_gray), .synced(iteration_gray_synced));
+      .clock(clk_bus), .reset_n(1'b1), .data(iteration_gray), .synced(iteration_gray_synced));
   ldpc_sync #(.WIDTH(16)) failure_sync (
-      .clock(clk_bus), .reset_n(bus_reset_n), .data(failure_gray), .synced(failure_gray_synced));
+      .clock(clk_bus), .reset_n(1'b1), .data(failure_gray), .synced(failure_gray_synced));
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
