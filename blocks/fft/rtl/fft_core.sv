@@ -62,12 +62,14 @@ module fft_core #(
     end
   end
 
-  // Register the busy status, which crosses to the bus clock. A bin being
-  // written into the reorder buffer counts, since the last bin of a frame
-  // is written in a cycle in which drain is low and pending not yet set.
+  // Register the busy status, which crosses to the bus clock. A sample
+  // waiting in the input FIFO counts, since a frame can wait there behind a
+  // flush frame, and so does a bin being written into the reorder buffer,
+  // since the last bin of a frame is written in a cycle in which drain is
+  // low and pending not yet set.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) busy <= 1'b0;
-    else busy <= drain || reorder_pending || (advanced && out_real);
+    else busy <= drain || reorder_pending || (advanced && out_real) || in_valid;
   end
 
   // Input register, zero in a flush frame
