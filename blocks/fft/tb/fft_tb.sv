@@ -146,6 +146,7 @@ module fft_tb;
   longint samples_accepted = 0;
   longint bins_checked = 0;
   realtime frame_start_ns[MAX_SEQUENCE];
+  realtime frame_end_ns[MAX_SEQUENCE];
 
   wire stream_reset = !rst_sample_n || !rst_core_n;
 
@@ -172,6 +173,7 @@ module fft_tb;
     bins_checked++;
     bin++;
     if (bin == points) begin
+      if (frames_received < MAX_SEQUENCE) frame_end_ns[frames_received] = $realtime;
       expected.pop_front();
       bin = 0;
       frames_received++;
@@ -245,6 +247,9 @@ module fft_tb;
   int bus_latency = 0;
   logic [31:0] bus_value = 0;
   bit bus_pending = 0;
+  bit status_watch = 0;
+  realtime status_read_ns[$];
+  logic [31:0] status_read_value[$];
 
   always @(posedge clk_bus) begin
     if (!rst_bus_n) begin
@@ -258,6 +263,10 @@ module fft_tb;
         if (!bus_valid) fail("bus_ready while bus_valid is low");
         bus_done++;
         bus_value = bus_rdata;
+        if (status_watch && bus_addr == STATUS && !bus_write) begin
+          status_read_ns.push_back($realtime);
+          status_read_value.push_back(bus_rdata);
+        end
         bus_latency = bus_waits;
         bus_waits = 0;
         bus_pending = 0;
@@ -325,6 +334,29 @@ module fft_tb;
     end
     if (value !== want) fail($sformatf("%s: STATUS reads %h, expected %h", what, value, want));
     else $display("fft_tb: %s: STATUS %h", what, value);
+  endtask
+
+  // Read STATUS back to back with bus_valid held, which gives a read every
+  // second bus cycle, and log every read
+  task automatic status_poll_start();
+    @(negedge clk_bus);
+    status_read_ns.delete();
+    status_read_value.delete();
+    status_watch = 1;
+    bus_valid = 1;
+    bus_write = 0;
+    bus_addr = STATUS;
+  endtask
+
+  // Drop bus_valid only after a read completes, since the block finishes
+  // every access that it has seen
+  task automatic status_poll_stop();
+    int done;
+
+    done = bus_done;
+    while (bus_done == done) @(negedge clk_bus);
+    bus_valid = 0;
+    status_watch = 0;
   endtask
 
   // Stream helpers
@@ -705,6 +737,135 @@ module fft_tb;
     expect_status(1, 1, 0, 5, "after the bus resets");
   endtask
 
+  // Busy must rise once the first sample of a burst can have crossed the
+  // input FIFO and waited for a step (four datapath cycles), set busy (one
+  // more) and passed the status synchronizer and the read (three bus cycles,
+  // and one more until the read completes). A flush frame stopped part-way
+  // before the burst is fed in first, which adds up to N steps. From then on
+  // every read must show busy until three bus cycles before the last bin of
+  // the burst is delivered.
+  task automatic check_busy(input int first, input int last, input string what);
+    realtime due;
+    realtime closes;
+    realtime seen;
+    int reads;
+    int zeros;
+
+    due = frame_start_ns[first] + 5 * core_ns + 4 * bus_ns;
+    closes = frame_end_ns[last] - 3 * bus_ns;
+    seen = -1;
+    reads = 0;
+    zeros = 0;
+    foreach (status_read_ns[i]) begin
+      if (status_read_value[i][2] && seen < 0) seen = status_read_ns[i];
+      if (seen >= 0 && status_read_ns[i] <= closes) begin
+        reads++;
+        if (!status_read_value[i][2]) begin
+          zeros++;
+          if (zeros == 1)
+            fail($sformatf("%s: STATUS reads %h at %0.3f ns with busy 0, after the first sample at %0.3f ns and before the last bin at %0.3f ns; busy must stay set from the first sample of a frame until its last bin has left",
+                           what, status_read_value[i], status_read_ns[i], frame_start_ns[first], frame_end_ns[last]));
+        end
+      end
+    end
+    if (seen < 0 || seen > due)
+      fail($sformatf("%s: STATUS.busy first reads 1 at %0.3f ns, the first sample was accepted at %0.3f ns and busy was due by %0.3f ns; busy must be set from the first sample of a frame",
+                     what, seen, frame_start_ns[first], due));
+    if (zeros > 1) fail($sformatf("%s: %0d reads in all with busy 0 inside the burst", what, zeros));
+    if (reads == 0) fail($sformatf("%s: bench: no STATUS read before %0.3f ns", what, closes));
+    $display("fft_tb: %s: busy set %0.3f ns after the first sample, %0d reads until the last bin", what,
+             seen - frame_start_ns[first], reads);
+  endtask
+
+  // Bursts of one or two frames, each followed by a pause, so that the
+  // input FIFO is empty at the frame boundary and flush frames run
+  task automatic run_busy();
+    int bursts;
+    int first;
+    int count;
+
+    bursts = 12;
+    $display("fft_tb: busy, %0d bursts ended by flush frames, STATUS read back to back", bursts);
+    output_gap = 0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      // Shift the phase between the clocks from one burst to the next
+      if (burst > 0) repeat (pick(0, 40)) @(negedge clk_sample);
+
+      first = frames_to_send;
+      count = burst == 0 ? 1 : pick(1, 2);
+      status_poll_start();
+      send_frames(count, 1);
+      wait_drained($sformatf("burst %0d", burst));
+      status_poll_stop();
+      check_busy(first, first + count - 1, $sformatf("burst %0d", burst));
+      expect_status(1, 0, 0, frames_to_send, $sformatf("after burst %0d", burst));
+    end
+  endtask
+
+  // Hold a STATUS read on the bus from the first cycle after a short bus
+  // reset, with the stream path idle, and compare every read with it
+  task automatic check_status_at_bus_release(input logic [31:0] want, input string what);
+    realtime released;
+    int edges;
+    int waited;
+
+    @(negedge clk_bus);
+    #(bus_ns / 5);
+    rst_bus_n = 0;
+    status_read_ns.delete();
+    status_read_value.delete();
+    status_watch = 1;
+    bus_valid = 1;
+    bus_write = 0;
+    bus_addr = STATUS;
+
+    // Release 1.3 ns later, between rising edges at every bus period of the SDC
+    #1.3;
+    rst_bus_n = 1;
+    released = $realtime;
+    waited = 0;
+    while (status_read_ns.size() < 6) begin
+      @(negedge clk_bus);
+      waited++;
+      if (waited > 20) stop($sformatf("%s: only %0d STATUS reads completed after the bus reset", what,
+                                      status_read_ns.size()));
+    end
+    status_poll_stop();
+
+    // The reset synchronizer takes two edges, the access one more and bus_ready the next
+    edges = int'($ceil((status_read_ns[0] - released) / bus_ns - 0.01));
+    if (edges > 4)
+      fail($sformatf("%s: the first read after the bus reset completed at rising edge %0d after release, expected 4 at most",
+                     what, edges));
+    foreach (status_read_ns[i])
+      if (status_read_value[i] !== want)
+        fail($sformatf("%s: STATUS read %0d after the bus reset returns %h at %0.3f ns, expected %h; a bus reset must leave STATUS and the frame count following the stream path",
+                       what, i, status_read_value[i], status_read_ns[i], want));
+    $display("fft_tb: %s: %0d STATUS reads after the bus reset, first at rising edge %0d, first value %h",
+             what, status_read_ns.size(), edges, status_read_value[0]);
+  endtask
+
+  task automatic run_bus_reset_status();
+    int count;
+
+    count = points >= 256 ? 2 : 6;
+    $display("fft_tb: STATUS across a bus reset, %0d frames in each of modes func and half", count);
+    output_gap = 0;
+    send_frames(count, 0);
+    wait_drained("func");
+    expect_status(1, 0, 0, count, "func");
+    check_status_at_bus_release({16'(count), 16'h0001}, "func");
+    bus_expect(CONTROL, 0, "CONTROL after the bus reset");
+
+    bus_write_word(CONTROL, 1);
+    pulse_core_reset();
+    expect_status(1, 1, 0, 0, "half after a core reset");
+    send_frames(count, 0);
+    wait_drained("half");
+    expect_status(1, 1, 0, count, "half");
+    check_status_at_bus_release({16'(count), 16'h0003}, "half");
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -738,6 +899,8 @@ module fft_tb;
       "reset_sample": run_stream_reset(0);
       "reset_core": run_stream_reset(1);
       "reset_bus": run_bus_reset();
+      "reset_bus_status": run_bus_reset_status();
+      "busy": run_busy();
       default: stop($sformatf("unknown test %s", test));
     endcase
     $display("fft_tb: %0d bins checked against the model", bins_checked);

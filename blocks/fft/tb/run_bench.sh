@@ -21,6 +21,8 @@ runs=(
   "+test=reset_sample +seed=3"
   "+test=reset_core +seed=4"
   "+test=reset_bus +seed=5"
+  "+test=reset_bus_status"
+  "+test=busy +seed=6"
 )
 
 passed=0
