@@ -15,7 +15,7 @@ include blocks/fft/flow/start.mk
 # The full-size start is frozen, so it is built from the block's sources
 # at the commit where it was frozen, whatever the reduced configuration
 # later changes in files that both share. This needs the git history.
-FFT_FROZEN     := 0b98ba2
+FFT_FROZEN     := af5ef1a
 FFT_FROZEN_SRC := $(BUILD)/fft_frozen_src
 
 # Take a frozen start's sources from its commit: $(1) commit, $(2) folder,
@@ -39,7 +39,7 @@ fft-ci-start:
 
 # The netlist drop that widens the samples to 17 bits, frozen at the same
 # commit as the full-size start
-FFT_WIDE_FROZEN     := 0b98ba2
+FFT_WIDE_FROZEN     := af5ef1a
 FFT_WIDE_FROZEN_SRC := $(BUILD)/fft_wide_frozen_src
 
 fft-wide-frozen-src:
