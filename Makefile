@@ -12,6 +12,7 @@ export ECOFIX_ROOT := $(ROOT)
 -include mk/ldpc.mk
 -include mk/ldpc_bench.mk
 -include mk/tests.mk
+-include mk/periods.mk
 -include mk/planted.mk
 -include mk/judge.mk
 -include mk/fft_eco.mk

@@ -26,13 +26,15 @@ ci: ci-clean
 	  flow=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh cases $(MAKE) --no-print-directory cases CASE_JOBS=3; \
 	  cases=$$?; \
-	  { STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
+	  { STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh periods $(MAKE) --no-print-directory periods; \
+	    periods=$$?; \
+	    STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh fft-bench $(MAKE) --no-print-directory fft-bench; \
 	    bench=$$?; \
 	    STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh ldpc-bench $(MAKE) --no-print-directory ldpc-bench-ci; \
 	    ldpc=$$?; \
 	    STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh planted $(MAKE) --no-print-directory planted PLANT_JOBS=2; \
 	    planted=$$?; \
-	    [ $$bench -eq 0 ] && [ $$ldpc -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
+	    [ $$periods -eq 0 ] && [ $$bench -eq 0 ] && [ $$ldpc -eq 0 ] && [ $$planted -eq 0 ]; } > $(CI_DIR)/bench-planted.out 2>&1 & \
 	  side=$$!; \
 	  STAGE_LOG_DIR=$(CI_DIR) $(CI_SIDE) scripts/stage.sh unit $(MAKE) --no-print-directory unit UNIT_JOBS=3 CASE_JOBS=3; \
 	  unit=$$?; \

@@ -72,21 +72,21 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.84
+period_ns = 0.78
 
 [[timing.clock]]
 name = "clk_core_half"
-period_ns = 1.68
+period_ns = 1.56
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["func"]
-period_ns = 0.84
+period_ns = 0.78
 
 [[timing.clock]]
 name = "clk_core_mux"
 modes = ["half"]
-period_ns = 1.68
+period_ns = 1.56
 
 [[timing.clock]]
 name = "clk_sample"
