@@ -149,9 +149,11 @@ You write frames of N samples in natural order on the input stream and
 read their transforms in natural order on the output stream, bin 0 first,
 with ``out_last`` set on bin N-1. Both streams are valid/ready handshakes
 on ``clk_sample``, and a transfer takes place on a rising edge at which
-valid and ready are both high. The input stream has no frame marker: the
-first sample after a reset starts a frame, and every N-th sample after it
-starts the next.
+valid and ready are both high. A source may drop valid, or change its
+data, before the transfer. Once ``out_valid`` is high, it stays high with
+its word unchanged until the transfer or a stream reset. The input stream
+has no frame marker: the first sample after a reset starts a frame, and
+every N-th sample after it starts the next.
 
 The datapath is a radix-2² single-path delay-feedback pipeline of
 ``LOG2_POINTS`` radix-2 butterflies, with a twiddle multiplier after every
@@ -164,9 +166,12 @@ from ``clk_sample`` to the datapath and the bins back.
 The datapath takes one sample every two datapath clock cycles at most,
 because each delay line in a single-port SRAM needs one read and one
 write per sample. Its throughput is therefore half the ``clk_core``
-frequency in mode ``func`` and a quarter of it in mode ``half``. When no
-sample is available, the datapath stops and holds its state, so the
-sample rate can be anything up to that figure.
+frequency in mode ``func`` and a quarter of it in mode ``half``. Inside a
+frame the datapath stops and holds its state when no sample is available,
+so the long-run sample rate can be anything up to that figure. A source
+slower than the datapath usually leaves the input FIFO empty at a frame
+boundary, which starts a flush frame (below), so it must be able to hold
+up to N samples.
 
 A bin of a frame reaches the reorder buffer N + LOG2_POINTS + 2R - 1
 datapath steps after the sample of the same index entered, where R is the number of
@@ -177,8 +182,9 @@ still inside, the datapath runs a flush frame of zeros, whose bins are
 discarded, and stops once the last such bin has left. A frame that
 arrives while a flush frame runs waits until that flush frame has been
 fed in, which takes up to N steps. Note that a frame whose samples stop
-part-way holds the last bins of the frame two before it until it is
-complete, since the datapath never steps inside a frame without a sample.
+part-way holds the last LOG2_POINTS + 2R - 1 bins of the frame two before
+it until that many of its own samples have entered, since the datapath
+never steps inside a frame without a sample.
 
 The datapath also stops when bin 0 of a frame is due and neither half of
 the reorder buffer is free, and the reorder buffer stops when the output
@@ -266,6 +272,7 @@ found):
      - 540
      - 470
 
+The three clocks are asynchronous and may run at any ratio and phase.
 The domains cross only through two-flop synchronizers and the Gray-coded
 pointers of the two FIFOs. The FIFO words are held in flip-flops of the
 writing domain and read once the pointer has crossed.
@@ -330,9 +337,11 @@ Resets
 
 Each reset input is asserted asynchronously and released through a
 two-flop reset synchronizer in every domain that it clears, so release is
-synchronous to each domain clock. A reset of the sample domain or of the
-core domain clears the whole stream path, because a FIFO or a frame that
-is cut on one side only could not be resumed.
+synchronous to each domain clock. A reset pulse can be shorter than a
+clock period, but must meet the flip-flops' minimum pulse width. A reset
+of the sample domain or of the core domain clears the whole stream path,
+because a FIFO or a frame that is cut on one side only could not be
+resumed.
 
 .. list-table::
    :header-rows: 1
@@ -385,16 +394,17 @@ after the ``bus_ready`` cycle, or the next cycle starts another access.
      - CONTROL
      - read, write
      - 0
-     - Bit 0 ``half``: the datapath clock select for the next core reset
+     - Bit 0 ``half``: the datapath clock select for the next core reset.
+       Bits 31:1 read 0
    * - 2
      - STATUS
      - read
      - 0
      - Bit 0 ``running`` (the datapath is out of reset), bit 1 ``half``
-       (the select in effect), bit 2 ``busy`` (bins of a frame are still
-       inside the datapath or the reorder buffer), bits 31:16 the number
-       of frames sent to the output FIFO since the datapath reset, modulo
-       65536
+       (the select in effect), bit 2 ``busy`` (from the first sample of a
+       frame until its last bin has left the reorder buffer), bits 31:16
+       the number of frames sent to the output FIFO since the datapath
+       reset, modulo 65536. Other bits read 0
    * - 3
      - SCRATCH
      - read, write
@@ -406,12 +416,14 @@ after the ``bus_ready`` cycle, or the next cycle starts another access.
      -
      - Read as 0, writes are ignored
 
-STATUS passes through two-flop synchronizers, so it lags the datapath by
-up to three ``clk_bus`` cycles. Bit ``busy`` is registered in the datapath
+STATUS passes through two-flop synchronizers, so it lags the datapath by up
+to three ``clk_bus`` cycles. Bit ``busy`` is registered in the datapath
 clock domain before its synchronizer and lags by one datapath clock cycle
-more. The frame count crosses in Gray code. The
-block has no overflow flag, because the arithmetic cannot overflow and
-every stream is flow-controlled.
+more, and at the start of a frame by the input FIFO's crossing too. The
+frame count crosses in Gray code. During the first three ``clk_bus`` cycles
+of a sample or core reset the frame count can read any value. The block has
+no overflow flag, because the arithmetic cannot overflow and every stream is
+flow-controlled.
 
 Implementation
 --------------

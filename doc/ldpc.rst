@@ -166,14 +166,16 @@ Schedule).
 Operation
 ---------
 
-You write frames on the input stream, one column of Z channel LLRs per
-beat, columns 0 to L-1 in order, and read the decoded frames on the output
-stream in the same order, one column of Z hard decisions per word, with
+You write frames on the input stream, one column of Z channel LLRs per beat,
+columns 0 to L-1 in order, and read the decoded frames on the output stream
+in the same order, one column of Z hard decisions per word, with
 ``out_last`` set on column L-1. Both streams are valid/ready handshakes on
 ``clk_io``, and a transfer takes place on a rising edge at which valid and
-ready are both high. The input stream has no frame marker. The first beat
-after a stream reset starts a frame, and every L-th beat after it starts
-the next.
+ready are both high. A source may drop valid, or change its data, before the
+transfer. Once ``out_valid`` is high, it stays high with its word unchanged
+until the transfer or a stream reset. The input stream has no frame marker.
+The first beat after a stream reset starts a frame, and every L-th beat
+after it starts the next.
 
 An asynchronous FIFO of 4 entries carries the beats into the decoder
 clock domain, where an input buffer holds two whole frames. The decoder
@@ -759,11 +761,12 @@ block and the flow buffers them.
 Resets
 ------
 
-Each reset input is asserted asynchronously and released through a
-two-flop reset synchronizer in every domain that it clears, so release is
-synchronous to each domain clock. A reset of the io domain or of the core
-domain clears the whole stream path, because a FIFO or a frame that is cut
-on one side only could not be resumed.
+Each reset input is asserted asynchronously and released through a two-flop
+reset synchronizer in every domain that it clears, so release is synchronous
+to each domain clock. A reset pulse can be shorter than a clock period, but
+must meet the flip-flops' minimum pulse width. A reset of the io domain or
+of the core domain clears the whole stream path, because a FIFO or a frame
+that is cut on one side only could not be resumed.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +782,9 @@ on one side only could not be resumed.
      - The same. The clock select loads CONTROL.sync
      - The registers
    * - ``rst_bus_n``
-     - CONTROL, SCRATCH, the bus outputs and the bus end of the settings
-       handshake. The decoder then receives the default settings
+     - CONTROL, SCRATCH, the bus outputs and the settings request. The
+       settings word is held, so the decoder takes it once more, and then
+       receives the default settings
      - The stream path, the counters and the clock select in effect
 
 While a reset is asserted, no port behind it accepts a transfer:
@@ -795,8 +799,8 @@ After a stream reset the decoder starts no copy until it has received
 the settings again. The register block sends them after every write of
 CONTROL, after its own reset, and whenever the decoder asks for them, which
 it does from its reset until they arrive. A frame that has fully arrived
-waits for them, which takes up to 4 bus cycles and 4 decoder cycles after
-both resets are released.
+waits for them, which takes up to 4 bus cycles plus 4 decoder cycles
+after both resets are released.
 
 Registers
 ---------
@@ -828,7 +832,8 @@ names and the added ``bus_read_valid``.
      - CONTROL
      - read, write
      - 0x0018
-     - Bits 3:0 ``max_iterations`` (a write of 0 acts as 1), bits 5:4
+     - Bits 3:0 ``max_iterations`` (reads back as written, and 0 acts as
+       1), bits 5:4
        ``offset``, bit 8 ``sync`` (the decoder clock select for the next
        core reset). Other bits read 0
    * - 2
@@ -836,9 +841,10 @@ names and the added ``bus_read_valid``.
      - read
      - 0
      - Bit 0 ``running`` (the decoder is out of reset), bit 1 ``sync``
-       (the select in effect), bit 2 ``busy`` (a frame is between its
-       copy and its last output word), bit 3 ``waiting`` (a whole frame
-       is in the input buffer and its copy has not started)
+       (the select in effect), bit 2 ``busy`` (a frame is between the
+       start of its copy and the write of its last word into the output
+       FIFO), bit 3 ``waiting`` (a whole frame is in the input buffer and
+       its copy has not started). Other bits read 0
    * - 3
      - FRAMES
      - read
@@ -853,7 +859,8 @@ names and the added ``bus_read_valid``.
      - FAILURES
      - read
      - 0
-     - Frames delivered with ``out_pass`` 0, modulo 65536
+     - Frames with ``out_pass`` 0 whose last word has entered the output
+       FIFO, modulo 65536
    * - 6
      - SCRATCH
      - read, write
@@ -878,7 +885,7 @@ passes through two-flop synchronizers and lags by as much.
 
 The decoder takes ``max_iterations`` and ``offset`` from its own copy of
 CONTROL at the start of each frame's copy. A write of CONTROL reaches
-that copy within 10 ``clk_bus`` cycles and 10 decoder cycles, so to
+that copy within 10 ``clk_bus`` cycles plus 10 decoder cycles, so to
 decode a frame with new settings, write CONTROL, wait that long, and only
 then send the frame or let the previous one finish. A frame that is
 already decoding keeps its settings.
