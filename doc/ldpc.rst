@@ -702,6 +702,11 @@ signal shows them stable.
      - ``rst_io_n``, ``rst_core_n``, ``rst_bus_n``
      - Reset synchronizer in every domain that each clears
 
+The register block loads the settings word, compares it with CONTROL at
+the next edge and toggles the request only at the edge after a match. A
+bus reset changes CONTROL asynchronously, and one that falls on the load
+edge can leave a mix of two words, which the compare then refuses.
+
 In mode ``sync`` both FIFO ends and the decoder run from ``clk_io``, but
 the FIFOs are used unchanged.
 
@@ -776,16 +781,17 @@ that is cut on one side only could not be resumed.
      - Leaves running
    * - ``rst_io_n``
      - Both FIFOs at both ends, the input buffer, the decoder with its
-       frame, the decoder's copy of the settings and the three counters
+       frame, the decoder's copy of the settings, both ends of the settings
+       handshake and the three counters
      - The clock select, the registers
    * - ``rst_core_n``
      - The same. The clock select loads CONTROL.sync
      - The registers
    * - ``rst_bus_n``
-     - CONTROL, SCRATCH, the bus outputs and the settings request. The
-       settings word is held, so the decoder takes it once more, and then
-       receives the default settings
-     - The stream path, the counters and the clock select in effect
+     - CONTROL, SCRATCH and the bus outputs. The decoder then receives the
+       default settings
+     - The stream path, the counters, the settings handshake and the clock
+       select in effect
 
 While a reset is asserted, no port behind it accepts a transfer:
 ``in_ready`` and ``out_valid`` are low during an io or core reset, and
@@ -799,7 +805,7 @@ After a stream reset the decoder starts no copy until it has received
 the settings again. The register block sends them after every write of
 CONTROL, after its own reset, and whenever the decoder asks for them, which
 it does from its reset until they arrive. A frame that has fully arrived
-waits for them, which takes up to 4 bus cycles plus 4 decoder cycles
+waits for them, which takes up to 7 bus cycles plus 4 decoder cycles
 after both resets are released.
 
 Registers

@@ -5,6 +5,7 @@ module ldpc_registers #(
 ) (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        settings_reset_n,
 
     input  logic        bus_valid,
     input  logic        bus_write,
@@ -79,27 +80,47 @@ module ldpc_registers #(
 
   // Send the settings to the decoder whenever they change or it asks for them.
   // The word is changed only while no transfer is in flight, so the decoder
-  // can take it as soon as the request toggle has crossed. It is left out of
-  // the bus reset for the same reason: a reset that clears the request makes
-  // the decoder take the unchanged word again, and the defaults follow.
+  // can take it as soon as the request toggle has crossed. The handshake is
+  // cleared with the stream path, never by a bus reset, so that a bus reset
+  // cannot withdraw a request that the decoder may still take.
+  //
+  // A bus reset changes CONTROL and sent asynchronously, so the word is
+  // loaded, then compared with CONTROL at a later edge, and the request
+  // toggles only at the edge after a match. A reset that falls on the load
+  // edge can leave a mix of two words, which the compare then refuses.
+  typedef enum logic [1:0] {IDLE, LOAD, CHECK, COMMIT} send_state_t;
+
+  send_state_t send_state;
   logic sent;
 
   wire handshake_idle = settings_request == settings_acknowledge;
   wire settings_changed = settings_word != {max_iterations, offset};
   wire send = handshake_idle && (!sent || settings_needed || settings_changed);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge settings_reset_n) begin
+    if (!settings_reset_n) begin
+      send_state <= IDLE;
       settings_request <= 1'b0;
-      sent <= 1'b0;
-    end else if (send) begin
-      settings_request <= !settings_request;
-      sent <= 1'b1;
+      settings_word <= SETTINGS_RESET;
+    end else begin
+      case (send_state)
+        IDLE: if (send) send_state <= LOAD;
+        LOAD: begin
+          settings_word <= {max_iterations, offset};
+          send_state <= CHECK;
+        end
+        CHECK: send_state <= settings_changed ? LOAD : COMMIT;
+        COMMIT: begin
+          settings_request <= !settings_request;
+          send_state <= IDLE;
+        end
+      endcase
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (send && reset_n) settings_word <= {max_iterations, offset};
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) sent <= 1'b0;
+    else if (send_state == COMMIT) sent <= 1'b1;
   end
 
 endmodule

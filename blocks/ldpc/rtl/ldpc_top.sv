@@ -56,6 +56,12 @@ module ldpc_top #(
   ldpc_reset_sync bus_reset_sync (
       .clock(clk_bus), .reset_n(rst_bus_n), .synced_n(bus_reset_n));
 
+  // Clear the bus end of the settings handshake with the stream path
+  logic settings_reset_n;
+
+  ldpc_reset_sync settings_reset_sync (
+      .clock(clk_bus), .reset_n(stream_reset_n), .synced_n(settings_reset_n));
+
   // Take the clock select from the bus only while the core is in reset, so
   // that the decoder clock never switches under a running decoder
   logic control_sync;
@@ -254,6 +260,7 @@ module ldpc_top #(
   ) registers (
       .clock(clk_bus),
       .reset_n(bus_reset_n),
+      .settings_reset_n(settings_reset_n),
       .bus_valid(bus_valid),
       .bus_write(bus_write),
       .bus_address(bus_address),
