@@ -610,6 +610,60 @@ module ldpc_tb;
              frames_since_reset, iterations_since_reset, failures_since_reset);
   endtask
 
+  function automatic string register_name(input logic [3:0] address);
+    case (address)
+      STATUS: return "STATUS";
+      FRAMES: return "FRAMES";
+      ITERATIONS: return "ITERATIONS";
+      FAILURES: return "FAILURES";
+      default: return $sformatf("address %0d", address);
+    endcase
+  endfunction
+
+`ifdef LDPC_PROBES
+  // STATUS and the counters as the decoder side holds them, sampled at
+  // every clk_bus edge, newest first
+  localparam int LAG_SAMPLES = 4;
+
+  logic [15:0] held_values[LAG_SAMPLES][4];
+  int stream_reset_edges = 0;
+  bit stream_reset_seen = 0;
+
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    logic [15:0] binary;
+    for (int i = 0; i < 16; i++) binary[i] = ^(gray >> i);
+    return binary;
+  endfunction
+
+  // Hold every read of STATUS and the counters to a value that the decoder
+  // side had in the last three clk_bus cycles. The counters are let off in
+  // the first cycles of a stream reset, where any value may be read.
+  always @(posedge clk_bus) begin
+    int slot;
+    bit found;
+
+    for (int s = LAG_SAMPLES - 1; s > 0; s--) held_values[s] = held_values[s - 1];
+    held_values[0][0] = status_word(dut.decoder_reset_n, dut.clock_select, dut.decoder_busy, dut.decoder_waiting);
+    held_values[0][1] = gray_to_binary(dut.frame_gray);
+    held_values[0][2] = gray_to_binary(dut.iteration_gray);
+    held_values[0][3] = gray_to_binary(dut.failure_gray);
+    if (stream_reset && !stream_reset_seen) stream_reset_edges = 0;
+    else if (stream_reset_edges < LAG_SAMPLES) stream_reset_edges++;
+    stream_reset_seen = stream_reset;
+
+    slot = int'(bus_address) - int'(STATUS);
+    if (checking && rst_bus_n && bus_ready && !bus_write && slot >= 0 && slot < 4 &&
+        (slot == 0 || stream_reset_edges >= LAG_SAMPLES)) begin
+      found = 0;
+      for (int s = 0; s < LAG_SAMPLES; s++) found |= bus_read_data === held_values[s][slot];
+      if (!found)
+        fail($sformatf("%s reads %h, but the decoder side held %h, %h, %h and %h in the last three clk_bus cycles, which is as far as the register may lag",
+                       register_name(bus_address), bus_read_data, held_values[0][slot], held_values[1][slot],
+                       held_values[2][slot], held_values[3][slot]));
+    end
+  end
+`endif
+
   // Settings and modes
   bit sync_mode = 0;
   int setting_max = 8;
@@ -637,6 +691,54 @@ module ldpc_tb;
     setting_offset = offset;
     settle_settings();
   endtask
+
+`ifdef LDPC_PROBES
+  // A settings request is unacknowledged while the decoder is out of reset
+  // and settings_request, both flops of its request synchronizer and
+  // settings_acknowledge do not all agree, because the decoder can still
+  // take settings_word at a later edge. During a decoder reset the
+  // synchronizer and the acknowledge are held clear and nothing is taken.
+  wire settings_unacknowledged = dut.decoder_reset_n &&
+      (dut.request_sync.sync_ff1 != dut.settings_request || dut.settings_request_synced != dut.settings_request ||
+       dut.settings_acknowledge != dut.settings_request);
+
+  logic [5:0] settings_before = 0;
+  logic [3:0] handshake_before = 0;
+  bit unacknowledged_before = 0;
+
+  // Sample at both clocks, before their flops move, and check that the word
+  // held whenever the previous sample saw a request unacknowledged
+  always @(posedge clk_bus or posedge dut.clk_decoder) begin
+    if (checking && dut.settings_word !== settings_before && unacknowledged_before)
+      fail($sformatf("settings_word changed from %h to %h while a request was unacknowledged (request %b, synchronizer %b%b, acknowledge %b), but it must be held until the decoder acknowledges it",
+                     settings_before, dut.settings_word, handshake_before[3], handshake_before[2],
+                     handshake_before[1], handshake_before[0]));
+    settings_before = dut.settings_word;
+    handshake_before = {dut.settings_request, dut.request_sync.sync_ff1, dut.settings_request_synced,
+                        dut.settings_acknowledge};
+    unacknowledged_before = settings_unacknowledged;
+  end
+
+  // Record the defaults and every word written to CONTROL, which are all
+  // that the decoder may ever hold
+  bit settings_written[64];
+  logic [5:0] decoder_settings_seen = {4'd8, 2'd1};
+
+  initial settings_written[{4'd8, 2'd1}] = 1;
+
+  always @(posedge clk_bus)
+    if (rst_bus_n && bus_valid && bus_ready && bus_write && bus_address == CONTROL)
+      settings_written[{bus_write_data[3:0], bus_write_data[5:4]}] = 1;
+
+  always @(posedge dut.clk_decoder) begin
+    if (checking && {dut.max_iterations, dut.offset} !== decoder_settings_seen) begin
+      decoder_settings_seen = {dut.max_iterations, dut.offset};
+      if (!settings_written[decoder_settings_seen])
+        fail($sformatf("the decoder took max_iterations %0d, offset %0d, which is neither a word written to CONTROL nor the default",
+                       dut.max_iterations, dut.offset));
+    end
+  end
+`endif
 
   // Stream tasks
   task automatic queue_frame(input int frame);
@@ -1090,6 +1192,173 @@ module ldpc_tb;
     report_cycles("bus reset");
   endtask
 
+  // Pulse the bus reset for 2.4 clk_bus cycles and read a register in the
+  // first access after the release
+  task automatic read_at_bus_release(input logic [3:0] address, output logic [15:0] value);
+    @(negedge clk_bus);
+    #(bus_ns * 0.8);
+    rst_bus_n = 0;
+    repeat (2) @(negedge clk_bus);
+    bus_access(0, address, 0, value, 1);
+    setting_max = 8;
+    setting_offset = 1;
+  endtask
+
+  // Frames, iterations or failures counted at the output since the last stream reset
+  function automatic int delivered_count(input logic [3:0] address);
+    return address == FRAMES ? frames_since_reset : address == ITERATIONS ? iterations_since_reset :
+           address == FAILURES ? failures_since_reset : 0;
+  endfunction
+
+  task automatic run_bus_reset_reads();
+    logic [3:0] registers[4] = '{STATUS, FRAMES, ITERATIONS, FAILURES};
+    logic [15:0] value;
+    logic [15:0] want;
+    int low;
+    int high;
+    int received;
+    int first;
+    int second;
+    int noisy;
+
+    $display("ldpc_tb: STATUS and the counters in the first access after a bus reset");
+    if (sync_run != 0) set_mode(1);
+
+    // Decode the one-iteration frames, which fail, and two passing frames of eight iterations together
+    for (int g = 0; g < groups; g++)
+      if (frame_max[group_first[g]] <= 1) send_group(g, 0, "bus reset reads");
+    first = -1;
+    second = -1;
+    for (int f = 0; f < frames && second < 0; f++)
+      for (int other = f + 1; other < frames && second < 0; other++)
+        if (frame_max[f] == 8 && frame_offset[f] == 1 && frame_max[other] == 8 && frame_offset[other] == 1 &&
+            frame_pass[f] == 1 && frame_pass[other] == 1 && frame_iterations[f] + frame_iterations[other] == 8) begin
+          first = f;
+          second = other;
+        end
+    if (second < 0) stop("the vectors have no two passing frames at the default settings of 8 iterations together");
+    wait_drained("bus reset reads");
+    set_frame_settings(8, 1);
+    queue_frame(first);
+    queue_frame(second);
+    wait_drained("bus reset reads");
+    expect_idle("before the bus resets");
+
+    // Read each register at the release of its own bus reset, and once more
+    foreach (registers[r]) begin
+      want = registers[r] == STATUS ? status_word(1, sync_mode, 0, 0) : 16'(delivered_count(registers[r]));
+      read_at_bus_release(registers[r], value);
+      if (value !== want)
+        fail($sformatf("%s reads %h in the first access after a bus reset, expected %h, because a bus reset leaves the stream path and its counters running",
+                       register_name(registers[r]), value, want));
+      $display("ldpc_tb: %s reads %h in the first access after a bus reset, expected %h", register_name(registers[r]),
+               value, want);
+      bus_access(0, registers[r], 0, value);
+      if (value !== want)
+        fail($sformatf("%s reads %h in the second access after a bus reset, expected %h", register_name(registers[r]),
+                       value, want));
+    end
+
+    // Repeat in traffic, where a count read must lie between the frames
+    // delivered before the reset and those accepted by the read's end
+    output_gap = 30;
+    noisy = 0;
+    for (int f = 0; f < frames; f++)
+      if (frame_kind[f] == "noisy" && frame_max[f] == 8 && frame_offset[f] == 1) begin
+        queue_frame(f);
+        noisy++;
+      end
+    if (noisy < 2) stop("the vectors have fewer than two noisy frames");
+    foreach (registers[r]) begin
+      // Let one more frame come out, then a random wait
+      received = frames_received;
+      while (frames_received == received) @(negedge clk_io);
+      repeat (pick(0, 150)) @(negedge clk_io);
+      low = delivered_count(registers[r]);
+      read_at_bus_release(registers[r], value);
+      high = delivered_count(registers[r]);
+      foreach (expected[i])
+        high += registers[r] == FRAMES ? 1 : registers[r] == ITERATIONS ? frame_iterations[expected[i]] :
+                frame_pass[expected[i]] == 0;
+      if (registers[r] == STATUS) begin
+        if (value[15:4] !== 0 || value[1:0] !== {sync_mode, 1'b1})
+          fail($sformatf("STATUS reads %h in the first access after a bus reset in traffic, expected running set and sync %b",
+                         value, sync_mode));
+      end else if (int'(value) < low || int'(value) > high) begin
+        fail($sformatf("%s reads %0d in the first access after a bus reset in traffic, expected %s, because a bus reset leaves the counters running",
+                       register_name(registers[r]), value,
+                       low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high)));
+      end
+      $display("ldpc_tb: %s reads %h in the first access after a bus reset in traffic, %0d frames in flight",
+               register_name(registers[r]), value, expected.size());
+    end
+    wait_drained("bus reset reads");
+    output_gap = 0;
+    expect_idle("after the bus resets");
+    report_cycles("bus reset reads");
+  endtask
+
+  // Write CONTROL and assert the bus reset while the write crosses to the
+  // decoder, at points from before the request toggles until after the
+  // acknowledge has come back
+  task automatic run_bus_reset_settings();
+    logic [15:0] value;
+    int noisy_frames[MAX_FRAMES];
+    int noisy;
+    int points;
+    real delay;
+
+    $display("ldpc_tb: bus reset while a CONTROL write crosses to the decoder");
+    if (sync_run != 0) set_mode(1);
+    noisy = 0;
+    for (int f = 0; f < frames; f++)
+      if (frame_kind[f] == "noisy" && frame_max[f] == 8 && frame_offset[f] == 1) begin
+        noisy_frames[noisy] = f;
+        noisy++;
+      end
+    if (noisy == 0) stop("the vectors have no noisy frame at the default settings");
+
+    // Sweep twice, the second time with another write first, so that the
+    // request toggles the other way. A bus reset clears the toggle, which
+    // then either stays or returns to its level before the write.
+    points = int'($ceil((4 * decoder_ns() + 4 * bus_ns) / (decoder_ns() / 3)));
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int point = 0; point < points; point++) begin
+        if (sweep == 1) begin
+          bus_write_word(CONTROL, control_word(12, 2, sync_mode));
+          settle_settings();
+        end
+
+        // The request toggles at the first rising edge after the write returns
+        delay = bus_ns * 0.3 + point * decoder_ns() / 3;
+        bus_write_word(CONTROL, control_word(15, 3, sync_mode));
+        #(delay);
+        rst_bus_n = 0;
+        repeat (2) @(negedge clk_bus);
+        bus_access(0, CONTROL, 0, value, 1);
+        if (value !== CONTROL_RESET)
+          fail($sformatf("CONTROL reads %h after the bus reset at %0.3f ns past the write, expected %h", value, delay,
+                         CONTROL_RESET));
+        setting_max = 8;
+        setting_offset = 1;
+
+        // The decoder must end with the defaults, which a noisy frame shows
+        settle_settings();
+`ifdef LDPC_PROBES
+        if ({dut.max_iterations, dut.offset} !== {4'd8, 2'd1})
+          fail($sformatf("the decoder holds max_iterations %0d, offset %0d after the bus reset at %0.3f ns past the write, expected the defaults 8 and 1",
+                         dut.max_iterations, dut.offset, delay));
+`endif
+        queue_frame(noisy_frames[(sweep * points + point) % noisy]);
+        wait_drained("bus reset settings");
+      end
+    end
+    $display("ldpc_tb: %0d bus resets each way from %0.3f to %0.3f ns after a CONTROL write of max_iterations 15, offset 3",
+             points, bus_ns * 0.3, bus_ns * 0.3 + (points - 1) * decoder_ns() / 3);
+    expect_idle("after the bus resets");
+    report_cycles("bus reset settings");
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1127,6 +1396,8 @@ module ldpc_tb;
       "reset_io": run_stream_reset(0);
       "reset_core": run_stream_reset(1);
       "reset_bus": run_bus_reset();
+      "reset_bus_reads": run_bus_reset_reads();
+      "reset_bus_settings": run_bus_reset_settings();
       default: stop($sformatf("unknown test %s", test));
     endcase
     $display("ldpc_tb: %0d frames and %0d words checked against the model", frames_received, words_checked);

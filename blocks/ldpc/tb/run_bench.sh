@@ -23,6 +23,10 @@ runs=(
   "+test=reset_io +seed=6 +sync=1"
   "+test=reset_core +seed=4"
   "+test=reset_bus +seed=5"
+  "+test=reset_bus_reads +seed=9 +core_ns=0.66 +io_ns=1.5"
+  "+test=reset_bus_reads +seed=10 +sync=1 +core_ns=0.66 +io_ns=1.5"
+  "+test=reset_bus_settings +core_ns=0.66 +io_ns=1.5"
+  "+test=reset_bus_settings +sync=1 +core_ns=0.66 +io_ns=1.5"
 )
 
 passed=0
