@@ -806,7 +806,8 @@ the settings again. The register block sends them after every write of
 CONTROL, after its own reset, and whenever the decoder asks for them, which
 it does from its reset until they arrive. A frame that has fully arrived
 waits for them, which takes up to 7 bus cycles plus 4 decoder cycles
-after both resets are released.
+after both resets are released, and 3 ``clk_core`` cycles more after a core
+reset.
 
 Registers
 ---------

@@ -34,6 +34,7 @@ module ldpc_tb;
   real io_ns = 1.0;
   real bus_ns = 1.0;
   real bus_phase_ns = 0.3;
+  real pulse_bus = 0;
   real watchdog_us = 400;
 
   // Ports
@@ -738,6 +739,68 @@ module ldpc_tb;
                        dut.max_iterations, dut.offset));
     end
   end
+
+  // Time the wait for the settings from the last reset release that leaves
+  // every reset port high. Time settings_needed rather than a waiting frame,
+  // because no whole frame can reach the input buffer within the bound. A
+  // core reset adds the three clk_core cycles of the clock select.
+  realtime reset_release = 0;
+  bit core_reset_pending = 1;
+  bit core_reset_counted = 1;
+  realtime settings_edge = -1;
+  bit settings_late = 0;
+  int settings_waits = 0;
+  real settings_worst = -1;
+  real settings_worst_bound = 0;
+
+  always @(negedge rst_core_n) core_reset_pending = 1;
+
+  always @(posedge rst_io_n or posedge rst_core_n or posedge rst_bus_n)
+    if (rst_io_n && rst_core_n && rst_bus_n) begin
+      reset_release = $realtime;
+      settings_late = 0;
+      core_reset_counted = core_reset_pending;
+      core_reset_pending = 0;
+    end
+
+  always @(posedge dut.clk_decoder) begin
+    real bound;
+    real waited;
+
+    bound = 7 * bus_ns + 4 * (dut.clock_select ? io_ns : core_ns) + (core_reset_counted ? 3 * core_ns : 0);
+    if (!checking || !rst_io_n || !rst_core_n || !rst_bus_n) begin
+      settings_edge = -1;
+    end else if (dut.settings_needed) begin
+      // Still asked for, so this edge ends the wait at the earliest
+      settings_edge = $realtime;
+      waited = $realtime - reset_release;
+      if (waited > bound + 0.0005 && !settings_late) begin
+        settings_late = 1;
+        fail($sformatf("the decoder still waits for the settings %0.3f ns after the last reset release, but they must arrive within 7 clk_bus and 4 decoder cycles, and 3 clk_core cycles more after a core reset (%0.3f ns)",
+                       waited, bound));
+      end
+    end else if (settings_edge >= 0) begin
+      // Keep the wait nearest to the bound
+      waited = settings_edge - reset_release;
+      settings_waits++;
+      if (settings_worst < 0 || bound - waited < settings_worst_bound - settings_worst) begin
+        settings_worst = waited;
+        settings_worst_bound = bound;
+      end
+      settings_edge = -1;
+    end
+  end
+
+  task automatic report_settings_wait();
+    string releases;
+
+    releases = settings_waits == 1 ? "release" : "releases";
+    if (settings_waits == 0)
+      fail("no wait for the settings was timed after a reset release");
+    else
+      $display("ldpc_tb: the decoder took the settings after %0d reset %s, at worst %0.3f ns after the release against %0.3f ns allowed",
+               settings_waits, releases, settings_worst, settings_worst_bound);
+  endtask
 `endif
 
   // Stream tasks
@@ -1329,13 +1392,24 @@ module ldpc_tb;
           settle_settings();
         end
 
-        // The request toggles at the first rising edge after the write returns
+        // Start the sweep just before the first rising edge after the write returns
         delay = bus_ns * 0.3 + point * decoder_ns() / 3;
         bus_write_word(CONTROL, control_word(15, 3, sync_mode));
         #(delay);
         rst_bus_n = 0;
-        repeat (2) @(negedge clk_bus);
-        bus_access(0, CONTROL, 0, value, 1);
+
+        // Release with the read of CONTROL presented, or after +pulse_bus
+        // cycles, which may hold no clock edge. The read after a short pulse
+        // waits the two edges of the reset synchronizer.
+        if (pulse_bus > 0) begin
+          #(bus_ns * pulse_bus);
+          rst_bus_n = 1;
+          repeat (2) @(posedge clk_bus);
+          bus_access(0, CONTROL, 0, value);
+        end else begin
+          repeat (2) @(negedge clk_bus);
+          bus_access(0, CONTROL, 0, value, 1);
+        end
         if (value !== CONTROL_RESET)
           fail($sformatf("CONTROL reads %h after the bus reset at %0.3f ns past the write, expected %h", value, delay,
                          CONTROL_RESET));
@@ -1353,8 +1427,9 @@ module ldpc_tb;
         wait_drained("bus reset settings");
       end
     end
-    $display("ldpc_tb: %0d bus resets each way from %0.3f to %0.3f ns after a CONTROL write of max_iterations 15, offset 3",
-             points, bus_ns * 0.3, bus_ns * 0.3 + (points - 1) * decoder_ns() / 3);
+    $display("ldpc_tb: %0d bus resets each way from %0.3f to %0.3f ns after a CONTROL write of max_iterations 15, offset 3, %s",
+             points, bus_ns * 0.3, bus_ns * 0.3 + (points - 1) * decoder_ns() / 3,
+             pulse_bus > 0 ? $sformatf("each %0.3f ns long", bus_ns * pulse_bus) : "each held to the second falling edge");
     expect_idle("after the bus resets");
     report_cycles("bus reset settings");
   endtask
@@ -1368,6 +1443,7 @@ module ldpc_tb;
     void'($value$plusargs("core_ns=%f", core_ns));
     void'($value$plusargs("io_ns=%f", io_ns));
     void'($value$plusargs("bus_ns=%f", bus_ns));
+    void'($value$plusargs("pulse_bus=%f", pulse_bus));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     random_state ^= seed * 32'h9e37_79b9;
     if (random_state == 0) random_state = 1;
@@ -1400,6 +1476,9 @@ module ldpc_tb;
       "reset_bus_settings": run_bus_reset_settings();
       default: stop($sformatf("unknown test %s", test));
     endcase
+`ifdef LDPC_PROBES
+    report_settings_wait();
+`endif
     $display("ldpc_tb: %0d frames and %0d words checked against the model", frames_received, words_checked);
     if (words_checked == 0) fail("no word was checked");
     if (errors == 0) $display("BENCH PASS");

@@ -27,6 +27,10 @@ runs=(
   "+test=reset_bus_reads +seed=10 +sync=1 +core_ns=0.66 +io_ns=1.5"
   "+test=reset_bus_settings +core_ns=0.66 +io_ns=1.5"
   "+test=reset_bus_settings +sync=1 +core_ns=0.66 +io_ns=1.5"
+  "+test=reset_bus_settings +pulse_bus=0.4 +core_ns=1.6 +io_ns=1.5"
+  "+test=reset_bus_settings +pulse_bus=0.4 +sync=1 +core_ns=0.66 +io_ns=1.5"
+  "+test=reset_bus_settings +sync=1 +core_ns=0.66 +io_ns=3.0"
+  "+test=reset_core +seed=11 +core_ns=2.5 +io_ns=1.5"
 )
 
 passed=0
