@@ -100,8 +100,16 @@ copy_top() {
   done
 }
 
-listed=$(python3 -c 'import json; print("\n".join((json.load(open("blocks/fft/design.json")).get("bench") or {}).get("plusargs") or []))')
-[ "$listed" = "$(printf '%s\n' "${runs[@]}")" ] || note "note: the runs in design.json differ from this list"
+# Compare sign-off's runs with this list, without the periods that sign-off adds
+listed=$(python3 -c '
+import json
+runs = (json.load(open("blocks/fft/design.json")).get("bench") or {}).get("plusargs") or []
+for run in runs:
+    print(" ".join(word for word in run.split() if not word.startswith(("+sample_ns=", "+bus_ns="))))')
+if [ "$listed" != "$(printf '%s\n' "${runs[@]}")" ]; then
+  note "the runs in blocks/fft/design.json differ from this list"
+  exit 1
+fi
 
 # Read one width's clock periods (ns) from the SDC's table
 sdc_periods() {
