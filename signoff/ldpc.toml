@@ -47,8 +47,8 @@ reason = "FIFO pointers in Gray code, each through a two-flop synchronizer; synt
 [[crossing]]
 scheme = "synchroniser"
 from = ["decoder.frame_gray", "decoder.frame_count[15]", "decoder.iteration_gray", "decoder.iteration_count[15]",
-        "decoder.failure_gray", "decoder.failure_count[15]"]
-reason = "frame, iteration and failure counters in Gray code into the bus domain; synthesis merges each top bit with the binary count's"
+        "decoder.failure_gray"]
+reason = "frame, iteration and failure counters in Gray code into the bus domain; synthesis merges the frame and iteration counters' top bits with the binary count's"
 
 [[crossing]]
 scheme = "synchroniser"
