@@ -95,6 +95,15 @@ with which the full-size release ran from a clean clone
 (`runs/fft-eco-4.md`); b777c20 changes only the comparison run's repair,
 which the release then ran from a clean clone of b777c20.
 
+The three test blocks' starts were built again from synthesis on RTL that
+mends the fft's STATUS.busy, the status and counter synchronizers of both
+blocks after a bus reset and the ldpc's settings handshake (fft and widened
+fft frozen at commit af5ef1a, the ldpc at 74a08a0). No release has run on
+these starts yet: every release figure below, of release 1.0 and of
+release 2.0, was judged on the previous starts (the fft's run 9 at commit
+051408f, the widened fft at 8f6493a and the ldpc's run 1 at f01812d), and
+it stands for those starts only.
+
 Release 2.0 is in progress. Its tool code is that of commit cd66b29, and
 with it the releases of the fft and the ldpc met every bar, each from a
 clean clone with an empty HOME and judged in fresh processes on sign-off's
@@ -151,10 +160,11 @@ its records are kept as history.
 | Judge | Built |
 | Unit tests | All pass but the six listed known misses (CI below) |
 | Planted faults | Built and run in CI: four rows (the fourth in the ldpc RTL), all caught (`tests/planted/README.rst`) |
-| fft RTL, model and testbench | Built; `make fft-bench` passes 18 checks |
-| fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -58.6 ps at func/slow (7.5% of the period) |
-| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 48 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones |
-| ldpc stock flow | Steered to a 660 ps core and frozen at commit f01812d: func/SS setup WNS -54.93 ps (8.3%), TNS -3,875.31 ps, no hold, slew or capacitance violation, 29,434 standard cells and 2,230 taps, sign-off's utilisation 65.7% and row density 65.3%, 87 min and 9.1 GB on a loaded machine (`runs/ldpc-start-1.md`) |
+| fft RTL, model and testbench | Built; `make fft-bench` passes 22 checks, among them the runs for STATUS.busy behind flush frames and STATUS after a bus reset, which fail on the RTL before the mends |
+| Clock periods | `make periods` compares every place that gives a period (SDC, flow configuration, sign-off limits, design files and their bench runs, the specifications' clock tables) for all four configurations, in CI; the reduced fft's sign-off limits are 0.78 and 1.56 ns (they allowed 0.84 and 1.68 ns before) |
+| fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -66.9 ps at func/slow (8.6% of the period), TNS -370.69 ps, half/slow passing setup, on the mended RTL (`runs/fft-ci-start.figures`, CI on a clean clone of b4f5a0b) |
+| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 73 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends |
+| ldpc stock flow | Steered to a 660 ps core (`runs/ldpc-start-1.md`) and frozen again at commit 74a08a0 on the mended RTL: func/SS setup WNS -35.73 ps (5.4%), TNS -1,646.17 ps, two slew pins 0.3 and 0.4 ps over the limit at the slow corner, no hold or capacitance violation, 29,181 standard cells and 2,218 taps, sign-off's utilisation 66.0% and row density 65.8%, rtl proved against the mended RTL, 58 min and 10.2 GB on a loaded machine (`runs/ldpc-start-2.md`) |
 | Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a: func/SS setup WNS -119.67 ps (8.7%), TNS -683.52 ps, 38 slew pins at the slow corner, 65,846 standard cells and 5,407 taps, 2 h 31 min and 16.5 GB (`runs/fft-wide-start-2.md`) |
 | Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1380 ps the same, 12,647 stock markers on 45 of 225 windows (`runs/fft-wide-start-2.md`); ldpc start the same, 12,166 stock markers on 36 of 121 windows, 6 min 21 s (`runs/ldpc-start-1.md`) |
 | fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
@@ -163,22 +173,23 @@ its records are kept as history.
 | ecofix on the ldpc | Every bar met in the release run from a clean clone of 5d02c78 (`runs/ldpc-release-2.md`), after the first release (0ad8c84) missed the TNS bar |
 | ecofix on the widened fft | Not run |
 
-Bars on the reduced fft at 780 ps, CI on a clean clone of commit 63dfbaf,
-with the hold band at the 7 ps default of `hold_noise_ps` (`make bars-ci`,
-judged in fresh sta processes; the hold WNS is ecofix's own figure):
+Bars on the reduced fft at 780 ps, on its start built from the mended RTL,
+CI on a clean clone of commit b4f5a0b with the hold band at the 7 ps
+default of `hold_noise_ps` (`make bars-ci`, judged in fresh sta processes;
+the hold WNS is ecofix's own figure):
 
 | Bar | Start | After one round | Limit | Met |
 |---|---|---|---|---|
 | Slew and capacitance, both corners | 0 | 0 | 0 | yes |
-| Hold, fast corner | 2 endpoints, WNS -67.20 ps | 0, WNS +5.84 ps | 0 | yes |
-| Setup TNS, func/slow | -254.63 ps | -67.19 ps (73.6% cut) | -101.86 ps | yes |
-| Setup TNS, half/slow | -25.20 ps | 0 (100% cut) | -10.08 ps | yes |
-| Setup WNS, func/slow and half/slow | -58.63 and -5.58 ps | -38.09 and +7.38 ps | no worse | yes |
-| Area | 1,663.4 um2 | +1.24 um2 | +3% | yes |
+| Hold, fast corner | 2 endpoints, WNS -86.85 ps | 0, WNS +12.63 ps | 0 | yes |
+| Setup TNS, func/slow | -370.69 ps | -123.83 ps (66.6% cut) | -148.28 ps | yes |
+| Setup TNS, half/slow | 0 | 0 | 0 | yes |
+| Setup WNS, func/slow and half/slow | -66.90 and +5.81 ps | -34.57 and +5.81 ps | no worse | yes |
+| Area | 1,704.3 um2 | +2.07 um2 | +3% | yes |
 
-Before the hold figure was split (clean clone of cfa5ed3, hold band at the
-run file's 20.1 ps), the same round ended at -85.33 ps (66.5% cut) with
-+0.16 um2.
+On the reduced start of the RTL before the mends (CI on a clean clone of
+63dfbaf) the same round took func/slow from -254.63 to -67.19 ps (73.6%)
+and half/slow from -25.20 ps to 0.
 
 Sign-off's placement, routing, frozen, equivalence and timing groups pass
 on the reduced result but slack, which stays open because the bar is a TNS
@@ -281,8 +292,12 @@ reduced flow took 1,094 s, the ecofix round 587 s, judge and sign-off 98
 s, and the unit tests 1,067 s in the other branch. The round made the same
 205 trials as in the clone of 63dfbaf but took 705 ms a trial against 416
 ms there, with nothing else running, which points to a slower host on
-that day rather than to the change (not checked further). CI stays about
-10 minutes over the 20 it aims at. The longest path is the flow branch (801 + 293 + 91 s when first
+that day rather than to the change (not checked further). A clean clone of b4f5a0b (the
+mended RTL, its new bench runs and the period check) passed 341 checks with
+the 6 listed misses in 3,099 s beside three full-size flows and a noise
+measure (load averages of 24 to 30 on 15 cores): the reduced flow took
+1,944 s, the ecofix round 988 s and the unit tests 1,399 s. CI stays about
+10 minutes over the 20 it aims at on an idle machine. The longest path is the flow branch (801 + 293 + 91 s when first
 timed idle).
 
 ## Known issues
@@ -297,15 +312,20 @@ timed idle).
   can leave a net within a few ps of its limit for the route to push over
   (the 17 pins above). The second releases left no such pin, but the rule
   does not rule it out.
-- The widened fft's release has not run on the release's tool code, and
-  its split noise measure has not run. Its scaled route peak (28.9 GB) does
-  not fit beside the fft's.
+- No release has run on the starts built from the mended RTL (fft and
+  widened fft at af5ef1a, ldpc at 74a08a0), so no bar is shown on them at
+  full size. The release figures in this README were judged on the
+  previous starts, whose layouts the new ones replace. The new ldpc start
+  carries two slew pins at the slow corner, which the previous one did not.
+- The widened fft's release has not run on the release's tool code on any
+  start. Its scaled route peak (28.9 GB) does not fit beside the fft's.
 - The run files still give the older single noise figure (fft 20.1 ps,
-  widened fft 14.5 ps) or none (ldpc), and no `hold_noise_ps`, because the
-  measure's stage key includes the run file and the stored measures of
-  19.1 and 8.2 ps (fft) and 21.3 and 10.1 ps (ldpc) served the releases. A
-  run by hand with the committed run files uses the 7 ps default for the
-  hold band.
+  widened fft 14.5 ps) or none (ldpc), and no `hold_noise_ps`. These were
+  measured on the previous starts, and so were the split figures that the
+  second releases used (19.1 and 8.2 ps on the fft, 21.3 and 10.1 ps on the
+  ldpc). A release measures them again on its start, because the measure's
+  stage key covers the start and the run file. A run by hand with the
+  committed run files uses the 7 ps default for the hold band.
 - The setup pass's time budget binds on a loaded machine. In the fft's
   second release it made 564 trials in its 60 minutes (0.2 a second, with
   load averages of 17 to 25 on 15 cores), and 14 of the 15 endpoints left
