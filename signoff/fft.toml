@@ -43,8 +43,8 @@ reason = "frame count in Gray code into the bus domain; synthesis merges its top
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.half", "input_fifo.read_alive", "output_fifo.read_alive", "datapath_reset_sync.synced_n", "core.busy"]
-reason = "single-bit levels: the clock select request, the FIFO read sides out of reset, the datapath's reset state and its registered busy status"
+from = ["registers.half", "input_fifo.read_alive", "output_fifo.read_alive", "datapath_reset_sync.synced_n", "core.busy", "clock_select"]
+reason = "single-bit levels: the clock select request, the FIFO read sides out of reset, the datapath's reset state, its registered busy status and the clock select in use, which the status register reads (synthesis of the mended RTL keeps it as a register of its own)"
 
 [[crossing]]
 scheme = "qualified"
