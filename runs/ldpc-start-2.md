@@ -116,7 +116,10 @@ Stage start-decks (`--only drc,lvs,antenna`, seed 0), 345 s:
 
 ## Not checked
 
-Sign-off's bench, gate-level simulation and coverage were not run on this
-start; `make ldpc-bench` runs the bench, 73 runs, on the RTL. The start
+Sign-off's design and bench checks (17 of 17 bench items, with the new
+run, on the RTL) and its gate-level simulation of this start's netlists
+(`--only gatesim`, 24 of 24 items, 114 s) were run apart from the start
+checks and pass; `make ldpc-bench` runs the bench's 73 runs on the RTL.
+Coverage and mutants were not run. The start
 was not rebuilt from a clean checkout. ecofix has not been run on it: the
 release figures of `ldpc-release-2.md` were judged on run 1.
