@@ -472,10 +472,10 @@ W by W+1 multiplier. An SRAM delay line registers its write word before
 the macro and its read word after it. The reorder buffer output goes
 straight into the output FIFO.
 
-Cell count. The full-size block synthesizes to 53,836 standard cells and
-12 SRAMs, and the frozen start places 60,121 standard cells besides 5,321
+Cell count. The full-size block synthesizes to 53,783 standard cells and
+12 SRAMs, and the frozen start places 59,783 standard cells besides 5,317
 tap cells and the SRAMs (``scripts/cell_mix.tcl`` on the synthesis and
-final databases, run 9 of the run records). Both counts are above the 45,000
+final databases, run 10 of the run records). Both counts are above the 45,000
 that the block was planned at. The synthesized count is inside the 25,000
 to 55,000 cells that the tool is specified for, and the placed count is
 9% above it. Nothing was cut or added to move either.
@@ -490,23 +490,23 @@ to 55,000 cells that the tool is specified for, and the placed count is
      - 6,264
      - 6,264
    * - Other logic
-     - 32,413
-     - 32,439
+     - 32,398
+     - 32,411
    * - Inverters
-     - 12,198
-     - 12,412
+     - 12,166
+     - 12,422
    * - Buffers
-     - 2,959
-     - 8,623
+     - 2,953
+     - 8,341
    * - Tie cells
      - 2
-     - 383
+     - 345
    * - Standard cells in all
-     - 53,836
-     - 60,121
+     - 53,783
+     - 59,783
    * - Tap cells
      -
-     - 5,321
+     - 5,317
 
 The 5,664 buffers that the flow adds are the clock trees and the stock
 repairs' buffers for slew, fanout and timing.

@@ -912,9 +912,10 @@ Exit statuses
 Run time and memory at full size
 --------------------------------
 
-The full-size fft (60,121 standard cells on its current start, twelve SRAMs)
-gives an idea of what a block of that size costs. Every figure below was
-measured on one host with 15 cores and 48 GB. Hosts of that same kind vary
+The full-size fft (twelve SRAMs, 60,121 standard cells on run 9 of its
+start and 59,783 on run 10, the current one) gives an idea of what a block
+of that size costs. Every ecofix figure below was measured on run 9, and
+every figure on one host with 15 cores and 48 GB. Hosts of that same kind vary
 widely: a clean clone of commit a3e50df on another one rebuilt the fft
 start in 4 h 28 min, against 110 minutes here (its clock tree took 1 h 43
 min and its global route 1 h 04 min), and measured noise_ps in 2,097 s

@@ -933,11 +933,11 @@ built with ``LDPC_PROBES`` defined, as ``make ldpc-bench`` builds it.
 Sign-off builds it without the define, around the flat netlists as
 well, and the bench then checks every frame at the ports alone.
 
-Cell count. The full-size block synthesizes to 25,656 standard cells and
+Cell count. The full-size block synthesizes to 25,295 standard cells and
 28 SRAMs with the flow's own synthesis (Yosys with the slang frontend, RVT
-cells, ABC at 1250 ps). That is 3% above the 25,000 that the block was
-planned at. Nothing was cut or added to move it. With ABC at the steered
-660 ps, the frozen start's synthesis gives 25,717 standard cells.
+cells, ABC at the core period of 660 ps) on the frozen start's sources.
+That is 1% above the 25,000 that the block was planned at. Nothing was cut
+or added to move it.
 
 .. list-table::
    :header-rows: 1
@@ -945,22 +945,23 @@ planned at. Nothing was cut or added to move it. With ABC at the steered
    * - Cells
      - After synthesis
    * - Registers
-     - 5,927
+     - 5,933
    * - Other logic
-     - 15,453
+     - 15,278
    * - Inverters
-     - 2,372
+     - 2,178
    * - Buffers
-     - 1,902
+     - 1,904
    * - Tie cells
      - 2
    * - Standard cells in all
-     - 25,656
+     - 25,295
    * - Standard-cell area
-     - 3,991 um²
+     - 3,949 um²
 
 The Q delay lines hold 2,760 of the registers and the two old records 552.
-Z = 31 gives 33,228 standard cells (7,783 registers) with the same RTL.
+Z = 31 gave 33,228 standard cells (7,783 registers) with ABC at 1250 ps,
+before the settings handshake gained its own reset and send sequence.
 
 The Verilog files in ``blocks/ldpc/sim`` are behavioural models for
 simulation only, and the testbench takes the three standard cells that the
