@@ -972,9 +972,11 @@ plan of the same start took 21 minutes with 8 sweeps and 25 with 20, with
 at least 32 GB of free memory with 10 route threads, or run it with fewer.
 
 The starts themselves, built by the stock flow from synthesis, took the
-times below. The widened fft and the ldpc were built beside four other
-flows and a CI run (load average 20 to 27 on the 15 cores), so on an idle
-host expect them to be shorter.
+times below. The current starts (fft run 10, widened fft run 3, ldpc run
+2) were built side by side beside a CI run and noise measures (load
+averages of 10 to 30 on the 15 cores), and the earlier widened fft and
+ldpc beside four other flows and a CI run, so on an idle host expect them
+to be shorter.
 
 .. list-table::
    :header-rows: 1
@@ -985,19 +987,37 @@ host expect them to be shorter.
      - Flow time
      - Peak memory
      - Decks
+   * - fft, run 10 (``runs/fft-start-10.md``)
+     - 59,783
+     - 6
+     - 2 h 14 min
+     - 16.0 GB, detailed route
+     - 7 min 12 s
+   * - Widened fft, run 3 (``runs/fft-wide-start-3.md``)
+     - 65,543
+     - 5
+     - 2 h 50 min
+     - 17.0 GB, detailed route
+     - 7 min 45 s
+   * - ldpc, run 2 (``runs/ldpc-start-2.md``)
+     - 29,181
+     - 5
+     - 58 min
+     - 10.2 GB, detailed route
+     - 5 min 45 s
    * - fft, run 9 (``runs/fft-start-9.md``)
      - 60,121
      - 7
      - 1 h 52 min
      - 15.6 GB, detailed route
      - 5 min 28 s, 2.65 GB
-   * - Widened fft (``runs/fft-wide-start-2.md``)
+   * - Widened fft, run 2 (``runs/fft-wide-start-2.md``)
      - 65,846
      - 5
      - 2 h 31 min
      - 16.5 GB, detailed route
      - about 9 min
-   * - ldpc (``runs/ldpc-start-1.md``)
+   * - ldpc, run 1 (``runs/ldpc-start-1.md``)
      - 29,434
      - 3
      - 1 h 27 min

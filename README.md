@@ -63,7 +63,7 @@ Other targets:
 | `make fft-bench` | Runs the fft model's self-test and every testbench run in both configurations |
 | `make fft-ci-start` | The reduced fft through the stock flow |
 | `make planted` | Plants each fault of `tests/planted/faults.tsv` in a copy of the tree and runs its check |
-| `make fft-start` | The full-size fft through the stock flow from the sources of commit 051408f, where its start was frozen (112 minutes for run 9 on 7 cores) |
+| `make fft-start` | The full-size fft through the stock flow from the sources of commit af5ef1a, where its start was frozen (134 minutes for run 10 on 6 cores, beside two other flows) |
 | `make fft-signoff` | Sign-off's checks of the full-size start |
 | `make fft-decks`, `make fft-wide-decks`, `make ldpc-decks` | Sign-off's drc, lvs and antenna checks on a start |
 | `make fft-bench-wide` | The fft testbench at 17-bit samples |
@@ -165,9 +165,9 @@ its records are kept as history.
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -66.9 ps at func/slow (8.6% of the period), TNS -370.69 ps, half/slow passing setup, on the mended RTL (`runs/fft-ci-start.figures`, CI on a clean clone of b4f5a0b) |
 | ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 73 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends |
 | ldpc stock flow | Steered to a 660 ps core (`runs/ldpc-start-1.md`) and frozen again at commit 74a08a0 on the mended RTL: func/SS setup WNS -35.73 ps (5.4%), TNS -1,646.17 ps, two slew pins 0.3 and 0.4 ps over the limit at the slow corner, no hold or capacitance violation, 29,181 standard cells and 2,218 taps, sign-off's utilisation 66.0% and row density 65.8%, rtl proved against the mended RTL, 58 min and 10.2 GB on a loaded machine (`runs/ldpc-start-2.md`) |
-| Widened fft | RTL, bench (`make fft-bench-wide`, 8 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a: func/SS setup WNS -119.67 ps (8.7%), TNS -683.52 ps, 38 slew pins at the slow corner, 65,846 standard cells and 5,407 taps, 2 h 31 min and 16.5 GB (`runs/fft-wide-start-2.md`) |
-| Decks on the starts | fft run 9: drc and lvs pass, antenna not applicable, 5 min 28 s (`runs/fft-start-9.md`); widened start at 1380 ps the same, 12,647 stock markers on 45 of 225 windows (`runs/fft-wide-start-2.md`); ldpc start the same, 12,166 stock markers on 36 of 121 windows, 6 min 21 s (`runs/ldpc-start-1.md`) |
-| fft stock flow, full size | Frozen at commit 051408f: run 9 at a 1310 ps core, setup WNS -84.5 ps at func/SS (6.5%), TNS -1,047.8 ps in func/slow and -198.8 ps in half/slow, 4 slew violations at the slow corner, 60,121 standard cells and 5,321 taps (`runs/fft-start-9.md`). A clean clone rebuilt it with the same 31 figures and the same DEF, netlists and SPEF |
+| Widened fft | RTL, bench (`make fft-bench-wide`, 10 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a (`runs/fft-wide-start-2.md`), then again at af5ef1a on the mended RTL: run 3, func/SS setup WNS -108.47 ps (7.9%), TNS -352.67 ps in func/slow and -137.70 ps in half/slow, 11 slew pins at the slow corner, three of them on the `clk_core` port net, 65,543 standard cells and 5,407 taps, rtl proved against the mended RTL, 2 h 50 min and 17.0 GB (`runs/fft-wide-start-3.md`) |
+| Decks on the starts | drc and lvs pass on the starts of the mended RTL, antenna not applicable: fft run 10, 12,609 stock markers on 40 of 196 windows, 432 s (`runs/fft-start-10.md`); ldpc run 2, 11,361 stock markers on 36 of 121 windows, 345 s (`runs/ldpc-start-2.md`); widened fft run 3, 12,477 stock markers on 45 of 225 windows, 465 s (`runs/fft-wide-start-3.md`) |
+| fft stock flow, full size | Frozen at commit 051408f as run 9 (`runs/fft-start-9.md`) and again at af5ef1a on the mended RTL: run 10 at a 1310 ps core, setup WNS -104.97 ps at func/SS (8.0%), TNS -717.17 ps in func/slow and -11.96 ps in half/slow, 7 slew violations at the slow corner, five of them on clock nets that ecofix does not edit, 59,783 standard cells and 5,317 taps, rtl proved against the mended RTL, gate-level simulation passing (`runs/fft-start-10.md`) |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release runs from clean clones of 453d137 (`runs/fft-eco-4.md`) and cd66b29 (`runs/fft-release-2.md`), two routed rounds each; sign-off's ECO groups pass but slack, which stays open by design |
 | ecofix on the ldpc | Every bar met in the release run from a clean clone of 5d02c78 (`runs/ldpc-release-2.md`), after the first release (0ad8c84) missed the TNS bar |
@@ -317,6 +317,16 @@ timed idle).
   full size. The release figures in this README were judged on the
   previous starts, whose layouts the new ones replace. The new ldpc start
   carries two slew pins at the slow corner, which the previous one did not.
+- The fft and widened fft starts of the mended RTL carry slew misses on
+  clock nets that the stock flow's repairs left: on the fft the divided
+  clock `clk_half` (113.2 ps at `clk_mux/B1`) and the `clk_core` port net
+  (up to 106.2 ps), on the widened fft the `clk_core` port net (up to
+  116.4 ps), against the 100 ps limit (`runs/fft-start-10.md`,
+  `runs/fft-wide-start-3.md`). ecofix changes a clock net only by a Vt swap
+  of a clock buffer, and the port net is driven by the SDC's driving cell,
+  so a release on these starts would leave them as unfixable misses of
+  its slew bar. The starts were frozen as the flow gave them, without
+  steering them again.
 - The widened fft's release has not run on the release's tool code on any
   start. Its scaled route peak (28.9 GB) does not fit beside the fft's.
 - The run files still give the older single noise figure (fft 20.1 ps,
