@@ -45,7 +45,8 @@ The test command is:
 
     make ci
 
-It runs the unit tests on the small cases under `tests/cases`, the fft
+It runs the unit tests on the small cases under `tests/cases`, the check
+that every clock period agrees with its SDC (`make periods`), the fft
 testbench, the ldpc model and its short and bank-conflict testbench
 configurations and the planted faults of `tests/planted`, takes the reduced fft
 (64 points, 8 bits) through the stock flow, runs ecofix on it with one routed
