@@ -740,10 +740,9 @@ module fft_tb;
   // Busy must rise once the first sample of a burst can have crossed the
   // input FIFO and waited for a step (four datapath cycles), set busy (one
   // more) and passed the status synchronizer and the read (three bus cycles,
-  // and one more until the read completes). A flush frame stopped part-way
-  // before the burst is fed in first, which adds up to N steps. From then on
-  // every read must show busy until three bus cycles before the last bin of
-  // the burst is delivered.
+  // and one more until the read completes), also when the burst waits behind
+  // a flush frame. From then on every read must show busy until three bus
+  // cycles before the last bin of the burst is delivered.
   task automatic check_busy(input int first, input int last, input string what);
     realtime due;
     realtime closes;
