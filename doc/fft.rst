@@ -258,17 +258,22 @@ found):
 
    * - Clock
      - Full size (ps)
+     - Widened (ps)
      - Reduced (ps)
    * - ``clk_sample``
+     - 500
      - 500
      - 470
    * - ``clk_core``
      - 1310
+     - 1380
      - 780
    * - ``clk_datapath`` in mode ``half``
      - 2620
+     - 2760
      - 1560
    * - ``clk_bus``
+     - 540
      - 540
      - 470
 

@@ -15,8 +15,7 @@ FFT_MODES = {"func": "blocks/fft/sdc/fft_func.sdc", "half": "blocks/fft/sdc/fft_
 LDPC_MODES = {"func": "blocks/ldpc/sdc/ldpc_func.sdc", "sync": "blocks/ldpc/sdc/ldpc_sync.sdc"}
 
 # The fft bench takes its core period from +period_ns, which sign-off sets
-# from the first clock of the design file. The widened column is optional
-# because the fft guide gives the widened periods in its text.
+# from the first clock of the design file.
 CONFIGURATIONS = [
     {
         "name": "fft full",
@@ -27,7 +26,7 @@ CONFIGURATIONS = [
         "design": "blocks/fft/design.json",
         "bench": {"sample_ns": "clk_sample", "bus_ns": "clk_bus"},
         "bench_period": "clk_core",
-        "tables": [("doc/fft.rst", "Clocks", "Full size (ps)", None, True)],
+        "tables": [("doc/fft.rst", "Clocks", "Full size (ps)", None)],
     },
     {
         "name": "fft widened",
@@ -38,7 +37,7 @@ CONFIGURATIONS = [
         "design": "blocks/fft/design_wide.json",
         "bench": {"sample_ns": "clk_sample", "bus_ns": "clk_bus"},
         "bench_period": "clk_core",
-        "tables": [("doc/fft.rst", "Clocks", "Widened (ps)", None, False)],
+        "tables": [("doc/fft.rst", "Clocks", "Widened (ps)", None)],
     },
     {
         "name": "fft reduced",
@@ -47,7 +46,7 @@ CONFIGURATIONS = [
         "flow": "blocks/fft/flow/config_ci.mk",
         "signoff": "signoff/fft_ci.toml",
         "design": None,
-        "tables": [("doc/fft.rst", "Clocks", "Reduced (ps)", None, True)],
+        "tables": [("doc/fft.rst", "Clocks", "Reduced (ps)", None)],
     },
     {
         "name": "ldpc",
@@ -59,9 +58,9 @@ CONFIGURATIONS = [
         "bench": {"core_ns": "clk_core", "io_ns": "clk_io", "bus_ns": "clk_bus"},
         "bench_period": None,
         "tables": [
-            ("doc/ldpc.rst", "Clocks", "Period (ps)", None, True),
-            ("doc/ldpc.rst", "Constraints", "Mode ``func``", "func", True),
-            ("doc/ldpc.rst", "Constraints", "Mode ``sync``", "sync", True),
+            ("doc/ldpc.rst", "Clocks", "Period (ps)", None),
+            ("doc/ldpc.rst", "Constraints", "Mode ``func``", "func"),
+            ("doc/ldpc.rst", "Constraints", "Mode ``sync``", "sync"),
         ],
     },
 ]
@@ -418,7 +417,7 @@ def clock_table(root, document, section):
 
 
 def table_place(root, table, reference, ports):
-    document, section, column, column_mode, required = table
+    document, section, column, column_mode = table
     header, rows = clock_table(root, document, section)
     known = {entry[2] for configuration in CONFIGURATIONS for entry in configuration["tables"]
              if entry[:2] == (document, section)} | OTHER_COLUMNS
@@ -426,9 +425,7 @@ def table_place(root, table, reference, ports):
     if unknown:
         raise ValueError(f"{document}, {section}: column {unknown[0]!r} cannot be read")
     if column not in header:
-        if required:
-            raise ValueError(f"{document}, {section}: no column {column}")
-        return None
+        raise ValueError(f"{document}, {section}: no column {column}")
     index = header.index(column)
     statements = []
     for number, cells in rows:
@@ -517,10 +514,6 @@ def main():
             except ValueError as error:
                 failed += 1
                 print(f"periods: {name}: {label}: FAIL, {error}", flush=True)
-                continue
-            if place is None:
-                places -= 1
-                print(f"periods: {name}: {label}: the table has no such column, not compared", flush=True)
                 continue
             label, statements, required = place
             problems = compare(reference, statements, required)
