@@ -113,8 +113,9 @@ Stage start-decks (`--only drc,lvs,antenna`, seed 0), 465 s:
 
 ## Not checked
 
-Sign-off's design and bench checks ran on the 17-bit copy of the RTL (15
-of 15 bench items, with the new runs) apart from the start checks;
-gate-level simulation, coverage and mutants were not run on this start.
+Sign-off's design and bench checks (15 of 15 bench items, with the new
+runs, on the 17-bit copy of the RTL) and its gate-level simulation of this
+start's netlists (`--only gatesim`, 20 of 20 items, 354 s) were run apart
+from the start checks and pass. Coverage and mutants were not run.
 The start was not rebuilt from a clean checkout. ecofix has not been run
 on this start or on run 2 with the release's tool code.
