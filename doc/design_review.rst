@@ -102,10 +102,10 @@ First review
        57,000 cells. The route process finds access points once and the
        detailed router takes them from the database, where it found them a
        second time before (about ten minutes a round at full size). On the
-       frozen fft start a routed round took 54 to 60 minutes, 32 to 34 of
+       fft's start of run 4 a routed round took 54 to 60 minutes, 32 to 34 of
        them in the route, whose first two passes cover the whole die however
        few nets change, so more than two routed rounds exceed 150 minutes.
-       On the current start the release run took 2 h 11 min with two routed
+       On run 9 of the fft start the release run took 2 h 11 min with two routed
        rounds (48 and 22 minutes of route): both held routes left shorts
        against held wires and fell back to the guarded route, round 1's
        held detailed route taking 2,008 s against the guarded 339 s. The
@@ -145,7 +145,7 @@ First review
        resistance, so the lever acts through coupling alone. Wires carry 1.6%
        of the data-path delay on that layout's failing func/slow paths, and
        with no wire delay at all the TNS would fall by 40% at most. On the
-       frozen start the planner predicts 40.2% of func/slow's TNS removed
+       fft's start of run 4 the planner predicted 40.2% of func/slow's TNS removed
        with 20 sweeps, and splitting a wide net's loads by location, a third
        lever, lowered that to 36.5%, so it is off by default. The full run
        removed 56.5% of func/slow's TNS and 46.0% of half/slow's in two
@@ -270,8 +270,8 @@ revision was being built.
      - A layer-range edit changes no pin, so the worker keeps the start's
        parasitics and the route never reroutes the net
      - Serious
-     - The lever was traced before it was built. On the frozen start wire
-       is 1.5% of func/slow's failing path delay, and moving every such net
+     - The lever was traced before it was built. On run 9 of the fft start
+       wire is 1.5% of func/slow's failing path delay, and moving every such net
        of 5 um or more from M2 and M3 to M4 would remove at most 5% of
        func/slow's TNS, so the lever is not built and the fix is not needed
      - Run ``runs/fft-plan-3.md`` (``scripts/net_layers.tcl``)

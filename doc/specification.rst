@@ -407,7 +407,7 @@ more is also split by location when its wire delay to the on-path load is at
 least ``group_wire_ps``. This is the lever for a long net that fans out
 widely, such as a read pointer that selects every output bit, where the wire
 of the whole tree slows each load. It is off by default because on the fft's
-frozen start it lowered the planner's predicted gain (40.2% of func/slow's
+start of run 4 it lowered the planner's predicted gain (40.2% of func/slow's
 TNS removed without it, 36.5% with it at 3 ps): the one split that it kept
 took a port path from -26.8 to -16.6 ps, and the trials showed that an extra
 buffer stage costs more than the wire it saves on that block's nets. The loads
