@@ -145,11 +145,12 @@ release 1.0, main has:
 
 Figures below
 come from the run records in `runs/`, each of which names the commit of
-its code. The full-size start was frozen again at commit 051408f, with the
-block's own transition and fanout limits, and the bars are judged on it
-from now on; the earlier start (run 4, commit a4df882) set no limit below
-the Liberty tables' bounds, so its electrical pass had nothing to do, and
-its records are kept as history.
+its code. The full-size fft start has been frozen three times: run 4 at
+commit a4df882, which set no limit below the Liberty tables' bounds, so
+its electrical pass had nothing to do; run 9 at 051408f, with the block's
+own transition and fanout limits, on which the full-size bars below were
+judged; and run 10 at af5ef1a, on the mended RTL, which now stands. The
+records of the earlier runs are kept as history.
 
 | Part | State |
 |---|---|
