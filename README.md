@@ -329,6 +329,16 @@ timed idle).
   so a release on these starts would leave them as unfixable misses of
   its slew bar. The starts were frozen as the flow gave them, without
   steering them again.
+- The benches' new runs have limits of their own. The fft's
+  `reset_bus_status` releases the bus reset 1.3 ns after a falling edge,
+  which lies between rising edges at the SDC's bus periods (0.47 and 0.54
+  ns) but would fall on one at 1.0 ns. Without `LDPC_PROBES`, as sign-off
+  builds it, the ldpc's settings are checked only through frames that
+  decode differently at the written settings, and no ldpc run releases the
+  bus reset after a stream reset while the decoder waits for the settings.
+  A mixed capture of the settings word cannot show in two-state
+  simulation, so the bench asserts the structural rule (the word never
+  changes while a request is unacknowledged) instead.
 - The widened fft's release has not run on the release's tool code on any
   start. Its scaled route peak (28.9 GB) does not fit beside the fft's.
 - The run files still give the older single noise figure (fft 20.1 ps,
