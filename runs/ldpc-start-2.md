@@ -88,6 +88,15 @@ Stage start-decks (`--only drc,lvs,antenna`, seed 0), 345 s:
             note: the deck ran on 36 of the die's 121 windows; --seed draws others
             note: 11361 markers lie in 14 rules that stock blocks break too, and are not judged
 
+## Noise measure
+
+The release's stage noise-ps (`scripts/noise_ps.tcl`, 4 jobs) then
+measured the noise figures on this start in 5,876 s: noise_ps 18.9 ps and
+hold_noise_ps 7.3 ps, after 4 passes that widened the window to 41 ps
+(10,652 endpoints counted, 114 left out, the worst move 18.83 ps at
+`decoder.lane[15].node.old_magnitude[2]`). On run 1 the same measure gave
+21.3 and 10.1 ps. The run file does not give these figures yet.
+
 ## Size and make-up
 
 | Figure | Value |
