@@ -113,6 +113,17 @@ Stage start-decks (`--only drc,lvs,antenna`, seed 0), 432 s:
             note: the deck ran on 40 of the die's 196 windows; --seed draws others
             note: 12609 markers lie in 16 rules that stock blocks break too, and are not judged
 
+## Noise measure
+
+The release's stage noise-ps (`scripts/noise_ps.tcl`, 4 jobs) then
+measured the noise figures on this start in 4,550 s: noise_ps 24.7 ps and
+hold_noise_ps 11.6 ps, after 2 passes that widened the window to 53 ps
+(13,531 endpoints counted, 47 left out). The largest move, 24.65 ps, is
+on the worst endpoint itself (`product_im_cos_q[30]` of the last rotator,
+-104.97 ps at the start and -129.62 ps after the reroute with no edit). On
+run 9 the same measure gave 19.1 and 8.2 ps. The run file does not give
+these figures yet.
+
 ## Size and make-up
 
 | Figure | Value |
