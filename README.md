@@ -298,7 +298,9 @@ that day rather than to the change (not checked further). A clean clone of b4f5a
 mended RTL, its new bench runs and the period check) passed 341 checks with
 the 6 listed misses in 3,099 s beside three full-size flows and a noise
 measure (load averages of 24 to 30 on 15 cores): the reduced flow took
-1,944 s, the ecofix round 988 s and the unit tests 1,399 s. CI stays about
+1,944 s, the ecofix round 988 s and the unit tests 1,399 s. A clean clone
+of 1a97e54 passed the same 341 checks in 2,726 s beside three noise
+measures (reduced flow 1,775 s, round 830 s, unit tests 1,366 s). CI stays about
 10 minutes over the 20 it aims at on an idle machine. The longest path is the flow branch (801 + 293 + 91 s when first
 timed idle).
 
