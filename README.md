@@ -348,7 +348,10 @@ timed idle).
   measured on the previous starts, and so were the split figures that the
   second releases used (19.1 and 8.2 ps on the fft, 21.3 and 10.1 ps on the
   ldpc). A release measures them again on its start, because the measure's
-  stage key covers the start and the run file. A run by hand with the
+  stage key covers the start and the run file. On the new starts the
+  release's measure gave 24.7 and 11.6 ps on the fft and 18.9 and 7.3 ps
+  on the ldpc (`runs/fft-start-10.md`, `runs/ldpc-start-2.md`); the
+  widened fft's had not finished. A run by hand with the
   committed run files uses the 7 ps default for the hold band.
 - The setup pass's time budget binds on a loaded machine. In the fft's
   second release it made 564 trials in its 60 minutes (0.2 a second, with
