@@ -702,10 +702,11 @@ signal shows them stable.
      - ``rst_io_n``, ``rst_core_n``, ``rst_bus_n``
      - Reset synchronizer in every domain that each clears
 
-The register block loads the settings word, compares it with CONTROL at
-the next edge and toggles the request only at the edge after a match. A
-bus reset changes CONTROL asynchronously, and one that falls on the load
-edge can leave a mix of two words, which the compare then refuses.
+The register block loads the settings word at the edge at which it
+decides to send, and toggles the request at the next edge only if the word
+then equals CONTROL. Otherwise it decides again. A bus reset changes
+CONTROL asynchronously, and one that falls on the load edge can leave a mix
+of two words, which the compare then refuses.
 
 In mode ``sync`` both FIFO ends and the decoder run from ``clk_io``, but
 the FIFOs are used unchanged.
@@ -805,7 +806,7 @@ After a stream reset the decoder starts no copy until it has received
 the settings again. The register block sends them after every write of
 CONTROL, after its own reset, and whenever the decoder asks for them, which
 it does from its reset until they arrive. A frame that has fully arrived
-waits for them, which takes up to 7 bus cycles plus 4 decoder cycles
+waits for them, which takes up to 4 bus cycles plus 4 decoder cycles
 after both resets are released, and 3 ``clk_core`` cycles more after a core
 reset.
 

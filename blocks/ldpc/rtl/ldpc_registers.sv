@@ -85,12 +85,13 @@ module ldpc_registers #(
   // cannot withdraw a request that the decoder may still take.
   //
   // A bus reset changes CONTROL and sent asynchronously, so the word is
-  // loaded, then compared with CONTROL at a later edge, and the request
-  // toggles only at the edge after a match. A reset that falls on the load
-  // edge can leave a mix of two words, which the compare then refuses.
-  typedef enum logic [1:0] {IDLE, LOAD, CHECK, COMMIT} send_state_t;
-
-  send_state_t send_state;
+  // loaded at the edge that decides to send, and at the next edge the request
+  // toggles only if the word equals CONTROL; otherwise the send is decided
+  // again. A reset that falls on the load edge can leave a mix of two words,
+  // which the compare then refuses. At the compare edge only the request and
+  // sent depend on CONTROL, so a reset there cannot change the word while a
+  // toggle goes out.
+  logic loaded;
   logic sent;
 
   wire handshake_idle = settings_request == settings_acknowledge;
@@ -99,28 +100,21 @@ module ldpc_registers #(
 
   always_ff @(posedge clock or negedge settings_reset_n) begin
     if (!settings_reset_n) begin
-      send_state <= IDLE;
+      loaded <= 1'b0;
       settings_request <= 1'b0;
       settings_word <= SETTINGS_RESET;
-    end else begin
-      case (send_state)
-        IDLE: if (send) send_state <= LOAD;
-        LOAD: begin
-          settings_word <= {max_iterations, offset};
-          send_state <= CHECK;
-        end
-        CHECK: send_state <= settings_changed ? LOAD : COMMIT;
-        COMMIT: begin
-          settings_request <= !settings_request;
-          send_state <= IDLE;
-        end
-      endcase
+    end else if (loaded) begin
+      loaded <= 1'b0;
+      if (!settings_changed) settings_request <= !settings_request;
+    end else if (send) begin
+      settings_word <= {max_iterations, offset};
+      loaded <= 1'b1;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) sent <= 1'b0;
-    else if (send_state == COMMIT) sent <= 1'b1;
+    else if (loaded && !settings_changed) sent <= 1'b1;
   end
 
 endmodule
