@@ -11,7 +11,7 @@ include blocks/ldpc/flow/start.mk
 
 # The start is frozen, so it is built from the block's sources at the
 # commit where it was frozen. A probe's period runs on the working tree.
-LDPC_FROZEN     := 74a08a0
+LDPC_FROZEN     := 52cabc9
 LDPC_FROZEN_SRC := $(BUILD)/ldpc_frozen_src
 
 ldpc-frozen-src:
