@@ -157,6 +157,8 @@ module ldpc_tb;
   int failures_since_reset = 0;
   longint beats_accepted = 0;
   longint words_checked = 0;
+  realtime last_beat_time = 0;
+  realtime first_word_time = 0;
 
   wire stream_reset = !rst_io_n || !rst_core_n;
 
@@ -173,6 +175,7 @@ module ldpc_tb;
       return;
     end
     frame = expected[0];
+    if (word_index == 0) first_word_time = $realtime;
     want = output_words[frame * COLUMNS + word_index][WORD_BITS-1:0];
     if (seen_word() !== want)
       fail($sformatf("frame %0d (vector %0d, %s) column %0d: got pass %b, %0d iterations, bits %h, expected pass %b, %0d iterations, bits %h",
@@ -212,6 +215,7 @@ module ldpc_tb;
         feed_beat++;
         if (feed_beat == COLUMNS) begin
           expected.push_back(frame_order[feed_frame]);
+          last_beat_time = $realtime;
           feed_frame++;
           feed_beat = 0;
         end
@@ -434,7 +438,7 @@ module ldpc_tb;
 
   // Hold to the model's count exactly in the runs that never stall the output
   function automatic bit exact_cycles();
-    return test == "frames" || test == "sync" || test == "registers";
+    return test == "frames" || test == "sync" || test == "registers" || test == "settings_wait";
   endfunction
 
   always @(posedge clk_io) begin
@@ -742,8 +746,9 @@ module ldpc_tb;
 
   // Time the wait for the settings from the last reset release that leaves
   // every reset port high. Time settings_needed rather than a waiting frame,
-  // because no whole frame can reach the input buffer within the bound. A
-  // core reset adds the three clk_core cycles of the clock select.
+  // because at the usual bus period no whole frame can reach the input
+  // buffer within the bound. A core reset adds the three clk_core cycles of
+  // the clock select.
   realtime reset_release = 0;
   bit core_reset_pending = 1;
   bit core_reset_counted = 1;
@@ -767,7 +772,7 @@ module ldpc_tb;
     real bound;
     real waited;
 
-    bound = 7 * bus_ns + 4 * (dut.clock_select ? io_ns : core_ns) + (core_reset_counted ? 3 * core_ns : 0);
+    bound = 4 * bus_ns + 4 * (dut.clock_select ? io_ns : core_ns) + (core_reset_counted ? 3 * core_ns : 0);
     if (!checking || !rst_io_n || !rst_core_n || !rst_bus_n) begin
       settings_edge = -1;
     end else if (dut.settings_needed) begin
@@ -776,7 +781,7 @@ module ldpc_tb;
       waited = $realtime - reset_release;
       if (waited > bound + 0.0005 && !settings_late) begin
         settings_late = 1;
-        fail($sformatf("the decoder still waits for the settings %0.3f ns after the last reset release, but they must arrive within 7 clk_bus and 4 decoder cycles, and 3 clk_core cycles more after a core reset (%0.3f ns)",
+        fail($sformatf("the decoder still waits for the settings %0.3f ns after the last reset release, but they must arrive within 4 clk_bus and 4 decoder cycles, and 3 clk_core cycles more after a core reset (%0.3f ns)",
                        waited, bound));
       end
     end else if (settings_edge >= 0) begin
@@ -1434,6 +1439,99 @@ module ldpc_tb;
     report_cycles("bus reset settings");
   endtask
 
+  // Reset the stream path with a frame offered from the release on, and
+  // time its first word at the ports against the idle decoder
+  task automatic run_settings_wait();
+    int frame;
+    int points;
+    real latency;
+    real allowance;
+    real period;
+    real hold;
+    real delay;
+    real phase;
+    real due;
+    real bound;
+    realtime asserted;
+    realtime released;
+    string name;
+
+    $display("ldpc_tb: first word after a stream reset, the frame offered from the release on");
+    if (sync_run != 0) stop("the settings_wait run has no mode sync");
+    frame = -1;
+    for (int f = 0; f < frames && frame < 0; f++)
+      if (frame_kind[f] == "clean_full_scale") frame = f;
+    if (frame < 0) stop("the vectors have no clean_full_scale frame");
+    if (frame_max[frame] != 8 || frame_offset[frame] != 1)
+      stop("the clean_full_scale frame does not decode at the default settings");
+
+    // Time the idle decoder
+    settle_settings();
+    queue_frame(frame);
+    wait_drained("idle frame");
+    latency = first_word_time - last_beat_time;
+    $display("ldpc_tb: idle decoder: last beat at %0.3f ns, first word %0.3f ns later", last_beat_time, latency);
+
+    // Allow one clk_io and one decoder period over the idle latency, because
+    // the first word is taken at a clk_io edge after a decoder edge, and
+    // after a reset the two clocks meet at another phase than in the idle frame
+    allowance = io_ns + decoder_ns();
+
+    points = 8;
+    for (int core = 0; core < 2; core++) begin
+      name = core ? "core" : "io";
+      period = core ? core_ns : io_ns;
+      for (int point = 0; point < points; point++) begin
+        // Hold the reset for 60 to 80 ns and step its release through a
+        // clk_bus period. Switch it a quarter period after a falling edge,
+        // because a fifth of the 1.5 ns clk_io period is the 0.3 ns phase of
+        // clk_bus, and the release would then meet clk_bus edges.
+        hold = 60 + (20 - 2 * period) * point / (points - 1);
+        @(posedge clk_bus);
+        delay = bus_ns * point / points - hold;
+        while (delay < 0) delay += bus_ns;
+        #(delay);
+        if (core) @(negedge clk_core);
+        else @(negedge clk_io);
+        #(period / 4);
+        if (core) rst_core_n = 0;
+        else rst_io_n = 0;
+        asserted = $realtime;
+        queue_frame(frame);
+        #(hold);
+        if (core) @(negedge clk_core);
+        else @(negedge clk_io);
+        #(period / 4);
+        if (!in_valid) fail("bench: no beat offered at the release");
+        if (core) rst_core_n = 1;
+        else rst_io_n = 1;
+        released = $realtime;
+        wait_drained($sformatf("%s reset %0d", name, point));
+        if (last_beat_time < released || first_word_time < last_beat_time)
+          fail($sformatf("bench: %s reset %0d has its last beat at %0.3f ns and first word at %0.3f ns, released at %0.3f ns",
+                         name, point, last_beat_time, first_word_time, released));
+
+        // Hold the first word to the idle latency after the later of the
+        // last beat and the settings, which are due 4 clk_bus and 4 decoder
+        // cycles after the release, and 3 clk_core cycles more after a core reset
+        due = released + 4 * bus_ns + 4 * decoder_ns() + (core ? 3 * core_ns : 0);
+        bound = (last_beat_time > due ? last_beat_time : due) + latency + allowance;
+        phase = released - bus_phase_ns - bus_ns / 2;
+        phase -= bus_ns * $floor(phase / bus_ns);
+        $display("ldpc_tb: %s reset %0d held %0.3f ns, released at R = %0.3f ns, %0.3f ns after a clk_bus edge: last beat at R + %0.3f ns, first word at R + %0.3f ns, allowed R + %0.3f ns",
+                 name, point, released - asserted, released, phase, last_beat_time - released,
+                 first_word_time - released, bound - released);
+        if (first_word_time > bound)
+          fail($sformatf("after %s reset %0d the first word came at R + %0.3f ns, but with the last beat at R + %0.3f ns, the settings due at R + %0.3f ns and the idle latency of %0.3f ns it must come by R + %0.3f ns",
+                         name, point, first_word_time - released, last_beat_time - released, due - released, latency,
+                         bound - released));
+      end
+    end
+    expect_idle("after the stream resets");
+    bus_expect(CONTROL, CONTROL_RESET, "CONTROL after the stream resets");
+    report_cycles("settings wait");
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1474,6 +1572,7 @@ module ldpc_tb;
       "reset_bus": run_bus_reset();
       "reset_bus_reads": run_bus_reset_reads();
       "reset_bus_settings": run_bus_reset_settings();
+      "settings_wait": run_settings_wait();
       default: stop($sformatf("unknown test %s", test));
     endcase
 `ifdef LDPC_PROBES

@@ -11,6 +11,12 @@ configs=("$@")
 [ ${#configs[@]} -gt 0 ] || configs=(full short conflict ports)
 cd "$root"
 
+# Keep the settings wait runs apart, since they check only ports and the ports configuration runs them too
+settings_runs=(
+  "+test=settings_wait +core_ns=0.66 +io_ns=1.5 +bus_ns=20"
+  "+test=settings_wait +core_ns=0.66 +io_ns=1.5 +bus_ns=25"
+)
+
 runs=(
   "+test=frames"
   "+test=sync"
@@ -31,6 +37,7 @@ runs=(
   "+test=reset_bus_settings +pulse_bus=0.4 +sync=1 +core_ns=0.66 +io_ns=1.5"
   "+test=reset_bus_settings +sync=1 +core_ns=0.66 +io_ns=3.0"
   "+test=reset_core +seed=11 +core_ns=2.5 +io_ns=1.5"
+  "${settings_runs[@]}"
 )
 
 passed=0
@@ -171,6 +178,7 @@ for config in "${configs[@]}"; do
       bank_bit=0
       probes=()
       config_runs=("${signoff_runs[@]}")
+      [ ${#signoff_runs[@]} -gt 0 ] && config_runs+=("${settings_runs[@]}")
       ;;
     *)
       note "unknown configuration $config (full, short, conflict or ports)"
@@ -244,15 +252,16 @@ for config in "${configs[@]}"; do
   done
   note "$config: runs took $(printf '%d.%03d' $((total / 1000)) $((total % 1000))) s together"
 
-  # Hold sign-off's runs to its 40 s of processor time together
+  # Hold sign-off's runs to its 40 s of processor time together, without the settings wait runs
   if [ "$config" = ports ]; then
-    seconds=$(cat "${logs[@]}" | awk '/^- Verilator: cpu / { sum += $4; count++ } END { printf "%d %.3f", count, sum }')
-    if [ "${seconds% *}" != ${#config_runs[@]} ]; then
-      result fail "ports time" "Verilator reported the processor time of ${seconds% *} of ${#config_runs[@]} runs"
+    signoff_count=${#signoff_runs[@]}
+    seconds=$(cat "${logs[@]:0:$signoff_count}" | awk '/^- Verilator: cpu / { sum += $4; count++ } END { printf "%d %.3f", count, sum }')
+    if [ "${seconds% *}" != "$signoff_count" ]; then
+      result fail "ports time" "Verilator reported the processor time of ${seconds% *} of $signoff_count runs"
     elif awk -v sum="${seconds#* }" 'BEGIN { exit !(sum < 40) }'; then
-      result pass "ports time" "${seconds#* } s of processor time in ${#config_runs[@]} runs, under 40 s"
+      result pass "ports time" "${seconds#* } s of processor time in sign-off's $signoff_count runs, under 40 s"
     else
-      result fail "ports time" "${seconds#* } s of processor time in ${#config_runs[@]} runs, 40 s at most"
+      result fail "ports time" "${seconds#* } s of processor time in sign-off's $signoff_count runs, 40 s at most"
     fi
   fi
 done

@@ -165,7 +165,7 @@ records of the earlier runs are kept as history.
 | fft RTL, model and testbench | Built; `make fft-bench` passes 22 checks, among them the runs for STATUS.busy behind flush frames and STATUS after a bus reset, which fail on the RTL before the mends |
 | Clock periods | `make periods` compares every place that gives a period (SDC, flow configuration, sign-off limits, design files and their bench runs, the specifications' clock tables) for all four configurations, in CI; the reduced fft's sign-off limits are 0.78 and 1.56 ns (they allowed 0.84 and 1.68 ns before) |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -66.9 ps at func/slow (8.6% of the period), TNS -370.69 ps, half/slow passing setup, on the mended RTL (`runs/fft-ci-start.figures`, CI on a clean clone of b4f5a0b) |
-| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 73 runs (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends |
+| ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 81 checks (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends, and the `settings_wait` runs, which time a waiting frame's first word after a stream reset at a 20 and 25 ns `clk_bus`, and the settings wait monitor at 4 bus cycles fail on the RTL before the register block's send was shortened |
 | ldpc stock flow | Steered to a 660 ps core (`runs/ldpc-start-1.md`) and frozen again at commit 74a08a0 on the mended RTL: func/SS setup WNS -35.73 ps (5.4%), TNS -1,646.17 ps, two slew pins 0.3 and 0.4 ps over the limit at the slow corner, no hold or capacitance violation, 29,181 standard cells and 2,218 taps, sign-off's utilisation 66.0% and row density 65.8%, rtl proved against the mended RTL, 58 min and 10.2 GB on a loaded machine (`runs/ldpc-start-2.md`) |
 | Widened fft | RTL, bench (`make fft-bench-wide`, 10 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a (`runs/fft-wide-start-2.md`), then again at af5ef1a on the mended RTL: run 3, func/SS setup WNS -108.47 ps (7.9%), TNS -352.67 ps in func/slow and -137.70 ps in half/slow, 11 slew pins at the slow corner, three of them on the `clk_core` port net, 65,543 standard cells and 5,407 taps, rtl proved against the mended RTL, 2 h 50 min and 17.0 GB (`runs/fft-wide-start-3.md`) |
 | Decks on the starts | drc and lvs pass on the starts of the mended RTL, antenna not applicable: fft run 10, 12,609 stock markers on 40 of 196 windows, 432 s (`runs/fft-start-10.md`); ldpc run 2, 11,361 stock markers on 36 of 121 windows, 345 s (`runs/ldpc-start-2.md`); widened fft run 3, 12,477 stock markers on 45 of 225 windows, 465 s (`runs/fft-wide-start-3.md`) |
@@ -336,7 +336,10 @@ timed idle).
   which lies between rising edges at the SDC's bus periods (0.47 and 0.54
   ns) but would fall on one at 1.0 ns. Without `LDPC_PROBES`, as sign-off
   builds it, the ldpc's settings are checked only through frames that
-  decode differently at the written settings, and no ldpc run releases the
+  decode differently at the written settings and through the first word's
+  time in the `settings_wait` runs, which is held to the idle decoder's
+  latency measured in the same run (a delay that slowed every frame alike
+  would not show there), and no ldpc run releases the
   bus reset after a stream reset while the decoder waits for the settings.
   A mixed capture of the settings word cannot show in two-state
   simulation, so the bench asserts the structural rule (the word never
