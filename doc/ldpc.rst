@@ -1135,7 +1135,8 @@ build and judge it from the repository root:
    * - Target
      - Does
    * - ``make ldpc-start``
-     - The flow from synthesis to GDS, into ``build/ldpc``
+     - The flow from synthesis to GDS, then the settings send ECO, into
+       ``build/ldpc``
    * - ``make ldpc-signoff``
      - Sign-off's timing, layout and logic checks on the start, the frozen
        check aside, into ``build/ldpc/signoff``
@@ -1156,8 +1157,24 @@ the flow on that copy, so that edits made during a run do not reach it.
 The SHA-1 of the sources and of a probe's period is kept beside the copy.
 When either changes, the next run discards every stage and starts again
 from synthesis, and a finished start is left as it is. Every stage's
-database is in ``results/asap7/ldpc/base``, the start is ``6_final.odb``
-with ``6_final.gds``, and the synthesized netlist is ``1_2_yosys.v``.
+database is in ``results/asap7/ldpc/base``, with the flow's
+``6_final.odb``, ``6_final.gds`` and synthesized netlist ``1_2_yosys.v``.
+
+The start is that layout of commit 74a08a0 with the register block of
+commit 52cabc9 carried in by an ECO (``blocks/ldpc/flow/settings_eco.tcl``),
+because a new run on the later RTL missed setup by more than 10% of the
+core period. The ECO removes three of the send machine's four state flops
+and the logic in front of the settings request, word and sent flops, and
+adds 23 cells for the shortened send. They are placed in free sites beside
+those flops with every other cell held, and ``settings_eco_route.tcl``
+routes the nets that the ECO touched with ecofix's own ECO route, holding
+the wires of every clock and dont-touch net that it does not reroute. The
+flow's stream step then writes the GDS. The make rules synthesize the
+sources of commit 52cabc9 in ``build/ldpc/settings/synth``, and sign-off
+proves the ECO's netlist against that synthesis (equiv) and against the
+RTL (rtl). The ECO runs again when the layout, those sources or the ECO
+scripts change. The start is ``build/ldpc/settings/6_final.odb``, with
+``6_final.gds`` and the synthesized netlist ``1_2_yosys.v`` beside it.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~

@@ -7,18 +7,67 @@ LDPC_CORE_PS ?=
 # The flow's own rules, which belong to its sources
 include blocks/ldpc/flow/start.mk
 
-.PHONY: ldpc-frozen-src ldpc-start ldpc-signoff ldpc-decks
+.PHONY: ldpc-frozen-src ldpc-settings-src ldpc-start ldpc-signoff ldpc-decks
 
 # The start is frozen, so it is built from the block's sources at the
 # commit where it was frozen. A probe's period runs on the working tree.
-LDPC_FROZEN     := 52cabc9
+LDPC_FROZEN     := 74a08a0
 LDPC_FROZEN_SRC := $(BUILD)/ldpc_frozen_src
 
 ldpc-frozen-src:
 	$(call frozen_src,$(LDPC_FROZEN),$(LDPC_FROZEN_SRC),blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow,ldpc,frozen start)
 
-ldpc-start: $(if $(LDPC_CORE_PS),,ldpc-frozen-src)
+# The settings send ECO carries the register block of this commit into the
+# frozen layout, which is otherwise the flow's own
+LDPC_SETTINGS     := 52cabc9
+LDPC_SETTINGS_SRC := $(BUILD)/ldpc_settings_src
+LDPC_FLOW_RESULTS  = $(LDPC_DIR)/results/asap7/ldpc/base
+LDPC_SETTINGS_DIR  = $(LDPC_DIR)/settings
+LDPC_SETTINGS_ECO := blocks/ldpc/flow/settings_eco.tcl blocks/ldpc/flow/settings_eco_route.tcl \
+                     lib/ecofix/main.tcl lib/ecofix/route.tcl lib/ecofix/proc.tcl scripts/stream_gds.sh
+
+# Carry the settings send into the frozen layout: $(1) folder, $(2) cores,
+# $(3) source tree of the settings commit. Sign-off proves the result
+# against a synthesis of that tree. The stamp covers the layout, the
+# settings sources and the ECO scripts, so a change of any starts again.
+define ldpc_settings_eco
+	@stamp=$$( { sha1sum < $(LDPC_FLOW_RESULTS)/6_final.odb; \
+	             ( cd $(3) && sha1sum $$(ls $(LDPC_SOURCE_GLOBS) 2>/dev/null | LC_ALL=C sort) ); \
+	             sha1sum $(LDPC_SETTINGS_ECO); } | sha1sum | cut -c1-40); \
+	if [ "$$stamp" = "$$(cat $(1)/stamp.sha1 2>/dev/null)" ] && [ -f $(1)/6_final.odb ] && \
+	   [ -f $(1)/6_final.gds ] && [ -f $(1)/1_2_yosys.v ]; then \
+	  echo "ldpc: the settings send ECO in $(1) is up to date"; \
+	else \
+	  rm -rf $(1) && \
+	  mkdir -p $(1)/synth/src/blocks/ldpc/rtl $(1)/synth/src/blocks/ldpc/sdc $(1)/synth/src/blocks/ldpc/flow \
+	    $(1)/synth/src/blocks/fft/flow $(1)/route && \
+	  cp $(3)/blocks/ldpc/rtl/*.sv $(1)/synth/src/blocks/ldpc/rtl/ && \
+	  cp $(3)/blocks/ldpc/sdc/*.sdc $(1)/synth/src/blocks/ldpc/sdc/ && \
+	  cp $(3)/blocks/ldpc/flow/*.mk $(3)/blocks/ldpc/flow/*.tcl $(1)/synth/src/blocks/ldpc/flow/ && \
+	  cp $(addprefix $(3)/blocks/fft/flow/,$(LDPC_FFT_HOOKS)) $(1)/synth/src/blocks/fft/flow/ && \
+	  echo "ldpc: synthesis of the settings send sources in RVT" && \
+	  $(MAKE) --no-print-directory -C $(1)/synth -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $(1))/synth/src/blocks/ldpc/flow/config.mk WORK_HOME=$(abspath $(1))/synth \
+	    NUM_CORES=$(2) ASAP7_USE_VT=RVT $(abspath $(1))/synth/results/asap7/ldpc/base/1_2_yosys.v && \
+	  cp $(1)/synth/results/asap7/ldpc/base/1_2_yosys.v $(1)/1_2_yosys.v && \
+	  echo "ldpc: settings send ECO on $(LDPC_FLOW_RESULTS)/6_final.odb, log $(1)/edit.log" && \
+	  ECO_START=$(LDPC_FLOW_RESULTS)/6_final.odb ECO_EDITED=$(1)/edited.odb ECO_NETS=$(1)/nets.txt \
+	    openroad -no_init -no_splash -exit blocks/ldpc/flow/settings_eco.tcl > $(1)/edit.log 2>&1 && \
+	  grep '^settings_eco:' $(1)/edit.log && \
+	  tclsh blocks/ldpc/flow/settings_eco_route.tcl $(1)/edited.odb $(1)/nets.txt $(1)/6_final.odb \
+	    $(abspath $(1))/route/route.log $(2) && \
+	  scripts/stream_gds.sh $(1)/6_final.odb $(LDPC_DIR)/src/blocks/ldpc/flow/config.mk $(1)/6_final.gds && \
+	  echo $$stamp > $(1)/stamp.sha1 && \
+	  echo "ldpc: done, the start is $(1)/6_final.odb"; \
+	fi
+endef
+
+ldpc-settings-src:
+	$(call frozen_src,$(LDPC_SETTINGS),$(LDPC_SETTINGS_SRC),blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow,ldpc,settings send ECO)
+
+ldpc-start: $(if $(LDPC_CORE_PS),,ldpc-frozen-src ldpc-settings-src)
 	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(if $(LDPC_CORE_PS),$(CURDIR),$(abspath $(LDPC_FROZEN_SRC))))
+	$(if $(LDPC_CORE_PS),,$(call ldpc_settings_eco,$(LDPC_SETTINGS_DIR),$(LDPC_CORES),$(abspath $(LDPC_SETTINGS_SRC))))
 
 # Check that LDPC_DIR holds a finished start. Sign-off never builds one,
 # because a period given on the command line that differs from the one a
@@ -29,7 +78,7 @@ ldpc-built:
 	  { echo "ldpc: $(LDPC_DIR) holds no finished start; run make ldpc-start first"; exit 1; }
 
 # Sign-off reads the layout of LDPC_DIR, and a probe's core period
-LDPC_RESULTS       = $(LDPC_DIR)/results/asap7/ldpc/base
+LDPC_RESULTS       = $(if $(LDPC_CORE_PS),$(LDPC_FLOW_RESULTS),$(LDPC_SETTINGS_DIR))
 LDPC_SIGNOFF_FILES = -D odb=$(LDPC_RESULTS)/6_final.odb -D gds=$(LDPC_RESULTS)/6_final.gds \
                      -D synth=$(LDPC_RESULTS)/1_2_yosys.v $(if $(LDPC_CORE_PS),-D core_ps=$(LDPC_CORE_PS))
 

@@ -7,9 +7,9 @@ design = "blocks/ldpc/design.json"
 # mk/ldpc.mk sets the files of another work folder, and a probe run's core
 # period, the same way.
 [vars]
-odb = "build/ldpc/results/asap7/ldpc/base/6_final.odb"
-gds = "build/ldpc/results/asap7/ldpc/base/6_final.gds"
-synth = "build/ldpc/results/asap7/ldpc/base/1_2_yosys.v"
+odb = "build/ldpc/settings/6_final.odb"
+gds = "build/ldpc/settings/6_final.gds"
+synth = "build/ldpc/settings/1_2_yosys.v"
 core_ps = ""
 
 [files]
@@ -19,7 +19,7 @@ gds = "$gds"
 
 # An ECO may only size, buffer, clone and swap like pins
 [frozen]
-start = "build/ldpc/results/asap7/ldpc/base/6_final.odb"
+start = "build/ldpc/settings/6_final.odb"
 keep = ["logic", "pins", "outline"]
 
 # An empty core_ps leaves the SDC at its committed period, whatever the
