@@ -102,7 +102,7 @@ same commands on ``build/fft``.
 A run on the ldpc block
 -----------------------
 
-The ldpc block is a layered min-sum decoder with 29,181 standard cells and
+The ldpc block is a layered min-sum decoder with 29,166 standard cells and
 28 SRAMs, described in the ldpc test block document. You run ecofix on it
 as on the fft, and only what differs is given here.
 
@@ -143,14 +143,16 @@ may use the channel, and is left as ``no_room`` when no site is free
 within the search radius.
 
 The area limit counts standard cells alone, so the macros add nothing to
-it (3% of 4,425.0 um2 is 132.75 um2). Sign-off's utilisation of 66.0%
+it (3% of 4,423.3 um2 is 132.70 um2). Sign-off's utilisation of 66.0%
 counts the macros, and the rows outside them are 65.8% full
 (``scripts/row_density.tcl``), so free sites near a pin edge are as scarce
 as anywhere in the core. The flow's repairs had already made 11.6% of the
-start's cells LVT and 16.3% SLVT (``runs/ldpc-start-2.md``).
+start's cells LVT and 16.3% SLVT (``runs/ldpc-start-4.md``).
 
 ``make ldpc-start`` runs the stock flow into ``build/ldpc`` on the block's
-sources at commit 74a08a0, where the start was frozen, and reports a
+sources at commit 74a08a0, where the start was frozen, then the settings
+send ECO that carries the register block of commit 52cabc9 into it
+(``build/ldpc/settings``, ldpc test block, section Flow), and reports a
 finished start up to date. The sign-off, judge, deck and plan targets stop
 when ``build/ldpc`` holds no finished start, rather than build one.
 ``LDPC_CORES`` sets the cores of the flow, sign-off and the decks
@@ -182,8 +184,8 @@ In mode ``sync`` the decoder runs at 1500 ps, so sync/slow passes setup by
 84.48 ps at the start and only func/slow has setup work. The plan below
 ran on the block's previous start (run 1, built before the fixes of its
 bus reset and settings handshake), which missed by more. The current
-start (run 2) misses func/slow by 35.73 ps with -1,646.17 ps of TNS over
-121 endpoints and has not been planned yet. The planned round's figures
+start (run 2 with the settings send ECO) misses func/slow by 35.73 ps with
+-1,646.17 ps of TNS over 121 endpoints and has not been planned yet. The planned round's figures
 are predictions with estimated parasitics on the edited nets, because
 nothing was routed.
 

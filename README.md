@@ -99,8 +99,10 @@ which the release then ran from a clean clone of b777c20.
 The three test blocks' starts were built again from synthesis on RTL that
 mends the fft's STATUS.busy, the status and counter synchronizers of both
 blocks after a bus reset and the ldpc's settings handshake (fft and widened
-fft frozen at commit af5ef1a, the ldpc at 74a08a0). No release has run on
-these starts yet: every release figure below, of release 1.0 and of
+fft frozen at commit af5ef1a, the ldpc at 74a08a0). The ldpc's start also
+carries, by an ECO, the register block of commit 52cabc9, which sends the
+settings within 4 bus cycles of a stream reset again
+(`runs/ldpc-start-4.md`). No release has run on these starts yet: every release figure below, of release 1.0 and of
 release 2.0, was judged on the previous starts (the fft's run 9 at commit
 051408f, the widened fft at 8f6493a and the ldpc's run 1 at f01812d), and
 it stands for those starts only.
@@ -166,9 +168,9 @@ records of the earlier runs are kept as history.
 | Clock periods | `make periods` compares every place that gives a period (SDC, flow configuration, sign-off limits, design files and their bench runs, the specifications' clock tables) for all four configurations, in CI; the reduced fft's sign-off limits are 0.78 and 1.56 ns (they allowed 0.84 and 1.68 ns before) |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -66.9 ps at func/slow (8.6% of the period), TNS -370.69 ps, half/slow passing setup, on the mended RTL (`runs/fft-ci-start.figures`, CI on a clean clone of b4f5a0b) |
 | ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 81 checks (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends, and the `settings_wait` runs, which time a waiting frame's first word after a stream reset at a 20 and 25 ns `clk_bus`, and the settings wait monitor at 4 bus cycles fail on the RTL before the register block's send was shortened |
-| ldpc stock flow | Steered to a 660 ps core (`runs/ldpc-start-1.md`) and frozen again at commit 74a08a0 on the mended RTL: func/SS setup WNS -35.73 ps (5.4%), TNS -1,646.17 ps, two slew pins 0.3 and 0.4 ps over the limit at the slow corner, no hold or capacitance violation, 29,181 standard cells and 2,218 taps, sign-off's utilisation 66.0% and row density 65.8%, rtl proved against the mended RTL, 58 min and 10.2 GB on a loaded machine (`runs/ldpc-start-2.md`) |
+| ldpc stock flow | Steered to a 660 ps core (`runs/ldpc-start-1.md`) and frozen again at commit 74a08a0 on the mended RTL (run 2, 58 min and 10.2 GB on a loaded machine, `runs/ldpc-start-2.md`). The start is run 2 with the register block of commit 52cabc9 carried in by the settings send ECO, which `make ldpc-start` runs after the flow: 38 cells removed and 23 added, 50 nets rerouted clean in 377 s, equiv proved against the synthesis of 52cabc9 and rtl against the RTL (`runs/ldpc-start-4.md`). A new run on 52cabc9 missed by 10.06% of the period and was not frozen (`runs/ldpc-start-3.md`). The start: func/SS setup WNS -35.73 ps (5.4%), TNS -1,646.17 ps, two slew pins 0.3 and 0.4 ps over the limit at the slow corner, no hold or capacitance violation, 29,166 standard cells and 2,218 taps, sign-off's utilisation 66.0% and row density 65.8% |
 | Widened fft | RTL, bench (`make fft-bench-wide`, 10 runs pass) and run file built. The start at the fft's 1310 ps missed the window (func/slow WNS -163.4 ps, 12.5%, `runs/fft-wide-start-1.md`); steered to 1380 ps and frozen at commit 8f6493a (`runs/fft-wide-start-2.md`), then again at af5ef1a on the mended RTL: run 3, func/SS setup WNS -108.47 ps (7.9%), TNS -352.67 ps in func/slow and -137.70 ps in half/slow, 11 slew pins at the slow corner, three of them on the `clk_core` port net, 65,543 standard cells and 5,407 taps, rtl proved against the mended RTL, 2 h 50 min and 17.0 GB (`runs/fft-wide-start-3.md`) |
-| Decks on the starts | drc and lvs pass on the starts of the mended RTL, antenna not applicable: fft run 10, 12,609 stock markers on 40 of 196 windows, 432 s (`runs/fft-start-10.md`); ldpc run 2, 11,361 stock markers on 36 of 121 windows, 345 s (`runs/ldpc-start-2.md`); widened fft run 3, 12,477 stock markers on 45 of 225 windows, 465 s (`runs/fft-wide-start-3.md`) |
+| Decks on the starts | drc and lvs pass on the starts of the mended RTL, antenna not applicable: fft run 10, 12,609 stock markers on 40 of 196 windows, 432 s (`runs/fft-start-10.md`); ldpc start 4 (run 2 with the settings send ECO), 11,361 stock markers on 36 of 121 windows as on run 2, 147 s (`runs/ldpc-start-4.md`); widened fft run 3, 12,477 stock markers on 45 of 225 windows, 465 s (`runs/fft-wide-start-3.md`) |
 | fft stock flow, full size | Frozen at commit 051408f as run 9 (`runs/fft-start-9.md`) and again at af5ef1a on the mended RTL: run 10 at a 1310 ps core, setup WNS -104.97 ps at func/SS (8.0%), TNS -717.17 ps in func/slow and -11.96 ps in half/slow, 7 slew violations at the slow corner, five of them on clock nets that ecofix does not edit, 59,783 standard cells and 5,317 taps, rtl proved against the mended RTL, gate-level simulation passing (`runs/fft-start-10.md`) |
 | ecofix on the reduced fft | One routed round meets all 15 bars in CI, judged in fresh processes |
 | ecofix on the full-size fft | Every bar met, judged in fresh processes on sign-off's SPEF, in the release runs from clean clones of 453d137 (`runs/fft-eco-4.md`) and cd66b29 (`runs/fft-release-2.md`), two routed rounds each; sign-off's ECO groups pass but slack, which stays open by design |
@@ -317,10 +319,19 @@ timed idle).
   (the 17 pins above). The second releases left no such pin, but the rule
   does not rule it out.
 - No release has run on the starts built from the mended RTL (fft and
-  widened fft at af5ef1a, ldpc at 74a08a0), so no bar is shown on them at
-  full size. The release figures in this README were judged on the
+  widened fft at af5ef1a, ldpc at 74a08a0 with the settings send ECO of
+  52cabc9), so no bar is shown on them at full size. The release figures in this README were judged on the
   previous starts, whose layouts the new ones replace. The new ldpc start
   carries two slew pins at the slow corner, which the previous one did not.
+- The ldpc start is not the stock flow's own layout of the RTL as it
+  stands. It is the flow's layout of commit 74a08a0 with the register
+  block's send logic replaced by an ECO (38 cells removed, 23 RVT cells
+  added by hand, 50 nets rerouted), because a new run on commit 52cabc9
+  missed func/SS setup by 66.38 ps, 10.06% of the period, outside the 5
+  to 10% window (`runs/ldpc-start-3.md`). The ECO's netlist is proved
+  against the RTL and against a synthesis of 52cabc9, the flow's repairs
+  never saw the new cells, and their `clk_bus` paths keep at least 468 ps
+  of setup and 25 ps of hold slack (`runs/ldpc-start-4.md`).
 - The fft and widened fft starts of the mended RTL carry slew misses on
   clock nets that the stock flow's repairs left: on the fft the divided
   clock `clk_half` (113.2 ps at `clk_mux/B1`) and the `clk_core` port net
