@@ -1160,7 +1160,7 @@ from synthesis, and a finished start is left as it is. Every stage's
 database is in ``results/asap7/ldpc/base``, with the flow's
 ``6_final.odb``, ``6_final.gds`` and synthesized netlist ``1_2_yosys.v``.
 
-The start is that layout of commit 74a08a0 with the register block of
+The start is the flow's layout of commit 74a08a0 with the register block of
 commit 52cabc9 carried in by an ECO (``blocks/ldpc/flow/settings_eco.tcl``),
 because a new run on the later RTL missed setup by more than 10% of the
 core period. The ECO removes three of the send machine's four state flops
@@ -1174,7 +1174,8 @@ sources of commit 52cabc9 in ``build/ldpc/settings/synth``, and sign-off
 proves the ECO's netlist against that synthesis (equiv) and against the
 RTL (rtl). The ECO runs again when the layout, those sources or the ECO
 scripts change. The start is ``build/ldpc/settings/6_final.odb``, with
-``6_final.gds`` and the synthesized netlist ``1_2_yosys.v`` beside it.
+``6_final.gds`` and the synthesized netlist ``1_2_yosys.v`` beside it. A
+probe's run gets no ECO, and its targets judge the flow's own layout.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~
