@@ -366,10 +366,19 @@ timed idle).
   second releases used (19.1 and 8.2 ps on the fft, 21.3 and 10.1 ps on the
   ldpc). A release measures them again on its start, because the measure's
   stage key covers the start and the run file. On the new starts the
-  release's measure gave 24.7 and 11.6 ps on the fft and 18.9 and 7.3 ps
-  on the ldpc (`runs/fft-start-10.md`, `runs/ldpc-start-2.md`); the
+  release's measure gave 24.7 and 11.6 ps on the fft (`runs/fft-start-10.md`)
+  and 18.9 and 7.3 ps on the ldpc's run 2 (`runs/ldpc-start-2.md`); the
   widened fft's had not finished. A run by hand with the
   committed run files uses the 7 ps default for the hold band.
+- The noise measure does not settle on the ldpc's standing start (run 2
+  with the settings send ECO). Its four passes gave 16.9, 19.6, 20.1 and
+  20.8 ps at windows of 20, 34, 40 and 41 ps, and each needed a window
+  wider than its own (41.8 ps after the fourth), so the stage failed after
+  its most passes in 84 minutes (`runs/ldpc-start-4.md`). The next window
+  is set to what the last pass needed, with no headroom, while the figure
+  grows as the window takes in more nets, so it can stay just out of
+  reach. A release on this start stops at its noise stage until that rule
+  changes.
 - The setup pass's time budget binds on a loaded machine. In the fft's
   second release it made 564 trials in its 60 minutes (0.2 a second, with
   load averages of 17 to 25 on 15 cores), and 14 of the 15 endpoints left

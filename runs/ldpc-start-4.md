@@ -83,6 +83,27 @@ check failed on run 2's figures (cell area, wire length and the sync
 scenes' setup WNS moved), and `scripts/release_summary.tcl figures` then
 wrote `runs/ldpc-start.figures` from this sign-off and judge.
 
+## Noise measure
+
+The second pass of `make release-first` ran the release's noise measure
+on this start (84 minutes, 9.0 GB at most). It did not settle:
+
+| Pass | Window | noise_ps | hold_noise_ps | Window needed |
+| --- | --- | --- | --- | --- |
+| 1 | 20 ps | 16.9 ps | 7.0 ps (floor) | 34.0 ps |
+| 2 | 34 ps | 19.6 ps | 7.0 ps (floor) | 39.4 ps |
+| 3 | 40 ps | 20.1 ps | 7.3 ps | 40.4 ps |
+| 4 | 41 ps | 20.8 ps | 7.4 ps | 41.8 ps |
+
+    noise_ps: error: pass 4: noise_ps 20.8 ps and hold_noise_ps 7.4 ps need a window of 41.8 ps,
+              more than its own of 41 ps, after 4 passes
+
+On run 2 the same measure fitted in its fourth pass (18.9 and 7.3 ps at
+41 ps). Each pass sets the next window to what the last one needed, and
+the figure rose with the window, because a wider window reroutes more
+nets (11,057 in pass 1, 17,451 in pass 4). A release on this start stops
+at its noise stage.
+
 ## Per-scene figures
 
 The release's judge on sign-off's SPEF, in ps:
