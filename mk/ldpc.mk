@@ -18,22 +18,26 @@ ldpc-frozen-src:
 	$(call frozen_src,$(LDPC_FROZEN),$(LDPC_FROZEN_SRC),blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow,ldpc,frozen start)
 
 # The settings send ECO carries the register block of this commit into the
-# frozen layout, which is otherwise the flow's own
-LDPC_SETTINGS     := 52cabc9
-LDPC_SETTINGS_SRC := $(BUILD)/ldpc_settings_src
-LDPC_FLOW_RESULTS  = $(LDPC_DIR)/results/asap7/ldpc/base
-LDPC_SETTINGS_DIR  = $(LDPC_DIR)/settings
-LDPC_SETTINGS_ECO := blocks/ldpc/flow/settings_eco.tcl blocks/ldpc/flow/settings_eco_route.tcl \
-                     lib/ecofix/main.tcl lib/ecofix/route.tcl lib/ecofix/proc.tcl scripts/stream_gds.sh
+# frozen layout, which is otherwise the flow's own. Its scripts and the
+# ecofix route that it calls are frozen too, at the commit that added them.
+LDPC_SETTINGS           := 52cabc9
+LDPC_SETTINGS_SRC       := $(BUILD)/ldpc_settings_src
+LDPC_SETTINGS_TOOLS     := 9d4e400
+LDPC_SETTINGS_TOOLS_SRC := $(BUILD)/ldpc_settings_tools
+LDPC_FLOW_RESULTS        = $(LDPC_DIR)/results/asap7/ldpc/base
+LDPC_SETTINGS_DIR        = $(LDPC_DIR)/settings
+LDPC_SETTINGS_ECO       := blocks/ldpc/flow/settings_eco.tcl blocks/ldpc/flow/settings_eco_route.tcl \
+                           lib/ecofix/*.tcl scripts/stream_gds.sh
 
 # Carry the settings send into the frozen layout: $(1) folder, $(2) cores,
-# $(3) source tree of the settings commit. Sign-off proves the result
+# $(3) source tree of the settings commit, $(4) the frozen ECO scripts.
+# Sign-off proves the result
 # against a synthesis of that tree. The stamp covers the layout, the
 # settings sources and the ECO scripts, so a change of any starts again.
 define ldpc_settings_eco
 	@stamp=$$( { sha1sum < $(LDPC_FLOW_RESULTS)/6_final.odb; \
 	             ( cd $(3) && sha1sum $$(ls $(LDPC_SOURCE_GLOBS) 2>/dev/null | LC_ALL=C sort) ); \
-	             sha1sum $(LDPC_SETTINGS_ECO); } | sha1sum | cut -c1-40); \
+	             ( cd $(4) && sha1sum $(LDPC_SETTINGS_ECO) ); } | sha1sum | cut -c1-40); \
 	if [ "$$stamp" = "$$(cat $(1)/stamp.sha1 2>/dev/null)" ] && [ -f $(1)/6_final.odb ] && \
 	   [ -f $(1)/6_final.gds ] && [ -f $(1)/1_2_yosys.v ]; then \
 	  echo "ldpc: the settings send ECO in $(1) is up to date"; \
@@ -52,11 +56,11 @@ define ldpc_settings_eco
 	  cp $(1)/synth/results/asap7/ldpc/base/1_2_yosys.v $(1)/1_2_yosys.v && \
 	  echo "ldpc: settings send ECO on $(LDPC_FLOW_RESULTS)/6_final.odb, log $(1)/edit.log" && \
 	  ECO_START=$(LDPC_FLOW_RESULTS)/6_final.odb ECO_EDITED=$(1)/edited.odb ECO_NETS=$(1)/nets.txt \
-	    openroad -no_init -no_splash -exit blocks/ldpc/flow/settings_eco.tcl > $(1)/edit.log 2>&1 && \
+	    openroad -no_init -no_splash -exit $(4)/blocks/ldpc/flow/settings_eco.tcl > $(1)/edit.log 2>&1 && \
 	  grep '^settings_eco:' $(1)/edit.log && \
-	  tclsh blocks/ldpc/flow/settings_eco_route.tcl $(1)/edited.odb $(1)/nets.txt $(1)/6_final.odb \
+	  tclsh $(4)/blocks/ldpc/flow/settings_eco_route.tcl $(1)/edited.odb $(1)/nets.txt $(1)/6_final.odb \
 	    $(abspath $(1))/route/route.log $(2) && \
-	  scripts/stream_gds.sh $(1)/6_final.odb $(LDPC_DIR)/src/blocks/ldpc/flow/config.mk $(1)/6_final.gds && \
+	  $(4)/scripts/stream_gds.sh $(1)/6_final.odb $(LDPC_DIR)/src/blocks/ldpc/flow/config.mk $(1)/6_final.gds && \
 	  echo $$stamp > $(1)/stamp.sha1 && \
 	  echo "ldpc: done, the start is $(1)/6_final.odb"; \
 	fi
@@ -64,10 +68,11 @@ endef
 
 ldpc-settings-src:
 	$(call frozen_src,$(LDPC_SETTINGS),$(LDPC_SETTINGS_SRC),blocks/ldpc/rtl blocks/ldpc/sdc blocks/ldpc/flow blocks/fft/flow,ldpc,settings send ECO)
+	$(call frozen_src,$(LDPC_SETTINGS_TOOLS),$(LDPC_SETTINGS_TOOLS_SRC),blocks/ldpc/flow lib/ecofix scripts/stream_gds.sh,ldpc,settings send ECO's scripts)
 
 ldpc-start: $(if $(LDPC_CORE_PS),,ldpc-frozen-src ldpc-settings-src)
 	$(call ldpc_flow,$(LDPC_DIR),$(LDPC_CORES),$(if $(LDPC_CORE_PS),$(CURDIR),$(abspath $(LDPC_FROZEN_SRC))))
-	$(if $(LDPC_CORE_PS),,$(call ldpc_settings_eco,$(LDPC_SETTINGS_DIR),$(LDPC_CORES),$(abspath $(LDPC_SETTINGS_SRC))))
+	$(if $(LDPC_CORE_PS),,$(call ldpc_settings_eco,$(LDPC_SETTINGS_DIR),$(LDPC_CORES),$(abspath $(LDPC_SETTINGS_SRC)),$(abspath $(LDPC_SETTINGS_TOOLS_SRC))))
 
 # Check that LDPC_DIR holds a finished start. Sign-off never builds one,
 # because a period given on the command line that differs from the one a

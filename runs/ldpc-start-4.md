@@ -119,6 +119,6 @@ The release's judge on sign-off's SPEF, in ps:
 
 The new cells were chosen and sized by hand, and no repair step of the
 flow has seen them. The flow's own reports (`6_report`) describe run 2,
-not this start. The ECO was run once through make, after one trial in a
-scratch folder with 6 route threads, so a rebuild on another core count
-has not been compared.
+not this start. The routed database of a trial in a scratch folder with 6
+route threads and that of `make ldpc-start` with 8 were byte for byte the
+same.
