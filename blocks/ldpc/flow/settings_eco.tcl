@@ -1,10 +1,6 @@
 # Settings send ECO
-#
-# Carries the register block's shortened settings send into a routed start
-# built before it: the four-state send machine gives way to one loaded
-# flop, and the logic in front of the send flops is replaced. The edited
-# database is left unrouted on the nets it touched, for the ECO route.
 
+# Read the routed start
 set start $::env(ECO_START)
 set edited $::env(ECO_EDITED)
 set nets_file $::env(ECO_NETS)
@@ -225,7 +221,7 @@ foreach index {0 1 2 3 4 5} {
 }
 puts "settings_eco: added [llength $added] cells"
 
-# Refuse a removed flop output that still has a load
+# Refuse an input or new net that drives nothing
 foreach {signal net} $nets {
     if {[loads $net] == 0} {
         error "settings_eco: the net of $signal has no load"
@@ -261,7 +257,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Hand the touched nets to the route
+# Hand the touched nets, still unrouted, to the ECO route
 foreach net [dict values $nets] {
     dict set rerouted [$net getName] 1
 }

@@ -1,7 +1,4 @@
 # Settings send ECO route
-#
-# Routes the nets that settings_eco.tcl touched with ecofix's own ECO
-# route, holding the clock and dont-touch wires of every other net.
 
 namespace eval ::ecofix { variable no_main 1 }
 source [file join [file dirname [info script]] ../../../lib/ecofix/main.tcl]
@@ -15,8 +12,9 @@ proc lines {path} {
     return [split $text \n]
 }
 
-# Route as the block's run file does. The two clock nets that lost a
-# removed state flop are rerouted too.
+# Route as the block's run file does, holding the wires of every other
+# clock and dont-touch net. The two clock nets that lost a removed state
+# flop are rerouted too.
 set fill {}
 foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
