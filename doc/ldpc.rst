@@ -1173,7 +1173,7 @@ flow's stream step then writes the GDS. The make rules synthesize the
 sources of commit 52cabc9 in ``build/ldpc/settings/synth``, and sign-off
 proves the ECO's netlist against that synthesis (equiv) and against the
 RTL (rtl). The ECO's scripts and the ecofix route that they call are
-taken from commit 9d4e400, so later changes to the tool leave the start
+taken from commit 82d396d, so later changes to the tool leave the start
 alone. The ECO runs again when the layout, those sources or the frozen
 scripts change. The start is ``build/ldpc/settings/6_final.odb``, with
 ``6_final.gds`` and the synthesized netlist ``1_2_yosys.v`` beside it. A

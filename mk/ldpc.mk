@@ -22,7 +22,7 @@ ldpc-frozen-src:
 # ecofix route that it calls are frozen too, at the commit that added them.
 LDPC_SETTINGS           := 52cabc9
 LDPC_SETTINGS_SRC       := $(BUILD)/ldpc_settings_src
-LDPC_SETTINGS_TOOLS     := 9d4e400
+LDPC_SETTINGS_TOOLS     := 82d396d
 LDPC_SETTINGS_TOOLS_SRC := $(BUILD)/ldpc_settings_tools
 LDPC_FLOW_RESULTS        = $(LDPC_DIR)/results/asap7/ldpc/base
 LDPC_SETTINGS_DIR        = $(LDPC_DIR)/settings
