@@ -121,4 +121,8 @@ The new cells were chosen and sized by hand, and no repair step of the
 flow has seen them. The flow's own reports (`6_report`) describe run 2,
 not this start. The routed database of a trial in a scratch folder with 6
 route threads and that of `make ldpc-start` with 8 were byte for byte the
-same.
+same. The ECO's scripts and the ecofix route were then frozen at commit
+82d396d (comments changed only), and the two rebuilds that this caused
+gave the same database again (sha1 57a6fae). Given this start instead of
+run 2's, `settings_eco.tcl` stops on the missing state flop, exits 1 and
+writes no database.
