@@ -1161,9 +1161,8 @@ database is in ``results/asap7/ldpc/base``, with the flow's
 ``6_final.odb``, ``6_final.gds`` and synthesized netlist ``1_2_yosys.v``.
 
 The start is the flow's layout of commit 74a08a0 with the register block of
-commit 52cabc9 carried in by an ECO (``blocks/ldpc/flow/settings_eco.tcl``),
-because a new run on the later RTL missed setup by more than 10% of the
-core period. The ECO removes three of the send machine's four state flops
+commit 52cabc9 carried in by an ECO (``blocks/ldpc/flow/settings_eco.tcl``).
+The ECO removes three of the send machine's four state flops
 and the logic in front of the settings request, word and sent flops, and
 adds 23 cells for the shortened send. They are placed in free sites beside
 those flops with every other cell held, and ``settings_eco_route.tcl``
