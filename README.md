@@ -305,7 +305,9 @@ of 1a97e54 passed the same 341 checks in 2,726 s beside three noise
 measures (reduced flow 1,775 s, round 830 s, unit tests 1,366 s). A clean
 clone of 4b1b0d7 (the settings send's bench runs added) passed the same
 341 checks in 1,707 s beside the ldpc's noise measure (reduced flow 1,131
-s, round 497 s, unit tests 949 s, ldpc bench 208 s). CI stays about
+s, round 497 s, unit tests 949 s, ldpc bench 208 s), and a clean clone
+of f626e31 passed them in 2,189 s beside a rebuild of the ldpc's ECO. CI
+stays about
 10 minutes over the 20 it aims at on an idle machine. The longest path is the flow branch (801 + 293 + 91 s when first
 timed idle).
 
