@@ -19,7 +19,7 @@ ldpc-frozen-src:
 
 # The settings send ECO carries the register block of this commit into the
 # frozen layout, which is otherwise the flow's own. Its scripts and the
-# ecofix route that it calls are frozen too, at the commit that added them.
+# ecofix route that it calls are frozen too, at a commit of their own.
 LDPC_SETTINGS           := 52cabc9
 LDPC_SETTINGS_SRC       := $(BUILD)/ldpc_settings_src
 LDPC_SETTINGS_TOOLS     := 82d396d
@@ -31,9 +31,9 @@ LDPC_SETTINGS_ECO       := blocks/ldpc/flow/settings_eco.tcl blocks/ldpc/flow/se
 
 # Carry the settings send into the frozen layout: $(1) folder, $(2) cores,
 # $(3) source tree of the settings commit, $(4) the frozen ECO scripts.
-# Sign-off proves the result
-# against a synthesis of that tree. The stamp covers the layout, the
-# settings sources and the ECO scripts, so a change of any starts again.
+# Sign-off proves the result against a synthesis of that tree. The stamp
+# covers the layout, the settings sources and the ECO scripts, so a change
+# of any starts again.
 define ldpc_settings_eco
 	@stamp=$$( { sha1sum < $(LDPC_FLOW_RESULTS)/6_final.odb; \
 	             ( cd $(3) && sha1sum $$(ls $(LDPC_SOURCE_GLOBS) 2>/dev/null | LC_ALL=C sort) ); \
@@ -42,13 +42,8 @@ define ldpc_settings_eco
 	   [ -f $(1)/6_final.gds ] && [ -f $(1)/1_2_yosys.v ]; then \
 	  echo "ldpc: the settings send ECO in $(1) is up to date"; \
 	else \
-	  rm -rf $(1) && \
-	  mkdir -p $(1)/synth/src/blocks/ldpc/rtl $(1)/synth/src/blocks/ldpc/sdc $(1)/synth/src/blocks/ldpc/flow \
-	    $(1)/synth/src/blocks/fft/flow $(1)/route && \
-	  cp $(3)/blocks/ldpc/rtl/*.sv $(1)/synth/src/blocks/ldpc/rtl/ && \
-	  cp $(3)/blocks/ldpc/sdc/*.sdc $(1)/synth/src/blocks/ldpc/sdc/ && \
-	  cp $(3)/blocks/ldpc/flow/*.mk $(3)/blocks/ldpc/flow/*.tcl $(1)/synth/src/blocks/ldpc/flow/ && \
-	  cp $(addprefix $(3)/blocks/fft/flow/,$(LDPC_FFT_HOOKS)) $(1)/synth/src/blocks/fft/flow/ && \
+	  rm -rf $(1) && mkdir -p $(1)/route && \
+	  $(call ldpc_copy_sources,$(3),$(1)/synth/src) && \
 	  echo "ldpc: synthesis of the settings send sources in RVT" && \
 	  $(MAKE) --no-print-directory -C $(1)/synth -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath $(1))/synth/src/blocks/ldpc/flow/config.mk WORK_HOME=$(abspath $(1))/synth \

@@ -6,6 +6,14 @@ LDPC_FFT_HOOKS    = flow.sdc free_dont_touch.tcl pre_cts.tcl post_cts.tcl tree_l
 LDPC_SOURCE_GLOBS = blocks/ldpc/rtl/*.sv blocks/ldpc/sdc/*.sdc blocks/ldpc/flow/*.mk \
                     blocks/ldpc/flow/*.tcl $(addprefix blocks/fft/flow/,$(LDPC_FFT_HOOKS))
 
+# Copy what the flow reads from source tree $(1) into folder $(2), with the
+# repository's layout, as one shell command
+ldpc_copy_sources = mkdir -p $(2)/blocks/ldpc/rtl $(2)/blocks/ldpc/sdc $(2)/blocks/ldpc/flow $(2)/blocks/fft/flow && \
+  cp $(1)/blocks/ldpc/rtl/*.sv $(2)/blocks/ldpc/rtl/ && \
+  cp $(1)/blocks/ldpc/sdc/*.sdc $(2)/blocks/ldpc/sdc/ && \
+  cp $(1)/blocks/ldpc/flow/*.mk $(1)/blocks/ldpc/flow/*.tcl $(2)/blocks/ldpc/flow/ && \
+  cp $(addprefix $(1)/blocks/fft/flow/,$(LDPC_FFT_HOOKS)) $(2)/blocks/fft/flow/
+
 # Run the flow on a snapshot of the sources: $(1) work folder, $(2) cores,
 # $(3) source tree. The stamp covers the content of the sources and a core
 # period given on the command line; a change of either takes a new
@@ -20,11 +28,7 @@ define ldpc_flow
 	if [ "$$stamp" != "$$(cat $(1)/sources.sha1 2>/dev/null)" ]; then \
 	  echo "ldpc: sources of $(1) changed, starting from synthesis"; \
 	  rm -rf $(1)/src $(1)/results $(1)/logs $(1)/reports $(1)/objects && \
-	  mkdir -p $(1)/src/blocks/ldpc/rtl $(1)/src/blocks/ldpc/sdc $(1)/src/blocks/ldpc/flow $(1)/src/blocks/fft/flow && \
-	  cp $(3)/blocks/ldpc/rtl/*.sv $(1)/src/blocks/ldpc/rtl/ && \
-	  cp $(3)/blocks/ldpc/sdc/*.sdc $(1)/src/blocks/ldpc/sdc/ && \
-	  cp $(3)/blocks/ldpc/flow/*.mk $(3)/blocks/ldpc/flow/*.tcl $(1)/src/blocks/ldpc/flow/ && \
-	  cp $(addprefix $(3)/blocks/fft/flow/,$(LDPC_FFT_HOOKS)) $(1)/src/blocks/fft/flow/ && \
+	  $(call ldpc_copy_sources,$(3),$(1)/src) && \
 	  echo $$stamp > $(1)/sources.sha1; \
 	fi
 	@if [ -f $(1)/results/asap7/ldpc/base/6_final.odb ] && [ -f $(1)/results/asap7/ldpc/base/6_final.gds ]; then \
