@@ -150,6 +150,25 @@ module fft_tb;
 
   wire stream_reset = !rst_sample_n || !rst_core_n;
 
+  // Count clk_core edges since each stream reset release
+  int core_release_edges = 0;
+  int sample_release_edges = 0;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    core_release_edges <= rst_core_n ? core_release_edges + 1 : 0;
+
+  always @(posedge clk_core or negedge rst_sample_n)
+    sample_release_edges <= rst_sample_n ? sample_release_edges + 1 : 0;
+
+  // The datapath end of the input FIFO leaves a core reset at the fifth
+  // clk_core edge at the earliest (three for the clock select, two for the
+  // reset synchronizer) and a sample reset at the second. The counts are
+  // nonblocking, so a clk_sample edge reads only the clk_core edges before
+  // it, also when the two clocks rise together.
+  localparam int CORE_RELEASE_BOUND = 5;
+  localparam int SAMPLE_RELEASE_BOUND = 2;
+  bit early_ready_reported = 0;
+
   function automatic logic [WORD_WIDTH-1:0] pack(input logic [MAX_WIDTH-1:0] re_part,
                                                   input logic [MAX_WIDTH-1:0] im_part);
     return (WORD_WIDTH'(im_part & mask) << width) | WORD_WIDTH'(re_part & mask);
@@ -195,7 +214,14 @@ module fft_tb;
       expected.delete();
       bin = 0;
       frames_since_reset = 0;
+      early_ready_reported = 0;
     end else if (checking) begin
+      if (in_ready && !early_ready_reported &&
+          (core_release_edges < CORE_RELEASE_BOUND || sample_release_edges < SAMPLE_RELEASE_BOUND)) begin
+        early_ready_reported = 1;
+        fail($sformatf("in_ready is high %0d clk_core edges after the core reset release and %0d after the sample reset release, before the datapath end of the input FIFO can have left reset (at least %0d and %0d edges)",
+                       core_release_edges, sample_release_edges, CORE_RELEASE_BOUND, SAMPLE_RELEASE_BOUND));
+      end
       if (in_valid && in_ready) begin
         if (feed_sample == 0) frame_start_ns[feed_frame] = $realtime;
         samples_accepted++;
