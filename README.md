@@ -164,7 +164,7 @@ records of the earlier runs are kept as history.
 | Judge | Built |
 | Unit tests | All pass but the six listed known misses (CI below) |
 | Planted faults | Built and run in CI: four rows (the fourth in the ldpc RTL), all caught (`tests/planted/README.rst`) |
-| fft RTL, model and testbench | Built; `make fft-bench` passes 22 checks, among them the runs for STATUS.busy behind flush frames and STATUS after a bus reset, which fail on the RTL before the mends |
+| fft RTL, model and testbench | Built; `make fft-bench` passes 22 checks, among them the runs for STATUS.busy behind flush frames and STATUS after a bus reset, which fail on the RTL before the mends, and every run holds `in_ready` low after a stream reset until the datapath end of the input FIFO can have left reset |
 | Clock periods | `make periods` compares every place that gives a period (SDC, flow configuration, sign-off limits, design files and their bench runs, the specifications' clock tables) for all four configurations, in CI; the reduced fft's sign-off limits are 0.78 and 1.56 ns (they allowed 0.84 and 1.68 ns before) |
 | fft stock flow, reduced | Built and run in CI at a 780 ps core: setup WNS -66.9 ps at func/slow (8.6% of the period), TNS -370.69 ps, half/slow passing setup, on the mended RTL (`runs/fft-ci-start.figures`, CI on a clean clone of b4f5a0b) |
 | ldpc RTL, model and testbench | Built; `make ldpc-bench` passes 81 checks (full Z = 23, short Z = 17, the conflict configuration that shows the bank rule, and the ports configuration that runs the bench as sign-off does, without its internal probes); CI runs the short and conflict ones. The runs for reads after a bus reset and the settings sweeps, with sub-cycle bus resets and slow decoder clocks, fail on the RTL before the mends, and the `settings_wait` runs, which time a waiting frame's first word after a stream reset at a 20 and 25 ns `clk_bus`, and the settings wait monitor at 4 bus cycles fail on the RTL before the register block's send was shortened |
@@ -306,7 +306,9 @@ measures (reduced flow 1,775 s, round 830 s, unit tests 1,366 s). A clean
 clone of 4b1b0d7 (the settings send's bench runs added) passed the same
 341 checks in 1,707 s beside the ldpc's noise measure (reduced flow 1,131
 s, round 497 s, unit tests 949 s, ldpc bench 208 s), and a clean clone
-of f626e31 passed them in 2,189 s beside a rebuild of the ldpc's ECO. CI
+of f626e31 passed them in 2,189 s beside a rebuild of the ldpc's ECO. A
+clean clone of 76dae00 (the fft bench's `in_ready` check added) passed the
+same 341 checks in 1,631 s, with the reduced flow taking 980 s. CI
 stays about
 10 minutes over the 20 it aims at on an idle machine. The longest path is the flow branch (801 + 293 + 91 s when first
 timed idle).
@@ -360,6 +362,16 @@ timed idle).
   A mixed capture of the settings word cannot show in two-state
   simulation, so the bench asserts the structural rule (the word never
   changes while a request is unacknowledged) instead.
+- The fft bench's hold on `in_ready` after a stream reset is a lower bound
+  in `clk_core` edges. An input FIFO that raises `in_ready` without waiting
+  for its datapath end breaks it after every core reset, but after a
+  sample reset only at some phases of `clk_core`, because the datapath end
+  can leave a sample reset two `clk_core` edges after the release. With
+  the FIFO's `read_alive` left set through a reset, 14 of the 32 full,
+  reduced and wide runs of commit 76dae00 fail, and the reduced
+  `reset_sample` run is among those that pass. The ldpc bench has no such
+  check. With the same line taken out of `ldpc_async_fifo`, its short
+  configuration at 76dae00 still passes all 24 runs.
 - The widened fft's release has not run on the release's tool code on any
   start. Its scaled route peak (28.9 GB) does not fit beside the fft's.
 - The run files still give the older single noise figure (fft 20.1 ps,
